@@ -1,0 +1,448 @@
+Ilminster-LRC interface
+=======================
+
+Ilminster-LRC rebuilds the erased sectors of a storage stripe. You send it a
+stripe header and the surviving sectors over a 64-bit AXI4-Stream, and it sends
+back the rebuilt sectors and one status beat per stripe over a second 64-bit
+AXI4-Stream. Firmware sets the parity check bases over AXI4-Lite. This page
+gives everything that is seen at the ports and registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.45 GHz
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - Control clock, ``core_clk`` divided by two, rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - Core reset, active low, synchronous
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - Control reset, active low, synchronous
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - Stream in data
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - Stream in valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - Stream in ready
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - Last beat of a stripe
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``core_clk``
+     - First beat of a stripe header
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``core_clk``
+     - Stream out data
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - Stream out valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - Stream out ready
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Last beat of a stripe (the status beat)
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``core_clk``
+     - Status beat
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - ``ctrl_clk``
+     - Write address (byte address, bits 1:0 ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - ``ctrl_clk``
+     - Write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``ctrl_clk``
+     - Write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``ctrl_clk``
+     - Write byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - ``ctrl_clk``
+     - Write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``ctrl_clk``
+     - Write response, always OKAY (0)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - ``ctrl_clk``
+     - Write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - ``ctrl_clk``
+     - Read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - ``ctrl_clk``
+     - Read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``ctrl_clk``
+     - Read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``ctrl_clk``
+     - Read response, always OKAY (0)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - ``ctrl_clk``
+     - Read data handshake
+   * - ``irq``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - Interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs, 0 while ``scan_en`` is 0
+
+Every output is driven from a register, apart from ``scan_out`` (the register
+through an AND gate with ``scan_en``) and ``irq``. No output depends
+combinationally on an input.
+
+Arithmetic
+----------
+
+Symbols are elements of GF(2^16) with the polynomial
+x^16 + x^12 + x^3 + x + 1 (0x1100B). A 16-bit value holds the coefficient of
+x^i in bit i. Addition is XOR. For any base b, b^0 is 1, also for b = 0.
+
+A stripe has D drives (1 to 24) and R rows (1 to 8), so N = R x D sectors.
+Sector j = r x D + d sits in row r on drive d. Each sector is S slices of 64
+bytes, and each slice of a sector is eight 64-bit words (w = 0 to 7). Each
+word holds four independent symbol lanes, lane l in bits 16l+15 to 16l.
+
+The checks are weighted sums that are zero over a valid stripe.
+
+- Global check g (0 to 9) has base GLOBAL_BASEg and weights sector j by
+  GLOBAL_BASEg^j over the whole stripe.
+- Local check l (0 to 2) of row r has base LOCAL_BASEl and weights the sector on
+  drive d by LOCAL_BASEl^d over row r alone. Every row has its own local checks,
+  with the same bases.
+
+Check selection and decoding
+----------------------------
+
+The erased sectors, e of them, are numbered i = 0 to e-1 in ascending sector
+index j_i. The block selects exactly e checks, numbered k = 0 to e-1:
+
+1. Rows are taken in ascending order. A row with t erasures takes its local
+   checks 0 to min(t, L)-1, in that order.
+2. The remaining erasures take global checks 0, 1, 2 and so on.
+
+The residual matrix has R[k][i] equal to the weight of check k on sector j_i
+(zero for a local check of another row). For each word position and lane, the
+syndrome S_k is the weighted sum of the surviving sectors under check k, and
+the rebuilt symbols are x = R^-1 S. When the stripe is a valid codeword under
+the selected checks, x equals the erased data.
+
+Stream in
+---------
+
+A stripe is a header of four beats followed by its data. The first header beat
+has ``s_axis_tuser`` set, and the stripe's last beat has ``s_axis_tlast`` set.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 4:0
+     - D, drives (1 to 24)
+   * - 0
+     - 11:8
+     - R, rows (1 to 8)
+   * - 0
+     - 31:16
+     - S, slices per sector (1 to 65,535)
+   * - 0
+     - 63:32
+     - Tag, returned in the status beat
+   * - 1
+     - 63:0
+     - Erasure map, sectors 63 to 0 (bit j set means sector j is erased)
+   * - 2
+     - 63:0
+     - Erasure map, sectors 127 to 64
+   * - 3
+     - 63:0
+     - Erasure map, sectors 191 to 128
+
+Other header bits are ignored. The data follows slice by slice. Within a
+slice, the surviving sectors come in ascending sector index, each as its eight
+words in order w = 0 to 7. A good stripe therefore has 4 + 8 x (N - e) x S
+beats, and ``s_axis_tlast`` is set on the last of them.
+
+The block checks the header when its last beat arrives. A stripe fails the
+header check, and is flagged, when
+
+- e is more than 10 (flag ERASURES),
+- an erasure bit is set at j >= N (flag MAP),
+- D, R or S is out of range, or every sector is erased (flag GEOMETRY),
+- the selection needs more global checks than G (flag CHECKS).
+
+The data beats of a flagged stripe, and of a stripe with no erasures, are read
+and discarded up to ``s_axis_tlast``.
+
+Framing
+~~~~~~~
+
+After a core reset, and after every ``s_axis_tlast``, the block waits for a
+header. While it waits, it accepts and discards every beat that does not have
+``s_axis_tuser`` set, and sets IRQ_STATUS.DISCARD. A beat with
+``s_axis_tuser`` set starts a header only while CONTROL.CONFIG_VALID is 1.
+Until then ``s_axis_tready`` stays low with that beat waiting.
+
+``s_axis_tuser`` is ignored on every other beat. If ``s_axis_tlast`` comes
+before the expected last beat, the stripe ends there with flag LENGTH. If the
+expected last beat comes without ``s_axis_tlast``, the stripe gets flag LENGTH
+and later beats are discarded up to and including the next ``s_axis_tlast``.
+A stripe that ends early still produces the data of the slices that arrived
+whole, and the partial slice is dropped.
+
+Stripe context
+~~~~~~~~~~~~~~
+
+When the first header beat is accepted, the block copies LOCAL_BASE0 to 2,
+GLOBAL_BASE0 to 9, CHECKS.LOCALS and CHECKS.GLOBALS into the stripe's context.
+The stripe uses those values to its end, whatever is written to the registers
+later and whether or not the control domain is reset. To change the bases
+safely, clear CONTROL.CONFIG_VALID, write the registers and set it again. A
+header that arrives in between waits.
+
+Stream out
+----------
+
+Every stripe whose first header beat was accepted produces its output in order
+of arrival. For each slice in turn, the rebuilt sectors come in ascending
+sector index, each as eight words in order w = 0 to 7, with ``m_axis_tuser``
+and ``m_axis_tlast`` low. A status beat follows with both set.
+
+A flagged stripe, apart from flag LENGTH, and a stripe with no erasures produce
+the status beat alone. A stripe with flag LENGTH may have produced data beats
+before its status beat, and you should discard them.
+
+.. list-table:: Status beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - ERASURES: more than ten erased sectors
+   * - 1
+     - MAP: erasure bit at a sector index of N or more
+   * - 2
+     - GEOMETRY: D, R or S out of range, or every sector erased
+   * - 3
+     - CHECKS: more global checks needed than CHECKS.GLOBALS
+   * - 4
+     - SINGULAR: residual matrix not invertible
+   * - 5
+     - LENGTH: ``s_axis_tlast`` early or missing
+   * - 7:6
+     - Zero
+   * - 15:8
+     - e, the number of erasure bits set in the map (up to 192)
+   * - 31:16
+     - S from the header
+   * - 63:32
+     - Tag from the header
+
+Bits 7:0 form the status code. A code of zero means the stripe was rebuilt. When
+flag ERASURES, MAP or GEOMETRY is set, flags CHECKS and SINGULAR are not
+evaluated and read zero.
+
+Throughput
+----------
+
+With neither stream stalled, one stripe word is read every cycle. A slice of
+an N-sector stripe takes 8N core cycles, so 1,536 cycles at N = 192. Between
+two stripes A and B, the reconstruction array needs about e_A + 10 cycles to
+finish stripe A and load the inverse of stripe B, so the first word pass of B
+waits when N_B is smaller than that. From N = 64 upwards the inverse of a
+stripe is computed while its first slice arrives, and back-to-back stripes
+run without a gap.
+
+Registers
+---------
+
+Registers are 32 bits wide on ``ctrl_clk``. Writes honour ``s_axil_wstrb``.
+Unmapped addresses read as zero and ignore writes. Both responses are always
+OKAY. Every register resets to zero, under the reset of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - CAPABILITY
+     - RO
+     - [3:0] lanes (4), [11:8] most erasures (10), [20:16] most drives (24),
+       [27:24] most rows (8). Reads 0x0818_0A04.
+   * - 0x04
+     - CONTROL
+     - RW
+     - [0] CONFIG_VALID
+   * - 0x08
+     - CHECKS
+     - RW
+     - [1:0] LOCALS (L), [11:8] GLOBALS (G). Values of G above 10 act as 10.
+   * - 0x0C
+     - IRQ_ENABLE
+     - RW
+     - [0] DONE, [1] FLAGGED, [2] DISCARD
+   * - 0x10
+     - IRQ_STATUS
+     - RW1C
+     - [0] DONE: a status beat was sent. [1] FLAGGED: a status beat with a
+       nonzero code was sent. [2] DISCARD: a beat was discarded while waiting
+       for a header.
+   * - 0x14
+     - STRIPES
+     - RO
+     - [15:0] status beats sent, [31:16] of them with a nonzero code. Both wrap.
+   * - 0x18
+     - LAST_STATUS
+     - RO
+     - Bits 31:0 of the last status beat sent
+   * - 0x1C
+     - LAST_TAG
+     - RO
+     - Tag of the last status beat sent
+   * - 0x20, 0x24, 0x28
+     - LOCAL_BASE0 to 2
+     - RW
+     - [15:0] base
+   * - 0x40 to 0x64
+     - GLOBAL_BASE0 to 9
+     - RW
+     - [15:0] base, at 0x40 + 4g
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+
+STRIPES, LAST_STATUS and LAST_TAG are kept on ``core_clk``, are updated for
+every status beat in order however close together they come, and are cleared
+by ``core_rst_n`` alone. Every other register is on ``ctrl_clk`` and is cleared
+by ``ctrl_rst_n``. An IRQ_STATUS bit is set within two control clock cycles of
+its event. An event and a write of 1 to the same IRQ_STATUS bit in one cycle
+leave the bit set.
+
+Accesses
+~~~~~~~~
+
+The block accepts one write (address and data, in either order or together)
+and one read at a time, and gives each its response before it takes another of
+the same kind. When a read and a write of the same register are accepted in the
+same cycle, the write is applied first and the read returns the new value.
+
+Resets
+------
+
+Each reset is registered at its pin and passes one more register stage to its
+loads, so its effect starts two cycles of its own clock after the pin goes low
+and ends two cycles after it goes high. Hold each reset low for at least four
+cycles of its own clock. You may assert and release the two resets in any
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+   * - ``core_rst_n``
+     - Every stripe in flight is lost, with no status beat. ``s_axis_tready``
+       and ``m_axis_tvalid`` are low during reset. Afterwards the block waits
+       for a header. STRIPES, LAST_STATUS and LAST_TAG clear. The control
+       registers keep their values.
+   * - ``ctrl_rst_n``
+     - Every register returns to zero, so CONFIG_VALID is 0 and no new header
+       is accepted. The AXI4-Lite ready and valid outputs are low during reset,
+       and a transfer in progress is dropped. Stripes already accepted finish
+       with the context that they copied. Their status beats still update
+       STRIPES, LAST_STATUS and LAST_TAG, but IRQ_STATUS misses the events
+       that come while the control domain is in reset.
+
+Scan
+----
+
+``scan_en`` selects shift for all 16 chains. Chains are stitched after
+placement, and each chain holds flops of one clock only. In functional mode
+``scan_en`` must be 0, and ``scan_out`` then reads 0.

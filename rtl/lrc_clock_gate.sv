@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module lrc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // One gate size for every bank, so that gated branches match
+  ICGx4_ASAP7_75t_L u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
