@@ -332,18 +332,19 @@ Throughput
 
 With neither stream stalled, one stripe word is read every cycle. A slice of
 an N-sector stripe takes 8N core cycles, so 1,536 cycles at N = 192. Between
-two stripes A and B, the reconstruction array needs about e_A + 10 cycles to
+two stripes A and B, the reconstruction array needs about e_A + 16 cycles to
 finish stripe A and load the inverse of stripe B, so the first word pass of B
-waits when N_B is smaller than that. From N = 64 upwards the inverse of a
-stripe is computed while its first slice arrives, and back-to-back stripes
-run without a gap.
+waits when N_B is smaller than that. From N = 64 upwards back-to-back stripes
+run without a gap. These figures hold at four lanes, the only lane count
+built.
 
 Registers
 ---------
 
-Registers are 32 bits wide on ``ctrl_clk``. Writes honour ``s_axil_wstrb``.
-Unmapped addresses read as zero and ignore writes. Both responses are always
-OKAY. Every register resets to zero, under the reset of its own clock.
+Registers are 32 bits wide and are accessed on ``ctrl_clk``. Writes honour
+``s_axil_wstrb``. Unmapped addresses read as zero and ignore writes. Both
+responses are always OKAY. Every register apart from CAPABILITY resets to
+zero, under the reset of its own clock.
 
 .. list-table::
    :header-rows: 1

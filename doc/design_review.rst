@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. A second reading of the plan
+added three cases on configuration, framing and the output stream. Each row
+gives the failing case, its severity, the fix that the design carries, and the
+test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 36 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - One-slice 8 x 8 stripes with ten erasures back to back: the power walk,
+       the elimination and the inverse load run in series and overrun the
+       512 cycles of a stripe, so the array stalls after about 22 stripes.
+     - High
+     - The budget is stated as occupancy: walk at most N + 40 cycles,
+       elimination at most 340 cycles at e = 10, load 10 cycles, so 454 of
+       512 cycles back to back.
+     - Bench run ``test=review``: 40 such stripes back to back and one after
+       an idle gap, with stall cycles counted and required to be zero.
+   * - Geometry and bases read live from the register block: a 24 x 8 stripe
+       followed by a 12 x 6 stripe needs two values of D at once, and a base
+       write or a control reset corrupts a stripe in flight.
+     - High
+     - D, R and the slice count travel in the header. At header acceptance
+       the bases, L and G are copied into a stripe context that travels with
+       the stripe.
+     - Bench runs ``test=review`` (back-to-back geometries with register
+       writes during each) and ``test=config`` (control reset in mid-stripe).
+   * - More than ten erasures selected only local checks (24 x 8, L = 3,
+       eleven erasures over eight rows), and an erasure bit at j >= N was
+       unchecked.
+     - High
+     - Ingest counts the erasures and flags e > 10, a bit at j >= N and a
+       geometry out of range. The stripe is consumed and gives only its status
+       beat.
+     - Bench run ``test=flags``: the e = 11 case, a bit at j = N, D = 0 and
+       D = 25.
+   * - A small stripe after one with more erasures: a 24 x 8 stripe with ten
+       erasures followed by a 2 x 2 stripe overwrites the last rebuilt word,
+       and N = 8 with e = 5 fails inside one stripe.
+     - High
+     - Every reconstruction slice keeps its result in a register of its own,
+       which removes the condition inside a stripe. Across stripes the
+       sequencer starts the next stripe only when the inverse can be loaded
+       in time, and delays it by any shortfall.
+     - Bench run ``test=review``: the 24 x 8 stripe followed by a 2 x 2 stripe,
+       and an 8-sector stripe with five erasures.
+   * - Scan port budgets in functional mode: the 700 ps scan budgets against
+       the 690 ps core clock leave scan_out at about -140 ps of slack and
+       scan_in missing setup on the unconditional SI arc.
+     - High
+     - The scan budgets apply in shift mode only. In functional mode scan_en
+       is held at 0 by case analysis, scan_out is gated by scan_en, and
+       scan_in carries a setup false path with its reason. Its hold checks
+       stay.
+     - Early sign-off in both modes, and the scan shift simulation through
+       every chain.
+   * - Clock insertion in LVT buffers comes to about 390 ps against a cap of
+       380 ps.
+     - Medium
+     - Trunk and tree buffers are SLVT, about 340 ps for about 1% of the
+       cells.
+     - The insertion and skew script on every clock tree.
+   * - Gated and ungated leaves differ by 45 to 90 ps, beyond the 60 ps skew
+       cap, because the tree builder does not balance gated branches against
+       free ones.
+     - Medium
+     - One clock gate size with one fixed load per gated bank, a matching
+       buffer stage on every ungated leaf, and a skew script that fails above
+       60 ps.
+     - The insertion and skew script on every clock tree.
+   * - Placed cells leave out hold and clock cells: 1,034 SRAM input pins need
+       three to five hold buffers each, and shift-mode hold needs thousands
+       more.
+     - Medium
+     - Hold and clock cells are budgeted per channel and chain, and the
+       outline allows for them.
+     - Cell counts per unit after synthesis, and after the clock tree and
+       hold repair, in the run records.
+   * - A header accepted between two base writes takes a mixture of old and
+       new bases, and rebuilds wrong data without a flag. A control reset
+       alone clears L and G while the core still accepts headers.
+     - High
+     - CONTROL.CONFIG_VALID, cleared by the control reset. A header waits
+       while it is 0, so firmware clears it around a base update.
+     - Bench run ``test=config``.
+   * - The end of a flagged or interrupted input stripe was undefined: a
+       stray erasure bit at j = 100 of a 64-sector stripe made the block count
+       496 beats where the source sent 504, and misframed every later stripe.
+     - High
+     - s_axis_tuser marks the first header beat and s_axis_tlast the stripe's
+       last beat. Flagged stripes are discarded up to tlast, a length mismatch
+       is flagged, and after a core reset beats are discarded until the next
+       header mark.
+     - Bench run ``test=framing``.
+   * - The output stream did not say how a flagged stripe appears, so the
+       write path could store the next stripe's sectors in place of the
+       flagged one's.
+     - High
+     - Every accepted stripe ends with a status beat (tuser and tlast set)
+       carrying its code, erasure count, slice count and tag. A flagged or
+       erasure-free stripe gives the status beat alone.
+     - Bench runs ``test=flags`` and ``test=framing``.
