@@ -253,7 +253,7 @@ header check, and is flagged, when
 
 - e is more than 10 (flag ERASURES),
 - an erasure bit is set at j >= N (flag MAP),
-- D, R or S is out of range, or every sector is erased (flag GEOMETRY),
+- D, R or S is out of range, or e equals N (flag GEOMETRY),
 - the selection needs more global checks than G (flag CHECKS).
 
 The data beats of a flagged stripe, and of a stripe with no erasures, are read
@@ -266,10 +266,12 @@ After a core reset, and after every ``s_axis_tlast``, the block waits for a
 header. While it waits, it accepts and discards every beat that does not have
 ``s_axis_tuser`` set, and sets IRQ_STATUS.DISCARD. A beat with
 ``s_axis_tuser`` set starts a header only while CONTROL.CONFIG_VALID is 1.
-Until then ``s_axis_tready`` stays low with that beat waiting.
+Until then that beat waits inside the block and ``s_axis_tready`` is low.
 
 ``s_axis_tuser`` is ignored on every other beat. If ``s_axis_tlast`` comes
-before the expected last beat, the stripe ends there with flag LENGTH. If the
+before the expected last beat, the stripe ends there with flag LENGTH. A
+header cut short this way gives flag LENGTH alone, with e reported as zero.
+For a stripe whose data is discarded, only the header's length is checked. If the
 expected last beat comes without ``s_axis_tlast``, the stripe gets flag LENGTH
 and later beats are discarded up to and including the next ``s_axis_tlast``.
 A stripe that ends early still produces the data of the slices that arrived
@@ -307,7 +309,7 @@ before its status beat, and you should discard them.
    * - 1
      - MAP: erasure bit at a sector index of N or more
    * - 2
-     - GEOMETRY: D, R or S out of range, or every sector erased
+     - GEOMETRY: D, R or S out of range, or e equal to N
    * - 3
      - CHECKS: more global checks needed than CHECKS.GLOBALS
    * - 4

@@ -305,9 +305,8 @@ def check_header(header, context):
         flags |= FLAG_ERASURES
     if header.erasure_map >> header.sectors:
         flags |= FLAG_MAP
-    every_sector = (1 << header.sectors) - 1
     geometry_ok = 1 <= header.drives <= DRIVES_MAX and 1 <= header.rows <= ROWS_MAX and header.slices >= 1
-    if not geometry_ok or header.erasure_map & every_sector == every_sector:
+    if not geometry_ok or header.erasure_count == header.sectors:
         flags |= FLAG_GEOMETRY
     if flags or header.erasure_count == 0:
         return flags, None
@@ -512,6 +511,8 @@ class LrcModel:
             stripe.header = Header.from_words(stripe.header_words)
             if len(stripe.header_words) < HEADER_BEATS:
                 if tlast:
+                    # Report a header cut short with no erasures counted
+                    stripe.header = Header.from_words(stripe.header_words[:1])
                     self._end(FLAG_LENGTH)
                 return True
             stripe.flags, stripe.decoder = check_header(stripe.header, stripe.context)

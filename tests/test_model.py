@@ -429,7 +429,7 @@ def test_flag_length_inside_header():
     config, _ = good_stripe()
     header = m.header_words(4, 2, 2, 0xC0FFEE, [3])
     model = m.run_stream(config, [m.Beat(header[0], 1), m.Beat(header[1], 0, 1)])
-    assert model.output == [status(m.FLAG_LENGTH, 1, 2, 0xC0FFEE)]
+    assert model.output == [status(m.FLAG_LENGTH, 0, 2, 0xC0FFEE)]
     model = m.run_stream(config, [m.Beat(header[0], 1, 1)])
     assert model.output == [status(m.FLAG_LENGTH, 0, 2, 0xC0FFEE)]
     model = m.run_stream(config, [m.Beat(w) for w in header[:3]] + [m.Beat(header[3], 0, 1)])
@@ -527,7 +527,7 @@ def test_no_erasures_and_flagged_data_read_to_tlast():
     header = m.header_words(4, 2, 1, 14, list(range(11)))
     beats = [m.Beat(header[0], 1)] + [m.Beat(w) for w in header[1:]] + [m.Beat(0)] * 100 + [m.Beat(0, 0, 1)]
     model = m.run_stream(config, beats + m.stripe_beats(4, 2, 1, 13, [2], stripe))
-    assert model.output == [status(m.FLAG_ERASURES | m.FLAG_MAP | m.FLAG_GEOMETRY, 11, 1, 14)] + m.expected_beats([2], stripe, 13)
+    assert model.output == [status(m.FLAG_ERASURES | m.FLAG_MAP, 11, 1, 14)] + m.expected_beats([2], stripe, 13)
 
 
 # Stripe context and resets

@@ -1,0 +1,603 @@
+// Stream-in ingest
+
+module lrc_ingest
+  import lrc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [63:0] s_axis_tdata,
+  input  logic s_axis_tvalid,
+  output logic s_axis_tready,
+  input  logic s_axis_tlast,
+  input  logic s_axis_tuser,
+
+  input  logic config_valid,
+  input  logic [1:0] locals,
+  input  logic [3:0] globals,
+  input  logic [2:0][15:0] local_base,
+  input  logic [9:0][15:0] global_base,
+
+  output logic ctx_valid,
+  input  logic ctx_ready,
+  output context_t ctx,
+
+  output logic buf_wr_en,
+  output logic buf_wr_half,
+  output logic [10:0] buf_wr_addr,
+  output logic [63:0] buf_wr_data,
+
+  output logic token_valid,
+  input  logic token_ready,
+  output logic [3:0] token,
+  input  logic [1:0] half_free,
+
+  output logic discard_event
+);
+
+  // One-hot states
+  localparam int HUNT = 0;
+  localparam int HEADER = 1;
+  localparam int CHECK = 2;
+  localparam int DATA = 3;
+  localparam int DROP = 4;
+
+  localparam int TOKEN_DEPTH = 4;
+
+  // Token fields
+  localparam int TOKEN_HALF = 3;
+  localparam int TOKEN_DATA = 2;
+  localparam int TOKEN_LAST = 1;
+  localparam int TOKEN_LENGTH = 0;
+
+  logic [4:0] state_q;
+  logic [4:0] state_next;
+
+  // Input skid register
+  logic main_valid_q;
+  logic [63:0] main_data_q;
+  logic main_last_q;
+  logic main_user_q;
+  logic skid_valid_q;
+  logic [63:0] skid_data_q;
+  logic skid_last_q;
+  logic skid_user_q;
+  logic ready_q;
+  logic accept;
+  logic main_free;
+  logic hunt_take;
+  logic header_take;
+  logic data_take;
+  logic drop_take;
+  logic take;
+
+  // Header and context
+  context_t ctx_q;
+  logic ctx_valid_q;
+  logic ctx_capture;
+  logic [1:0] header_beat_q;
+  logic header_truncated_q;
+  logic header_last_q;
+  logic [8:0] sectors_full_q;
+
+  // Erasure count and header checks
+  logic [7:0][3:0] group_count_q;
+  logic group_valid_q;
+  logic [6:0] beat_count_q;
+  logic beat_count_valid_q;
+  logic [23:0] byte_over_q;
+  logic map_flag_q;
+  logic flag_erasures;
+  logic flag_geometry;
+  logic [7:0] header_flags;
+  logic [7:0] flags_q;
+  logic decide;
+  logic stripe_discarded;
+
+  // Map walk
+  logic [207:0] erased_padded;
+  logic walk_start;
+  logic [4:0] walk_base;
+  logic [23:0] select_q;
+  logic [7:0] mask_q;
+  logic [4:0] select_base_q;
+  logic [23:0] walk_window;
+  logic [23:0] window_q;
+  logic [4:0] window_base_q;
+  logic [4:0] zero_offset;
+  logic zero_found;
+  logic [4:0] offset_q;
+  logic found_q;
+  logic [4:0] offset_base_q;
+  logic [8:0] next_index;
+  logic [7:0] next_j_q;
+  logic next_none_q;
+  logic [1:0] walk_age_q;
+  logic [7:0] walk_j_q;
+  logic walk_start_q;
+  logic walk_restart;
+  logic next_ready;
+
+  // Data placement
+  logic [7:0] j_q;
+  logic [2:0] w_q;
+  logic [7:0] first_j_q;
+  logic [15:0] slices_left_q;
+  logic [15:0] slices_less_q;
+  logic last_slice_q;
+  logic write_half_q;
+  logic load_j;
+  logic [7:0] j_next;
+  logic sector_end;
+  logic slice_end;
+  logic slice_done;
+  logic write_ok;
+  logic buf_wr_en_q;
+  logic buf_wr_half_q;
+  logic [10:0] buf_wr_addr_q;
+  logic [63:0] buf_wr_data_q;
+
+  // Token queue
+  logic [TOKEN_DEPTH-1:0] entry_valid_q;
+  logic [TOKEN_DEPTH-1:0][3:0] entry_token_q;
+  logic [TOKEN_DEPTH-1:0] shifted_valid;
+  logic [TOKEN_DEPTH-1:0][3:0] shifted_token;
+  logic token_space;
+  logic token_pop;
+  logic token_push;
+  logic [3:0] token_in;
+  logic token_push_q;
+  logic [3:0] token_in_q;
+  logic [1:0] blocked_half_q;
+  logic [1:0] popped_half_q;
+
+  // Discard indication
+  logic discard_now;
+  logic discard_pulse_q;
+  logic discard_event_q;
+
+  // Count the ones of a byte
+  function automatic logic [3:0] popcount8(input logic [7:0] bits);
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < 8; i++) begin
+      count = count + 4'(bits[i]);
+    end
+    return count;
+  endfunction
+
+  // Accept beats into the skid register
+  assign accept = s_axis_tvalid && ready_q;
+  assign main_free = !main_valid_q || take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (main_free) begin
+        main_valid_q <= skid_valid_q || accept;
+        skid_valid_q <= 1'b0;
+        ready_q <= 1'b1;
+      end else begin
+        skid_valid_q <= skid_valid_q || accept;
+        ready_q <= !(skid_valid_q || accept);
+      end
+    end
+    if (main_free) begin
+      main_data_q <= skid_valid_q ? skid_data_q : s_axis_tdata;
+      main_last_q <= skid_valid_q ? skid_last_q : s_axis_tlast;
+      main_user_q <= skid_valid_q ? skid_user_q : s_axis_tuser;
+    end
+    if (ready_q) begin
+      skid_data_q <= s_axis_tdata;
+      skid_last_q <= s_axis_tlast;
+      skid_user_q <= s_axis_tuser;
+    end
+  end
+
+  assign s_axis_tready = ready_q;
+
+  // Decide whether the beat at the head is taken
+  assign write_ok = half_free[write_half_q] && !blocked_half_q[write_half_q];
+  assign ctx_capture = state_q[HUNT] && main_valid_q && main_user_q && !ctx_valid_q;
+
+  assign hunt_take = state_q[HUNT] && main_valid_q && (!main_user_q || (config_valid && !ctx_valid_q));
+  assign header_take = state_q[HEADER] && main_valid_q;
+  assign data_take = state_q[DATA] && main_valid_q && token_space && write_ok && (w_q != 3'd7 || next_ready);
+  assign drop_take = state_q[DROP] && main_valid_q;
+  assign take = hunt_take || header_take || data_take || drop_take;
+
+  assign discard_now = state_q[HUNT] && main_valid_q && !main_user_q;
+
+  // Check the header
+  assign flag_erasures = ctx_q.erasures > 8'd10;
+  assign flag_geometry = (ctx_q.drives == 5'd0) || (ctx_q.drives > 5'd24)
+                      || (ctx_q.rows == 4'd0) || (ctx_q.rows > 4'd8)
+                      || (ctx_q.slices == 16'd0)
+                      || ({1'b0, ctx_q.erasures} == sectors_full_q);
+
+  always_comb begin
+    header_flags = '0;
+    header_flags[FLAG_ERASURES] = flag_erasures;
+    header_flags[FLAG_MAP] = map_flag_q;
+    header_flags[FLAG_GEOMETRY] = flag_geometry;
+  end
+
+  // Register the flags, which are complete a cycle before the walk
+  always_ff @(posedge clk) begin
+    flags_q <= header_flags;
+  end
+
+  assign decide = state_q[CHECK] && next_ready && token_space;
+  assign stripe_discarded = (flags_q != 8'd0) || (ctx_q.erasures == 8'd0);
+
+  // Walk through the current sector and slice
+  assign sector_end = (w_q == 3'd7);
+  assign slice_end = sector_end && next_none_q;
+  assign slice_done = data_take && slice_end;
+
+  // Sequence the stripe
+  always_comb begin
+    state_next = state_q;
+    load_j = 1'b0;
+    j_next = next_j_q;
+    token_push = 1'b0;
+    token_in = {write_half_q, 3'b000};
+
+    // Wait for a header
+    if (hunt_take && main_user_q) begin
+      state_next = '0;
+      state_next[main_last_q ? CHECK : HEADER] = 1'b1;
+    end
+
+    // Take the map
+    if (header_take && (main_last_q || header_beat_q == 2'd3)) begin
+      state_next = '0;
+      state_next[CHECK] = 1'b1;
+    end
+
+    // Decide what becomes of the data
+    if (decide) begin
+      state_next = '0;
+      if (header_truncated_q) begin
+        token_push = 1'b1;
+        token_in[TOKEN_LAST] = 1'b1;
+        token_in[TOKEN_LENGTH] = 1'b1;
+        state_next[HUNT] = 1'b1;
+      end else if (stripe_discarded) begin
+        token_push = 1'b1;
+        token_in[TOKEN_LAST] = 1'b1;
+        state_next[header_last_q ? HUNT : DROP] = 1'b1;
+      end else if (header_last_q) begin
+        token_push = 1'b1;
+        token_in[TOKEN_LAST] = 1'b1;
+        token_in[TOKEN_LENGTH] = 1'b1;
+        state_next[HUNT] = 1'b1;
+      end else begin
+        load_j = 1'b1;
+        j_next = next_j_q;
+        state_next[DATA] = 1'b1;
+      end
+    end
+
+    // Place the data
+    if (data_take) begin
+      if (main_last_q) begin
+        token_push = 1'b1;
+        token_in[TOKEN_DATA] = slice_end;
+        token_in[TOKEN_LAST] = 1'b1;
+        token_in[TOKEN_LENGTH] = !(slice_end && last_slice_q);
+        state_next = '0;
+        state_next[HUNT] = 1'b1;
+      end else if (slice_end) begin
+        token_push = 1'b1;
+        token_in[TOKEN_DATA] = 1'b1;
+        token_in[TOKEN_LAST] = last_slice_q;
+        token_in[TOKEN_LENGTH] = last_slice_q;
+        load_j = !last_slice_q;
+        j_next = first_j_q;
+        if (last_slice_q) begin
+          state_next = '0;
+          state_next[DROP] = 1'b1;
+        end
+      end else if (sector_end) begin
+        load_j = 1'b1;
+        j_next = next_j_q;
+      end
+    end
+
+    // Drop beats up to the end of the stripe
+    if (drop_take && main_last_q) begin
+      state_next = '0;
+      state_next[HUNT] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= 5'b00001;
+    end else begin
+      state_q <= state_next;
+    end
+  end
+
+  // Capture the header and the context
+  always_ff @(posedge clk) begin
+    if (ctx_capture) begin
+      ctx_q.tag <= main_data_q[63:32];
+      ctx_q.slices <= main_data_q[31:16];
+      ctx_q.rows <= main_data_q[11:8];
+      ctx_q.drives <= main_data_q[4:0];
+      ctx_q.locals <= locals;
+      ctx_q.globals <= (globals > 4'd10) ? 4'd10 : globals;
+      ctx_q.local_base <= local_base;
+      ctx_q.global_base <= global_base;
+      ctx_q.erasures <= '0;
+      ctx_q.flags <= '0;
+      header_truncated_q <= main_last_q;
+      header_last_q <= 1'b0;
+      header_beat_q <= 2'd1;
+    end
+    if (header_take) begin
+      case (header_beat_q)
+        2'd1: ctx_q.erased[63:0] <= main_data_q;
+        2'd2: ctx_q.erased[127:64] <= main_data_q;
+        default: ctx_q.erased[191:128] <= main_data_q;
+      endcase
+      header_beat_q <= header_beat_q + 2'd1;
+      header_truncated_q <= main_last_q && (header_beat_q != 2'd3);
+      header_last_q <= main_last_q && (header_beat_q == 2'd3);
+    end
+    if (state_q[HEADER] || state_q[CHECK]) begin
+      sectors_full_q <= 9'(ctx_q.drives) * 9'(ctx_q.rows);
+      ctx_q.sectors <= 8'(9'(ctx_q.drives) * 9'(ctx_q.rows));
+    end
+    if (beat_count_valid_q) begin
+      ctx_q.erasures <= ctx_q.erasures + 8'(beat_count_q);
+    end
+    // A header cut short is not checked and rebuilds nothing
+    if (decide) begin
+      if (header_truncated_q) begin
+        ctx_q.erasures <= '0;
+        ctx_q.erased <= '0;
+        ctx_q.flags <= '0;
+      end else begin
+        ctx_q.flags <= flags_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_valid_q <= 1'b0;
+    end else if (decide) begin
+      ctx_valid_q <= 1'b1;
+    end else if (ctx_ready) begin
+      ctx_valid_q <= 1'b0;
+    end
+  end
+
+  assign ctx_valid = ctx_valid_q;
+  assign ctx = ctx_q;
+
+  // Count erasures per map beat in two stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid_q <= 1'b0;
+      beat_count_valid_q <= 1'b0;
+    end else begin
+      group_valid_q <= header_take;
+      beat_count_valid_q <= group_valid_q;
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_count_q[g] <= popcount8(main_data_q[8*g +: 8]);
+    end
+    beat_count_q <= 7'(group_count_q[0]) + 7'(group_count_q[1]) + 7'(group_count_q[2]) + 7'(group_count_q[3])
+                  + 7'(group_count_q[4]) + 7'(group_count_q[5]) + 7'(group_count_q[6]) + 7'(group_count_q[7]);
+  end
+
+  // Find erasure bits at or above N, byte by byte
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 24; b++) begin
+      logic [7:0] above;
+      for (int i = 0; i < 8; i++) begin
+        above[i] = (9'(8*b + i) >= sectors_full_q);
+      end
+      byte_over_q[b] <= |(ctx_q.erased[8*b +: 8] & above);
+    end
+    map_flag_q <= |byte_over_q;
+  end
+
+  // Decode the window position, from sector 0 while the header is checked
+  assign walk_start = state_q[CHECK];
+  assign walk_base = walk_start ? 5'd0 : j_q[7:3];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 24; b++) begin
+      select_q[b] <= (walk_base == 5'(b));
+    end
+    for (int i = 0; i < 8; i++) begin
+      mask_q[i] <= !walk_start && (3'(i) <= j_q[2:0]);
+    end
+    select_base_q <= walk_base;
+  end
+
+  // Look for the next surviving sector in a 24-sector window
+  assign erased_padded = {16'hFFFF, ctx_q.erased};
+
+  always_comb begin
+    walk_window = '0;
+    for (int b = 0; b < 24; b++) begin
+      walk_window = walk_window | (erased_padded[8*b +: 24] & {24{select_q[b]}});
+    end
+    walk_window[7:0] = walk_window[7:0] | mask_q;
+  end
+
+  always_comb begin
+    zero_found = 1'b0;
+    zero_offset = '0;
+    for (int i = 23; i >= 0; i--) begin
+      if (!window_q[i]) begin
+        zero_found = 1'b1;
+        zero_offset = 5'(i);
+      end
+    end
+  end
+
+  assign next_index = {1'b0, offset_base_q, 3'b000} + 9'(offset_q);
+
+  always_ff @(posedge clk) begin
+    window_q <= walk_window;
+    window_base_q <= select_base_q;
+    offset_q <= zero_offset;
+    found_q <= zero_found;
+    offset_base_q <= window_base_q;
+    next_j_q <= next_index[7:0];
+    next_none_q <= !found_q || (next_index >= {1'b0, ctx_q.sectors});
+  end
+
+  // Count the walk's pipeline stages after each change of its input
+  assign walk_restart = (j_q != walk_j_q) || (walk_start != walk_start_q);
+  assign next_ready = (walk_age_q == 2'd3) && !walk_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_j_q <= '0;
+      walk_start_q <= 1'b0;
+    end else begin
+      walk_j_q <= j_q;
+      walk_start_q <= walk_start;
+    end
+    if (rst) begin
+      walk_age_q <= '0;
+    end else if (walk_restart) begin
+      walk_age_q <= '0;
+    end else if (walk_age_q != 2'd3) begin
+      walk_age_q <= walk_age_q + 2'd1;
+    end
+  end
+
+  // Place the words of each surviving sector
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_half_q <= 1'b0;
+    end else if (slice_done) begin
+      write_half_q <= !write_half_q;
+    end
+    if (rst) begin
+      j_q <= '0;
+      w_q <= '0;
+    end else if (load_j) begin
+      j_q <= j_next;
+      w_q <= '0;
+    end else if (data_take) begin
+      w_q <= w_q + 3'd1;
+    end
+    if (decide) begin
+      first_j_q <= next_j_q;
+      slices_left_q <= ctx_q.slices;
+      last_slice_q <= (ctx_q.slices == 16'd1);
+    end else if (slice_done) begin
+      slices_left_q <= slices_less_q;
+      last_slice_q <= (slices_less_q == 16'd1);
+    end
+    // Count down ahead, slices are at least eight beats apart
+    slices_less_q <= slices_left_q - 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_wr_en_q <= 1'b0;
+    end else begin
+      buf_wr_en_q <= data_take;
+    end
+    if (state_q[DATA]) begin
+      buf_wr_half_q <= write_half_q;
+      buf_wr_addr_q <= {j_q, w_q};
+      buf_wr_data_q <= main_data_q;
+    end
+  end
+
+  assign buf_wr_en = buf_wr_en_q;
+  assign buf_wr_half = buf_wr_half_q;
+  assign buf_wr_addr = buf_wr_addr_q;
+  assign buf_wr_data = buf_wr_data_q;
+
+  // Stage each token for a cycle before it joins the queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_push_q <= 1'b0;
+    end else begin
+      token_push_q <= token_push;
+    end
+    token_in_q <= token_in;
+  end
+
+  // Queue the slice tokens, head in entry 0, with room kept for a staged token
+  assign token_pop = entry_valid_q[0] && token_ready;
+  assign token_space = !entry_valid_q[TOKEN_DEPTH-2];
+
+  always_comb begin
+    for (int i = 0; i < TOKEN_DEPTH; i++) begin
+      if (token_pop) begin
+        shifted_valid[i] = (i < TOKEN_DEPTH - 1) ? entry_valid_q[(i + 1) % TOKEN_DEPTH] : 1'b0;
+        shifted_token[i] = entry_token_q[(i + 1) % TOKEN_DEPTH];
+      end else begin
+        shifted_valid[i] = entry_valid_q[i];
+        shifted_token[i] = entry_token_q[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TOKEN_DEPTH; i++) begin
+      logic free_slot;
+      free_slot = !shifted_valid[i] && ((i == 0) || shifted_valid[(i + TOKEN_DEPTH - 1) % TOKEN_DEPTH]);
+      if (rst) begin
+        entry_valid_q[i] <= 1'b0;
+      end else begin
+        entry_valid_q[i] <= shifted_valid[i] || (token_push_q && free_slot);
+      end
+      entry_token_q[i] <= (token_push_q && free_slot) ? token_in_q : shifted_token[i];
+    end
+  end
+
+  // Block a half from its data token until one cycle after the token leaves
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocked_half_q <= '0;
+      popped_half_q <= '0;
+    end else begin
+      popped_half_q <= '0;
+      if (token_pop && entry_token_q[0][TOKEN_DATA]) begin
+        popped_half_q[entry_token_q[0][TOKEN_HALF]] <= 1'b1;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (token_push_q && token_in_q[TOKEN_DATA] && (token_in_q[TOKEN_HALF] == h[0])) begin
+          blocked_half_q[h] <= 1'b1;
+        end else if (popped_half_q[h]) begin
+          blocked_half_q[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign token_valid = entry_valid_q[0];
+  assign token = entry_token_q[0];
+
+  // Stretch each discard over two cycles for the control clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_pulse_q <= 1'b0;
+      discard_event_q <= 1'b0;
+    end else begin
+      discard_pulse_q <= discard_now;
+      discard_event_q <= discard_now || discard_pulse_q;
+    end
+  end
+
+  assign discard_event = discard_event_q;
+
+endmodule
