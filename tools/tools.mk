@@ -1,0 +1,23 @@
+# Synthesis and layout tools
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := /usr/local/bin/laypnr
+OPEN_TOOL := openroad
+
+# Synthesis, with its settings passed in the environment
+SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=constraints/func.sdc \
+	SYNTH_UNITS="$(UNIT_MODULES)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FILES="$(RTL_FILES)" \
+	$(SYNTHESIS_TOOL) tools/synth.tcl
+
+# A layout script on the stage databases
+LAYOUT = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
+
+# Pictures and checks on a DEF, in the open tool
+OPEN_LAYOUT = QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -no_splash -threads $(THREADS) -exit
+
+# The stock flow with the layout tool in place of OpenROAD
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
