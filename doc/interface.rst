@@ -333,7 +333,8 @@ Throughput
 ----------
 
 With neither stream stalled, one stripe word is read every cycle. A slice of
-an N-sector stripe takes 8N core cycles, so 1,536 cycles at N = 192. Between
+an N-sector stripe takes 8 x max(N, 2e) core cycles, so 1,536 cycles at
+N = 192. Between
 two stripes A and B, the reconstruction array needs about e_A + 16 cycles to
 finish stripe A and load the inverse of stripe B, so the first word pass of B
 waits when N_B is smaller than that. From N = 64 upwards back-to-back stripes

@@ -309,7 +309,7 @@ before it reaches the accumulators.
 After the step at j = 0 each syndrome slice copies its accumulators into its
 hold register, and its next pass starts in the following cycle. No cycle is
 lost between passes, slices or stripes, so a slice of an N-sector stripe
-takes 8N cycles (1,536 at N = 192). With ``LANES`` = 2 it takes 16N.
+takes 8N cycles (1,536 at N = 192) when N >= 2e. Only ``LANES`` = 4 is built.
 
 During the next pass the syndrome bus carries S_0 to S_(e-1), one check a
 cycle. Reconstruction slice k adds R^-1[k][c] · S_c into its accumulator in
@@ -323,7 +323,10 @@ Stripe boundaries
 
 The result register frees each multiply-accumulate as soon as its sum is
 copied. Slice k's result is read k cycles after the copy and overwritten N
-cycles after it, and k < e < N, so no condition remains inside a stripe.
+cycles after it, and k < e < N. The sequencer still spaces the passes of a
+stripe by max(N, 2e) cycles, which keeps the syndrome dump and the result
+readout of one pass apart from the next with margin. This costs cycles only
+in stripes with N < 2e, which are at most 19 sectors long.
 
 Across stripes one condition remains. Row k of R^-1 is held once in each
 reconstruction slice, so the inverse of stripe B can be loaded only after the
@@ -353,9 +356,9 @@ stalls the passes, not the results.
    * - Case
      - Cycles
    * - any slice at N >= 64, streams not stalled
-     - 8N (1,536 at N = 192), or 16N with ``LANES`` = 2
+     - 8N (1,536 at N = 192)
    * - second and later slices of a stripe, any N
-     - 8N
+     - 8 max(N, 2e)
    * - first slice of stripe B after stripe A
      - 8 N_B, plus at most max(0, e_A + 16 - N_B) for the inverse load
    * - one-slice stripes back to back, N < 64
