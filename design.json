@@ -49,6 +49,7 @@
   "bench": {
     "top": "lrc_tb",
     "files": [
+      "tb/lrc_tb_pkg.sv",
       "tb/lrc_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=flags",
+      "+test=review",
+      "+test=config",
+      "+test=framing",
+      "+test=resets",
+      "+test=axil",
+      "+test=vectors"
     ]
   },
   "spec": "doc/spec.rst",

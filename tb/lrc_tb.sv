@@ -1,0 +1,1870 @@
+// Ilminster-LRC top-level testbench
+
+module lrc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lrc_tb_pkg::*;
+
+  // Register offsets
+  localparam logic [7:0] CAPABILITY = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h04;
+  localparam logic [7:0] CHECKS = 8'h08;
+  localparam logic [7:0] IRQ_ENABLE = 8'h0C;
+  localparam logic [7:0] IRQ_STATUS = 8'h10;
+  localparam logic [7:0] STRIPES = 8'h14;
+  localparam logic [7:0] LAST_STATUS = 8'h18;
+  localparam logic [7:0] LAST_TAG = 8'h1C;
+  localparam logic [7:0] LOCAL_BASE0 = 8'h20;
+  localparam logic [7:0] GLOBAL_BASE0 = 8'h40;
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h0818_0A04;
+
+  localparam int RESET_CYCLES = 4;
+  localparam int WATCHDOG_CYCLES = 8000;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.690;
+  longint max_cycles = 400000;
+
+  // Clocks, from one process so that the rising edges stay aligned
+  logic core_clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      core_clk = 1'b1;
+      ctrl_clk = ~ctrl_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Ports
+  logic core_rst_n = 1'b0;
+  logic ctrl_rst_n = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tuser = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  ilminster_lrc dut (
+    .core_clk(core_clk),
+    .ctrl_clk(ctrl_clk),
+    .core_rst_n(core_rst_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Requests to the AXI4-Lite master, which runs in one process of its own
+  typedef struct packed {
+    int kind;
+    logic [7:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0] strobe;
+    logic [7:0] read_address;
+    int order;
+    int gap;
+  } axil_request_t;
+
+  localparam int ACCESS_WRITE = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_BOTH = 2;
+  localparam int ACCESS_CHECK = 3;
+
+  axil_request_t axil_requests[$];
+  int axil_issued = 0;
+  int axil_completed = 0;
+  logic [31:0] axil_read_value;
+  bit axil_done_ok;
+
+  // ---------------------------------------------------------------------------
+  // Failure reporting
+
+  int errors = 0;
+  int error_limit = 8;
+  bit finishing = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= error_limit && !finishing) begin
+      finishing = 1'b1;
+      $display("BENCH FAIL: test %s stopped after %0d errors", test_name, errors);
+      $fatal(1, "bench failed");
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets: pin drivers and a model of the two-stage pin pipeline
+
+  longint core_pin_at = -1;
+  int core_pin_length = 0;
+  int core_pin_left = 0;
+  longint core_pin_released = -1;
+  bit core_stage1 = 1'b0;
+  bit core_stage2 = 1'b0;
+  bit core_reset_at_edge = 1'b0;
+
+  longint ctrl_pin_at = -1;
+  int ctrl_pin_length = 0;
+  int ctrl_pin_left = 0;
+  longint ctrl_pin_released = -1;
+  bit ctrl_stage1 = 1'b0;
+  bit ctrl_stage2 = 1'b0;
+  bit ctrl_reset_at_edge = 1'b0;
+  longint ctrl_reset_last = -1000;
+
+  // ---------------------------------------------------------------------------
+  // Stream drivers
+
+  beat_t s_queue[$];
+  beat_t s_current;
+  bit s_presented = 1'b0;
+  bit s_taken = 1'b0;
+  int s_gap_percent = 0;
+  bit s_hold = 1'b0;
+  int m_ready_percent = 100;
+  int m_ready_force = -1;
+  longint m_ready_at = -1;
+  int m_ready_at_value = 1;
+  random_source traffic;
+  random_source handshake;
+  random_source pick;
+
+  always @(posedge core_clk) begin
+    // Pin pipeline, as the block sees its own reset
+    core_reset_at_edge = core_stage2;
+    core_stage2 = core_stage1;
+    core_stage1 = !core_rst_n;
+
+    // Core reset pin
+    if (cycle == core_pin_at) begin
+      core_rst_n <= 1'b0;
+      core_pin_left = core_pin_length;
+      core_pin_released = -1;
+    end else if (core_pin_left > 0) begin
+      core_pin_left--;
+      if (core_pin_left == 0) begin
+        core_rst_n <= 1'b1;
+        core_pin_released = cycle;
+      end
+    end
+
+    // Stream in
+    if (s_taken) s_presented = 1'b0;
+    s_taken = 1'b0;
+    if (!s_presented && s_queue.size() > 0 && !s_hold) begin
+      if (s_gap_percent == 0 || !traffic.chance(s_gap_percent)) begin
+        s_current = s_queue.pop_front();
+        s_presented = 1'b1;
+      end
+    end
+    s_axis_tvalid <= s_presented;
+    s_axis_tdata <= s_current.data;
+    s_axis_tuser <= s_current.user;
+    s_axis_tlast <= s_current.last;
+
+    // Stream out
+    if (cycle == m_ready_at) m_ready_force = m_ready_at_value;
+    if (m_ready_force >= 0) m_axis_tready <= m_ready_force[0];
+    else m_axis_tready <= (m_ready_percent >= 100) || traffic.chance(m_ready_percent);
+  end
+
+  always @(posedge ctrl_clk) begin
+    ctrl_reset_at_edge = ctrl_stage2;
+    ctrl_stage2 = ctrl_stage1;
+    ctrl_stage1 = !ctrl_rst_n;
+    if (ctrl_reset_at_edge) ctrl_reset_last = cycle;
+
+    if (cycle == ctrl_pin_at) begin
+      ctrl_rst_n <= 1'b0;
+      ctrl_pin_left = ctrl_pin_length;
+      ctrl_pin_released = -1;
+    end else if (ctrl_pin_left > 0) begin
+      ctrl_pin_left--;
+      if (ctrl_pin_left == 0) begin
+        ctrl_rst_n <= 1'b1;
+        ctrl_pin_released = cycle;
+      end
+    end
+
+    // Registers return to zero
+    if (ctrl_reset_at_edge) ctrl_registers_reset();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register model
+
+  logic [31:0] shadow[64];
+  bit shadow_loose[64];
+  longint config_low_since = 0;
+  bit settings_write_open = 1'b0;
+  longint settings_write_done = -1000;
+
+  logic [15:0] stripes_count = '0;
+  logic [15:0] flagged_count = '0;
+  logic [31:0] last_status = '0;
+  logic [31:0] last_tag = '0;
+  longint last_status_cycle = -1000;
+
+  logic [2:0] irq_expected = '0;
+  logic [2:0] irq_doubt = '0;
+  typedef struct packed {
+    longint at;
+    logic [2:0] bits;
+  } irq_event_t;
+  irq_event_t irq_pending[$];
+  longint irq_last_event[3] = '{-1000, -1000, -1000};
+  typedef struct packed {
+    longint first;
+    longint last;
+    logic [2:0] bits;
+  } irq_clear_t;
+  irq_clear_t irq_clears[$];
+  bit irq_write_open = 1'b0;
+  longint irq_settle = 0;
+
+  function automatic logic [31:0] field_mask(int index);
+    case (index)
+      1: return 32'h0000_0001;
+      2: return 32'h0000_0F03;
+      3: return 32'h0000_0007;
+      4: return 32'h0000_0007;
+      8, 9, 10: return 32'h0000_FFFF;
+      default: return (index >= 16 && index <= 25) ? 32'h0000_FFFF : 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic bit writable(int index);
+    return index == 1 || index == 2 || index == 3 || (index >= 8 && index <= 10) || (index >= 16 && index <= 25);
+  endfunction
+
+  function automatic void ctrl_registers_reset();
+    foreach (shadow[i]) begin
+      shadow[i] = '0;
+      shadow_loose[i] = 1'b0;
+    end
+    if (config_low_since < 0) config_low_since = cycle;
+    irq_expected = '0;
+    irq_doubt = '0;
+  endfunction
+
+  function automatic settings_t current_settings();
+    settings_t settings;
+    settings.locals = shadow[2][1:0];
+    settings.globals = shadow[2][11:8];
+    for (int l = 0; l < 3; l++) settings.local_base[l] = shadow[8 + l][15:0];
+    for (int g = 0; g < 10; g++) settings.global_base[g] = shadow[16 + g][15:0];
+    return settings;
+  endfunction
+
+  function automatic void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, longint first, longint last);
+    int index;
+    logic [31:0] bytes;
+    index = address[7:2];
+    for (int b = 0; b < 4; b++) bytes[8 * b +: 8] = {8{strobe[b]}};
+    if (index == 4) begin
+      irq_write_clear(data[2:0] & bytes[2:0], first, last);
+    end else if (writable(index)) begin
+      shadow[index] = (shadow[index] & ~bytes) | (data & bytes & field_mask(index));
+      if ((data & bytes & ~field_mask(index)) != 0) shadow_loose[index] = 1'b1;
+    end
+    if (index == 1 && bytes[0]) begin
+      if (!data[0] && config_low_since < 0) config_low_since = last;
+      if (data[0]) config_low_since = -1;
+    end
+  endfunction
+
+  // Expected read value and the bits of it that the specification fixes
+  function automatic void expected_register(input logic [7:0] address, output logic [31:0] value, output logic [31:0] mask);
+    int index;
+    index = address[7:2];
+    value = '0;
+    mask = '1;
+    case (index)
+      0: value = CAPABILITY_VALUE;
+      4: begin
+        value = {29'd0, irq_expected};
+        mask = {29'h1FFF_FFFF, ~irq_doubt};
+      end
+      5: value = {flagged_count, stripes_count};
+      6: value = last_status;
+      7: value = last_tag;
+      default: begin
+        if (writable(index)) begin
+          value = shadow[index];
+          if (shadow_loose[index]) mask = field_mask(index);
+        end
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Interrupt model. An event sets its bit within two control cycles, so each
+  // event is settled ten core cycles later against resets and clears.
+
+  function automatic void irq_event(logic [2:0] bits, longint at);
+    irq_pending.push_back('{at, bits});
+    for (int b = 0; b < 3; b++) if (bits[b]) irq_last_event[b] = at;
+  endfunction
+
+  function automatic void irq_write_clear(logic [2:0] bits, longint first, longint last);
+    irq_expected = irq_expected & ~bits;
+    irq_doubt = irq_doubt & ~bits;
+    for (int b = 0; b < 3; b++) begin
+      if (bits[b] && irq_last_event[b] + 10 <= cycle && irq_last_event[b] + 4 >= first) irq_doubt[b] = 1'b1;
+    end
+    irq_clears.push_back('{first, last, bits});
+    while (irq_clears.size() > 8) void'(irq_clears.pop_front());
+  endfunction
+
+  function automatic void irq_settle_events();
+    irq_event_t item;
+    logic [2:0] setting;
+    while (irq_pending.size() > 0 && irq_pending[0].at + 10 <= cycle) begin
+      item = irq_pending.pop_front();
+      if (ctrl_reset_last >= item.at - 1 && ctrl_reset_last <= item.at + 5) begin
+        irq_doubt = irq_doubt | item.bits;
+      end else if (ctrl_reset_last < item.at - 1) begin
+        setting = item.bits;
+        foreach (irq_clears[c]) begin
+          if ((irq_clears[c].bits & setting) != 0) begin
+            if (item.at + 4 < irq_clears[c].first) begin
+              setting = setting & ~irq_clears[c].bits;
+            end else if (item.at + 1 <= irq_clears[c].last) begin
+              irq_doubt = irq_doubt | (irq_clears[c].bits & setting);
+              setting = setting & ~irq_clears[c].bits;
+            end
+          end
+        end
+        irq_expected = irq_expected | setting;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream monitor and scoreboard
+
+  stream_model model;
+  bit core_started = 1'b0;
+  bit core_flushed = 1'b0;
+  longint last_progress = 0;
+  bit watchdog_pause = 1'b0;
+  int beats_in = 0;
+  int beats_out = 0;
+  int discarded_beats = 0;
+  longint slice_start_cycle[$];
+  int slice_start_stripe[$];
+  int slice_start_index[$];
+  longint slice_input_done[longint];
+  longint stripe_header_cycle[int];
+  logic [31:0] stripe_tag[int];
+  bit capture_output = 1'b0;
+  beat_t captured[$];
+
+  function automatic string beat_text(expect_t entry);
+    if (entry.user) return $sformatf("stripe %0d (tag %h) status beat", entry.stripe, stripe_tag[int'(entry.stripe)]);
+    return $sformatf("stripe %0d (tag %h) slice %0d sector %0d word %0d", entry.stripe, stripe_tag[int'(entry.stripe)],
+                     entry.slice, entry.sector, entry.word);
+  endfunction
+
+  function automatic void output_beat(beat_t beat);
+    expect_t entry;
+    beats_out++;
+    if (capture_output) captured.push_back(beat);
+    if (model.expected.size() == 0) begin
+      fail($sformatf("m_axis beat with none expected: data %h tuser %b tlast %b", beat.data, beat.user, beat.last));
+      return;
+    end
+    entry = model.expected.pop_front();
+    if (((beat.data ^ entry.data) & entry.mask) != 0 || beat.user !== entry.user || beat.last !== entry.last) begin
+      fail($sformatf("m_axis mismatch at %s: got data %h tuser %b tlast %b, expected data %h (mask %h) tuser %b tlast %b",
+                     beat_text(entry), beat.data, beat.user, beat.last, entry.data, entry.mask, entry.user, entry.last));
+    end
+    if (entry.slice_start) begin
+      slice_start_cycle.push_back(cycle + 1);
+      slice_start_stripe.push_back(int'(entry.stripe));
+      slice_start_index.push_back(int'(entry.slice));
+    end
+    if (entry.user) model.open_stripes--;
+    if (beat.user) begin
+      stripes_count++;
+      if (beat.data[7:0] != 0) flagged_count++;
+      last_status = beat.data[31:0];
+      last_tag = beat.data[63:32];
+      last_status_cycle = cycle + 1;
+      // The reset edge itself may or may not catch the event
+      if (core_stage2) irq_doubt = irq_doubt | 3'b011;
+      else irq_event({1'b0, beat.data[7:0] != 0, 1'b1}, cycle + 1);
+    end
+  endfunction
+
+  function automatic void input_beat(beat_t beat);
+    bit discarded;
+    beats_in++;
+    if (model.waiting() && beat.user) begin
+      if (config_low_since >= 0 && cycle + 1 > config_low_since + 4) begin
+        fail($sformatf("header beat %h accepted while CONFIG_VALID was 0", beat.data));
+      end
+      if (config_low_since < 0 && (settings_write_open || cycle + 1 <= settings_write_done + 4)) begin
+        fail("testbench: a header was accepted while base or check registers were being written");
+      end
+      stripe_header_cycle[model.stripes] = cycle + 1;
+      stripe_tag[model.stripes] = beat.data[63:32];
+    end
+    discarded = model.accept(beat, current_settings());
+    if (discarded) begin
+      discarded_beats++;
+      irq_event(3'b100, cycle + 1);
+    end
+    if (model.slice_done) begin
+      slice_input_done[longint'(model.slice_done_stripe) * 65536 + model.slice_done_index] = cycle + 1;
+      model.slice_done = 1'b0;
+    end
+  endfunction
+
+  function automatic bit work_pending();
+    return s_queue.size() > 0 || s_presented || model.expected.size() > 0 || model.open_stripes > 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    beat_t beat;
+    bit output_taken;
+    bit input_taken;
+
+    // Outputs held low while the core logic is in reset
+    if (core_reset_at_edge) begin
+      core_started = 1'b1;
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready is not low while the core logic is in reset");
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is not low while the core logic is in reset");
+      if (!core_flushed) begin
+        model.reset();
+        stripes_count = '0;
+        flagged_count = '0;
+        last_status = '0;
+        last_tag = '0;
+        core_flushed = 1'b1;
+      end
+    end else begin
+      core_flushed = 1'b0;
+    end
+    if (core_started && !core_reset_at_edge) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid})) fail("s_axis_tready or m_axis_tvalid is unknown");
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) fail("m_axis beat is unknown");
+    end
+    if (core_started && scan_out !== 16'h0000) fail($sformatf("scan_out is %h with scan_en low", scan_out));
+
+    // Transfers at the coming edge
+    output_taken = core_started && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+    input_taken = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    if (output_taken) begin
+      beat.data = m_axis_tdata;
+      beat.user = m_axis_tuser;
+      beat.last = m_axis_tlast;
+      output_beat(beat);
+      last_progress = cycle;
+    end
+    if (input_taken) begin
+      beat.data = s_axis_tdata;
+      beat.user = s_axis_tuser;
+      beat.last = s_axis_tlast;
+      // The logic drops a beat taken at the edge at which its reset starts
+      if (!core_stage2) input_beat(beat);
+      last_progress = cycle;
+    end
+    s_taken = input_taken;
+
+    irq_settle_events();
+
+    // Watchdog
+    if (!work_pending() || watchdog_pause) last_progress = cycle;
+    if (cycle - last_progress > WATCHDOG_CYCLES && !finishing) begin
+      finishing = 1'b1;
+      $display("ERROR cycle %0d: no progress for %0d cycles: %0d beats queued, %0d beats expected, %0d stripes open",
+               cycle, WATCHDOG_CYCLES, s_queue.size(), model.expected.size(), model.open_stripes);
+      $display("BENCH FAIL: test %s hung", test_name);
+      $fatal(1, "bench hung");
+    end
+    if (cycle > max_cycles && !finishing) begin
+      finishing = 1'b1;
+      $display("ERROR cycle %0d: %0d beats queued, %0d beats expected, %0d stripes open, %0d register accesses waiting, s_axis_tready %b",
+               cycle, s_queue.size(), model.expected.size(), model.open_stripes, axil_issued - axil_completed, s_axis_tready);
+      $display("BENCH FAIL: test %s ran past %0d cycles", test_name, max_cycles);
+      $fatal(1, "bench ran too long");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control-domain monitor, at the core falling edge before each control rising edge
+
+  bit ctrl_started = 1'b0;
+  bit axil_write_open = 1'b0;
+  bit axil_read_open = 1'b0;
+  bit irq_check = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (ctrl_clk === 1'b0) begin
+      if (ctrl_reset_at_edge) begin
+        ctrl_started = 1'b1;
+        if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b00000) begin
+          fail($sformatf("AXI4-Lite ready or valid output high while the control logic is in reset (aw %b w %b ar %b b %b r %b)",
+                         s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+        end
+      end else if (ctrl_started) begin
+        if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq})) begin
+          fail("an AXI4-Lite handshake output or irq is unknown");
+        end
+        if (s_axil_bvalid === 1'b1 && !axil_write_open) fail("s_axil_bvalid with no write outstanding");
+        if (s_axil_rvalid === 1'b1 && !axil_read_open) fail("s_axil_rvalid with no read outstanding");
+        if (irq_check && !irq_write_open && cycle > irq_settle && cycle > ctrl_reset_last + 8 && irq_pending.size() == 0 &&
+            (irq_doubt & shadow[3][2:0]) == 0) begin
+          if (irq !== |(irq_expected & shadow[3][2:0])) begin
+            fail($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, irq_expected, shadow[3][2:0]));
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  longint axil_aw_cycle;
+  longint axil_w_cycle;
+  longint axil_ar_cycle;
+  longint axil_b_cycle;
+  longint axil_r_cycle;
+  int axil_ready_percent = 100;
+
+  task automatic ctrl_point();
+    do @(negedge core_clk); while (ctrl_clk !== 1'b0);
+  endtask
+
+  // order 0 presents address and data together, 1 the address first, 2 the data first
+  task automatic axil_transfer(input bit do_write, input bit do_read, input logic [7:0] write_address,
+                               input logic [31:0] write_data, input logic [3:0] strobe, input logic [7:0] read_address,
+                               input int order, input int gap, output logic [31:0] read_data, output bit completed);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    bit aw_on;
+    bit w_on;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    bit b_taken;
+    bit r_taken;
+    int wait_left;
+    int limit;
+    bit settings;
+    bit ready_draw;
+
+    completed = 1'b0;
+    read_data = '0;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    aw_on = 1'b0;
+    w_on = 1'b0;
+    wait_left = gap;
+    limit = 0;
+    settings = do_write && (write_address[7:2] == 2 || (write_address[7:2] >= 8 && write_address[7:2] <= 10) ||
+                            (write_address[7:2] >= 16 && write_address[7:2] <= 25));
+    if (settings) settings_write_open = 1'b1;
+    if (do_write && (write_address[7:2] == 3 || write_address[7:2] == 4)) irq_write_open = 1'b1;
+    if (do_write && write_address[7:2] == 1 && strobe[0] && write_data[0]) config_low_since = -1;
+    axil_write_open = do_write;
+    axil_read_open = do_read;
+    axil_aw_cycle = -1;
+    axil_w_cycle = -1;
+    axil_ar_cycle = -1;
+
+    @(posedge ctrl_clk);
+    if (do_write && order != 2) begin
+      s_axil_awaddr <= write_address;
+      s_axil_awvalid <= 1'b1;
+      aw_on = 1'b1;
+    end
+    if (do_write && order != 1) begin
+      s_axil_wdata <= write_data;
+      s_axil_wstrb <= strobe;
+      s_axil_wvalid <= 1'b1;
+      w_on = 1'b1;
+    end
+    if (do_read) begin
+      s_axil_araddr <= read_address;
+      s_axil_arvalid <= 1'b1;
+    end
+    ready_draw = handshake.chance(axil_ready_percent);
+    s_axil_bready <= axil_ready_percent >= 100 || ready_draw;
+    ready_draw = handshake.chance(axil_ready_percent);
+    s_axil_rready <= axil_ready_percent >= 100 || ready_draw;
+
+    while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
+      ctrl_point();
+
+      // A control reset drops the transfer
+      if (ctrl_rst_n !== 1'b1 || ctrl_stage1 || ctrl_stage2) begin
+        @(posedge ctrl_clk);
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_arvalid <= 1'b0;
+        s_axil_bready <= 1'b0;
+        s_axil_rready <= 1'b0;
+        axil_write_open = 1'b0;
+        axil_read_open = 1'b0;
+        settings_write_open = 1'b0;
+        irq_write_open = 1'b0;
+        return;
+      end
+
+      aw_taken = s_axil_awvalid && s_axil_awready === 1'b1;
+      w_taken = s_axil_wvalid && s_axil_wready === 1'b1;
+      ar_taken = s_axil_arvalid && s_axil_arready === 1'b1;
+      b_taken = s_axil_bready && s_axil_bvalid === 1'b1;
+      r_taken = s_axil_rready && s_axil_rvalid === 1'b1;
+      if (aw_taken) begin
+        aw_done = 1'b1;
+        axil_aw_cycle = cycle + 1;
+      end
+      if (w_taken) begin
+        w_done = 1'b1;
+        axil_w_cycle = cycle + 1;
+      end
+      if (ar_taken) begin
+        ar_done = 1'b1;
+        axil_ar_cycle = cycle + 1;
+      end
+      if (b_taken) begin
+        if (!(aw_done && w_done) || axil_aw_cycle > cycle || axil_w_cycle > cycle) begin
+          fail("write response before its address and data were taken");
+        end
+        if (s_axil_bresp !== 2'b00) fail($sformatf("s_axil_bresp is %b", s_axil_bresp));
+        b_done = 1'b1;
+        axil_b_cycle = cycle + 1;
+        apply_write(write_address, write_data, strobe, axil_aw_cycle > axil_w_cycle ? axil_aw_cycle : axil_w_cycle, cycle + 1);
+        if (settings) begin
+          settings_write_open = 1'b0;
+          settings_write_done = cycle + 1;
+        end
+        if (irq_write_open) begin
+          irq_write_open = 1'b0;
+          irq_settle = cycle + 8;
+        end
+      end
+      if (r_taken) begin
+        if (!ar_done || axil_ar_cycle > cycle) fail("read data before its address was taken");
+        if (s_axil_rresp !== 2'b00) fail($sformatf("s_axil_rresp is %b", s_axil_rresp));
+        read_data = s_axil_rdata;
+        r_done = 1'b1;
+        axil_r_cycle = cycle + 1;
+      end
+
+      limit++;
+      if (limit > 2000 && !finishing) begin
+        finishing = 1'b1;
+        $display("ERROR cycle %0d: AXI4-Lite access to %h/%h got no response", cycle, write_address, read_address);
+        $display("BENCH FAIL: test %s hung on AXI4-Lite", test_name);
+        $fatal(1, "bench hung");
+      end
+
+      @(posedge ctrl_clk);
+      if (b_taken) axil_write_open = 1'b0;
+      if (r_taken) axil_read_open = 1'b0;
+      if (aw_taken) s_axil_awvalid <= 1'b0;
+      if (w_taken) s_axil_wvalid <= 1'b0;
+      if (ar_taken) s_axil_arvalid <= 1'b0;
+      if (do_write && (aw_on != w_on)) begin
+        if (wait_left > 0) begin
+          wait_left--;
+        end else if (!aw_on) begin
+          s_axil_awaddr <= write_address;
+          s_axil_awvalid <= 1'b1;
+          aw_on = 1'b1;
+        end else begin
+          s_axil_wdata <= write_data;
+          s_axil_wstrb <= strobe;
+          s_axil_wvalid <= 1'b1;
+          w_on = 1'b1;
+        end
+      end
+      ready_draw = handshake.chance(axil_ready_percent);
+      s_axil_bready <= !b_done && !b_taken && (axil_ready_percent >= 100 || ready_draw);
+      ready_draw = handshake.chance(axil_ready_percent);
+      s_axil_rready <= !r_done && !r_taken && (axil_ready_percent >= 100 || ready_draw);
+    end
+    completed = 1'b1;
+  endtask
+
+  initial begin : axil_master
+    axil_request_t request;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit completed;
+    forever begin
+      wait (axil_issued > axil_completed);
+      request = axil_requests[0];
+      if (request.kind == ACCESS_CHECK) wait_quiet();
+      axil_transfer(request.kind != ACCESS_READ && request.kind != ACCESS_CHECK, request.kind != ACCESS_WRITE,
+                    request.write_address, request.write_data, request.strobe, request.read_address, request.order,
+                    request.gap, value, completed);
+      if (request.kind == ACCESS_CHECK && completed) begin
+        expected_register(request.read_address, expected, mask);
+        if (((value ^ expected) & mask) != 0) begin
+          fail($sformatf("register %h reads %h, expected %h (mask %h)", request.read_address, value, expected, mask));
+        end
+      end
+      axil_read_value = value;
+      axil_done_ok = completed;
+      void'(axil_requests.pop_front());
+      axil_completed++;
+    end
+  end
+
+  // Wait until every interrupt event has settled and the status registers have followed
+  task automatic wait_quiet();
+    do ctrl_point(); while (irq_pending.size() > 0 || cycle < last_status_cycle + 24 || cycle < ctrl_reset_last + 8);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test steps. A class keeps them out of the processes that call them, so that
+  // the simulator compiles each step once.
+
+  logic [63:0] vector_words[65536];
+  beat_t vector_expected[$];
+
+  class scenario;
+    int tag_count = 0;
+
+    task automatic ctrl_point();
+      do @(negedge core_clk); while (ctrl_clk !== 1'b0);
+    endtask
+
+    task automatic wait_quiet();
+      do ctrl_point(); while (irq_pending.size() > 0 || cycle < last_status_cycle + 24 || cycle < ctrl_reset_last + 8);
+    endtask
+
+    task automatic axil_call(input int kind, input logic [7:0] write_address, input logic [31:0] write_data,
+                             input logic [3:0] strobe, input logic [7:0] read_address, input int order, input int gap);
+      int ticket;
+      ticket = axil_issued;
+      axil_issued++;
+      axil_requests.push_back('{kind, write_address, write_data, strobe, read_address, order, gap});
+      wait (axil_completed > ticket);
+    endtask
+
+    task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                              input int order = 0, input int gap = 0);
+      axil_call(ACCESS_WRITE, address, data, strobe, 8'h00, order, gap);
+    endtask
+
+    task automatic axil_read(input logic [7:0] address, output logic [31:0] data);
+      axil_call(ACCESS_READ, 8'h00, 32'h0, 4'h0, address, 0, 0);
+      data = axil_read_value;
+    endtask
+
+    task automatic axil_together(input logic [7:0] write_address, input logic [31:0] write_data, input logic [7:0] read_address,
+                                 input int order, input int gap, output logic [31:0] data);
+      axil_call(ACCESS_BOTH, write_address, write_data, 4'hF, read_address, order, gap);
+      data = axil_read_value;
+    endtask
+
+    task automatic check_register(input logic [7:0] address);
+      axil_call(ACCESS_CHECK, 8'h00, 32'h0, 4'h0, address, 0, 0);
+    endtask
+
+    task automatic check_status_registers();
+      check_register(STRIPES);
+      check_register(LAST_STATUS);
+      check_register(LAST_TAG);
+      check_register(IRQ_STATUS);
+    endtask
+
+    task automatic clear_interrupts();
+      wait_quiet();
+      axil_write(IRQ_STATUS, 32'h7);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Reset tasks
+
+    // Hold the core reset pin low for length cycles from the given edge, and return just before the reset ends
+    task automatic core_reset_at(input longint at, input int length);
+      core_pin_length = length;
+      core_pin_at = at;
+      @(negedge core_clk);
+      while (core_pin_left > 0 || cycle < at) @(negedge core_clk);
+      while (cycle < core_pin_released + 2) @(negedge core_clk);
+    endtask
+
+    task automatic core_reset(input int length = RESET_CYCLES);
+      core_reset_at(cycle + 1, length);
+    endtask
+
+    // The control pin changes only at control edges, which fall on odd core cycles
+    function automatic longint next_ctrl_edge(longint from);
+      return (from % 2 == 1) ? from : from + 1;
+    endfunction
+
+    task automatic ctrl_reset_at(input longint at, input int length);
+      ctrl_pin_length = length;
+      ctrl_pin_at = at;
+      ctrl_point();
+      while (ctrl_pin_left > 0 || cycle < at) ctrl_point();
+      while (cycle < ctrl_pin_released + 4) ctrl_point();
+    endtask
+
+    task automatic ctrl_reset(input int length = RESET_CYCLES);
+      ctrl_reset_at(next_ctrl_edge(cycle + 1), length);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Stimulus helpers
+
+    function automatic logic [31:0] next_tag();
+      tag_count++;
+      return {8'hA5, 8'(seed), 16'(tag_count)};
+    endfunction
+
+    function automatic settings_t random_settings(int locals, int globals);
+      settings_t settings;
+      settings.locals = 2'(locals);
+      settings.globals = 4'(globals);
+      for (int l = 0; l < 3; l++) settings.local_base[l] = pick.base();
+      for (int g = 0; g < 10; g++) settings.global_base[g] = pick.base();
+      return settings;
+    endfunction
+
+    // Program the settings the safe way: CONFIG_VALID cleared, registers written, CONFIG_VALID set
+    task automatic configure(input settings_t settings, input bit protect = 1'b1);
+      if (protect) axil_write(CONTROL, 32'h0);
+      write_settings(settings);
+      axil_write(CONTROL, 32'h1);
+    endtask
+
+    task automatic write_settings(input settings_t settings);
+      int order;
+      int gap;
+      order = pick.range(0, 2);
+      gap = pick.range(0, 2);
+      axil_write(CHECKS, {20'd0, settings.globals, 6'd0, settings.locals}, 4'hF, order, gap);
+      for (int l = 0; l < 3; l++) axil_write(LOCAL_BASE0 + 8'(4 * l), {16'd0, settings.local_base[l]});
+      for (int g = 0; g < 10; g++) axil_write(GLOBAL_BASE0 + 8'(4 * g), {16'd0, settings.global_base[g]});
+    endtask
+
+    // A stripe with the given number of erasures, decodable if asked, with codeword or random data
+    function automatic stripe make_stripe(int drives, int rows, int slices, int erasures, settings_t settings,
+                                          bit codeword = 1'b1, bit decodable = 1'b1);
+      stripe item;
+      decode_plan plan;
+      string problem;
+      item = new(drives, rows, slices, next_tag());
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        item.erase_random(erasures, pick);
+        plan = new(item.header(0), item.map, settings);
+        if (!decodable || plan.produces_data) break;
+      end
+      if (codeword) item.fill_valid(settings, pick);
+      else item.fill_random(pick);
+      problem = stripe_self_check(item, settings);
+      if (problem != "") fail({"scoreboard self-check: ", problem});
+      return item;
+    endfunction
+
+    task automatic send(input stripe item, input int data_count = -1, input bit last = 1'b1);
+      item.append_beats(s_queue, data_count, last);
+    endtask
+
+    task automatic send_beat(input logic [63:0] data, input bit user, input bit last);
+      beat_t beat;
+      beat.data = data;
+      beat.user = user;
+      beat.last = last;
+      s_queue.push_back(beat);
+    endtask
+
+    task automatic wait_stripes_accepted(input int count);
+      while (model.stripes < count) @(negedge core_clk);
+    endtask
+
+    task automatic wait_idle();
+      do @(negedge core_clk); while (work_pending() || !model.waiting());
+      repeat (4) @(negedge core_clk);
+    endtask
+
+    task automatic wait_cycles(input int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    // Steady-state cycles per slice from the first data beats of consecutive slices
+    function automatic void slice_intervals(input int first, output longint smallest, output longint largest, output real mean);
+      longint interval;
+      smallest = 64'h7FFF_FFFF;
+      largest = 0;
+      mean = 0.0;
+      for (int i = first + 1; i < slice_start_cycle.size(); i++) begin
+        interval = slice_start_cycle[i] - slice_start_cycle[i - 1];
+        if (interval < smallest) smallest = interval;
+        if (interval > largest) largest = interval;
+      end
+      if (slice_start_cycle.size() > first + 1) begin
+        mean = real'(slice_start_cycle[slice_start_cycle.size() - 1] - slice_start_cycle[first]) /
+               real'(slice_start_cycle.size() - 1 - first);
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Sustained workload: back-to-back 24 x 8 stripes with ten erasures
+
+    task automatic test_workload();
+      settings_t settings;
+      stripe item;
+      longint smallest;
+      longint largest;
+      real mean;
+      int figure;
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h1);
+      for (int n = 0; n < 3; n++) begin
+        item = make_stripe(24, 8, 3, 10, settings);
+        send(item);
+        note($sformatf("workload stripe %0d queued: 24 x 8, 3 slices, 10 erasures, tag %h", n, item.tag));
+      end
+      wait_idle();
+      if (slice_start_cycle.size() != 9) fail($sformatf("%0d slices came out, expected 9", slice_start_cycle.size()));
+      slice_intervals(1, smallest, largest, mean);
+      figure = int'($ceil(mean));
+      $display("cycles between first data beats of consecutive output slices, from the second: smallest %0d, largest %0d, mean %0.2f",
+               smallest, largest, mean);
+      $display("FIGURE slice_cycles %0d", figure);
+      if (figure > 1536) fail($sformatf("steady state takes %0d cycles per 192-sector slice, over 1536", figure));
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Random geometries, erasure patterns and settings, with both streams stalled at random
+
+    task automatic test_random();
+      settings_t settings;
+      stripe item;
+      int budget;
+      int count;
+      int drives;
+      int rows;
+      int slices;
+      int erasures;
+      int limit;
+      int locals;
+      int globals;
+      int order;
+      bit codeword;
+      bit decodable;
+      string content;
+      s_gap_percent = 25;
+      m_ready_percent = 60;
+      axil_ready_percent = 70;
+      locals = pick.range(0, 3);
+      globals = pick.range(4, 15);
+      settings = random_settings(locals, globals);
+      configure(settings);
+      order = pick.range(0, 2);
+      axil_write(IRQ_ENABLE, 32'h7, 4'hF, order, 1);
+      budget = 90000;
+      count = 0;
+      while (budget > 0) begin
+        if (count > 0 && pick.chance(30)) begin
+          wait_stripes_accepted(count);
+          locals = pick.range(0, 3);
+          globals = pick.range(0, 15);
+          settings = random_settings(locals, globals);
+          if (pick.chance(15)) settings.global_base[1] = settings.global_base[0];
+          if (pick.chance(10)) begin
+            order = pick.range(0, 2);
+            settings.local_base[order] = pick.chance(50) ? 16'd0 : 16'd1;
+          end
+          configure(settings);
+          note($sformatf("settings: L %0d, G %0d", settings.locals, settings.globals));
+        end
+        drives = pick.range(1, 24);
+        rows = pick.range(1, 8);
+        slices = (drives * rows > 64) ? 1 : pick.range(1, 3);
+        limit = (drives * rows - 1 < 10) ? drives * rows - 1 : 10;
+        erasures = pick.chance(8) ? 0 : pick.range(0, limit);
+        codeword = pick.chance(75);
+        decodable = pick.chance(85);
+        item = make_stripe(drives, rows, slices, erasures, settings, codeword, decodable);
+        send(item);
+        count++;
+        budget -= 8 * drives * rows * slices;
+        if (item.valid) content = "codeword";
+        else content = "random data";
+        note($sformatf("stripe %0d queued: %0d x %0d, %0d slices, %0d erasures, %s, tag %h", count - 1, drives, rows, slices,
+                       $countones(item.map), content, item.tag));
+      end
+      wait_idle();
+      s_gap_percent = 0;
+      m_ready_percent = 100;
+      axil_ready_percent = 100;
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Flagged stripes, each followed by a good stripe that must still decode
+
+    task automatic send_good(input settings_t settings);
+      send(make_stripe(4, 2, 1, 2, settings));
+    endtask
+
+    task automatic test_flags();
+      settings_t settings;
+      settings_t narrow;
+      settings_t paired;
+      stripe item;
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h3);
+
+      // Design-review finding 3: eleven erasures that locals alone would take
+      item = make_stripe(24, 8, 1, 0, settings);
+      item.map = '0;
+      for (int d = 0; d < 3; d++) item.map[d] = 1'b1;
+      for (int d = 0; d < 2; d++) item.map[24 + d] = 1'b1;
+      for (int r = 2; r < 8; r++) item.map[24 * r + 5] = 1'b1;
+      send(item);
+      send_good(settings);
+      note("eleven erasures, L = 3");
+
+      // Erasure bit at j = N
+      item = make_stripe(4, 4, 1, 1, settings);
+      item.map[16] = 1'b1;
+      send(item);
+      send_good(settings);
+      note("erasure bit at j = N");
+
+      // Drives 0 and 25, rows 0 and 9, slices 0
+      item = make_stripe(2, 2, 1, 1, settings);
+      item.drive_field = 5'd0;
+      send(item, 16);
+      send_good(settings);
+      item = make_stripe(1, 4, 1, 1, settings);
+      item.drive_field = 5'd25;
+      send(item, 24);
+      send_good(settings);
+      item = make_stripe(4, 1, 1, 1, settings);
+      item.row_field = 4'd0;
+      send(item, 8);
+      send_good(settings);
+      item = make_stripe(4, 1, 1, 1, settings);
+      item.row_field = 4'd9;
+      send(item, 24);
+      send_good(settings);
+      item = make_stripe(4, 2, 1, 1, settings);
+      item.slice_field = 16'd0;
+      send(item, 8);
+      send_good(settings);
+      note("geometry out of range");
+
+      // Every sector erased, and no sector erased
+      item = make_stripe(2, 2, 1, 4, settings, 1'b1, 1'b0);
+      send(item);
+      send_good(settings);
+      item = make_stripe(3, 2, 2, 0, settings);
+      send(item);
+      send_good(settings);
+      note("all sectors erased, none erased");
+
+      // More globals needed than G, and G above 10 acting as 10
+      wait_idle();
+      narrow = random_settings(0, 2);
+      configure(narrow);
+      send(make_stripe(4, 2, 1, 3, narrow, 1'b1, 1'b0));
+      send(make_stripe(4, 2, 1, 2, narrow));
+      wait_idle();
+      narrow = random_settings(0, 15);
+      configure(narrow);
+      item = make_stripe(12, 1, 1, 0, narrow);
+      item.map = 192'h07FE;
+      item.fill_valid(narrow, pick);
+      send(item);
+      note("flag CHECKS, and G = 15 with ten globals");
+
+      // Singular residual: two erasures in a row whose first two local bases are equal
+      wait_idle();
+      paired = random_settings(2, 10);
+      paired.local_base[1] = paired.local_base[0];
+      configure(paired);
+      item = make_stripe(6, 2, 1, 0, paired, 1'b0, 1'b0);
+      item.map = '0;
+      item.map[7] = 1'b1;
+      item.map[10] = 1'b1;
+      send(item);
+      item = make_stripe(6, 2, 1, 0, paired);
+      item.map = '0;
+      item.map[2] = 1'b1;
+      item.map[9] = 1'b1;
+      item.fill_valid(paired, pick);
+      send(item);
+      note("singular residual");
+
+      wait_idle();
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Design-review cases: elimination occupancy, geometry changes, small stripes
+
+    task automatic test_review();
+      settings_t settings;
+      settings_t other;
+      stripe item;
+      int first;
+      longint interval;
+      longint stalls;
+      longint largest;
+      longint latency_full;
+      longint latency_small;
+      int stripe_index;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+
+      // Finding 1: forty one-slice 8 x 8 stripes with ten erasures, back to back
+      first = slice_start_cycle.size();
+      for (int n = 0; n < 40; n++) send(make_stripe(8, 8, 1, 10, settings));
+      note("forty 8 x 8 stripes queued");
+      wait_idle();
+      stalls = 0;
+      largest = 0;
+      for (int i = first + 1; i < slice_start_cycle.size(); i++) begin
+        interval = slice_start_cycle[i] - slice_start_cycle[i - 1];
+        if (interval > largest) largest = interval;
+        if (interval > 512) stalls += interval - 512;
+      end
+      note($sformatf("back-to-back 8 x 8 stripes: largest interval %0d cycles, %0d stall cycles", largest, stalls));
+      if (slice_start_cycle.size() - first != 40) fail($sformatf("%0d of 40 stripes came out", slice_start_cycle.size() - first));
+      if (stalls != 0) fail($sformatf("back-to-back 8 x 8 stripes stalled for %0d cycles", stalls));
+
+      // A stripe after an idle gap, against the fixed latency of a 24 x 8 stripe
+      wait_cycles(300);
+      stripe_index = model.stripes;
+      send(make_stripe(24, 8, 1, 10, settings));
+      wait_idle();
+      latency_full = slice_start_cycle[slice_start_cycle.size() - 1] - slice_input_done[longint'(stripe_index) * 65536];
+      wait_cycles(300);
+      stripe_index = model.stripes;
+      send(make_stripe(8, 8, 1, 10, settings));
+      wait_idle();
+      latency_small = slice_start_cycle[slice_start_cycle.size() - 1] - slice_input_done[longint'(stripe_index) * 65536];
+      note($sformatf("from the last input beat to the first output beat: %0d cycles at N = 192, %0d at N = 64",
+                     latency_full, latency_small));
+      if (latency_small - 512 > latency_full - 1536) begin
+        fail($sformatf("8 x 8 stripe after an idle gap stalled for %0d cycles", (latency_small - 512) - (latency_full - 1536)));
+      end
+
+      // Finding 2: back-to-back stripes of different geometry, registers written during each
+      item = make_stripe(24, 8, 2, 10, settings);
+      send(item);
+      wait_stripes_accepted(model.stripes + 1);
+      wait_cycles(64);
+      other = random_settings(2, 6);
+      write_settings(other);
+      item = make_stripe(12, 6, 2, 8, other);
+      send(item);
+      wait_stripes_accepted(model.stripes + 1);
+      wait_cycles(64);
+      settings = random_settings(1, 9);
+      write_settings(settings);
+      item = make_stripe(8, 8, 1, 10, settings);
+      send(item);
+      wait_stripes_accepted(model.stripes + 1);
+      wait_cycles(32);
+      write_settings(random_settings(3, 2));
+      note("24 x 8, 12 x 6 and 8 x 8 stripes with register writes during each");
+      wait_idle();
+
+      // Finding 4: a small stripe after one with more erasures, and 2e - 1 >= N
+      settings = random_settings(3, 10);
+      configure(settings);
+      send(make_stripe(24, 8, 1, 10, settings));
+      send(make_stripe(2, 2, 2, 2, settings));
+      send(make_stripe(8, 1, 2, 5, settings));
+      send(make_stripe(3, 1, 1, 2, settings));
+      note("24 x 8 with ten erasures, then 2 x 2, 8 x 1 with five erasures and 3 x 1 with two");
+      wait_idle();
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // CONFIG_VALID, base updates between stripes, and the stripe context
+
+    // Wait until a header has waited for count cycles, or was taken
+    task automatic wait_header_waiting(input int count);
+      int held;
+      int accepted;
+      held = 0;
+      accepted = model.stripes;
+      while (held < count && model.stripes == accepted) begin
+        @(negedge core_clk);
+        if (s_presented && s_current.user && model.waiting() && s_axis_tready === 1'b0) held++;
+        else held = 0;
+      end
+    endtask
+
+    task automatic test_config();
+      settings_t settings;
+      stripe item;
+      int accepted;
+      int locals;
+      int globals;
+      int drives;
+      int rows;
+      int erasures;
+
+      // A header waits while CONFIG_VALID is 0
+      settings = random_settings(2, 8);
+      write_settings(settings);
+      accepted = model.stripes;
+      send(make_stripe(6, 4, 2, 6, settings));
+      wait_header_waiting(200);
+      if (model.stripes != accepted) fail("a header was accepted with CONFIG_VALID 0");
+      else note("header held for 200 cycles with CONFIG_VALID 0");
+      axil_write(CONTROL, 32'h1);
+      wait_idle();
+
+      // Base updates between stripes, with the next header waiting
+      for (int n = 0; n < 3; n++) begin
+        axil_write(CONTROL, 32'h0);
+        locals = pick.range(1, 3);
+        globals = pick.range(4, 10);
+        settings = random_settings(locals, globals);
+        drives = pick.range(4, 12);
+        rows = pick.range(2, 6);
+        erasures = pick.range(1, 6);
+        item = make_stripe(drives, rows, 1, erasures, settings);
+        accepted = model.stripes;
+        send(item);
+        wait_header_waiting(20);
+        write_settings(settings);
+        wait_cycles(20);
+        axil_write(CONTROL, 32'h1);
+        wait_stripes_accepted(accepted + 1);
+      end
+      wait_idle();
+      note("bases changed between stripes");
+
+      // Register writes in mid-stripe leave the stripe's context alone
+      item = make_stripe(24, 8, 2, 10, settings);
+      send(item);
+      wait_stripes_accepted(model.stripes + 1);
+      wait_cycles(100);
+      locals = pick.range(0, 3);
+      globals = pick.range(0, 10);
+      write_settings(random_settings(locals, globals));
+      wait_cycles(100);
+      settings = random_settings(3, 10);
+      write_settings(settings);
+      send(make_stripe(8, 4, 1, 7, settings));
+      wait_idle();
+      note("registers written in mid-stripe");
+
+      // A control reset in mid-stripe leaves the stripe's context alone
+      settings = random_settings(2, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h1);
+      send(make_stripe(16, 8, 2, 9, settings));
+      wait_stripes_accepted(model.stripes + 1);
+      wait_cycles(500);
+      ctrl_reset();
+      note("control reset in mid-stripe");
+      for (int index = 0; index < 26; index++) if (writable(index) || index == 4) check_register(8'(4 * index));
+      settings = random_settings(1, 7);
+      send(make_stripe(5, 5, 1, 4, settings));
+      wait_header_waiting(100);
+      configure(settings, 1'b0);
+      wait_idle();
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Framing: stray beats, tlast early, late or missing, stray map bits, a core reset in mid-packet
+
+    task automatic test_framing();
+      settings_t settings;
+      stripe item;
+      int start;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h7);
+
+      // Stray beats before a header
+      send_beat(64'h0123_4567_89AB_CDEF, 1'b0, 1'b0);
+      send_beat(64'h0000_0000_0000_0001, 1'b0, 1'b1);
+      send_beat(64'hFFFF_FFFF_FFFF_FFFF, 1'b0, 1'b0);
+      send_good(settings);
+      wait_idle();
+      if (discarded_beats != 3) fail($sformatf("%0d stray beats counted as discarded, expected 3", discarded_beats));
+      check_register(IRQ_STATUS);
+      clear_interrupts();
+      note("stray beats before a header");
+
+      // tlast early: one slice and a part of the next
+      item = make_stripe(8, 4, 3, 4, settings);
+      send(item, 8 * 28 + 80);
+      send_good(settings);
+      note("tlast early");
+
+      // tlast inside the header
+      item = make_stripe(4, 2, 1, 2, settings);
+      send_beat(item.header(0), 1'b1, 1'b0);
+      send_beat(item.header(1), 1'b0, 1'b0);
+      send_beat(item.header(2), 1'b0, 1'b1);
+      send_good(settings);
+      note("tlast inside the header");
+
+      // tlast missing: later beats, one of them with tuser, discarded up to the next tlast
+      item = make_stripe(4, 4, 2, 3, settings);
+      send(item, -1, 1'b0);
+      send_beat(64'h1111_1111_1111_1111, 1'b0, 1'b0);
+      send_beat(item.header(0), 1'b1, 1'b0);
+      send_beat(64'h2222_2222_2222_2222, 1'b0, 1'b0);
+      send_beat(64'h3333_3333_3333_3333, 1'b0, 1'b1);
+      send_good(settings);
+      note("tlast missing");
+
+      // One-slice N = 64 header with a stray bit at j = 100, the DMA sending its own length
+      item = make_stripe(8, 8, 1, 3, settings);
+      item.map[100] = 1'b1;
+      send(item, 8 * 61);
+      send_good(settings);
+      note("stray erasure bit at j = 100");
+
+      // No erasures, any length
+      item = make_stripe(4, 2, 2, 0, settings);
+      send(item, 5);
+      send_good(settings);
+      wait_idle();
+      check_status_registers();
+      clear_interrupts();
+
+      // A core reset in mid-stripe, then the rest of that packet
+      item = make_stripe(8, 8, 3, 6, settings);
+      send(item);
+      send_good(settings);
+      start = beats_in;
+      while (beats_in < start + 700) @(negedge core_clk);
+      core_reset();
+      note("core reset in mid-stripe; the rest of the packet follows");
+      wait_idle();
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets: alone in mid-traffic, first-cycle accesses, minimum length, together, and at each
+    // phase of a status event crossing to the control domain
+
+    task automatic status_event_held();
+      stripe item;
+      wait_idle();
+      m_ready_force = 0;
+      item = new(1, 1, 1, next_tag());
+      item.fill_random(pick);
+      send(item);
+      do @(negedge core_clk); while (m_axis_tvalid !== 1'b1);
+    endtask
+
+    task automatic test_resets();
+      settings_t settings;
+      stripe item;
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      bit completed;
+      longint ready_cycle;
+      longint event_cycle;
+      longint pin_cycle;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h7);
+
+      // Core reset alone while both streams move
+      item = make_stripe(24, 8, 2, 10, settings);
+      send(item);
+      while (beats_out == 0) @(negedge core_clk);
+      wait_cycles(20);
+      s_queue.delete();
+      core_reset();
+      note("core reset in mid-traffic");
+      send_good(settings);
+      check_register(CONTROL);
+      check_register(CHECKS);
+      check_register(GLOBAL_BASE0 + 8'd36);
+      wait_idle();
+      check_status_registers();
+
+      // A beat waiting through a core reset, taken after it
+      fork
+        core_reset();
+        begin
+          while (!core_reset_at_edge) @(negedge core_clk);
+          send_good(settings);
+        end
+      join
+      wait_idle();
+      note("beat held through a core reset");
+
+      // Control reset alone with a stripe in flight and a write half done
+      send(make_stripe(16, 8, 2, 10, settings));
+      wait_stripes_accepted(model.stripes + 1);
+      wait_cycles(300);
+      fork
+        axil_write(LOCAL_BASE0 + 8'd8, 32'h0000_BEEF, 4'hF, 1, 40);
+        begin
+          repeat (4) ctrl_point();
+          ctrl_reset();
+        end
+      join
+      axil_read(CAPABILITY, value);
+      if (value !== CAPABILITY_VALUE) fail($sformatf("first read after a control reset gave %h", value));
+      note("control reset in mid-traffic; read in the first cycle after it");
+      for (int index = 0; index < 26; index++) if (writable(index) || index == 4) check_register(8'(4 * index));
+
+      // Write, and read with write together, in the first cycle after a control reset
+      ctrl_reset();
+      axil_write(LOCAL_BASE0, 32'h0000_5A5A);
+      check_register(LOCAL_BASE0);
+      ctrl_reset();
+      axil_together(LOCAL_BASE0 + 8'd4, 32'h0000_C3C3, LOCAL_BASE0 + 8'd4, 0, 0, value);
+      expected = (axil_ar_cycle >= axil_aw_cycle && axil_ar_cycle >= axil_w_cycle) ? 32'h0000_C3C3 : 32'h0;
+      if (value !== expected) fail($sformatf("read with a write of the same register after a control reset gave %h, expected %h", value, expected));
+      wait_idle();
+      check_status_registers();
+      note("write and read in the first cycle after control resets");
+
+      // Both resets together, at their minimum lengths
+      pin_cycle = next_ctrl_edge(cycle + 3);
+      fork
+        core_reset_at(pin_cycle, RESET_CYCLES);
+        ctrl_reset_at(pin_cycle, RESET_CYCLES);
+      join
+      configure(settings);
+      send_good(settings);
+      wait_idle();
+      check_status_registers();
+      note("both resets together");
+
+      // Core reset taking effect in each of the four core cycles after a status beat
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int k = 1; k <= 4; k++) begin
+          clear_interrupts();
+          status_event_held();
+          ready_cycle = cycle + 4;
+          if ((ready_cycle + 1) % 2 != parity) ready_cycle++;
+          event_cycle = ready_cycle + 1;
+          m_ready_at_value = 1;
+          m_ready_at = ready_cycle;
+          note($sformatf("status beat at cycle %0d, core reset in effect from cycle %0d", event_cycle, event_cycle + k));
+          core_reset_at(event_cycle + k - 3, RESET_CYCLES);
+          m_ready_force = -1;
+          check_register(IRQ_STATUS);
+          check_register(STRIPES);
+        end
+      end
+      note("core reset at each phase of a status event crossing");
+
+      // Control reset taking effect in each of the four core cycles after a status beat
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int k = 1; k <= 4; k++) begin
+          configure(settings);
+          status_event_held();
+          ready_cycle = cycle + 8;
+          if ((ready_cycle + 1) % 2 != parity) ready_cycle++;
+          event_cycle = ready_cycle + 1;
+          pin_cycle = event_cycle + k - 6;
+          if (pin_cycle % 2 == 1) begin
+            m_ready_at_value = 1;
+            m_ready_at = ready_cycle;
+            note($sformatf("status beat at cycle %0d, control reset in effect from cycle %0d", event_cycle, pin_cycle + 6));
+            ctrl_reset_at(pin_cycle, RESET_CYCLES);
+            m_ready_force = -1;
+            check_register(IRQ_STATUS);
+            check_register(STRIPES);
+          end else begin
+            m_ready_force = -1;
+            wait_idle();
+          end
+        end
+      end
+      note("control reset at each phase of a status event crossing");
+
+      // Status events in the first four core cycles after a control reset ends
+      for (int k = 0; k < 4; k++) begin
+        configure(settings);
+        status_event_held();
+        pin_cycle = next_ctrl_edge(cycle + 2);
+        event_cycle = pin_cycle + 2 * RESET_CYCLES + 6 + k;
+        m_ready_at_value = 1;
+        m_ready_at = event_cycle - 1;
+        note($sformatf("status beat at cycle %0d, control reset over from cycle %0d", event_cycle, pin_cycle + 14));
+        ctrl_reset_at(pin_cycle, RESET_CYCLES);
+        wait_idle();
+        m_ready_force = -1;
+        check_register(IRQ_STATUS);
+        expected_register(IRQ_STATUS, expected, mask);
+        if (expected[0] !== 1'b1) fail("testbench: the model lost a status event after a control reset");
+      end
+      note("status events just after a control reset");
+      configure(settings);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // AXI4-Lite: every register, strobes, RW1C, read and write together, unmapped addresses, irq
+
+    task automatic test_axil();
+      settings_t settings;
+      stripe item;
+      logic [31:0] value;
+      logic [31:0] previous_value;
+      logic [31:0] written;
+      logic [31:0] expected;
+      bit completed;
+      bit outcome[$];
+      longint ready_cycle;
+      longint present;
+      int changes;
+
+      // Reset values of every address
+      for (int index = 0; index < 64; index++) check_register(8'(4 * index));
+      note("reset values read");
+
+      // All ones, then random values in each address and data order
+      for (int index = 0; index < 64; index++) begin
+        if (writable(index)) begin
+          axil_write(8'(4 * index), 32'hFFFF_FFFF, 4'hF, index % 3, 1);
+          check_register(8'(4 * index));
+          for (int order = 0; order < 3; order++) begin
+            written = 32'(pick.next());
+            axil_write(8'(4 * index), written, 4'hF, order, order + 1);
+            check_register(8'(4 * index));
+          end
+        end
+      end
+      note("read-write registers");
+
+      // Read-only and unmapped addresses ignore writes
+      for (int index = 0; index < 64; index++) begin
+        if (!writable(index) && index != 4) begin
+          written = 32'(pick.next());
+          axil_write(8'(4 * index), written, 4'hF, index % 3, 0);
+          check_register(8'(4 * index));
+        end
+      end
+      for (int index = 0; index < 64; index++) check_register(8'(4 * index));
+      note("read-only and unmapped addresses");
+
+      // Byte strobes
+      axil_write(LOCAL_BASE0, 32'h0000_1234);
+      axil_write(LOCAL_BASE0, 32'hFFFF_AB00, 4'b0010);
+      check_register(LOCAL_BASE0);
+      axil_write(LOCAL_BASE0, 32'hFFFF_FFCD, 4'b0001, 2, 1);
+      check_register(LOCAL_BASE0);
+      axil_write(LOCAL_BASE0, 32'h0000_0000, 4'b0000);
+      check_register(LOCAL_BASE0);
+      axil_write(CHECKS, 32'h0000_0000);
+      axil_write(CHECKS, 32'h0000_0703, 4'b0010);
+      check_register(CHECKS);
+      axil_write(CONTROL, 32'h0000_0101, 4'b0010);
+      check_register(CONTROL);
+      note("byte strobes");
+
+      // Interrupts
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h0);
+      send_good(settings);
+      item = make_stripe(24, 8, 1, 11, settings, 1'b0, 1'b0);
+      send(item, 16);
+      send_beat(64'h0, 1'b0, 1'b1);
+      wait_idle();
+      check_register(IRQ_STATUS);
+      for (int enable = 1; enable < 8; enable++) begin
+        axil_write(IRQ_ENABLE, 32'(enable), 4'hF, enable % 3, 1);
+        wait_cycles(16);
+      end
+      axil_write(IRQ_STATUS, 32'h2);
+      check_register(IRQ_STATUS);
+      axil_write(IRQ_STATUS, 32'h7, 4'b0000);
+      check_register(IRQ_STATUS);
+      axil_write(IRQ_ENABLE, 32'h4);
+      wait_cycles(16);
+      axil_write(IRQ_STATUS, 32'h4);
+      check_register(IRQ_STATUS);
+      axil_write(IRQ_STATUS, 32'h7);
+      check_register(IRQ_STATUS);
+      check_status_registers();
+      note("interrupt status, enable and clear");
+
+      // A read and a write of one register together: the read returns the new value
+      for (int trial = 0; trial < 4; trial++) begin
+        previous_value = shadow[9];
+        written = {16'd0, 16'(pick.next())};
+        axil_together(LOCAL_BASE0 + 8'd4, written, LOCAL_BASE0 + 8'd4, trial % 3, trial, value);
+        if (axil_ar_cycle < axil_aw_cycle || axil_ar_cycle < axil_w_cycle) expected = previous_value;
+        else expected = written;
+        if (value[15:0] !== expected[15:0]) begin
+          fail($sformatf("read with a write of LOCAL_BASE1 (address at %0d, data at %0d, read at %0d) gave %h, expected %h",
+                         axil_aw_cycle, axil_w_cycle, axil_ar_cycle, value, expected));
+        end
+      end
+      axil_together(GLOBAL_BASE0, 32'h0000_7777, GLOBAL_BASE0 + 8'd4, 0, 0, value);
+      if (value !== shadow[17]) fail($sformatf("read of GLOBAL_BASE1 with a write of GLOBAL_BASE0 gave %h", value));
+      check_register(GLOBAL_BASE0);
+      note("read and write together");
+
+      // RW1C against a status event, the write swept across the event
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h1);
+      for (int offset = -8; offset <= 8; offset++) begin
+        clear_interrupts();
+        status_event_held();
+        ready_cycle = cycle + 20;
+        m_ready_at_value = 1;
+        m_ready_at = ready_cycle;
+        present = next_ctrl_edge(ready_cycle + 1 + offset);
+        while (cycle + 2 < present) ctrl_point();
+        axil_write(IRQ_STATUS, 32'h1);
+        m_ready_force = -1;
+        wait_quiet();
+        axil_read(IRQ_STATUS, value);
+        outcome.push_back(value[0]);
+        check_register(IRQ_STATUS);
+      end
+      changes = 0;
+      for (int i = 1; i < outcome.size(); i++) if (outcome[i] != outcome[i - 1]) changes++;
+      $display("DONE after a clear swept from 8 cycles before to 8 after the status beat: %p", outcome);
+      if (outcome[0] !== 1'b1 || outcome[outcome.size() - 1] !== 1'b0 || changes != 1) begin
+        fail("IRQ_STATUS.DONE does not go from set to clear as the clear moves past the event");
+      end
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Vectors from the reference model
+
+    task automatic vectors_match();
+      beat_t got;
+      beat_t want;
+      int waited;
+      waited = 0;
+      while (captured.size() < vector_expected.size()) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > WATCHDOG_CYCLES) begin
+          fail($sformatf("vectors: %0d m_axis beats expected, %0d came", vector_expected.size(), captured.size()));
+          return;
+        end
+      end
+      while (vector_expected.size() > 0) begin
+        got = captured.pop_front();
+        want = vector_expected.pop_front();
+        if (got !== want) begin
+          fail($sformatf("vectors: m_axis beat %h tuser %b tlast %b, the model expects %h tuser %b tlast %b", got.data,
+                         got.user, got.last, want.data, want.user, want.last));
+        end
+      end
+    endtask
+
+    task automatic test_vectors();
+      int index;
+      int cases;
+      logic [7:0] kind;
+      logic [63:0] word;
+      logic [31:0] value;
+      beat_t beat;
+      foreach (vector_words[i]) vector_words[i] = '1;
+      $readmemh("tests/cases/vectors.hex", vector_words);
+      capture_output = 1'b1;
+      index = 0;
+      cases = 0;
+      forever begin
+        word = vector_words[index];
+        kind = word[63:56];
+        case (kind)
+          8'h01: begin
+            while (s_queue.size() > 0 || s_presented) @(negedge core_clk);
+            axil_write(word[39:32], word[31:0]);
+            index++;
+          end
+          8'h02: begin
+            send_beat(vector_words[index + 1], word[1], word[0]);
+            index += 2;
+          end
+          8'h03: begin
+            beat.data = vector_words[index + 1];
+            beat.user = word[1];
+            beat.last = word[0];
+            vector_expected.push_back(beat);
+            index += 2;
+          end
+          8'h04: begin
+            vectors_match();
+            repeat (8) ctrl_point();
+            wait_quiet();
+            axil_read(word[39:32], value);
+            if (value !== word[31:0]) fail($sformatf("vectors: register %h reads %h, the model expects %h", word[39:32], value, word[31:0]));
+            check_register(word[39:32]);
+            index++;
+          end
+          8'h05: begin
+            note($sformatf("vectors case %0d", word[15:0]));
+            cases++;
+            index++;
+          end
+          8'hFF: begin
+            if (word[15:0] != 16'(cases)) fail($sformatf("vectors: %0d cases read, the file says %0d", cases, word[15:0]));
+            break;
+          end
+          default: begin
+            fail($sformatf("vectors: unknown record %h at word %0d", word, index));
+            break;
+          end
+        endcase
+      end
+      vectors_match();
+      if (cases == 0) fail("vectors: no case read");
+    endtask
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  scenario steps;
+
+  initial begin
+    int table_failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    traffic = new(seed * 7 + 3);
+    handshake = new(seed * 13 + 5);
+    pick = new(seed);
+    model = new();
+    foreach (shadow[i]) begin
+      shadow[i] = '0;
+      shadow_loose[i] = 1'b0;
+    end
+
+    field_init();
+    table_failures = field_self_test();
+    if (table_failures != 0) fail($sformatf("field tables disagree with shift-and-add in %0d cases", table_failures));
+    $display("test %s, seed %0d, core clock %0.3f ns, control clock %0.3f ns", test_name, seed, period_ns, 2.0 * period_ns);
+
+    // Both resets from the start, at the specification's minimum length
+    steps = new();
+    fork
+      steps.core_reset(RESET_CYCLES);
+      steps.ctrl_reset(RESET_CYCLES);
+    join
+    note("out of reset");
+
+    case (test_name)
+      "workload": steps.test_workload();
+      "random": steps.test_random();
+      "flags": steps.test_flags();
+      "review": steps.test_review();
+      "config": steps.test_config();
+      "framing": steps.test_framing();
+      "resets": steps.test_resets();
+      "axil": steps.test_axil();
+      "vectors": steps.test_vectors();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    steps.wait_idle();
+    if (model.expected.size() != 0) fail($sformatf("%0d m_axis beats never came", model.expected.size()));
+    $display("%0d beats in, %0d beats out, %0d stripes, %0d cycles", beats_in, beats_out, model.stripes, cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
