@@ -76,7 +76,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 
 # Placement, timing-driven at the slow corner
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
+	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	@echo "Placing $(TOP)"
@@ -92,3 +92,10 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 # Floorplan targets on the placed design
 check: $(BUILD)/place/$(TOP).odb
 	STAGE_DEF=$(BUILD)/place/$(TOP).def $(OPEN_LAYOUT) flow/check_floorplan.tcl
+
+# Tests: reference model, unit benches, and the top-level testbench runs against tb/pending
+.PHONY: test
+test:
+	python3 -m pytest -q tests
+	tb/unit/run.sh
+	tb/run.sh verilator

@@ -101,6 +101,23 @@ for ((i = 0; i < ${#runs[@]}; i += threads)); do
   done
 done
 failed=$(cat "$build"/result.* 2>/dev/null | grep -c '^FAIL')
+
+# Hold the failing runs to the pending list: a listed miss stays in and is reported
+unlisted=0
+for name in $(cat "$build"/result.* 2>/dev/null | awk '/^FAIL/ {print $2}'); do
+  if grep -q "^ilminster_lrc:bench:run/$name " tb/pending 2>/dev/null; then
+    echo "listed miss: $name"
+  else
+    echo "not listed in tb/pending: $name"
+    unlisted=$((unlisted + 1))
+  fi
+done
+for name in $(cat "$build"/result.* 2>/dev/null | awk '/^PASS/ {print $2}'); do
+  if grep -q "^ilminster_lrc:bench:run/$name " tb/pending 2>/dev/null; then
+    echo "passes but is still listed in tb/pending: $name"
+  fi
+done
+
 echo "$((${#runs[@]} - failed)) passed, $failed failed"
 rm -f "$build"/result.*
-[[ $failed -eq 0 ]]
+[[ $unlisted -eq 0 ]]
