@@ -46,6 +46,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
