@@ -19,5 +19,5 @@ OPEN_LAYOUT = QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -no_splash -threads $(THREA
 
 # The stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) BUILD_DIR=$(abspath $(BUILD)) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
