@@ -180,8 +180,9 @@ module lrc_drain
       spill_tail <= 3'd0;
       m_axis_tvalid <= 1'b0;
       out_status <= 1'b0;
-      done_event <= 1'b0;
-      flagged_event <= 1'b0;
+      // Let an event of a status beat already sent finish its second cycle
+      done_event <= done_hold;
+      flagged_event <= flagged_hold;
       status_waiting <= 1'b0;
       stripes_count <= 16'd0;
       flagged_count <= 16'd0;

@@ -71,6 +71,21 @@ module lrc_ingest
   logic drop_take;
   logic take;
 
+  // Settings held for the header waiting inside the block
+  logic input_open_q;
+  logic header_arrived_q;
+  logic config_valid_q;
+  logic held_valid_q;
+  logic held_waiting_q;
+  logic held_valid_next;
+  logic held_keep;
+  logic held_ready;
+  logic held_release;
+  logic [1:0] held_locals_q;
+  logic [3:0] held_globals_q;
+  logic [2:0][15:0] held_local_base_q;
+  logic [9:0][15:0] held_global_base_q;
+
   // Header and context
   context_t ctx_q;
   logic ctx_valid_q;
@@ -199,11 +214,52 @@ module lrc_ingest
 
   assign s_axis_tready = ready_q;
 
+  // Follow the framing at the input, to know which accepted beat starts a header
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_open_q <= 1'b0;
+      header_arrived_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        input_open_q <= s_axis_tlast ? 1'b0 : (input_open_q || s_axis_tuser);
+      end
+      header_arrived_q <= accept && !input_open_q && s_axis_tuser && !s_axis_tlast;
+    end
+    config_valid_q <= config_valid;
+  end
+
+  // Hold the settings in force when a header beat arrives with CONFIG_VALID set, or when
+  // CONFIG_VALID is next set. The header may then wait for the previous context, and later
+  // writes must not reach it. A header cut short in its first beat rebuilds nothing and
+  // holds none, so at most one header inside the block holds them.
+  assign held_ready = held_valid_q || (header_arrived_q && config_valid_q);
+  assign held_release = hunt_take && main_user_q && !main_last_q;
+  assign held_keep = held_ready || (held_waiting_q && config_valid_q);
+  assign held_valid_next = held_keep && !held_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid_q <= 1'b0;
+      held_waiting_q <= 1'b0;
+    end else begin
+      held_valid_q <= held_valid_next;
+      held_waiting_q <= !held_valid_next && !held_release
+                     && (held_waiting_q || (header_arrived_q && !config_valid_q));
+    end
+    if (!held_keep) begin
+      held_locals_q <= locals;
+      held_globals_q <= globals;
+      held_local_base_q <= local_base;
+      held_global_base_q <= global_base;
+    end
+  end
+
   // Decide whether the beat at the head is taken
   assign write_ok = half_free[write_half_q] && !blocked_half_q[write_half_q];
   assign ctx_capture = state_q[HUNT] && main_valid_q && main_user_q && !ctx_valid_q;
 
-  assign hunt_take = state_q[HUNT] && main_valid_q && (!main_user_q || (config_valid && !ctx_valid_q));
+  assign hunt_take = state_q[HUNT] && main_valid_q
+                  && (!main_user_q || (!ctx_valid_q && (main_last_q ? config_valid_q : held_ready)));
   assign header_take = state_q[HEADER] && main_valid_q;
   assign data_take = state_q[DATA] && main_valid_q && token_space && write_ok && (w_q != 3'd7 || next_ready);
   assign drop_take = state_q[DROP] && main_valid_q;
@@ -330,10 +386,10 @@ module lrc_ingest
       ctx_q.slices <= main_data_q[31:16];
       ctx_q.rows <= main_data_q[11:8];
       ctx_q.drives <= main_data_q[4:0];
-      ctx_q.locals <= locals;
-      ctx_q.globals <= (globals > 4'd10) ? 4'd10 : globals;
-      ctx_q.local_base <= local_base;
-      ctx_q.global_base <= global_base;
+      ctx_q.locals <= held_locals_q;
+      ctx_q.globals <= (held_globals_q > 4'd10) ? 4'd10 : held_globals_q;
+      ctx_q.local_base <= held_local_base_q;
+      ctx_q.global_base <= held_global_base_q;
       ctx_q.erasures <= '0;
       ctx_q.flags <= '0;
       header_truncated_q <= main_last_q;
@@ -588,10 +644,12 @@ module lrc_ingest
   assign token = entry_token_q[0];
 
   // Stretch each discard over two cycles for the control clock
+  // A core reset lets a discard already under way finish its second cycle, so that the
+  // control domain still sees it.
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_pulse_q <= 1'b0;
-      discard_event_q <= 1'b0;
+      discard_event_q <= discard_pulse_q;
     end else begin
       discard_pulse_q <= discard_now;
       discard_event_q <= discard_now || discard_pulse_q;
