@@ -33,8 +33,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # later by a reference pin. Until then, time the ports from an ideal clock edge.
 set_clock_latency 0 [all_clocks]
 
-# Build
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build, keeping the inner stages that guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results
 
 # Write the netlist and reports

@@ -17,7 +17,15 @@ LAYOUT = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 # Pictures and checks on a DEF, in the open tool
 OPEN_LAYOUT = QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -no_splash -threads $(THREADS) -exit
 
+# Tree builder options. The layout tool's -max_skew bounds the skew that its tree builder
+# would otherwise spend on timing. The values come from flow/config.mk in the stock flow's make.
+TREE_ARGS := -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
+	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -clk_nets {$$(CLOCK_ROOT_NETS)} -max_skew $$(CTS_MAX_SKEW)
+
 # The stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) BUILD_DIR=$(abspath $(BUILD)) \
-	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS='$(TREE_ARGS)'
+
+# Equivalence of a netlist with the RTL, in the checker's own folder layout
+EQUIVALENCE = tools/equivalence.sh
