@@ -30,17 +30,16 @@ include tools/tools.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_rc.tcl
 
-.PHONY: all synth floorplan place cts route final check FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final views check FORCE
+all: final
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
-
-# Stages that follow placement
-cts route final:
-	@echo "The $@ stage is not written yet"
-	@exit 1
+cts: $(BUILD)/cts/$(TOP).odb
+grt: $(BUILD)/grt/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(BUILD)/final/$(TOP).gds
 
 # Record a stage's inputs and settings by content. The record is rewritten only when that
 # content changes, so a stage is redone only then, whatever the timestamps of its inputs.
@@ -99,3 +98,151 @@ test:
 	python3 -m pytest -q tests
 	tb/unit/run.sh
 	tb/run.sh verilator
+
+# Both corners' libraries for the stage reports: LVT and SLVT cells, then the SRAMs
+corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_nldm_211120 INVBUF_$(threshold)_$(1)_nldm_220122 OA_$(threshold)_$(1)_nldm_211120 SIMPLE_$(threshold)_$(1)_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(threshold)_$(1)_nldm_220123.lib) \
+	$(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+STAGE_REPORT = SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" STAGE_SDC=constraints/func.sdc
+LAYOUT_SCRIPTS := flow/config.mk flow/report_stage.tcl flow/write_def.tcl tools/tools.mk
+
+# Setup slack that global routing must reach before detailed routing starts, ps
+ROUTE_MIN_SLACK := -35
+
+# Clock tree, then setup and hold repair at both corners
+CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl constraints/func.sdc
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
+	$(call record_inputs,$(BUILD)/place/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc $(LAYOUT_SCRIPTS) $(CTS_SCRIPTS),$(DONT_USE))
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	@echo "Building the clock tree of $(TOP)"
+	mkdir -p $(RESULTS) $(BUILD)/cts
+	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
+	cp $(BUILD)/floorplan/$(TOP).sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(BUILD)/cts/$(TOP).sdc
+	STAGE_DB=$@ STAGE_DEF=$(BUILD)/cts/$(TOP).def $(LAYOUT) flow/write_def.tcl
+	STAGE=cts STAGE_DB=$@ PARASITICS=placement REPORT_DIR=$(BUILD)/cts $(STAGE_REPORT) $(LAYOUT) flow/report_stage.tcl
+
+# Global routing with repair on its parasitics. It stops on overflow, and here on setup slack
+# too far below zero for detailed routing to be worth its time.
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call record_inputs,$(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).sdc $(LAYOUT_SCRIPTS) flow/route_prepare.tcl,$(DONT_USE) $(ROUTE_MIN_SLACK))
+
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha256
+	@echo "Routing $(TOP) globally"
+	mkdir -p $(RESULTS) $(BUILD)/grt
+	cp $(BUILD)/cts/$(TOP).odb $(RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/$(TOP).sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion*.rpt $(BUILD)/grt/ 2>/dev/null || true
+	STAGE=grt STAGE_DB=$(RESULTS)/5_1_grt.odb PARASITICS=global REPORT_DIR=$(BUILD)/grt MIN_SETUP_SLACK=$(ROUTE_MIN_SLACK) \
+		$(STAGE_REPORT) $(LAYOUT) flow/report_stage.tcl
+	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/grt/$(TOP).sdc
+	cp $(RESULTS)/5_1_grt.odb $@
+
+# Detailed routing and filler cells
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb FORCE
+	$(call record_inputs,$(BUILD)/grt/$(TOP).odb $(BUILD)/grt/$(TOP).sdc $(LAYOUT_SCRIPTS),$(DONT_USE))
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	@echo "Routing $(TOP) in detail"
+	mkdir -p $(RESULTS) $(BUILD)/route
+	cp $(BUILD)/grt/$(TOP).odb $(RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt/$(TOP).sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(BUILD)/route/router_drc.rpt
+	cp $(RESULTS)/5_route.sdc $(BUILD)/route/$(TOP).sdc
+	cp $(RESULTS)/5_route.odb $@
+	STAGE_DB=$@ STAGE_DEF=$(BUILD)/route/$(TOP).def $(LAYOUT) flow/write_def.tcl
+	STAGE=route STAGE_DB=$@ PARASITICS=extracted REPORT_DIR=$(BUILD)/route $(STAGE_REPORT) $(LAYOUT) flow/report_stage.tcl
+
+# Final database, DEF, netlist, parasitics and GDS
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
+	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).sdc $(LAYOUT_SCRIPTS) flow/supply_rc.tcl flow/picture.tcl,$(DONT_USE))
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
+	@echo "Finishing $(TOP)"
+	mkdir -p $(RESULTS) $(BUILD)/final
+	cp $(BUILD)/route/$(TOP).odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/route/$(TOP).sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(TOP).odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final/$(TOP).def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(BUILD)/final/$(TOP).spef
+	cp $(RESULTS)/6_final.sdc $(BUILD)/final/$(TOP).sdc
+	STAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/$(TOP).png $(OPEN_LAYOUT) flow/picture.tcl
+	cp $(RESULTS)/6_final.gds $@
+
+# Hand-off views: layout, abstract, a timing model per corner, netlist, parasitics and constraints per mode
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast typical
+view_libs = $(call corner_libs,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
+views: $(BUILD)/final/$(TOP).gds flow/views.tcl flow/views_sdc.tcl
+	@echo "Writing the hand-off views of $(TOP)"
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model.sdc
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" VIEW_DIR=$(VIEWS) \
+		VIEW_SDC=$(VIEWS)/model.sdc STAGE_DB=$(BUILD)/final/$(TOP).odb STAGE_SPEF=$(BUILD)/final/$(TOP).spef \
+		$(LAYOUT) flow/views.tcl &&) true
+	$(foreach mode,func shift,VIEW_MODE=$(mode) VIEW_LIBS="$(call view_libs,slow)" VIEW_DIR=$(VIEWS) \
+		STAGE_DB=$(BUILD)/final/$(TOP).odb STAGE_SPEF=$(BUILD)/final/$(TOP).spef $(LAYOUT) flow/views_sdc.tcl &&) true
+	rm $(VIEWS)/model.sdc
+	ls -l $(VIEWS)
+
+# Own checks on the final layout. Each check runs, and the target fails if any failed.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
+SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+CHECKS := $(BUILD)/checks
+FINAL := $(BUILD)/final/$(TOP)
+OWN_CHECKS := check-clock-func check-clock-shift check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
+
+# Utilization of cells, taps and macros at the end, against the outline's starting 62%. The tree,
+# gate copies, hold buffers and repair add up to 15% of that, which the floorplan leaves room for.
+FINAL_UTILIZATION_TOLERANCE := 15
+
+.PHONY: checks $(OWN_CHECKS)
+checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+check-clock-func check-clock-shift: check-clock-%: $(FINAL).gds
+	CLOCK_TREE_DEF=$(FINAL).def CLOCK_TREE_LEFS="$(LAYOUT_LEFS)" CLOCK_TREE_SDC=constraints/$*.sdc \
+	CLOCK_TREE_CORNERS="slow fast typical" CLOCK_TREE_LIBS_slow="$(call corner_libs,SS)" \
+	CLOCK_TREE_LIBS_fast="$(call corner_libs,FF)" CLOCK_TREE_LIBS_typical="$(call corner_libs,TT)" \
+	CLOCK_TREE_SPEF_slow=$(FINAL).spef CLOCK_TREE_SPEF_fast=$(FINAL).spef CLOCK_TREE_SPEF_typical=$(FINAL).spef \
+	CLOCK_TREE_OUT=$(CHECKS)/clock_tree $(OPEN_TOOL) -no_init -no_splash -exit checks/clock_tree.tcl
+
+check-vt: $(FINAL).gds
+	python3 checks/vt_share.py $(FINAL).v
+
+check-utilization: $(FINAL).gds
+	python3 checks/utilization.py $(FINAL).def $(LAYOUT_LEFS) --utilization 62 --aspect 1.3 --tolerance $(FINAL_UTILIZATION_TOLERANCE)
+
+check-scan: $(FINAL).gds
+	python3 checks/scan_shift/scan_shift.py $(FINAL).v --models $(SRAM_MODELS) --out $(CHECKS)/scan_shift
+
+check-reset-rtl:
+	python3 checks/reset_x/reset_x.py rtl --out $(CHECKS)/reset_x
+
+check-reset-netlist: $(FINAL).gds
+	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
+
+# Equivalence of the final netlist with the RTL, scan held off
+.PHONY: equivalence
+equivalence: $(FINAL).gds
+	$(EQUIVALENCE) $(FINAL).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
+
+# Sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(FLOW_WORK)
+	$(MAKE) --no-print-directory final
+	status=0; \
+	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -46,10 +46,33 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TNS_END_PERCENT = 100
+
+# Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
+# Clock tree: SLVT buffers, both clocks built from their ports, gates copied to leaf size
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 12
+export CTS_MAX_SKEW = 20
+export CLOCK_ROOT_NETS = core_clk ctrl_clk
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_SINKS = 12
+export CLOCK_GATE_SPAN = 8
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export CLOCK_DELAY_STEP = 14
 
-# Final report
+# Timing repair after the tree, at both corners
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SRAM_HOLD_UNCERTAINTY = 18
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
+
+# Final report and GDS. The SRAMs have no layout in the kit, so their cells stay empty.
+export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/supply_rc.tcl

@@ -61,14 +61,15 @@ set column_x [list $column_1 $column_2 $column_3 $column_4]
 # Face channel A with columns 1 and 2 (ping half) and channel B with columns 3 and 4 (pong half).
 # The pins sit on the macro's west edge, so MY turns them east.
 set column_orient {MY R0 MY R0}
-set stack_bottom [snap [expr {$core_y1 - 3 * $bank_height}] $core_y0 $row_height]
+set stack_gap [expr {2 * $row_height}]
+set stack_bottom [snap [expr {$core_y1 - 3 * $bank_height - 2 * $stack_gap}] $core_y0 $row_height]
 for {set index 0} {$index < 12} {incr index} {
   set column [expr {$index / 3}]
   set level [expr {$index % 3}]
   set x [lindex $column_x $column]
-  set y [expr {$stack_bottom + (2 - $level) * $bank_height}]
+  set y [expr {$stack_bottom + (2 - $level) * ($bank_height + $stack_gap)}]
   set bank [lindex $banks $index]
-  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [lindex $column_orient $column] -exact
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [lindex $column_orient $column]
   $bank setPlacementStatus FIRM
 }
 
@@ -77,8 +78,8 @@ set buffer_x [snap [expr {$core_x1 - $buffer_width}] $core_x0 $site_width]
 set buffer_y [snap [expr {$core_y0 + $core_height / 2 - $buffer_height}] $core_y0 $row_height]
 for {set index 0} {$index < 2} {incr index} {
   set buffer [lindex $buffers $index]
-  set y [expr {$buffer_y + (1 - $index) * $buffer_height}]
-  place_macro -macro_name [$buffer getName] -location [list $buffer_x $y] -orientation R0 -exact
+  set y [expr {$buffer_y + (1 - $index) * ($buffer_height + $stack_gap)}]
+  place_macro -macro_name [$buffer getName] -location [list $buffer_x $y] -orientation R0
   $buffer setPlacementStatus FIRM
 }
 

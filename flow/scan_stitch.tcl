@@ -158,6 +158,7 @@ proc output_net {block inst} {
 }
 
 # Link the chains, then remove the tie cells that held the output gates low
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ties {}
 set links 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -186,6 +187,17 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     lappend ties $old
   }
   $tail connect $net
+
+  # Buffer the port, since the gate's output is constant in the functional mode and port buffering passes it by
+  set port_net [[$gate findITerm Y] getNet]
+  set gate_net [odb::dbNet_create $block "[$port_net getName]_gate"]
+  [$gate findITerm Y] disconnect
+  [$gate findITerm Y] connect $gate_net
+  set buffer [odb::dbInst_create $block $port_buffer "[$gate getName]_port_buffer"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
   puts [format "Scan stitch: chain %2d: %5d flops, from %s to %s" $index [llength $chain] [lindex $chain 0] [lindex $chain end]]
 }
 set removed 0
