@@ -266,8 +266,13 @@ module lrc_tb;
   logic [31:0] shadow[64];
   bit shadow_loose[64];
   longint config_low_since = 0;
+  bit config_write_open = 1'b0;
+  bit config_write_value = 1'b0;
   bit settings_write_open = 1'b0;
   longint settings_write_done = -1000;
+  bit header_held = 1'b0;
+  longint header_held_at = -1;
+  beat_t held_beats[$];
 
   logic [15:0] stripes_count = '0;
   logic [15:0] flagged_count = '0;
@@ -339,7 +344,10 @@ module lrc_tb;
     end
     if (index == 1 && bytes[0]) begin
       if (!data[0] && config_low_since < 0) config_low_since = last;
-      if (data[0]) config_low_since = -1;
+      if (data[0] && config_low_since >= 0) begin
+        config_low_since = -1;
+        if (header_held) release_header();
+      end
     end
   endfunction
 
@@ -467,20 +475,14 @@ module lrc_tb;
     end
   endfunction
 
-  function automatic void input_beat(beat_t beat);
+  // Take one beat into the model with the settings that a header starting now would copy
+  function automatic void take_beat(beat_t beat, settings_t settings);
     bit discarded;
-    beats_in++;
     if (model.waiting() && beat.user) begin
-      if (config_low_since >= 0 && cycle + 1 > config_low_since + 4) begin
-        fail($sformatf("header beat %h accepted while CONFIG_VALID was 0", beat.data));
-      end
-      if (config_low_since < 0 && (settings_write_open || cycle + 1 <= settings_write_done + 4)) begin
-        fail("testbench: a header was accepted while base or check registers were being written");
-      end
       stripe_header_cycle[model.stripes] = cycle + 1;
       stripe_tag[model.stripes] = beat.data[63:32];
     end
-    discarded = model.accept(beat, current_settings());
+    discarded = model.accept(beat, settings);
     if (discarded) begin
       discarded_beats++;
       irq_event(3'b100, cycle + 1);
@@ -491,8 +493,52 @@ module lrc_tb;
     end
   endfunction
 
+  // Start the waiting header with the settings in force when CONFIG_VALID is set
+  function automatic void release_header();
+    settings_t settings;
+    header_held = 1'b0;
+    if (settings_write_open || cycle + 1 <= settings_write_done + 4) begin
+      fail("testbench: CONFIG_VALID was set while base or check registers were being written");
+    end
+    settings = current_settings();
+    note($sformatf("CONFIG_VALID set; the header held since cycle %0d starts", header_held_at));
+    while (held_beats.size() > 0) take_beat(held_beats.pop_front(), settings);
+  endfunction
+
+  // A header that arrives while CONFIG_VALID is 0 waits inside the block, where it may take
+  // no further beat, and copies the settings only when CONFIG_VALID is set again. Either
+  // outcome is allowed while a clear is in flight, so the tests keep headers out of that window.
+  function automatic void input_beat(beat_t beat);
+    bit config_low;
+    bit config_unsure;
+    beats_in++;
+    if (header_held) begin
+      held_beats.push_back(beat);
+      if (!(config_write_open && config_write_value)) begin
+        fail($sformatf("s_axis beat %h taken at cycle %0d while header beat %h, taken at cycle %0d, waits for CONFIG_VALID",
+                       beat.data, cycle + 1, held_beats[0].data, header_held_at));
+      end
+      return;
+    end
+    if (model.waiting() && beat.user) begin
+      config_low = config_low_since >= 0;
+      config_unsure = !config_low && config_write_open && !config_write_value;
+      if (config_unsure) fail("testbench: a header arrived while CONFIG_VALID was being cleared");
+      if (config_low) begin
+        header_held = 1'b1;
+        header_held_at = cycle + 1;
+        held_beats.push_back(beat);
+        return;
+      end
+      if (settings_write_open || cycle + 1 <= settings_write_done + 4) begin
+        fail("testbench: a header was accepted while base or check registers were being written");
+      end
+    end
+    take_beat(beat, current_settings());
+  endfunction
+
   function automatic bit work_pending();
-    return s_queue.size() > 0 || s_presented || model.expected.size() > 0 || model.open_stripes > 0;
+    return s_queue.size() > 0 || s_presented || header_held || model.expected.size() > 0 || model.open_stripes > 0;
   endfunction
 
   always @(negedge core_clk) begin
@@ -507,6 +553,8 @@ module lrc_tb;
       if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is not low while the core logic is in reset");
       if (!core_flushed) begin
         model.reset();
+        header_held = 1'b0;
+        held_beats.delete();
         stripes_count = '0;
         flagged_count = '0;
         last_status = '0;
@@ -644,7 +692,10 @@ module lrc_tb;
                             (write_address[7:2] >= 16 && write_address[7:2] <= 25));
     if (settings) settings_write_open = 1'b1;
     if (do_write && (write_address[7:2] == 3 || write_address[7:2] == 4)) irq_write_open = 1'b1;
-    if (do_write && write_address[7:2] == 1 && strobe[0] && write_data[0]) config_low_since = -1;
+    if (do_write && write_address[7:2] == 1 && strobe[0]) begin
+      config_write_open = 1'b1;
+      config_write_value = write_data[0];
+    end
     axil_write_open = do_write;
     axil_read_open = do_read;
     axil_aw_cycle = -1;
@@ -686,6 +737,7 @@ module lrc_tb;
         axil_write_open = 1'b0;
         axil_read_open = 1'b0;
         settings_write_open = 1'b0;
+        config_write_open = 1'b0;
         irq_write_open = 1'b0;
         return;
       end
@@ -715,6 +767,7 @@ module lrc_tb;
         b_done = 1'b1;
         axil_b_cycle = cycle + 1;
         apply_write(write_address, write_data, strobe, axil_aw_cycle > axil_w_cycle ? axil_aw_cycle : axil_w_cycle, cycle + 1);
+        config_write_open = 1'b0;
         if (settings) begin
           settings_write_open = 1'b0;
           settings_write_done = cycle + 1;
@@ -1180,6 +1233,18 @@ module lrc_tb;
       send(item);
       note("singular residual");
 
+      // Singular in the first column: global base 0 weighs sector 3 by zero
+      wait_idle();
+      paired = random_settings(0, 10);
+      paired.global_base[0] = 16'd0;
+      configure(paired);
+      item = make_stripe(4, 2, 1, 0, paired, 1'b0, 1'b0);
+      item.map = '0;
+      item.map[3] = 1'b1;
+      send(item);
+      send(make_stripe(4, 2, 1, 1, paired));
+      note("singular first column");
+
       wait_idle();
       check_status_registers();
     endtask
@@ -1271,7 +1336,7 @@ module lrc_tb;
     // ---------------------------------------------------------------------------
     // CONFIG_VALID, base updates between stripes, and the stripe context
 
-    // Wait until a header has waited for count cycles, or was taken
+    // Wait until a header has waited for count cycles, inside the block or at the port, or was accepted
     task automatic wait_header_waiting(input int count);
       int held;
       int accepted;
@@ -1279,7 +1344,7 @@ module lrc_tb;
       accepted = model.stripes;
       while (held < count && model.stripes == accepted) begin
         @(negedge core_clk);
-        if (s_presented && s_current.user && model.waiting() && s_axis_tready === 1'b0) held++;
+        if (header_held || (s_presented && s_current.user && model.waiting() && s_axis_tready === 1'b0)) held++;
         else held = 0;
       end
     endtask
@@ -1293,6 +1358,7 @@ module lrc_tb;
       int drives;
       int rows;
       int erasures;
+      int waited;
 
       // A header waits while CONFIG_VALID is 0
       settings = random_settings(2, 8);
@@ -1354,8 +1420,43 @@ module lrc_tb;
       settings = random_settings(1, 7);
       send(make_stripe(5, 5, 1, 4, settings));
       wait_header_waiting(100);
+      ctrl_reset();
+      note("control reset with a header waiting");
       configure(settings, 1'b0);
       wait_idle();
+      check_status_registers();
+
+      // A header accepted with CONFIG_VALID set neither waits nor changes its settings when
+      // CONFIG_VALID is cleared behind it, whether whole or cut short in its first beat
+      for (int cut = 0; cut < 2; cut++) begin
+        settings = random_settings(3, 10);
+        configure(settings);
+        accepted = model.stripes;
+        send(make_stripe(24, 8, 3, 10, settings));
+        send(make_stripe(2, 1, 1, 1, settings));
+        send(make_stripe(3, 1, 1, 1, settings));
+        item = make_stripe(4, 2, 1, 2, settings);
+        if (cut == 1) send_beat(item.header(0), 1'b1, 1'b1);
+        else send(item);
+        wait_stripes_accepted(accepted + 4);
+        note($sformatf("header %h accepted behind three stripes", item.header(0)));
+        axil_write(CONTROL, 32'h0);
+        write_settings(random_settings(pick.range(0, 3), pick.range(0, 10)));
+        waited = 0;
+        while (work_pending() && waited < 6000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (work_pending()) begin
+          fail($sformatf("the output of header %h, accepted with CONFIG_VALID set, waits for CONFIG_VALID after it was cleared",
+                         item.header(0)));
+        end else begin
+          note($sformatf("CONFIG_VALID cleared behind a waiting header; its stripe ended %0d cycles later", waited));
+        end
+        settings = random_settings(3, 10);
+        configure(settings, 1'b0);
+        wait_idle();
+      end
       check_status_registers();
     endtask
 
@@ -1412,6 +1513,23 @@ module lrc_tb;
       send(item, 8 * 61);
       send_good(settings);
       note("stray erasure bit at j = 100");
+
+      // tlast on the last header beat of a stripe that expects data
+      item = make_stripe(4, 2, 1, 2, settings);
+      send(item, 0);
+      send_good(settings);
+      note("tlast on the last header beat");
+
+      // Runs of ten erased sectors that end beyond the map walk's window, from every group of eight
+      for (int start = 3; start + 10 <= 192; start += 4) begin
+        item = make_stripe(24, (start + 33) / 24, 1, 0, settings);
+        item.map = '0;
+        for (int j = start; j < start + 10; j++) item.map[j] = 1'b1;
+        item.fill_valid(settings, pick);
+        send(item);
+      end
+      wait_idle();
+      note("runs of ten erased sectors");
 
       // No erasures, any length
       item = make_stripe(4, 2, 2, 0, settings);

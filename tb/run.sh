@@ -31,7 +31,7 @@ fi
 
 period_ns=${PERIOD_NS:-0.690}
 threads=3
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # List the sources: package, RTL, macro and cell models, testbench
