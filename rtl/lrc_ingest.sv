@@ -63,6 +63,11 @@ module lrc_ingest
   logic skid_last_q;
   logic skid_user_q;
   logic ready_q;
+  logic main_ok_q;
+  logic skid_ok_q;
+  logic header_start;
+  logic header_wait_q;
+  logic header_hold;
   logic accept;
   logic main_free;
   logic hunt_take;
@@ -185,20 +190,26 @@ module lrc_ingest
   assign accept = s_axis_tvalid && ready_q;
   assign main_free = !main_valid_q || take;
 
+  // Close the input behind a header beat that arrives while CONFIG_VALID is 0, until it is set
+  assign header_start = accept && !input_open_q && s_axis_tuser;
+  assign header_hold = !config_valid && (header_start || header_wait_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
       ready_q <= 1'b0;
+      header_wait_q <= 1'b0;
     end else begin
       if (main_free) begin
         main_valid_q <= skid_valid_q || accept;
         skid_valid_q <= 1'b0;
-        ready_q <= 1'b1;
+        ready_q <= !header_hold;
       end else begin
         skid_valid_q <= skid_valid_q || accept;
-        ready_q <= !(skid_valid_q || accept);
+        ready_q <= !(skid_valid_q || accept) && !header_hold;
       end
+      header_wait_q <= header_hold;
     end
     if (main_free) begin
       main_data_q <= skid_valid_q ? skid_data_q : s_axis_tdata;
@@ -209,6 +220,21 @@ module lrc_ingest
       skid_data_q <= s_axis_tdata;
       skid_last_q <= s_axis_tlast;
       skid_user_q <= s_axis_tuser;
+    end
+  end
+
+  // Note for each held beat whether CONFIG_VALID has been 1 since it arrived. A header cut
+  // short in its first beat holds no settings, so this alone tells whether it was accepted.
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      main_ok_q <= skid_valid_q ? (skid_ok_q || config_valid) : config_valid;
+    end else begin
+      main_ok_q <= main_ok_q || config_valid;
+    end
+    if (ready_q) begin
+      skid_ok_q <= config_valid;
+    end else begin
+      skid_ok_q <= skid_ok_q || config_valid;
     end
   end
 
@@ -259,7 +285,7 @@ module lrc_ingest
   assign ctx_capture = state_q[HUNT] && main_valid_q && main_user_q && !ctx_valid_q;
 
   assign hunt_take = state_q[HUNT] && main_valid_q
-                  && (!main_user_q || (!ctx_valid_q && (main_last_q ? config_valid_q : held_ready)));
+                  && (!main_user_q || (!ctx_valid_q && (main_last_q ? main_ok_q : held_ready)));
   assign header_take = state_q[HEADER] && main_valid_q;
   assign data_take = state_q[DATA] && main_valid_q && token_space && write_ok && (w_q != 3'd7 || next_ready);
   assign drop_take = state_q[DROP] && main_valid_q;
