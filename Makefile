@@ -4,6 +4,7 @@ TOP := ilminster_lrc
 BUILD := build
 FLOW_WORK := $(BUILD)/flow
 THREADS := 8
+export CONSTRAINTS_DIR := $(abspath constraints)
 RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 
 # Sources, in the order of the design description
@@ -27,11 +28,12 @@ TIMING_LIBS := $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_SS_n
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
 
 include tools/tools.mk
+include tools/checks.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_rc.tcl
 
 .PHONY: all synth floorplan place cts grt route final views check FORCE
-all: final
+all: views
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -61,13 +63,13 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 
 # Floorplan: outline, pins, scan flops, macros, taps and power grid
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v FORCE
-	$(call record_inputs,$(BUILD)/synth/$(TOP).v constraints/func.sdc $(FLOW_SCRIPTS) flow/write_def.tcl tools/tools.mk,$(DONT_USE))
+	$(call record_inputs,$(BUILD)/synth/$(TOP).v constraints/func.sdc constraints/layout.sdc $(FLOW_SCRIPTS) flow/write_def.tcl tools/tools.mk,$(DONT_USE))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	@echo "Floorplanning $(TOP)"
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/layout.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 	cp $(RESULTS)/2_floorplan.sdc $(BUILD)/floorplan/$(TOP).sdc
@@ -103,14 +105,14 @@ test:
 corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_nldm_211120 INVBUF_$(threshold)_$(1)_nldm_220122 OA_$(threshold)_$(1)_nldm_211120 SIMPLE_$(threshold)_$(1)_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(threshold)_$(1)_nldm_220123.lib) \
 	$(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
-STAGE_REPORT = SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" STAGE_SDC=constraints/func.sdc
+STAGE_REPORT = SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" STAGE_SDC=constraints/layout.sdc
 LAYOUT_SCRIPTS := flow/config.mk flow/report_stage.tcl flow/write_def.tcl tools/tools.mk
 
 # Setup slack that global routing must reach before detailed routing starts, ps
 ROUTE_MIN_SLACK := -35
 
 # Clock tree, then setup and hold repair at both corners
-CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl constraints/func.sdc
+CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl constraints/func.sdc constraints/layout.sdc
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call record_inputs,$(BUILD)/place/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc $(LAYOUT_SCRIPTS) $(CTS_SCRIPTS),$(DONT_USE))
 

@@ -10,7 +10,9 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/ilminster_lrc.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The layout's constraints add hold from scan_en to the functional ones
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/layout.sdc
 
 # Libraries
 # The first threshold gives flops and clock buffers; SLVT is left to paths that need it.
@@ -38,7 +40,7 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Routing layers
-export MIN_ROUTING_LAYER = M1
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
@@ -51,7 +53,7 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Clock tree: SLVT buffers, both clocks built from their ports, gates copied to leaf size
-export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC = $(CONSTRAINTS_DIR)/layout.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

@@ -6,16 +6,49 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 rails, M5 and M6 straps, and an M8 and M9 mesh that forms the block's supply pins.
+# Core grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that forms the block's supply pins.
 # Sparse M7 straps carry the mesh down to M6, since M6 and M8 run the same way.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M5}
+
+# Add M5 straps between the regular ones in each channel between SRAM columns. A channel's rows
+# reach only one regular pair, and its hold buffers and SRAM clock buffers draw the most current.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend edges [list [expr {[[$inst getBBox] xMin] / $dbu}] [expr {[[$inst getBBox] xMax] / $dbu}]]
+  }
+}
+set edges [lsort -real -index 0 [lsort -unique $edges]]
+set strap_pitch 5.4
+set channel_offset [expr {0.3 + $strap_pitch / 2}]
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set west [lindex $edges [expr {$index - 1}] 1]
+  set east [lindex $edges $index 0]
+  if {$east - $west < 2 || $east - $west > 30} {
+    continue
+  }
+  set first [expr {$core_x0 + $channel_offset + ceil(($west - $core_x0 - $channel_offset) / $strap_pitch) * $strap_pitch}]
+  set count [expr {int(floor(($east - $first) / $strap_pitch)) + 1}]
+  if {$count < 1} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {$first - $core_x0}] -number_of_straps $count
+  puts [format "Power grid: %d M5 strap pairs added in the channel from %.2f to %.2f um" $count $west $east]
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the vias above M6, whose default arrays break the via spacing rules
