@@ -4,10 +4,14 @@ include = "signoff/ilminster_lrc.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder, which a trial layout can replace (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ilminster_lrc.v"
-def = "build/final/ilminster_lrc.def"
-gds = "build/final/ilminster_lrc.gds"
+synth = "$build/synth/ilminster_lrc.v"
+def = "$build/final/ilminster_lrc.def"
+gds = "$build/final/ilminster_lrc.gds"
 
 # Modes
 [[mode]]
