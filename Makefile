@@ -234,10 +234,10 @@ check-reset-rtl:
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
 
-# Equivalence of the final netlist with the RTL, scan held off
+# Equivalence of the final netlist with the RTL, scan held off, through the synthesized netlist
 .PHONY: equivalence
 equivalence: $(FINAL).gds
-	$(EQUIVALENCE) $(FINAL).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
+	$(EQUIVALENCE) $(FINAL).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
 .PHONY: signoff
