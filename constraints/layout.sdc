@@ -11,3 +11,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ctrl_outside -max 700 -add_delay [get_ports scan_en]
 set_input_delay {*}$ctrl_outside -min 0 -add_delay [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# With scan_en free, the scan outputs carry chain data, whose setup is also left to shift mode
+set_false_path -setup -to [get_ports {scan_out[*]}]
