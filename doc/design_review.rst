@@ -89,8 +89,12 @@ test or run that covers it. Bench runs are named by their plusargs.
        alone clears L and G while the core still accepts headers.
      - High
      - CONTROL.CONFIG_VALID, cleared by the control reset. A header waits
-       while it is 0, so firmware clears it around a base update.
-     - Bench run ``test=config``.
+       while it is 0 with ``s_axis_tready`` low, so firmware clears it around
+       a base update. A header that arrived while it was 1 keeps the settings
+       of its arrival, a header cut short in its first beat included.
+     - Bench run ``test=config``: updates with headers waiting, a control
+       reset while a header waits, and clears behind headers that wait for a
+       busy context.
    * - The end of a flagged or interrupted input stripe was undefined: a
        stray erasure bit at j = 100 of a 64-sector stripe made the block count
        496 beats where the source sent 504, and misframed every later stripe.
