@@ -32,7 +32,7 @@ include tools/checks.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_rc.tcl
 
-.PHONY: all synth floorplan place cts grt route final views check FORCE
+.PHONY: all synth floorplan place cts grt route eco final views check FORCE
 all: views
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -41,6 +41,7 @@ place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).gds
 
 # Record a stage's inputs and settings by content. The record is rewritten only when that
@@ -160,14 +161,32 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	STAGE_DB=$@ STAGE_DEF=$(BUILD)/route/$(TOP).def $(LAYOUT) flow/write_def.tcl
 	STAGE=route STAGE_DB=$@ PARASITICS=extracted REPORT_DIR=$(BUILD)/route $(STAGE_REPORT) $(LAYOUT) flow/report_stage.tcl
 
+# Engineering change on the routed layout: buffers that hold repair left over the kit's 320 ps
+# slew limit at SS are upsized, legalized alone and routed again. The margin covers the
+# difference between the layout's extraction and sign-off's.
+ECO_SLEW_LIMIT := 320
+ECO_SLEW_MARGIN := 0.05
+FILL_CELL_NAMES := $(foreach threshold,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(threshold)))
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
+	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	@echo "Changing the routed layout of $(TOP)"
+	mkdir -p $(BUILD)/eco
+	STAGE_DB=$(BUILD)/route/$(TOP).odb ECO_DB=$(BUILD)/eco/$(TOP).new.odb REPORT_DIR=$(BUILD)/eco \
+		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
+		$(STAGE_REPORT) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { grep '^ECO' $(BUILD)/eco/eco.log; tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	grep '^ECO' $(BUILD)/eco/eco.log
+	mv $(BUILD)/eco/$(TOP).new.odb $@
+
 # Final database, DEF, netlist, parasitics and GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).sdc $(LAYOUT_SCRIPTS) flow/supply_rc.tcl flow/picture.tcl,$(DONT_USE))
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call record_inputs,$(BUILD)/eco/$(TOP).odb $(BUILD)/route/$(TOP).sdc $(LAYOUT_SCRIPTS) flow/supply_rc.tcl flow/picture.tcl,$(DONT_USE))
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	@echo "Finishing $(TOP)"
 	mkdir -p $(RESULTS) $(BUILD)/final
-	cp $(BUILD)/route/$(TOP).odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(TOP).odb $(RESULTS)/5_route.odb
 	cp $(BUILD)/route/$(TOP).sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(TOP).odb
@@ -242,7 +261,7 @@ equivalence: $(FINAL).gds
 # Sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(FLOW_WORK)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
 	$(MAKE) --no-print-directory final
 	status=0; \
 	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
