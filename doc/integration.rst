@@ -251,6 +251,9 @@ sign-off. Nothing under ``build/`` is committed.
    * - timing, fast
      - ``ilminster_lrc_fast.lib``
      - FF, 0.77 V, 0 C
+   * - timing, typical
+     - ``ilminster_lrc_typical.lib``
+     - TT, 0.7 V, 25 C
    * - netlist
      - ``ilminster_lrc.v``
      - routed, with scan stitched
@@ -260,6 +263,10 @@ sign-off. Nothing under ``build/`` is committed.
    * - constraints
      - ``ilminster_lrc_func.sdc``, ``ilminster_lrc_shift.sdc``
      - the block's constraints by mode
+
+The block is one level, placed and routed flat, so no timing across a
+hierarchy inside it is needed. Your top-level timing reads the Liberty views,
+or the netlist with its parasitics.
 
 Each Liberty view is written in a session with that corner alone, from
 constraints without the port driving cells. Its arcs therefore contain no

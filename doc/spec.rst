@@ -879,14 +879,49 @@ The clock slew at register and SRAM clock pins must stay at or below
 60 ps at the typical corner. Each port register must be clocked within 30 ps
 of its clock's mean arrival, because the port budgets count from that mean.
 
+As built
+~~~~~~~~
+
+The layout builds both trees with the tree builder from the clock pins, not
+as the trunk and H-tree above, because that tree already meets both caps.
+Before the tree is built, every clock gate is copied until each copy drives
+at most 12 registers within 8 um. A gate then loads its pin as a leaf buffer
+does, so the builder balances gated and free leaves alike, with a skew bound
+of 20 ps. The tree buffers and the gates are SLVT, and the tree's wires are
+priced on M5. The SRAM clock pins are taken off the clock while the tree is
+built. Each is then fed by its own buffer at the pin, from the input of the
+nearest leaf buffer of the same clock, so the SRAM is clocked with the
+registers around it. The control clock gets delay buffers at its root until
+its registers' mean arrival is within 7 ps of the core clock's.
+
+.. list-table:: Clock pins of both clocks on the routed layout, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Spread
+   * - SS
+     - 247 ps
+     - 54 ps
+   * - TT
+     - 191 ps
+     - 39 ps
+   * - FF
+     - 162 ps
+     - 33 ps
+
+The spread covers registers, clock gates and SRAM clock pins. The worst clock
+slew at a register is 19 ps at TT, and every port register lies within 10 ps
+of its clock's mean arrival at SS. The figures come from the clock tree check
+and from sign-off on the layout that the README names.
+
 Power grid
 ----------
 
-Signals use M1 to M7. The grid has rails along each row on M1 and M2, straps
+Signals use M2 to M7. The grid has rails along each row on M1 and M2, straps
 on M5 (vertical) and M6 (horizontal), and a mesh on M8 and M9 that also forms
-the block's supply pins. M7 carries no power, and the mesh reaches the straps
-through via stacks. Straps on M5 cross each SRAM to reach its M4 supply
-stripes.
+the block's supply pins. Sparse M7 straps carry the mesh down to M6. Straps
+on M5 cross each SRAM to reach its M4 supply stripes.
 
 .. list-table::
    :header-rows: 1
@@ -935,6 +970,37 @@ about 7.7 uA/um².
 The drop is measured from the M9 pins. A chip grid above adds its drop,
 so the 2% is the block's share alone (Ilminster-LRC integration notes,
 section Power).
+
+The layout's grid is sparser than the plan's pitches, which leaves more of
+M5 and M6 to signals, and its drop still meets the cap.
+
+.. list-table:: Grid as built
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Pitch per VDD and VSS pair
+   * - M1, M2
+     - rails on each row, joined along the row
+     - 0.54 um
+   * - M5
+     - vertical straps, 0.12 um wide, also over the SRAMs at 2.7 um
+     - 5.4 um, and 2.7 um in the two channels between SRAM columns
+   * - M6
+     - horizontal straps, 0.288 um wide
+     - 5.4 um
+   * - M7
+     - vertical straps, 0.288 um wide, from M6 to the mesh
+     - 10.8 um
+   * - M8, M9
+     - mesh, 1.6 um wide, the block's supply pins on both
+     - 10.8 um
+
+Signals start on M2, so the straps reach the rails through the M2 rails.
+The channel straps were added because a channel row reached one regular
+strap pair up to 4 um away, and the hold and SRAM clock buffers there drew
+the worst drop. Sign-off measures 1.41% on VDD and 1.42% on VSS at 119 mW
+on the sustained workload.
 
 Threshold voltages
 ------------------

@@ -47,8 +47,9 @@ set core_height [expr {$core_y1 - $core_y0}]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 
-# Routing layers: signals on M1 to M7, supplies above
-check "signal layers" [expr {[setting MIN_ROUTING_LAYER] eq "M1" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
+# Routing layers: signals on M2 to M7, supplies above. Signal wires on M1 broke the deck's
+# via rules beside the cells' own M1.
+check "signal layers" [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
   "[setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 set high_pins {}
 set supply_layers {}
