@@ -13,6 +13,7 @@ UNIT_MODULES := lrc_ingest lrc_stripe_buffer lrc_matrix_builder lrc_elimination 
 	lrc_syndrome_array lrc_reconstruction_array lrc_drain lrc_regs
 
 # Slow libraries for synthesis: LVT cells, then the SRAMs' typical views
+FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS := $(foreach group,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \

@@ -1014,8 +1014,8 @@ that changes cells and fails above 35%.
 Plan figures
 ------------
 
-These are the plan's figures. The first synthesis replaces them, and the later
-stages fill in the rest.
+These are the plan's figures, with the measured ones from the signed-off
+layout (commit 8210e51).
 
 .. list-table::
    :header-rows: 1
@@ -1025,46 +1025,46 @@ stages fill in the rest.
      - Measured
    * - synthesized cells
      - 77,000
-     - pending first synthesis
+     - 95,160 (94,800 without buffers and ties)
    * - placed cells, with hold, tree and repair
      - 87,000
-     - pending first synthesis
+     - 107,193
    * - standard-cell area
      - 12,400 um²
-     - pending first synthesis
+     - 17,021 um²
    * - macro area
      - 9,149 um²
-     - pending first synthesis
+     - 9,149 um²
    * - core
      - 213 x 164 um
-     - pending first synthesis
+     - 220.6 x 169.6 um
    * - utilization
      - 62%
-     - pending first synthesis
+     - 70.4% final (62% at the floorplan)
    * - slice array density
      - 63%
-     - pending first synthesis
+     - not measured
    * - multiply-accumulate slack at SS
      - about 80 ps
-     - pending first synthesis
+     - not measured alone; worst path +43.8 ps
    * - clock insertion
      - 340 ps (cap 380 ps)
-     - pending first synthesis
+     - 247 ps at SS
    * - clock skew
      - 60 ps at most
-     - pending first synthesis
+     - 54 ps spread at SS
    * - SLVT share
      - about 1% (cap 35%)
-     - pending first synthesis
+     - 2.9%
    * - SRAM hold buffers
      - about 1,000 (estimate)
-     - pending first synthesis
+     - not counted
    * - power, typical
      - 130 mW
-     - pending first synthesis
+     - 118.7 mW
    * - static drop per rail
      - 0.65% (cap 2%)
-     - pending first synthesis
+     - 1.03% VDD, 1.42% VSS
    * - cycles per 192-sector slice
      - 1,536
-     - pending first synthesis
+     - 1,536

@@ -5,3 +5,9 @@ clock_tree_gates,2026-12-24,153cee5 with work tree,clock tree (placement parasit
 route_macro_access,2026-12-24,153cee5 with work tree,detailed routing,11.6,0.0,-1.2,0,9,104938,16911,not measured
 route_hold_margin,2026-12-24,153cee5 with work tree,final (GDS),20.1,0.0,-1.8,0,0,not recorded,not recorded,not measured
 final_signoff_slack,2026-12-24,153cee5 with work tree,final (GDS); sign-off slack and clocks pass,41.9,0.0,-2.0,0,0,106185,17023,70.6
+signoff_full_1,2026-12-24,b43681a,final (GDS); sign-off FAIL: static drop 3.18/4.45%, 103 deck markers, structure lists; bench config run,47.7,0.0,5.3,0,0,not recorded,17039,not measured
+grid_m2_rails,2026-12-24,work tree between 309ee92 and fd96595 (M2 rails; signals from M2),final (GDS); sign-off drop VSS 2.12%,67.9,0.0,2.8,0,0,not recorded,not recorded,not measured
+grid_channel_straps,2026-12-24,work tree between 309ee92 and fd96595 (and channel straps),final (GDS); sign-off hold in shift -6.9 ps,57.9,0.0,-6.9,0,0,not recorded,not recorded,not measured
+layout_sdc_first,2026-12-24,work tree before c67ff2e (scan_en free; scan outputs timed),stopped after global routing at -249.3 ps,-249.3,-3179.8,10.0,not routed,not routed,not recorded,not recorded,not measured
+signoff_full_2,2026-12-24,c67ff2e,final (GDS); sign-off FAIL: slew of 2 hold buffers at 331.7 and 321.5 ps,43.7,0.0,6.2,0,0,107193,17021,70.4
+signoff_full_3,2026-12-24,8210e51,final (GDS) after the slew change; SIGNOFF PASS,43.8,0.0,6.1,0,0,107193,17021,70.4
