@@ -1359,6 +1359,9 @@ module lrc_tb;
       int rows;
       int erasures;
       int waited;
+      int limit;
+      int marked;
+      beat_t beats[$];
 
       // A header waits while CONFIG_VALID is 0
       settings = random_settings(2, 8);
@@ -1457,6 +1460,46 @@ module lrc_tb;
         configure(settings, 1'b0);
         wait_idle();
       end
+      check_status_registers();
+
+      // A stripe whose first header beat was accepted runs to its end with CONFIG_VALID cleared
+      // behind it. Its later header and data beats, the last included, carry s_axis_tuser, which
+      // must be ignored, so none of them may wait for CONFIG_VALID.
+      settings = random_settings(3, 10);
+      configure(settings);
+      item = make_stripe(8, 4, 2, 6, settings);
+      item.append_beats(beats);
+      marked = 0;
+      foreach (beats[i]) begin
+        if (i > 0 && (i == 1 || i == 3 || i == 4 || i % 37 == 0 || i == beats.size() - 1)) begin
+          beats[i].user = 1'b1;
+          marked++;
+        end
+      end
+      accepted = model.stripes;
+      s_queue.push_back(beats.pop_front());
+      wait_stripes_accepted(accepted + 1);
+      axil_write(CONTROL, 32'h0);
+      wait_cycles(8);
+      note($sformatf("header %h accepted, CONFIG_VALID cleared, %0d beats follow with s_axis_tuser on %0d of them",
+                     item.header(0), beats.size(), marked));
+      limit = beats.size() + 3000;
+      while (beats.size() > 0) s_queue.push_back(beats.pop_front());
+      waited = 0;
+      while (work_pending() && waited < limit) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (work_pending()) begin
+        fail($sformatf("stripe %h, with CONFIG_VALID cleared, not done after %0d cycles: %0d beats not taken, %0d m_axis beats not sent",
+                       item.header(0), limit, s_queue.size() + s_presented, model.expected.size()));
+      end else begin
+        note($sformatf("s_axis_tuser ignored after the first header beat; the stripe ended %0d cycles after CONFIG_VALID was cleared",
+                       waited));
+      end
+      configure(settings, 1'b0);
+      send_good(settings);
+      wait_idle();
       check_status_registers();
     endtask
 
