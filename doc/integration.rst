@@ -217,6 +217,10 @@ check also feeds the block.
      - 2% of the supply from the M9 pins (14 mV at 0.7 V)
    * - static drop, plan estimate
      - about 0.65%
+   * - power on the sustained workload, typical corner (sign-off)
+     - 118.7 mW, with the SRAMs at their Liberty power
+   * - static drop on that workload (sign-off)
+     - 1.03% on VDD, 1.42% on VSS
 
 Drops add up through the levels of the hierarchy, so the block's 2% is its
 own share. Your grid's drop up to the block's M9 pins comes on top, and your
