@@ -96,7 +96,12 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Sustained workload, 192-sector slices at four lanes
+# Sustained workload, 192-sector slices at two lanes
 [[goal]]
 figure = "bench_slice_cycles"
-max = 1536
+max = 3072
+
+# Die, at most the outline first frozen with the RTL (four lanes, 1.3:1 at 62% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 39040
