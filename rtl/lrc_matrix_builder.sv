@@ -99,6 +99,7 @@ module lrc_matrix_builder
   logic [2:0] position_row;
   logic [3:0] run_next;
   logic take_local;
+  logic [15:0] run_base;
   logic [3:0] globals_needed;
   logic [3:0] global_limit;
   logic skip;
@@ -153,6 +154,16 @@ module lrc_matrix_builder
   // Count erasures within a row, to hand out its local checks in order
   assign run_next = (started && erased_row == last_row) ? run + 4'd1 : 4'd0;
   assign take_local = run_next < {2'b00, locals};
+
+  // Pick the local base of the run, with zero past the third, so that no index leaves local_base
+  always_comb begin
+    run_base = 16'h0000;
+    for (int r = 0; r < LOCALS_MAX; r++) begin
+      if (run_next == 4'(r)) begin
+        run_base = local_base[r];
+      end
+    end
+  end
 
   assign globals_needed = erasures - locals_taken;
   assign global_limit = (globals > 4'd10) ? 4'd10 : globals;
@@ -440,7 +451,7 @@ module lrc_matrix_builder
     end else if (state == SELECT && row_valid && take_local) begin
       for (int x = 0; x < 10; x++) begin
         if (4'(x) == locals_taken) begin
-          slot_base[x] <= local_base[run_next[1:0]];
+          slot_base[x] <= run_base;
           slot_local[x] <= 1'b1;
           slot_row[x] <= erased_row;
         end else if (4'(x) > locals_taken) begin
