@@ -167,6 +167,7 @@ module ilminster_lrc
   logic desc_ready;
   logic [64:0] desc;
   logic [1:0] obuf_free;
+  logic stripe_done;
 
   // Ingest
   lrc_ingest u_ingest (
@@ -193,6 +194,7 @@ module ilminster_lrc
     .token_ready(token_ready),
     .token(token),
     .half_free(half_free),
+    .stripe_done(stripe_done),
     .discard_event(discard_event)
   );
 
@@ -363,6 +365,7 @@ module ilminster_lrc
     .desc_ready(desc_ready),
     .desc(desc),
     .obuf_free(obuf_free),
+    .stripe_done(stripe_done),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),

@@ -16,6 +16,7 @@ module lrc_drain
   output logic desc_ready,
   input  logic [64:0] desc,
   output logic [1:0] obuf_free,
+  output logic stripe_done,
 
   output logic [63:0] m_axis_tdata,
   output logic m_axis_tvalid,
@@ -269,6 +270,9 @@ module lrc_drain
     if (in_valid) spill[spill_tail[1:0]] <= in_beat;
     if (out_load) m_axis_tdata <= spill_empty ? in_beat[63:0] : spill[spill_head[1:0]][63:0];
   end
+
+  // Tell ingest that a stripe has left, a cycle after its status beat
+  assign stripe_done = done_hold;
 
   assign m_axis_tlast = out_status;
   assign m_axis_tuser = out_status;

@@ -31,6 +31,7 @@ module lrc_ingest
   input  logic token_ready,
   output logic [3:0] token,
   input  logic [1:0] half_free,
+  input  logic stripe_done,
 
   output logic discard_event
 );
@@ -43,6 +44,9 @@ module lrc_ingest
   localparam int DROP = 4;
 
   localparam int TOKEN_DEPTH = 4;
+
+  // Stripes from header acceptance to their status beat: filling, summing and draining
+  localparam logic [1:0] STRIPES_MAX = 2'd3;
 
   // Token fields
   localparam int TOKEN_HALF = 3;
@@ -68,6 +72,11 @@ module lrc_ingest
   logic header_start;
   logic header_wait_q;
   logic header_hold;
+  logic input_open_next;
+  logic stripe_done_q;
+  logic [1:0] stripes_q;
+  logic [1:0] stripes_next;
+  logic entry_hold;
   logic accept;
   logic main_free;
   logic hunt_take;
@@ -194,6 +203,22 @@ module lrc_ingest
   assign header_start = accept && !input_open_q && s_axis_tuser;
   assign header_hold = !config_valid && (header_start || header_wait_q);
 
+  // Count the stripes in flight, and hold tready low between stripes while the count is full.
+  // The next header then waits until a stripe context and an output buffer will be free for it.
+  assign input_open_next = accept ? (!s_axis_tlast && (input_open_q || s_axis_tuser)) : input_open_q;
+  assign stripes_next = stripes_q + 2'(header_start) - 2'(stripe_done_q);
+  assign entry_hold = !input_open_next && (stripes_next == STRIPES_MAX);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stripe_done_q <= 1'b0;
+      stripes_q <= 2'd0;
+    end else begin
+      stripe_done_q <= stripe_done;
+      stripes_q <= stripes_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid_q <= 1'b0;
@@ -204,10 +229,10 @@ module lrc_ingest
       if (main_free) begin
         main_valid_q <= skid_valid_q || accept;
         skid_valid_q <= 1'b0;
-        ready_q <= !header_hold;
+        ready_q <= !header_hold && !entry_hold;
       end else begin
         skid_valid_q <= skid_valid_q || accept;
-        ready_q <= !(skid_valid_q || accept) && !header_hold;
+        ready_q <= !(skid_valid_q || accept) && !header_hold && !entry_hold;
       end
       header_wait_q <= header_hold;
     end
@@ -246,9 +271,7 @@ module lrc_ingest
       input_open_q <= 1'b0;
       header_arrived_q <= 1'b0;
     end else begin
-      if (accept) begin
-        input_open_q <= s_axis_tlast ? 1'b0 : (input_open_q || s_axis_tuser);
-      end
+      input_open_q <= input_open_next;
       header_arrived_q <= accept && !input_open_q && s_axis_tuser && !s_axis_tlast;
     end
     config_valid_q <= config_valid;

@@ -79,6 +79,7 @@ module lrc_front_tb;
   logic token_ready = 1'b0;
   logic [3:0] token;
   logic [1:0] half_free = 2'b11;
+  logic stripe_done = 1'b0;
 
   logic rd_en = 1'b0;
   logic rd_half = 1'b0;
@@ -110,6 +111,7 @@ module lrc_front_tb;
     .token_ready(token_ready),
     .token(token),
     .half_free(half_free),
+    .stripe_done(stripe_done),
     .discard_event(discard_event)
   );
 
@@ -470,6 +472,38 @@ module lrc_front_tb;
     end
   end
 
+  // Drain stand-in: end each stripe some cycles after its last token, unless held
+  int stripes_ended = 0;
+  int stripes_done = 0;
+  bit drain_held = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      stripe_done = 1'b0;
+      if (!drain_held && stripes_done < stripes_ended && $urandom % 8 == 0) begin
+        stripe_done = 1'b1;
+        stripes_done++;
+      end
+    end
+  end
+
+  // Check that no header is accepted while three stripes are in flight
+  bit frame_open = 1'b0;
+  int headers_accepted = 0;
+  int in_flight_most = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst && s_axis_tvalid && s_axis_tready) begin
+      if (!frame_open && s_axis_tuser) begin
+        check(headers_accepted - stripes_done < 3, "header accepted with three stripes in flight");
+        headers_accepted++;
+        if (headers_accepted - stripes_done > in_flight_most) in_flight_most = headers_accepted - stripes_done;
+      end
+      frame_open = !s_axis_tlast && (frame_open || s_axis_tuser);
+    end
+  end
+
   // Pop tokens and read each filled half back like the sequencer
   int tokens_seen = 0;
   int slices_checked = 0;
@@ -485,6 +519,7 @@ module lrc_front_tb;
         tokens_seen++;
         @(negedge core_clk);
         token_ready = 1'b0;
+        if (popped[1]) stripes_ended++;
         // Drop half_free one cycle after the pop, as late as a registered sequencer may
         @(negedge core_clk);
         if (token_queue.size() == 0) begin
@@ -816,6 +851,22 @@ module lrc_front_tb;
     end
     axil_write(8'h04, 32'h1, 4'h1);
     wait_idle();
+
+    $display("[front] stripes in flight held to three");
+    drain_held = 1'b1;
+    begin
+      int accepted_before;
+      accepted_before = headers_accepted;
+      for (int i = 0; i < 4; i++) begin
+        send_stripe(4, 2, 1, 32'h0000_0050 + 32'(i), map_of('{i}));
+      end
+      repeat (1000) @(negedge core_clk);
+      check(headers_accepted - accepted_before == 3, "three of four headers accepted while the drain is held");
+      check(s_axis_tready === 1'b0, "s_axis_tready low ahead of the fourth header");
+    end
+    drain_held = 1'b0;
+    wait_idle();
+    check(in_flight_most == 3, $sformatf("at most three stripes in flight, %0d seen", in_flight_most));
 
     $display("[front] sequencer slower than the stream");
     slow_sequencer = 1'b1;
