@@ -51,6 +51,9 @@ module ilminster_lrc
 
   localparam int CHAINS = 16;
 
+  // Pass tag width: output buffer and pass number within the slice
+  localparam int TAG_BITS = (LANES == 2) ? 5 : 4;
+
   // Reset pipelines, pin register and one stage
   logic core_rst_pin_q;
   logic core_rst;
@@ -142,17 +145,17 @@ module ilminster_lrc
   logic step_first;
   logic step_last;
   logic [2:0] step_row;
-  logic [63:0] step_data;
+  logic [16*LANES-1:0] step_data;
   logic step_swap;
   logic [3:0] step_checks;
-  logic [3:0] step_tag;
+  logic [TAG_BITS-1:0] step_tag;
 
   // Syndrome bus
   logic syn_valid;
   logic syn_first;
   logic syn_last;
-  logic [63:0] syn_data;
-  logic [3:0] syn_tag;
+  logic [16*LANES-1:0] syn_data;
+  logic [TAG_BITS-1:0] syn_tag;
 
   // Result bus
   logic res_valid;
@@ -270,7 +273,9 @@ module ilminster_lrc
   );
 
   // Sequencer
-  lrc_sequencer u_sequencer (
+  lrc_sequencer #(
+    .LANES(LANES)
+  ) u_sequencer (
     .clk(core_clk),
     .rst(core_rst),
     .token_valid(token_valid),

@@ -3,7 +3,9 @@
 module lrc_reconstruction_array
   import lrc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  // Pass tag: output buffer and pass number within the slice
+  localparam int TAG_BITS = (LANES == 2) ? 5 : 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -12,8 +14,8 @@ module lrc_reconstruction_array
   input  logic syn_valid,
   input  logic syn_first,
   input  logic syn_last,
-  input  logic [WORD_BITS-1:0] syn_data,
-  input  logic [3:0] syn_tag,
+  input  logic [16*LANES-1:0] syn_data,
+  input  logic [TAG_BITS-1:0] syn_tag,
 
   input  logic inv_wr_en,
   input  logic [3:0] inv_wr_col,
@@ -31,8 +33,9 @@ module lrc_reconstruction_array
   logic edge_first;
   logic edge_last;
   logic [3:0] edge_index;
-  logic [WORD_BITS-1:0] edge_data;
-  logic [3:0] edge_tag;
+  logic [16*LANES-1:0] edge_data;
+  logic [TAG_BITS-1:0] edge_tag;
+  logic edge_half;
   logic edge_inverse_write;
   logic [3:0] edge_inverse_column;
   logic [CHECKS_MAX-1:0][15:0] edge_inverse_data;
@@ -41,13 +44,15 @@ module lrc_reconstruction_array
   logic last_in_slice;
   logic last_in_result;
   logic [3:0] group_last_index;
-  logic [3:0] group_tag;
+  logic [TAG_BITS-1:0] group_tag;
+  logic group_complete;
+  logic dump_start;
   logic dump_active;
   logic dump_final;
   logic [CHECKS_MAX-1:0] dump_select;
   logic [3:0] dump_index;
   logic [3:0] dump_last_index;
-  logic [3:0] dump_tag;
+  logic [TAG_BITS-1:0] dump_tag;
   logic [CHECKS_MAX-1:0][WORD_BITS-1:0] result_data;
   logic [WORD_BITS-1:0] result_merged;
 
@@ -90,6 +95,15 @@ module lrc_reconstruction_array
     edge_inverse_data <= inv_wr_data;
   end
 
+  // Join two passes into each word at two lanes, the first of them taking the low half
+  if (LANES == 2) begin : g_two_passes
+    assign edge_half = edge_tag[0];
+    assign group_complete = group_tag[0];
+  end else begin : g_one_pass
+    assign edge_half = 1'b1;
+    assign group_complete = 1'b1;
+  end
+
   // Place one slice per erased sector
   for (genvar k = 0; k < CHECKS_MAX; k++) begin : g_slice
     lrc_reconstruction_slice #(
@@ -103,6 +117,7 @@ module lrc_reconstruction_array
       .syndrome_last(edge_last),
       .syndrome_index(edge_index),
       .syndrome_data(edge_data),
+      .syndrome_half(edge_half),
       .coefficient_write(edge_inverse_write),
       .coefficient_column(edge_inverse_column),
       .coefficient_data(edge_inverse_data[k]),
@@ -145,14 +160,15 @@ module lrc_reconstruction_array
     end
   end
 
-  // Walk the result registers of the group
+  // Walk the result registers once the word is complete
+  assign dump_start = last_in_result & group_complete;
   assign dump_active = |dump_select;
   assign dump_final = dump_active & (dump_index == dump_last_index);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dump_select <= '0;
-    end else if (last_in_result) begin
+    end else if (dump_start) begin
       dump_select <= CHECKS_MAX'(1);
     end else if (dump_final) begin
       dump_select <= '0;
@@ -162,7 +178,7 @@ module lrc_reconstruction_array
   end
 
   always_ff @(posedge clk) begin
-    if (last_in_result) begin
+    if (dump_start) begin
       dump_index <= 4'd0;
       dump_last_index <= group_last_index;
       dump_tag <= group_tag;
@@ -190,14 +206,14 @@ module lrc_reconstruction_array
 
   always_ff @(posedge clk) begin
     res_index <= dump_index;
-    res_word <= dump_tag[2:0];
-    res_obuf <= dump_tag[3];
+    res_word <= dump_tag[TAG_BITS-2 -: 3];
+    res_obuf <= dump_tag[TAG_BITS-1];
     res_data <= result_merged;
   end
 
   // Check that a group never starts its results over the previous one
   always_ff @(posedge clk) begin
-    if (!rst && last_in_result) begin
+    if (!rst && dump_start) begin
       assert (!dump_active || dump_final);
       assert (group_last_index < 4'(CHECKS_MAX));
     end

@@ -13,7 +13,8 @@ module lrc_reconstruction_slice
   input  logic syndrome_first,
   input  logic syndrome_last,
   input  logic [3:0] syndrome_index,
-  input  logic [WORD_BITS-1:0] syndrome_data,
+  input  logic [16*LANES-1:0] syndrome_data,
+  input  logic syndrome_half,
 
   input  logic coefficient_write,
   input  logic [3:0] coefficient_column,
@@ -23,9 +24,9 @@ module lrc_reconstruction_slice
   output logic [WORD_BITS-1:0] result_data
 );
 
-  // Build four lanes only, the width of a stripe word
-  if (LANES != 4) begin : g_lanes_unsupported
-    lrc_lanes_must_be_four u_stop ();
+  // Build two or four lanes only, a half or a whole stripe word
+  if (LANES != 2 && LANES != 4) begin : g_lanes_unsupported
+    lrc_lanes_must_be_two_or_four u_stop ();
   end
 
   logic coefficient_clk;
@@ -40,8 +41,10 @@ module lrc_reconstruction_slice
   logic [LANES-1:0][15:0] product;
   logic accumulator_clk;
   logic [LANES-1:0][15:0] accumulator;
+  logic result_enable;
   logic result_clk;
   logic [LANES-1:0][15:0] result;
+  logic [WORD_BITS-1:0] result_word;
 
   // Load the row of the inverse a column at a time
   lrc_clock_gate u_coefficient_gate (
@@ -113,10 +116,40 @@ module lrc_reconstruction_slice
     end
   end
 
+  // Keep the low half from the even pass at two lanes, since the output buffers have no write mask
+  if (LANES == 2) begin : g_join
+    logic last_half;
+    logic join_clk;
+    logic [1:0][15:0] joined;
+
+    always_ff @(posedge clk) begin
+      if (syndrome_valid & syndrome_last) begin
+        last_half <= syndrome_half;
+      end
+    end
+
+    lrc_clock_gate u_join_gate (
+      .clk(clk),
+      .enable(result_load & ~last_half),
+      .scan_en(scan_en),
+      .gated_clk(join_clk)
+    );
+
+    always_ff @(posedge join_clk) begin
+      joined <= accumulator;
+    end
+
+    assign result_enable = result_load & last_half;
+    assign result_word = {result, joined};
+  end else begin : g_whole
+    assign result_enable = result_load;
+    assign result_word = result;
+  end
+
   // Keep the rebuilt word
   lrc_clock_gate u_result_gate (
     .clk(clk),
-    .enable(result_load),
+    .enable(result_enable),
     .scan_en(scan_en),
     .gated_clk(result_clk)
   );
@@ -126,6 +159,6 @@ module lrc_reconstruction_slice
   end
 
   // Offer the word to the result bus merge
-  assign result_data = result_select ? result : '0;
+  assign result_data = result_select ? result_word : '0;
 
 endmodule

@@ -3,8 +3,11 @@
 module lrc_sequencer
   import lrc_pkg::*;
 #(
+  parameter int LANES = 4,
   // Cycles from a step_last at the step outputs until rec_idle is low for that pass
-  parameter int IDLE_DELAY = 12
+  parameter int IDLE_DELAY = 12,
+  // Passes per slice: eight words, each in one pass at four lanes or two at two lanes
+  localparam int PASS_BITS = (LANES == 2) ? 4 : 3
 ) (
   input  logic clk,
   input  logic rst,
@@ -28,10 +31,10 @@ module lrc_sequencer
   output logic step_first,
   output logic step_last,
   output logic [2:0] step_row,
-  output logic [63:0] step_data,
+  output logic [16*LANES-1:0] step_data,
   output logic step_swap,
   output logic [3:0] step_checks,
-  output logic [3:0] step_tag,
+  output logic [PASS_BITS:0] step_tag,
 
   output logic inv_load_go,
   input  logic inv_load_done,
@@ -46,13 +49,14 @@ module lrc_sequencer
   // The window counts from the final read at the cursor, five cycles ahead of its step_last
   localparam int WINDOW = IDLE_DELAY + 5;
   localparam int WINDOW_BITS = $clog2(WINDOW + 1);
+  localparam logic [PASS_BITS-1:0] LAST_PASS = '1;
 
   typedef struct packed {
     logic first;
     logic last;
     logic swap;
     logic [2:0] row;
-    logic [3:0] tag;
+    logic [PASS_BITS:0] tag;
     logic [3:0] checks;
   } step_control_t;
 
@@ -88,7 +92,7 @@ module lrc_sequencer
   logic cursor_pass_start;
   logic [7:0] cursor_sector;
   logic cursor_pass_end;
-  logic [2:0] cursor_word;
+  logic [PASS_BITS-1:0] cursor_pass;
   logic [4:0] cursor_drive;
   logic [2:0] cursor_row;
   logic [4:0] pad_count;
@@ -133,10 +137,10 @@ module lrc_sequencer
   logic slice_end;
   logic cursor_free;
 
-  assign inverse_wait = cursor_first_slice & (cursor_word == 3'd0) & cursor_pass_end & (go_owed | load_busy);
+  assign inverse_wait = cursor_first_slice & (cursor_pass == '0) & cursor_pass_end & (go_owed | load_busy);
   assign issue = cursor_active & (pad_count == 5'd0) & ~inverse_wait;
   assign pass_end = cursor_pass_end;
-  assign slice_end = issue & pass_end & (cursor_word == 3'd7);
+  assign slice_end = issue & pass_end & (cursor_pass == LAST_PASS);
   assign cursor_free = ~cursor_active | slice_end;
 
   // Slice starts and token consumption
@@ -181,7 +185,7 @@ module lrc_sequencer
   logic desc_valid_stay;
   logic cursor_active_stay;
   logic [7:0] cursor_sector_stay;
-  logic [2:0] cursor_word_stay;
+  logic [PASS_BITS-1:0] cursor_pass_stay;
   logic [4:0] pad_count_stay;
   logic go_owed_stay;
   logic obuf_next_stay;
@@ -194,7 +198,7 @@ module lrc_sequencer
   logic cursor_active_next;
   logic cursor_half_next;
   logic [7:0] cursor_sector_next;
-  logic [2:0] cursor_word_next;
+  logic [PASS_BITS-1:0] cursor_pass_next;
   logic [4:0] pad_count_next;
   logic go_owed_next;
   logic load_busy_next;
@@ -224,14 +228,14 @@ module lrc_sequencer
     // Cursor
     cursor_active_stay = cursor_active;
     cursor_sector_stay = cursor_sector;
-    cursor_word_stay = cursor_word;
+    cursor_pass_stay = cursor_pass;
     pad_count_stay = pad_count;
     if (issue) begin
       if (pass_end) begin
         cursor_sector_stay = last_sector;
         pad_count_stay = pass_pad;
-        if (cursor_word == 3'd7) cursor_active_stay = 1'b0;
-        else cursor_word_stay = cursor_word + 3'd1;
+        if (cursor_pass == LAST_PASS) cursor_active_stay = 1'b0;
+        else cursor_pass_stay = cursor_pass + 1'b1;
       end else begin
         cursor_sector_stay = cursor_sector - 8'd1;
       end
@@ -241,7 +245,7 @@ module lrc_sequencer
     if (slice_start) begin
       cursor_active_stay = 1'b1;
       cursor_sector_stay = last_sector;
-      cursor_word_stay = 3'd0;
+      cursor_pass_stay = '0;
     end
 
     // Inverse load and output buffers
@@ -252,9 +256,9 @@ module lrc_sequencer
     // Offer the next job only where its first slice could start in the same cycle. With no token
     // left in the open stripe and no status pending, no slice start, token drop or status push
     // can happen, so only the cursor's own progress counts.
-    cursor_final_next = issue ? (pass_end ? (cursor_word == 3'd6) & single_sector & (pass_pad == 5'd0)
-                                          : (cursor_word == 3'd7) & (cursor_sector == 8'd1))
-                              : (cursor_word == 3'd7) & cursor_pass_end & (pad_count[4:1] == 4'd0);
+    cursor_final_next = issue ? (pass_end ? (cursor_pass == LAST_PASS - 1'b1) & single_sector & (pass_pad == 5'd0)
+                                          : (cursor_pass == LAST_PASS) & (cursor_sector == 8'd1))
+                              : (cursor_pass == LAST_PASS) & cursor_pass_end & (pad_count[4:1] == 4'd0);
     job_ready_next = ~job_take & ~stripe_open & ~status_pending & ~(desc_valid & ~desc_ready)
                    & (~cursor_active | slice_end | cursor_final_next) & (token_take | slot_valid)
                    & (~slot_data_next | obuf_free[obuf_next]) & ~go_owed_stay & ~load_busy_next;
@@ -283,7 +287,7 @@ module lrc_sequencer
     // Cursor fields load on any job taken, since only a stripe start makes them active
     cursor_half_next = (job_take | slice_start) ? slot_half : cursor_half;
     cursor_sector_next = job_take ? job.sectors - 8'd1 : cursor_sector_stay;
-    cursor_word_next = job_take ? 3'd0 : cursor_word_stay;
+    cursor_pass_next = job_take ? '0 : cursor_pass_stay;
     pad_count_next = job_take ? 5'd0 : pad_count_stay;
   end
 
@@ -307,7 +311,7 @@ module lrc_sequencer
       cursor_pass_start <= 1'b0;
       cursor_sector <= 8'd0;
       cursor_pass_end <= 1'b0;
-      cursor_word <= 3'd0;
+      cursor_pass <= '0;
       cursor_drive <= 5'd0;
       cursor_row <= 3'd0;
       pad_count <= 5'd0;
@@ -331,7 +335,7 @@ module lrc_sequencer
       step_row <= 3'd0;
       step_swap <= 1'b0;
       step_checks <= 4'd0;
-      step_tag <= 4'd0;
+      step_tag <= '0;
     end else begin
       // Token slot
       slot_valid <= slot_valid_next;
@@ -358,7 +362,7 @@ module lrc_sequencer
       if (job_take) cursor_pass_end <= job.sectors == 8'd1;
       else if (slice_start | (issue & pass_end)) cursor_pass_end <= single_sector;
       else if (issue) cursor_pass_end <= cursor_sector == 8'd1;
-      cursor_word <= cursor_word_next;
+      cursor_pass <= cursor_pass_next;
       pad_count <= pad_count_next;
       if (job_take | slice_start) begin
         cursor_obuf <= obuf_next;
@@ -397,12 +401,12 @@ module lrc_sequencer
       rd_en <= rd_en_next;
       rd_half <= rd_half_next;
       if (issue) begin
-        rd_addr <= {cursor_sector, cursor_word};
+        rd_addr <= {cursor_sector, cursor_pass[PASS_BITS-1 -: 3]};
         issue_control.first <= cursor_pass_start;
         issue_control.last <= pass_end;
-        issue_control.swap <= cursor_first_slice & cursor_pass_start & (cursor_word == 3'd0);
+        issue_control.swap <= cursor_first_slice & cursor_pass_start & (cursor_pass == '0);
         issue_control.row <= cursor_row;
-        issue_control.tag <= {cursor_obuf, cursor_word};
+        issue_control.tag <= {cursor_obuf, cursor_pass};
         issue_control.checks <= checks;
       end
 
@@ -450,11 +454,20 @@ module lrc_sequencer
     end
   end
 
+  // Select the half of the word that the pass takes, at two lanes
+  logic [16*LANES-1:0] step_word;
+
+  if (LANES == 2) begin : g_half_select
+    assign step_word = line_control[2].tag[0] ? rd_data[63:32] : rd_data[31:0];
+  end else begin : g_full_word
+    assign step_word = rd_data;
+  end
+
   // Erased sector mask, in two steps behind the cursor
   always_ff @(posedge clk) begin
     if (issue) issue_mask_group <= map_group(stripe_erased, cursor_sector[7:4]);
     line_mask <= {line_mask[1:0], issue_mask_group[rd_addr[6:3]]};
-    step_data <= line_mask[2] ? 64'd0 : rd_data;
+    step_data <= line_mask[2] ? '0 : step_word;
   end
 
   // Read data must line up with the delay line

@@ -3,7 +3,9 @@
 module lrc_syndrome_array
   import lrc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  // Pass tag: output buffer and pass number within the slice
+  localparam int TAG_BITS = (LANES == 2) ? 5 : 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -13,10 +15,10 @@ module lrc_syndrome_array
   input  logic step_first,
   input  logic step_last,
   input  logic [2:0] step_row,
-  input  logic [WORD_BITS-1:0] step_data,
+  input  logic [16*LANES-1:0] step_data,
   input  logic step_swap,
   input  logic [3:0] step_checks,
-  input  logic [3:0] step_tag,
+  input  logic [TAG_BITS-1:0] step_tag,
 
   input  logic mat_wr_en,
   input  logic [3:0] mat_wr_col,
@@ -27,8 +29,8 @@ module lrc_syndrome_array
   output logic syn_valid,
   output logic syn_first,
   output logic syn_last,
-  output logic [WORD_BITS-1:0] syn_data,
-  output logic [3:0] syn_tag
+  output logic [16*LANES-1:0] syn_data,
+  output logic [TAG_BITS-1:0] syn_tag
 );
 
   logic edge_valid;
@@ -36,9 +38,9 @@ module lrc_syndrome_array
   logic edge_last;
   logic edge_swap;
   logic [2:0] edge_row;
-  logic [WORD_BITS-1:0] edge_data;
+  logic [16*LANES-1:0] edge_data;
   logic [3:0] edge_checks;
-  logic [3:0] edge_tag;
+  logic [TAG_BITS-1:0] edge_tag;
   logic edge_matrix_write;
   logic [3:0] edge_matrix_column;
   logic [CHECKS_MAX-1:0][15:0] edge_matrix_data;
@@ -47,15 +49,15 @@ module lrc_syndrome_array
   logic last_in_slice;
   logic last_in_hold;
   logic [3:0] pass_checks;
-  logic [3:0] pass_tag;
+  logic [TAG_BITS-1:0] pass_tag;
   logic dump_start;
   logic dump_active;
   logic dump_final;
   logic [CHECKS_MAX-1:0] dump_select;
   logic [3:0] dump_remaining;
-  logic [3:0] dump_tag;
-  logic [CHECKS_MAX-1:0][WORD_BITS-1:0] hold_data;
-  logic [WORD_BITS-1:0] hold_merged;
+  logic [TAG_BITS-1:0] dump_tag;
+  logic [CHECKS_MAX-1:0][16*LANES-1:0] hold_data;
+  logic [16*LANES-1:0] hold_merged;
 
   // Register the step bus at the edge of the array
   always_ff @(posedge clk) begin

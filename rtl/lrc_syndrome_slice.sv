@@ -14,7 +14,7 @@ module lrc_syndrome_slice
   input  logic step_last,
   input  logic step_swap,
   input  logic [2:0] step_row,
-  input  logic [WORD_BITS-1:0] step_data,
+  input  logic [16*LANES-1:0] step_data,
 
   input  logic matrix_write,
   input  logic [3:0] matrix_column,
@@ -23,12 +23,12 @@ module lrc_syndrome_slice
   input  scope_t scope_data,
 
   input  logic hold_select,
-  output logic [WORD_BITS-1:0] hold_data
+  output logic [16*LANES-1:0] hold_data
 );
 
-  // Build four lanes only, the width of a stripe word
-  if (LANES != 4) begin : g_lanes_unsupported
-    lrc_lanes_must_be_four u_stop ();
+  // Build two or four lanes only, a half or a whole stripe word
+  if (LANES != 2 && LANES != 4) begin : g_lanes_unsupported
+    lrc_lanes_must_be_two_or_four u_stop ();
   end
 
   logic next_enable;
