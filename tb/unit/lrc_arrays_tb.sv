@@ -1,10 +1,17 @@
 // Syndrome and reconstruction array testbench
 
-module lrc_arrays_tb;
+module lrc_arrays_tb #(
+  parameter int LANES = 4
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   import lrc_pkg::*;
+
+  localparam int STEP_BITS = 16 * LANES;
+  localparam int PASS_BITS = (LANES == 2) ? 4 : 3;
+  localparam int TAG_BITS = PASS_BITS + 1;
+  localparam int PASSES = 1 << PASS_BITS;
 
   localparam int STEP_TO_SYNDROME = 5;
   localparam int SYNDROME_TO_RESULT = 5;
@@ -13,7 +20,8 @@ module lrc_arrays_tb;
 
   typedef struct {
     int count;
-    logic [3:0] tag;
+    logic [TAG_BITS-1:0] tag;
+    bit has_result;
     group_words_t words;
     longint edge_of_last;
   } group_t;
@@ -26,10 +34,10 @@ module lrc_arrays_tb;
   logic step_first;
   logic step_last;
   logic [2:0] step_row;
-  logic [WORD_BITS-1:0] step_data;
+  logic [STEP_BITS-1:0] step_data;
   logic step_swap;
   logic [3:0] step_checks;
-  logic [3:0] step_tag;
+  logic [TAG_BITS-1:0] step_tag;
   logic mat_wr_en;
   logic [3:0] mat_wr_col;
   logic [CHECKS_MAX-1:0][15:0] mat_wr_data;
@@ -39,8 +47,8 @@ module lrc_arrays_tb;
   logic syn_valid;
   logic syn_first;
   logic syn_last;
-  logic [WORD_BITS-1:0] syn_data;
-  logic [3:0] syn_tag;
+  logic [STEP_BITS-1:0] syn_data;
+  logic [TAG_BITS-1:0] syn_tag;
 
   logic inv_wr_en;
   logic [3:0] inv_wr_col;
@@ -53,7 +61,7 @@ module lrc_arrays_tb;
   logic rec_idle;
 
   lrc_syndrome_array #(
-    .LANES(4)
+    .LANES(LANES)
   ) u_syndrome (
     .clk(clk),
     .rst(rst),
@@ -79,7 +87,7 @@ module lrc_arrays_tb;
   );
 
   lrc_reconstruction_array #(
-    .LANES(4)
+    .LANES(LANES)
   ) u_reconstruction (
     .clk(clk),
     .rst(rst),
@@ -110,6 +118,7 @@ module lrc_arrays_tb;
   logic [15:0] inverse [CHECKS_MAX][CHECKS_MAX];
   logic erased [SECTORS_MAX];
   logic [WORD_BITS-1:0] sector_word [SECTORS_MAX];
+  group_words_t low_results;
 
   group_t syndrome_expected [$];
   group_t result_expected [$];
@@ -123,6 +132,7 @@ module lrc_arrays_tb;
   logic syn_valid_seen;
   longint syn_last_edge;
   longint idle_latency;
+  int last_pass_a = (LANES == 2) ? 3 : 2;
 
   // Raise b to the power n
   function automatic logic [15:0] gf_power(input logic [15:0] b, input int n);
@@ -149,7 +159,7 @@ module lrc_arrays_tb;
       end
       exponent = check_scope[k].local_check ? j % drives : j;
       weight = gf_power(base[k], exponent);
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         sum[16 * lane +: 16] = sum[16 * lane +: 16] ^ gf_mul(weight, sector_word[j][16 * lane +: 16]);
       end
     end
@@ -197,7 +207,7 @@ module lrc_arrays_tb;
                    cycle - step_last_edge[0], STEP_TO_SYNDROME);
           errors++;
         end
-        if (syn_data !== syndrome_expected[0].words[syndrome_position]
+        if (syn_data !== syndrome_expected[0].words[syndrome_position][STEP_BITS-1:0]
             || syn_tag !== syndrome_expected[0].tag
             || syn_first !== (syndrome_position == 0)
             || syn_last !== (syndrome_position == syndrome_expected[0].count - 1)) begin
@@ -208,7 +218,14 @@ module lrc_arrays_tb;
         end
         syndromes_checked++;
         if (syndrome_position == syndrome_expected[0].count - 1) begin
-          result_expected[result_expected.size() - syndrome_expected.size()].edge_of_last = cycle;
+          if (syndrome_expected[0].has_result) begin
+            foreach (result_expected[r]) begin
+              if (result_expected[r].edge_of_last < 0) begin
+                result_expected[r].edge_of_last = cycle;
+                break;
+              end
+            end
+          end
           void'(syndrome_expected.pop_front());
           void'(step_last_edge.pop_front());
           syndrome_position = 0;
@@ -233,7 +250,7 @@ module lrc_arrays_tb;
         end
         if (res_data !== result_expected[0].words[result_position]
             || res_index !== 4'(result_position)
-            || {res_obuf, res_word} !== result_expected[0].tag) begin
+            || {res_obuf, res_word} !== result_expected[0].tag[TAG_BITS-1 -: 4]) begin
           $display("BENCH FAIL: result %0d tag %h: got %h index %0d obuf %b word %0d, expected %h",
                    result_position, result_expected[0].tag, res_data, res_index, res_obuf, res_word,
                    result_expected[0].words[result_position]);
@@ -312,7 +329,8 @@ module lrc_arrays_tb;
   endtask
 
   // Drive one word pass from sector N-1 down to 0
-  task automatic run_pass(input logic [3:0] tag, input logic swap, input int bubble_percent);
+  // At two lanes the even pass of a word gives the low half of its results and the odd pass completes them
+  task automatic run_pass(input logic [TAG_BITS-1:0] tag, input logic swap, input int bubble_percent);
     group_t syndromes;
     group_t results;
     logic [15:0] sum;
@@ -324,10 +342,11 @@ module lrc_arrays_tb;
     pass_drives = drives;
     pass_checks = checks;
     for (int j = 0; j < sectors; j++) begin
-      sector_word[j] = erased[j] ? '0 : {$urandom(), $urandom()};
+      sector_word[j] = erased[j] ? '0 : WORD_BITS'({$urandom(), $urandom()} & {STEP_BITS{1'b1}});
     end
     syndromes.count = checks;
     syndromes.tag = tag;
+    syndromes.has_result = (LANES != 2) || tag[0];
     syndromes.words = '0;
     syndromes.edge_of_last = -1;
     for (int k = 0; k < checks; k++) begin
@@ -341,7 +360,7 @@ module lrc_arrays_tb;
       pass_word[j] = sector_word[j];
     end
     for (int k = 0; k < checks; k++) begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         sum = 16'h0000;
         for (int c = 0; c < checks; c++) begin
           sum = sum ^ gf_mul(inverse[k][c], syndromes.words[c][16 * lane +: 16]);
@@ -349,10 +368,19 @@ module lrc_arrays_tb;
         results.words[k][16 * lane +: 16] = sum;
       end
     end
+    if (LANES == 2) begin
+      if (!tag[0]) begin
+        low_results = results.words;
+      end else begin
+        for (int k = 0; k < CHECKS_MAX; k++) begin
+          results.words[k] = {results.words[k][31:0], low_results[k][31:0]};
+        end
+      end
+    end
     for (int j = pass_sectors - 1; j >= 0; j--) begin
       while ($urandom_range(99) < bubble_percent) begin
         step_valid <= 1'b0;
-        step_data <= {$urandom(), $urandom()};
+        step_data <= STEP_BITS'({$urandom(), $urandom()});
         step_first <= 1'($urandom());
         step_last <= 1'($urandom());
         step_swap <= 1'($urandom());
@@ -363,12 +391,14 @@ module lrc_arrays_tb;
       step_last <= (j == 0);
       step_swap <= swap && (j == pass_sectors - 1);
       step_row <= 3'(j / pass_drives);
-      step_data <= pass_word[j];
+      step_data <= pass_word[j][STEP_BITS-1:0];
       step_checks <= 4'(pass_checks);
       step_tag <= tag;
       if (j == 0) begin
         syndrome_expected.push_back(syndromes);
-        result_expected.push_back(results);
+        if (syndromes.has_result) begin
+          result_expected.push_back(results);
+        end
       end
       @(posedge clk);
     end
@@ -377,6 +407,26 @@ module lrc_arrays_tb;
     step_last <= 1'b0;
     step_swap <= 1'b0;
   endtask
+
+  // Drive the passes from first up to last, not including last
+  task automatic run_middle_passes(input int first, input int last);
+    for (int p = first; p < last; p++) begin
+      run_pass(TAG_BITS'(p), 1'b0, 0);
+    end
+  endtask
+
+  // Load the matrices of stripe B beside the last pass of stripe A
+  event load_stripe_b;
+  bit stripe_b_loaded;
+
+  initial begin
+    stripe_b_loaded = 1'b0;
+    @(load_stripe_b);
+    wait_cycles(3);
+    new_stripe(2, 1, 1, 1);
+    load_matrices();
+    stripe_b_loaded = 1'b1;
+  end
 
   // Pick bases, scopes, erasures and a random inverse
   task automatic new_stripe(input int drive_count, input int row_count, input int check_count,
@@ -442,7 +492,7 @@ module lrc_arrays_tb;
     wait_cycles(2);
 
     // Stripe A, 5 x 3: local checks of rows 0 and 2 and one global
-    $display("stripe A: 15 sectors, 4 checks, three passes");
+    $display("stripe A: 15 sectors, 4 checks, %0d passes at %0d lanes", LANES == 2 ? 4 : 3, LANES);
     new_stripe(5, 3, 4, 3);
     check_scope[0] = '{enable: 1'b1, local_check: 1'b1, row: 3'd0};
     check_scope[1] = '{enable: 1'b1, local_check: 1'b1, row: 3'd2};
@@ -451,16 +501,12 @@ module lrc_arrays_tb;
     load_matrices();
     load_inverse();
     wait_cycles(3);
-    run_pass(4'b0000, 1'b1, 0);
-    run_pass(4'b0001, 1'b0, 30);
-    fork
-      run_pass(4'b0010, 1'b0, 0);
-      begin
-        wait_cycles(3);
-        new_stripe(2, 1, 1, 1);
-        load_matrices();
-      end
-    join
+    run_pass(TAG_BITS'(0), 1'b1, 0);
+    run_pass(TAG_BITS'(1), 1'b0, 30);
+    run_middle_passes(2, last_pass_a);
+    -> load_stripe_b;
+    run_pass(TAG_BITS'(last_pass_a), 1'b0, 0);
+    wait (stripe_b_loaded);
 
     // Stripe B, 2 x 1: one global check with passes every second cycle
     $display("stripe B: 2 sectors, 1 check, passes back to back");
@@ -468,13 +514,13 @@ module lrc_arrays_tb;
     $display("rec_idle rose %0d cycles after syn_last", idle_latency);
     load_inverse();
     wait_cycles(2);
-    run_pass(4'b1000, 1'b1, 0);
-    for (int w = 1; w < 8; w++) begin
-      run_pass(4'(8 + w), 1'b0, 0);
+    run_pass(TAG_BITS'(PASSES), 1'b1, 0);
+    for (int p = 1; p < PASSES; p++) begin
+      run_pass(TAG_BITS'(PASSES + p), 1'b0, 0);
     end
 
     // Stripe C, 6 x 2: all ten checks, bases 0 and 1 among them
-    $display("stripe C: 12 sectors, 10 checks, two passes");
+    $display("stripe C: 12 sectors, 10 checks, two passes of one word");
     new_stripe(6, 2, 10, 2);
     base[3] = 16'h0000;
     base[4] = 16'h0001;
@@ -482,8 +528,13 @@ module lrc_arrays_tb;
     load_matrices();
     wait_reconstruction_idle();
     load_inverse();
-    run_pass(4'b0101, 1'b1, 0);
-    run_pass(4'b0110, 1'b0, 20);
+    if (LANES == 2) begin
+      run_pass(TAG_BITS'(10), 1'b1, 0);
+      run_pass(TAG_BITS'(11), 1'b0, 20);
+    end else begin
+      run_pass(TAG_BITS'(5), 1'b1, 0);
+      run_pass(TAG_BITS'(6), 1'b0, 20);
+    end
 
     // Drain and report
     wait_cycles(40);

@@ -2,8 +2,16 @@
 
 `timescale 1ps/1ps
 
-module lrc_pipeline_tb;
+module lrc_pipeline_tb #(
+  parameter int LANES = 4
+);
   import lrc_pkg::*;
+
+  // Each word is read in one pass at four lanes and in two, low half first, at two lanes
+  localparam int STEP_BITS = 16 * LANES;
+  localparam int PASSES_PER_WORD = 4 / LANES;
+  localparam int PASSES = 8 * PASSES_PER_WORD;
+  localparam int TAG_BITS = (LANES == 2) ? 5 : 4;
 
   localparam int MAX_STRIPES = 64;
   localparam int MAX_SLICES = 256;
@@ -130,10 +138,10 @@ module lrc_pipeline_tb;
   logic step_first;
   logic step_last;
   logic [2:0] step_row;
-  logic [63:0] step_data;
+  logic [STEP_BITS-1:0] step_data;
   logic step_swap;
   logic [3:0] step_checks;
-  logic [3:0] step_tag;
+  logic [TAG_BITS-1:0] step_tag;
   logic inv_load_go;
   logic inv_load_done;
   logic rec_idle;
@@ -159,6 +167,7 @@ module lrc_pipeline_tb;
   logic [31:0] last_tag;
 
   lrc_sequencer #(
+    .LANES(LANES),
     .IDLE_DELAY(IDLE_DELAY)
   ) u_sequencer (
     .clk(clk),
@@ -473,13 +482,13 @@ module lrc_pipeline_tb;
 
   // Read order check
   int read_slice;
-  int read_word;
+  int read_pass;
   int read_sector;
 
   always @(posedge clk) begin
     if (rst) begin
       read_slice = 0;
-      read_word = 0;
+      read_pass = 0;
       read_sector = -1;
     end else if (rd_en) begin
       if (read_slice >= slice_total) begin
@@ -487,16 +496,17 @@ module lrc_pipeline_tb;
       end else begin
         automatic slice_t s = slice_list[read_slice];
         automatic int sectors = stripes[s.stripe].sectors;
+        automatic int word = read_pass / PASSES_PER_WORD;
         if (read_sector < 0) read_sector = sectors - 1;
-        if (rd_half !== s.half || rd_addr !== 11'(8 * read_sector + read_word))
-          fail($sformatf("read half %0d address %0d, expected half %0d address %0d", rd_half, rd_addr, s.half, 8 * read_sector + read_word));
+        if (rd_half !== s.half || rd_addr !== 11'(8 * read_sector + word))
+          fail($sformatf("read half %0d address %0d, expected half %0d address %0d", rd_half, rd_addr, s.half, 8 * read_sector + word));
         if (read_sector == 0) begin
           read_sector = -1;
-          if (read_word == 7) begin
-            read_word = 0;
+          if (read_pass == PASSES - 1) begin
+            read_pass = 0;
             read_slice++;
           end else begin
-            read_word++;
+            read_pass++;
           end
         end else begin
           read_sector--;
@@ -507,16 +517,16 @@ module lrc_pipeline_tb;
 
   // Step check and syndrome array stand-in
   int step_slice;
-  int step_word;
+  int step_pass;
   int step_sector;
   int pass_first_cycle;
   int previous_last_cycle;
   int previous_last_stripe;
-  logic [63:0] step_signature;
+  logic [STEP_BITS-1:0] step_signature;
   typedef struct {
     int due;
-    logic [63:0] signature;
-    logic [3:0] tag;
+    logic [STEP_BITS-1:0] signature;
+    logic [TAG_BITS-1:0] tag;
     int checks;
     int load;
   } capture_t;
@@ -527,14 +537,14 @@ module lrc_pipeline_tb;
   logic syn_valid;
   logic syn_first;
   logic syn_last;
-  logic [63:0] syn_signature;
-  logic [3:0] syn_tag;
+  logic [STEP_BITS-1:0] syn_signature;
+  logic [TAG_BITS-1:0] syn_tag;
   int syn_load;
 
   always @(posedge clk) begin
     if (rst) begin
       step_slice = 0;
-      step_word = 0;
+      step_pass = 0;
       step_sector = -1;
       previous_last_cycle = -1000000;
       previous_last_stripe = -1;
@@ -551,25 +561,27 @@ module lrc_pipeline_tb;
           automatic int i = s.stripe;
           automatic int sectors = stripes[i].sectors;
           automatic int row;
-          automatic logic [63:0] data;
+          automatic int step_word = step_pass / PASSES_PER_WORD;
+          automatic int step_part = step_pass % PASSES_PER_WORD;
+          automatic logic [STEP_BITS-1:0] data;
           if (step_sector < 0) step_sector = sectors - 1;
           row = step_sector / stripes[i].drives;
-          data = stripes[i].erased[step_sector] ? 64'd0 : word_of(i, s.slice, step_sector, step_word);
+          data = stripes[i].erased[step_sector] ? '0 : STEP_BITS'(word_of(i, s.slice, step_sector, step_word) >> (STEP_BITS * step_part));
           if (step_first !== (step_sector == sectors - 1)) fail("step_first");
           if (step_last !== (step_sector == 0)) fail("step_last");
           if (step_row !== 3'(row)) fail($sformatf("step_row %0d, expected %0d at sector %0d", step_row, row, step_sector));
-          if (step_swap !== (s.slice == 0 && step_word == 0 && step_sector == sectors - 1)) fail("step_swap");
+          if (step_swap !== (s.slice == 0 && step_pass == 0 && step_sector == sectors - 1)) fail("step_swap");
           if (step_checks !== 4'(stripes[i].erasures)) fail("step_checks");
-          if (step_tag !== {1'(step_slice % 2), 3'(step_word)}) fail($sformatf("step_tag %0h at slice %0d", step_tag, step_slice));
+          if (step_tag !== {1'(step_slice % 2), (TAG_BITS - 1)'(step_pass)}) fail($sformatf("step_tag %0h at slice %0d", step_tag, step_slice));
           if (step_data !== data) fail($sformatf("step_data at stripe %0d slice %0d sector %0d word %0d", i, s.slice, step_sector, step_word));
 
           // Pass timing
           if (step_first) begin
             pass_first_cycle = cycle;
-            if (step_word == 0) slice_start[step_slice] = cycle;
+            if (step_pass == 0) slice_start[step_slice] = cycle;
           end
           if (step_last) begin
-            if (step_word == 0) slice_stall[step_slice] = cycle - pass_first_cycle - (sectors - 1);
+            if (step_pass == 0) slice_stall[step_slice] = cycle - pass_first_cycle - (sectors - 1);
             if (previous_last_stripe == i && cycle - previous_last_cycle < pass_spacing(i))
               fail($sformatf("passes %0d cycles apart, at least %0d needed", cycle - previous_last_cycle, pass_spacing(i)));
             previous_last_cycle = cycle;
@@ -591,11 +603,11 @@ module lrc_pipeline_tb;
           // Advance
           if (step_sector == 0) begin
             step_sector = -1;
-            if (step_word == 7) begin
-              step_word = 0;
+            if (step_pass == PASSES - 1) begin
+              step_pass = 0;
               step_slice++;
             end else begin
-              step_word++;
+              step_pass++;
             end
           end else begin
             step_sector--;
@@ -628,16 +640,17 @@ module lrc_pipeline_tb;
   bit rec_train;
   bit rec_finish;
   int rec_finish_cycle;
-  logic [63:0] rec_signature;
-  logic [3:0] rec_tag;
+  logic [STEP_BITS-1:0] rec_signature;
+  logic [STEP_BITS-1:0] low_signature;
+  logic [TAG_BITS-1:0] rec_tag;
   int rec_checks;
   int finish_checks;
   logic [63:0] finish_signature;
-  logic [3:0] finish_tag;
+  logic [TAG_BITS-1:0] finish_tag;
   int result_remaining;
   int result_index;
   logic [63:0] result_signature;
-  logic [3:0] result_tag;
+  logic [TAG_BITS-1:0] result_tag;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -666,14 +679,19 @@ module lrc_pipeline_tb;
           rec_tag = syn_tag;
         end
         rec_checks++;
+        // At two lanes the even pass of a word keeps its half and the odd pass sends the word
         if (syn_last) begin
           rec_train = 1'b0;
-          if (rec_finish) fail("reconstruction finish overlaps the next pass");
-          rec_finish = 1'b1;
-          rec_finish_cycle = cycle + RESULT_LATENCY;
-          finish_checks = rec_checks;
-          finish_signature = rec_signature;
-          finish_tag = rec_tag;
+          if (LANES == 2 && !rec_tag[0]) begin
+            low_signature = rec_signature;
+          end else begin
+            if (rec_finish) fail("reconstruction finish overlaps the next pass");
+            rec_finish = 1'b1;
+            rec_finish_cycle = cycle + RESULT_LATENCY;
+            finish_checks = rec_checks;
+            finish_signature = (LANES == 2) ? 64'({rec_signature, low_signature}) : 64'(rec_signature);
+            finish_tag = rec_tag;
+          end
         end
       end
 
@@ -681,8 +699,8 @@ module lrc_pipeline_tb;
       if (result_remaining != 0) begin
         res_valid <= 1'b1;
         res_index <= 4'(result_index);
-        res_word <= result_tag[2:0];
-        res_obuf <= result_tag[3];
+        res_word <= result_tag[TAG_BITS-2 -: 3];
+        res_obuf <= result_tag[TAG_BITS-1];
         res_data <= result_of(result_signature, result_index);
         result_index++;
         result_remaining--;
@@ -947,7 +965,7 @@ module lrc_pipeline_tb;
 
   // Stop a run that hangs
   always @(posedge clk) begin
-    if (cycle > 2000000) $fatal(1, "lrc_pipeline_tb: no end after %0d cycles (%0d errors)", cycle, errors);
+    if (cycle > 2000000 * PASSES_PER_WORD) $fatal(1, "lrc_pipeline_tb: no end after %0d cycles (%0d errors)", cycle, errors);
   end
 
   initial begin
@@ -956,8 +974,8 @@ module lrc_pipeline_tb;
     // Sustained 192-sector stripes
     begin_phase("24 x 8 stripes, e = 10, back to back", 0, 0, 0);
     for (int i = 0; i < 3; i++) add_stripe(24, 8, 10, 3);
-    run_phase(40000);
-    report_slices("N = 192, e = 10", 1, slice_total - 1, 1536);
+    run_phase(40000 * PASSES_PER_WORD);
+    report_slices("N = 192, e = 10", 1, slice_total - 1, 1536 * PASSES_PER_WORD);
     $display("  longest run of beats on consecutive cycles: %0d", longest_run);
     if (longest_run < 80) fail("drain below one beat a cycle");
     $display("FIGURE slice_cycles %0d", slice_start[slice_total - 1] - slice_start[slice_total - 2]);
@@ -965,13 +983,13 @@ module lrc_pipeline_tb;
     // One-slice 64-sector stripes, the solver at its full budget
     begin_phase("40 one-slice 8 x 8 stripes, e = 10", 0, 0, 0);
     for (int i = 0; i < 40; i++) add_stripe(8, 8, 10, 1);
-    run_phase(40000);
-    report_slices("N = 64, e = 10", 1, slice_total - 1, 512);
+    run_phase(40000 * PASSES_PER_WORD);
+    report_slices("N = 64, e = 10", 1, slice_total - 1, 512 * PASSES_PER_WORD);
 
     // One stripe into an idle block
     begin_phase("one 8 x 8 stripe after reset", 0, 0, 0);
     add_stripe(8, 8, 10, 1);
-    run_phase(5000);
+    run_phase(5000 * PASSES_PER_WORD);
     $display("  first pass stall %0d cycles", slice_stall[0]);
     if (slice_stall[0] != 0) fail("stall on a 64-sector stripe from idle");
 
@@ -980,18 +998,18 @@ module lrc_pipeline_tb;
     add_stripe(24, 8, 10, 1);
     add_stripe(2, 2, 2, 2);
     add_stripe(24, 8, 10, 1);
-    run_phase(20000);
+    run_phase(20000 * PASSES_PER_WORD);
     $display("  2 x 2 stripe: starts %0d cycles after the 24 x 8 slice, first slice %0d cycles with a stall of %0d",
              slice_start[1] - slice_start[0], slice_start[2] - slice_start[1], slice_stall[1]);
-    report_slices("2 x 2 second slice", 3, 3, 32);
+    report_slices("2 x 2 second slice", 3, 3, 32 * PASSES_PER_WORD);
 
     // Passes spaced for 2e
     begin_phase("4 x 2 stripe with e = 5", 1, 1, 0);
     add_stripe(4, 2, 5, 3);
     add_stripe(4, 2, 5, 3);
-    run_phase(5000);
-    report_slices("N = 8, e = 5", 2, 2, 80);
-    report_slices("N = 8, e = 5, second stripe", 5, 5, 80);
+    run_phase(5000 * PASSES_PER_WORD);
+    report_slices("N = 8, e = 5", 2, 2, 80 * PASSES_PER_WORD);
+    report_slices("N = 8, e = 5, second stripe", 5, 5, 80 * PASSES_PER_WORD);
     $display("  second stripe: first pass stall %0d cycles", slice_stall[3]);
 
     // Flags, lengths and empty stripes
@@ -1016,13 +1034,13 @@ module lrc_pipeline_tb;
     stripes[stripe_count - 1].flags = 5'b00100;
     stripes[stripe_count - 1].header_length = 1'b1;
     add_stripe(12, 2, 7, 1);
-    run_phase(20000);
+    run_phase(20000 * PASSES_PER_WORD);
 
     // Random stripes under backpressure
     for (int round = 0; round < 3; round++) begin
       begin_phase($sformatf("random stripes, round %0d", round), 2, 2, 1 + round % 2);
       for (int i = 0; i < 30; i++) add_random_stripe();
-      run_phase(400000);
+      run_phase(400000 * PASSES_PER_WORD);
     end
 
     // Reset in mid-traffic, then a clean phase
@@ -1036,7 +1054,7 @@ module lrc_pipeline_tb;
     $display("  reset at cycle %0d with %0d of %0d beats out", cycle, sink_position, beat_total);
     begin_phase("after the reset", 1, 1, 2);
     for (int i = 0; i < 8; i++) add_random_stripe();
-    run_phase(200000);
+    run_phase(200000 * PASSES_PER_WORD);
 
     if (errors == 0) begin
       $display("lrc_pipeline_tb: 1 passed, 0 failed");

@@ -2,7 +2,8 @@
 # Unit testbench runs
 #
 # Usage: tb/unit/run.sh [BENCH ...]
-# Builds each unit bench in Verilator under build/unit/ and runs it once.
+# Builds each unit bench in Verilator under build/unit/ and runs it once, or once per lane
+# count for the benches that depend on it.
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -19,6 +20,10 @@ declare -A sources=(
 declare -A plusargs=(
   [lrc_solver_tb]="+count=300 +seed=21"
 )
+declare -A lane_counts=(
+  [lrc_arrays_tb]="2 4"
+  [lrc_pipeline_tb]="2 4"
+)
 
 benches=("$@")
 if [[ ${#benches[@]} -eq 0 ]]; then
@@ -27,28 +32,42 @@ fi
 
 passed=0
 failed=0
-for bench in "${benches[@]}"; do
+for variant in $(for bench in "${benches[@]}"; do
+                   if [[ -n ${lane_counts[$bench]:-} ]]; then
+                     for lanes in ${lane_counts[$bench]}; do echo "$bench:$lanes"; done
+                   else
+                     echo "$bench"
+                   fi
+                 done); do
+  bench=${variant%%:*}
+  name=$bench
+  parameters=()
+  if [[ $variant == *:* ]]; then
+    name=${bench}_lanes${variant##*:}
+    parameters=(-GLANES="${variant##*:}")
+  fi
+
   # Build the bench
-  echo "building $bench"
-  log=$build/$bench.log
+  echo "building $name"
+  log=$build/$name.log
   if ! verilator --binary --timing --timescale 1ns/1ps --top-module "$bench" -o "$bench" \
-      -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 4 \
-      --Mdir "$build/$bench" ${sources[$bench]} "tb/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
-    echo "FAIL $bench: build failed, see $build/$bench.build.log"
+      -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 3 "${parameters[@]}" \
+      --Mdir "$build/$name" ${sources[$bench]} "tb/unit/$bench.sv" > "$build/$name.build.log" 2>&1; then
+    echo "FAIL $name: build failed, see $build/$name.build.log"
     failed=$((failed + 1))
     continue
   fi
 
   # Run it and judge its last lines
   # shellcheck disable=SC2086
-  "$build/$bench/$bench" ${plusargs[$bench]:-} > "$log" 2>&1
+  "$build/$name/$bench" ${plusargs[$bench]:-} > "$log" 2>&1
   status=$?
   if [[ $status -ne 0 ]] || grep -q 'FAIL\|ERROR\|%Error\|%Fatal\| [1-9][0-9]* failed' "$log" \
       || ! grep -q 'PASS\| 0 failed' "$log"; then
-    echo "FAIL $bench: $(grep -m 1 'FAIL\|ERROR\|%Error\| failed' "$log")"
+    echo "FAIL $name: $(grep -m 1 'FAIL\|ERROR\|%Error\| failed' "$log")"
     failed=$((failed + 1))
   else
-    echo "PASS $bench: $(grep 'PASS\| 0 failed' "$log" | tail -1)"
+    echo "PASS $name: $(grep 'PASS\| 0 failed' "$log" | tail -1)"
     passed=$((passed + 1))
   fi
 done
