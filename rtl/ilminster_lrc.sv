@@ -3,7 +3,7 @@
 module ilminster_lrc
   import lrc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic core_clk,
   input  logic ctrl_clk,
