@@ -18,16 +18,21 @@ module lrc_tb;
   localparam logic [7:0] LAST_TAG = 8'h1C;
   localparam logic [7:0] LOCAL_BASE0 = 8'h20;
   localparam logic [7:0] GLOBAL_BASE0 = 8'h40;
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h0818_0A04;
+  localparam logic [31:0] CAPABILITY_FIXED = 32'h0818_0A00;
 
   localparam int RESET_CYCLES = 4;
-  localparam int WATCHDOG_CYCLES = 8000;
 
   // Run options
   string test_name = "workload";
   int seed = 1;
   real period_ns = 0.690;
   longint max_cycles = 400000;
+
+  // Lane count, read from CAPABILITY after the first reset. Each stripe word takes
+  // 4 / LANES cycles, and every cycle budget below is scaled by that.
+  int lanes = 4;
+  int word_cycles = 1;
+  int watchdog_cycles = 8000;
 
   // Clocks, from one process so that the rising edges stay aligned
   logic core_clk = 1'b0;
@@ -81,7 +86,12 @@ module lrc_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // The default build takes the design's own lane count, and BENCH_LANES sets another
+`ifdef BENCH_LANES
+  ilminster_lrc #(.LANES(`BENCH_LANES)) dut (
+`else
   ilminster_lrc dut (
+`endif
     .core_clk(core_clk),
     .ctrl_clk(ctrl_clk),
     .core_rst_n(core_rst_n),
@@ -358,7 +368,7 @@ module lrc_tb;
     value = '0;
     mask = '1;
     case (index)
-      0: value = CAPABILITY_VALUE;
+      0: value = CAPABILITY_FIXED | 32'(lanes);
       4: begin
         value = {29'd0, irq_expected};
         mask = {29'h1FFF_FFFF, ~irq_doubt};
@@ -594,10 +604,10 @@ module lrc_tb;
 
     // Watchdog
     if (!work_pending() || watchdog_pause) last_progress = cycle;
-    if (cycle - last_progress > WATCHDOG_CYCLES && !finishing) begin
+    if (cycle - last_progress > watchdog_cycles && !finishing) begin
       finishing = 1'b1;
       $display("ERROR cycle %0d: no progress for %0d cycles: %0d beats queued, %0d beats expected, %0d stripes open",
-               cycle, WATCHDOG_CYCLES, s_queue.size(), model.expected.size(), model.open_stripes);
+               cycle, watchdog_cycles, s_queue.size(), model.expected.size(), model.open_stripes);
       $display("BENCH FAIL: test %s hung", test_name);
       $fatal(1, "bench hung");
     end
@@ -1064,7 +1074,9 @@ module lrc_tb;
       $display("cycles between first data beats of consecutive output slices, from the second: smallest %0d, largest %0d, mean %0.2f",
                smallest, largest, mean);
       $display("FIGURE slice_cycles %0d", figure);
-      if (figure > 1536) fail($sformatf("steady state takes %0d cycles per 192-sector slice, over 1536", figure));
+      if (figure > 1536 * word_cycles) begin
+        fail($sformatf("steady state takes %0d cycles per 192-sector slice, over %0d at %0d lanes", figure, 1536 * word_cycles, lanes));
+      end
       check_status_registers();
     endtask
 
@@ -1096,7 +1108,7 @@ module lrc_tb;
       configure(settings);
       order = pick.range(0, 2);
       axil_write(IRQ_ENABLE, 32'h7, 4'hF, order, 1);
-      budget = 90000;
+      budget = 120000;
       count = 0;
       while (budget > 0) begin
         if (count > 0 && pick.chance(30)) begin
@@ -1263,9 +1275,11 @@ module lrc_tb;
       longint latency_full;
       longint latency_small;
       int stripe_index;
+      int slice_cycles;
 
       settings = random_settings(3, 10);
       configure(settings);
+      slice_cycles = 8 * 64 * word_cycles;
 
       // Finding 1: forty one-slice 8 x 8 stripes with ten erasures, back to back
       first = slice_start_cycle.size();
@@ -1277,7 +1291,7 @@ module lrc_tb;
       for (int i = first + 1; i < slice_start_cycle.size(); i++) begin
         interval = slice_start_cycle[i] - slice_start_cycle[i - 1];
         if (interval > largest) largest = interval;
-        if (interval > 512) stalls += interval - 512;
+        if (interval > slice_cycles) stalls += interval - slice_cycles;
       end
       note($sformatf("back-to-back 8 x 8 stripes: largest interval %0d cycles, %0d stall cycles", largest, stalls));
       if (slice_start_cycle.size() - first != 40) fail($sformatf("%0d of 40 stripes came out", slice_start_cycle.size() - first));
@@ -1296,8 +1310,9 @@ module lrc_tb;
       latency_small = slice_start_cycle[slice_start_cycle.size() - 1] - slice_input_done[longint'(stripe_index) * 65536];
       note($sformatf("from the last input beat to the first output beat: %0d cycles at N = 192, %0d at N = 64",
                      latency_full, latency_small));
-      if (latency_small - 512 > latency_full - 1536) begin
-        fail($sformatf("8 x 8 stripe after an idle gap stalled for %0d cycles", (latency_small - 512) - (latency_full - 1536)));
+      if (latency_small - slice_cycles > latency_full - 3 * slice_cycles) begin
+        fail($sformatf("8 x 8 stripe after an idle gap stalled for %0d cycles",
+                       (latency_small - slice_cycles) - (latency_full - 3 * slice_cycles)));
       end
 
       // Finding 2: back-to-back stripes of different geometry, registers written during each
@@ -1330,6 +1345,53 @@ module lrc_tb;
       send(make_stripe(3, 1, 1, 2, settings));
       note("24 x 8 with ten erasures, then 2 x 2, 8 x 1 with five erasures and 3 x 1 with two");
       wait_idle();
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Design-review finding 9: one-slice stripes behind a held or slow drain
+
+    task automatic test_in_flight();
+      settings_t settings;
+      int first;
+      int slice_cycles;
+      int most_open;
+      int drives;
+      int rows;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h1);
+      slice_cycles = 8 * 64 * word_cycles;
+
+      // Hold m_axis after a few words of Z, with A, B and C queued behind it
+      first = beats_out;
+      for (int n = 0; n < 4; n++) send(make_stripe(8, 8, 1, 10, settings));
+      note("8 x 8 stripes Z, A, B and C queued, ten erasures each");
+      while (beats_out < first + 3) @(negedge core_clk);
+      m_ready_force = 0;
+      most_open = 0;
+      repeat (5 * slice_cycles) begin
+        @(negedge core_clk);
+        if (model.open_stripes > most_open) most_open = model.open_stripes;
+      end
+      note($sformatf("m_axis held for %0d cycles after %0d words of Z, with up to %0d stripes accepted and not finished",
+                     5 * slice_cycles, beats_out - first, most_open));
+      m_ready_force = -1;
+      wait_idle();
+      note("Z, A, B and C drained after the hold");
+
+      // Without back pressure: a four-sector A with two erasures between 8 x 8 stripes
+      for (int shape = 0; shape < 2; shape++) begin
+        drives = (shape == 0) ? 4 : 2;
+        rows = 4 / drives;
+        send(make_stripe(8, 8, 1, 10, settings));
+        send(make_stripe(drives, rows, 1, 2, settings));
+        send(make_stripe(8, 8, 1, 10, settings));
+        send(make_stripe(8, 8, 1, 10, settings));
+        note($sformatf("8 x 8, %0d x %0d with two erasures, 8 x 8 and 8 x 8 queued", drives, rows));
+        wait_idle();
+      end
       check_status_registers();
     endtask
 
@@ -1446,7 +1508,7 @@ module lrc_tb;
         axil_write(CONTROL, 32'h0);
         write_settings(random_settings(pick.range(0, 3), pick.range(0, 10)));
         waited = 0;
-        while (work_pending() && waited < 6000) begin
+        while (work_pending() && waited < 6000 * word_cycles) begin
           @(negedge core_clk);
           waited++;
         end
@@ -1483,7 +1545,7 @@ module lrc_tb;
       wait_cycles(8);
       note($sformatf("header %h accepted, CONFIG_VALID cleared, %0d beats follow with s_axis_tuser on %0d of them",
                      item.header(0), beats.size(), marked));
-      limit = beats.size() + 3000;
+      limit = beats.size() + 3000 * word_cycles;
       while (beats.size() > 0) s_queue.push_back(beats.pop_front());
       waited = 0;
       while (work_pending() && waited < limit) begin
@@ -1661,7 +1723,7 @@ module lrc_tb;
         end
       join
       axil_read(CAPABILITY, value);
-      if (value !== CAPABILITY_VALUE) fail($sformatf("first read after a control reset gave %h", value));
+      if (value !== (CAPABILITY_FIXED | 32'(lanes))) fail($sformatf("first read after a control reset gave %h", value));
       note("control reset in mid-traffic; read in the first cycle after it");
       for (int index = 0; index < 26; index++) if (writable(index) || index == 4) check_register(8'(4 * index));
 
@@ -1895,7 +1957,7 @@ module lrc_tb;
       while (captured.size() < vector_expected.size()) begin
         @(negedge core_clk);
         waited++;
-        if (waited > WATCHDOG_CYCLES) begin
+        if (waited > watchdog_cycles) begin
           fail($sformatf("vectors: %0d m_axis beats expected, %0d came", vector_expected.size(), captured.size()));
           return;
         end
@@ -1978,9 +2040,11 @@ module lrc_tb;
 
   initial begin
     int table_failures;
+    bit cycles_given;
+    logic [31:0] capability;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("max_cycles=%d", max_cycles));
+    cycles_given = $value$plusargs("max_cycles=%d", max_cycles);
     void'($value$plusargs("error_limit=%d", error_limit));
     traffic = new(seed * 7 + 3);
     handshake = new(seed * 13 + 5);
@@ -2004,11 +2068,28 @@ module lrc_tb;
     join
     note("out of reset");
 
+    // Read the lane count
+    steps.axil_read(CAPABILITY, capability);
+    lanes = int'(capability[3:0]);
+    if ((capability & ~32'h0000_000F) !== CAPABILITY_FIXED) fail($sformatf("CAPABILITY reads %h", capability));
+    if (lanes != 2 && lanes != 4) begin
+      fail($sformatf("CAPABILITY gives %0d lanes, where only 2 and 4 are allowed", lanes));
+      lanes = 4;
+    end
+`ifdef BENCH_LANES
+    if (lanes != `BENCH_LANES) fail($sformatf("CAPABILITY gives %0d lanes in a model built with %0d", lanes, `BENCH_LANES));
+`endif
+    word_cycles = 4 / lanes;
+    watchdog_cycles = 8000 * word_cycles;
+    if (!cycles_given) max_cycles = 400000 * word_cycles;
+    note($sformatf("%0d lanes, so a slice of N sectors takes %0d cycles per sector", lanes, 8 * word_cycles));
+
     case (test_name)
       "workload": steps.test_workload();
       "random": steps.test_random();
       "flags": steps.test_flags();
       "review": steps.test_review();
+      "in_flight": steps.test_in_flight();
       "config": steps.test_config();
       "framing": steps.test_framing();
       "resets": steps.test_resets();

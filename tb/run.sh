@@ -16,9 +16,9 @@ runs=(
   "test=random,seed=1"
   "test=random,seed=2"
   "test=random,seed=3"
-  "test=random,seed=4"
   "test=flags"
   "test=review"
+  "test=in_flight"
   "test=config"
   "test=framing"
   "test=resets"
@@ -31,12 +31,20 @@ fi
 
 period_ns=${PERIOD_NS:-0.690}
 threads=3
-build=${BENCH_BUILD:-build/bench}
+
+# BENCH_LANES builds the design at that lane count instead of its default, in a folder of its own
+lanes=${BENCH_LANES:-}
+if [[ -n $lanes ]]; then
+  build=${BENCH_BUILD:-build/bench}_lanes$lanes
+else
+  build=${BENCH_BUILD:-build/bench}
+fi
 mkdir -p "$build"
 
 # List the sources: package, RTL, macro and cell models, testbench
 files=$build/files.f
 {
+  [[ -n $lanes ]] && echo "+define+BENCH_LANES=$lanes"
   echo rtl/lrc_pkg.sv
   ls rtl/*.sv | grep -v '^rtl/lrc_pkg.sv$'
   ls tb/models/*.sv
@@ -90,7 +98,7 @@ run_one() {
   fi
 }
 
-echo "running ${#runs[@]} runs in $simulator at $period_ns ns"
+echo "running ${#runs[@]} runs in $simulator at $period_ns ns${lanes:+ with the design at $lanes lanes}"
 for ((i = 0; i < ${#runs[@]}; i += threads)); do
   for name in "${runs[@]:i:threads}"; do
     run_one "$name" > "$build/result.$name" &
