@@ -96,12 +96,13 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 check: $(BUILD)/place/$(TOP).odb
 	STAGE_DEF=$(BUILD)/place/$(TOP).def $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
-# Tests: reference model, unit benches, and the top-level testbench runs against tb/pending
+# Tests: reference model, unit benches, the top-level testbench runs against tb/pending, and the workload at four lanes
 .PHONY: test
 test:
 	python3 -m pytest -q tests
 	tb/unit/run.sh
 	tb/run.sh verilator
+	BENCH_LANES=4 tb/run.sh verilator test=workload
 
 # Both corners' libraries for the stage reports: LVT and SLVT cells, then the SRAMs
 corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_nldm_211120 INVBUF_$(threshold)_$(1)_nldm_220122 OA_$(threshold)_$(1)_nldm_211120 SIMPLE_$(threshold)_$(1)_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \

@@ -63,9 +63,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
       "+test=flags",
       "+test=review",
+      "+test=in_flight",
       "+test=config",
       "+test=framing",
       "+test=resets",
