@@ -268,6 +268,14 @@ header. While it waits, it accepts and discards every beat that does not have
 ``s_axis_tuser`` set starts a header only while CONTROL.CONFIG_VALID is 1.
 Until then that beat waits inside the block and ``s_axis_tready`` is low.
 
+At most three stripes are in flight, counted from the acceptance of a stripe's
+first header beat to the transfer of its status beat on ``m_axis``. While
+three are in flight, ``s_axis_tready`` is low between stripes, so the next beat
+(a header, or a beat that would be discarded) waits at the port. It is accepted
+three cycles or more after the status beat of the oldest stripe is
+transferred. A slow or held ``m_axis`` therefore stops the input at a stripe boundary,
+never inside a stripe.
+
 ``s_axis_tuser`` is ignored on every other beat. If ``s_axis_tlast`` comes
 before the expected last beat, the stripe ends there with flag LENGTH. A
 header cut short this way gives flag LENGTH alone, with e reported as zero.
@@ -332,14 +340,31 @@ evaluated and read zero.
 Throughput
 ----------
 
-With neither stream stalled, one stripe word is read every cycle. A slice of
-an N-sector stripe takes 8 x max(N, 2e) core cycles, so 1,536 cycles at
-N = 192. Between
-two stripes A and B, the reconstruction array needs about e_A + 16 cycles to
-finish stripe A and load the inverse of stripe B, so the first word pass of B
-waits when N_B is smaller than that. From N = 64 upwards back-to-back stripes
-run without a gap. These figures hold at four lanes, the only lane count
-built.
+The block is built at two symbol lanes, and can be built at four (CAPABILITY
+reports the value). At four lanes each word pass reads a whole stripe word,
+one a cycle, and a slice takes eight passes. At two lanes each word is read
+twice, and a slice takes sixteen passes. A pass over an N-sector stripe takes
+max(N, 2e) core cycles with neither stream stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cycles per slice
+     - At N = 192
+   * - 4
+     - 8 x max(N, 2e)
+     - 1,536
+   * - 2
+     - 16 x max(N, 2e)
+     - 3,072
+
+Between two stripes A and B, the reconstruction array needs about e_A + 16
+cycles to finish stripe A and load the inverse of stripe B, so the first word
+pass of B waits when N_B is smaller than that. From N = 64 upwards
+back-to-back stripes run without a gap. At two lanes the stream in takes a
+slice at up to a word a cycle but then waits while both halves of the stripe
+buffer are full, so its average rate is about half that of four lanes.
 
 Registers
 ---------
@@ -359,7 +384,7 @@ zero, under the reset of its own clock.
    * - 0x00
      - CAPABILITY
      - RO
-     - [3:0] lanes (4), [11:8] most erasures (10), [20:16] most drives (24),
+     - [3:0] lanes (2, or 4 in a four-lane build), [11:8] most erasures (10), [20:16] most drives (24),
        [27:24] most rows (8). Reads 0x0818_0A04.
    * - 0x04
      - CONTROL

@@ -180,11 +180,12 @@ input pins and on the scan chains, the clock tree and timing repair add about
 10,000, so about 87,000 cells are placed. Each of these is a separate line in the
 area budget (see `Floorplan`_).
 
-The top parameter ``LANES`` is 4 in the plan, and 2 is accepted. With two
-lanes the banks stay the same, each stripe word is taken over two cycles, the
-throughput halves and the cell count drops by about a third. No value above 4
-is allowed. At the first synthesis the cells are counted per unit, and
-``LANES`` is set to whichever value comes nearest 80,000 placed cells.
+The top parameter ``LANES`` sets the symbol lanes, 2 or 4, and no other value
+elaborates. The plan set it to whichever value comes nearest 80,000 placed
+cells. The four-lane layout came out well above that, so the block is built at
+two lanes, which is the top's default. Four lanes remain available by
+overriding the parameter. With two lanes the banks and their addressing stay
+the same, each stripe word is read twice, and the throughput halves.
 
 Data flow
 ~~~~~~~~~
@@ -193,8 +194,8 @@ The syndrome and reconstruction arrays are organised by check, not by lane.
 Slice k holds the Horner accumulators of check k for all lanes, with M_k
 beside them, and the multiply-accumulates of erased sector k for all lanes,
 with row k of R^-1 beside them. A matrix operand therefore stays inside its
-slice. Three 64-bit buses cross the array: the stripe-word bus (fanout ten),
-the syndrome bus and the result bus.
+slice. Three buses cross the array: the stripe-word bus (fanout ten) and the
+syndrome bus, each 16 x ``LANES`` bits wide, and the 64-bit result bus.
 
 .. list-table:: Internal interfaces
    :header-rows: 1
@@ -227,7 +228,8 @@ the syndrome bus and the result bus.
        ``inv_load_go``
    * - step
      - ``lrc_sequencer`` to ``lrc_syndrome_array``
-     - stripe word (zero for an erased sector), row, first, last, swap, e, tag
+     - stripe word, or its half at two lanes (zero for an erased sector), row,
+       first, last, swap, e, tag
    * - syndrome bus
      - ``lrc_syndrome_array`` to ``lrc_reconstruction_array``
      - S_0 to S_(e-1), one a cycle, with first, last and tag
@@ -237,6 +239,9 @@ the syndrome bus and the result bus.
    * - descriptors
      - ``lrc_sequencer`` to ``lrc_drain``
      - per slice its output buffer and e, per stripe its status entry
+   * - stripe done
+     - ``lrc_drain`` to ``lrc_ingest``
+     - a status beat has left on ``m_axis``
    * - events and counters
      - ``lrc_drain`` and ``lrc_ingest`` to ``lrc_regs``
      - done, flagged and discard events, STRIPES, LAST_STATUS, LAST_TAG
@@ -298,18 +303,27 @@ Word pass and slice timing
 Word pass
 ~~~~~~~~~
 
-A slice of the stripe is processed as eight word passes, w = 0 to 7. In a
-pass the sequencer reads sector j = N - 1 down to 0, one word a cycle, at
-address 8j + w of the slice's half. An erased sector is not read, and its step
-carries zero. Each word goes to all ten syndrome slices. The stripe buffer
-returns a word three cycles after the read, and the word then passes the
-sequencer's step register, the array's edge register and the slice register
-before it reaches the accumulators.
+At four lanes a slice of the stripe is processed as eight word passes, w = 0
+to 7. In a pass the sequencer reads sector j = N - 1 down to 0, one word a
+cycle, at address 8j + w of the slice's half. An erased sector is not read, and
+its step carries zero. Each word goes to all ten syndrome slices. The stripe
+buffer returns a word three cycles after the read, and the word then passes
+the sequencer's step register, the array's edge register and the slice
+register before it reaches the accumulators.
+
+At two lanes a slice is processed as sixteen passes, p = 2w + h (h = 0 or 1).
+Pass p reads the same addresses as word pass w, so each word is read twice.
+Lane l takes symbol 2h + l of the word, bits 32h + 16l upward. The half is
+selected in the sequencer's step register, after the read register, so the
+read path from the banks is the same at both lane counts. The pass tag that
+travels with the step, the syndromes and the results is the output buffer and
+p. The number of passes per slice is written P below (8 at four lanes, 16 at
+two).
 
 After the step at j = 0 each syndrome slice copies its accumulators into its
 hold register, and its next pass starts in the following cycle. No cycle is
 lost between passes, slices or stripes, so a slice of an N-sector stripe
-takes 8N cycles (1,536 at N = 192) when N >= 2e. Only ``LANES`` = 4 is built.
+takes PN cycles when N >= 2e (1,536 at N = 192 at four lanes, 3,072 at two).
 
 During the next pass the syndrome bus carries S_0 to S_(e-1), one check a
 cycle. Reconstruction slice k adds R^-1[k][c] · S_c into its accumulator in
@@ -317,6 +331,13 @@ each lane. This needs e cycles, which is always fewer than N, because a stripe
 with every sector erased is flagged. The slice then copies its sums into its
 result register, and results k = 0 to e - 1 leave on the result bus, one a
 cycle, into the output buffer.
+
+The output buffers have no write mask, so at two lanes the halves of a word
+are joined before the write. After pass 2w each reconstruction slice copies
+its 32-bit sum into the low half of its result register. After pass 2w + 1 it
+copies the sum into the high half, and the array sends the whole word (k, w)
+to address 8k + w. The low half is next written N cycles later, after the
+results have left.
 
 Stripe boundaries
 ~~~~~~~~~~~~~~~~~
@@ -350,22 +371,31 @@ waits for its job. The output buffer is released by the drain after the
 slice's last word has left on ``m_axis``, so back pressure on ``m_axis``
 stalls the passes, not the results.
 
+A slice of a small stripe can take fewer cycles than the drain of the stripe
+before it, so without a bound more stripes could be accepted than there are
+contexts and output buffers for. Ingest therefore counts the stripes in
+flight, from header acceptance to the drain's status beat, and accepts a header
+only while fewer than three are in flight (one filling, one summing and one
+draining). Otherwise ``s_axis_tready`` stays low at the stripe boundary. The
+drain reports each status beat to ingest through two registers, because the
+two units sit at opposite edges of the block.
+
 .. list-table:: Cycles per slice
    :header-rows: 1
 
    * - Case
      - Cycles
    * - any slice at N >= 64, streams not stalled
-     - 8N (1,536 at N = 192)
+     - PN (1,536 at N = 192 at four lanes, 3,072 at two)
    * - second and later slices of a stripe, any N
-     - 8 max(N, 2e)
+     - P max(N, 2e)
    * - first slice of stripe B after stripe A
-     - 8 N_B, plus at most max(0, e_A + 16 - N_B) for the inverse load
+     - P N_B, plus at most max(0, e_A + 16 - N_B) for the inverse load
    * - one-slice stripes back to back, N < 64
-     - the larger of 8N and N + e_prev + λ + 50 + E, where E <= 340 is the
+     - the larger of PN and N + e_prev + λ + 50 + E, where E <= 340 is the
        elimination time (see `Elimination budget`_)
    * - first stripe after an idle block, N = 64, e = 10
-     - 8N, with the first pass starting up to about 10 cycles after the
+     - PN, with the first pass starting up to about 10 cycles after the
        slice is complete
 
 The sustained-workload run of the testbench reports the steady-state cycles
@@ -392,7 +422,7 @@ per stripe is therefore:
    * - inverse load, one element of each row a cycle
      - 10
    * - total at N = 64
-     - 454 of the 512 cycles of a one-slice stripe
+     - 454 of the 512 cycles of a one-slice stripe (1,024 at two lanes)
 
 The next matrices take 16 cycles. They are written while the elimination
 runs, but only after the previous job has been accepted, because the next
@@ -547,7 +577,9 @@ Each gate drives 32 register clock pins. Each gated bank is a
 multiple of 32 flops at both lane counts (an accumulator bank is 16 x LANES,
 a bit matrix 256, a row of R^-1 160), so each bank is split into groups of 32
 with one gate each and a shared enable. At four lanes a syndrome slice has 20
-gates and a reconstruction slice 9. See `Clock tree`_ for the reason.
+gates and a reconstruction slice 9. At two lanes they have 18 and 8, and the
+two halves of the result register have separate enables. See `Clock tree`_
+for the reason.
 
 Timing budgets
 --------------
