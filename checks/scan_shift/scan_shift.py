@@ -87,17 +87,21 @@ class Nets:
 
 
 def enable_tree(nets, port):
-    """Nets that carry the scan enable through buffers."""
-    tree, frontier = set(), [nets.port_net(port)]
+    """Nets that carry the scan enable, in its own polarity, through buffers and inverter pairs."""
+    tree, seen, frontier = set(), set(), [(nets.port_net(port), 0)]
     while frontier:
-        net = frontier.pop()
-        if net in tree:
+        net, inverted = frontier.pop()
+        if (net, inverted) in seen:
             continue
-        tree.add(net)
+        seen.add((net, inverted))
+        if not inverted:
+            tree.add(net)
         for instance, _ in nets.loads.get(net, []):
             master = nets.instances[instance][0]
             if BUFFER.match(master):
-                frontier.append(nets.pin_net(instance, "Y"))
+                frontier.append((nets.pin_net(instance, "Y"), inverted))
+            elif INVERTER.match(master):
+                frontier.append((nets.pin_net(instance, "Y"), 1 - inverted))
     return tree
 
 
