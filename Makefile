@@ -222,7 +222,7 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 CHECKS := $(BUILD)/checks
 FINAL := $(BUILD)/final/$(TOP)
-OWN_CHECKS := check-clock-func check-clock-shift check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
+OWN_CHECKS := check-clock-func check-clock-shift check-accumulator-loops check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
 
 # Utilization of cells, taps and macros at the end, against the outline's starting 62%. The tree,
 # gate copies, hold buffers and repair add up to 15% of that, which the floorplan leaves room for.
@@ -238,6 +238,13 @@ check-clock-func check-clock-shift: check-clock-%: $(FINAL).gds
 	CLOCK_TREE_LIBS_fast="$(call corner_libs,FF)" CLOCK_TREE_LIBS_typical="$(call corner_libs,TT)" \
 	CLOCK_TREE_SPEF_slow=$(FINAL).spef CLOCK_TREE_SPEF_fast=$(FINAL).spef CLOCK_TREE_SPEF_typical=$(FINAL).spef \
 	CLOCK_TREE_OUT=$(CHECKS)/clock_tree $(OPEN_TOOL) -no_init -no_splash -exit checks/clock_tree.tcl
+
+# Setup of every Horner and multiply-accumulate loop at SS, with the lane count from the RTL's top
+LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+ACCUMULATOR_LOOPS := checks/accumulator_loops.tcl
+check-accumulator-loops: $(FINAL).gds
+	LOOP_DB=$(FINAL).odb LOOP_SDC=$(FINAL).sdc LOOP_SPEF=$(FINAL).spef LOOP_LIBS="$(call corner_libs,SS)" \
+	LOOP_LANES=$(LANES) LOOP_REPORT=$(CHECKS)/accumulator_loops.txt $(LAYOUT) $(ACCUMULATOR_LOOPS)
 
 check-vt: $(FINAL).gds
 	python3 checks/vt_share.py $(FINAL).v
