@@ -261,10 +261,15 @@ check-reset-rtl:
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
 
-# Equivalence of the final netlist with the RTL, scan held off, through the synthesized netlist
+# Netlist of the change stage, the last stage that changes cells. Fill and the GDS merge add
+# none, so the final netlist differs from this one only in its header.
+$(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb flow/write_netlist.tcl
+	STAGE_DB=$< STAGE_VERILOG=$@ $(LAYOUT) flow/write_netlist.tcl
+
+# Equivalence of the last netlist with the RTL, scan held off, through the synthesized netlist
 .PHONY: equivalence
-equivalence: $(FINAL).gds
-	$(EQUIVALENCE) $(FINAL).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
+equivalence: $(BUILD)/eco/$(TOP).v
+	$(EQUIVALENCE) $(BUILD)/eco/$(TOP).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
 .PHONY: signoff
