@@ -261,6 +261,19 @@ check-reset-rtl:
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
 
+# Pictures of the final layout: cells by unit, the clock tree and the power grid
+PICTURES := $(BUILD)/pictures
+PICTURE_WIDTH := 800
+PICTURE_UNITS := $(patsubst lrc_%,u_%,$(UNIT_MODULES))
+.PHONY: pictures
+pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
+	mkdir -p $(PICTURES)
+	python3 flow/picture_units.py $(FINAL).def --lef $(LAYOUT_LEFS) --unit $(PICTURE_UNITS) \
+		--width $(PICTURE_WIDTH) --out $(PICTURES)/units.png
+	$(foreach picture,clock grid,STAGE_DEF=$(FINAL).def PICTURE=$(picture) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		IMAGE=$(PICTURES)/$(picture).png $(OPEN_LAYOUT) flow/pictures.tcl &&) true
+	ls -l $(PICTURES)
+
 # Netlist of the change stage, the last stage that changes cells. Fill and the GDS merge add
 # none, so the final netlist differs from this one only in its header.
 $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb flow/write_netlist.tcl
