@@ -157,6 +157,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	cp $(BUILD)/grt/$(TOP).sdc $(RESULTS)/5_1_grt.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(BUILD)/route/router_drc.rpt
+	@test ! -s $(BUILD)/route/router_drc.rpt || { echo "The router left markers in $(BUILD)/route/router_drc.rpt"; exit 1; }
 	cp $(RESULTS)/5_route.sdc $(BUILD)/route/$(TOP).sdc
 	cp $(RESULTS)/5_route.odb $@
 	STAGE_DB=$@ STAGE_DEF=$(BUILD)/route/$(TOP).def $(LAYOUT) flow/write_def.tcl

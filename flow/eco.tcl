@@ -129,7 +129,10 @@ if {![info exists markers]} {
 if {$markers} {
   puts "ECO: the router left markers in $::env(REPORT_DIR)/eco_drc.rpt"
 }
-if {[llength $left] || $hold < 0 || $markers} {
+if {$setup < 0} {
+  puts "ECO: setup misses at slow"
+}
+if {[llength $left] || $hold < 0 || $setup < 0 || $markers} {
   puts "ECO: FAIL"
   exit 1
 }
