@@ -75,7 +75,7 @@ foreach cell [get_cells -hierarchical {u_*_array.g_slice*.u_slice.*}] {
   }
 }
 
-# Every slice of both arrays must hold one loop per lane, and nothing else
+# Expect one loop per lane in every slice of both arrays, and nothing else
 set failures {}
 foreach {unit kind} $kinds {
   set found [llength [lsearch -all -index 0 [dict keys $loops] $unit]]
@@ -133,7 +133,7 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-# Worst setup path from each loop's registers back into them
+# Time each loop from its registers back into its accumulator
 set rows {}
 set count 0
 dict for {key cells} $loops {
