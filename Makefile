@@ -158,6 +158,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	cp $(BUILD)/grt/$(TOP).sdc $(RESULTS)/5_1_grt.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(BUILD)/route/router_drc.rpt
+	@test ! -s $(BUILD)/route/router_drc.rpt || { echo "The router left markers in $(BUILD)/route/router_drc.rpt"; exit 1; }
 	cp $(RESULTS)/5_route.sdc $(BUILD)/route/$(TOP).sdc
 	cp $(RESULTS)/5_route.odb $@
 	STAGE_DB=$@ STAGE_DEF=$(BUILD)/route/$(TOP).def $(LAYOUT) flow/write_def.tcl
@@ -223,7 +224,7 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 CHECKS := $(BUILD)/checks
 FINAL := $(BUILD)/final/$(TOP)
-OWN_CHECKS := check-clock-func check-clock-shift check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
+OWN_CHECKS := check-clock-func check-clock-shift check-accumulator-loops check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
 
 # Utilization of cells, taps and macros at the end, against the outline's starting 62%. The tree,
 # gate copies, hold buffers and repair add up to 15% of that, which the floorplan leaves room for.
@@ -240,6 +241,13 @@ check-clock-func check-clock-shift: check-clock-%: $(FINAL).gds
 	CLOCK_TREE_SPEF_slow=$(FINAL).spef CLOCK_TREE_SPEF_fast=$(FINAL).spef CLOCK_TREE_SPEF_typical=$(FINAL).spef \
 	CLOCK_TREE_OUT=$(CHECKS)/clock_tree $(OPEN_TOOL) -no_init -no_splash -exit checks/clock_tree.tcl
 
+# Setup of every Horner and multiply-accumulate loop at SS, with the lane count from the RTL's top
+LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+ACCUMULATOR_LOOPS := checks/accumulator_loops.tcl
+check-accumulator-loops: $(FINAL).gds
+	LOOP_DB=$(FINAL).odb LOOP_SDC=$(FINAL).sdc LOOP_SPEF=$(FINAL).spef LOOP_LIBS="$(call corner_libs,SS)" \
+	LOOP_LANES=$(LANES) LOOP_REPORT=$(CHECKS)/accumulator_loops.txt $(LAYOUT) $(ACCUMULATOR_LOOPS)
+
 check-vt: $(FINAL).gds
 	python3 checks/vt_share.py $(FINAL).v
 
@@ -255,10 +263,28 @@ check-reset-rtl:
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
 
-# Equivalence of the final netlist with the RTL, scan held off, through the synthesized netlist
+# Pictures of the final layout: cells by unit, the clock tree and the power grid
+PICTURES := $(BUILD)/pictures
+PICTURE_WIDTH := 800
+PICTURE_UNITS := $(patsubst lrc_%,u_%,$(UNIT_MODULES))
+.PHONY: pictures
+pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
+	mkdir -p $(PICTURES)
+	python3 flow/picture_units.py $(FINAL).def --lef $(LAYOUT_LEFS) --unit $(PICTURE_UNITS) \
+		--width $(PICTURE_WIDTH) --out $(PICTURES)/units.png
+	$(foreach picture,clock grid,STAGE_DEF=$(FINAL).def PICTURE=$(picture) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		IMAGE=$(PICTURES)/$(picture).png $(OPEN_LAYOUT) flow/pictures.tcl &&) true
+	ls -l $(PICTURES)
+
+# Netlist of the change stage, the last stage that changes cells. Fill and the GDS merge add
+# none, so the final netlist differs from this one only in its header.
+$(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb flow/write_netlist.tcl
+	STAGE_DB=$< STAGE_VERILOG=$@ $(LAYOUT) flow/write_netlist.tcl
+
+# Equivalence of the last netlist with the RTL, scan held off, through the synthesized netlist
 .PHONY: equivalence
-equivalence: $(FINAL).gds
-	$(EQUIVALENCE) $(FINAL).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
+equivalence: $(BUILD)/eco/$(TOP).v
+	$(EQUIVALENCE) $(BUILD)/eco/$(TOP).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
 .PHONY: signoff
