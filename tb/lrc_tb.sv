@@ -439,6 +439,11 @@ module lrc_tb;
   int beats_in = 0;
   int beats_out = 0;
   int discarded_beats = 0;
+
+  // Stripes in flight, from the first header beat to the status beat
+  localparam int FLIGHT_LIMIT = 3;
+  longint flight_freed = -1000;
+  int flight_waits = 0;
   longint slice_start_cycle[$];
   int slice_start_stripe[$];
   int slice_start_index[$];
@@ -472,7 +477,10 @@ module lrc_tb;
       slice_start_stripe.push_back(int'(entry.stripe));
       slice_start_index.push_back(int'(entry.slice));
     end
-    if (entry.user) model.open_stripes--;
+    if (entry.user) begin
+      if (model.open_stripes == FLIGHT_LIMIT) flight_freed = cycle + 1;
+      model.open_stripes--;
+    end
     if (beat.user) begin
       stripes_count++;
       if (beat.data[7:0] != 0) flagged_count++;
@@ -522,6 +530,16 @@ module lrc_tb;
     bit config_low;
     bit config_unsure;
     beats_in++;
+
+    // Between stripes no beat is taken while three are in flight, nor in the two cycles after one finishes
+    if (!header_held && model.waiting()) begin
+      if (model.open_stripes >= FLIGHT_LIMIT) begin
+        fail($sformatf("s_axis beat %h taken between stripes with %0d stripes in flight", beat.data, model.open_stripes));
+      end else if (cycle + 1 < flight_freed + 3) begin
+        fail($sformatf("s_axis beat %h taken between stripes %0d cycles after the status beat that left %0d in flight",
+                       beat.data, cycle + 1 - flight_freed, FLIGHT_LIMIT - 1));
+      end
+    end
     if (header_held) begin
       held_beats.push_back(beat);
       if (!(config_write_open && config_write_value)) begin
@@ -599,6 +617,9 @@ module lrc_tb;
       last_progress = cycle;
     end
     s_taken = input_taken;
+    if (s_axis_tvalid === 1'b1 && !input_taken && !header_held && model.waiting() && model.open_stripes >= FLIGHT_LIMIT) begin
+      flight_waits++;
+    end
 
     irq_settle_events();
 
@@ -1375,7 +1396,7 @@ module lrc_tb;
         @(negedge core_clk);
         if (model.open_stripes > most_open) most_open = model.open_stripes;
       end
-      note($sformatf("m_axis held for %0d cycles after %0d words of Z, with up to %0d stripes accepted and not finished",
+      note($sformatf("m_axis held for %0d cycles after %0d words of Z, with up to %0d stripes in flight",
                      5 * slice_cycles, beats_out - first, most_open));
       m_ready_force = -1;
       wait_idle();
@@ -1392,6 +1413,7 @@ module lrc_tb;
         note($sformatf("8 x 8, %0d x %0d with two erasures, 8 x 8 and 8 x 8 queued", drives, rows));
         wait_idle();
       end
+      note($sformatf("s_axis waited %0d cycles between stripes with %0d in flight", flight_waits, FLIGHT_LIMIT));
       check_status_registers();
     endtask
 
@@ -2100,7 +2122,8 @@ module lrc_tb;
 
     steps.wait_idle();
     if (model.expected.size() != 0) fail($sformatf("%0d m_axis beats never came", model.expected.size()));
-    $display("%0d beats in, %0d beats out, %0d stripes, %0d cycles", beats_in, beats_out, model.stripes, cycle);
+    $display("%0d beats in, %0d beats out, %0d stripes, %0d cycles, input held %0d cycles at %0d stripes in flight", beats_in,
+             beats_out, model.stripes, cycle, flight_waits, FLIGHT_LIMIT);
     if (errors != 0) begin
       $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
       $fatal(1, "bench failed");
