@@ -385,7 +385,7 @@ zero, under the reset of its own clock.
      - CAPABILITY
      - RO
      - [3:0] lanes (2, or 4 in a four-lane build), [11:8] most erasures (10), [20:16] most drives (24),
-       [27:24] most rows (8). Reads 0x0818_0A04.
+       [27:24] most rows (8). Reads 0x0818_0A02, or 0x0818_0A04 in a four-lane build.
    * - 0x04
      - CONTROL
      - RW
