@@ -444,6 +444,7 @@ module lrc_tb;
   localparam int FLIGHT_LIMIT = 3;
   longint flight_freed = -1000;
   int flight_waits = 0;
+
   longint slice_start_cycle[$];
   int slice_start_stripe[$];
   int slice_start_index[$];
