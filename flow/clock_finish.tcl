@@ -4,82 +4,58 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Find the tree's leaf buffers: clock buffers that drive register clock pins
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+# Pad the core clock branches with buffers at their roots, at the slow corner. The west and
+# array branches are padded until their registers' mean arrivals are within half a buffer's
+# delay of each other, and the SRAM branch until its clock pins arrive the set advance ahead
+# of that. The early SRAM clock lends hold time to the SRAM inputs and read time to the outputs.
+proc branch_arrivals {clock} {
+  set sums {west 0.0 array 0.0 sram 0.0}
+  set counts {west 0 array 0 sram 0}
+  set srams [get_pins -of_objects [get_cells -hierarchical -filter is_memory] -filter is_clock]
+  foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] $srams] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set unit [lindex [split $name .] 0]
+    if {[get_property $cell is_memory]} {
+      if {[lsearch -exact $srams $pin] < 0} {
+        continue
+      }
+      set branch sram
+    } elseif {$unit eq $name || [lsearch -exact $::env(CLOCK_WEST_UNITS) $unit] >= 0} {
+      set branch west
+    } else {
+      set branch array
+    }
+    dict set sums $branch [expr {[dict get $sums $branch] + [get_property $pin arrival_max_rise]}]
+    dict incr counts $branch
   }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
+  set means {}
+  foreach branch {west array sram} {
+    dict set means $branch [expr {[dict get $sums $branch] / max(1, [dict get $counts $branch])}]
   }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
-      lappend leaves $inst
+  return $means
+}
+set reference [lindex $::env(CLOCK_ROOT_NETS) 0]
+set delay_buffer [get_lib_cells */$::env(CLOCK_DELAY_BUFFER)]
+lassign $::env(CLOCK_BRANCH_NETS) west_name array_name sram_name
+set half_step [expr {$::env(CLOCK_DELAY_STEP) / 2.0}]
+for {set stage 0} {$stage < 30} {incr stage} {
+  estimate_parasitics -placement
+  set means [branch_arrivals $reference]
+  dict with means {
+    puts [format "Clock tree: mean arrival of the west branch %.1f ps, array branch %.1f ps, SRAM branch %.1f ps" $west $array $sram]
+    set target [expr {max($west, $array)}]
+    if {$target - $west >= $half_step} {
+      set early $west_name
+    } elseif {$target - $array >= $half_step} {
+      set early $array_name
+    } elseif {$target - $::env(SRAM_CLOCK_ADVANCE) - $sram >= $half_step} {
+      set early $sram_name
+    } else {
       break
     }
   }
-}
-
-# Hang each SRAM clock pin on the register tree. Its own buffer, which keeps the pin's 25 fF off
-# the tree, takes the place of a leaf: it is fed from the input of the nearest free leaf buffer of
-# the SRAM's clock and stands at the pin, so the SRAM is clocked with the registers around it.
-set sram_buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-
-# Find the clock port at the root of a tree net
-proc root_of {net} {
-  for {set step 0} {$step < 30} {incr step} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
-set taken {}
-foreach entry $::sram_clock_pins {
-  lassign $entry name pin clock
-  set sram [$block findInst $name]
-  set box [[$sram findITerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    set input [[$leaf findITerm A] getNet]
-    if {[dict exists $taken [$input getName]]} {
-      continue
-    }
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best && [root_of $input] eq $clock} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set source [[$nearest findITerm A] getNet]
-  dict set taken [$source getName] 1
-
-  set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
-  set net [odb::dbNet_create $block "${name}_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  [$sram findITerm $pin] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s/%s on %s, ahead of the leaf %s %.1f um away" $name $pin [$source getName] [$nearest getName] [expr {$best / $dbu}]]
+  insert_buffer -net [get_nets $early] -buffer_cell $delay_buffer -buffer_name ${early}_delay -net_name ${early}_delayed
 }
 
 # Balance the control clock's registers to the core clock's mean arrival at the slow corner, by
@@ -92,8 +68,6 @@ proc mean_arrival {clock} {
   }
   return [expr {$total / [llength $pins]}]
 }
-set reference [lindex $::env(CLOCK_ROOT_NETS) 0]
-set delay_buffer [get_lib_cells */$::env(CLOCK_DELAY_BUFFER)]
 foreach clock [lrange $::env(CLOCK_ROOT_NETS) 1 end] {
   for {set stage 0} {$stage < 20} {incr stage} {
     estimate_parasitics -placement

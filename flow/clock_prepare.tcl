@@ -2,23 +2,7 @@
 
 # Price clock wires on M5, in the middle of the clock layers, instead of the platform's blend
 set_wire_rc -clock -layer M5
-
-# Take the SRAM clock pins off the clock for the tree builder. They are hung on the
-# register tree after it is built, so that no separate macro tree clocks them early.
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-      $iterm disconnect
-    }
-  }
-}
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the clock"
 
 # Split a set of sinks into compact groups of at most a leaf's count and span, cutting the longer side in turn
 proc split_sinks {sinks count span} {
@@ -102,3 +86,112 @@ foreach gate [$block getInsts] {
   }
 }
 puts "Clock tree: [llength $gates] clock gates, $copies copies added for at most $gate_sinks registers within $gate_span um a gate"
+
+# Split the core clock at its port into three branches. The west branch feeds the ingest, both
+# stripe-buffer channels and the reset registers at the pins, and is tapped next to the port.
+# The array trunk runs from the same tap to the centroid of the slice array's registers, where
+# the array branch starts. The SRAM clock pins get a branch of their own from the tap, so that
+# they can be clocked a set time ahead of the registers. The tree builder then builds each
+# branch from its own root.
+set core_clock [$block findNet [lindex $::env(CLOCK_ROOT_NETS) 0]]
+set port_box [[lindex [$core_clock getBTerms] 0] getBBox]
+set core [$block getCoreArea]
+set inset [expr {int($::env(CLOCK_TAP_INSET) * $dbu)}]
+set tap_x [expr {max([$core xMin], ([$port_box xMin] + [$port_box xMax]) / 2) + $inset}]
+set tap_y [expr {max([$core yMin], ([$port_box yMin] + [$port_box yMax]) / 2) + $inset}]
+set branch_buffer [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
+lassign $::env(CLOCK_BRANCH_NETS) west_name array_name sram_name
+
+# Create a clock buffer at a point, driving a new clock net
+proc add_clock_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Sort the core clock's loads between the branches by unit
+set west_units $::env(CLOCK_WEST_UNITS)
+set west_loads {}
+set array_loads {}
+set sram_loads {}
+foreach iterm [$core_clock getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  set unit [lindex [split $name .] 0]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_loads $iterm
+  } elseif {$unit eq $name || [lsearch -exact $west_units $unit] >= 0} {
+    lappend west_loads $iterm
+  } else {
+    lappend array_loads $iterm
+  }
+}
+
+# Find the centroid of the slice array's registers
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[lsearch -exact $::env(CLOCK_ARRAY_UNITS) $unit] >= 0 && [$inst findITerm CLK] ne "NULL"} {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+}
+set centroid_x [expr {$sum_x / $count}]
+set centroid_y [expr {$sum_y / $count}]
+
+# Build the west branch root at the tap
+set west_net [add_clock_buffer $block $branch_buffer ${west_name}_root $core_clock $tap_x $tap_y]
+foreach iterm $west_loads {
+  $iterm disconnect
+  $iterm connect $west_net
+}
+$west_net rename $west_name
+
+# Build the SRAM branch root at the tap
+set sram_net [add_clock_buffer $block $branch_buffer ${sram_name}_root $core_clock $tap_x $tap_y]
+foreach iterm $sram_loads {
+  $iterm disconnect
+  $iterm connect $sram_net
+}
+$sram_net rename $sram_name
+
+# Lay the trunk east along the south of the core and then north to the centroid, with a
+# repeater every step. The south band holds no macros, so every repeater finds a row.
+set step [expr {$::env(CLOCK_TRUNK_STEP) * $dbu}]
+set east [expr {$centroid_x - $tap_x}]
+set north [expr {$centroid_y - $tap_y}]
+set length [expr {abs($east) + abs($north)}]
+set stages [expr {max(1, int(ceil($length / $step)))}]
+set net $core_clock
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set along [expr {$length * $stage / $stages}]
+  if {$along <= abs($east)} {
+    set x [expr {$tap_x + ($east < 0 ? -$along : $along)}]
+    set y $tap_y
+  } else {
+    set x $centroid_x
+    set y [expr {$tap_y + ($north < 0 ? -1 : 1) * ($along - abs($east))}]
+  }
+  set name [expr {$stage == $stages ? "${array_name}_root" : "${array_name}_trunk$stage"}]
+  set net [add_clock_buffer $block $branch_buffer $name $net $x $y]
+}
+foreach iterm $array_loads {
+  $iterm disconnect
+  $iterm connect $net
+}
+$net rename $array_name
+puts [format "Clock tree: west branch of %d clock pins and SRAM branch of %d clock pins tapped at (%.1f, %.1f) um" \
+  [llength $west_loads] [llength $sram_loads] [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]]
+puts [format "Clock tree: array trunk of %.0f um in %d stages to (%.1f, %.1f) um, the centroid of %d slice registers, feeding %d clock pins" \
+  [expr {$length / $dbu}] $stages [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}] $count [llength $array_loads]]
