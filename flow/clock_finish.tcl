@@ -83,6 +83,108 @@ foreach clock [lrange $::env(CLOCK_ROOT_NETS) 1 end] {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
+# Reorder each scan chain by clock leaf. A shift path between flops on different leaves loses
+# the derate on both clock paths below their common point, which is more than the flop's own
+# clock-to-output covers, so every such link needs hold buffers. The chain keeps its flops and
+# its ends, and takes them leaf by leaf, the leaves of one parent together, in the order in
+# which the chain first met them.
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [[$iterm getInst] findITerm SE] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 3} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+proc clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [[$input getNet] getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+set cross_before 0
+set cross_after 0
+set unused_buffers {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set chain {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set flop [scan_successor $net 0]] ne ""} {
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $chain] < 3} {
+    continue
+  }
+
+  # Group the inner flops by leaf and parent, in order of first appearance
+  set parents {}
+  set leaves {}
+  foreach flop [lrange $chain 1 end-1] {
+    set leaf [[$flop findITerm CLK] getNet]
+    set parent [clock_parent $leaf]
+    dict lappend leaves [$leaf getName] $flop
+    if {![dict exists $parents $parent] || [lsearch -exact [dict get $parents $parent] [$leaf getName]] < 0} {
+      dict lappend parents $parent [$leaf getName]
+    }
+  }
+  set order [list [lindex $chain 0]]
+  dict for {parent names} $parents {
+    foreach name $names {
+      lappend order {*}[dict get $leaves $name]
+    }
+  }
+  lappend order [lindex $chain end]
+
+  # Count the links between leaves, then link the flops in the new order
+  foreach sequence [list $chain $order] counter {cross_before cross_after} {
+    for {set link 1} {$link < [llength $sequence]} {incr link} {
+      if {[[[lindex $sequence $link] findITerm CLK] getNet] ne [[[lindex $sequence $link-1] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+  for {set link 1} {$link < [llength $order] - 1} {incr link} {
+    set si [[lindex $order $link] findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    $si connect [[[lindex $order $link-1] findITerm QN] getNet]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend unused_buffers [$iterm getInst]
+      }
+    }
+  }
+}
+
+# Remove the buffers that fed only shift inputs
+foreach buffer [lsort -unique $unused_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+puts "Scan chains: $index chains reordered by clock leaf, links between leaves $cross_before before and $cross_after after"
+
 # Time the ports from the built tree: the constraints read the registers' mean clock arrival
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
