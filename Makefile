@@ -198,6 +198,11 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	STAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/$(TOP).png $(OPEN_LAYOUT) flow/picture.tcl
 	cp $(RESULTS)/6_final.gds $@
 
+# Hold buffers of the final layout, counted by the endpoint that each one delays
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/final/$(TOP).gds
+	HOLD_BUFFERS_DB=$(BUILD)/final/$(TOP).odb HOLD_BUFFERS_OUT=$(BUILD)/checks/hold_buffers.txt $(LAYOUT) checks/hold_buffers.tcl
+
 # Hand-off views: layout, abstract, a timing model per corner, netlist, parasitics and constraints per mode
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast typical

@@ -1,0 +1,220 @@
+# Hold buffers by endpoint class
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc say {text} {
+  puts "hold_buffers: $text"
+  flush stdout
+}
+
+proc stop {text} {
+  say $text
+  say FAIL
+  exit 1
+}
+
+# Read the layout
+set database [env_or HOLD_BUFFERS_DB ""]
+if {$database eq "" || ![file isfile $database]} {
+  stop "cannot run: database '$database' does not exist"
+}
+read_db $database
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  stop "cannot run: $database holds no design"
+}
+set prefix [env_or HOLD_BUFFERS_PREFIX hold]
+say "reading $database, hold buffers named $prefix<number>"
+
+# Name the class of a register from its unit and its register name, without bit indices
+proc register_class {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  regsub {\$.*$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {} name
+  regsub {_copy[0-9]+$} $name {} name
+  set parts [split $name .]
+  set unit [lindex $parts 0]
+  set register [lindex $parts end]
+  switch -glob -- $unit {
+    u_syndrome_array { set unit "syndrome slice" }
+    u_reconstruction_array { set unit "reconstruction slice" }
+    u_stripe_buffer { set unit "stripe buffer" }
+    u_elimination { set unit "elimination" }
+    u_matrix_builder { set unit "matrix builder" }
+    default { regsub {^u_} $unit {} unit }
+  }
+  return "$unit $register"
+}
+
+# Name the class of one endpoint pin of the data path
+proc endpoint_class {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    regsub {\[[0-9]+\]$} $pin {} pin
+    regsub {_in$} $pin {} pin
+    set kind [expr {[string match *256x64* [$master getName]] ? "stripe-buffer SRAM" : "output-buffer SRAM"}]
+    switch -- $pin {
+      wd { return "$kind write data" }
+      addr { return "$kind address" }
+      default { return "$kind control ($pin)" }
+    }
+  }
+  if {[string match ICG* [$master getName]]} {
+    return "clock gate enable"
+  }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    return ""
+  }
+  if {$pin eq "SI"} {
+    return "scan path"
+  }
+  return "register: [register_class $inst]"
+}
+
+# Buffers and inverters pass a path through
+proc passes {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Follow a net forward through combinational cells to the endpoints it reaches
+proc endpoints {net} {
+  set found {}
+  set visited [dict create [$net getName] 1]
+  set front [list $net]
+  for {set depth 0} {$depth < 30 && [llength $front] && [llength $found] < 400} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found "output port"
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set class [endpoint_class $iterm]
+        if {$class ne ""} {
+          lappend found $class
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          set onward [$output getNet]
+          if {[$output isOutputSignal] && $onward ne "NULL" && ![dict exists $visited [$onward getName]]} {
+            dict set visited [$onward getName] 1
+            lappend next $onward
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Follow a net back through buffers to the port or cell that starts the path
+proc startpoint {net depth} {
+  if {$depth > 40} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return "input port [$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[passes $inst]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            return [startpoint [$input getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+# Classify every hold buffer by the endpoints it delays
+set counts {}
+set total 0
+set unknown 0
+set out_file [env_or HOLD_BUFFERS_OUT ""]
+if {$out_file ne ""} {
+  file mkdir [file dirname $out_file]
+  set listing [open $out_file w]
+}
+foreach inst [$block getInsts] {
+  if {![regexp "^${prefix}\[0-9\]+$" [$inst getName]]} {
+    continue
+  }
+  incr total
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  set reached {}
+  if {$output ne "" && $output ne "NULL"} {
+    set reached [endpoints $output]
+  }
+  set tally {}
+  foreach class $reached {
+    dict incr tally $class
+  }
+  set classes {}
+  foreach {class count} [lsort -integer -decreasing -stride 2 -index 1 $tally] {
+    lappend classes $class
+  }
+  set start [expr {$input ne "" && $input ne "NULL" ? [startpoint $input 0] : ""}]
+  if {[llength $classes] == 0} {
+    set class "unknown: no endpoint"
+  } elseif {[string match "input port*" $start]} {
+    set class "input port"
+  } else {
+    set class [lindex $classes 0]
+  }
+  if {[string match unknown* $class]} {
+    incr unknown
+  }
+  dict incr counts $class
+  if {$out_file ne ""} {
+    puts $listing "[$inst getName]\t[[$inst getMaster] getName]\t$class\t$start"
+  }
+}
+if {$out_file ne ""} {
+  close $listing
+  say "every buffer with its class and startpoint is in $out_file"
+}
+
+# Report the classes, largest first
+say [format "%6s  %s" buffers class]
+set rows {}
+dict for {class count} $counts {
+  lappend rows [list $class $count]
+}
+foreach row [lsort -integer -decreasing -index 1 $rows] {
+  say [format "%6d  %s" [lindex $row 1] [lindex $row 0]]
+}
+say [format "%6d  total" $total]
+if {$total == 0} {
+  stop "no cell is named $prefix<number>, so no hold buffer was found"
+}
+if {$unknown} {
+  stop "$unknown hold buffers lead to an endpoint of no known class"
+}
+say PASS
