@@ -4,18 +4,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Pad the core clock branches with buffers at their roots, at the slow corner. The west and
-# array branches are padded until their registers' mean arrivals are within half a buffer's
-# delay of each other, and the SRAM branch until its clock pins arrive the set advance ahead
-# of that. The early SRAM clock lends hold time to the SRAM inputs and read time to the outputs.
+# Pad the core clock branches with buffers ahead of their roots, at the slow corner. The west
+# and array branches are padded until their registers' mean arrivals are within half a buffer's
+# delay of each other, short of a buffer that would widen the spread, and the SRAM branch until
+# its clock pins arrive the set advance ahead of the later branch. The early SRAM clock lends
+# hold time to the SRAM inputs and read time to their outputs.
 proc branch_arrivals {clock} {
   set sums {west 0.0 array 0.0 sram 0.0}
   set counts {west 0 array 0 sram 0}
+  set latest -1e30
+  set earliest 1e30
   set srams [get_pins -of_objects [get_cells -hierarchical -filter is_memory] -filter is_clock]
   foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] $srams] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
     set unit [lindex [split $name .] 0]
+    set arrival [get_property $pin arrival_max_rise]
     if {[get_property $cell is_memory]} {
       if {[lsearch -exact $srams $pin] < 0} {
         continue
@@ -26,37 +30,89 @@ proc branch_arrivals {clock} {
     } else {
       set branch array
     }
-    dict set sums $branch [expr {[dict get $sums $branch] + [get_property $pin arrival_max_rise]}]
+    dict set sums $branch [expr {[dict get $sums $branch] + $arrival}]
     dict incr counts $branch
+    if {$branch ne "sram"} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+    set earliest [expr {min($earliest, $arrival)}]
   }
-  set means {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ ICG*}] -filter {direction == input && is_clock}] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  set means [dict create spread [expr {$latest - $earliest}]]
   foreach branch {west array sram} {
     dict set means $branch [expr {[dict get $sums $branch] / max(1, [dict get $counts $branch])}]
   }
   return $means
 }
+
+# Put a delay buffer ahead of a branch root, so that the root still drives its tree, or take it out
+proc pad_branch {block master name index} {
+  set root [$block findInst ${name}_root]
+  set input [$root findITerm A]
+  set source [$input getNet]
+  set buffer [odb::dbInst_create $block $master ${name}_delay$index]
+  set net [odb::dbNet_create $block ${name}_delayed$index]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+}
+proc unpad_branch {block name index} {
+  set buffer [$block findInst ${name}_delay$index]
+  set input [[$block findInst ${name}_root] findITerm A]
+  set net [$input getNet]
+  set source [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $source
+}
+
 set reference [lindex $::env(CLOCK_ROOT_NETS) 0]
-set delay_buffer [get_lib_cells */$::env(CLOCK_DELAY_BUFFER)]
+set pad_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
 lassign $::env(CLOCK_BRANCH_NETS) west_name array_name sram_name
 set half_step [expr {$::env(CLOCK_DELAY_STEP) / 2.0}]
+set pair_done 0
+set last ""
 for {set stage 0} {$stage < 30} {incr stage} {
   estimate_parasitics -placement
   set means [branch_arrivals $reference]
   dict with means {
-    puts [format "Clock tree: mean arrival of the west branch %.1f ps, array branch %.1f ps, SRAM branch %.1f ps" $west $array $sram]
+    puts [format "Clock tree: mean arrival of the west branch %.1f ps, array branch %.1f ps, SRAM branch %.1f ps, spread %.1f ps" \
+      $west $array $sram $spread]
+
+    # Take out a pair buffer that widened the spread
+    if {$last ne "" && $spread > $last_spread} {
+      unpad_branch $block $last [expr {$stage - 1}]
+      puts "Clock tree: the last buffer ahead of $last widened the spread and is taken out"
+      set pair_done 1
+      set last ""
+      continue
+    }
     set target [expr {max($west, $array)}]
-    if {$target - $west >= $half_step} {
-      set early $west_name
-    } elseif {$target - $array >= $half_step} {
-      set early $array_name
+    set early ""
+    set last ""
+    if {!$pair_done && abs($array - $west) >= $half_step} {
+      set early [expr {$west < $array ? $west_name : $array_name}]
+      set last $early
+      set last_spread $spread
     } elseif {$target - $::env(SRAM_CLOCK_ADVANCE) - $sram >= $half_step} {
+      set pair_done 1
       set early $sram_name
-    } else {
-      break
     }
   }
-  insert_buffer -net [get_nets $early] -buffer_cell $delay_buffer -buffer_name ${early}_delay -net_name ${early}_delayed
+  if {$early eq ""} {
+    break
+  }
+  pad_branch $block $pad_master $early $stage
 }
+
+set delay_buffer [get_lib_cells */$::env(CLOCK_DELAY_BUFFER)]
 
 # Balance the control clock's registers to the core clock's mean arrival at the slow corner, by
 # buffers at its root. The tree builder delays that tree only as far as hold across the two needs.
@@ -162,7 +218,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
       }
     }
   }
-  for {set link 1} {$link < [llength $order] - 1} {incr link} {
+  for {set link 1} {$link < [llength $order]} {incr link} {
     set si [[lindex $order $link] findITerm SI]
     set old [$si getNet]
     $si disconnect
