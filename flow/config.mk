@@ -52,7 +52,7 @@ export TNS_END_PERCENT = 100
 # Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
-# Clock tree: SLVT buffers, both clocks built from their ports, gates copied to leaf size
+# Clock tree: SLVT buffers, the core clock in three branches from a tap at its port, gates copied to leaf size
 export CONSTRAINTS_SDC = $(CONSTRAINTS_DIR)/layout.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
@@ -70,7 +70,7 @@ export CLOCK_TRUNK_STEP = 50
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 12
 export CLOCK_GATE_SPAN = 8
-export SRAM_CLOCK_ADVANCE = 20
+export SRAM_CLOCK_ADVANCE = 30
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 14
 
