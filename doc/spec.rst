@@ -528,7 +528,12 @@ Full scan uses 16 chains. No chain mixes the two clocks. The plan is 15 chains
 on ``core_clk`` with about 1,000 flops each, and one on ``ctrl_clk`` with
 about 400.
 The first synthesis sets the counts. The flops are swapped to scan flops after
-the floorplan and stitched by location after a first global placement. Each
+the floorplan and stitched by location after a first global placement. Once
+the clock tree stands, each chain keeps its flops and its two ends and is
+reordered leaf by leaf, with the leaves of one parent together. A shift link
+between flops on different leaves loses the derate on both clock paths below
+their common point, which is more than the flop's clock-to-output leaves for
+hold, so each such link would need hold buffers. Each
 chain ends in ``lrc_scan_out``, an AND of ``scan_en`` and the chain's last
 flop, so each ``scan_out`` reads 0 in ``func``. In the RTL the AND's second
 input is tied low, and the stitch connects it.
@@ -882,38 +887,88 @@ of its clock's mean arrival, because the port budgets count from that mean.
 As built
 ~~~~~~~~
 
-The layout builds both trees with the tree builder from the clock pins, not
-as the trunk and H-tree above, because that tree already meets both caps.
-Before the tree is built, every clock gate is copied until each copy drives
-at most 12 registers within 8 um. A gate then loads its pin as a leaf buffer
-does, so the builder balances gated and free leaves alike, with a skew bound
-of 20 ps. The tree buffers and the gates are SLVT, and the tree's wires are
-priced on M5. The SRAM clock pins are taken off the clock while the tree is
-built. Each is then fed by its own buffer at the pin, from the input of the
-nearest leaf buffer of the same clock, so the SRAM is clocked with the
-registers around it. The control clock gets delay buffers at its root until
-its registers' mean arrival is within 7 ps of the core clock's.
+The core clock is split at a tap next to its port into three branches, each
+started by a BUFx16f SLVT root buffer. The tap lies 4 um inside the core from
+the port, so it moves with the port when the outline changes.
 
-.. list-table:: Clock pins of both clocks on the routed layout, functional mode
+.. list-table:: Core clock branches
+   :header-rows: 1
+
+   * - Branch
+     - Root
+     - Clock pins
+   * - west
+     - at the tap
+     - ``lrc_ingest`` and ``lrc_stripe_buffer`` registers, and the reset
+       registers at the pins
+   * - array
+     - at the centroid of the slice registers, at the end of the trunk
+     - the slices, builder, elimination unit, sequencer and drain
+   * - SRAM
+     - at the tap
+     - the 14 SRAM clock pins
+
+The trunk runs from the tap east along the south edge of the core, where no
+macro stands, and then north to the centroid of the placed syndrome and
+reconstruction slice registers. It has a BUFx16f SLVT repeater every 50 um,
+so its stage count is its Manhattan length over 50 um, rounded up. On the
+four-lane layout the centroid lies at (108.8, 72.4) um and the trunk is
+167 um long in four stages. The placer spreads the slices over the south and
+middle of the core rather than keeping them east of the stripe buffer, and
+the trunk follows them, because the centroid is found from the placed
+registers.
+
+The tree builder builds each branch from its root with a skew bound of 20 ps,
+SLVT buffers and clock wires priced on M5. Before that, every clock gate is
+copied until each copy drives at most 12 registers within 8 um, so a gate
+loads its pin as a leaf buffer does, and gated and ungated registers are
+balanced alike. The gates are SLVT ICGx4.
+
+The branches are then padded at the slow corner with placement parasitics.
+A BUFx4 SLVT delay buffer ahead of a root adds about 22 ps there. The earlier
+of the west and array branches is padded until the mean register arrivals of
+the two are within 7 ps, and a buffer that widens the spread is taken out
+again. The SRAM branch is then padded until its clock pins lead the later
+branch's mean by 30 ps, less up to half a buffer. The lead is set by the
+clock gates. A gate's clock pin leads its registers by the gate's own delay,
+about 27 ps at SS, and the spread is measured from the earliest clock pin, so
+SRAM clock pins up to that far ahead of the registers do not widen it. After
+routing the SRAM clock pins lead the register mean by about 20 ps at SS and
+FF. The early SRAM clock gives the SRAM inputs hold time, and the read path
+gains the same. Unlike the plan above, the SRAM clock pins therefore have a
+branch of their own, so that their lead is set once at its root. The control
+clock then gets delay buffers at its port until its registers' mean arrival
+is within 7 ps of the core clock's.
+
+Note that the branches share only the port and the tap. A path between two
+branches, such as a channel register into an SRAM input or the stripe-word
+bus into the slices, loses the 5% derate on almost its whole clock path,
+which takes back most of the SRAM lead at FF. SRAM input hold still needs one
+to three buffers on most pins for that reason and for the 18 ps hold
+uncertainty that repair applies at the SRAM clock pins.
+
+After the tree is built, each scan chain is reordered by clock leaf (see
+`Modes and scan`_ for the reason). The figures below come from the clock
+tree check on the final layout.
+
+.. list-table:: Clock pins of both clocks on the final layout, functional mode
    :header-rows: 1
 
    * - Corner
      - Insertion
      - Spread
    * - SS
-     - 247 ps
-     - 54 ps
+     - 301 ps
+     - 44 ps
    * - TT
-     - 191 ps
-     - 39 ps
-   * - FF
-     - 162 ps
+     - 232 ps
      - 33 ps
+   * - FF
+     - 198 ps
+     - 30 ps
 
-The spread covers registers, clock gates and SRAM clock pins. The worst clock
-slew at a register is 19 ps at TT, and every port register lies within 10 ps
-of its clock's mean arrival at SS. The figures come from the clock tree check
-and from sign-off on the layout that the README names.
+The spread covers registers, clock gates and SRAM clock pins. The shift mode
+gives the same figures.
 
 Power grid
 ----------

@@ -11,3 +11,4 @@ grid_channel_straps,2026-12-24,work tree between 309ee92 and fd96595 (and channe
 layout_sdc_first,2026-12-24,work tree before c67ff2e (scan_en free; scan outputs timed),stopped after global routing at -249.3 ps,-249.3,-3179.8,10.0,not routed,not routed,not recorded,not recorded,not measured
 signoff_full_2,2026-12-24,c67ff2e,final (GDS); sign-off FAIL: slew of 2 hold buffers at 331.7 and 321.5 ps,43.7,0.0,6.2,0,0,107193,17021,70.4
 signoff_full_3,2026-12-24,8210e51,final (GDS) after the slew change; SIGNOFF PASS,43.8,0.0,6.1,0,0,107193,17021,70.4
+clock_structure,2026-12-25,e08a352,final (GDS); clock tree check pass (insertion 301.0 ps and spread 44.3 ps at SS); 2633 hold buffers,58.6,0.0,4.3,0 short of tracks (3 edges over adjusted capacity),0,104606,16806,not measured
