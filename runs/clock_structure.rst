@@ -130,7 +130,7 @@ Results
      - +62.8 / +145.5 / +187.6
    * - sign-off hold slack, func and shift, SS / TT / FF (ps)
      - +19.8 / +10.8 / +6.1
-     - +28.7 / +16.2 / +8.8
+     - +11.8 / +7.1 / +1.4
 
 The before figures are those of the earlier complete build, placed on
 8 threads, and its sign-off run. Its hold buffer count was taken with the
@@ -141,6 +141,14 @@ slack,electrical,clocks`` on the new layout::
 
     PASS  electrical   13 of 13 items passed, 398 s
     PASS  slack        36 of 36 items passed, 401 s
+    PASS  clocks       16 of 16 items passed, 1055 s
+    hold/func/FF 0.001411 ns (at least 0), s_axil_wdata[13] to u_regs.w_data_q[13]$_DFFE_PP_/D
+
+Sign-off hold at FF is thinner than before. Its worst path is an AXI4-Lite
+input into the register block, whose clock is padded to the core clock's
+mean arrival, which is now about 55 ps later at SS. The flow's own hold
+repair saw that path with its 10 ps margin on estimated parasitics, so the
+margin should be looked at there before it is relied on.
 
 The scan shift simulation passed on the reordered chains (``make
 check-scan``, every chain, 0 wrong bits).
