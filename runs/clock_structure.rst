@@ -151,12 +151,13 @@ repair saw that path with its 10 ps margin on estimated parasitics, so the
 margin should be looked at there before it is relied on.
 
 The scan shift simulation passed on the reordered chains (``make
-check-scan``, every chain, 0 wrong bits).
+check-scan``, every chain, 0 wrong bits), and ``make equivalence`` proved the
+final netlist equal to the RTL with ``scan_en`` at 0.
 
 Not run
 -------
 
 The full sign-off (with the static drop, the decks and the bench on the new
-netlist) and the equivalence proof were not run on this layout. The trunk is
+netlist) was not run on this layout. The trunk is
 routed as an ordinary clock net, without the plan's double width and spacing
 on M6 and M7. The two-lane layout was not built here.
