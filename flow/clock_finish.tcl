@@ -4,83 +4,115 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Find the tree's leaf buffers: clock buffers that drive register clock pins
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-
-# Hang each SRAM clock pin on the register tree. Its own buffer, which keeps the pin's 25 fF off
-# the tree, takes the place of a leaf: it is fed from the input of the nearest free leaf buffer of
-# the SRAM's clock and stands at the pin, so the SRAM is clocked with the registers around it.
-set sram_buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-
-# Find the clock port at the root of a tree net
-proc root_of {net} {
-  for {set step 0} {$step < 30} {incr step} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm A] getNet]
+# Pad the core clock branches with buffers ahead of their roots, at the slow corner. The west
+# and array branches are padded until their registers' mean arrivals are within half a buffer's
+# delay of each other, short of a buffer that would widen the spread, and the SRAM branch until
+# its clock pins arrive the set advance ahead of the later branch. The early SRAM clock lends
+# hold time to the SRAM inputs and read time to their outputs.
+proc branch_arrivals {clock} {
+  set sums {west 0.0 array 0.0 sram 0.0}
+  set counts {west 0 array 0 sram 0}
+  set latest -1e30
+  set earliest 1e30
+  set srams [get_pins -of_objects [get_cells -hierarchical -filter is_memory] -filter is_clock]
+  foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] $srams] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set unit [lindex [split $name .] 0]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property $cell is_memory]} {
+      if {[lsearch -exact $srams $pin] < 0} {
+        continue
       }
+      set branch sram
+    } elseif {$unit eq $name || [lsearch -exact $::env(CLOCK_WEST_UNITS) $unit] >= 0} {
+      set branch west
+    } else {
+      set branch array
     }
-    if {$next eq ""} {
-      return ""
+    dict set sums $branch [expr {[dict get $sums $branch] + $arrival}]
+    dict incr counts $branch
+    if {$branch ne "sram"} {
+      set latest [expr {max($latest, $arrival)}]
     }
-    set net $next
+    set earliest [expr {min($earliest, $arrival)}]
   }
-  return ""
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ ICG*}] -filter {direction == input && is_clock}] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  set means [dict create spread [expr {$latest - $earliest}]]
+  foreach branch {west array sram} {
+    dict set means $branch [expr {[dict get $sums $branch] / max(1, [dict get $counts $branch])}]
+  }
+  return $means
 }
 
-set taken {}
-foreach entry $::sram_clock_pins {
-  lassign $entry name pin clock
-  set sram [$block findInst $name]
-  set box [[$sram findITerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    set input [[$leaf findITerm A] getNet]
-    if {[dict exists $taken [$input getName]]} {
-      continue
-    }
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best && [root_of $input] eq $clock} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set source [[$nearest findITerm A] getNet]
-  dict set taken [$source getName] 1
-
-  set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
-  set net [odb::dbNet_create $block "${name}_clock"]
+# Put a delay buffer ahead of a branch root, so that the root still drives its tree, or take it out
+proc pad_branch {block master name index} {
+  set root [$block findInst ${name}_root]
+  set input [$root findITerm A]
+  set source [$input getNet]
+  set buffer [odb::dbInst_create $block $master ${name}_delay$index]
+  set net [odb::dbNet_create $block ${name}_delayed$index]
   $net setSigType CLOCK
+  $input disconnect
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
-  [$sram findITerm $pin] connect $net
-  $buffer setLocation $x $y
+  $input connect $net
+  $buffer setLocation {*}[$root getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s/%s on %s, ahead of the leaf %s %.1f um away" $name $pin [$source getName] [$nearest getName] [expr {$best / $dbu}]]
 }
+proc unpad_branch {block name index} {
+  set buffer [$block findInst ${name}_delay$index]
+  set input [[$block findInst ${name}_root] findITerm A]
+  set net [$input getNet]
+  set source [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $source
+}
+
+set reference [lindex $::env(CLOCK_ROOT_NETS) 0]
+set pad_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
+lassign $::env(CLOCK_BRANCH_NETS) west_name array_name sram_name
+set half_step [expr {$::env(CLOCK_DELAY_STEP) / 2.0}]
+set pair_done 0
+set last ""
+for {set stage 0} {$stage < 30} {incr stage} {
+  estimate_parasitics -placement
+  set means [branch_arrivals $reference]
+  dict with means {
+    puts [format "Clock tree: mean arrival of the west branch %.1f ps, array branch %.1f ps, SRAM branch %.1f ps, spread %.1f ps" \
+      $west $array $sram $spread]
+
+    # Take out a pair buffer that widened the spread
+    if {$last ne "" && $spread > $last_spread} {
+      unpad_branch $block $last [expr {$stage - 1}]
+      puts "Clock tree: the last buffer ahead of $last widened the spread and is taken out"
+      set pair_done 1
+      set last ""
+      continue
+    }
+    set target [expr {max($west, $array)}]
+    set early ""
+    set last ""
+    if {!$pair_done && abs($array - $west) >= $half_step} {
+      set early [expr {$west < $array ? $west_name : $array_name}]
+      set last $early
+      set last_spread $spread
+    } elseif {$target - $::env(SRAM_CLOCK_ADVANCE) - $sram >= $half_step} {
+      set pair_done 1
+      set early $sram_name
+    }
+  }
+  if {$early eq ""} {
+    break
+  }
+  pad_branch $block $pad_master $early $stage
+}
+
+set delay_buffer [get_lib_cells */$::env(CLOCK_DELAY_BUFFER)]
 
 # Balance the control clock's registers to the core clock's mean arrival at the slow corner, by
 # buffers at its root. The tree builder delays that tree only as far as hold across the two needs.
@@ -92,8 +124,6 @@ proc mean_arrival {clock} {
   }
   return [expr {$total / [llength $pins]}]
 }
-set reference [lindex $::env(CLOCK_ROOT_NETS) 0]
-set delay_buffer [get_lib_cells */$::env(CLOCK_DELAY_BUFFER)]
 foreach clock [lrange $::env(CLOCK_ROOT_NETS) 1 end] {
   for {set stage 0} {$stage < 20} {incr stage} {
     estimate_parasitics -placement
@@ -108,6 +138,108 @@ foreach clock [lrange $::env(CLOCK_ROOT_NETS) 1 end] {
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# Reorder each scan chain by clock leaf. A shift path between flops on different leaves loses
+# the derate on both clock paths below their common point, which is more than the flop's own
+# clock-to-output covers, so every such link needs hold buffers. The chain keeps its flops and
+# its ends, and takes them leaf by leaf, the leaves of one parent together, in the order in
+# which the chain first met them.
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [[$iterm getInst] findITerm SE] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 3} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+proc clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [[$input getNet] getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+set cross_before 0
+set cross_after 0
+set unused_buffers {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set chain {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set flop [scan_successor $net 0]] ne ""} {
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $chain] < 3} {
+    continue
+  }
+
+  # Group the inner flops by leaf and parent, in order of first appearance
+  set parents {}
+  set leaves {}
+  foreach flop [lrange $chain 1 end-1] {
+    set leaf [[$flop findITerm CLK] getNet]
+    set parent [clock_parent $leaf]
+    dict lappend leaves [$leaf getName] $flop
+    if {![dict exists $parents $parent] || [lsearch -exact [dict get $parents $parent] [$leaf getName]] < 0} {
+      dict lappend parents $parent [$leaf getName]
+    }
+  }
+  set order [list [lindex $chain 0]]
+  dict for {parent names} $parents {
+    foreach name $names {
+      lappend order {*}[dict get $leaves $name]
+    }
+  }
+  lappend order [lindex $chain end]
+
+  # Count the links between leaves, then link the flops in the new order
+  foreach sequence [list $chain $order] counter {cross_before cross_after} {
+    for {set link 1} {$link < [llength $sequence]} {incr link} {
+      if {[[[lindex $sequence $link] findITerm CLK] getNet] ne [[[lindex $sequence $link-1] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+  for {set link 1} {$link < [llength $order]} {incr link} {
+    set si [[lindex $order $link] findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    $si connect [[[lindex $order $link-1] findITerm QN] getNet]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend unused_buffers [$iterm getInst]
+      }
+    }
+  }
+}
+
+# Remove the buffers that fed only shift inputs
+foreach buffer [lsort -unique $unused_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+puts "Scan chains: $index chains reordered by clock leaf, links between leaves $cross_before before and $cross_after after"
 
 # Time the ports from the built tree: the constraints read the registers' mean clock arrival
 set ::clock_tree_built 1

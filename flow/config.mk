@@ -52,7 +52,7 @@ export TNS_END_PERCENT = 100
 # Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
-# Clock tree: SLVT buffers, both clocks built from their ports, gates copied to leaf size
+# Clock tree: SLVT buffers, the core clock in three branches from a tap at its port, gates copied to leaf size
 export CONSTRAINTS_SDC = $(CONSTRAINTS_DIR)/layout.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
@@ -60,10 +60,17 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 export CTS_CLUSTER_SIZE = 12
 export CTS_MAX_SKEW = 20
 export CLOCK_ROOT_NETS = core_clk ctrl_clk
+export CLOCK_BRANCH_NETS = core_clk_west core_clk_array core_clk_sram
+export CLOCK_TREE_NETS = $(CLOCK_BRANCH_NETS) ctrl_clk
+export CLOCK_WEST_UNITS = u_ingest u_stripe_buffer
+export CLOCK_ARRAY_UNITS = u_syndrome_array u_reconstruction_array
+export CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_TAP_INSET = 4
+export CLOCK_TRUNK_STEP = 50
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 12
 export CLOCK_GATE_SPAN = 8
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_ADVANCE = 30
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 14
 
