@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. A second reading of the plan
-added three cases on configuration, framing and the output stream. Each row
+added three cases on configuration, framing and the output stream. The change
+from four lanes to two, made because the four-lane block placed 107,193 cells
+against the requirements' 80,000, was reviewed in the same way and added the
+last four rows. Each row
 gives the failing case, its severity, the fix that the design carries, and the
 test or run that covers it. Bench runs are named by their plusargs.
 
@@ -112,3 +115,45 @@ test or run that covers it. Bench runs are named by their plusargs.
        carrying its code, erasure count, slice count and tag. A flagged or
        erasure-free stripe gives the status beat alone.
      - Bench runs ``test=flags`` and ``test=framing``.
+   * - Two lanes, one-slice 8 x 8 stripes Z, A, B and C with ten erasures,
+       ``m_axis`` held after a few words of Z: C's header is accepted while Z
+       drains, A waits in the other output buffer and B is summing, so four
+       stripes are live and B needs the buffer that Z holds. The same
+       happens without back pressure when A has four sectors and two
+       erasures.
+     - Medium
+     - A header is accepted only while fewer than three stripes are in
+       flight, counted from header acceptance to the status beat, so a
+       stripe context and an output buffer are free for it. Otherwise
+       ``s_axis_tready`` stays low at the header.
+     - Bench run ``test=in_flight``: both sequences at two lanes, every
+       output compared in order, and no beat taken at the bound. The front
+       unit bench holds a fourth header behind a held drain.
+   * - A tree fed only from the slice array's centroid puts about 466 um of
+       clock wire between the root and the west-side flops and SRAM clock
+       pins, over 380 ps, and balancing lifts every sink to that.
+     - Medium
+     - The core clock splits at a tap near the southwest corner into a west
+       branch (ingest, channels, resets), an SRAM branch and a repeated
+       trunk to the centroid of the slice registers, each padded to one
+       insertion target.
+     - ``make checks``, clock tree check: insertion and spread at every
+       corner on the final layout, with at least 10 ps of the spread cap
+       left.
+   * - The matrix banks (256 and 160 flops behind one gate each) load their
+       gates five to eight times more than an accumulator bank, and the
+       buffer levels below them cost 20 to 60 ps of the skew cap.
+     - Low
+     - The clock tree stage copies every clock gate to groups of at most 12
+       registers within 8 um, so each copy drives one leaf.
+     - ``make checks``, clock tree check: the gated matrix registers are
+       among its sinks and inside the spread.
+   * - The limits followed four lanes: the two-lane workload prints 3,072
+       cycles against 1,536, and the four-lane outline would leave a
+       two-lane core below 62%.
+     - Low
+     - The workload limit is 3,072 cycles per 192-sector slice, and the die
+       is bounded by the four-lane die (39,040 um²). The two-lane outline is
+       derived inside it at 62%.
+     - Sign-off goals (``bench_slice_cycles`` and ``die_area_um2``) and the
+       own utilization check at two lanes.

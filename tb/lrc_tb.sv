@@ -1185,7 +1185,7 @@ module lrc_tb;
       configure(settings);
       axil_write(IRQ_ENABLE, 32'h3);
 
-      // Design-review finding 3: eleven erasures that locals alone would take
+      // Eleven erasures that locals alone would take
       item = make_stripe(24, 8, 1, 0, settings);
       item.map = '0;
       for (int d = 0; d < 3; d++) item.map[d] = 1'b1;
@@ -1371,7 +1371,7 @@ module lrc_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Design-review finding 9: one-slice stripes behind a held or slow drain
+    // One-slice stripes behind a held or slow drain
 
     task automatic test_in_flight();
       settings_t settings;
