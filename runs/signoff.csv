@@ -1,14 +1,14 @@
 name,figure,value
-ilminster_lrc,bench_slice_cycles,1536
-ilminster_lrc,cell_area_um2,17020.9
-ilminster_lrc,core_area_um2,37412.4
-ilminster_lrc,die_area_um2,39040.3
+ilminster_lrc,bench_slice_cycles,3072
+ilminster_lrc,cell_area_um2,13265.7
+ilminster_lrc,core_area_um2,32151.8
+ilminster_lrc,die_area_um2,33689.1
 ilminster_lrc,excepted_endpoints,16
 ilminster_lrc,exceptions,2
-ilminster_lrc,hold_slack_ns,0.006129
+ilminster_lrc,hold_slack_ns,0.008999
 ilminster_lrc,period_ns,0.69
-ilminster_lrc,power_mw,118.673
-ilminster_lrc,setup_slack_ns,0.043827
-ilminster_lrc,synth_cells,95160
-ilminster_lrc,timed_endpoints,104809
-ilminster_lrc,wire_length_um,622405
+ilminster_lrc,power_mw,112.467
+ilminster_lrc,setup_slack_ns,0.045533
+ilminster_lrc,synth_cells,70928
+ilminster_lrc,timed_endpoints,95475
+ilminster_lrc,wire_length_um,489017
