@@ -12,3 +12,5 @@ layout_sdc_first,2026-12-24,work tree before c67ff2e (scan_en free; scan outputs
 signoff_full_2,2026-12-24,c67ff2e,final (GDS); sign-off FAIL: slew of 2 hold buffers at 331.7 and 321.5 ps,43.7,0.0,6.2,0,0,107193,17021,70.4
 signoff_full_3,2026-12-24,8210e51,final (GDS) after the slew change; SIGNOFF PASS,43.8,0.0,6.1,0,0,107193,17021,70.4
 clock_structure,2026-12-25,e08a352,final (GDS); clock tree check pass (insertion 301.0 ps and spread 44.3 ps at SS); 2633 hold buffers,58.6,0.0,4.3,0 short of tracks (3 edges over adjusted capacity),0,104606,16806,not measured
+two_lanes_single_tree,2026-12-25,baadf04,final (GDS); own checks pass; sign-off not run,40.4,0.0,7.8,0,0,80662,13377,70.5
+two_lanes_branches,2026-12-25,e63b3c0,final (GDS); SIGNOFF PASS,45.5,0.0,9.0,0,0,79008,13266,70.2
