@@ -1,5 +1,5 @@
-Accumulator loops at four lanes
-===============================
+Accumulator loops
+=================
 
 ``make checks`` times every Horner accumulator loop and every
 multiply-accumulate loop of the final layout at SS, with the layout's
@@ -10,6 +10,9 @@ also starts at the slice's operand registers, which feed the multiplier. The
 check finds the registers by name, expects ten slices of each kind with one
 loop per lane, and fails on a negative slack, an unconstrained accumulator
 input, or a loop that is missing or extra.
+
+Four lanes
+----------
 
 The layout is the four-lane final layout built from commit aec3375, whose
 layout scripts and constraints are the same as those of commit b48d4de,
@@ -51,4 +54,24 @@ The check was run four times on altered inputs, and it failed each time.
    * - Five lanes expected of the four-lane layout
      - fail, 40 loops of each kind found, 50 expected
 
-The check has not yet run on a two-lane layout.
+Two lanes
+---------
+
+On the two-lane layout of commit e63b3c0, the one signed off, all 40 loops
+meet setup. The worst is again a multiply-accumulate loop from its
+coefficient operand register, and the clock arrives about 35 ps later than
+at four lanes, because the trunk to the slice array now comes before the
+array's own tree::
+
+    worst horner loop: slice 3 lane 1, slack 68.4 ps, latency 273.8 ps launch, 231.7 ps capture
+    worst multiply-accumulate loop: slice 6 lane 1, slack 57.5 ps, latency 269.2 ps launch, 235.1 ps capture
+
+    unit            slice lane  slack ps   into ps  launch ps capture ps  launch flop              capture flop
+    reconstruction      6    1      57.5      57.5      269.2      235.1  operand_coefficient[15]  accumulator[19]
+    reconstruction      3    0      59.2      59.2      273.2      233.2  operand_coefficient[15]  accumulator[3]
+    reconstruction      6    0      59.2      59.2      270.1      233.8  operand_syndrome[7]      accumulator[1]
+    ...
+    syndrome            3    1      68.4      68.4      273.8      231.7  accumulator[26]          accumulator[30]
+    syndrome            5    0      81.3      81.3      269.3      236.5  accumulator[0]           accumulator[6]
+    ...
+    40 loops timed, 0 failures
