@@ -5,7 +5,8 @@ Ilminster-LRC rebuilds the erased sectors of a storage stripe. It takes the
 surviving sectors over a 64-bit AXI4-Stream, solves the selected parity checks
 over GF(2^16) and returns the rebuilt sectors over a second 64-bit stream. It
 is one flat ASAP7 block, ``ilminster_lrc``, clocked at 690 ps (1.45 GHz) at SS,
-0.63 V and 100 C. It holds about 87,000 placed cells and 14 SRAM macros.
+0.63 V and 100 C. It is built at two symbol lanes and holds 79,008 placed
+cells and 14 SRAM macros.
 
 What you see at the ports and registers is given in the Ilminster-LRC
 interface. This document is the plan behind it. It covers the algorithm, the
@@ -134,58 +135,81 @@ Units
    * - Unit
      - Modules
      - Contents
-     - Cells at 4 lanes (plan)
+     - Synthesized cells, 2 lanes
    * - Ingest
      - ``lrc_ingest``
      - skid register on ``s_axis``, header, erasure count and header flags,
        context copy, write addressing, slice-token FIFO
-     - 1,500
+     - 4,503
    * - Stripe buffer and sequencer
      - ``lrc_stripe_buffer``, 12 x ``lrc_sram_256x64``, ``lrc_sequencer``
-     - banks, channel registers, 6:1 read muxes, word-pass order, half and
-       output-buffer bookkeeping
-     - 1,500
+     - banks, channel registers, 6:1 read muxes, half select, pass order, half
+       and output-buffer bookkeeping
+     - 1,004 and 1,861
    * - Matrix builder
      - ``lrc_matrix_builder``
      - check selection, scopes, bit matrices, power walk on the elimination
        unit's multipliers
-     - 2,000
+     - 3,190
    * - Elimination
      - ``lrc_elimination``
      - e x e matrix in flops, Gauss-Jordan with ten row multipliers and one
        inverter, inverse load
-     - 12,000
+     - 15,137
    * - Syndrome array
      - ``lrc_syndrome_array``, 10 x ``lrc_syndrome_slice``
      - per slice: active and next M_k and scope, one Horner accumulator per
        lane, hold register
-     - 28,000
+     - 22,968
    * - Reconstruction array and drain
      - ``lrc_reconstruction_array``, 10 x ``lrc_reconstruction_slice``,
        ``lrc_drain``, 2 x ``lrc_sram_128x64``
-     - per slice: row k of R^-1, one multiply-accumulate per lane, result
-       register, and the drain through two output buffers to ``m_axis``
-     - 30,000
+     - per slice: row k of R^-1, one multiply-accumulate per lane, join and
+       result registers, and the drain through two output buffers to
+       ``m_axis``
+     - 17,357 and 3,482
    * - Register block
      - ``lrc_regs``
      - AXI4-Lite slave, registers, ``irq`` (on ``ctrl_clk``)
-     - 1,500
+     - 1,398
    * - Top and wrappers
      - ``ilminster_lrc``, ``lrc_clock_gate``, ``lrc_scan_out``
      - reset pipelines, scan ports, instances
-     - small
+     - 28
 
-Synthesis is planned at about 77,000 cells. Hold buffers at the 1,034 SRAM
-input pins and on the scan chains, the clock tree and timing repair add about
-10,000, so about 87,000 cells are placed. Each of these is a separate line in the
-area budget (see `Floorplan`_).
+Synthesis at two lanes gives 70,928 cells (10,830 um²). Hold buffers at the
+SRAM inputs and on the scan paths, the clock tree and timing repair bring the
+routed block to 79,008 placed cells (13,266 um²), not counting taps, fill and
+decaps. The block has 2,532 hold buffers, of which 683 sit on the stripe
+buffer's write data, 296 on the output buffers' write data, 278 on the
+builder's stripe register and 275 on scan paths.
+
+Lane count
+~~~~~~~~~~
 
 The top parameter ``LANES`` sets the symbol lanes, 2 or 4, and no other value
-elaborates. The plan set it to whichever value comes nearest 80,000 placed
-cells. The four-lane layout came out well above that, so the block is built at
-two lanes, which is the top's default. Four lanes remain available by
-overriding the parameter. With two lanes the banks and their addressing stay
-the same, each stripe word is read twice, and the throughput halves.
+elaborates. It is set to the value whose placed cell count comes nearest
+80,000. The two counts were measured on routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Synthesized cells
+     - Placed cells
+   * - 4
+     - 95,160
+     - 107,193
+   * - 2
+     - 70,928
+     - 79,008
+
+The block is therefore built at two lanes, which is the top's default. Four
+lanes remain available by overriding the parameter, but the outline below is
+derived for two. At two lanes the banks and their addressing stay the same,
+each stripe word is read twice, and the throughput halves. Most of the saving
+is in the slice arrays, whose lane logic halves. The elimination unit, ingest
+and the other units are the same size at both lane counts.
 
 Data flow
 ~~~~~~~~~
@@ -334,10 +358,11 @@ cycle, into the output buffer.
 
 The output buffers have no write mask, so at two lanes the halves of a word
 are joined before the write. After pass 2w each reconstruction slice copies
-its 32-bit sum into the low half of its result register. After pass 2w + 1 it
-copies the sum into the high half, and the array sends the whole word (k, w)
-to address 8k + w. The low half is next written N cycles later, after the
-results have left.
+its 32-bit sum into its join register. After pass 2w + 1 it copies the sum
+into its result register, and the array sends the join register as the low
+half and the result register as the high half of word (k, w) to address
+8k + w. The join register is next written two passes later, after the word
+has left.
 
 Stripe boundaries
 ~~~~~~~~~~~~~~~~~
@@ -400,7 +425,7 @@ two units sit at opposite edges of the block.
 
 The sustained-workload run of the testbench reports the steady-state cycles
 per 192-sector slice over back-to-back stripes. The goal is at most 1,536 at
-four lanes and 3,072 at two.
+four lanes and 3,072 at two, and the two-lane block measures 3,072.
 
 Elimination budget
 ------------------
@@ -433,7 +458,8 @@ first pass starts when A's last pass ends. The load of B's inverse starts
 e_A + λ cycles later and takes 10 cycles. C's walk (104 cycles) and
 elimination (340) follow, and C's job must be ready when B's slice ends, 512
 cycles after it started. That leaves 512 - (e_A + λ + 454), about 42 cycles,
-so no stall occurs from 64 sectors up. The requirement on the elimination
+at four lanes. At two lanes B's slice takes 1,024 cycles, which leaves about
+554. No stall occurs from 64 sectors up at either lane count. The requirement on the elimination
 alone is 500 cycles, against the 340 held here.
 
 A stripe that arrives at an idle block at N = 64 and e = 10 is complete in
@@ -499,8 +525,9 @@ cycles makes exactly one control edge see it. Multi-bit values need no Gray
 code, because all their bits are timed to the same edge.
 
 The two clocks enter at separate ports, so a crossing shares no clock path.
-The 5% derate then applies to the whole of both trees, about 2 x 5% x 340 ps,
-or 34 ps at SS, on top of the uncertainty. Crossing paths carry little logic,
+The 5% derate then applies to the whole of both trees. The plan's insertion
+of 340 ps gives 2 x 5% x 340 ps, or 34 ps at SS, on top of the uncertainty,
+and the built insertion of 282 ps gives 28 ps. Crossing paths carry little logic,
 so setup keeps a wide margin. Hold needs buffers on most crossings at FF.
 
 Resets
@@ -554,11 +581,23 @@ Modes and scan
      - 1
      - all ports, ``scan_*`` included
 
-Full scan uses 16 chains. No chain mixes the two clocks. The plan is 15 chains
-on ``core_clk`` with about 1,000 flops each, and one on ``ctrl_clk`` with
-about 400.
-The first synthesis sets the counts. The flops are swapped to scan flops after
-the floorplan and stitched by location after a first global placement. Once
+Full scan uses 16 chains with 17,687 flops, and no chain mixes the two
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 14
+     - ``core_clk``
+     - 1,159 or 1,160
+   * - 15
+     - ``ctrl_clk``
+     - 296
+
+The flops are swapped to scan flops after the floorplan and stitched by location after a first global placement. Once
 the clock tree stands, each chain keeps its flops and its two ends and is
 reordered leaf by leaf, with the leaves of one parent together. A shift link
 between flops on different leaves loses the derate on both clock paths below
@@ -571,20 +610,36 @@ input is tied low, and the stitch connects it.
 The SI setup arc of ASAP7's scan flops has no condition, so holding
 ``scan_en`` at 0 does not remove it. In ``func`` each ``scan_in`` therefore
 carries a setup false path with that reason, and its hold check stays.
-``scan_en`` reaches about 15,000 scan flops and all clock gates, so it is
-given a buffer tree.
+``scan_en`` reaches every scan flop and clock gate, so it is given a buffer
+tree.
 
 Each clock gate is an ``lrc_clock_gate`` (ICGx4_ASAP7_75t_L) with its SE pin
-on ``scan_en``, so all gated clocks run in ``shift``. Gates sit on each
-Horner accumulator and multiply-accumulate bank, the hold and result
-registers, each matrix register bank and the rows of the elimination matrix.
-Each gate drives 32 register clock pins. Each gated bank is a
-multiple of 32 flops at both lane counts (an accumulator bank is 16 x LANES,
-a bit matrix 256, a row of R^-1 160), so each bank is split into groups of 32
-with one gate each and a shared enable. At four lanes a syndrome slice has 20
-gates and a reconstruction slice 9. At two lanes they have 18 and 8, and the
-two halves of the result register have separate enables. See `Clock tree`_
-for the reason.
+on ``scan_en``, so all gated clocks run in ``shift``. The RTL has one gate on
+each register bank that loads as a whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated banks
+     - Gates
+   * - each syndrome slice
+     - active M_k, next M_k, Horner accumulators, hold register
+     - 4
+   * - each reconstruction slice
+     - row k of R^-1, multiply-accumulates, join register, result register
+     - 4
+   * - elimination
+     - each row of the matrix
+     - 10
+   * - total
+     -
+     - 90
+
+The banks range from 32 flops (the accumulators at two lanes) to 256 (a bit
+matrix). The clock tree stage copies every gate until each copy drives at most
+12 registers within 8 um, which gives 1,500 copies. See `Clock tree`_ for the
+reason.
 
 Timing budgets
 --------------
@@ -642,12 +697,20 @@ bank that is almost nothing, and between two slice regions it is about 15 ps.
      -
 
 The Horner loop and the multiply-accumulate each close in one cycle. This is
-fixed, and neither loop may be pipelined. The Horner loop starts and ends in
-one gated bank, so it loses no clock derate. The multiply-accumulate path
-starts at operand registers under the same local tree and loses only a few
-picoseconds. It has the least slack, so its operand registers sit beside the
-multipliers, and the loop itself has no long wire. The stripe-word bus is registered at the array's edge and again at
-every slice, which keeps each of its segments under about 200 um.
+fixed, and neither loop may be pipelined. The multiply-accumulate has the
+least slack, so its operand registers sit beside the multipliers, and the
+loop itself has no long wire. The stripe-word bus is registered at the
+array's edge and again at every slice, which keeps each of its segments under
+about 200 um.
+
+The plan counted no skew inside a loop, because each loop starts and ends in
+one gated bank. The clock tree stage copies each gate to groups of at most 12
+registers, so a 32-flop bank sits on several leaves, and a loop can launch
+later than it captures. On the two-lane layout the worst Horner loop (slice
+3, lane 1) launches at a clock arrival of 273.8 ps and captures at 231.7 ps,
+and still has +68.4 ps at SS. The worst multiply-accumulate loop (slice 6,
+lane 1) launches at 269.2 ps, captures at 235.1 ps and has +57.5 ps. Every
+one of the 20 Horner and 20 multiply-accumulate loops meets setup.
 
 Placed timing at SS, with scan flops, clock gates, derate and uncertainty,
 must come within 5% of the period (35 ps) before the flow goes on past
@@ -659,95 +722,99 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-Placed cells average about 0.143 um² (a scan flop is 0.36 um² and an XOR2
-0.13 um²), so 87,000 cells need about 12,400 um². From the LEF, the macros
-take 12 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 9,149 um². At 62% utilization,
-counting cells and macros over the core, the core needs::
+The outline is derived from the two-lane synthesis, whose cells take
+10,830 um². From the LEF the macros take 12 x 16.72 x 42.0 + 2 x 16.72 x 21.6
+= 9,149 um². At 62% utilization, counting cells and macros over the core, the
+core needs::
 
-    (12,400 + 9,149) / 0.62 = 34,760 um²
+    (10,830 + 9,149) / 0.62 = 32,225 um²
 
-which at 1.3 to 1 is 212.6 x 163.5 um. The plan rounds it to 213 x 164 um
-(61.7%). The floorplan script rounds to whole sites (0.054 um) and rows
-(0.27 um). The first synthesis sets the cell area, and the outline is fixed
-at RTL freeze.
+which at 1.3 to 1 is 204.7 x 157.4 um. The floorplan rounds the width to whole
+sites (0.054 um) and the height to whole rows (0.27 um), which gives a core of
+204.606 x 157.140 um (32,152 um²). With a margin of about 2 um on each side
+the die is 208.706 x 161.419 um (33,689 um²). The four-lane die, 224.717 x
+173.731 um (39,040 um²), is the upper bound for the outline, and the two-lane
+die lies inside it. The outline is fixed at RTL freeze.
 
-Data flows west to east::
+Hold buffers, the clock tree and timing repair add 2,436 um² of cells after
+synthesis, so the routed block's utilization, counting cells, taps and macros,
+is 70.2%.
+
+All coordinates below count from the south-west corner of the die. Data
+flows west to east::
 
     north
-    +----+------------------------------+----------------+----------------+
-    |    | B0 |chA| B3 B6 |chB| B9      |  slice 9       |  slice 8       |
-    | in | B1 |   | B4 B7 |   | B10     |    ...       spine     ...      |
-    |    | B2 |   | B5 B8 |   | B11     |  slice 1       |  slice 0       |
-    |    |                              |                |      m_axis -> |
-    +-------------------------------+---+----------------------+----------+
-    | clocks, resets, AXI4-Lite,    | builder, elimination     | drain,   |
-    | scan, lrc_regs                |                          | obuf     |
-    +-------------------------------+--------------------------+----------+
-    ^ southwest corner: both clocks enter here
+    +---+----+---+-------+---+----+-----------+-------------------------+
+    |   | B0 |   | B3 B6 |   | B9 | sequencer | reconstruction slices   |
+    |in | B1 |chA| B4 B7 |chB| B10| ingest    |                  +------+
+    |   | B2 |   | B5 B8 |   | B11|-----------+------------------+ obuf |
+    |   |    |   |       |   |    | syndrome  |  drain           | obuf |
+    |   +----+---+-------+---+----+ slices    +------------------+------+
+    | syndrome slices             | registers,| elimination             |
+    |                             | builder   |                         |
+    +-----------------------------+-----------+-------------------------+
+    ^ south-west corner: both clocks enter here
 
-Regions
-~~~~~~~
+Regions as placed
+~~~~~~~~~~~~~~~~~
 
-The y coordinate counts from the south edge of the core.
+The floorplan fixes the macros and the pins, and leaves the standard cells
+to the placer. The picture shows each unit's placed cells in its own colour,
+with the macros outlined.
+
+.. image:: img/layout.png
+   :alt: Placed cells of the two-lane block by unit
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - x (um)
-     - y (um)
-     - Contents
-     - Cell area (um²)
-     - Density
-   * - ingest strip
-     - 0 to 8
-     - 38 to 164
-     - ``s_axis`` registers, ``lrc_ingest``
-     - 230
-     - 23%
-   * - stripe buffer
-     - 8 to 99
-     - 38 to 164
-     - four macro columns, channels A and B
-     - 470 in the channels
-     - 15% of the channels
-   * - south-west band
-     - 0 to 90
-     - 0 to 36
-     - ``lrc_regs``, reset pipelines, scan gates, control clock tree
-     - 300
-     - 9%
-   * - builder and elimination
-     - 90 to 190
-     - 0 to 36
-     - ``lrc_matrix_builder``, ``lrc_elimination``
-     - 2,170
-     - 60%
-   * - slice array
-     - 101 to 213
-     - 36 to 164 (44 to 164 east of x 190)
-     - two stacks of five slices and the spine
-     - 8,940
-     - 63%
-   * - south-east corner
-     - 190 to 213
-     - 0 to 44
-     - output buffers, ``lrc_drain``
-     - 160
-     -
+     - Units
+   * - ingest strip, the western 5% of the core
+     - stream-in registers and part of ``lrc_ingest`` in its north half,
+       syndrome slices in its south half
+   * - stripe buffer, the rest of the western 45% against the north edge
+     - twelve banks, and the channel registers and hold buffers of
+       ``lrc_stripe_buffer``
+   * - south of the bank columns, along the south edge
+     - syndrome slices
+   * - north end, east of the bank columns
+     - ``lrc_sequencer`` and the rest of ``lrc_ingest``
+   * - centre, south of the sequencer
+     - syndrome slices
+   * - north-east
+     - reconstruction slices
+   * - east edge, about mid-height
+     - output buffers and ``lrc_drain``
+   * - south centre
+     - ``lrc_regs`` and ``lrc_matrix_builder``
+   * - south-east
+     - ``lrc_elimination``
 
-The slice array and the band south of it carry nearly all the logic at about
-62%, the same as the block. The stripe-buffer side is sparse, because its
-channels are sized by their wiring, not by their cells.
+The placer does not keep the plan's two stacks of five slices either side of
+a spine. The syndrome slices take the stripe-word bus from the sequencer, so
+they wrap around the bank columns in the west and south. The reconstruction
+slices sit in the north-east beside the drain and the output buffers, which
+take their result bus. Syndrome slice k and reconstruction slice k are
+therefore not placed together, and the syndrome bus runs from the south-west
+half of the block to the north-east. Placed timing at SS with the chains
+stitched has a worst slack of +41.3 ps.
 
 Stripe buffer
 ~~~~~~~~~~~~~
 
-The stripe buffer is four columns of three macros against the north edge,
-126 um high, and takes the western 46% of the width. Columns 1 and 2 form
-half 0 and face channel A with their pins. Columns 3 and 4 form half 1 and
-face channel B. Columns 2 and 3 stand back to back and abut, so no short row
-is left between them.
+The western 45% of the core holds a 5% ingest strip along the west edge, the
+four bank columns (16.72 um wide each) and the two channels. Each channel is
+therefore::
+
+    (0.40 x 204.606 - 4 x 16.72) / 2 = 7.48 um
+
+wide. The floorplan script stops with an error if this comes out under 6 um.
+Columns 1 and 2 form half 0 and face channel A with their pins. Columns 3 and
+4 form half 1 and face channel B. Columns 2 and 3 stand back to back and abut,
+so no short row is left between them. Each column is three banks with two
+rows between them, 127 um high, against the north edge of the core (y 32.2 to
+159.2 um).
 
 .. list-table::
    :header-rows: 1
@@ -759,53 +826,49 @@ is left between them.
      - Pins face
    * - B0, B1, B2 (north to south)
      - 1
-     - 8.00
+     - 12.26
      - MY
      - east, channel A
    * - B3, B4, B5
      - 2
-     - 36.72
+     - 36.45
      - R0
      - west, channel A
    * - B6, B7, B8
      - 3
-     - 53.44
+     - 53.17
      - MY
      - east, channel B
    * - B9, B10, B11
      - 4
-     - 82.16
+     - 77.33
      - R0
      - west, channel B
 
-Each channel is 12 um wide. It holds its half's address, write and read
-registers, the 6:1 read mux and the SRAM hold buffers. At its busiest point a
-channel carries the read bits of the two outer banks on their way to the mux
-(128 wires) and the write data and addresses of the banks that it passes
-(about 150). Its vertical layers M3, M5 and M7 give about 64 tracks per um,
-so 12 um gives about 770 tracks. Half of that is a safe share beside the
-macro pins and the straps, and it covers the roughly 300 wires. A 1 um
-placement halo is kept in front of the pins, and 2 um south of the columns.
+Column 1 starts at the east edge of the ingest strip, and each later column
+follows at one bank width, plus one channel width where a channel lies
+between, each rounded down to a site. A channel holds its half's address,
+write and read registers, the 6:1 read mux and the SRAM hold buffers. At its
+busiest point it carries the read bits of the two outer banks on their way to
+the mux (128 wires) and the write data and addresses of the banks that it
+passes (about 150). Its vertical layers M3, M5 and M7 give about 64 tracks per
+um, so 7.48 um gives about 480 tracks for the roughly 300 wires. Rows keep
+1.5 um from every macro, which leaves about 4.5 um of rows in each channel.
 
-Slice array
-~~~~~~~~~~~
+Output buffers
+~~~~~~~~~~~~~~
 
-The ten slices stand in two stacks of five either side of a north-south
-spine about 8 um wide. Syndrome slice k and reconstruction slice k share one
-region of about 52 x 25.6 um. Odd slices are in the west stack and even
-slices in the east stack, with slice 0 at the south-east, next to the drain.
-The spine carries the stripe-word, syndrome and result buses. Each bus is
-registered once at the array's edge and once at every slice. The bus wires
-run on M5 and M7 over the spine and the slices beside it.
-
-The builder and the elimination unit sit south of the slices, at the foot of
-the spine, where their matrix and inverse buses enter it. The output buffers
-stand against the east edge in the south-east corner, one above the other
-from the south edge, in orientation R0 with their pins facing the drain. The ``m_axis``
-registers sit beside their pins.
+The two output buffers stand against the east edge of the core at x 189.9 um,
+one above the other about the middle of its height (y 59.1 to 102.9 um), in
+orientation R0 with their pins facing west to the drain. The ``m_axis`` pins
+are on the east edge just south of them.
 
 Pins
 ~~~~
+
+Every pin region is derived from the die size by the pin script, which finds
+the ports of each interface by name. Within its region an interface's pins
+are placed in order about 0.1 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -813,24 +876,31 @@ Pins
    * - Edge
      - Ports
      - Layer
-     - Position (plan)
+     - Region (um)
    * - south, at the west corner
      - ``core_clk``, ``ctrl_clk``
      - M5
-     - x 1 to 2 um
-   * - south, western end
-     - ``core_rst_n``, ``ctrl_rst_n``, ``s_axil_*`` (98 pins), ``irq``,
-       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 2 to 4
+   * - south
+     - ``core_rst_n``, ``ctrl_rst_n``
      - M5
-     - x 3 to 70 um
+     - x 4 to 6
+   * - south
+     - ``s_axil_*`` (98 pins), ``irq``
+     - M5
+     - x 6 to 39.1
+   * - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5
+     - x 39.1 to 52.2
    * - west
      - ``s_axis_*`` (68 pins)
      - M4
-     - y 84 to 118 um
+     - y 65.7 to 95.7, 15 um either side of the middle
    * - east
      - ``m_axis_*`` (68 pins)
      - M4
-     - y 46 to 80 um, north of the output buffers
+     - y 29.1 to 57.1, below the output buffers
    * - north
      - none
      -
@@ -840,9 +910,9 @@ Pins
      - M8, M9
      - mesh over the whole block
 
-Signal pins are about 0.5 um apart. Each port has its register within a few
-microns of its pin. The floorplan script derives all positions from the core
-size and finds the macros and pins by query.
+The south regions end at a quarter of the die width (52.2 um), of which
+AXI4-Lite takes the first three quarters. Each port has its register within a
+few microns of its pin.
 
 Clock tree
 ----------
@@ -852,76 +922,13 @@ ends. Block-wide insertion must stay at or below 380 ps and skew at or below
 60 ps, across both clocks. A script of the flow measures both figures from the
 first tree on and fails above these caps.
 
-The core clock runs in a trunk from the corner to a root at the centre of the
-slice array (about x 157, y 100), about 260 um, on M6 and M7 with double width
-and spacing. An H-tree spans the array down to a tap in each slice region. A
-branch feeds the two stripe-buffer channels and the ingest strip, another
-the builder and elimination band, and another the drain. Each branch is
-balanced to the array's insertion.
-
-.. list-table:: Insertion at SS, SLVT tree buffers (estimate)
-   :header-rows: 1
-
-   * - Part
-     - Estimate
-   * - trunk, corner to root
-     - 130 ps
-   * - H-tree, root to slice-region taps
-     - 105 ps
-   * - local tree in a slice region
-     - 55 ps
-   * - clock gate or matching buffer with 32 clock pins
-     - 50 ps
-   * - total
-     - 340 ps, against 380 ps
-
-With LVT tree buffers the same tree comes to about 390 ps, over the cap. The
-trunk and tree buffers are therefore SLVT, which costs about 1% of the cells.
-
-The tree builder does not balance gated branches against free ones. All
-gates are one size (ICGx4) and drives 32 clock pins, about 15 fF of pins and
-8 fF of wire, which at SS takes about 50 ps. A gate with 64 pins would take
-70 to 90 ps. Each ungated group of registers gets a buffer stage of one type,
-chosen to match the gate's delay at that load within 10 ps at SS and FF.
-
-The SRAM clock pins hang on the register tree, not on a separate macro tree.
-They are tapped one stage ahead of their channel registers, so they see the
-clock up to 20 ps early. SRAM input hold needs 55 ps plus 8 ps of uncertainty
-against a clock-to-output of about 33 ps at FF. The early clock covers 20 ps
-of the 30 ps shortfall, and one hold buffer a pin covers the rest. That is
-about 1,000 buffers instead of 3,100 to 5,200, and the read path gains the
-same 20 ps. These figures rest on the typical SRAM view and are estimates.
-
-.. list-table:: Skew budget
-   :header-rows: 1
-
-   * - Source
-     - Budget
-   * - H-tree branches
-     - 15 ps
-   * - local trees
-     - 15 ps
-   * - gate against matching buffer
-     - 10 ps
-   * - early SRAM clock pins
-     - 20 ps
-   * - total
-     - 60 ps
-
-The control clock has a small tree at the south-west corner, whose natural
-insertion is about 70 ps. A delay of about 270 ps at its root brings its mean
-arrival within 20 ps of the core's.
-
-The clock slew at register and SRAM clock pins must stay at or below
-60 ps at the typical corner. Each port register must be clocked within 30 ps
-of its clock's mean arrival, because the port budgets count from that mean.
-
-As built
-~~~~~~~~
+Structure
+~~~~~~~~~
 
 The core clock is split at a tap next to its port into three branches, each
 started by a BUFx16f SLVT root buffer. The tap lies 4 um inside the core from
-the port, so it moves with the port when the outline changes.
+the port, at (7.9, 6.2) um, so it moves with the port when the outline
+changes.
 
 .. list-table:: Core clock branches
    :header-rows: 1
@@ -931,30 +938,45 @@ the port, so it moves with the port when the outline changes.
      - Clock pins
    * - west
      - at the tap
-     - ``lrc_ingest`` and ``lrc_stripe_buffer`` registers, and the reset
-       registers at the pins
+     - 1,507: ``lrc_ingest`` and ``lrc_stripe_buffer`` registers, and the
+       reset registers at the pins
    * - array
      - at the centroid of the slice registers, at the end of the trunk
-     - the slices, builder, elimination unit, sequencer and drain
+     - 5,854: the slices, builder, elimination unit, sequencer and drain
    * - SRAM
      - at the tap
      - the 14 SRAM clock pins
+
+The west branch serves the registers that lie near the corner. Fed from the
+array's root instead, their clock would run the length of the trunk and back
+west again, and balancing would lift every other register to their arrival. The first two-lane layout had that single tree and gave a spread of
+46.6 ps at SS, against 41.3 ps with the branches.
 
 The trunk runs from the tap east along the south edge of the core, where no
 macro stands, and then north to the centroid of the placed syndrome and
 reconstruction slice registers. It has a BUFx16f SLVT repeater every 50 um,
 so its stage count is its Manhattan length over 50 um, rounded up. On the
-four-lane layout the centroid lies at (108.8, 72.4) um and the trunk is
-167 um long in four stages. The placer spreads the slices over the south and
-middle of the core rather than keeping them east of the stripe buffer, and
-the trunk follows them, because the centroid is found from the placed
-registers.
+two-lane layout the centroid of the 11,162 slice registers lies at
+(104.6, 68.2) um, and the trunk is::
+
+    (104.6 - 7.9) + (68.2 - 6.2) = 159 um
+
+long in four stages. The centroid is found from the placed registers, so the
+trunk follows the slices wherever the placer puts them.
+
+.. image:: img/clock_tree.png
+   :alt: Clock nets, buffers and gates of the two-lane block
 
 The tree builder builds each branch from its root with a skew bound of 20 ps,
-SLVT buffers and clock wires priced on M5. Before that, every clock gate is
-copied until each copy drives at most 12 registers within 8 um, so a gate
-loads its pin as a leaf buffer does, and gated and ungated registers are
-balanced alike. The gates are SLVT ICGx4.
+SLVT buffers and clock wires priced on M5. With LVT tree buffers the plan
+estimated about 390 ps of insertion, over the cap, so the trunk and tree
+buffers are SLVT.
+
+The tree builder does not balance gated branches against free ones. Before
+the tree is built, every clock gate is therefore copied until each copy
+drives at most 12 registers within 8 um. A gate then loads its pin as a leaf
+buffer does, and gated and ungated registers are balanced alike. The 90 gates
+of the RTL get 1,500 copies. The gates are SLVT ICGx4.
 
 The branches are then padded at the slow corner with placement parasitics.
 A BUFx4 SLVT delay buffer ahead of a root adds about 22 ps there. The earlier
@@ -964,24 +986,32 @@ again. The SRAM branch is then padded until its clock pins lead the later
 branch's mean by 30 ps, less up to half a buffer. The lead is set by the
 clock gates. A gate's clock pin leads its registers by the gate's own delay,
 about 27 ps at SS, and the spread is measured from the earliest clock pin, so
-SRAM clock pins up to that far ahead of the registers do not widen it. After
-routing the SRAM clock pins lead the register mean by about 20 ps at SS and
-FF. The early SRAM clock gives the SRAM inputs hold time, and the read path
-gains the same. Unlike the plan above, the SRAM clock pins therefore have a
-branch of their own, so that their lead is set once at its root. The control
-clock then gets delay buffers at its port until its registers' mean arrival
-is within 7 ps of the core clock's.
+SRAM clock pins up to that far ahead of the registers do not widen it. The
+early SRAM clock gives the SRAM inputs hold time, and the read path gains the
+same. The SRAM clock pins have a branch of their own, so that their lead is
+set once at its root.
+
+The control clock has a small tree at the south-west corner. It gets delay
+buffers at its port until its registers' mean arrival is within 7 ps of the
+core clock's.
 
 Note that the branches share only the port and the tap. A path between two
 branches, such as a channel register into an SRAM input or the stripe-word
 bus into the slices, loses the 5% derate on almost its whole clock path,
 which takes back most of the SRAM lead at FF. SRAM input hold still needs one
 to three buffers on most pins for that reason and for the 18 ps hold
-uncertainty that repair applies at the SRAM clock pins.
+uncertainty that repair applies at the SRAM clock pins. Of the block's 2,532
+hold buffers, 979 sit on SRAM write data.
 
 After the tree is built, each scan chain is reordered by clock leaf (see
-`Modes and scan`_ for the reason). The figures below come from the clock
-tree check on the final layout.
+`Modes and scan`_ for the reason).
+
+As built
+~~~~~~~~
+
+The clock tree check measures every clock pin of both clocks on the final
+layout, with extracted parasitics. The spread covers registers, clock gates
+and SRAM clock pins, and the shift mode gives the same figures.
 
 .. list-table:: Clock pins of both clocks on the final layout, functional mode
    :header-rows: 1
@@ -990,17 +1020,22 @@ tree check on the final layout.
      - Insertion
      - Spread
    * - SS
-     - 301 ps
-     - 44 ps
+     - 281.9 ps
+     - 41.3 ps
    * - TT
-     - 232 ps
-     - 33 ps
+     - 219.6 ps
+     - 33.3 ps
    * - FF
-     - 198 ps
-     - 30 ps
+     - 185.7 ps
+     - 28.9 ps
 
-The spread covers registers, clock gates and SRAM clock pins. The shift mode
-gives the same figures.
+Insertion keeps about 98 ps below the cap of 380 ps, and the spread keeps at
+least 18 ps below the cap of 60 ps at every corner. Sign-off measures a clock
+slew of 20.3 ps at the register clock pins at TT, against a limit of 60 ps.
+Each port register must be clocked within 5% of its clock's period of that
+clock's mean arrival, because the port budgets count from that mean. The
+``core_clk`` port registers lie within 8.4 ps (limit 34.5 ps) and the
+``ctrl_clk`` port registers within 1.3 ps (limit 69 ps) at SS.
 
 Power grid
 ----------
@@ -1036,7 +1071,8 @@ The static drop may be at most 2% of the supply on each rail, which is 14 mV
 at the typical 0.7 V. The plan's power is about 130 mW, including 26.4 mW for
 the SRAMs (2.0 mW for each of the twelve 256x64 and 1.2 mW for each of the
 two 128x64). Over 0.035 mm² that is 3.7 W/mm², and the slice array draws
-about 7.7 uA/um².
+about 7.7 uA/um². The two-lane block draws 112.5 mW on the sustained workload
+over a die of 0.0337 mm², which is 3.3 W/mm².
 
 .. list-table:: Static drop per rail in the slice array (estimate)
    :header-rows: 1
@@ -1054,9 +1090,9 @@ about 7.7 uA/um².
    * - total
      - about 4.5 mV (0.65%), against 14 mV
 
-The drop is measured from the M9 pins. A chip grid above adds its drop,
-so the 2% is the block's share alone (Ilminster-LRC integration notes,
-section Power).
+The drop is measured from the M9 pins. A chip grid above adds its drop, so
+the 2% is shared between the block and the levels above it (Ilminster-LRC
+integration notes, section Power).
 
 The layout's grid is sparser than the plan's pitches, which leaves more of
 M5 and M6 to signals, and its drop still meets the cap.
@@ -1086,8 +1122,12 @@ M5 and M6 to signals, and its drop still meets the cap.
 Signals start on M2, so the straps reach the rails through the M2 rails.
 The channel straps were added because a channel row reached one regular
 strap pair up to 4 um away, and the hold and SRAM clock buffers there drew
-the worst drop. Sign-off measures 1.41% on VDD and 1.42% on VSS at 119 mW
-on the sustained workload.
+the worst drop. On the two-lane layout sign-off measures 0.95% on VDD and
+1.79% on VSS at 112.5 mW on the sustained workload at TT. The SRAMs' power
+comes from their typical views, so these figures are estimates.
+
+.. image:: img/power_grid.png
+   :alt: Power straps and mesh on M5 to M9, with the macros outlined
 
 Threshold voltages
 ------------------
@@ -1096,62 +1136,72 @@ Standard cells are LVT. SLVT is used for the clock tree buffers and only where
 a path needs it. The cap is 35% of cells. The plan expects about 1% for the
 tree and little more, since the tightest path, the multiply-accumulate, has
 about 80 ps of slack in LVT. A script counts the SLVT share after each stage
-that changes cells and fails above 35%.
+that changes cells and fails above 35%. The two-lane layout has 3.69% SLVT
+cells.
 
 Plan figures
 ------------
 
-These are the plan's figures, with the measured ones from the signed-off
-layout (commit 8210e51).
+The plan was made for four lanes. The table sets its figures against those
+measured on the two-lane layout (commit e63b3c0) and its sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Plan
-     - Measured
+     - Plan, four lanes
+     - Measured, two lanes
    * - synthesized cells
      - 77,000
-     - 95,160 (94,800 without buffers and ties)
+     - 70,928
    * - placed cells, with hold, tree and repair
      - 87,000
-     - 107,193
+     - 79,008
    * - standard-cell area
      - 12,400 um²
-     - 17,021 um²
+     - 13,266 um²
    * - macro area
      - 9,149 um²
      - 9,149 um²
    * - core
      - 213 x 164 um
-     - 220.6 x 169.6 um
+     - 204.6 x 157.1 um
    * - utilization
      - 62%
-     - 70.4% final (62% at the floorplan)
-   * - slice array density
-     - 63%
-     - not measured
-   * - multiply-accumulate slack at SS
+     - 62% at the floorplan, 70.2% final
+   * - multiply-accumulate loop slack at SS
      - about 80 ps
-     - not measured alone; worst path +43.8 ps
-   * - clock insertion
+     - +57.5 ps (slice 6, lane 1)
+   * - Horner loop slack at SS
+     - about 220 ps
+     - +68.4 ps (slice 3, lane 1)
+   * - setup slack at SS, whole block
+     -
+     - +45.5 ps
+   * - hold slack, whole block
+     -
+     - +9.0 ps at FF
+   * - clock insertion at SS
      - 340 ps (cap 380 ps)
-     - 247 ps at SS
-   * - clock skew
+     - 281.9 ps
+   * - clock skew at SS
      - 60 ps at most
-     - 54 ps spread at SS
+     - 41.3 ps spread
    * - SLVT share
      - about 1% (cap 35%)
-     - 2.9%
+     - 3.69%
    * - SRAM hold buffers
      - about 1,000 (estimate)
-     - not counted
+     - 979
    * - power, typical
      - 130 mW
-     - 118.7 mW
+     - 112.5 mW
    * - static drop per rail
      - 0.65% (cap 2%)
-     - 1.03% VDD, 1.42% VSS
+     - 0.95% VDD, 1.79% VSS
    * - cycles per 192-sector slice
      - 1,536
-     - 1,536
+     - 3,072 (limit 3,072 at two lanes)
+
+The loop slacks are measured with extracted parasitics, propagated clocks and
+the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
