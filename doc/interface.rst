@@ -183,7 +183,7 @@ x^i in bit i. Addition is XOR. For any base b, b^0 is 1, also for b = 0.
 A stripe has D drives (1 to 24) and R rows (1 to 8), so N = R x D sectors.
 Sector j = r x D + d sits in row r on drive d. Each sector is S slices of 64
 bytes, and each slice of a sector is eight 64-bit words (w = 0 to 7). Each
-word holds four independent symbol lanes, lane l in bits 16l+15 to 16l.
+word holds four independent 16-bit symbols, symbol l in bits 16l+15 to 16l.
 
 The checks are weighted sums that are zero over a valid stripe.
 
@@ -204,7 +204,7 @@ index j_i. The block selects exactly e checks, numbered k = 0 to e-1:
 2. The remaining erasures take global checks 0, 1, 2 and so on.
 
 The residual matrix has R[k][i] equal to the weight of check k on sector j_i
-(zero for a local check of another row). For each word position and lane, the
+(zero for a local check of another row). For each word position and symbol, the
 syndrome S_k is the weighted sum of the surviving sectors under check k, and
 the rebuilt symbols are x = R^-1 S. When the stripe is a valid codeword under
 the selected checks, x equals the erased data.
