@@ -63,7 +63,7 @@ row.
 Syndromes
 ~~~~~~~~~
 
-For one word position and lane, the syndrome S_k of check k is the weighted
+For one word position and symbol, the syndrome S_k of check k is the weighted
 sum of the surviving sectors, with erased sectors taken as zero. It is formed
 by Horner's rule. The sectors are read in descending index, j = N - 1 down to
 0, and each step of check k does::
@@ -91,7 +91,7 @@ sector i is::
 
     x_i = sum over c = 0 to e-1 of R^-1[i][c] · S_c
 
-for each word position and lane. The matrix builder forms R by a power walk
+for each word and symbol position. The matrix builder forms R by a power walk
 over the stripe, and the elimination unit inverts it by Gauss-Jordan
 elimination. A column without a pivot makes the stripe singular.
 
@@ -949,8 +949,9 @@ changes.
 
 The west branch serves the registers that lie near the corner. Fed from the
 array's root instead, their clock would run the length of the trunk and back
-west again, and balancing would lift every other register to their arrival. The first two-lane layout had that single tree and gave a spread of
-46.6 ps at SS, against 41.3 ps with the branches.
+west again, and balancing would lift every other register to their arrival.
+The first two-lane layout had that single tree and gave a spread of 46.6 ps
+at SS, against 41.3 ps with the branches.
 
 The trunk runs from the tap east along the south edge of the core, where no
 macro stands, and then north to the centroid of the placed syndrome and
