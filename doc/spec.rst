@@ -208,8 +208,9 @@ The block is therefore built at two lanes, which is the top's default. Four
 lanes remain available by overriding the parameter, but the outline below is
 derived for two. At two lanes the banks and their addressing stay the same,
 each stripe word is read twice, and the throughput halves. Most of the saving
-is in the slice arrays, whose lane logic halves. The elimination unit, ingest
-and the other units are the same size at both lane counts.
+is in the slice arrays, which lose a third (syndrome) to two fifths
+(reconstruction) of their cells. The other units keep about their four-lane
+size.
 
 Data flow
 ~~~~~~~~~
