@@ -375,8 +375,8 @@ The reference model ``model/lrc_model.py`` comes with the views and stays in
 the repository. It takes the stream-in beats, the resets and the register
 accesses, and gives the stream-out beats, the register values and ``irq``
 bit for bit. It keeps the order of beats but not their cycles, so its data
-serve at any lane count. Note that its CAPABILITY reads 0x0818_0A04, the
-value of a four-lane build, where this block reads 0x0818_0A02.
+serve at any lane count. Its CAPABILITY reads 0x0818_0A02, as this block
+does, and ``LrcModel(lanes=4)`` gives the four-lane value.
 
 Neighbours
 ----------

@@ -12,7 +12,7 @@ ROWS_MAX = 8
 ERASURES_MAX = 10
 LOCALS_MAX = 3
 GLOBALS_MAX = 10
-LANES = 4
+SYMBOLS_PER_WORD = 4
 WORDS_PER_SLICE = 8
 HEADER_BEATS = 4
 WORD_MASK = (1 << 64) - 1
@@ -37,7 +37,8 @@ LAST_TAG = 0x1C
 LOCAL_BASE = (0x20, 0x24, 0x28)
 GLOBAL_BASE = tuple(0x40 + 4 * g for g in range(GLOBALS_MAX))
 
-CAPABILITY_VALUE = 0x0818_0A04
+# CAPABILITY without its lane field, which reports the symbol lanes of the build
+CAPABILITY_FIXED = 0x0818_0A00
 CONFIG_VALID = 1 << 0
 IRQ_DONE = 1 << 0
 IRQ_FLAGGED = 1 << 1
@@ -245,8 +246,8 @@ class StripeDecoder:
         """Rebuilt words of one slice, erased sector by erased sector, from each surviving sector's eight words."""
         rebuilt = [[0] * WORDS_PER_SLICE for _ in self.erased]
         for position in range(WORDS_PER_SLICE):
-            lanes_out = [[0] * LANES for _ in self.erased]
-            for lane_index in range(LANES):
+            lanes_out = [[0] * SYMBOLS_PER_WORD for _ in self.erased]
+            for lane_index in range(SYMBOLS_PER_WORD):
                 symbols = [0] * self.sectors
                 for sector, words in surviving_words.items():
                     symbols[sector] = lane(words[position], lane_index)
@@ -358,7 +359,8 @@ class _Stripe:
 class LrcModel:
     """Beat-level model of the ports and registers. It keeps order, not cycle timing."""
 
-    def __init__(self):
+    def __init__(self, lanes=2):
+        self.lanes = lanes
         self.output = []
         self.accepted = 0
         self.discarded = 0
@@ -412,7 +414,7 @@ class LrcModel:
         if self.ctrl_in_reset:
             return 0
         if address == CAPABILITY:
-            return CAPABILITY_VALUE
+            return CAPABILITY_FIXED | self.lanes
         if address == CONTROL:
             return self.control
         if address == CHECKS:
@@ -631,7 +633,7 @@ def encode_stripe(drives, rows, slices, context, rng=None, parity=()):
     for _ in range(slices):
         words = [[0] * WORDS_PER_SLICE for _ in range(sectors)]
         for position in range(WORDS_PER_SLICE):
-            for lane_index in range(LANES):
+            for lane_index in range(SYMBOLS_PER_WORD):
                 symbols = [0] * sectors
                 for sector in free:
                     symbols[sector] = rng.getrandbits(16)

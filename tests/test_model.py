@@ -597,11 +597,12 @@ def test_core_reset_mid_stripe():
 
 def test_register_reset_values_and_capability():
     model = m.LrcModel()
-    assert model.read(m.CAPABILITY) == 0x0818_0A04
+    assert model.read(m.CAPABILITY) == 0x0818_0A02
     for address in range(4, 0x100, 4):
         assert model.read(address) == 0, hex(address)
     model.write(m.CAPABILITY, 0xFFFFFFFF)
-    assert model.read(m.CAPABILITY) == 0x0818_0A04
+    assert model.read(m.CAPABILITY) == 0x0818_0A02
+    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x0818_0A04
 
 
 def test_register_strobes_and_unmapped():
