@@ -281,6 +281,11 @@ pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
 $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb flow/write_netlist.tcl
 	STAGE_DB=$< STAGE_VERILOG=$@ $(LAYOUT) flow/write_netlist.tcl
 
+# Run one layout script, such as a test that changes a copy of a stage database
+.PHONY: layout-script
+layout-script:
+	$(LAYOUT) $(SCRIPT)
+
 # Equivalence of the last netlist with the RTL, scan held off, through the synthesized netlist
 .PHONY: equivalence
 equivalence: $(BUILD)/eco/$(TOP).v
