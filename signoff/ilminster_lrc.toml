@@ -52,3 +52,85 @@ reason = "every access is answered OKAY (interface specification, Registers)"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "registers sit at word addresses and every writable field lies in bits 15:0, so the low address bits and the upper write lanes are never read (interface specification, Registers)"
+
+# Faults planted for the own checks. Each command names the stage file that it reads with
+# make's -o, so that a changed copy is checked as it is and never rebuilt.
+[[fault]]
+name = "slow_clock_leaf_func"
+build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --nets '^clknet_leaf_[0-9]+_core_clk$' --first --factor 10"
+command = "CLOCK_TREE_THREADS=3 make THREADS=3 -o build/final/ilminster_lrc.gds check-clock-func"
+says = "clock_tree: FAIL"
+release = true
+needs = ["build/final/ilminster_lrc.def", "build/final/ilminster_lrc.spef"]
+
+[[fault]]
+name = "slow_clock_leaf_shift"
+build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --nets '^clknet_leaf_[0-9]+_core_clk$' --first --factor 10"
+command = "CLOCK_TREE_THREADS=3 make THREADS=3 -o build/final/ilminster_lrc.gds check-clock-shift"
+says = "clock_tree: FAIL"
+release = true
+needs = ["build/final/ilminster_lrc.def", "build/final/ilminster_lrc.spef"]
+
+[[fault]]
+name = "slow_horner_loop"
+build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --instances '^u_syndrome_array\\.g_slice\\[4\\]\\.u_slice\\.accumulator\\[(1[6-9]|2[0-9]|3[01])\\]' --pins D,QN --factor 4"
+command = "make THREADS=3 -o build/final/ilminster_lrc.gds check-accumulator-loops"
+says = "FAIL syndrome slice 4 lane 1: setup slack"
+needs = ["build/final/ilminster_lrc.odb", "build/final/ilminster_lrc.spef"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/slvt_cells.py build/final/ilminster_lrc.v"
+command = "make -o build/final/ilminster_lrc.gds check-vt"
+says = "is over 35.00%"
+needs = ["build/final/ilminster_lrc.v"]
+
+[[fault]]
+name = "cells_placed_twice"
+build = "python3 tests/faults/extra_cells.py build/final/ilminster_lrc.def"
+command = "make -o build/final/ilminster_lrc.gds check-utilization"
+says = "outside the tolerance"
+needs = ["build/final/ilminster_lrc.def"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/tie_scan_enable.py build/final/ilminster_lrc.v"
+command = "make -o build/final/ilminster_lrc.gds check-scan"
+says = "scan_shift: bench FAIL"
+needs = ["build/final/ilminster_lrc.v"]
+
+[[fault]]
+name = "write_response_reset_rtl"
+build = "patch -p1 < tests/faults/bvalid_reset.patch"
+command = "make check-reset-rtl"
+says = "reset_x: bench FAIL"
+
+[[fault]]
+name = "write_response_reset_netlist"
+build = "python3 tests/faults/unreset_register.py build/final/ilminster_lrc.v"
+command = "make -o build/final/ilminster_lrc.gds check-reset-netlist"
+says = "reset_x: bench FAIL"
+needs = ["build/final/ilminster_lrc.v"]
+
+[[fault]]
+name = "bank_turned"
+build = "python3 tests/faults/flip_bank.py build/place/ilminster_lrc.def"
+command = "make THREADS=3 -o build/place/ilminster_lrc.odb check"
+says = "FAIL  column 1"
+needs = ["build/place/ilminster_lrc.def"]
+
+[[fault]]
+name = "xor_to_xnor"
+build = "python3 tests/faults/swap_gate.py build/eco/ilminster_lrc.v"
+command = "EQUIVALENCE_THREADS=3 make -o build/eco/ilminster_lrc.v equivalence"
+says = "equivalence: FAIL"
+release = true
+needs = ["build/eco/ilminster_lrc.v", "build/synth/ilminster_lrc.v", "build/synth/stages"]
+
+[[fault]]
+name = "weak_gate_over_slew"
+build = "make THREADS=3 layout-script SCRIPT=tests/faults/weak_driver.tcl"
+command = "make THREADS=3 -o build/route/ilminster_lrc.odb eco"
+says = "ECO: still over"
+release = true
+needs = ["build/route/ilminster_lrc.odb"]
