@@ -120,7 +120,7 @@ says = "FAIL  column 1"
 needs = ["build/place/ilminster_lrc.def"]
 
 [[fault]]
-name = "xor_to_xnor"
+name = "inverted_output_bit"
 build = "python3 tests/faults/swap_gate.py build/eco/ilminster_lrc.v"
 command = "EQUIVALENCE_THREADS=3 make -o build/eco/ilminster_lrc.v equivalence"
 says = "equivalence: FAIL"

@@ -1,20 +1,23 @@
 #!/usr/bin/env python3
-# Deliberate fault: one gate of the wrong function
+# Deliberate fault: an inverted output bit
 #
-# Plants a deliberate test fault in a copy of the build. One XOR gate of the syndrome array in
-# the change stage's netlist becomes an XNOR, which inverts one term of a Horner sum.
+# Plants a deliberate test fault in a copy of the build. The buffer that drives bit 0 of the
+# output stream in the change stage's netlist becomes an inverter of the same drive.
 
 import re
 import sys
 
 path = sys.argv[1] if len(sys.argv) > 1 else "build/eco/ilminster_lrc.v"
+port = sys.argv[2] if len(sys.argv) > 2 else "m_axis_tdata[0]"
 with open(path) as handle:
     text = handle.read()
 
-gate = re.search(r"^(\s*)XOR2(x\w+)(\s+\S+)(\s+\(\.A\(\\u_syndrome_array)", text, flags=re.M)
-if gate is None:
-    sys.exit(f"fault: no XOR gate of the syndrome array in {path}")
-text = text[:gate.start()] + f"{gate.group(1)}XNOR2{gate.group(2)}{gate.group(3)}{gate.group(4)}" + text[gate.end():]
+# Find the buffer on the port
+driver = re.search(r"^(\s*)BUF(x\d+)(_ASAP7_75t_[A-Z]+\s+\S+\s+\(\.A\([^)]*\),\s*\.Y\(" + re.escape(port) + r"\)\);)",
+                   text, flags=re.M)
+if driver is None:
+    sys.exit(f"fault: no buffer drives {port} in {path}")
+text = text[:driver.start()] + f"{driver.group(1)}INV{driver.group(2)}{driver.group(3)}" + text[driver.end():]
 with open(path, "w") as handle:
     handle.write(text)
-print(f"fault: {gate.group(3).strip()} in {path} changed from XOR2 to XNOR2")
+print(f"fault: the buffer on {port} in {path} is now an inverter (INV{driver.group(2)})")
