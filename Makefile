@@ -296,12 +296,15 @@ layout-script:
 equivalence: $(BUILD)/eco/$(TOP).v
 	$(EQUIVALENCE) $(BUILD)/eco/$(TOP).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
-# Sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
+# Sign-off from a clean checkout: every stage to GDS with the hand-off views, the sign-off
+# command, then the own checks, the floorplan check and the equivalence proof
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory final $(BUILD)/eco/$(TOP).v views
 	status=0; \
 	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	exit $$status
