@@ -45,9 +45,25 @@ records of the clean-clone CI run of aec3375 at eight threads. The whole of
      - pass, both jobs equivalent
 
 The sum is about 36 minutes on three cores. The front-end sign-off is the
-longest step, and mostly its mutants (about 12 minutes). On the whole
-machine it shares out over more cores, so the run should come near the
-30-minute aim, but this was not measured.
+longest step, and mostly its mutants (about 12 minutes), so it now runs in
+the background beside the flow and its verdict is read after the change
+stage.
+
+The whole of ``.ci/run`` then ran in one piece on the two-lane design, in a
+clean clone of commit d50b186 with an empty HOME, and passed in 20 min 43 s::
+
+    == tests (0 min)
+    == front-end sign-off, in the background (9 min)
+    == flow through the change stage (9 min)
+    == front-end sign-off result (14 min)
+    == early sign-off on the placed design (15 min)
+    == floorplan check (19 min)
+    == equivalence (20 min)
+    == done (20 min)
+    real	20m43.364s
+
+The lock check is not applicable in a clone without the locked files beside
+it, as in the step times above.
 
 The early sign-off reads only the placed DEF, the committed constraints of
 both modes and the kit. It needs no other build output. Given a DEF that
