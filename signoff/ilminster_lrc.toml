@@ -57,7 +57,7 @@ reason = "registers sit at word addresses and every writable field lies in bits 
 # make's -o, so that a changed copy is checked as it is and never rebuilt.
 [[fault]]
 name = "slow_clock_leaf_func"
-build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --nets '^clknet_leaf_[0-9]+_core_clk$' --first --factor 10"
+build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --nets '^clknet_leaf_[0-9]+_core_clk_array$' --first --factor 10"
 command = "CLOCK_TREE_THREADS=3 make THREADS=3 -o build/final/ilminster_lrc.gds check-clock-func"
 says = "clock_tree: FAIL"
 release = true
@@ -65,7 +65,7 @@ needs = ["build/final/ilminster_lrc.def", "build/final/ilminster_lrc.spef"]
 
 [[fault]]
 name = "slow_clock_leaf_shift"
-build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --nets '^clknet_leaf_[0-9]+_core_clk$' --first --factor 10"
+build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --nets '^clknet_leaf_[0-9]+_core_clk_array$' --first --factor 10"
 command = "CLOCK_TREE_THREADS=3 make THREADS=3 -o build/final/ilminster_lrc.gds check-clock-shift"
 says = "clock_tree: FAIL"
 release = true
