@@ -991,7 +991,9 @@ about 27 ps at SS, and the spread is measured from the earliest clock pin, so
 SRAM clock pins up to that far ahead of the registers do not widen it. The
 early SRAM clock gives the SRAM inputs hold time, and the read path gains the
 same. The SRAM clock pins have a branch of their own, so that their lead is
-set once at its root.
+set once at its root. The architecture feeds them from the west branch, so
+this branch is a change of the plan, and it has not been reviewed as the
+plan was.
 
 The control clock has a small tree at the south-west corner. It gets delay
 buffers at its port until its registers' mean arrival is within 7 ps of the

@@ -14,3 +14,6 @@ signoff_full_3,2026-12-24,8210e51,final (GDS) after the slew change; SIGNOFF PAS
 clock_structure,2026-12-25,e08a352,final (GDS); clock tree check pass (insertion 301.0 ps and spread 44.3 ps at SS); 2633 hold buffers,58.6,0.0,4.3,0 short of tracks (3 edges over adjusted capacity),0,104606,16806,not measured
 two_lanes_single_tree,2026-12-25,baadf04,final (GDS); own checks pass; sign-off not run,40.4,0.0,7.8,0,0,80662,13377,70.5
 two_lanes_branches,2026-12-25,e63b3c0,final (GDS); SIGNOFF PASS,45.5,0.0,9.0,0,0,79008,13266,70.2
+release_make_signoff,2026-12-25,7756e0c,make signoff from a clean checkout: final (GDS) and views; SIGNOFF PASS; own checks pass,45.5,0.0,9.0,0,0,79008,13266,70.2
+release_run_1,2026-12-25,7756e0c,signoff --release on that build; SIGNOFF FAIL: two planted clock faults found no net,45.5,0.0,9.0,0,0,79008,13266,70.2
+release_run_2,2026-12-25,7ee262c,signoff --release on that build; SIGNOFF PASS; 11 of 11 faults caught,45.5,0.0,9.0,0,0,79008,13266,70.2
