@@ -62,6 +62,9 @@ clean clone of commit d50b186 with an empty HOME, and passed in 20 min 43 s::
     == done (20 min)
     real	20m43.364s
 
+A clean clone of commit c54ba99, which holds the release record, passed the
+same way in 19 min 43 s.
+
 The lock check is not applicable in a clone without the locked files beside
 it, as in the step times above.
 
