@@ -101,7 +101,8 @@ load_ff = 5
 figure = "bench_slice_cycles"
 max = 3072
 
-# Die, at most the outline first frozen with the RTL (four lanes, 1.3:1 at 62% utilization)
+# Die, at most the outline frozen with the two-lane RTL (1.3:1 at 62% utilization:
+# 208.706 x 161.419 um)
 [[goal]]
 figure = "die_area_um2"
-max = 39040
+max = 33690
