@@ -83,6 +83,7 @@ module ilminster_lrc
   logic discard_event;
   logic [15:0] stripes_count;
   logic [15:0] flagged_count;
+  logic stripes_read;
   logic [31:0] last_status;
   logic [31:0] last_tag;
 
@@ -381,7 +382,8 @@ module ilminster_lrc
     .stripes_count(stripes_count),
     .flagged_count(flagged_count),
     .last_status(last_status),
-    .last_tag(last_tag)
+    .last_tag(last_tag),
+    .stripes_read(stripes_read)
   );
 
   // Register block
@@ -419,7 +421,8 @@ module ilminster_lrc
     .stripes_count(stripes_count),
     .flagged_count(flagged_count),
     .last_status(last_status),
-    .last_tag(last_tag)
+    .last_tag(last_tag),
+    .stripes_read(stripes_read)
   );
 
   // Scan outputs

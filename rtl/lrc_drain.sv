@@ -29,7 +29,8 @@ module lrc_drain
   output logic [15:0] stripes_count,
   output logic [15:0] flagged_count,
   output logic [31:0] last_status,
-  output logic [31:0] last_tag
+  output logic [31:0] last_tag,
+  input  logic stripes_read
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -130,6 +131,8 @@ module lrc_drain
   logic status_flagged;
   logic done_hold;
   logic flagged_hold;
+  logic stripes_read_seen;
+  logic stripes_clear;
 
   assign out_pop = m_axis_tvalid & m_axis_tready;
   assign out_load = ~m_axis_tvalid | out_pop;
@@ -230,23 +233,34 @@ module lrc_drain
       else if (done_hold) status_waiting <= 1'b0;
       done_event <= status_taken | done_hold;
       flagged_event <= status_flagged | flagged_hold;
+      if (stripes_clear) begin
+        stripes_count <= 16'(done_hold);
+        flagged_count <= 16'(flagged_hold);
+      end else begin
+        if (done_hold && (stripes_count != 16'hFFFF)) stripes_count <= stripes_count + 16'd1;
+        if (flagged_hold && (flagged_count != 16'hFFFF)) flagged_count <= flagged_count + 16'd1;
+      end
       if (done_hold) begin
-        stripes_count <= stripes_count + 16'd1;
         last_status <= status_copy[31:0];
         last_tag <= status_copy[63:32];
       end
-      if (flagged_hold) flagged_count <= flagged_count + 16'd1;
     end
   end
+
+  // Clear the counters in the second core cycle of a STRIPES read request, the cycle that ends on
+  // the control edge at which the register block samples them
+  assign stripes_clear = stripes_read && stripes_read_seen;
 
   // Hold each event for two cycles
   always_ff @(posedge clk) begin
     if (rst) begin
       done_hold <= 1'b0;
       flagged_hold <= 1'b0;
+      stripes_read_seen <= 1'b0;
     end else begin
       done_hold <= status_taken;
       flagged_hold <= status_flagged;
+      stripes_read_seen <= stripes_read;
     end
   end
 

@@ -40,7 +40,8 @@ module lrc_regs #(
   input  logic [15:0] stripes_count,
   input  logic [15:0] flagged_count,
   input  logic [31:0] last_status,
-  input  logic [31:0] last_tag
+  input  logic [31:0] last_tag,
+  output logic stripes_read
 );
 
   // Word offsets
@@ -55,7 +56,8 @@ module lrc_regs #(
   localparam logic [5:0] ADDR_LOCAL_BASE = 6'h08;
   localparam logic [5:0] ADDR_GLOBAL_BASE = 6'h10;
 
-  localparam logic [31:0] CAPABILITY = {4'd0, 4'd8, 3'd0, 5'd24, 4'd0, 4'd10, 4'd0, 4'(LANES)};
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [31:0] CAPABILITY = {REVISION, 4'd8, 3'd0, 5'd24, 4'd0, 4'd10, 4'd0, 4'(LANES)};
 
   // Write channel
   logic aw_full_q;
@@ -84,6 +86,8 @@ module lrc_regs #(
   logic ar_full_next;
   logic rvalid_next;
   logic [31:0] read_value;
+  logic stripes_go;
+  logic stripes_read_q;
 
   // Registers
   logic config_valid_q;
@@ -197,7 +201,8 @@ module lrc_regs #(
   assign ar_take = s_axil_arvalid && arready_q;
   assign read_go = ar_full_q && !write_go;
   assign ar_full_next = (ar_full_q || ar_take) && !read_go;
-  assign rvalid_next = read_go || (rvalid_q && !s_axil_rready);
+  assign stripes_go = read_go && (ar_addr_q == ADDR_STRIPES);
+  assign rvalid_next = (read_go && !stripes_go) || stripes_read_q || (rvalid_q && !s_axil_rready);
 
   always_comb begin
     read_value = '0;
@@ -210,7 +215,6 @@ module lrc_regs #(
       end
       ADDR_IRQ_ENABLE: read_value[2:0] = irq_enable_q;
       ADDR_IRQ_STATUS: read_value[2:0] = irq_status_q;
-      ADDR_STRIPES: read_value = {flagged_count, stripes_count};
       ADDR_LAST_STATUS: read_value = last_status;
       ADDR_LAST_TAG: read_value = last_tag;
       default: begin
@@ -228,23 +232,32 @@ module lrc_regs #(
     endcase
   end
 
+  // Sample STRIPES a cycle after its address is taken, in the core cycle in which the drain clears
+  // the counters. The request is never set in two control cycles running.
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_full_q <= 1'b0;
       rvalid_q <= 1'b0;
       arready_q <= 1'b0;
+      stripes_read_q <= 1'b0;
     end else begin
       ar_full_q <= ar_full_next;
       rvalid_q <= rvalid_next;
-      arready_q <= !ar_full_next && !rvalid_next;
+      arready_q <= !ar_full_next && !rvalid_next && !stripes_go;
+      stripes_read_q <= stripes_go;
     end
     if (ar_take) begin
       ar_addr_q <= s_axil_araddr[7:2];
     end
-    if (read_go) begin
+    if (stripes_read_q) begin
+      rdata_q <= {flagged_count, stripes_count};
+    end else if (read_go) begin
       rdata_q <= read_value;
     end
   end
+
+  // Drop the request in a control reset, which ends the read without data
+  assign stripes_read = stripes_read_q && !rst;
 
   assign s_axil_arready = arready_q;
   assign s_axil_rvalid = rvalid_q;
