@@ -37,8 +37,14 @@ LAST_TAG = 0x1C
 LOCAL_BASE = (0x20, 0x24, 0x28)
 GLOBAL_BASE = tuple(0x40 + 4 * g for g in range(GLOBALS_MAX))
 
-# CAPABILITY without its lane field, which reports the symbol lanes of the build
+# CAPABILITY without its lane field, which reports the symbol lanes of the build, and its revision
 CAPABILITY_FIXED = 0x0818_0A00
+REVISION = 1
+REVISION_SHIFT = 28
+
+# Both STRIPES fields stop here
+COUNT_MAX = 0xFFFF
+
 CONFIG_VALID = 1 << 0
 IRQ_DONE = 1 << 0
 IRQ_FLAGGED = 1 << 1
@@ -359,8 +365,9 @@ class _Stripe:
 class LrcModel:
     """Beat-level model of the ports and registers. It keeps order, not cycle timing."""
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, revision=REVISION):
         self.lanes = lanes
+        self.revision = revision
         self.output = []
         self.accepted = 0
         self.discarded = 0
@@ -414,7 +421,7 @@ class LrcModel:
         if self.ctrl_in_reset:
             return 0
         if address == CAPABILITY:
-            return CAPABILITY_FIXED | self.lanes
+            return (self.revision << REVISION_SHIFT) | CAPABILITY_FIXED | self.lanes
         if address == CONTROL:
             return self.control
         if address == CHECKS:
@@ -423,8 +430,12 @@ class LrcModel:
             return self.irq_enable
         if address == IRQ_STATUS:
             return self.irq_status
+        # Sample and clear both fields, so that a later beat counts in the next read
         if address == STRIPES:
-            return (self.flagged_count << 16) | self.status_count
+            value = (self.flagged_count << 16) | self.status_count
+            self.status_count = 0
+            self.flagged_count = 0
+            return value
         if address == LAST_STATUS:
             return self.last_status & 0xFFFFFFFF
         if address == LAST_TAG:
@@ -472,9 +483,9 @@ class LrcModel:
         header = self.stripe.header
         status = header.status_word(flags)
         self.output.append(Beat(status, 1, 1))
-        self.status_count = (self.status_count + 1) & 0xFFFF
+        self.status_count = min(self.status_count + 1, COUNT_MAX)
         if status & 0xFF:
-            self.flagged_count = (self.flagged_count + 1) & 0xFFFF
+            self.flagged_count = min(self.flagged_count + 1, COUNT_MAX)
         self.last_status = status
         self._irq_event(IRQ_DONE)
         if status & 0xFF:

@@ -597,12 +597,20 @@ def test_core_reset_mid_stripe():
 
 def test_register_reset_values_and_capability():
     model = m.LrcModel()
-    assert model.read(m.CAPABILITY) == 0x0818_0A02
+    assert model.read(m.CAPABILITY) == 0x1818_0A02
     for address in range(4, 0x100, 4):
         assert model.read(address) == 0, hex(address)
     model.write(m.CAPABILITY, 0xFFFFFFFF)
-    assert model.read(m.CAPABILITY) == 0x0818_0A02
-    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x0818_0A04
+    assert model.read(m.CAPABILITY) == 0x1818_0A02
+    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x1818_0A04
+
+
+@pytest.mark.parametrize("lanes", [2, 4])
+def test_capability_revision(lanes):
+    value = m.LrcModel(lanes=lanes).read(m.CAPABILITY)
+    assert value >> 28 == 1
+    assert value & 0x0FFF_FFFF == 0x0818_0A00 | lanes
+    assert m.LrcModel(lanes=lanes, revision=0).read(m.CAPABILITY) == 0x0818_0A00 | lanes
 
 
 def test_register_strobes_and_unmapped():
@@ -639,16 +647,87 @@ def test_status_registers_and_interrupts():
     assert model.read(m.IRQ_STATUS) == m.IRQ_DONE and model.irq == 0
 
 
-def test_stripe_counters_wrap():
+def test_stripe_counters_saturate():
     config, stripe = good_stripe(slices=1)
     model = m.LrcModel()
     model.configure(config)
-    model.status_count = 0xFFFF
-    model.flagged_count = 0xFFFF
-    model.run(m.stripe_beats(4, 2, 1, 1, [9], stripe))
-    assert model.read(m.STRIPES) == 0
+    model.status_count = 0xFFFE
+    model.flagged_count = 0xFFFE
     model.run(m.stripe_beats(4, 2, 1, 1, [3], stripe))
+    assert (model.status_count, model.flagged_count) == (0xFFFF, 0xFFFE)
+    model.run(m.stripe_beats(4, 2, 1, 2, [9], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 3, [9], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 4, [3], stripe))
+    assert model.read(m.STRIPES) == 0xFFFF_FFFF
+    assert model.read(m.STRIPES) == 0
+    model.run(m.stripe_beats(4, 2, 1, 5, [9], stripe))
+    assert model.read(m.STRIPES) == 0x0001_0001
+
+
+def test_stripes_read_clears_both_fields():
+    config, stripe = good_stripe(slices=1)
+    model = m.LrcModel()
+    model.configure(config)
+    model.run(m.stripe_beats(4, 2, 1, 1, [3], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 2, [9], stripe))
+    assert model.read(m.STRIPES) == 0x0001_0002
+    assert model.read(m.STRIPES) == 0
+    assert model.read(m.LAST_STATUS) == 0x0001_0102 and model.read(m.LAST_TAG) == 2
+    model.run(m.stripe_beats(4, 2, 1, 3, [3], stripe))
     assert model.read(m.STRIPES) == 1
+
+
+def test_stripes_beats_across_reads():
+    config, stripe = good_stripe(slices=1)
+    rng = random.Random(11)
+    model = m.LrcModel()
+    model.configure(config)
+    sent = flagged = 0
+    since_read = [0, 0]
+    returned = [0, 0]
+    reads = 0
+    for tag in range(400):
+        bad = rng.random() < 0.3
+        model.run(m.stripe_beats(4, 2, 1, tag, [9] if bad else [3], stripe))
+        sent += 1
+        flagged += bad
+        since_read[0] += 1
+        since_read[1] += bad
+        if rng.random() < 0.2:
+            value = model.read(m.STRIPES)
+            assert (value & 0xFFFF, value >> 16) == tuple(since_read), tag
+            returned[0] += value & 0xFFFF
+            returned[1] += value >> 16
+            since_read = [0, 0]
+            reads += 1
+    value = model.read(m.STRIPES)
+    returned[0] += value & 0xFFFF
+    returned[1] += value >> 16
+    assert sum(1 for beat in model.output if beat.tuser) == sent
+    assert returned == [sent, flagged]
+    print(f"{sent} status beats, {flagged} flagged, over {reads + 1} reads")
+
+
+def test_stripes_write_ignored():
+    config, stripe = good_stripe(slices=1)
+    model = m.LrcModel()
+    model.configure(config)
+    model.run(m.stripe_beats(4, 2, 1, 1, [3], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 2, [9], stripe))
+    for data in (0, 0xFFFF_FFFF, 0x0001_0001):
+        model.write(m.STRIPES, data)
+    assert model.read(m.STRIPES) == 0x0001_0002
+
+
+def test_stripes_read_in_control_reset_clears_nothing():
+    config, stripe = good_stripe(slices=1)
+    model = m.LrcModel()
+    model.configure(config)
+    model.run(m.stripe_beats(4, 2, 1, 1, [9], stripe))
+    model.set_ctrl_reset(True)
+    assert model.read(m.STRIPES) == 0
+    model.set_ctrl_reset(False)
+    assert model.read(m.STRIPES) == 0x0001_0001
 
 
 # Testbench vectors
