@@ -385,7 +385,8 @@ zero, under the reset of its own clock.
      - CAPABILITY
      - RO
      - [3:0] lanes (2, or 4 in a four-lane build), [11:8] most erasures (10), [20:16] most drives (24),
-       [27:24] most rows (8). Reads 0x0818_0A02, or 0x0818_0A04 in a four-lane build.
+       [27:24] most rows (8), [31:28] revision (1). Reads 0x1818_0A02, or 0x1818_0A04 in a four-lane
+       build.
    * - 0x04
      - CONTROL
      - RW
@@ -406,8 +407,9 @@ zero, under the reset of its own clock.
        for a header.
    * - 0x14
      - STRIPES
-     - RO
-     - [15:0] status beats sent, [31:16] of them with a nonzero code. Both wrap.
+     - RC
+     - [15:0] status beats sent, [31:16] of them with a nonzero code, both
+       counted since the previous read of STRIPES. Both stop at 0xFFFF.
    * - 0x18
      - LAST_STATUS
      - RO
@@ -425,12 +427,17 @@ zero, under the reset of its own clock.
      - RW
      - [15:0] base, at 0x40 + 4g
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+A read of an RC register returns its value and clears it. ``irq`` is high
+while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+
+The revision in CAPABILITY is 1 in release 1.1 and 0 in release 1.0. It tells
+you whether STRIPES clears on read and stops at 0xFFFF (release 1.1) or keeps
+counting and wraps (release 1.0). The other registers are the same in both.
 
 STRIPES, LAST_STATUS and LAST_TAG are kept on ``core_clk``, are updated for
 every status beat in order however close together they come, and are cleared
-by ``core_rst_n`` alone. Every other register is on ``ctrl_clk`` and is cleared
-by ``ctrl_rst_n``. An IRQ_STATUS bit is set within two control clock cycles of
+by ``core_rst_n``. A read of STRIPES also clears it (see `Reading STRIPES`_).
+Every other register is on ``ctrl_clk`` and is cleared by ``ctrl_rst_n``. An IRQ_STATUS bit is set within two control clock cycles of
 its event. An event and a write of 1 to the same IRQ_STATUS bit in one cycle
 leave the bit set.
 
@@ -442,14 +449,114 @@ and one read at a time, and gives each its response before it takes another of
 the same kind. When a read and a write of the same register are accepted in the
 same cycle, the write is applied first and the read returns the new value.
 
+Count the control clock edges of a read from edge A, at which
+``s_axil_arvalid`` and ``s_axil_arready`` are both high. ``s_axil_rvalid``
+rises at the edge given below and stays high until ``s_axil_rready`` is high
+at an edge. ``s_axil_arready`` rises at that edge, so the next read address
+is taken one edge later at the earliest.
+
+.. list-table:: Read latency
+   :header-rows: 1
+
+   * - Register
+     - ``s_axil_rvalid`` rises at
+   * - STRIPES
+     - A + 2
+   * - every other address
+     - A + 1
+
+A write whose address and data are complete at edge A is applied first, and
+``s_axil_rvalid`` then rises one edge later than the table gives.
+
+Reading STRIPES
+~~~~~~~~~~~~~~~
+
+A read of STRIPES returns both fields and clears them, so each read gives the
+status beats sent since the previous read, or since the core reset for the
+first read. Writes to STRIPES are ignored and get an OKAY response. Each field
+stops at 0xFFFF, so 0xFFFF means 65,535 beats or more. If you need exact
+counts, read STRIPES at least once every 65,535 status beats.
+
+Both fields are sampled for the read and cleared at one ``core_clk`` edge, the
+sample edge S. It is the control edge A + 2 at which ``s_axil_rvalid`` rises,
+four core edges after A. The register block decodes the address in the
+control cycle after A and holds a request to the core domain for the control
+cycle after that, whose two core cycles end at S - 1 and S. The counters are
+cleared in the second of them, and the register block takes them into the
+read data at S.
+
+A status beat is counted at the core edge after the one at which it is
+transferred on ``m_axis``, as in release 1.0. A core reset clears both
+fields at every edge at which it acts (see `Resets`_), and a beat that would
+be counted at such an edge is not counted. The table gives the
+outcome wherever a read of STRIPES meets a status beat or a reset. In it,
+S - 1 and S + 1 count core edges from S, and A + 3 counts control edges from
+A, as in the latency table.
+
+.. list-table:: Outcomes of a STRIPES read
+   :header-rows: 1
+
+   * - Event
+     - When
+     - Outcome
+   * - status beat
+     - counted at S - 1 or earlier (transferred at S - 2 or earlier)
+     - returned by this read
+   * - status beat
+     - counted at S (transferred at S - 1)
+     - counted after the clear, so the next read returns the beat
+   * - status beat
+     - counted after S
+     - returned by the next read
+   * - status beat
+     - counted while its field reads 0xFFFF
+     - the field stays at 0xFFFF. A beat counted at S sets it to 1, as above.
+   * - core reset
+     - last acts before S
+     - the read returns the beats counted after the reset, and clears them
+   * - core reset
+     - acts at S
+     - the read returns the fields as they stood before S, which are zero if
+       the reset also acted at S - 1, and the reset clears them at S
+   * - core reset
+     - first acts after S
+     - the read returns its sample, and the reset clears the beats counted
+       since S
+   * - control reset
+     - acts at a control edge from A to S
+     - the read ends without data and the request to the core domain is
+       dropped, so nothing is cleared and the next read returns the beats
+   * - control reset
+     - acts at a control edge after S at which ``s_axil_rvalid`` is high and
+       ``s_axil_rready`` is low
+     - the read data are dropped, and the beats of the sample, which were
+       cleared at S, are lost
+   * - write to STRIPES
+     - any time
+     - ignored, and both fields keep their counts
+   * - write to any register
+     - address and data complete at A
+     - applied first, so the read and S come one control cycle (two core
+       edges) later
+   * - next read of STRIPES
+     - address taken at A + 4 or later, because ``s_axil_arready`` stays low
+       until the read data are taken
+     - has a sample edge of its own, at least four control cycles after S
+
+When ``s_axil_rready`` is high at A + 3, the read data are taken at that edge
+and no control reset can lose them. Every beat counted since the last core
+reset is then returned by exactly one read, until a field saturates.
+
 Resets
 ------
 
 Each reset is registered at its pin and passes one more register stage to its
 loads, so its effect starts two cycles of its own clock after the pin goes low
-and ends two cycles after it goes high. Hold each reset low for at least four
-cycles of its own clock. You may assert and release the two resets in any
-order.
+and ends two cycles after it goes high. If the pin is first sampled low at
+edge P and stays low for L cycles, the reset acts at edges P + 2 to P + L + 1
+of its clock, which means that its loads are cleared at those edges. Hold
+each reset low for at least four cycles of its own clock. You may assert and
+release the two resets in any order.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +574,8 @@ order.
        and a transfer in progress is dropped. Stripes already accepted finish
        with the context that they copied. Their status beats still update
        STRIPES, LAST_STATUS and LAST_TAG, but IRQ_STATUS misses the events
-       that come while the control domain is in reset.
+       that come while the control domain is in reset. A read of STRIPES
+       that the reset ends before its sample edge clears nothing.
 
 Scan
 ----
