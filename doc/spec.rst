@@ -8,6 +8,10 @@ is one flat ASAP7 block, ``ilminster_lrc``, clocked at 690 ps (1.45 GHz) at SS,
 0.63 V and 100 C. It is built at two symbol lanes and holds 79,008 placed
 cells and 14 SRAM macros.
 
+Release 1.1 changes two registers and is built on the routed layout of
+release 1.0 (see `Release 1.1`_). Unless a section says otherwise, the figures
+here are those of release 1.0.
+
 What you see at the ports and registers is given in the Ilminster-LRC
 interface. This document is the plan behind it. It covers the algorithm, the
 units and their timing, the floorplan, the clock tree and the power grid.
@@ -270,11 +274,16 @@ syndrome bus, each 16 x ``LANES`` bits wide, and the 64-bit result bus.
    * - events and counters
      - ``lrc_drain`` and ``lrc_ingest`` to ``lrc_regs``
      - done, flagged and discard events, STRIPES, LAST_STATUS, LAST_TAG
+   * - STRIPES read
+     - ``lrc_regs`` to ``lrc_drain``
+     - a request held for one control cycle for each read of STRIPES
    * - configuration
      - ``lrc_regs`` to ``lrc_ingest``
      - CONFIG_VALID, L, G, the thirteen bases
 
-All internal interfaces are driven from registers. Each module takes its
+All internal interfaces are driven from registers. The STRIPES read request
+is the request register gated by the staged control reset, an AND of two
+registers. Each module takes its
 clock as ``clk`` (``core_clk``, or ``ctrl_clk`` for ``lrc_regs``) and a
 synchronous active-high ``rst`` from the top.
 
@@ -516,14 +525,31 @@ register launched at an odd core edge is captured at the next control edge.
    * - core to control
      - done, flagged and discard events
      - each held for two core cycles
+   * - control to core
+     - STRIPES read request
+     - a control register held for one control cycle and gated by the
+       control reset. The drain clears the counters in its second core cycle.
    * - core to control
-     - STRIPES, LAST_STATUS, LAST_TAG
+     - STRIPES
+     - core registers, taken into the read data at the control edge that
+       ends the request
+   * - core to control
+     - LAST_STATUS, LAST_TAG
      - core registers, read through the AXI4-Lite read mux
 
 An event held for one core cycle from an even core edge ends before the next
 control edge, so the control domain would miss it. Holding it for two core
 cycles makes exactly one control edge see it. Multi-bit values need no Gray
 code, because all their bits are timed to the same edge.
+
+The STRIPES read request crosses the other way and spans two core cycles, so
+a drain that acted on every core cycle of it would clear the counters twice.
+The drain registers the request for one core cycle and clears the counters
+only in the second core cycle of the request. That cycle ends on the control
+edge at which ``lrc_regs`` takes the counters into the read data, so the read
+returns exactly the counts that were cleared, and a status beat counted in
+that cycle counts after the clear. ``lrc_regs`` takes no read address while a
+read is pending, so the request is never set in two control cycles running.
 
 The two clocks enter at separate ports, so a crossing shares no clock path.
 The 5% derate then applies to the whole of both trees. The plan's insertion
@@ -915,6 +941,61 @@ The south regions end at a quarter of the die width (52.2 um), of which
 AXI4-Lite takes the first three quarters. Each port has its register within a
 few microns of its pin.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 on, the core carries spare gates, so that a later fix can be
+made in the metal layers alone. They stand in 40 clusters, one at the centre
+of each field of a regular grid of 8 columns by 5 rows over the core, which
+puts the clusters about 204.606 / 8 = 25.6 um apart across and
+157.140 / 5 = 31.4 um apart up. A cluster whose grid point falls on a macro
+moves to the nearest free rows. Each cluster holds 20 LVT gates and two tie
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - INVx2
+     - 4
+     - inverter, and the select inverter of a multiplexer
+   * - NAND2x1
+     - 4
+     -
+   * - NOR2x1
+     - 4
+     -
+   * - XOR2x1
+     - 2
+     -
+   * - AOI21x1
+     - 2
+     -
+   * - AOI22x1
+     - 2
+     -
+   * - AO22x1
+     - 2
+     - 2:1 multiplexer, with a spare inverter on its select
+   * - TIELOx1
+     - 1
+     - ties every spare input of the cluster low
+   * - TIEHIx1
+     - 1
+     - left free for a later fix
+
+The 800 gates are about 1% of the 79,008 placed cells of release 1.0. The
+kit's libraries have no multiplexer cell, so an AO22x1 and an inverter stand
+in for one.
+
+The plan has no spare flops. A spare flop would need a clock from its nearest
+leaf and a place in a scan chain of its clock to pass the clock tree, scan,
+constrained and equivalence checks. A later fix that needs a register is
+therefore not a metal-only fix. The spare cells are placed in the release 1.1
+change, whose run gives their final places and the cells added.
+
 Clock tree
 ----------
 
@@ -1209,3 +1290,58 @@ measured on the two-lane layout (commit e63b3c0) and its sign-off.
 
 The loop slacks are measured with extracted parasitics, propagated clocks and
 the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
+
+Release 1.1
+-----------
+
+Release 1.1 changes two registers. CAPABILITY carries a revision field in bits
+31:28, which reads 1 (0 in release 1.0). Both STRIPES fields stop at 0xFFFF
+instead of wrapping, and a read of STRIPES samples and clears both fields in
+one core cycle, so no status beat is lost or counted twice between reads.
+Writes to STRIPES are still ignored. The Ilminster-LRC interface, sections
+Registers and Reading STRIPES, gives the read timing and the outcome wherever
+a read meets a status beat or a reset.
+
+The counters stay in ``lrc_drain`` on ``core_clk``. When ``lrc_regs`` decodes
+a read of STRIPES, it sets a request register for the next control cycle
+instead of loading the read data, and loads the counters at the end of that
+cycle. The request crosses to the drain as a timed path, and the drain clears
+in the request's second core cycle (see `Clocks`_). A read of STRIPES
+therefore returns its data one control cycle later than other reads. The
+staged control reset gates the request, so a read that a control reset cuts
+short clears nothing. The change adds two registers, the request in
+``lrc_regs`` and its one-cycle copy in ``lrc_drain``. It changes the D cones of
+both counters, of the read data register and of the registers that drive
+``s_axil_arready`` and ``s_axil_rvalid``.
+
+Build
+~~~~~
+
+Release 1.1 is built as a functional change on the routed layout of release
+1.0, so that the outline, the pins, the placement and the clock tree that chip
+integration holds stay as they are.
+
+- The outline and the pins are fixed at the coordinates of release 1.0 (die
+  208.706 x 161.419 um) and are no longer derived from a synthesis.
+- The starting database is the release 1.0 layout, rebuilt from the checkout.
+  The release 1.0 RTL for that rebuild comes from a committed patch that
+  reverses the change, applied to a copy of the RTL. The build fails unless
+  the rebuilt layout's final DEF and netlist match checksums recorded from
+  release 1.0.
+- The release 1.1 RTL is synthesized, and the logic that differs is copied
+  into the routed database. Every release 1.0 register keeps its cell, name,
+  place and scan chain link, and only its D cone is rewired.
+- Each new register is a scan flop placed beside an existing leaf of its own
+  clock and stitched into a chain of that clock. The request register sits
+  inside the register block on a ``ctrl_clk`` leaf, so only data wires cross
+  the block to the drain.
+- New gates are placed in free sites near their loads, and every other cell
+  stays where it was. Only the nets whose pins changed are routed again, and
+  hold and slew repair touch only the new logic and its neighbours.
+- The spare cells (see `Spare cells`_) are placed in the same change.
+
+Sign-off of the change compares the final layout with its start. Ports, pins,
+pin order, outline and placement must be kept, and every removed or moved
+cell is listed with its reason. The final netlist is proved equal to the
+release 1.1 RTL. The cells added, the nets routed again and the timing of the
+changed layout come from the change run and are recorded with it.
