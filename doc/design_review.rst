@@ -157,3 +157,80 @@ test or run that covers it. Bench runs are named by their plusargs.
        derived inside it at 62%.
      - Sign-off goals (``bench_slice_cycles`` and ``die_area_um2``) and the
        own utilization check at two lanes.
+
+Release 1.1
+-----------
+
+The release 1.1 change (the register change and its build on the routed
+layout of release 1.0) was reviewed in the same way, from the requirements,
+the plan's release 1.1 section and the release 1.0 design. The result column
+gives the state of each covering test or run. A run that has not yet been
+made is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - About 110 spare scan flops with their clock pins tied are registers
+       with no clock and on no chain. The scan shift check, the constrained
+       check of sign-off and the register pairing of the equivalence proof
+       all fail on them.
+     - High
+     - The plan has no spare flops, because each would need a clock from its
+       nearest leaf and a place in a chain of its clock to pass those checks.
+       The spares are gates with their inputs tied low.
+     - The scan shift check, and the constrained and equivalence checks of
+       sign-off, on the changed layout.
+     - open
+   * - The STRIPES request register, placed near its loads at the drain
+       counters by the east edge, lies 60 to 100 um from the nearest
+       ``ctrl_clk`` leaf. That clock stub adds 20 to 45 ps at SS against the
+       18.7 ps left of the spread cap, and breaks the clock slew limit.
+     - High
+     - Each new register sits beside an existing leaf of its own clock. The
+       request register is in ``lrc_regs`` on a ``ctrl_clk`` leaf, and only
+       its data wire crosses the block to the drain.
+     - ``make checks``, clock tree check at every corner on the changed
+       layout, with at least 10 ps of the spread cap left.
+     - open
+   * - Synthesis gives plain flops, and the scan flops are swapped in after
+       the floorplan. Copying the counters from a new synthesis replaces 32
+       chained scan flops with plain ones, breaks their chain, and gives the
+       new registers no scan.
+     - Medium
+     - Every release 1.0 register keeps its cell, name, place and chain link,
+       and only its D cone is rewired. Each new register is a scan flop
+       stitched into a chain of its clock.
+     - The scan shift check through every chain on the changed layout, and
+       the chain lengths against the integration notes.
+     - open
+   * - With saturating fields cleared by a write, every status beat counted
+       between the firmware's read and its clearing write is lost on each
+       poll. That gap is three control cycles or more, in practice hundreds
+       of core cycles, and a read and a write together make no atomic
+       read-and-clear.
+     - Medium
+     - A read of STRIPES samples and clears both fields at one core edge, a
+       beat counted at that edge counts after the clear, and writes stay
+       ignored.
+     - Reference model tests of STRIPES (every one of 400 status beats
+       returned once over random reads, saturation, ignored writes). A bench
+       run with status beats at each core edge around a read, every beat
+       accounted for across successive reads.
+     - model tests pass, bench run open
+   * - Nothing ties the starting database to the released layout. A start
+       rebuilt from the new RTL, or with another tool release or thread
+       count, passes the frozen-layout comparison without being the layout
+       that chip integration holds.
+     - Medium
+     - The release 1.0 RTL comes from a committed patch that reverses the
+       change, and the build fails unless the rebuilt start's final DEF and
+       netlist match checksums recorded from release 1.0.
+     - The rebuild of the start in CI and in the release run, and the
+       checksum check seen to fail once on a changed start.
+     - open
