@@ -375,8 +375,9 @@ The reference model ``model/lrc_model.py`` comes with the views and stays in
 the repository. It takes the stream-in beats, the resets and the register
 accesses, and gives the stream-out beats, the register values and ``irq``
 bit for bit. It keeps the order of beats but not their cycles, so its data
-serve at any lane count. Its CAPABILITY reads 0x0818_0A02, as this block
-does, and ``LrcModel(lanes=4)`` gives the four-lane value.
+serve at any lane count. It models release 1.1, so its CAPABILITY reads
+0x1818_0A02, as this block does, and its STRIPES clears on read and stops at
+0xFFFF. ``LrcModel(lanes=4)`` gives the four-lane value of CAPABILITY.
 
 Neighbours
 ----------
@@ -413,5 +414,8 @@ Firmware (south)
 Firmware reaches the registers over AXI4-Lite on ``ctrl_clk`` with a 700 ps
 budget. It writes the bases, L and G, then sets CONTROL.CONFIG_VALID, and the
 block accepts no header until then. To change the bases, clear CONFIG_VALID
-first. ``irq`` is a level, active high. CAPABILITY reads 0x0818_0A02 on this
-build, which reports two lanes.
+first. ``irq`` is a level, active high. CAPABILITY reads 0x1818_0A02 on this
+build, which reports two lanes and revision 1. In revision 1 a read of
+STRIPES clears it, so poll it from one place in your firmware and add up the
+counts that each read returns (Ilminster-LRC interface, section Reading
+STRIPES).
