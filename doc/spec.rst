@@ -949,7 +949,7 @@ made in the metal layers alone. They stand in 40 clusters, one at the centre
 of each field of a regular grid of 8 columns by 5 rows over the core, which
 puts the clusters about 204.606 / 8 = 25.6 um apart across and
 157.140 / 5 = 31.4 um apart up. A cluster whose grid point falls on a macro
-moves to the nearest free rows. Each cluster holds 20 LVT gates and two tie
+moves to the nearest free rows. Each cluster holds 20 LVT gates and five tie
 cells:
 
 .. list-table::
@@ -980,13 +980,14 @@ cells:
      - 2
      - 2:1 multiplexer, with a spare inverter on its select
    * - TIELOx1
-     - 1
-     - ties every spare input of the cluster low
+     - 4
+     - each ties the inputs of five spare gates low, to keep its load small
    * - TIEHIx1
      - 1
      - left free for a later fix
 
-The 800 gates are about 1% of the 79,008 placed cells of release 1.0. The
+The 800 gates and 200 tie cells are about 1.3% of the 79,008 placed cells of
+release 1.0. The
 kit's libraries have no multiplexer cell, so an AO22x1 and an inverter stand
 in for one.
 

@@ -88,6 +88,13 @@ proc patch_net {reference unit} {
       if {$net eq "NULL"} {
         error "port $first has no net"
       }
+
+      # Load the port's input buffer rather than the port
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        set net [[$buffer findITerm Y] getNet]
+      }
       return $net
     }
     const {
@@ -305,7 +312,7 @@ dict for {name flag} $touched {
     odb::dbNet_destroy $net
   }
 }
-note "removed [dict size $removed] cells of the old logic"
+note "old logic swept: [dict size $removed] cells"
 
 # Place each new cell at the mean of the cells that it connects to, a few rounds for chains of new cells
 set placed {}
