@@ -31,7 +31,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_A
 include tools/tools.mk
 include tools/checks.mk
 
-FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_rc.tcl
+FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/pins.csv flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_rc.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views check FORCE
 all: views
@@ -79,7 +79,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 
 # Placement, timing-driven at the slow corner
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
+	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/pins_placed.tcl flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	@echo "Placing $(TOP)"

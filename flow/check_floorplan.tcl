@@ -68,10 +68,19 @@ foreach bterm [$block getBTerms] {
 check "signal pin layers" [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above M7"
 check "supply pins" [expr {[lsort [dict keys $supply_layers]] eq {M8 M9}}] "supply pins on [lsort [dict keys $supply_layers]]"
 
-# Outline: 1.3 wide to 1 high, sized for 62% at the first synthesis
+# Outline: release 1.0's die and core, 1.3 wide to 1 high
+proc box_in_dbu {microns} {
+  global dbu
+  return [lmap value $microns { expr {round($value * $dbu)} }]
+}
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check "die" [expr {$die_box eq [box_in_dbu [setting DIE_AREA]]}] \
+  "[lmap value $die_box { expr {$value / $dbu} }] um, DIE_AREA [setting DIE_AREA]"
+check "core" [expr {$core_box eq [box_in_dbu [setting CORE_AREA]]}] \
+  "[lmap value $core_box { expr {$value / $dbu} }] um, CORE_AREA [setting CORE_AREA]"
 set aspect [expr {$core_width / $core_height}]
 check "core aspect" [expr {abs($aspect - 1.3) < 0.02}] "[format %.1f $core_width] x [format %.1f $core_height] um, [format %.3f $aspect] to 1"
-check "starting utilization" [expr {[setting CORE_UTILIZATION] == 62}] "CORE_UTILIZATION [setting CORE_UTILIZATION]"
 
 # Placed utilization: cells, taps and macros over the core, with room left for the tree and hold repair
 set cell_area 0.0
@@ -214,6 +223,48 @@ foreach {pattern side low high label} $rules {
   check "$label pins" [expr {$total > 0 && [llength $wrong] == 0}] \
     "$total on the $side edge between [expr {int(100 * $low)}]% and [expr {int(100 * $high)}]%[expr {[llength $wrong] ? ", misplaced: [lrange $wrong 0 4]" : ""}]"
 }
+
+# Pins at release 1.0's places: layer and centre of every signal pin as in the pin table
+set table_path [string map [list {$(PROJECT_DIR)} .] [setting PIN_TABLE]]
+set table [open $table_path]
+set places {}
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] pin layer x y edge
+  dict set places $pin [list $layer {*}[box_in_dbu [list $x $y]] $edge]
+}
+close $table
+set moved {}
+set extra {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $places $name]} {
+    lappend extra $name
+    continue
+  }
+  lassign [dict get $places $name] layer x y edge
+  dict unset places $name
+  set bpins [$bterm getBPins]
+  set boxes [expr {[llength $bpins] == 1 ? [[lindex $bpins 0] getBoxes] : {}}]
+  if {[llength $boxes] != 1} {
+    lappend moved "$name ([llength $boxes] shapes)"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set found_layer [[$box getTechLayer] getName]
+  set found_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set found_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found_edge [lindex [pin_side $bterm] 0]
+  if {$found_layer ne $layer || $found_x != $x || $found_y != $y || $found_edge ne $edge} {
+    lappend moved "$name ($found_layer [expr {$found_x / $dbu}] [expr {$found_y / $dbu}] $found_edge)"
+  }
+}
+set missing [dict keys $places]
+check "pins as in [file tail $table_path]" [expr {[llength $moved] + [llength $extra] + [llength $missing] == 0}] \
+  "[llength $moved] moved[expr {[llength $moved] ? " [lrange $moved 0 4]" : ""}], [llength $extra] not in the table, [llength $missing] missing"
 
 if {$failures} {
   puts "Floorplan check failed: $failures targets missed"

@@ -27,9 +27,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.769
-export CORE_MARGIN = 2
+# The outline and the pins are those of release 1.0, which was sized for 62% at 1.3 to 1 from its
+# synthesis. The core is the span of its rows, and the pins come from its final DEF.
+export DIE_AREA = 0 0 208.706 161.419
+export CORE_AREA = 2.052 2.16 206.658 159.3
+export PIN_TABLE = $(PROJECT_DIR)/flow/pins.csv
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
@@ -48,6 +50,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TNS_END_PERCENT = 100
+
+# Pin status for the rest of the flow
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pins_placed.tcl
 
 # Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
