@@ -120,6 +120,27 @@ says = "FAIL  column 1"
 needs = ["build/place/ilminster_lrc.def"]
 
 [[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/move_pin.py build/start/place/ilminster_lrc.def"
+command = "make THREADS=3 BUILD=build/start -o build/start/place/ilminster_lrc.odb check"
+says = "FAIL  pins as in pins.csv"
+needs = ["build/start/place/ilminster_lrc.def"]
+
+[[fault]]
+name = "die_grown"
+build = "python3 tests/faults/grow_die.py build/start/place/ilminster_lrc.def"
+command = "make THREADS=3 BUILD=build/start -o build/start/place/ilminster_lrc.odb check"
+says = "FAIL  die"
+needs = ["build/start/place/ilminster_lrc.def"]
+
+[[fault]]
+name = "start_not_released"
+build = "python3 tests/faults/move_cell.py build/start/final/ilminster_lrc.def"
+command = "make start-check"
+says = "The rebuilt start differs from the release 1.0 layout"
+needs = ["build/start/final/ilminster_lrc.def", "build/start/final/ilminster_lrc.v"]
+
+[[fault]]
 name = "inverted_output_bit"
 build = "python3 tests/faults/swap_gate.py build/eco/ilminster_lrc.v"
 command = "EQUIVALENCE_THREADS=3 make -o build/eco/ilminster_lrc.v equivalence"
