@@ -17,3 +17,4 @@ two_lanes_branches,2026-12-25,e63b3c0,final (GDS); SIGNOFF PASS,45.5,0.0,9.0,0,0
 release_make_signoff,2026-12-25,7756e0c,make signoff from a clean checkout: final (GDS) and views; SIGNOFF PASS; own checks pass,45.5,0.0,9.0,0,0,79008,13266,70.2
 release_run_1,2026-12-25,7756e0c,signoff --release on that build; SIGNOFF FAIL: two planted clock faults found no net,45.5,0.0,9.0,0,0,79008,13266,70.2
 release_run_2,2026-12-25,7ee262c,signoff --release on that build; SIGNOFF PASS; 11 of 11 faults caught,45.5,0.0,9.0,0,0,79008,13266,70.2
+start_rebuild,2026-12-25,48e24d0,release 1.0 start rebuilt from an empty build/start: final DEF and netlist equal release 1.0; figures as release_make_signoff,45.5,0.0,9.0,0,0,79008,13266,70.2
