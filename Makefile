@@ -224,7 +224,8 @@ pin-table:
 
 # Change stage: release 1.1 on the release 1.0 start. It takes the start's routed database,
 # final DEF and netlist, the start's synthesized netlist and the new one, and writes its own
-# database. Its script is flow/change.tcl, which is not written yet, so the stage fails.
+# database and constraints. Its script is flow/change.tcl, which is not written yet, so the
+# stage fails.
 CHANGE_INPUTS := $(START)/eco/$(TOP).odb $(START)/final/$(TOP).def $(START)/final/$(TOP).v \
 	$(START)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v
 change: $(BUILD)/change/$(TOP).odb
@@ -341,8 +342,8 @@ pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
 		IMAGE=$(PICTURES)/$(picture).png $(OPEN_LAYOUT) flow/pictures.tcl &&) true
 	ls -l $(PICTURES)
 
-# Netlist of the change stage, the last stage that changes cells. Fill and the GDS merge add
-# none, so the final netlist differs from this one only in its header.
+# Netlist of the engineering change stage, the last stage that changes cells. Fill and the GDS
+# merge add none, so the final netlist differs from this one only in its header.
 $(BUILD)/eco/netlist.sha256: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call record_inputs,$(BUILD)/eco/$(TOP).odb flow/write_netlist.tcl tools/tools.mk,)
 
