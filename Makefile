@@ -4,6 +4,10 @@ TOP := ilminster_lrc
 BUILD := build
 FLOW_WORK := $(BUILD)/flow
 THREADS := 8
+
+# Database that the final stage finishes: the change stage's for release 1.1, and the
+# engineering change stage's where the stages run from the RTL, as in the start
+FINAL_FROM := change
 export CONSTRAINTS_DIR := $(abspath constraints)
 RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 
@@ -92,9 +96,11 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	STAGE_DB=$@ REPORT_DIR=$(BUILD)/place TIMING_LIBS="$(TIMING_LIBS)" $(LAYOUT) flow/report_timing.tcl
 	STAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE=$(FLOW_WORK)/place.png $(OPEN_LAYOUT) flow/picture.tcl
 
-# Floorplan targets on the placed design
-check: $(BUILD)/place/$(TOP).odb
-	STAGE_DEF=$(BUILD)/place/$(TOP).def $(OPEN_LAYOUT) flow/check_floorplan.tcl
+# Floorplan targets on the placed design where the stages run from the RTL, and on the final
+# layout of release 1.1
+CHECK_DEF := $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place,final)/$(TOP).def
+check: $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place/$(TOP).odb,final/$(TOP).gds)
+	STAGE_DEF=$(CHECK_DEF) $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
 # Tests: reference model, unit benches, the top-level testbench runs against tb/pending, and the workload at four lanes
 .PHONY: test
@@ -222,24 +228,45 @@ release-patch:
 pin-table:
 	tclsh flow/pin_table.tcl $(START)/final/$(TOP).def flow/pins.csv
 
-# Change stage: release 1.1 on the release 1.0 start. It takes the start's routed database,
-# final DEF and netlist, the start's synthesized netlist and the new one, and writes its own
-# database and constraints. Its script is flow/change.tcl, which is not written yet, so the
-# stage fails.
-CHANGE_INPUTS := $(START)/eco/$(TOP).odb $(START)/final/$(TOP).def $(START)/final/$(TOP).v \
+# Change stage: release 1.1 on the release 1.0 start. The patch holds the new synthesized
+# netlist's logic for every endpoint whose function differs from the start's, and the layout
+# script copies it into the start's routed database with spare cells, repairs only the new logic
+# and routes only the nets whose pins changed. New-logic paths under the setup margin take SLVT
+# cells; the margin is the start's own worst slack on the layout's extraction (39 ps).
+CHANGE_SETUP_MARGIN := 40
+CHANGE_HOLD_MARGIN := 10
+CHANGE_HOLD_CELL := BUFx2_ASAP7_75t_L
+SPARE_COLUMNS := 8
+SPARE_ROWS := 5
+PATCH_LIBS := $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(TIMING_LIBS))
+CHANGE_INPUTS := $(START)/eco/$(TOP).odb $(START)/eco/$(TOP).v $(START)/route/$(TOP).sdc \
 	$(START)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v
+CHANGE_SCRIPTS := flow/change_patch.py checks/netlist.py flow/change.tcl constraints/func.sdc constraints/layout.sdc
 change: $(BUILD)/change/$(TOP).odb
 
 $(BUILD)/change/inputs.sha256: start $(BUILD)/synth/$(TOP).v FORCE
-	$(call record_inputs,$(CHANGE_INPUTS) $(LAYOUT_SCRIPTS),$(DONT_USE))
+	$(call record_inputs,$(CHANGE_INPUTS) $(LAYOUT_SCRIPTS) $(CHANGE_SCRIPTS),$(DONT_USE) $(PATCH_LIBS) \
+		$(CHANGE_SETUP_MARGIN) $(CHANGE_HOLD_MARGIN) $(CHANGE_HOLD_CELL) $(SPARE_COLUMNS) $(SPARE_ROWS))
 
 $(BUILD)/change/$(TOP).odb: $(BUILD)/change/inputs.sha256
-	@echo "The change stage has no script yet (flow/change.tcl)"
-	@exit 1
+	@echo "Changing the routed start to release 1.1"
+	mkdir -p $(BUILD)/change
+	python3 flow/change_patch.py $(START)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v --layout $(START)/eco/$(TOP).v \
+		--lib $(PATCH_LIBS) --out $(BUILD)/change/patch.tcl --report $(BUILD)/change/patch.txt
+	STAGE_DB=$(START)/eco/$(TOP).odb CHANGE_PATCH=$(BUILD)/change/patch.tcl CHANGE_DB=$(BUILD)/change/$(TOP).new.odb \
+		REPORT_DIR=$(BUILD)/change CHANGE_SETUP_MARGIN=$(CHANGE_SETUP_MARGIN) CHANGE_HOLD_MARGIN=$(CHANGE_HOLD_MARGIN) \
+		CHANGE_HOLD_CELL=$(CHANGE_HOLD_CELL) SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) \
+		CHANGE_FILL_CELLS="$(FILL_CELL_NAMES)" $(STAGE_REPORT) $(LAYOUT) flow/change.tcl > $(BUILD)/change/change.log 2>&1 \
+		|| { grep '^CHANGE' $(BUILD)/change/change.log; tail -20 $(BUILD)/change/change.log; exit 1; }
+	grep '^CHANGE' $(BUILD)/change/change.log | grep -v 'setup round'
+	cp $(START)/route/$(TOP).sdc $(BUILD)/change/$(TOP).sdc
+	mv $(BUILD)/change/$(TOP).new.odb $@
 
-# Database that the final stage finishes: the change stage's for release 1.1, and the
-# engineering change stage's where the stages run from the RTL, as in the start
-FINAL_FROM := change
+# Write the frozen-layout exceptions of the sign-off configuration again from the change record
+.PHONY: frozen-except
+frozen-except: $(BUILD)/change/$(TOP).odb
+	python3 flow/frozen_except.py $(BUILD)/change/change.txt signoff/ilminster_lrc.toml
+
 FINAL_DB := $(BUILD)/$(FINAL_FROM)/$(TOP).odb
 FINAL_SDC := $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),route,$(FINAL_FROM))/$(TOP).sdc
 
@@ -342,13 +369,15 @@ pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
 		IMAGE=$(PICTURES)/$(picture).png $(OPEN_LAYOUT) flow/pictures.tcl &&) true
 	ls -l $(PICTURES)
 
-# Netlist of the engineering change stage, the last stage that changes cells. Fill and the GDS
-# merge add none, so the final netlist differs from this one only in its header.
-$(BUILD)/eco/netlist.sha256: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/eco/$(TOP).odb flow/write_netlist.tcl tools/tools.mk,)
+# Netlist of the last stage that changes cells: the change stage for release 1.1, the
+# engineering change stage in the start. Fill and the GDS merge add none, so the final netlist
+# differs from this one only in its header.
+LAST_NETLIST := $(BUILD)/$(FINAL_FROM)/$(TOP).v
+$(BUILD)/$(FINAL_FROM)/netlist.sha256: $(FINAL_DB) FORCE
+	$(call record_inputs,$(FINAL_DB) flow/write_netlist.tcl tools/tools.mk,)
 
-$(BUILD)/eco/$(TOP).v: $(BUILD)/eco/netlist.sha256
-	STAGE_DB=$(BUILD)/eco/$(TOP).odb STAGE_VERILOG=$@ $(LAYOUT) flow/write_netlist.tcl
+$(LAST_NETLIST): $(BUILD)/$(FINAL_FROM)/netlist.sha256
+	STAGE_DB=$(FINAL_DB) STAGE_VERILOG=$@ $(LAYOUT) flow/write_netlist.tcl
 
 # Run one layout script, such as a test that changes a copy of a stage database
 .PHONY: layout-script
@@ -357,15 +386,15 @@ layout-script:
 
 # Equivalence of the last netlist with the RTL, scan held off, through the synthesized netlist
 .PHONY: equivalence
-equivalence: $(BUILD)/eco/$(TOP).v
-	$(EQUIVALENCE) $(BUILD)/eco/$(TOP).v $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
+equivalence: $(LAST_NETLIST)
+	$(EQUIVALENCE) $(LAST_NETLIST) $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
 # Sign-off from a clean checkout: every stage to GDS with the hand-off views, the sign-off
 # command, then the own checks, the floorplan check and the equivalence proof
 .PHONY: signoff
 signoff:
 	rm -rf $(START) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/change $(BUILD)/final $(FLOW_WORK)
-	$(MAKE) --no-print-directory final $(BUILD)/eco/$(TOP).v views
+	$(MAKE) --no-print-directory final $(LAST_NETLIST) views
 	status=0; \
 	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

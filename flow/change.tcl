@@ -91,7 +91,7 @@ proc patch_net {reference unit} {
 
       # Load the port's input buffer rather than the port
       set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-      if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
         set net [[$buffer findITerm Y] getNet]
       }
@@ -268,7 +268,7 @@ foreach entry $patch_registers {
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
   lappend new_registers $flop
-  note "register $name ([$flop getMaster] getName) on $clock leaf [$leaf getName], chained ahead of [$neighbour getName]"
+  note "register $name ([[$flop getMaster] getName]) on $clock leaf [$leaf getName], chained ahead of [$neighbour getName]"
 }
 
 # Sweep the old logic that no longer drives anything
