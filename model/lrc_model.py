@@ -38,7 +38,9 @@ LOCAL_BASE = (0x20, 0x24, 0x28)
 GLOBAL_BASE = tuple(0x40 + 4 * g for g in range(GLOBALS_MAX))
 
 # CAPABILITY without its lane field, which reports the symbol lanes of the build
-CAPABILITY_FIXED = 0x0818_0A00
+REVISION = 1
+CAPABILITY_FIXED = (REVISION << 28) | 0x0818_0A00
+COUNT_MAX = 0xFFFF
 CONFIG_VALID = 1 << 0
 IRQ_DONE = 1 << 0
 IRQ_FLAGGED = 1 << 1
@@ -424,7 +426,11 @@ class LrcModel:
         if address == IRQ_STATUS:
             return self.irq_status
         if address == STRIPES:
-            return (self.flagged_count << 16) | self.status_count
+            # A read returns both counts and clears them
+            value = (self.flagged_count << 16) | self.status_count
+            self.status_count = 0
+            self.flagged_count = 0
+            return value
         if address == LAST_STATUS:
             return self.last_status & 0xFFFFFFFF
         if address == LAST_TAG:
@@ -472,9 +478,9 @@ class LrcModel:
         header = self.stripe.header
         status = header.status_word(flags)
         self.output.append(Beat(status, 1, 1))
-        self.status_count = (self.status_count + 1) & 0xFFFF
+        self.status_count = min(self.status_count + 1, COUNT_MAX)
         if status & 0xFF:
-            self.flagged_count = (self.flagged_count + 1) & 0xFFFF
+            self.flagged_count = min(self.flagged_count + 1, COUNT_MAX)
         self.last_status = status
         self._irq_event(IRQ_DONE)
         if status & 0xFF:

@@ -597,12 +597,12 @@ def test_core_reset_mid_stripe():
 
 def test_register_reset_values_and_capability():
     model = m.LrcModel()
-    assert model.read(m.CAPABILITY) == 0x0818_0A02
+    assert model.read(m.CAPABILITY) == 0x1818_0A02
     for address in range(4, 0x100, 4):
         assert model.read(address) == 0, hex(address)
     model.write(m.CAPABILITY, 0xFFFFFFFF)
-    assert model.read(m.CAPABILITY) == 0x0818_0A02
-    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x0818_0A04
+    assert model.read(m.CAPABILITY) == 0x1818_0A02
+    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x1818_0A04
 
 
 def test_register_strobes_and_unmapped():
@@ -639,16 +639,32 @@ def test_status_registers_and_interrupts():
     assert model.read(m.IRQ_STATUS) == m.IRQ_DONE and model.irq == 0
 
 
-def test_stripe_counters_wrap():
+def test_stripe_counters_saturate_and_clear_on_read():
     config, stripe = good_stripe(slices=1)
     model = m.LrcModel()
     model.configure(config)
-    model.status_count = 0xFFFF
-    model.flagged_count = 0xFFFF
+    model.status_count = 0xFFFE
+    model.flagged_count = 0xFFFE
     model.run(m.stripe_beats(4, 2, 1, 1, [9], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 2, [9], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 3, [3], stripe))
+    assert model.read(m.STRIPES) == 0xFFFF_FFFF
     assert model.read(m.STRIPES) == 0
-    model.run(m.stripe_beats(4, 2, 1, 1, [3], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 4, [3], stripe))
+    model.write(m.STRIPES, 0)
     assert model.read(m.STRIPES) == 1
+    assert model.read(m.STRIPES) == 0
+
+
+def test_stripe_counters_kept_through_control_reset():
+    config, stripe = good_stripe(slices=1)
+    model = m.LrcModel()
+    model.configure(config)
+    model.run(m.stripe_beats(4, 2, 1, 1, [9], stripe))
+    model.set_ctrl_reset(True)
+    assert model.read(m.STRIPES) == 0
+    model.set_ctrl_reset(False)
+    assert model.read(m.STRIPES) == 0x0001_0001
 
 
 # Testbench vectors
