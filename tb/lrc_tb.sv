@@ -18,7 +18,8 @@ module lrc_tb;
   localparam logic [7:0] LAST_TAG = 8'h1C;
   localparam logic [7:0] LOCAL_BASE0 = 8'h20;
   localparam logic [7:0] GLOBAL_BASE0 = 8'h40;
-  localparam logic [31:0] CAPABILITY_FIXED = 32'h0818_0A00;
+  localparam logic [31:0] CAPABILITY_FIXED = 32'h1818_0A00;
+  localparam logic [3:0] REVISION = 4'd1;
 
   localparam int RESET_CYCLES = 4;
 
@@ -284,8 +285,24 @@ module lrc_tb;
   longint header_held_at = -1;
   beat_t held_beats[$];
 
-  logic [15:0] stripes_count = '0;
-  logic [15:0] flagged_count = '0;
+  // STRIPES counts each status beat at the core edge after its transfer. A read samples the
+  // counts at the control edge at which its RVALID rises and clears them at that edge, so a beat
+  // counted at that edge goes to the next read. The log keeps the beats that no read has returned.
+  typedef struct packed {
+    longint at;
+    bit flagged;
+  } count_event_t;
+  count_event_t stripes_log[$];
+  count_event_t stripes_held[$];
+  longint stripes_zeros[$];
+  longint stripes_zeroed = -1000;
+  longint stripes_sample_edge = -1;
+  logic [31:0] stripes_value = '0;
+  longint stripes_beats = 0;
+  longint stripes_returned = 0;
+  int stripes_reads = 0;
+  int stripes_restored = 0;
+
   logic [31:0] last_status = '0;
   logic [31:0] last_tag = '0;
   longint last_status_cycle = -1000;
@@ -316,6 +333,58 @@ module lrc_tb;
       8, 9, 10: return 32'h0000_FFFF;
       default: return (index >= 16 && index <= 25) ? 32'h0000_FFFF : 32'h0000_0000;
     endcase
+  endfunction
+
+  // Apply the core resets in force up to the given edge
+  function automatic void stripes_settle(longint upto);
+    while (stripes_zeros.size() > 0 && stripes_zeros[0] <= upto) begin
+      stripes_zeroed = stripes_zeros.pop_front();
+      while (stripes_log.size() > 0 && stripes_log[0].at <= stripes_zeroed) void'(stripes_log.pop_front());
+    end
+  endfunction
+
+  // Hold the counts that a read sampling at the given control edge returns
+  function automatic void stripes_sample(longint sample_edge);
+    stripes_settle(sample_edge - 1);
+    stripes_held.delete();
+    stripes_sample_edge = sample_edge;
+    while (stripes_log.size() > 0 && stripes_log[0].at <= sample_edge - 1) stripes_held.push_back(stripes_log.pop_front());
+  endfunction
+
+  function automatic logic [15:0] saturated(longint count);
+    return (count > 65535) ? 16'hFFFF : 16'(count);
+  endfunction
+
+  // Return the held counts with a completed read
+  function automatic logic [31:0] stripes_complete();
+    longint flagged;
+    flagged = 0;
+    foreach (stripes_held[i]) if (stripes_held[i].flagged) flagged++;
+    stripes_returned += stripes_held.size();
+    stripes_reads++;
+    stripes_value = {saturated(flagged), saturated(stripes_held.size())};
+    stripes_held.delete();
+    stripes_sample_edge = -1;
+    return stripes_value;
+  endfunction
+
+  // A read that ended without data clears nothing, so its counts stay unless a core reset came since
+  function automatic void stripes_restore();
+    bit reset_since;
+    if (stripes_sample_edge < 0) return;
+    reset_since = stripes_zeroed >= stripes_sample_edge;
+    foreach (stripes_zeros[i]) if (stripes_zeros[i] >= stripes_sample_edge) reset_since = 1'b1;
+    if (!reset_since) begin
+      for (int i = stripes_held.size() - 1; i >= 0; i--) stripes_log.push_front(stripes_held[i]);
+      stripes_restored += stripes_held.size();
+    end
+    stripes_held.delete();
+    stripes_sample_edge = -1;
+  endfunction
+
+  // Beats that a read issued now would not yet return
+  function automatic longint stripes_unread();
+    return stripes_log.size() + stripes_held.size();
   endfunction
 
   function automatic bit writable(int index);
@@ -373,7 +442,7 @@ module lrc_tb;
         value = {29'd0, irq_expected};
         mask = {29'h1FFF_FFFF, ~irq_doubt};
       end
-      5: value = {flagged_count, stripes_count};
+      5: value = stripes_value;
       6: value = last_status;
       7: value = last_tag;
       default: begin
@@ -483,8 +552,8 @@ module lrc_tb;
       model.open_stripes--;
     end
     if (beat.user) begin
-      stripes_count++;
-      if (beat.data[7:0] != 0) flagged_count++;
+      stripes_log.push_back('{cycle + 2, beat.data[7:0] != 0});
+      stripes_beats++;
       last_status = beat.data[31:0];
       last_tag = beat.data[63:32];
       last_status_cycle = cycle + 1;
@@ -584,8 +653,6 @@ module lrc_tb;
         model.reset();
         header_held = 1'b0;
         held_beats.delete();
-        stripes_count = '0;
-        flagged_count = '0;
         last_status = '0;
         last_tag = '0;
         core_flushed = 1'b1;
@@ -593,6 +660,10 @@ module lrc_tb;
     end else begin
       core_flushed = 1'b0;
     end
+
+    // Record each core edge at which the counters are held at zero
+    if (core_stage2) stripes_zeros.push_back(cycle + 1);
+    stripes_settle(cycle - 2);
     if (core_started && !core_reset_at_edge) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid})) fail("s_axis_tready or m_axis_tvalid is unknown");
       if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) fail("m_axis beat is unknown");
@@ -682,7 +753,14 @@ module lrc_tb;
   longint axil_ar_cycle;
   longint axil_b_cycle;
   longint axil_r_cycle;
+  longint axil_r_rise;
   int axil_ready_percent = 100;
+
+  // Master options for reads around a control reset: keep the transfer going until the block's
+  // outputs are in reset, and hold RREADY low for a number of control cycles after RVALID rises
+  bit axil_hold_through_reset = 1'b0;
+  int axil_rready_delay = 0;
+  bit axil_dropped = 1'b0;
 
   task automatic ctrl_point();
     do @(negedge core_clk); while (ctrl_clk !== 1'b0);
@@ -708,8 +786,12 @@ module lrc_tb;
     int limit;
     bit settings;
     bit ready_draw;
+    bit stripes_read;
+    bit reset_seen;
 
     completed = 1'b0;
+    axil_dropped = 1'b0;
+    stripes_read = do_read && read_address[7:2] == 5;
     read_data = '0;
     aw_done = !do_write;
     w_done = !do_write;
@@ -733,6 +815,7 @@ module lrc_tb;
     axil_aw_cycle = -1;
     axil_w_cycle = -1;
     axil_ar_cycle = -1;
+    axil_r_rise = -1;
 
     @(posedge ctrl_clk);
     if (do_write && order != 2) begin
@@ -753,13 +836,31 @@ module lrc_tb;
     ready_draw = handshake.chance(axil_ready_percent);
     s_axil_bready <= axil_ready_percent >= 100 || ready_draw;
     ready_draw = handshake.chance(axil_ready_percent);
-    s_axil_rready <= axil_ready_percent >= 100 || ready_draw;
+    s_axil_rready <= (axil_ready_percent >= 100 || ready_draw) && axil_rready_delay == 0;
 
     while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
       ctrl_point();
 
-      // A control reset drops the transfer
-      if (ctrl_rst_n !== 1'b1 || ctrl_stage1 || ctrl_stage2) begin
+      // Sample STRIPES at the control edge at which RVALID rose
+      if (do_read && !r_done && axil_r_rise < 0 && s_axil_rvalid === 1'b1) begin
+        axil_r_rise = cycle - 1;
+        if (stripes_read) stripes_sample(axil_r_rise);
+      end
+
+      // A control reset drops the transfer, apart from a read whose data is taken at the coming edge
+      if (axil_hold_through_reset) reset_seen = ctrl_reset_at_edge;
+      else reset_seen = ctrl_rst_n !== 1'b1 || ctrl_stage1 || ctrl_stage2;
+      if (reset_seen) begin
+        if (do_read && !r_done && s_axil_rready && s_axil_rvalid === 1'b1) begin
+          if (s_axil_rresp !== 2'b00) fail($sformatf("s_axil_rresp is %b", s_axil_rresp));
+          read_data = s_axil_rdata;
+          r_done = 1'b1;
+          axil_r_cycle = cycle + 1;
+          if (stripes_read) void'(stripes_complete());
+        end
+        if (stripes_read && !r_done) stripes_restore();
+        completed = aw_done && w_done && b_done && ar_done && r_done;
+        axil_dropped = !completed;
         @(posedge ctrl_clk);
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid <= 1'b0;
@@ -815,6 +916,7 @@ module lrc_tb;
         read_data = s_axil_rdata;
         r_done = 1'b1;
         axil_r_cycle = cycle + 1;
+        if (stripes_read) void'(stripes_complete());
       end
 
       limit++;
@@ -848,7 +950,8 @@ module lrc_tb;
       ready_draw = handshake.chance(axil_ready_percent);
       s_axil_bready <= !b_done && !b_taken && (axil_ready_percent >= 100 || ready_draw);
       ready_draw = handshake.chance(axil_ready_percent);
-      s_axil_rready <= !r_done && !r_taken && (axil_ready_percent >= 100 || ready_draw);
+      s_axil_rready <= !r_done && !r_taken && (axil_ready_percent >= 100 || ready_draw) &&
+                       (axil_rready_delay == 0 || (axil_r_rise >= 0 && cycle + 1 >= axil_r_rise + 2 * axil_rready_delay));
     end
     completed = 1'b1;
   endtask
@@ -866,7 +969,12 @@ module lrc_tb;
       axil_transfer(request.kind != ACCESS_READ && request.kind != ACCESS_CHECK, request.kind != ACCESS_WRITE,
                     request.write_address, request.write_data, request.strobe, request.read_address, request.order,
                     request.gap, value, completed);
-      if (request.kind == ACCESS_CHECK && completed) begin
+      if (request.kind != ACCESS_WRITE && request.read_address[7:2] == 5 && completed) begin
+        if (value !== stripes_value) begin
+          fail($sformatf("register %h reads %h, expected %h from the status beats counted before the control edge at cycle %0d",
+                         request.read_address, value, stripes_value, axil_r_rise));
+        end
+      end else if (request.kind == ACCESS_CHECK && completed) begin
         expected_register(request.read_address, expected, mask);
         if (((value ^ expected) & mask) != 0) begin
           fail($sformatf("register %h reads %h, expected %h (mask %h)", request.read_address, value, expected, mask));
@@ -2094,7 +2202,8 @@ module lrc_tb;
     // Read the lane count
     steps.axil_read(CAPABILITY, capability);
     lanes = int'(capability[3:0]);
-    if ((capability & ~32'h0000_000F) !== CAPABILITY_FIXED) fail($sformatf("CAPABILITY reads %h", capability));
+    if (capability[31:28] !== REVISION) fail($sformatf("CAPABILITY reads %h, revision %0d where %0d is expected", capability, capability[31:28], REVISION));
+    else if ((capability & ~32'h0000_000F) !== CAPABILITY_FIXED) fail($sformatf("CAPABILITY reads %h", capability));
     if (lanes != 2 && lanes != 4) begin
       fail($sformatf("CAPABILITY gives %0d lanes, where only 2 and 4 are allowed", lanes));
       lanes = 4;
