@@ -1162,6 +1162,285 @@ module lrc_tb;
       repeat (count) @(negedge core_clk);
     endtask
 
+    // Send status beats by the quickest routes: a header cut short in its first beat gives flag
+    // LENGTH, and a one-sector stripe without erasures that ends at its header gives code zero
+    task automatic send_status_beats(input int flagged, input int plain);
+      stripe item;
+      int total;
+      int placed;
+      total = flagged + plain;
+      placed = 0;
+      for (int i = 0; i < total; i++) begin
+        if (placed < plain && longint'(i + 1) * plain >= longint'(placed + 1) * total) begin
+          item = new(1, 1, 1, next_tag());
+          send(item, 0);
+          placed++;
+        end else begin
+          send_beat({next_tag(), 16'd1, 4'd0, 4'd1, 3'd0, 5'd1}, 1'b1, 1'b1);
+        end
+      end
+      max_cycles += 16 * longint'(total);
+    endtask
+
+    // Read STRIPES and compare it with the fields that the test expects
+    task automatic expect_stripes(input logic [15:0] flagged, input logic [15:0] total, input string when);
+      logic [31:0] value;
+      axil_read(STRIPES, value);
+      if (value !== {flagged, total}) begin
+        fail($sformatf("STRIPES reads %h %s, expected %h", value, when, {flagged, total}));
+      end
+    endtask
+
+    // A read of STRIPES returns one control cycle later than a read of any other register
+    task automatic stripes_read_latency();
+      logic [31:0] value;
+      longint other;
+      longint counted;
+      axil_read(LAST_STATUS, value);
+      other = axil_r_rise - axil_ar_cycle;
+      axil_read(STRIPES, value);
+      counted = axil_r_rise - axil_ar_cycle;
+      note($sformatf("RVALID rises %0d core cycles after the address is taken for LAST_STATUS, %0d for STRIPES", other, counted));
+      if (counted != other + 2) fail($sformatf("STRIPES returns %0d core cycles after its address, LAST_STATUS %0d", counted, other));
+    endtask
+
+    // Writes to STRIPES are answered OKAY and change nothing, alone or together with a read
+    task automatic stripes_write_ignored();
+      logic [31:0] value;
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(2, 1);
+      wait_idle();
+      axil_write(STRIPES, 32'hFFFF_FFFF);
+      axil_write(STRIPES, 32'h0000_0000, 4'hF, 1, 1);
+      expect_stripes(16'h0002, 16'h0003, "after writes of all ones and of zero");
+      send_status_beats(1, 1);
+      wait_idle();
+      axil_together(STRIPES, 32'h0000_0000, STRIPES, 0, 0, value);
+      if (value !== 32'h0001_0002) fail($sformatf("STRIPES read together with a write to it gave %h, expected 00010002", value));
+      expect_stripes(16'h0000, 16'h0000, "after a read together with a write");
+      note("writes to STRIPES ignored");
+    endtask
+
+    // Reads of STRIPES back to back while status beats come a few cycles apart. The master checks
+    // each read, and the reads together must return every beat exactly once.
+    task automatic stripes_busy_reads();
+      logic [31:0] value;
+      longint total;
+      longint flagged;
+      int reads;
+      int nonzero;
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(90, 30);
+      total = 0;
+      flagged = 0;
+      reads = 0;
+      nonzero = 0;
+      while (work_pending() || reads == 0) begin
+        axil_read(STRIPES, value);
+        total += value[15:0];
+        flagged += value[31:16];
+        reads++;
+        if (value != 0) nonzero++;
+      end
+      wait_idle();
+      axil_read(STRIPES, value);
+      total += value[15:0];
+      flagged += value[31:16];
+      reads++;
+      note($sformatf("%0d STRIPES reads during 120 status beats, %0d of them nonzero, returned %0d beats, %0d flagged", reads,
+                     nonzero, total, flagged));
+      if (total != 120 || flagged != 90) begin
+        fail($sformatf("STRIPES reads returned %0d status beats, %0d flagged, of 120 sent with 90 flagged", total, flagged));
+      end
+      if (nonzero < 20) fail($sformatf("testbench: only %0d STRIPES reads fell between the status beats", nonzero));
+    endtask
+
+    // Sweep one status beat across the sample cycle of a STRIPES read, a core cycle at a time.
+    // A beat transferred two or more cycles before the sample edge is counted before it and is
+    // returned by the read; one transferred a cycle later is counted at that edge and goes to the next.
+    task automatic stripes_split_sweep();
+      logic [31:0] first;
+      logic [31:0] second;
+      longint present;
+      longint transfer;
+      longint sample_edge;
+      bit in_first[$];
+      int changes;
+      string outcome;
+      outcome = "";
+      for (int offset = 0; offset <= 10; offset++) begin
+        wait_idle();
+        axil_read(STRIPES, first);
+        status_event_held();
+        present = next_ctrl_edge(cycle + 8);
+        transfer = present + offset;
+        m_ready_at_value = 1;
+        m_ready_at = transfer - 1;
+        while (cycle + 1 < present) ctrl_point();
+        axil_read(STRIPES, first);
+        sample_edge = axil_r_rise;
+        m_ready_force = -1;
+        wait_idle();
+        axil_read(STRIPES, second);
+        if (first[15:0] + second[15:0] != 1) begin
+          fail($sformatf("a status beat transferred at cycle %0d was returned %0d times by the two reads around it", transfer,
+                         first[15:0] + second[15:0]));
+        end
+        in_first.push_back(first[15:0] == 1);
+        outcome = {outcome, $sformatf(" %0d:%0d", transfer - sample_edge, first[15:0] == 1 ? 1 : 2)};
+      end
+      $display("status beat transferred at sample edge + n, and the read that returned it:%s", outcome);
+      changes = 0;
+      for (int i = 1; i < in_first.size(); i++) if (in_first[i] != in_first[i - 1]) changes++;
+      if (in_first[0] !== 1'b1 || in_first[in_first.size() - 1] !== 1'b0 || changes != 1) begin
+        fail("the read that returns a status beat does not move once from the first to the second as the beat moves later");
+      end
+    endtask
+
+    // Sweep a core reset across the sample cycle of a STRIPES read. The read returns the counts as
+    // they stood before the edge that ends its sample cycle, so zero once the reset is in force,
+    // and the reset clears whatever the read did not return.
+    task automatic stripes_core_reset_sweep();
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      longint pin_cycle;
+      longint first_zero;
+      longint sample_edge;
+      bit kept[$];
+      int changes;
+      string outcome;
+      outcome = "";
+      for (int offset = -6; offset <= 5; offset++) begin
+        wait_idle();
+        axil_read(STRIPES, value);
+        send_status_beats(2, 1);
+        wait_idle();
+        present = next_ctrl_edge(cycle + 12);
+        pin_cycle = present + offset;
+        fork
+          core_reset_at(pin_cycle, RESET_CYCLES);
+          begin
+            while (cycle + 1 < present) ctrl_point();
+            axil_read(STRIPES, value);
+            sample_edge = axil_r_rise;
+          end
+        join
+        wait_cycles(8);
+        axil_read(STRIPES, after);
+        first_zero = pin_cycle + 3;
+        if (value !== 32'h0002_0003 && value !== 32'h0) fail($sformatf("STRIPES read around a core reset gave %h", value));
+        if (after !== 32'h0) fail($sformatf("STRIPES read after a core reset gave %h", after));
+        kept.push_back(value != 0);
+        outcome = {outcome, $sformatf(" %0d:%h", first_zero - sample_edge, value[15:0])};
+      end
+      $display("first core edge in reset at sample edge + n, and the total that the read returned:%s", outcome);
+      changes = 0;
+      for (int i = 1; i < kept.size(); i++) if (kept[i] != kept[i - 1]) changes++;
+      if (kept[0] !== 1'b0 || kept[kept.size() - 1] !== 1'b1 || changes != 1) begin
+        fail("a STRIPES read does not move once from zero to the counts as the core reset moves later");
+      end
+      note("core reset swept across a STRIPES read");
+    endtask
+
+    // Sweep a control reset across a STRIPES read, with a master that keeps RREADY high until the
+    // block's outputs are in reset. A read that the reset ends without data clears nothing, so the
+    // read just after the reset returns every beat.
+    task automatic stripes_ctrl_reset_sweep(input settings_t settings);
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      bit ended[$];
+      string outcome;
+      string word;
+      outcome = "";
+      axil_hold_through_reset = 1'b1;
+      for (int offset = -2; offset <= 4; offset++) begin
+        configure(settings);
+        wait_idle();
+        axil_read(STRIPES, value);
+        send_status_beats(2, 1);
+        wait_idle();
+        present = next_ctrl_edge(cycle + 12);
+        fork
+          ctrl_reset_at(present + 2 * offset, RESET_CYCLES);
+          begin
+            while (cycle + 1 < present) ctrl_point();
+            axil_read(STRIPES, value);
+            ended.push_back(axil_dropped);
+          end
+        join
+        axil_read(STRIPES, after);
+        if (ended[ended.size() - 1] ? (after !== 32'h0002_0003) : (value !== 32'h0002_0003 || after !== 32'h0)) begin
+          fail($sformatf("STRIPES reads around a control reset %0d control cycles after the read started gave %h (ended %b), then %h",
+                         offset, value, ended[ended.size() - 1], after));
+        end
+        if (ended[ended.size() - 1]) word = "ended";
+        else word = "completed";
+        outcome = {outcome, $sformatf(" %0d:%s", offset, word)};
+      end
+      axil_hold_through_reset = 1'b0;
+      $display("control reset pin low n control cycles after the STRIPES read starts, and the read:%s", outcome);
+      configure(settings);
+      note("control reset swept across a STRIPES read");
+    endtask
+
+    // A master that holds RREADY low after RVALID rises, and a control reset that comes while the
+    // data waits: the read ends without data, so its counts must stay for the next read
+    task automatic stripes_ctrl_reset_waiting(input settings_t settings);
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      bit ended;
+      configure(settings);
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(2, 1);
+      wait_idle();
+      present = next_ctrl_edge(cycle + 12);
+      axil_hold_through_reset = 1'b1;
+      axil_rready_delay = 3;
+      fork
+        ctrl_reset_at(present + 2, RESET_CYCLES);
+        begin
+          while (cycle + 1 < present) ctrl_point();
+          axil_read(STRIPES, value);
+          ended = axil_dropped;
+        end
+      join
+      axil_hold_through_reset = 1'b0;
+      axil_rready_delay = 0;
+      axil_read(STRIPES, after);
+      if (ended) note($sformatf("STRIPES read with RREADY held back, control reset while RVALID waits: ended without data, then %h", after));
+      else note($sformatf("STRIPES read with RREADY held back, control reset while RVALID waits: completed with %h, then %h", value, after));
+      if (after[15:0] + (ended ? 16'd0 : value[15:0]) != 16'd3) begin
+        fail($sformatf("%0d of 3 status beats lost by a STRIPES read that a control reset ended while RVALID waited for RREADY",
+                       3 - after[15:0]));
+      end
+      configure(settings);
+    endtask
+
+    // Saturation of both STRIPES fields, reached by status beats and held by further beats. The
+    // plain beats go first, so that the total stops at 0xFFFF while the flagged count still rises.
+    task automatic stripes_saturation();
+      logic [31:0] value;
+      longint start;
+      wait_idle();
+      axil_read(STRIPES, value);
+      start = cycle;
+      send_status_beats(0, 13);
+      send_status_beats(65545, 0);
+      wait_idle();
+      note($sformatf("13 plain status beats, then 65,545 flagged ones, in %0d cycles", cycle - start));
+      expect_stripes(16'hFFFF, 16'hFFFF, "after 65,558 status beats, 65,545 flagged");
+      expect_stripes(16'h0000, 16'h0000, "in the read after the saturated one");
+      send_status_beats(2, 3);
+      wait_idle();
+      expect_stripes(16'h0002, 16'h0005, "after five status beats that follow a saturated read");
+    endtask
+
     // Steady-state cycles per slice from the first data beats of consecutive slices
     function automatic void slice_intervals(input int first, output longint smallest, output longint largest, output real mean);
       longint interval;
@@ -1389,6 +1668,7 @@ module lrc_tb;
 
       wait_idle();
       check_status_registers();
+      stripes_saturation();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1944,6 +2224,12 @@ module lrc_tb;
       end
       note("status events just after a control reset");
       configure(settings);
+
+      // STRIPES reads around each reset. The case with RREADY held back comes last, because it
+      // fails with the present design and must not hide the others.
+      stripes_core_reset_sweep();
+      stripes_ctrl_reset_sweep(settings);
+      stripes_ctrl_reset_waiting(settings);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2074,6 +2360,15 @@ module lrc_tb;
       if (outcome[0] !== 1'b1 || outcome[outcome.size() - 1] !== 1'b0 || changes != 1) begin
         fail("IRQ_STATUS.DONE does not go from set to clear as the clear moves past the event");
       end
+      check_status_registers();
+
+      // STRIPES: revision, latency, writes, reads between status beats, and a beat swept across a read
+      if (CAPABILITY_FIXED[31:28] !== REVISION) fail("testbench: CAPABILITY without the revision");
+      check_register(CAPABILITY);
+      stripes_read_latency();
+      stripes_write_ignored();
+      stripes_busy_reads();
+      stripes_split_sweep();
       check_status_registers();
     endtask
 
