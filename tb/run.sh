@@ -41,7 +41,8 @@ else
 fi
 mkdir -p "$build"
 
-# List the sources: package, RTL, macro and cell models, testbench
+# List the sources: package, RTL, macro and cell models, testbench, and the checks bound into the
+# design, which sign-off's bench leaves out because it names signals inside the design
 files=$build/files.f
 {
   [[ -n $lanes ]] && echo "+define+BENCH_LANES=$lanes"
@@ -50,6 +51,7 @@ files=$build/files.f
   ls tb/models/*.sv
   echo tb/lrc_tb_pkg.sv
   echo tb/lrc_tb.sv
+  echo tb/lrc_stripes_checks.sv
 } > "$files"
 
 # Build once
