@@ -66,6 +66,7 @@ module lrc_front_tb;
   logic [15:0] flagged_count = 16'h0056;
   logic [31:0] last_status = 32'hCAFE_0021;
   logic [31:0] last_tag = 32'hFEED_BEEF;
+  logic stripes_read;
 
   // Ingest to the rest of the core
   logic ctx_valid;
@@ -161,7 +162,8 @@ module lrc_front_tb;
     .stripes_count(stripes_count),
     .flagged_count(flagged_count),
     .last_status(last_status),
-    .last_tag(last_tag)
+    .last_tag(last_tag),
+    .stripes_read(stripes_read)
   );
 
   int errors = 0;
@@ -238,10 +240,22 @@ module lrc_front_tb;
     s_axil_rready = 1'b0;
   endtask
 
+  // Count the control cycles in which the STRIPES sample-and-clear request is set
+  int stripes_requests = 0;
+
+  always @(negedge ctrl_clk) begin
+    if (stripes_read === 1'b1) stripes_requests++;
+  end
+
+  // A read of STRIPES sets the request for exactly one control cycle, and a read of any other register never does
   task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
+    int requests;
+    requests = stripes_requests;
     axil_read(address, data);
     check(data === expected, $sformatf("%s: read 0x%08h at 0x%02h, expected 0x%08h", what, data, address, expected));
+    check(stripes_requests - requests == (address[7:2] == 6'h05 ? 1 : 0),
+          $sformatf("%s: %0d control cycles of STRIPES request for a read at 0x%02h", what, stripes_requests - requests, address));
   endtask
 
   // Stripe model
@@ -613,7 +627,7 @@ module lrc_front_tb;
     ctrl_rst = 1'b0;
 
     $display("[front] registers after reset");
-    expect_read(8'h00, 32'h0818_0A04, "CAPABILITY");
+    expect_read(8'h00, 32'h1818_0A04, "CAPABILITY");
     expect_read(8'h04, 32'h0, "CONTROL after reset");
     expect_read(8'h08, 32'h0, "CHECKS after reset");
     expect_read(8'h20, 32'h0, "LOCAL_BASE0 after reset");
@@ -634,7 +648,7 @@ module lrc_front_tb;
     axil_write(8'h08, 32'hFFFF_FFFF, 4'hF);
     expect_read(8'h08, 32'h0000_0F03, "CHECKS fields");
     axil_write(8'h00, 32'h1111_1111, 4'hF);
-    expect_read(8'h00, 32'h0818_0A04, "CAPABILITY ignores writes");
+    expect_read(8'h00, 32'h1818_0A04, "CAPABILITY ignores writes");
     axil_write(8'h14, 32'h0, 4'hF);
     expect_read(8'h14, 32'h0056_1234, "STRIPES ignores writes");
     axil_write(8'h30, 32'hFFFF_FFFF, 4'hF);
