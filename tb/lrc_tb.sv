@@ -1281,8 +1281,8 @@ module lrc_tb;
         while (cycle + 1 < present) ctrl_point();
         axil_read(STRIPES, first);
         sample_edge = axil_r_rise;
-        m_ready_force = -1;
         wait_idle();
+        m_ready_force = -1;
         axil_read(STRIPES, second);
         if (first[15:0] + second[15:0] != 1) begin
           fail($sformatf("a status beat transferred at cycle %0d was returned %0d times by the two reads around it", transfer,
