@@ -382,11 +382,6 @@ module lrc_tb;
     stripes_sample_edge = -1;
   endfunction
 
-  // Beats that a read issued now would not yet return
-  function automatic longint stripes_unread();
-    return stripes_log.size() + stripes_held.size();
-  endfunction
-
   function automatic bit writable(int index);
     return index == 1 || index == 2 || index == 3 || (index >= 8 && index <= 10) || (index >= 16 && index <= 25);
   endfunction
@@ -2529,6 +2524,8 @@ module lrc_tb;
     if (model.expected.size() != 0) fail($sformatf("%0d m_axis beats never came", model.expected.size()));
     $display("%0d beats in, %0d beats out, %0d stripes, %0d cycles, input held %0d cycles at %0d stripes in flight", beats_in,
              beats_out, model.stripes, cycle, flight_waits, FLIGHT_LIMIT);
+    $display("%0d STRIPES reads returned %0d of %0d status beats, %0d given back by reads that ended without data", stripes_reads,
+             stripes_returned, stripes_beats, stripes_restored);
     if (errors != 0) begin
       $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
       $fatal(1, "bench failed");
