@@ -18,7 +18,8 @@ module lrc_tb;
   localparam logic [7:0] LAST_TAG = 8'h1C;
   localparam logic [7:0] LOCAL_BASE0 = 8'h20;
   localparam logic [7:0] GLOBAL_BASE0 = 8'h40;
-  localparam logic [31:0] CAPABILITY_FIXED = 32'h0818_0A00;
+  localparam logic [31:0] CAPABILITY_FIXED = 32'h1818_0A00;
+  localparam logic [3:0] REVISION = 4'd1;
 
   localparam int RESET_CYCLES = 4;
 
@@ -284,8 +285,24 @@ module lrc_tb;
   longint header_held_at = -1;
   beat_t held_beats[$];
 
-  logic [15:0] stripes_count = '0;
-  logic [15:0] flagged_count = '0;
+  // STRIPES counts each status beat at the core edge after its transfer. A read samples the
+  // counts at the control edge at which its RVALID rises and clears them at that edge, so a beat
+  // counted at that edge goes to the next read. The log keeps the beats that no read has returned.
+  typedef struct packed {
+    longint at;
+    bit flagged;
+  } count_event_t;
+  count_event_t stripes_log[$];
+  count_event_t stripes_held[$];
+  longint stripes_zeros[$];
+  longint stripes_zeroed = -1000;
+  longint stripes_sample_edge = -1;
+  logic [31:0] stripes_value = '0;
+  longint stripes_beats = 0;
+  longint stripes_returned = 0;
+  int stripes_reads = 0;
+  int stripes_restored = 0;
+
   logic [31:0] last_status = '0;
   logic [31:0] last_tag = '0;
   longint last_status_cycle = -1000;
@@ -316,6 +333,53 @@ module lrc_tb;
       8, 9, 10: return 32'h0000_FFFF;
       default: return (index >= 16 && index <= 25) ? 32'h0000_FFFF : 32'h0000_0000;
     endcase
+  endfunction
+
+  // Apply the core resets in force up to the given edge
+  function automatic void stripes_settle(longint upto);
+    while (stripes_zeros.size() > 0 && stripes_zeros[0] <= upto) begin
+      stripes_zeroed = stripes_zeros.pop_front();
+      while (stripes_log.size() > 0 && stripes_log[0].at <= stripes_zeroed) void'(stripes_log.pop_front());
+    end
+  endfunction
+
+  // Hold the counts that a read sampling at the given control edge returns
+  function automatic void stripes_sample(longint sample_edge);
+    stripes_settle(sample_edge - 1);
+    stripes_held.delete();
+    stripes_sample_edge = sample_edge;
+    while (stripes_log.size() > 0 && stripes_log[0].at <= sample_edge - 1) stripes_held.push_back(stripes_log.pop_front());
+  endfunction
+
+  function automatic logic [15:0] saturated(longint count);
+    return (count > 65535) ? 16'hFFFF : 16'(count);
+  endfunction
+
+  // Return the held counts with a completed read
+  function automatic logic [31:0] stripes_complete();
+    longint flagged;
+    flagged = 0;
+    foreach (stripes_held[i]) if (stripes_held[i].flagged) flagged++;
+    stripes_returned += stripes_held.size();
+    stripes_reads++;
+    stripes_value = {saturated(flagged), saturated(stripes_held.size())};
+    stripes_held.delete();
+    stripes_sample_edge = -1;
+    return stripes_value;
+  endfunction
+
+  // A read that ended without data clears nothing, so its counts stay unless a core reset came since
+  function automatic void stripes_restore();
+    bit reset_since;
+    if (stripes_sample_edge < 0) return;
+    reset_since = stripes_zeroed >= stripes_sample_edge;
+    foreach (stripes_zeros[i]) if (stripes_zeros[i] >= stripes_sample_edge) reset_since = 1'b1;
+    if (!reset_since) begin
+      for (int i = stripes_held.size() - 1; i >= 0; i--) stripes_log.push_front(stripes_held[i]);
+      stripes_restored += stripes_held.size();
+    end
+    stripes_held.delete();
+    stripes_sample_edge = -1;
   endfunction
 
   function automatic bit writable(int index);
@@ -373,7 +437,7 @@ module lrc_tb;
         value = {29'd0, irq_expected};
         mask = {29'h1FFF_FFFF, ~irq_doubt};
       end
-      5: value = {flagged_count, stripes_count};
+      5: value = stripes_value;
       6: value = last_status;
       7: value = last_tag;
       default: begin
@@ -483,8 +547,8 @@ module lrc_tb;
       model.open_stripes--;
     end
     if (beat.user) begin
-      stripes_count++;
-      if (beat.data[7:0] != 0) flagged_count++;
+      stripes_log.push_back('{cycle + 2, beat.data[7:0] != 0});
+      stripes_beats++;
       last_status = beat.data[31:0];
       last_tag = beat.data[63:32];
       last_status_cycle = cycle + 1;
@@ -584,8 +648,6 @@ module lrc_tb;
         model.reset();
         header_held = 1'b0;
         held_beats.delete();
-        stripes_count = '0;
-        flagged_count = '0;
         last_status = '0;
         last_tag = '0;
         core_flushed = 1'b1;
@@ -593,6 +655,10 @@ module lrc_tb;
     end else begin
       core_flushed = 1'b0;
     end
+
+    // Record each core edge at which the counters are held at zero
+    if (core_stage2) stripes_zeros.push_back(cycle + 1);
+    stripes_settle(cycle - 2);
     if (core_started && !core_reset_at_edge) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid})) fail("s_axis_tready or m_axis_tvalid is unknown");
       if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) fail("m_axis beat is unknown");
@@ -682,7 +748,14 @@ module lrc_tb;
   longint axil_ar_cycle;
   longint axil_b_cycle;
   longint axil_r_cycle;
+  longint axil_r_rise;
   int axil_ready_percent = 100;
+
+  // Master options for reads around a control reset: keep the transfer going until the block's
+  // outputs are in reset, and hold RREADY low for a number of control cycles after RVALID rises
+  bit axil_hold_through_reset = 1'b0;
+  int axil_rready_delay = 0;
+  bit axil_dropped = 1'b0;
 
   task automatic ctrl_point();
     do @(negedge core_clk); while (ctrl_clk !== 1'b0);
@@ -708,8 +781,12 @@ module lrc_tb;
     int limit;
     bit settings;
     bit ready_draw;
+    bit stripes_read;
+    bit reset_seen;
 
     completed = 1'b0;
+    axil_dropped = 1'b0;
+    stripes_read = do_read && read_address[7:2] == 5;
     read_data = '0;
     aw_done = !do_write;
     w_done = !do_write;
@@ -733,6 +810,7 @@ module lrc_tb;
     axil_aw_cycle = -1;
     axil_w_cycle = -1;
     axil_ar_cycle = -1;
+    axil_r_rise = -1;
 
     @(posedge ctrl_clk);
     if (do_write && order != 2) begin
@@ -753,13 +831,31 @@ module lrc_tb;
     ready_draw = handshake.chance(axil_ready_percent);
     s_axil_bready <= axil_ready_percent >= 100 || ready_draw;
     ready_draw = handshake.chance(axil_ready_percent);
-    s_axil_rready <= axil_ready_percent >= 100 || ready_draw;
+    s_axil_rready <= (axil_ready_percent >= 100 || ready_draw) && axil_rready_delay == 0;
 
     while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
       ctrl_point();
 
-      // A control reset drops the transfer
-      if (ctrl_rst_n !== 1'b1 || ctrl_stage1 || ctrl_stage2) begin
+      // Sample STRIPES at the control edge at which RVALID rose
+      if (do_read && !r_done && axil_r_rise < 0 && s_axil_rvalid === 1'b1) begin
+        axil_r_rise = cycle - 1;
+        if (stripes_read) stripes_sample(axil_r_rise);
+      end
+
+      // A control reset drops the transfer, apart from a read whose data is taken at the coming edge
+      if (axil_hold_through_reset) reset_seen = ctrl_reset_at_edge;
+      else reset_seen = ctrl_rst_n !== 1'b1 || ctrl_stage1 || ctrl_stage2;
+      if (reset_seen) begin
+        if (do_read && !r_done && s_axil_rready && s_axil_rvalid === 1'b1) begin
+          if (s_axil_rresp !== 2'b00) fail($sformatf("s_axil_rresp is %b", s_axil_rresp));
+          read_data = s_axil_rdata;
+          r_done = 1'b1;
+          axil_r_cycle = cycle + 1;
+          if (stripes_read) void'(stripes_complete());
+        end
+        if (stripes_read && !r_done) stripes_restore();
+        completed = aw_done && w_done && b_done && ar_done && r_done;
+        axil_dropped = !completed;
         @(posedge ctrl_clk);
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid <= 1'b0;
@@ -815,6 +911,7 @@ module lrc_tb;
         read_data = s_axil_rdata;
         r_done = 1'b1;
         axil_r_cycle = cycle + 1;
+        if (stripes_read) void'(stripes_complete());
       end
 
       limit++;
@@ -848,7 +945,8 @@ module lrc_tb;
       ready_draw = handshake.chance(axil_ready_percent);
       s_axil_bready <= !b_done && !b_taken && (axil_ready_percent >= 100 || ready_draw);
       ready_draw = handshake.chance(axil_ready_percent);
-      s_axil_rready <= !r_done && !r_taken && (axil_ready_percent >= 100 || ready_draw);
+      s_axil_rready <= !r_done && !r_taken && (axil_ready_percent >= 100 || ready_draw) &&
+                       (axil_rready_delay == 0 || (axil_r_rise >= 0 && cycle + 1 >= axil_r_rise + 2 * axil_rready_delay));
     end
     completed = 1'b1;
   endtask
@@ -866,7 +964,12 @@ module lrc_tb;
       axil_transfer(request.kind != ACCESS_READ && request.kind != ACCESS_CHECK, request.kind != ACCESS_WRITE,
                     request.write_address, request.write_data, request.strobe, request.read_address, request.order,
                     request.gap, value, completed);
-      if (request.kind == ACCESS_CHECK && completed) begin
+      if (request.kind != ACCESS_WRITE && request.read_address[7:2] == 5 && completed) begin
+        if (value !== stripes_value) begin
+          fail($sformatf("register %h reads %h, expected %h from the status beats counted before the control edge at cycle %0d",
+                         request.read_address, value, stripes_value, axil_r_rise));
+        end
+      end else if (request.kind == ACCESS_CHECK && completed) begin
         expected_register(request.read_address, expected, mask);
         if (((value ^ expected) & mask) != 0) begin
           fail($sformatf("register %h reads %h, expected %h (mask %h)", request.read_address, value, expected, mask));
@@ -1052,6 +1155,285 @@ module lrc_tb;
 
     task automatic wait_cycles(input int count);
       repeat (count) @(negedge core_clk);
+    endtask
+
+    // Send status beats by the quickest routes: a header cut short in its first beat gives flag
+    // LENGTH, and a one-sector stripe without erasures that ends at its header gives code zero
+    task automatic send_status_beats(input int flagged, input int plain);
+      stripe item;
+      int total;
+      int placed;
+      total = flagged + plain;
+      placed = 0;
+      for (int i = 0; i < total; i++) begin
+        if (placed < plain && longint'(i + 1) * plain >= longint'(placed + 1) * total) begin
+          item = new(1, 1, 1, next_tag());
+          send(item, 0);
+          placed++;
+        end else begin
+          send_beat({next_tag(), 16'd1, 4'd0, 4'd1, 3'd0, 5'd1}, 1'b1, 1'b1);
+        end
+      end
+      max_cycles += 16 * longint'(total);
+    endtask
+
+    // Read STRIPES and compare it with the fields that the test expects
+    task automatic expect_stripes(input logic [15:0] flagged, input logic [15:0] total, input string when);
+      logic [31:0] value;
+      axil_read(STRIPES, value);
+      if (value !== {flagged, total}) begin
+        fail($sformatf("STRIPES reads %h %s, expected %h", value, when, {flagged, total}));
+      end
+    endtask
+
+    // A read of STRIPES returns one control cycle later than a read of any other register
+    task automatic stripes_read_latency();
+      logic [31:0] value;
+      longint other;
+      longint counted;
+      axil_read(LAST_STATUS, value);
+      other = axil_r_rise - axil_ar_cycle;
+      axil_read(STRIPES, value);
+      counted = axil_r_rise - axil_ar_cycle;
+      note($sformatf("RVALID rises %0d core cycles after the address is taken for LAST_STATUS, %0d for STRIPES", other, counted));
+      if (counted != other + 2) fail($sformatf("STRIPES returns %0d core cycles after its address, LAST_STATUS %0d", counted, other));
+    endtask
+
+    // Writes to STRIPES are answered OKAY and change nothing, alone or together with a read
+    task automatic stripes_write_ignored();
+      logic [31:0] value;
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(2, 1);
+      wait_idle();
+      axil_write(STRIPES, 32'hFFFF_FFFF);
+      axil_write(STRIPES, 32'h0000_0000, 4'hF, 1, 1);
+      expect_stripes(16'h0002, 16'h0003, "after writes of all ones and of zero");
+      send_status_beats(1, 1);
+      wait_idle();
+      axil_together(STRIPES, 32'h0000_0000, STRIPES, 0, 0, value);
+      if (value !== 32'h0001_0002) fail($sformatf("STRIPES read together with a write to it gave %h, expected 00010002", value));
+      expect_stripes(16'h0000, 16'h0000, "after a read together with a write");
+      note("writes to STRIPES ignored");
+    endtask
+
+    // Reads of STRIPES back to back while status beats come a few cycles apart. The master checks
+    // each read, and the reads together must return every beat exactly once.
+    task automatic stripes_busy_reads();
+      logic [31:0] value;
+      longint total;
+      longint flagged;
+      int reads;
+      int nonzero;
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(90, 30);
+      total = 0;
+      flagged = 0;
+      reads = 0;
+      nonzero = 0;
+      while (work_pending() || reads == 0) begin
+        axil_read(STRIPES, value);
+        total += value[15:0];
+        flagged += value[31:16];
+        reads++;
+        if (value != 0) nonzero++;
+      end
+      wait_idle();
+      axil_read(STRIPES, value);
+      total += value[15:0];
+      flagged += value[31:16];
+      reads++;
+      note($sformatf("%0d STRIPES reads during 120 status beats, %0d of them nonzero, returned %0d beats, %0d flagged", reads,
+                     nonzero, total, flagged));
+      if (total != 120 || flagged != 90) begin
+        fail($sformatf("STRIPES reads returned %0d status beats, %0d flagged, of 120 sent with 90 flagged", total, flagged));
+      end
+      if (nonzero < 20) fail($sformatf("testbench: only %0d STRIPES reads fell between the status beats", nonzero));
+    endtask
+
+    // Sweep one status beat across the sample cycle of a STRIPES read, a core cycle at a time.
+    // A beat transferred two or more cycles before the sample edge is counted before it and is
+    // returned by the read; one transferred a cycle later is counted at that edge and goes to the next.
+    task automatic stripes_split_sweep();
+      logic [31:0] first;
+      logic [31:0] second;
+      longint present;
+      longint transfer;
+      longint sample_edge;
+      bit in_first[$];
+      int changes;
+      string outcome;
+      outcome = "";
+      for (int offset = 0; offset <= 10; offset++) begin
+        wait_idle();
+        axil_read(STRIPES, first);
+        status_event_held();
+        present = next_ctrl_edge(cycle + 8);
+        transfer = present + offset;
+        m_ready_at_value = 1;
+        m_ready_at = transfer - 1;
+        while (cycle + 1 < present) ctrl_point();
+        axil_read(STRIPES, first);
+        sample_edge = axil_r_rise;
+        wait_idle();
+        m_ready_force = -1;
+        axil_read(STRIPES, second);
+        if (first[15:0] + second[15:0] != 1) begin
+          fail($sformatf("a status beat transferred at cycle %0d was returned %0d times by the two reads around it", transfer,
+                         first[15:0] + second[15:0]));
+        end
+        in_first.push_back(first[15:0] == 1);
+        outcome = {outcome, $sformatf(" %0d:%0d", transfer - sample_edge, first[15:0] == 1 ? 1 : 2)};
+      end
+      $display("status beat transferred at sample edge + n, and the read that returned it:%s", outcome);
+      changes = 0;
+      for (int i = 1; i < in_first.size(); i++) if (in_first[i] != in_first[i - 1]) changes++;
+      if (in_first[0] !== 1'b1 || in_first[in_first.size() - 1] !== 1'b0 || changes != 1) begin
+        fail("the read that returns a status beat does not move once from the first to the second as the beat moves later");
+      end
+    endtask
+
+    // Sweep a core reset across the sample cycle of a STRIPES read. The read returns the counts as
+    // they stood before the edge that ends its sample cycle, so zero once the reset is in force,
+    // and the reset clears whatever the read did not return.
+    task automatic stripes_core_reset_sweep();
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      longint pin_cycle;
+      longint first_zero;
+      longint sample_edge;
+      bit kept[$];
+      int changes;
+      string outcome;
+      outcome = "";
+      for (int offset = -6; offset <= 5; offset++) begin
+        wait_idle();
+        axil_read(STRIPES, value);
+        send_status_beats(2, 1);
+        wait_idle();
+        present = next_ctrl_edge(cycle + 12);
+        pin_cycle = present + offset;
+        fork
+          core_reset_at(pin_cycle, RESET_CYCLES);
+          begin
+            while (cycle + 1 < present) ctrl_point();
+            axil_read(STRIPES, value);
+            sample_edge = axil_r_rise;
+          end
+        join
+        wait_cycles(8);
+        axil_read(STRIPES, after);
+        first_zero = pin_cycle + 3;
+        if (value !== 32'h0002_0003 && value !== 32'h0) fail($sformatf("STRIPES read around a core reset gave %h", value));
+        if (after !== 32'h0) fail($sformatf("STRIPES read after a core reset gave %h", after));
+        kept.push_back(value != 0);
+        outcome = {outcome, $sformatf(" %0d:%h", first_zero - sample_edge, value[15:0])};
+      end
+      $display("first core edge in reset at sample edge + n, and the total that the read returned:%s", outcome);
+      changes = 0;
+      for (int i = 1; i < kept.size(); i++) if (kept[i] != kept[i - 1]) changes++;
+      if (kept[0] !== 1'b0 || kept[kept.size() - 1] !== 1'b1 || changes != 1) begin
+        fail("a STRIPES read does not move once from zero to the counts as the core reset moves later");
+      end
+      note("core reset swept across a STRIPES read");
+    endtask
+
+    // Sweep a control reset across a STRIPES read, with a master that keeps RREADY high until the
+    // block's outputs are in reset. A read that the reset ends without data clears nothing, so the
+    // read just after the reset returns every beat.
+    task automatic stripes_ctrl_reset_sweep(input settings_t settings);
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      bit ended[$];
+      string outcome;
+      string word;
+      outcome = "";
+      axil_hold_through_reset = 1'b1;
+      for (int offset = -2; offset <= 4; offset++) begin
+        configure(settings);
+        wait_idle();
+        axil_read(STRIPES, value);
+        send_status_beats(2, 1);
+        wait_idle();
+        present = next_ctrl_edge(cycle + 12);
+        fork
+          ctrl_reset_at(present + 2 * offset, RESET_CYCLES);
+          begin
+            while (cycle + 1 < present) ctrl_point();
+            axil_read(STRIPES, value);
+            ended.push_back(axil_dropped);
+          end
+        join
+        axil_read(STRIPES, after);
+        if (ended[ended.size() - 1] ? (after !== 32'h0002_0003) : (value !== 32'h0002_0003 || after !== 32'h0)) begin
+          fail($sformatf("STRIPES reads around a control reset %0d control cycles after the read started gave %h (ended %b), then %h",
+                         offset, value, ended[ended.size() - 1], after));
+        end
+        if (ended[ended.size() - 1]) word = "ended";
+        else word = "completed";
+        outcome = {outcome, $sformatf(" %0d:%s", offset, word)};
+      end
+      axil_hold_through_reset = 1'b0;
+      $display("control reset pin low n control cycles after the STRIPES read starts, and the read:%s", outcome);
+      configure(settings);
+      note("control reset swept across a STRIPES read");
+    endtask
+
+    // A master that holds RREADY low after RVALID rises, and a control reset that comes while the
+    // data waits: the read ends without data, so its counts must stay for the next read
+    task automatic stripes_ctrl_reset_waiting(input settings_t settings);
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      bit ended;
+      configure(settings);
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(2, 1);
+      wait_idle();
+      present = next_ctrl_edge(cycle + 12);
+      axil_hold_through_reset = 1'b1;
+      axil_rready_delay = 3;
+      fork
+        ctrl_reset_at(present + 2, RESET_CYCLES);
+        begin
+          while (cycle + 1 < present) ctrl_point();
+          axil_read(STRIPES, value);
+          ended = axil_dropped;
+        end
+      join
+      axil_hold_through_reset = 1'b0;
+      axil_rready_delay = 0;
+      axil_read(STRIPES, after);
+      if (ended) note($sformatf("STRIPES read with RREADY held back, control reset while RVALID waits: ended without data, then %h", after));
+      else note($sformatf("STRIPES read with RREADY held back, control reset while RVALID waits: completed with %h, then %h", value, after));
+      if (after[15:0] + (ended ? 16'd0 : value[15:0]) != 16'd3) begin
+        fail($sformatf("%0d of 3 status beats lost by a STRIPES read that a control reset ended while RVALID waited for RREADY",
+                       3 - after[15:0]));
+      end
+      configure(settings);
+    endtask
+
+    // Saturation of both STRIPES fields, reached by status beats and held by further beats. The
+    // plain beats go first, so that the total stops at 0xFFFF while the flagged count still rises.
+    task automatic stripes_saturation();
+      logic [31:0] value;
+      longint start;
+      wait_idle();
+      axil_read(STRIPES, value);
+      start = cycle;
+      send_status_beats(0, 13);
+      send_status_beats(65545, 0);
+      wait_idle();
+      note($sformatf("13 plain status beats, then 65,545 flagged ones, in %0d cycles", cycle - start));
+      expect_stripes(16'hFFFF, 16'hFFFF, "after 65,558 status beats, 65,545 flagged");
+      expect_stripes(16'h0000, 16'h0000, "in the read after the saturated one");
+      send_status_beats(2, 3);
+      wait_idle();
+      expect_stripes(16'h0002, 16'h0005, "after five status beats that follow a saturated read");
     endtask
 
     // Steady-state cycles per slice from the first data beats of consecutive slices
@@ -1281,6 +1663,7 @@ module lrc_tb;
 
       wait_idle();
       check_status_registers();
+      stripes_saturation();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1836,6 +2219,12 @@ module lrc_tb;
       end
       note("status events just after a control reset");
       configure(settings);
+
+      // STRIPES reads around each reset. The case with RREADY held back comes last, because it
+      // fails with the present design and must not hide the others.
+      stripes_core_reset_sweep();
+      stripes_ctrl_reset_sweep(settings);
+      stripes_ctrl_reset_waiting(settings);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1967,6 +2356,15 @@ module lrc_tb;
         fail("IRQ_STATUS.DONE does not go from set to clear as the clear moves past the event");
       end
       check_status_registers();
+
+      // STRIPES: revision, latency, writes, reads between status beats, and a beat swept across a read
+      if (CAPABILITY_FIXED[31:28] !== REVISION) fail("testbench: CAPABILITY without the revision");
+      check_register(CAPABILITY);
+      stripes_read_latency();
+      stripes_write_ignored();
+      stripes_busy_reads();
+      stripes_split_sweep();
+      check_status_registers();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2094,7 +2492,8 @@ module lrc_tb;
     // Read the lane count
     steps.axil_read(CAPABILITY, capability);
     lanes = int'(capability[3:0]);
-    if ((capability & ~32'h0000_000F) !== CAPABILITY_FIXED) fail($sformatf("CAPABILITY reads %h", capability));
+    if (capability[31:28] !== REVISION) fail($sformatf("CAPABILITY reads %h, revision %0d where %0d is expected", capability, capability[31:28], REVISION));
+    else if ((capability & ~32'h0000_000F) !== CAPABILITY_FIXED) fail($sformatf("CAPABILITY reads %h", capability));
     if (lanes != 2 && lanes != 4) begin
       fail($sformatf("CAPABILITY gives %0d lanes, where only 2 and 4 are allowed", lanes));
       lanes = 4;
@@ -2125,6 +2524,8 @@ module lrc_tb;
     if (model.expected.size() != 0) fail($sformatf("%0d m_axis beats never came", model.expected.size()));
     $display("%0d beats in, %0d beats out, %0d stripes, %0d cycles, input held %0d cycles at %0d stripes in flight", beats_in,
              beats_out, model.stripes, cycle, flight_waits, FLIGHT_LIMIT);
+    $display("%0d STRIPES reads returned %0d of %0d status beats, %0d given back by reads that ended without data", stripes_reads,
+             stripes_returned, stripes_beats, stripes_restored);
     if (errors != 0) begin
       $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
       $fatal(1, "bench failed");
