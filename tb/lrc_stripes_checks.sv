@@ -46,9 +46,14 @@ module lrc_stripes_checks (
         assert (clears == 1 || (clears == 0 && core_reset_seen))
           else $error("STRIPES checks: a completed STRIPES read cleared the counters %0d times", clears);
         outstanding = 1'b0;
-      end else if (outstanding && ctrl_rst === 1'b1) begin
+      end else if (outstanding && ctrl_rst === 1'b1 && rvalid !== 1'b1) begin
         assert (clears == 0)
-          else $error("STRIPES checks: a STRIPES read that a control reset ended without data cleared the counters");
+          else $error("STRIPES checks: a STRIPES read that a control reset ended before its sample edge cleared the counters");
+        outstanding = 1'b0;
+      end else if (outstanding && ctrl_rst === 1'b1) begin
+        // Past the sample edge the counters were cleared, and the dropped data take those beats
+        assert (clears == 1 || (clears == 0 && core_reset_seen))
+          else $error("STRIPES checks: a STRIPES read that a control reset ended after its sample edge cleared the counters %0d times", clears);
         outstanding = 1'b0;
       end
       if (arvalid === 1'b1 && arready === 1'b1 && ctrl_rst !== 1'b1 && araddr[7:2] == 6'd5) begin

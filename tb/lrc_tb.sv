@@ -301,7 +301,7 @@ module lrc_tb;
   longint stripes_beats = 0;
   longint stripes_returned = 0;
   int stripes_reads = 0;
-  int stripes_restored = 0;
+  int stripes_lost = 0;
 
   logic [31:0] last_status = '0;
   logic [31:0] last_tag = '0;
@@ -368,16 +368,11 @@ module lrc_tb;
     return stripes_value;
   endfunction
 
-  // A read that ended without data clears nothing, so its counts stay unless a core reset came since
-  function automatic void stripes_restore();
-    bit reset_since;
+  // A read that a control reset ends after its sample edge drops its data. The drain cleared the
+  // counts at that edge, so they are lost, as the interface specification gives.
+  function automatic void stripes_drop();
     if (stripes_sample_edge < 0) return;
-    reset_since = stripes_zeroed >= stripes_sample_edge;
-    foreach (stripes_zeros[i]) if (stripes_zeros[i] >= stripes_sample_edge) reset_since = 1'b1;
-    if (!reset_since) begin
-      for (int i = stripes_held.size() - 1; i >= 0; i--) stripes_log.push_front(stripes_held[i]);
-      stripes_restored += stripes_held.size();
-    end
+    stripes_lost += stripes_held.size();
     stripes_held.delete();
     stripes_sample_edge = -1;
   endfunction
@@ -853,7 +848,7 @@ module lrc_tb;
           axil_r_cycle = cycle + 1;
           if (stripes_read) void'(stripes_complete());
         end
-        if (stripes_read && !r_done) stripes_restore();
+        if (stripes_read && !r_done) stripes_drop();
         completed = aw_done && w_done && b_done && ar_done && r_done;
         axil_dropped = !completed;
         @(posedge ctrl_clk);
@@ -1383,7 +1378,8 @@ module lrc_tb;
     endtask
 
     // A master that holds RREADY low after RVALID rises, and a control reset that comes while the
-    // data waits: the read ends without data, so its counts must stay for the next read
+    // data waits: the read ends without data, and the beats of its sample, cleared at the sample
+    // edge, are lost, as the interface specification gives for a control reset after that edge
     task automatic stripes_ctrl_reset_waiting(input settings_t settings);
       logic [31:0] value;
       logic [31:0] after;
@@ -1410,9 +1406,10 @@ module lrc_tb;
       axil_read(STRIPES, after);
       if (ended) note($sformatf("STRIPES read with RREADY held back, control reset while RVALID waits: ended without data, then %h", after));
       else note($sformatf("STRIPES read with RREADY held back, control reset while RVALID waits: completed with %h, then %h", value, after));
-      if (after[15:0] + (ended ? 16'd0 : value[15:0]) != 16'd3) begin
-        fail($sformatf("%0d of 3 status beats lost by a STRIPES read that a control reset ended while RVALID waited for RREADY",
-                       3 - after[15:0]));
+      if (!ended) begin
+        fail($sformatf("a STRIPES read completed with %h through a control reset that came while RVALID waited for RREADY", value));
+      end else if (after !== 32'h0) begin
+        fail($sformatf("after a STRIPES read that a control reset ended past its sample edge, the next read gave %h, where the 3 beats of the sample are cleared", after));
       end
       configure(settings);
     endtask
@@ -2524,8 +2521,8 @@ module lrc_tb;
     if (model.expected.size() != 0) fail($sformatf("%0d m_axis beats never came", model.expected.size()));
     $display("%0d beats in, %0d beats out, %0d stripes, %0d cycles, input held %0d cycles at %0d stripes in flight", beats_in,
              beats_out, model.stripes, cycle, flight_waits, FLIGHT_LIMIT);
-    $display("%0d STRIPES reads returned %0d of %0d status beats, %0d given back by reads that ended without data", stripes_reads,
-             stripes_returned, stripes_beats, stripes_restored);
+    $display("%0d STRIPES reads returned %0d of %0d status beats, %0d lost by reads that a control reset ended after their sample edge", stripes_reads,
+             stripes_returned, stripes_beats, stripes_lost);
     if (errors != 0) begin
       $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
       $fatal(1, "bench failed");
