@@ -199,12 +199,21 @@ START_CHECKSUMS := eco/release_1_0.md5
 START_THREADS := 8
 RELEASE_1_0_COMMIT := 1b39d51
 
-start:
+# Copy the inputs again only when their content changes, so that a second make, such as a check
+# run beside the build, finds the copy in place
+START_FILES = $(shell find $(START_INPUTS) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort)
+$(START)/source.sha256: FORCE
+	$(call record_inputs,$(START_FILES) $(START_PATCH),)
+
+$(START_SOURCE)/Makefile: $(START)/source.sha256
 	@echo "Copying the build inputs to $(START_SOURCE) with the release 1.0 RTL"
 	rm -rf $(START_SOURCE)
 	mkdir -p $(START_SOURCE)
 	cp -r $(START_INPUTS) $(START_SOURCE)/
 	patch -p0 -s --batch -r - -d $(START_SOURCE) -i $(abspath $(START_PATCH))
+	touch $@
+
+start: $(START_SOURCE)/Makefile
 	$(MAKE) --no-print-directory -C $(START_SOURCE) BUILD=$(abspath $(START)) THREADS=$(START_THREADS) \
 		FINAL_FROM=eco final $(abspath $(START))/eco/$(TOP).v
 	$(MAKE) --no-print-directory start-check
