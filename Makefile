@@ -97,10 +97,12 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	STAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE=$(FLOW_WORK)/place.png $(OPEN_LAYOUT) flow/picture.tcl
 
 # Floorplan targets on the placed design where the stages run from the RTL, and on the final
-# layout of release 1.1
+# layout of release 1.1. The final layout holds the tree, the repair and the spare cells, so
+# its utilization may reach the final bound of the utilization check (62% and 15 points).
 CHECK_DEF := $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place,final)/$(TOP).def
+CHECK_UTILIZATION := $(if $(filter eco,$(FINAL_FROM)),61 70,61 77)
 check: $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place/$(TOP).odb,final/$(TOP).gds)
-	STAGE_DEF=$(CHECK_DEF) $(OPEN_LAYOUT) flow/check_floorplan.tcl
+	STAGE_DEF=$(CHECK_DEF) FLOORPLAN_UTILIZATION="$(CHECK_UTILIZATION)" $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
 # Tests: reference model, unit benches, the top-level testbench runs against tb/pending, and the workload at four lanes
 .PHONY: test

@@ -105,8 +105,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-check "placed utilization" [expr {$utilization >= 61.0 && $utilization <= 70.0}] \
-  "[format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target 61 to 70%"
+lassign [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : "61 70"}] low high
+check "placed utilization" [expr {$utilization >= $low && $utilization <= $high}] \
+  "[format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target $low to $high%"
 
 # Scan: every flop is a scan flop
 check "scan flops" [expr {[llength $plain_flops] == 0 && $flops > 0}] "$flops scan flops, [llength $plain_flops] without scan"
