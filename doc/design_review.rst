@@ -164,8 +164,7 @@ Release 1.1
 The release 1.1 change (the register change and its build on the routed
 layout of release 1.0) was reviewed in the same way, from the requirements,
 the plan's release 1.1 section and the release 1.0 design. The result column
-gives the state of each covering test or run. A run that has not yet been
-made is open.
+gives the state of each covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +185,9 @@ made is open.
        The spares are gates with their inputs tied low.
      - The scan shift check, and the constrained and equivalence checks of
        sign-off, on the changed layout.
-     - open
+     - passed: no spare flops placed; scan shift through 16 chains of
+       17,689 flops, constrained 19 of 19 and equiv 6 of 6 on the layout of
+       commit e147ed3
    * - The STRIPES request register, placed near its loads at the drain
        counters by the east edge, lies 60 to 100 um from the nearest
        ``ctrl_clk`` leaf. That clock stub adds 20 to 45 ps at SS against the
@@ -197,7 +198,9 @@ made is open.
        its data wire crosses the block to the drain.
      - ``make checks``, clock tree check at every corner on the changed
        layout, with at least 10 ps of the spread cap left.
-     - open
+     - passed: ``u_regs.stripes_read_q`` on ``clknet_leaf_3_ctrl_clk``;
+       spread 41.2 / 29.2 / 33.6 ps at SS / FF / TT, 18.8 ps or more left
+       (commit e147ed3)
    * - Synthesis gives plain flops, and the scan flops are swapped in after
        the floorplan. Copying the counters from a new synthesis replaces 32
        chained scan flops with plain ones, breaks their chain, and gives the
@@ -208,7 +211,9 @@ made is open.
        stitched into a chain of its clock.
      - The scan shift check through every chain on the changed layout, and
        the chain lengths against the integration notes.
-     - open
+     - passed: no start cell moved or removed apart from the swept old
+       logic (sign-off frozen); chains 0 to 14 of 1,159 to 1,161 flops and
+       chain 15 of 297 shifted (commit e147ed3)
    * - With saturating fields cleared by a write, every status beat counted
        between the firmware's read and its clearing write is lost on each
        poll. That gap is three control cycles or more, in practice hundreds
@@ -222,7 +227,9 @@ made is open.
        returned once over random reads, saturation, ignored writes). A bench
        run with status beats at each core edge around a read, every beat
        accounted for across successive reads.
-     - model tests pass, bench run open
+     - passed: model tests; bench run ``test=axil``, 95 reads back to back
+       during 120 status beats with every beat returned once, and a beat
+       swept a core cycle at a time across a read
    * - Nothing ties the starting database to the released layout. A start
        rebuilt from the new RTL, or with another tool release or thread
        count, passes the frozen-layout comparison without being the layout
@@ -233,4 +240,6 @@ made is open.
        netlist match checksums recorded from release 1.0.
      - The rebuild of the start in CI and in the release run, and the
        checksum check seen to fail once on a changed start.
-     - open
+     - passed: rebuilt start equal to the release 1.0 checksums
+       (``runs/release_1_0_start.rst``); a start with one cell moved fails
+       the check (sign-off fault ``start_not_released``)

@@ -1310,7 +1310,9 @@ cycle. The request crosses to the drain as a timed path, and the drain clears
 in the request's second core cycle (see `Clocks`_). A read of STRIPES
 therefore returns its data one control cycle later than other reads. The
 staged control reset gates the request, so a read that a control reset cuts
-short clears nothing. The change adds two registers, the request in
+short before its sample edge clears nothing. A control reset after that edge,
+while the read data wait for ``s_axil_rready``, drops the data of counts that
+are already cleared. The change adds two registers, the request in
 ``lrc_regs`` and its one-cycle copy in ``lrc_drain``. It changes the D cones of
 both counters, of the read data register and of the registers that drive
 ``s_axil_arready`` and ``s_axil_rvalid``.
@@ -1344,5 +1346,12 @@ integration holds stay as they are.
 Sign-off of the change compares the final layout with its start. Ports, pins,
 pin order, outline and placement must be kept, and every removed or moved
 cell is listed with its reason. The final netlist is proved equal to the
-release 1.1 RTL. The cells added, the nets routed again and the timing of the
-changed layout come from the change run and are recorded with it.
+release 1.1 RTL.
+
+As built, the change stage found 66 endpoints whose logic differs and two new
+registers, and copied 382 cells of the new synthesis into the routed start.
+It swept the 353 cells of old logic that then drove nothing, moved no start
+cell, placed 1,000 spare cells and routed 999 nets again. Gates on new-logic
+paths with less than 40 ps of setup slack took their SLVT twin of the same
+footprint (42 new gates and 13 start gates), and no hold buffer was needed.
+The run record is in the project's runs, release 1.1 change stage.
