@@ -7,14 +7,168 @@ built at two symbol lanes. It takes stripes over a 64-bit AXI4-Stream input on
 its west edge and returns rebuilt sectors over a 64-bit AXI4-Stream output on
 its east edge. AXI4-Lite, resets and scan sit at the western end of its south
 edge, and both clocks enter at the south-west corner. The die is
-208.706 x 161.419 um (33,689 um²), and the outline is fixed at RTL freeze.
+208.706 x 161.419 um (33,689 um²). The outline was fixed at RTL freeze, and
+release 1.1 keeps it.
 
 These notes give what the chip around the block needs, and what you cannot
 read from the hand-off views. The Ilminster-LRC interface gives the ports, the
 stream formats and the registers. The Ilminster-LRC specification gives the
 floorplan, the clock tree and the power grid. Each measured figure below names
-the run that gave it. Unless stated otherwise, that is the full sign-off of the
-two-lane layout of commit e63b3c0, which passed.
+the run that gave it. Figures of release 1.1 come from the build of commit
+0adb511, from its change stage, its hand-off views and its own checks. The
+other figures are those of release 1.0, from the full sign-off of the
+two-lane layout of commit e63b3c0, which passed, and they have not been
+measured again on release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the register map and is built as a functional change on
+the routed layout of release 1.0. CAPABILITY carries a revision field in bits
+31:28, which reads 1, so the register reads 0x1818_0A02. Both fields of
+STRIPES stop at 0xFFFF instead of wrapping, and a read of STRIPES returns both
+fields and clears them in one core cycle (Ilminster-LRC interface, section
+Reading STRIPES). A read of STRIPES returns its data one control cycle later
+than other reads. No port is added or removed.
+
+The outline, the pins and their order, the 14 macros and the place and master
+of every other release 1.0 cell are kept, so release 1.1 fits the floorplan
+and the pin plan that you hold for release 1.0. The change removes 353 cells
+of the logic that differs and adds 382 gates and two scan flops in their
+place. It takes 13 release 1.0 cells to SLVT where they stand, adds 1,000
+spare cells (see `Spare cells`_) and routes 999 nets again.
+
+The constraints and the port budgets are those of release 1.0. The change
+stage times the changed layout with the layout constraints (the functional
+ones with ``scan_en`` left free), extracted wires and the 5% derate. Its worst
+setup slack is 36.9 ps at SS, on a STRIPES counter of the drain, and its worst
+hold slack is 2.6 ps at FF, on ``s_axil_wdata[12]`` into its register. The
+release 1.0 sign-off gave +45.5 ps and +9.0 ps. The five worst hold paths of
+``ctrl_clk`` start at AXI4-Lite write inputs, with 2.6 to 4.8 ps of slack at
+the smallest input delay of 0 ps, so carry any offset between your
+``ctrl_clk`` and the block's pin in your clock uncertainty, as `Clocks`_ asks.
+
+The table compares the views of release 1.0, from the release build of commit
+7756e0c, with those that ``make views`` built at commit 0adb511.
+
+.. list-table:: What changed in each view against release 1.0
+   :header-rows: 1
+
+   * - View
+     - What differs
+   * - layout (GDS)
+     - The outline, the 276 pin labels and the shapes of the pins, the M1
+       rails and the M8 and M9 mesh are the same (their XOR is empty), and
+       the 14 macros stand where they stood. Of the release 1.0 cell
+       placements, 366 are gone (353 removed, 13 resized) and 1,397 are new
+       (384 cells of the change, the 13 resized cells and the 1,000 spare
+       cells). There are 498 decap and 178 filler cells fewer, whose sites the
+       new cells took. M2 to M7 carry 9,945 more shapes and 8,908 more vias.
+   * - abstract (LEF)
+     - None. The file is byte for byte the release 1.0 file.
+   * - timing, slow
+     - The same pins, arcs and table kinds. The AXI4-Lite arcs change by up
+       to 68.2 ps and the ``scan_in`` hold checks by up to 7.2 ps (next
+       table), and every other arc by at most 1.1 ps. The minimum period of
+       ``ctrl_clk`` rises from 749.4 to 954.2 ps and that of ``core_clk``
+       from 651.0 to 653.3 ps. The area rises from 22,209.3 to
+       22,302.8 um².
+   * - timing, typical
+     - As at SS, with AXI4-Lite arcs changed by up to 36.8 ps, ``scan_in``
+       hold by up to 4.6 ps and every other arc by at most 0.6 ps. The
+       minimum period of ``ctrl_clk`` rises from 546.8 to 678.4 ps and that
+       of ``core_clk`` from 460.8 to 467.5 ps.
+   * - timing, fast
+     - As at SS, with AXI4-Lite arcs changed by up to 22.4 ps, ``scan_in``
+       hold by up to 3.9 ps and every other arc by at most 0.9 ps. The
+       minimum period of ``ctrl_clk`` rises from 433.3 to 517.1 ps, and that
+       of ``core_clk`` goes from 415.8 to 415.7 ps.
+   * - netlist
+     - The same ports. Instances rise from 79,022 to 80,053, macros included.
+       The 353 removed cells are mostly AO332x1 (69), AO32x1 (42), INVx1 (35),
+       AO21x1 (21) and OA211x2 (18). The 382 added gates are mostly AO332x1
+       (80), INVx1 (56), AO32x1 (50), AO221x1 (39) and AO21x1 (26), and 42 of
+       them are SLVT. The two new flops are SDFHx1, which makes 17,689 flops.
+       The 13 resized cells keep their names and go from LVT to SLVT. The
+       1,000 spare cells are listed in `Spare cells`_.
+   * - parasitics (SPEF)
+     - Nets rise from 80,140 to 80,331: 353 are gone and 544 are new, 160 of
+       them the spare tie nets. Of the nets in both files, 13,090 changed
+       capacitance, 11,341 of them by less than 0.1 fF. The total wire
+       capacitance rises from 81.69 to 83.77 pF. The stream and reset port
+       nets are unchanged and the clock port nets change by less than
+       0.1 fF, while 14 AXI4-Lite and 6 ``scan_in`` port nets were routed
+       again (up to 2.4 fF).
+   * - constraints, func
+     - The same 875 lines with the same values. The 538 lines of port budgets
+       name another reference register, ``u_matrix_builder.stripe[21]`` for
+       ``core_clk`` (was ``u_syndrome_array.g_slice[6].u_slice.hold[12]``)
+       and ``u_regs.global_base_q[60]`` for ``ctrl_clk`` (was
+       ``u_regs.globals_q[2]``), because the tree's mean arrival moved. At SS
+       the mean register arrival of the clock tree check moved by 0.6 ps on
+       ``core_clk`` and 0.3 ps on ``ctrl_clk``.
+   * - constraints, shift
+     - As func, in 861 lines, of which 542 name the new reference registers.
+
+Each Liberty table entry of release 1.1 was compared with the entry of release
+1.0 at the same index. Where an index moved with a pin's load or slew, the
+release 1.1 table was interpolated onto the release 1.0 index first.
+
+.. list-table:: Largest change of a Liberty timing value against release 1.0
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rvalid``, ``s_axil_arready``,
+       ``irq``
+     - clock to output
+     - 35.6 ps
+     - 22.2 ps
+     - 15.5 ps
+   * - ``s_axil_rdata[3]``, ``s_axil_rdata[15:13]``
+     - output transition
+     - 9.1 ps
+     - 6.6 ps
+     - 5.4 ps
+   * - AXI4-Lite inputs, largest on ``s_axil_arvalid``
+     - setup
+     - 68.2 ps
+     - 36.8 ps
+     - 22.4 ps
+   * - AXI4-Lite inputs, largest on ``s_axil_arvalid``
+     - hold
+     - 14.9 ps
+     - 9.2 ps
+     - 10.3 ps
+   * - ``scan_in``, largest on ``scan_in[11]``
+     - hold
+     - 7.2 ps
+     - 4.6 ps
+     - 3.9 ps
+   * - ``s_axis_*``, ``m_axis_*``, ``core_rst_n``, ``ctrl_rst_n``
+     - every arc
+     - 1.1 ps
+     - 0.6 ps
+     - 0.5 ps
+   * - ``core_clk``, ``ctrl_clk``
+     - clock tree path
+     - 0.7 ps
+     - 0.5 ps
+     - 0.9 ps
+
+The AXI4-Lite arcs change most where the change rewired the logic behind
+them. ``s_axil_arvalid`` and ``s_axil_rready`` feed the rewired inputs of the
+registers behind ``s_axil_arready`` and ``s_axil_rvalid``, and those registers
+and the read data registers now also drive gates of the new logic. The smaller
+changes on other pins come from nets that were routed again near the register
+block. The pin capacitance changes by up to 2.4 fF on the 14 AXI4-Lite pins
+and 6 ``scan_in`` pins whose nets were routed again, and by less than 0.1 fF
+on every other pin. All minimum periods stay below the clock periods of
+690 ps and 1,380 ps. Scan patterns made for release 1.0 do not fit release
+1.1 (see `Scan`_).
 
 Placement
 ---------
@@ -95,25 +249,37 @@ uncertainty. In scan shift both clocks run at 10 ns (100 MHz).
 Inside the block, the insertion delay from either clock pin to any register,
 clock gate or SRAM clock pin is at most 380 ps, and the spread is at most
 60 ps across both clocks. Balance your own registers that talk to the block
-against its mean insertion at each corner:
+against its mean insertion at each corner. The clock tree check of ``make
+checks`` measured release 1.1 on the final layout of commit 0adb511, and the
+release 1.0 figures are given beside it:
 
-.. list-table:: Block insertion, both clocks, clock tree check on the final layout
+.. list-table:: Block insertion and spread, both clocks, clock tree check on the final layout
    :header-rows: 1
 
    * - Corner
      - Insertion
      - Spread
+     - Insertion, release 1.0
+     - Spread, release 1.0
    * - SS
+     - 282.3 ps
+     - 41.2 ps
      - 281.9 ps
      - 41.3 ps
    * - TT
+     - 220.1 ps
+     - 33.6 ps
      - 219.6 ps
      - 33.3 ps
    * - FF
+     - 186.2 ps
+     - 29.2 ps
      - 185.7 ps
      - 28.9 ps
 
-Shift mode gives the same figures. The clock tree is described in the
+Shift mode gives the same figures. The two new registers of release 1.1 hang
+on existing leaves of their own clocks, and every clock buffer and clock gate
+keeps its cell and its connections. The clock tree is described in the
 Ilminster-LRC specification, section Clock tree.
 
 Resets
@@ -224,9 +390,9 @@ that edge. It may change as early as that arrival, since the smallest delay
 is 0 ps. An output budget of 310 ps means that the block's signal reaches
 the pin at least 310 ps before the next arrival and holds until it, and you
 have those 310 ps for your wire and your setup. Each port register of the
-block is clocked within 5% of its clock's period of that mean. At SS the
-``core_clk`` port registers lie within 8.4 ps of it and the ``ctrl_clk`` port
-registers within 1.3 ps.
+block is clocked within 5% of its clock's period of that mean. In the
+release 1.0 sign-off at SS, the ``core_clk`` port registers lay within 8.4 ps
+of it and the ``ctrl_clk`` port registers within 1.3 ps.
 
 Scan
 ----
@@ -248,25 +414,40 @@ Scan
      - 1
 
 Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and each chain holds
-flops of one clock only. The 16 chains hold 17,687 flops:
+flops of one clock only. The 16 chains hold 17,689 flops:
 
-.. list-table::
+.. list-table:: Scan chains of release 1.1, scan shift check on the final layout of commit 0adb511
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
-   * - 0 to 14
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - ``core_clk``
-     - 1,159 or 1,160
+     - 1,159
+   * - 2, 4, 9, 12, 14
+     - ``core_clk``
+     - 1,160
+   * - 7
+     - ``core_clk``
+     - 1,161
    * - 15
      - ``ctrl_clk``
-     - 296
+     - 297
 
-A full load therefore takes 1,160 shift cycles, 11.6 us at 100 MHz. The scan
-shift check of the final layout simulates a shift through every chain.
-``scan_en`` also drives the SE pins of the clock gates, so all gated clocks
-run in shift.
+A full load therefore takes 1,161 shift cycles, 11.61 us at 100 MHz. The scan
+shift check of the final layout simulates a shift through every chain, and it
+passed on all 16 chains with these lengths. ``scan_en`` also drives the SE
+pins of the clock gates, so all gated clocks run in shift.
+
+Release 1.1 adds one flop to each of two chains, and every other flop keeps
+its chain and its position in the shift order. ``u_drain.stripes_read_seen``
+is the 341st flop from ``scan_in[7]``, just ahead of
+``u_drain.stripes_count[6]``, which makes chain 7 1,161 flops long (1,160 in
+release 1.0). ``u_regs.stripes_read_q`` is the 38th flop from ``scan_in[15]``,
+just ahead of ``u_regs.rdata_q[8]``, which makes chain 15 297 flops long (296
+in release 1.0). Release 1.0 had 17,687 flops. Generate your scan patterns
+again from the release 1.1 netlist.
 
 Hold ``scan_en`` at 0 in functional mode. All ``scan_out`` bits then read 0.
 ``scan_in`` is not timed for setup in functional mode, but its hold check
@@ -279,7 +460,7 @@ The block's supply pins are the VDD and VSS stripes of its M8 and M9 mesh,
 which covers the whole block. Connect your grid on M9, where the sign-off drop
 check also feeds the block.
 
-.. list-table:: Power and static drop, sign-off on the sustained workload at TT
+.. list-table:: Power and static drop, release 1.0 sign-off on the sustained workload at TT
    :header-rows: 1
 
    * - Figure
@@ -299,11 +480,10 @@ are estimates.
 The requirement of at most 2% static drop per rail covers the whole path from
 the chip's supply to the cells. Drops add up through the levels of the
 hierarchy, so the limit is shared between the block and the levels above it.
-The block uses 0.95% on VDD and 1.79% on VSS, which leaves your grid at most
-1.05% on VDD and 0.21% on VSS up to each instance's M9 pins. Note that the
-VSS share is small. If your
-grid cannot meet it, the block's VSS drop must be brought down before
-integration.
+In release 1.0 the block uses 0.95% on VDD and 1.79% on VSS, which leaves
+your grid at most 1.05% on VDD and 0.21% on VSS up to each instance's M9
+pins. Note that the VSS share is small. If your grid cannot meet it, the
+block's VSS drop must be brought down before integration.
 
 Hand-off views
 --------------
@@ -344,7 +524,8 @@ sign-off. Nothing under ``build/`` is committed.
    * - netlist
      - ``ilminster_lrc.v``
      - the routed netlist, with the scan chains stitched and the clock tree,
-       hold and repair buffers in place. Taps, fill and decaps are left out.
+       hold and repair buffers and the spare cells in place. Taps, fill and
+       decaps are left out.
    * - parasitics
      - ``ilminster_lrc.spef``
      - the routed block, from the kit's one extraction corner
@@ -367,9 +548,9 @@ typical-only timing views. Sign-off derates them by 10%, and every arc and
 figure that passes through an SRAM is an estimate at every corner. Sign-off
 checks the layout as far as the kit allows. ASAP7 has no LVS deck, so the LVS
 check traces the GDS's metal and vias to the cells' pins and extracts no
-device. The DRC deck runs in windows of the die. It found no judged marker in
-the 72 of 357 windows that it ran, and 41,634 markers in 12 rules that stock
-blocks also break, which it does not judge.
+device. The DRC deck runs in windows of the die. In the release 1.0 sign-off
+it found no judged marker in the 72 of 357 windows that it ran, and 41,634
+markers in 12 rules that stock blocks also break, which it does not judge.
 
 The reference model ``model/lrc_model.py`` comes with the views and stays in
 the repository. It takes the stream-in beats, the resets and the register
@@ -378,6 +559,250 @@ bit for bit. It keeps the order of beats but not their cycles, so its data
 serve at any lane count. It models release 1.1, so its CAPABILITY reads
 0x1818_0A02, as this block does, and its STRIPES clears on read and stops at
 0xFFFF. ``LrcModel(lanes=4)`` gives the four-lane value of CAPABILITY.
+
+Spare cells
+-----------
+
+From release 1.1 on, the core carries 1,000 spare cells, so that a later fix
+of the block can be made in the metal layers alone. They stand in 40 clusters,
+one near the centre of each field of a grid of 8 columns by 5 rows over the
+core. Each cluster holds 25 LVT cells: four each of INVx2, NAND2x1, NOR2x1 and
+TIELOx1, two each of XOR2x1, AOI21x1, AOI22x1 and AO22x1, and one TIEHIx1. The
+block has no spare flops.
+
+The cells of cluster ``spare_<c>_<r>`` (column c from the west, row r from the
+south) are named ``spare_<c>_<r>_<cell>_<n>``, for example
+``spare_3_2_NAND2x1_1``, and its tie cells ``spare_<c>_<r>_tie_lo0`` to
+``spare_<c>_<r>_tie_lo3`` and ``spare_<c>_<r>_tie_hi``. Every input of a spare
+gate is tied low. Each TIELOx1 drives the net ``spare_<c>_<r>_tie_lo<n>_net``,
+which takes every input of five spare gates of its cluster, to keep the tie's
+load small. The TIEHIx1 is left unconnected, and so are the outputs of the
+spare gates.
+
+A metal-only fix takes gates from the cluster nearest the logic that it
+changes. It moves each gate's inputs from the tie net to the logic and
+connects its output, and the other gates on that tie net stay tied low. The
+kit has no multiplexer cell, so a 2:1 multiplexer is an AO22x1 with a spare
+inverter on its select. The TIEHIx1 holds an input high where the fix needs
+one. The cells, the M1 rails and the M8 and M9 mesh stay as they are, and the
+routed block has no signal wire on M1, so such a fix changes only the vias and
+the wires on M2 to M7, and it keeps the outline and the pins. A fix that needs
+a register is not a metal-only fix.
+
+The table gives each cluster's seed point in um from the die's south-west
+corner, from the change stage record of commit 0adb511. The change stage put
+the cells in free sites around it, and every spare cell of the final layout
+lies within 3.7 um of its seed point. The seed points of 17 clusters fell on a
+stripe-buffer or output-buffer macro and were moved beside it, off the grid.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - Cluster
+     - x (um)
+     - y (um)
+     - Cells
+     - Seed point
+   * - ``spare_0_0``
+     - 14.839
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_0_1``
+     - 6.258
+     - 49.302
+     - 25
+     - moved off a macro
+   * - ``spare_0_2``
+     - 6.258
+     - 80.730
+     - 25
+     - moved off a macro
+   * - ``spare_0_3``
+     - 6.258
+     - 112.158
+     - 25
+     - moved off a macro
+   * - ``spare_0_4``
+     - 6.258
+     - 143.586
+     - 25
+     - moved off a macro
+   * - ``spare_1_0``
+     - 40.415
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_1_1``
+     - 30.450
+     - 49.302
+     - 25
+     - moved off a macro
+   * - ``spare_1_2``
+     - 30.450
+     - 80.730
+     - 25
+     - moved off a macro
+   * - ``spare_1_3``
+     - 30.450
+     - 112.158
+     - 25
+     - moved off a macro
+   * - ``spare_1_4``
+     - 30.450
+     - 143.586
+     - 25
+     - moved off a macro
+   * - ``spare_2_0``
+     - 65.991
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_2_1``
+     - 73.890
+     - 49.302
+     - 25
+     - moved off a macro
+   * - ``spare_2_2``
+     - 73.890
+     - 80.730
+     - 25
+     - moved off a macro
+   * - ``spare_2_3``
+     - 73.890
+     - 112.158
+     - 25
+     - moved off a macro
+   * - ``spare_2_4``
+     - 73.890
+     - 143.586
+     - 25
+     - moved off a macro
+   * - ``spare_3_0``
+     - 91.567
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_3_1``
+     - 98.048
+     - 49.302
+     - 25
+     - moved off a macro
+   * - ``spare_3_2``
+     - 98.048
+     - 80.730
+     - 25
+     - moved off a macro
+   * - ``spare_3_3``
+     - 98.048
+     - 112.158
+     - 25
+     - moved off a macro
+   * - ``spare_3_4``
+     - 98.048
+     - 143.586
+     - 25
+     - moved off a macro
+   * - ``spare_4_0``
+     - 117.142
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_4_1``
+     - 117.142
+     - 49.302
+     - 25
+     - grid point
+   * - ``spare_4_2``
+     - 117.142
+     - 80.730
+     - 25
+     - grid point
+   * - ``spare_4_3``
+     - 117.142
+     - 112.158
+     - 25
+     - grid point
+   * - ``spare_4_4``
+     - 117.142
+     - 143.586
+     - 25
+     - grid point
+   * - ``spare_5_0``
+     - 142.718
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_5_1``
+     - 142.718
+     - 49.302
+     - 25
+     - grid point
+   * - ``spare_5_2``
+     - 142.718
+     - 80.730
+     - 25
+     - grid point
+   * - ``spare_5_3``
+     - 142.718
+     - 112.158
+     - 25
+     - grid point
+   * - ``spare_5_4``
+     - 142.718
+     - 143.586
+     - 25
+     - grid point
+   * - ``spare_6_0``
+     - 168.294
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_6_1``
+     - 168.294
+     - 49.302
+     - 25
+     - grid point
+   * - ``spare_6_2``
+     - 168.294
+     - 80.730
+     - 25
+     - grid point
+   * - ``spare_6_3``
+     - 168.294
+     - 112.158
+     - 25
+     - grid point
+   * - ``spare_6_4``
+     - 168.294
+     - 143.586
+     - 25
+     - grid point
+   * - ``spare_7_0``
+     - 193.870
+     - 17.874
+     - 25
+     - grid point
+   * - ``spare_7_1``
+     - 193.870
+     - 49.302
+     - 25
+     - grid point
+   * - ``spare_7_2``
+     - 183.918
+     - 80.730
+     - 25
+     - moved off a macro
+   * - ``spare_7_3``
+     - 193.870
+     - 112.158
+     - 25
+     - grid point
+   * - ``spare_7_4``
+     - 193.870
+     - 143.586
+     - 25
+     - grid point
 
 Neighbours
 ----------
