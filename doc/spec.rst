@@ -608,8 +608,8 @@ Modes and scan
      - 1
      - all ports, ``scan_*`` included
 
-Full scan uses 16 chains with 17,687 flops, and no chain mixes the two
-clocks.
+Full scan uses 16 chains with 17,689 flops in release 1.1 (17,687 in
+release 1.0), and no chain mixes the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -619,10 +619,14 @@ clocks.
      - Flops per chain
    * - 0 to 14
      - ``core_clk``
-     - 1,159 or 1,160
+     - 1,159 to 1,161 (chain 7 holds 1,161 since release 1.1)
    * - 15
      - ``ctrl_clk``
-     - 296
+     - 297 (296 in release 1.0)
+
+The release 1.1 change puts each of its two new flops into the chain of the
+register beside which it is placed, just ahead of that register, and leaves
+the rest of every chain as it was.
 
 The flops are swapped to scan flops after the floorplan and stitched by location after a first global placement. Once
 the clock tree stands, each chain keeps its flops and its two ends and is
