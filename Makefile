@@ -370,7 +370,7 @@ check-reset-netlist: $(FINAL).gds
 # Pictures of the final layout: cells by unit, the clock tree and the power grid
 PICTURES := $(BUILD)/pictures
 PICTURE_WIDTH := 800
-PICTURE_UNITS := $(patsubst lrc_%,u_%,$(UNIT_MODULES))
+PICTURE_UNITS := $(patsubst lrc_%,u_%,$(UNIT_MODULES)) spare_=spare\ cells
 .PHONY: pictures
 pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
 	mkdir -p $(PICTURES)

@@ -9,7 +9,7 @@ import klayout.db as kdb
 import klayout.lay as klay
 
 UNIT_COLOURS = ["#4e79a7", "#f28e2b", "#e15759", "#76b7b2", "#59a14f",
-                "#edc948", "#b07aa1", "#ff9da7", "#9c755f"]
+                "#edc948", "#b07aa1", "#ff9da7", "#9c755f", "#c8ff00"]
 OTHER_COLOUR = "#8c8c8c"
 MACRO_COLOUR = "#ffffff"
 BACKGROUND = "#000000"
@@ -118,7 +118,8 @@ def main():
             top.shapes(macro_layer).insert(box)
             continue
         for index, (prefix, label) in enumerate(units):
-            if name.startswith(prefix + "."):
+            # A prefix that ends in an underscore, such as spare_, takes flat names
+            if name.startswith(prefix if prefix.endswith("_") else prefix + "."):
                 top.shapes(unit_layers[index]).insert(box)
                 counts[index] += 1
                 break
