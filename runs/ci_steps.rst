@@ -76,3 +76,32 @@ The routing stage now stops when the router report lists any marker, and
 the change stage stops on negative setup at SS as well as on hold, slew
 and markers. Unrouted nets, illegal macros and unconnected supplies are
 still judged only by the whole sign-off.
+
+Release 1.1
+-----------
+
+For release 1.1, ``.ci/run`` rebuilds the release 1.0 start, runs the change
+stage and the final stage, and then checks the changed layout against its
+start with sign-off's frozen check, the floorplan check, the equivalence
+proof, and the clock tree and scan shift checks. The early sign-off on a
+placed DEF is gone, since release 1.1 has no placement stage of its own.
+
+A clean clone of commit 13439bd with an empty HOME passed in 27 min 12 s
+(1,632 s), while ``make signoff`` of the release ran on the same machine::
+
+    == tests (0 min)
+    == front-end sign-off, in the background (6 min)
+    == release 1.0 start (6 min)
+    == synthesis, change stage and final layout (13 min)
+    == front-end sign-off result (16 min)
+    == frozen layout against the start (16 min)
+    == floorplan check (19 min)
+    == equivalence (20 min)
+    == clock tree and scan chains (21 min)
+    == done (27 min)
+
+In that run the start's checksum check passed (``The rebuilt start equals
+the release 1.0 layout``), the front-end sign-off passed bench, coverage and
+mutants (lock not applicable in the clone), frozen passed 6 of 6 items, and
+the floorplan check, the equivalence proof, the clock tree check and the
+scan shift check passed.

@@ -18,3 +18,5 @@ release_make_signoff,2026-12-25,7756e0c,make signoff from a clean checkout: fina
 release_run_1,2026-12-25,7756e0c,signoff --release on that build; SIGNOFF FAIL: two planted clock faults found no net,45.5,0.0,9.0,0,0,79008,13266,70.2
 release_run_2,2026-12-25,7ee262c,signoff --release on that build; SIGNOFF PASS; 11 of 11 faults caught,45.5,0.0,9.0,0,0,79008,13266,70.2
 start_rebuild,2026-12-25,48e24d0,release 1.0 start rebuilt from an empty build/start: final DEF and netlist equal release 1.0; figures as release_make_signoff,45.5,0.0,9.0,0,0,79008,13266,70.2
+change_1_1,2026-12-25,e147ed3,release 1.1 change stage on the rebuilt start and final stage (layout extraction): 382 cells copied; 353 swept; 0 moved; 1000 spare cells,36.9,0.0,2.6,0,0,80039,13359,70.5
+signoff_1_1,2026-12-25,e147ed3,signoff --record on that build; SIGNOFF PASS; 30 passed; frozen kept,45.1,0.0,9.0,0,0,80039,13359,70.5
