@@ -12,8 +12,3 @@ ilminster_lrc,setup_slack_ns,0.045142
 ilminster_lrc,synth_cells,70377
 ilminster_lrc,timed_endpoints,95485
 ilminster_lrc,wire_length_um,499889
-ilminster_lrc,cells_added,1344
-ilminster_lrc,cells_moved,0
-ilminster_lrc,cells_removed,353
-ilminster_lrc,cells_resized,13
-ilminster_lrc,nets_rerouted,1432
