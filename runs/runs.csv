@@ -20,3 +20,6 @@ release_run_2,2026-12-25,7ee262c,signoff --release on that build; SIGNOFF PASS; 
 start_rebuild,2026-12-25,48e24d0,release 1.0 start rebuilt from an empty build/start: final DEF and netlist equal release 1.0; figures as release_make_signoff,45.5,0.0,9.0,0,0,79008,13266,70.2
 change_1_1,2026-12-25,e147ed3,release 1.1 change stage on the rebuilt start and final stage (layout extraction): 382 cells copied; 353 swept; 0 moved; 1000 spare cells,36.9,0.0,2.6,0,0,80039,13359,70.5
 signoff_1_1,2026-12-25,e147ed3,signoff --record on that build; SIGNOFF PASS; 30 passed; frozen kept,45.1,0.0,9.0,0,0,80039,13359,70.5
+release_1_1_make_signoff,2026-12-25,5dd38c3,make signoff from a clean checkout: start (checksums equal); change; final; views; SIGNOFF PASS 31 passed; own checks pass; frozen cells_added 1344 removed 353 resized 13 moved 0 nets_rerouted 1432,45.1,0.0,9.0,0,0,80039,13359,70.5
+release_1_1_release,2026-12-25,5dd38c3,signoff --release on that build; SIGNOFF PASS; 14 of 14 faults caught,45.1,0.0,9.0,0,0,80039,13359,70.5
+ci_1_1,2026-12-25,13439bd,.ci/run in a clean clone with an empty HOME: start; change; frozen; floorplan; equivalence; clock tree; scan shift; passed in 27 min 12 s,45.1,0.0,9.0,0,0,80039,13359,70.5
