@@ -105,3 +105,19 @@ the release 1.0 layout``), the front-end sign-off passed bench, coverage and
 mutants (lock not applicable in the clone), frozen passed 6 of 6 items, and
 the floorplan check, the equivalence proof, the clock tree check and the
 scan shift check passed.
+
+A clean clone of commit 95eb549, which holds the release 1.1 record, passed
+the same way with an empty HOME in 30 min 16 s (1,816 s) with nothing else
+running on the machine. The tests took 9 minutes there against 6 in the run
+above::
+
+    == tests (0 min)
+    == front-end sign-off, in the background (9 min)
+    == release 1.0 start (9 min)
+    == synthesis, change stage and final layout (16 min)
+    == front-end sign-off result (19 min)
+    == frozen layout against the start (19 min)
+    == floorplan check (23 min)
+    == equivalence (23 min)
+    == clock tree and scan chains (24 min)
+    == done (30 min)

@@ -23,3 +23,4 @@ signoff_1_1,2026-12-25,e147ed3,signoff --record on that build; SIGNOFF PASS; 30 
 release_1_1_make_signoff,2026-12-25,5dd38c3,make signoff from a clean checkout: start (checksums equal); change; final; views; SIGNOFF PASS 31 passed; own checks pass; frozen cells_added 1344 removed 353 resized 13 moved 0 nets_rerouted 1432,45.1,0.0,9.0,0,0,80039,13359,70.5
 release_1_1_release,2026-12-25,5dd38c3,signoff --release on that build; SIGNOFF PASS; 14 of 14 faults caught,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1,2026-12-25,13439bd,.ci/run in a clean clone with an empty HOME: start; change; frozen; floorplan; equivalence; clock tree; scan shift; passed in 27 min 12 s,45.1,0.0,9.0,0,0,80039,13359,70.5
+ci_1_1_record,2026-12-25,95eb549,.ci/run in a clean clone with an empty HOME; passed in 30 min 16 s,45.1,0.0,9.0,0,0,80039,13359,70.5
