@@ -83,18 +83,21 @@ run_one() {
   local seed=1
   [[ $name =~ seed=([0-9]+) ]] && seed=${BASH_REMATCH[1]}
   local start=$SECONDS
+  local status=0
   if [[ $simulator == verilator ]]; then
-    "$build/verilator/lrc_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+    "$build/verilator/lrc_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   else
-    tools/simulate.sh "$files" lrc_tb "$seed" "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+    tools/simulate.sh "$files" lrc_tb "$seed" "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   fi
   local seconds=$((SECONDS - start))
   local cpu
   cpu=$(grep -o 'cpu [0-9.]* s' "$log" | tail -1)
   local last
   last=$(grep -v '^FIGURE \|^- \|^\s*$' "$log" | tail -1)
-  if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [[ $last != "BENCH PASS" ]]; then
-    echo "FAIL $name (${seconds} s wall${cpu:+, $cpu}): $(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log")"
+  # Fail on the exit status too, because the simulator reports a failed assertion only there and
+  # in an ERROR line, and the bench still ends with BENCH PASS
+  if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [[ $last != "BENCH PASS" || $status -ne 0 ]]; then
+    echo "FAIL $name (${seconds} s wall${cpu:+, $cpu}, exit $status): $(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log")"
   else
     echo "PASS $name (${seconds} s wall${cpu:+, $cpu})$(grep '^FIGURE' "$log" | sed 's/^/, /' | tr '\n' ' ')"
   fi
