@@ -42,7 +42,7 @@ fi
 mkdir -p "$build"
 
 # List the sources: package, RTL, macro and cell models, testbench, and the checks bound into the
-# design, which sign-off's bench leaves out because it names signals inside the design
+# design, which sign-off's bench leaves out because they name signals inside the design
 files=$build/files.f
 {
   [[ -n $lanes ]] && echo "+define+BENCH_LANES=$lanes"
@@ -52,6 +52,8 @@ files=$build/files.f
   echo tb/lrc_tb_pkg.sv
   echo tb/lrc_tb.sv
   echo tb/lrc_stripes_checks.sv
+  echo tb/lrc_inverter_checks.sv
+  echo tb/lrc_reset_checks.sv
 } > "$files"
 
 # Build once
