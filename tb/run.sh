@@ -42,7 +42,7 @@ fi
 mkdir -p "$build"
 
 # List the sources: package, RTL, macro and cell models, testbench, and the checks bound into the
-# design, which sign-off's bench leaves out because it names signals inside the design
+# design, which sign-off's bench leaves out because they name signals inside the design
 files=$build/files.f
 {
   [[ -n $lanes ]] && echo "+define+BENCH_LANES=$lanes"
@@ -52,6 +52,8 @@ files=$build/files.f
   echo tb/lrc_tb_pkg.sv
   echo tb/lrc_tb.sv
   echo tb/lrc_stripes_checks.sv
+  echo tb/lrc_inverter_checks.sv
+  echo tb/lrc_reset_checks.sv
 } > "$files"
 
 # Build once
@@ -83,18 +85,21 @@ run_one() {
   local seed=1
   [[ $name =~ seed=([0-9]+) ]] && seed=${BASH_REMATCH[1]}
   local start=$SECONDS
+  local status=0
   if [[ $simulator == verilator ]]; then
-    "$build/verilator/lrc_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+    "$build/verilator/lrc_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   else
-    tools/simulate.sh "$files" lrc_tb "$seed" "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+    tools/simulate.sh "$files" lrc_tb "$seed" "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   fi
   local seconds=$((SECONDS - start))
   local cpu
   cpu=$(grep -o 'cpu [0-9.]* s' "$log" | tail -1)
   local last
   last=$(grep -v '^FIGURE \|^- \|^\s*$' "$log" | tail -1)
-  if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [[ $last != "BENCH PASS" ]]; then
-    echo "FAIL $name (${seconds} s wall${cpu:+, $cpu}): $(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log")"
+  # Fail on the exit status too, because the simulator reports a failed assertion only there and
+  # in an ERROR line, and the bench still ends with BENCH PASS
+  if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [[ $last != "BENCH PASS" || $status -ne 0 ]]; then
+    echo "FAIL $name (${seconds} s wall${cpu:+, $cpu}, exit $status): $(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log")"
   else
     echo "PASS $name (${seconds} s wall${cpu:+, $cpu})$(grep '^FIGURE' "$log" | sed 's/^/, /' | tr '\n' ' ')"
   fi
