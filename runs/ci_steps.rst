@@ -121,3 +121,41 @@ above::
     == equivalence (23 min)
     == clock tree and scan chains (24 min)
     == done (30 min)
+
+Full disk
+---------
+
+The CI run of commit 1903d6c failed after 21 minutes (1,281 s): the disk
+filled up while sign-off's frozen check wrote the start's DEF, and sign-off
+stopped with ``OSError: [Errno 28] No space left on device``. Old build
+folders of earlier layout runs had taken the machine's disk to 95%, so the
+run's own build of about 7 GB did not fit. Nothing in the design or the
+scripts had failed.
+
+The old build folders were deleted, and ``.ci/run`` now begins by checking
+the free space of the checkout's disk. It stops at once, with the free and
+needed space, when less than 15 GB is free (``CI_MIN_FREE_GB`` sets the
+floor). Run with ``CI_MIN_FREE_GB=1000`` in a clean clone, it stopped in its
+first step with exit 1::
+
+    == free disk space (0 min)
+    free: 102 GB; needed: 1000 GB
+    not enough free disk space for the build: 102 GB free, 1000 GB needed
+
+A clean clone of commit 945db40 with an empty HOME then passed the whole of
+``.ci/run`` in 34 min 49 s (2,089 s), while a sign-off mutants run of the
+testbench ran beside it. Its build folder grew to 7.1 GiB at most, sampled
+every 30 seconds::
+
+    == free disk space (0 min)
+    == installing packages (0 min)
+    == tests (0 min)
+    == front-end sign-off, in the background (10 min)
+    == release 1.0 start (10 min)
+    == synthesis, change stage and final layout (18 min)
+    == front-end sign-off result (22 min)
+    == frozen layout against the start (22 min)
+    == floorplan check (26 min)
+    == equivalence (27 min)
+    == clock tree and scan chains (28 min)
+    == done (34 min)
