@@ -159,3 +159,11 @@ every 30 seconds::
     == equivalence (27 min)
     == clock tree and scan chains (28 min)
     == done (34 min)
+
+A clean clone of commit c4a8114, which holds the testbench's new bound
+checks and runner and this record, passed ``.ci/run`` with an empty HOME in
+26 min 36 s (1,596 s), with nothing else running: the tests, the front-end
+sign-off (design, bench, coverage and mutants passed, lock not applicable
+in the clone), the start's checksum check, frozen 6 of 6 items, the
+floorplan check, the equivalence proof, and the clock tree and scan shift
+checks.
