@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-# Deliberate fault: a start that is not the released layout
+# Deliberate fault: a rebuilt release that is not the released layout
 #
-# Plants a deliberate test fault in a copy of the build. One logic cell of the start's final DEF
-# is moved one site east, as a rebuild with another tool release or thread count might place it.
+# Plants a deliberate test fault in a copy of the build. One logic cell of a rebuilt release's
+# final DEF is moved one site east, as a rebuild with another tool release or thread count might
+# place it.
 
 import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/start/final/ilminster_lrc.def"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/release_1_1/final/ilminster_lrc.def"
 with open(path) as handle:
     text = handle.read()
 

@@ -7,7 +7,7 @@
 import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/start/place/ilminster_lrc.def"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/place/ilminster_lrc.def"
 name = sys.argv[2] if len(sys.argv) > 2 else "m_axis_tdata[0]"
 with open(path) as handle:
     text = handle.read()
