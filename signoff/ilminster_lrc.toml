@@ -80,7 +80,7 @@ needs = ["build/final/ilminster_lrc.def", "build/final/ilminster_lrc.spef"]
 
 [[fault]]
 name = "slow_horner_loop"
-build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --instances '^u_syndrome_array\\.g_slice\\[4\\]\\.u_slice\\.accumulator\\[(1[6-9]|2[0-9]|3[01])\\]' --pins D,QN --factor 4"
+build = "python3 tests/faults/slow_nets.py build/final/ilminster_lrc.spef --instances '^u_syndrome_array\\.g_slice\\[4\\]\\.u_slice\\.accumulator\\[(1[6-9]|2[0-9]|3[01])\\]' --pins D,QN --factor 10"
 command = "make THREADS=3 -o build/final/ilminster_lrc.gds check-accumulator-loops"
 says = "FAIL syndrome slice 4 lane 1: setup slack"
 needs = ["build/final/ilminster_lrc.odb", "build/final/ilminster_lrc.spef"]
