@@ -123,7 +123,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/report_stage.tcl flow/write_def.tcl tools/
 ROUTE_MIN_SLACK := -35
 
 # Clock tree, then setup and hold repair at both corners
-CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl constraints/func.sdc constraints/layout.sdc
+CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl constraints/func.sdc constraints/layout.sdc
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call record_inputs,$(BUILD)/place/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc $(LAYOUT_SCRIPTS) $(CTS_SCRIPTS),$(DONT_USE))
 
