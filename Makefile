@@ -83,7 +83,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 
 # Placement, timing-driven at the slow corner
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/pins_placed.tcl flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
+	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/place_prepare.tcl flow/pins_placed.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	@echo "Placing $(TOP)"

@@ -51,8 +51,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TNS_END_PERCENT = 100
 
-# Pin status for the rest of the flow
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pins_placed.tcl
+# Pin status for the rest of the flow, and the spare-cell clusters on a grid of columns and rows
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_prepare.tcl
+export SPARE_COLUMNS = 8
+export SPARE_ROWS = 5
 
 # Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
