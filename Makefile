@@ -299,10 +299,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	STAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/$(TOP).png $(OPEN_LAYOUT) flow/picture.tcl
 	cp $(RESULTS)/6_final.gds $@
 
-# Hold buffers of the final layout, counted by the endpoint that each one delays
-.PHONY: hold-buffers
-hold-buffers: $(BUILD)/final/$(TOP).gds
-	HOLD_BUFFERS_DB=$(BUILD)/final/$(TOP).odb HOLD_BUFFERS_OUT=$(BUILD)/checks/hold_buffers.txt $(LAYOUT) checks/hold_buffers.tcl
 
 # Hand-off views: layout, abstract, a timing model per corner, netlist, parasitics and constraints per mode
 VIEWS := $(BUILD)/views
@@ -328,7 +324,8 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 CHECKS := $(BUILD)/checks
 FINAL := $(BUILD)/final/$(TOP)
-OWN_CHECKS := check-clock-func check-clock-shift check-accumulator-loops check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
+OWN_CHECKS := check-clock-func check-clock-shift check-accumulator-loops check-vt check-utilization check-scan check-reset-rtl check-reset-netlist \
+	check-hold-cells
 
 # Utilization of cells, taps and macros at the end, against the outline's starting 62%. The tree,
 # gate copies, hold buffers and repair add up to 15% of that, which the floorplan leaves room for.
@@ -366,6 +363,15 @@ check-reset-rtl:
 
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
+
+# Hold repair cells of the final layout, buffers and delay cells, counted by the endpoint that
+# each one delays and held to the plan's limit
+HOLD_CELL_LIMIT := 1600
+.PHONY: hold-buffers
+hold-buffers: check-hold-cells
+check-hold-cells: $(FINAL).gds
+	HOLD_BUFFERS_DB=$(FINAL).odb HOLD_BUFFERS_OUT=$(CHECKS)/hold_buffers.txt HOLD_BUFFERS_LIMIT=$(HOLD_CELL_LIMIT) \
+		$(LAYOUT) checks/hold_buffers.tcl
 
 # Pictures of the final layout: cells by unit, the clock tree and the power grid
 PICTURES := $(BUILD)/pictures

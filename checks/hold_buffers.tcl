@@ -1,4 +1,4 @@
-# Hold buffers by endpoint class
+# Hold repair cells by endpoint class
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -29,7 +29,11 @@ if {$block eq "NULL"} {
   stop "cannot run: $database holds no design"
 }
 set prefix [env_or HOLD_BUFFERS_PREFIX hold]
-say "reading $database, hold buffers named $prefix<number>"
+set limit [env_or HOLD_BUFFERS_LIMIT ""]
+if {$limit ne "" && ![string is integer -strict $limit]} {
+  stop "cannot run: the limit '$limit' is no whole number"
+}
+say "reading $database, hold repair cells named $prefix<number>, buffers and delay cells apart"
 
 # Name the class of a register from its unit and its register name, without bit indices
 proc register_class {inst} {
@@ -145,9 +149,11 @@ proc startpoint {net depth} {
   return ""
 }
 
-# Classify every hold buffer by the endpoints it delays
+# Classify every hold repair cell by the endpoints it delays
 set counts {}
+set delay_counts {}
 set total 0
+set delay_total 0
 set unknown 0
 set out_file [env_or HOLD_BUFFERS_OUT ""]
 if {$out_file ne ""} {
@@ -159,6 +165,10 @@ foreach inst [$block getInsts] {
     continue
   }
   incr total
+  set delay_cell [string match HB* [[$inst getMaster] getName]]
+  if {$delay_cell} {
+    incr delay_total
+  }
   set output ""
   set input ""
   foreach iterm [$inst getITerms] {
@@ -192,29 +202,40 @@ foreach inst [$block getInsts] {
     incr unknown
   }
   dict incr counts $class
+  if {$delay_cell} {
+    dict incr delay_counts $class
+  }
   if {$out_file ne ""} {
     puts $listing "[$inst getName]\t[[$inst getMaster] getName]\t$class\t$start"
   }
 }
 if {$out_file ne ""} {
   close $listing
-  say "every buffer with its class and startpoint is in $out_file"
+  say "every cell with its master, class and startpoint is in $out_file"
 }
 
 # Report the classes, largest first
-say [format "%6s  %s" buffers class]
+say [format "%6s  %7s  %6s  %s" cells buffers delay class]
 set rows {}
 dict for {class count} $counts {
-  lappend rows [list $class $count]
+  set delay [expr {[dict exists $delay_counts $class] ? [dict get $delay_counts $class] : 0}]
+  lappend rows [list $class $count $delay]
 }
 foreach row [lsort -integer -decreasing -index 1 $rows] {
-  say [format "%6d  %s" [lindex $row 1] [lindex $row 0]]
+  lassign $row class count delay
+  say [format "%6d  %7d  %6d  %s" $count [expr {$count - $delay}] $delay $class]
 }
-say [format "%6d  total" $total]
+say [format "%6d  %7d  %6d  total" $total [expr {$total - $delay_total}] $delay_total]
 if {$total == 0} {
-  stop "no cell is named $prefix<number>, so no hold buffer was found"
+  stop "no cell is named $prefix<number>, so no hold repair cell was found"
 }
 if {$unknown} {
-  stop "$unknown hold buffers lead to an endpoint of no known class"
+  stop "$unknown hold repair cells lead to an endpoint of no known class"
+}
+if {$limit ne ""} {
+  if {$total > $limit} {
+    stop "$total hold repair cells, over the limit of $limit"
+  }
+  say "$total hold repair cells, within the limit of $limit"
 }
 say PASS
