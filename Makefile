@@ -172,20 +172,27 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	STAGE_DB=$@ STAGE_DEF=$(BUILD)/route/$(TOP).def $(LAYOUT) flow/write_def.tcl
 	STAGE=route STAGE_DB=$@ PARASITICS=extracted REPORT_DIR=$(BUILD)/route $(STAGE_REPORT) $(LAYOUT) flow/report_stage.tcl
 
-# Engineering change on the routed layout: buffers that hold repair left over the kit's 320 ps
-# slew limit at SS are upsized, legalized alone and routed again. The margin covers the
-# difference between the layout's extraction and sign-off's.
+# Engineering change on the routed layout: hold repair on extracted wires, with the kit's hold
+# delay cells allowed for it alone, then the buffers over the kit's 320 ps slew limit at SS
+# upsized; the changed cells are legalized alone and their nets routed again. The hold margin
+# and the slew margin cover the difference between the layout's extraction and sign-off's.
+ECO_HOLD_MARGIN := 5
+ECO_HOLD_CELLS := $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_L)
+SRAM_HOLD_UNCERTAINTY := $(shell sed -n 's/^export SRAM_HOLD_UNCERTAINTY = *//p' flow/config.mk)
 ECO_SLEW_LIMIT := 320
 ECO_SLEW_MARGIN := 0.05
 FILL_CELL_NAMES := $(foreach threshold,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(threshold)))
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) \
+		$(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(SRAM_HOLD_UNCERTAINTY) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@echo "Changing the routed layout of $(TOP)"
 	mkdir -p $(BUILD)/eco
 	STAGE_DB=$(BUILD)/route/$(TOP).odb ECO_DB=$(BUILD)/eco/$(TOP).new.odb REPORT_DIR=$(BUILD)/eco \
-		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
+		DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS)" \
+		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
 		$(STAGE_REPORT) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { grep '^ECO' $(BUILD)/eco/eco.log; tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	grep '^ECO' $(BUILD)/eco/eco.log
 	mv $(BUILD)/eco/$(TOP).new.odb $@

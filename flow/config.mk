@@ -81,9 +81,14 @@ export SRAM_CLOCK_ADVANCE = 30
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 14
 
-# Timing repair after the tree, at both corners
+# Timing repair after the tree, at both corners. Hold is repaired after routing, on extracted
+# wires, so the tree and global routing stages aim a whole clock period below zero and pad no
+# hold path. The SRAM inputs keep a larger hold uncertainty there. Setup is repaired to a margin,
+# because the fixed spare clusters cost global placement some slack and repair at a margin of 0
+# stops short of the setup target.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = -1000
 export SRAM_HOLD_UNCERTAINTY = 18
 
 # Routing

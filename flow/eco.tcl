@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# Hold the SRAM inputs to the larger hold uncertainty of the tree stage, for the typical-only SRAM views
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter is_memory] -filter is_clock]
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 
 # Time the layout on its extracted wires
 proc extract {spef} {
@@ -23,6 +28,26 @@ proc extract {spef} {
 }
 file mkdir $::env(REPORT_DIR)
 extract $::env(REPORT_DIR)/before.spef
+
+# Count the hold repair cells, buffers and delay cells apart
+proc hold_cells {block} {
+  set counts {buffers 0 delay 0}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      dict incr counts [expr {[string match HB* [[$inst getMaster] getName]] ? "delay" : "buffers"}]
+    }
+  }
+  return $counts
+}
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO: %s: setup %.1f ps, hold %.1f ps at %s" $label \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] $corner]
+  }
+}
+report_slack "routed"
+puts "ECO: hold repair cells of the routed layout: [hold_cells $block]"
 
 # Find the drivers over their slew limit, less a margin for the difference to sign-off's extraction
 proc slew_violators {margin} {
@@ -40,16 +65,11 @@ proc slew_violators {margin} {
   return $drivers
 }
 
-# Upsize each buffer over its limit, one drive step at a time, until it meets the limit with margin
-set steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
-set margin $::env(ECO_SLEW_MARGIN)
-set resized {}
-for {set round 0} {$round < [llength $steps]} {incr round} {
-  set violators [slew_violators $margin]
-  if {![llength $violators]} {
-    break
-  }
-  foreach entry $violators {
+# Upsize each buffer over its limit by one drive step, and return the names of those changed
+proc upsize_slow_buffers {block margin} {
+  set steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  set resized {}
+  foreach entry [slew_violators $margin] {
     lassign $entry name slew limit
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
@@ -65,20 +85,32 @@ for {set round 0} {$round < [llength $steps]} {incr round} {
     set bigger [lindex $steps [expr {$index + 1}]]_$threshold
     puts [format "ECO: %s from %s to %s, slew %.1f ps against %.1f ps" $name $master $bigger $slew $limit]
     replace_cell $inst $bigger
-    dict set resized $name 1
+    lappend resized $name
   }
+  return $resized
 }
-puts "ECO: [dict size $resized] buffers resized"
 
-# Legalize the resized cells alone, and route again every net on a cell that moved or changed
-if {[dict size $resized]} {
-  set before {}
+# Record each cell's place and master, to find what an edit changed
+proc cell_states {block} {
+  set states {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  remove_fillers
+  return $states
+}
+
+# Legalize the new and changed cells alone, fill the gaps again, and route again every net on
+# a cell that is new, moved or changed
+proc place_and_route {block before} {
+  set changed {}
   foreach inst [$block getInsts] {
-    if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -89,7 +121,7 @@ if {[dict size $resized]} {
       $inst setPlacementStatus PLACED
     }
     set name [$inst getName]
-    if {[dict exists $resized $name] || ([dict exists $before $name] && [dict get $before $name] ne [$inst getLocation])} {
+    if {[dict exists $changed $name] || [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -98,8 +130,7 @@ if {[dict size $resized]} {
       }
     }
   }
-  puts "ECO: routing [dict size $touched] nets again"
-  global_route -start_incremental
+  puts "ECO: [dict size $changed] cells new or changed, routing [dict size $touched] nets again"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -107,14 +138,48 @@ if {[dict size $resized]} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 0
-  set markers [expr {[file exists $::env(REPORT_DIR)/eco_drc.rpt] ? [file size $::env(REPORT_DIR)/eco_drc.rpt] : 0}]
   filler_placement $::env(ECO_FILL_CELLS)
   global_connect
   check_placement
+  return [expr {[file exists $::env(REPORT_DIR)/eco_drc.rpt] ? [file size $::env(REPORT_DIR)/eco_drc.rpt] : 0}]
 }
 
-# Confirm that nothing is left over the limit and that hold still holds
+# Repair hold at both corners on the extracted wires, in the room that the fillers leave, under
+# the slew limit with its margin. The kit's delay cells are allowed for this repair alone, so
+# that a pin that needs a long delay takes one cell, not a chain of buffers.
+remove_fillers
+set before [cell_states $block]
+global_route -start_incremental
+set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN))}] [current_design]
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+set resized [upsize_slow_buffers $block $::env(ECO_SLEW_MARGIN)]
+puts "ECO: [llength $resized] buffers upsized for slew"
+puts "ECO: hold repair cells after the repair: [hold_cells $block]"
+set markers [place_and_route $block $before]
 extract $::env(REPORT_DIR)/after.spef
+
+# Upsize again the buffers that the new wires left over their limit
+for {set round 0} {$round < 3} {incr round} {
+  set before [cell_states $block]
+  global_route -start_incremental
+  set resized [upsize_slow_buffers $block $::env(ECO_SLEW_MARGIN)]
+  if {![llength $resized]} {
+    global_route -end_incremental
+    break
+  }
+  remove_fillers
+  set markers [place_and_route $block $before]
+  extract $::env(REPORT_DIR)/after.spef
+}
+
+# Report the result on the final wires
+report_slack "changed"
+foreach corner {slow fast} {
+  report_checks -scene $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(REPORT_DIR)/setup_$corner.rpt
+  report_checks -scene $corner -path_delay min -group_path_count 10 -fields {slew cap fanout} > $::env(REPORT_DIR)/hold_$corner.rpt
+}
 set left [slew_violators 0.0]
 foreach entry $left {
   puts [format "ECO: still over: %s %.1f ps against %.1f ps" {*}$entry]
@@ -122,10 +187,9 @@ foreach entry $left {
 set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
 set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 puts [format "ECO: setup %.1f ps at slow, hold %.1f ps" $setup $hold]
+puts "ECO: hold repair cells: [hold_cells $block]"
+puts "ECO: router markers $markers"
 write_db $::env(ECO_DB)
-if {![info exists markers]} {
-  set markers 0
-}
 if {$markers} {
   puts "ECO: the router left markers in $::env(REPORT_DIR)/eco_drc.rpt"
 }
