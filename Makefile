@@ -83,7 +83,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 
 # Placement, timing-driven at the slow corner
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/pins_placed.tcl flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
+	$(call record_inputs,$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc flow/config.mk flow/place_prepare.tcl flow/pins_placed.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/write_def.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,$(DONT_USE))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	@echo "Placing $(TOP)"
@@ -124,7 +124,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/report_stage.tcl flow/write_def.tcl tools/
 ROUTE_MIN_SLACK := -35
 
 # Clock tree, then setup and hold repair at both corners
-CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl constraints/func.sdc constraints/layout.sdc
+CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl constraints/func.sdc constraints/layout.sdc
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call record_inputs,$(BUILD)/place/$(TOP).odb $(BUILD)/floorplan/$(TOP).sdc $(LAYOUT_SCRIPTS) $(CTS_SCRIPTS),$(DONT_USE))
 
@@ -173,20 +173,27 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	STAGE_DB=$@ STAGE_DEF=$(BUILD)/route/$(TOP).def $(LAYOUT) flow/write_def.tcl
 	STAGE=route STAGE_DB=$@ PARASITICS=extracted REPORT_DIR=$(BUILD)/route $(STAGE_REPORT) $(LAYOUT) flow/report_stage.tcl
 
-# Engineering change on the routed layout: buffers that hold repair left over the kit's 320 ps
-# slew limit at SS are upsized, legalized alone and routed again. The margin covers the
-# difference between the layout's extraction and sign-off's.
+# Engineering change on the routed layout: hold repair on extracted wires, with the kit's hold
+# delay cells allowed for it alone, then the buffers over the kit's 320 ps slew limit at SS
+# upsized; the changed cells are legalized alone and their nets routed again. The hold margin
+# and the slew margin cover the difference between the layout's extraction and sign-off's.
+ECO_HOLD_MARGIN := 5
+ECO_HOLD_CELLS := $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_L)
+SRAM_HOLD_UNCERTAINTY := $(shell sed -n 's/^export SRAM_HOLD_UNCERTAINTY = *//p' flow/config.mk)
 ECO_SLEW_LIMIT := 320
 ECO_SLEW_MARGIN := 0.05
 FILL_CELL_NAMES := $(foreach threshold,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(threshold)))
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
-	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) \
+		$(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(SRAM_HOLD_UNCERTAINTY) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@echo "Changing the routed layout of $(TOP)"
 	mkdir -p $(BUILD)/eco
 	STAGE_DB=$(BUILD)/route/$(TOP).odb ECO_DB=$(BUILD)/eco/$(TOP).new.odb REPORT_DIR=$(BUILD)/eco \
-		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
+		DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS)" \
+		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
 		$(STAGE_REPORT) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { grep '^ECO' $(BUILD)/eco/eco.log; tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	grep '^ECO' $(BUILD)/eco/eco.log
 	mv $(BUILD)/eco/$(TOP).new.odb $@
@@ -212,10 +219,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	STAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/$(TOP).png $(OPEN_LAYOUT) flow/picture.tcl
 	cp $(RESULTS)/6_final.gds $@
 
-# Hold buffers of the final layout, counted by the endpoint that each one delays
-.PHONY: hold-buffers
-hold-buffers: $(BUILD)/final/$(TOP).gds
-	HOLD_BUFFERS_DB=$(BUILD)/final/$(TOP).odb HOLD_BUFFERS_OUT=$(BUILD)/checks/hold_buffers.txt $(LAYOUT) checks/hold_buffers.tcl
 
 # Hand-off views: layout, abstract, a timing model per corner, netlist, parasitics and constraints per mode
 VIEWS := $(BUILD)/views
@@ -241,7 +244,8 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 CHECKS := $(BUILD)/checks
 FINAL := $(BUILD)/final/$(TOP)
-OWN_CHECKS := check-clock-func check-clock-shift check-accumulator-loops check-vt check-utilization check-scan check-reset-rtl check-reset-netlist
+OWN_CHECKS := check-clock-func check-clock-shift check-accumulator-loops check-vt check-utilization check-scan check-reset-rtl check-reset-netlist \
+	check-hold-cells
 
 # Utilization of cells, taps and macros at the end, against the outline's starting 62%. The tree,
 # gate copies, hold buffers and repair add up to 15% of that, which the floorplan leaves room for.
@@ -279,6 +283,15 @@ check-reset-rtl:
 
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
+
+# Hold repair cells of the final layout, buffers and delay cells, counted by the endpoint that
+# each one delays and held to the plan's limit
+HOLD_CELL_LIMIT := 1600
+.PHONY: hold-buffers
+hold-buffers: check-hold-cells
+check-hold-cells: $(FINAL).gds
+	HOLD_BUFFERS_DB=$(FINAL).odb HOLD_BUFFERS_OUT=$(CHECKS)/hold_buffers.txt HOLD_BUFFERS_LIMIT=$(HOLD_CELL_LIMIT) \
+		$(LAYOUT) checks/hold_buffers.tcl
 
 # Pictures of the final layout: cells by unit, the clock tree and the power grid
 PICTURES := $(BUILD)/pictures

@@ -169,3 +169,10 @@ command = "make THREADS=3 -o build/route/ilminster_lrc.odb eco"
 says = "ECO: still over"
 release = true
 needs = ["build/route/ilminster_lrc.odb"]
+
+[[fault]]
+name = "hold_cells_over_limit"
+build = "FAULT_DB=build/final/ilminster_lrc.odb make THREADS=3 layout-script SCRIPT=tests/faults/extra_hold_cells.tcl"
+command = "make THREADS=3 -o build/final/ilminster_lrc.gds check-hold-cells"
+says = "over the limit of 1600"
+needs = ["build/final/ilminster_lrc.odb"]
