@@ -6,16 +6,23 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that forms the block's supply pins.
-# Sparse M7 straps carry the mesh down to M6, since M6 and M8 run the same way.
+# Core grid: M1 and M2 rails, M5 and M6 straps, M7 straps from M6 to the mesh, and an M8 and M9 mesh
+# that forms the block's supply pins. The M8 and M9 stripes alternate VSS and VDD every 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+
+# Centre each M5 and M7 pair on an M9 stripe and each M6 pair on an M8 stripe, so that every rail
+# meets its own mesh stripe through a straight via stack and both rails see the same strap lengths.
+# The M7 straps were once 10.8 um apart per rail with the M6 pairs off the M8 centres, and the
+# current of every M6 strap then ran up to 5.4 um along a thin M7 strap, farther on VSS than on VDD.
+set mesh_offset 2.0
+set mesh_pitch 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $mesh_pitch -offset [expr {$mesh_offset - 0.096}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset [expr {$mesh_offset - 0.192}]
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset [expr {$mesh_offset - 0.192}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch [expr {2 * $mesh_pitch}] -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch [expr {2 * $mesh_pitch}] -offset $mesh_offset
 
 # Add M5 straps between the regular ones in each channel between SRAM columns. A channel's rows
 # reach only one regular pair, and its hold buffers and SRAM clock buffers draw the most current.
@@ -29,8 +36,8 @@ foreach inst [$block getInsts] {
   }
 }
 set edges [lsort -real -index 0 [lsort -unique $edges]]
-set strap_pitch 5.4
-set channel_offset [expr {0.3 + $strap_pitch / 2}]
+set strap_pitch $mesh_pitch
+set channel_offset [expr {$mesh_offset - 0.096 + $strap_pitch / 2}]
 for {set index 1} {$index < [llength $edges]} {incr index} {
   set west [lindex $edges [expr {$index - 1}] 1]
   set east [lindex $edges $index 0]
