@@ -380,6 +380,22 @@ pictures: $(FINAL).gds flow/picture_units.py flow/pictures.tcl
 		IMAGE=$(PICTURES)/$(picture).png $(OPEN_LAYOUT) flow/pictures.tcl &&) true
 	ls -l $(PICTURES)
 
+# Static drop map of each rail from a sign-off run's voltage files, on one colour scale
+DROP_SIGNOFF := $(BUILD)/signoff/ilminster_lrc
+.PHONY: drop-maps
+drop-maps: flow/drop_map.py
+	mkdir -p $(PICTURES)
+	$(foreach rail,VDD VSS,python3 flow/drop_map.py $(DROP_SIGNOFF)/ir/$(rail).voltage.csv --def $(FINAL).def \
+		--lef $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef --width $(PICTURE_WIDTH) \
+		--out $(PICTURES)/drop_$(rail).png &&) true
+
+# Power grid connections by rail: wires and vias per layer, pins, taps and macro supply stripes
+.PHONY: grid-report
+grid-report: $(FINAL).gds flow/grid_report.tcl
+	mkdir -p $(CHECKS)
+	STAGE_DEF=$(FINAL).def GRID_REPORT=$(CHECKS)/grid_report.txt $(OPEN_LAYOUT) flow/grid_report.tcl > $(CHECKS)/grid_report.log
+	cat $(CHECKS)/grid_report.txt
+
 # Netlist of the last stage that changes cells: the change stage for release 1.1, the
 # engineering change stage in the start. Fill and the GDS merge add none, so the final netlist
 # differs from this one only in its header.
