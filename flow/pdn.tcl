@@ -63,8 +63,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grids: M5 straps across each macro reach its M4 supply pins, the last pair clear of the east edge
+# SRAM grids: M5 straps across each macro reach its M4 supply pins, the last pair clear of the east edge.
+# Each SRAM draws 6 to 9 mA through its own stripes, so the pairs are 1.35 um apart.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 1.0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.9
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
