@@ -31,10 +31,11 @@ set mode [file rootname [file tail $sdc]]
 set corners [env_or CLOCK_TREE_CORNERS ""]
 set max_insertion [env_or CLOCK_TREE_MAX_INSERTION 380]
 set max_spread [env_or CLOCK_TREE_MAX_SPREAD 60]
+set spread_margin [env_or CLOCK_TREE_SPREAD_MARGIN 10]
 
 # Corner session
 proc time_corner {corner} {
-  global sdc mode out_dir max_insertion max_spread
+  global sdc mode out_dir max_insertion max_spread spread_margin
 
   # Read the layout
   if {[env_or CLOCK_TREE_ODB ""] ne ""} {
@@ -217,11 +218,16 @@ proc time_corner {corner} {
     }
   }
   say [format "%s: insertion %.2f ps (limit %.2f), %d clock pins over" $corner $latest_ps $max_insertion $over_insertion]
-  say [format "%s: spread %.2f ps, from %.2f to %.2f ps (limit %.2f)" $corner $spread_ps $earliest_ps $latest_ps $max_spread]
+  # Keep the margin under the spread cap, so that later repair and change stages fit
+  set spread_bound [expr {$max_spread - $spread_margin}]
+  say [format "%s: spread %.2f ps, from %.2f to %.2f ps (limit %.2f, the cap %.2f less %.2f of margin)" \
+    $corner $spread_ps $earliest_ps $latest_ps $spread_bound $max_spread $spread_margin]
   if {$over_insertion > 0} {
     set failed 1
   }
-  if {$spread_ps > $max_spread} {
+  if {$spread_ps > $spread_bound} {
+    say [format "%s: spread %.2f ps leaves %.2f ps under the %.2f ps cap, less than %.2f" \
+      $corner $spread_ps [expr {$max_spread - $spread_ps}] $max_spread $spread_margin]
     set failed 1
   }
 
@@ -282,7 +288,8 @@ if {$corners eq "" || $sdc eq ""} {
     "  CLOCK_TREE_SPEF_<corner>            parasitics of each corner, or else"
     "  CLOCK_TREE_RC                       set_layer_rc and set_wire_rc script for placement estimates"
     "  CLOCK_TREE_MAX_INSERTION            latest clock arrival, ps (380)"
-    "  CLOCK_TREE_MAX_SPREAD               spread of clock arrivals over both clocks, ps (60)"
+    "  CLOCK_TREE_MAX_SPREAD               spread cap over both clocks, ps (60)"
+    "  CLOCK_TREE_SPREAD_MARGIN            margin the spread must leave under the cap, ps (10)"
     "  CLOCK_TREE_OUT                      folder for logs and arrival tables (build/checks/clock_tree)"
     "  CLOCK_TREE_TIMER, CLOCK_TREE_THREADS  timer command (openroad) and its threads (4)"
   } {
@@ -291,12 +298,13 @@ if {$corners eq "" || $sdc eq ""} {
   stop 2 "cannot run: CLOCK_TREE_CORNERS or CLOCK_TREE_SDC is empty"
 }
 require_file $sdc "SDC"
-if {![string is double -strict $max_insertion] || ![string is double -strict $max_spread]} {
-  stop 2 "cannot run: limits '$max_insertion' and '$max_spread' are not numbers"
+if {![string is double -strict $max_insertion] || ![string is double -strict $max_spread]
+    || ![string is double -strict $spread_margin]} {
+  stop 2 "cannot run: limits '$max_insertion', '$max_spread' and '$spread_margin' are not numbers"
 }
 file mkdir $out_dir
 say "mode $mode from $sdc, corners $corners"
-say "limits: insertion $max_insertion ps, spread $max_spread ps"
+say "limits: insertion $max_insertion ps, spread $max_spread ps less $spread_margin ps of margin"
 
 # Time each corner in a session of its own, because one session with several corners
 # mixes their latencies on generated and divided clocks
