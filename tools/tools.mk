@@ -19,8 +19,11 @@ OPEN_LAYOUT = QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -no_splash -threads $(THREA
 
 # Tree builder options. The layout tool's -max_skew bounds the skew that its tree builder
 # would otherwise spend on timing. The values come from flow/config.mk in the stock flow's make.
+# CTS_TREE_WAIT = 0 keeps the tree builder from delaying a whole tree for hold into it
+# (-no_tree_balance), where the clock stage pads its branches itself.
 TREE_ARGS := -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
-	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -clk_nets {$$(CLOCK_TREE_NETS)} -max_skew $$(CTS_MAX_SKEW)
+	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -clk_nets {$$(CLOCK_TREE_NETS)} -max_skew $$(CTS_MAX_SKEW) \
+	$$(if $$(filter 0,$$(CTS_TREE_WAIT)),-no_tree_balance)
 
 # The stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
