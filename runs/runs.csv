@@ -24,3 +24,9 @@ release_1_1_make_signoff,2026-12-25,5dd38c3,make signoff from a clean checkout: 
 release_1_1_release,2026-12-25,5dd38c3,signoff --release on that build; SIGNOFF PASS; 14 of 14 faults caught,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1,2026-12-25,13439bd,.ci/run in a clean clone with an empty HOME: start; change; frozen; floorplan; equivalence; clock tree; scan shift; passed in 27 min 12 s,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1_record,2026-12-25,95eb549,.ci/run in a clean clone with an empty HOME; passed in 30 min 16 s,45.1,0.0,9.0,0,0,80039,13359,70.5
+releases_clean_clone,2026-12-25,5b04f05,make releases in a clean clone with an empty build folder: release 1.0 start and release 1.1 equal to their checksums; 549 s at 8 threads,45.1,0.0,9.0,0,0,80039,13359,70.5
+releases_planted_1_2_setting,2026-12-25,5b04f05 with SRAM_CLOCK_ADVANCE 38 (patch written again) and a new flow file,make releases: copy made again; no stage redone; both equal; 5 s,45.1,0.0,9.0,0,0,80039,13359,70.5
+releases_planted_1_1_input,2026-12-25,5b04f05 with flow/tapcell.tcl changed,make releases failed at the manifest check of the copy; 0 s,not built,not built,not built,not built,not built,not built,not built,not built
+release_1_2_flow,2026-12-25,5b04f05,make final THREADS=4 from scratch in 405 s; check; equivalence; clock tree func and shift; scan shift pass (layout's extraction),45.9,0.0,1.1,0,0,77996,13151,not measured
+release_1_2_frozen_faults,2026-12-25,aaa5957 and 9f95e0c,signoff --only frozen then --only faults: frozen 4 of 4 against the rebuilt release 1.1; faults 10 of 11 then 11 of 11 with slow_horner_loop at factor 10,45.9,0.0,1.1,0,0,77996,13151,not measured
+ci_1_2_layout,2026-12-25,9f95e0c,.ci/run in a clean clone with an empty HOME: tests; front-end sign-off; release 1.2 layout; floorplan; equivalence; clock tree func and shift; scan shift; passed in 25 min 31 s,45.9,0.0,1.1,0,0,77996,13151,not measured
