@@ -243,3 +243,40 @@ gives the state of each covering test or run.
      - passed: rebuilt start equal to the release 1.0 checksums
        (``runs/release_1_0_start.rst``); a start with one cell moved fails
        the check (sign-off fault ``start_not_released``)
+
+Release 1.2
+-----------
+
+Release 1.2, a new layout of the release 1.1 RTL inside the same outline and
+pins, was reviewed from the requirements, the whole plan with its release
+1.2 section, the release 1.1 records and the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - A release 1.2 flow change breaks the release 1.0 and 1.1 rebuilds.
+       The start copied the checkout's make files, settings, constraints,
+       layout and tool scripts and restored only the RTL, so a lead of
+       38 ps in place of 30 ps adds a pad buffer ahead of the SRAM root and
+       the start fails its release 1.0 checksums.
+     - High
+     - The release 1.1 build inputs are listed with their checksums in
+       ``eco/release_1_1_inputs.sha256``, and ``make releases`` rebuilds
+       both older releases from a copy of them in which
+       ``eco/release_1_1_inputs.patch`` recreates every changed file whole.
+       The build fails unless the copy matches the list and each rebuilt
+       release matches its checksums (``eco/release_1_0.md5``,
+       ``eco/release_1_1.md5``). Release 1.2 builds in the main tree. CI
+       builds release 1.2, and ``make signoff`` rebuilds the older two.
+     - A clean clone rebuilding both older releases, a planted release 1.2
+       setting, a planted release 1.1 input, and ``.ci/run`` timed as a
+       whole.
+     - passed: both equal in a clean clone (549 s), and again with the lead
+       at 38 ps and a new flow file; a changed ``flow/tapcell.tcl`` fails
+       the manifest check; CI 25 min 31 s (``runs/release_1_2_builds.rst``)
