@@ -57,27 +57,36 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pins_placed.tcl
 # Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
-# Clock tree: SLVT buffers, the core clock in three branches from a tap at its port, gates copied to leaf size
+# Clock tree: SLVT buffers, the core clock in three branches from a tap at its port and an SRAM
+# group for each set of SRAMs that share their writing registers, gates copied to leaf size
 export CONSTRAINTS_SDC = $(CONSTRAINTS_DIR)/layout.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 12
 export CTS_MAX_SKEW = 20
+# The clock stage pads the branches after the tree, so no tree is delayed for hold into it
+export CTS_TREE_WAIT = 0
 export CLOCK_ROOT_NETS = core_clk ctrl_clk
 export CLOCK_BRANCH_NETS = core_clk_west core_clk_array core_clk_sram
-export CLOCK_TREE_NETS = $(CLOCK_BRANCH_NETS) ctrl_clk
+export CLOCK_SRAM_GROUPS = 3
+export CLOCK_SRAM_GROUP_NETS = $(foreach group,0 1 2,core_clk_sram$(group)_pins core_clk_sram$(group)_registers)
+export CLOCK_TREE_NETS = core_clk_west core_clk_array $(CLOCK_SRAM_GROUP_NETS) ctrl_clk
 export CLOCK_WEST_UNITS = u_ingest u_stripe_buffer
 export CLOCK_ARRAY_UNITS = u_syndrome_array u_reconstruction_array
+export CLOCK_TRUNK_SRAM_UNITS = u_drain
 export CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_INSET = 4
 export CLOCK_TRUNK_STEP = 50
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 12
 export CLOCK_GATE_SPAN = 8
-export SRAM_CLOCK_ADVANCE = 30
+# Lead of each SRAM group's registers over its SRAM clock pins at SS, ps. It is as large as the
+# clock tree check's 50 ps spread bound allows at every corner.
+export SRAM_CLOCK_ADVANCE = 25
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-export CLOCK_DELAY_STEP = 14
+export CLOCK_DELAY_STEP = 22
+export CLOCK_TRIM_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # Timing repair after the tree, at both corners
 export SKIP_CTS_REPAIR_TIMING = 1
