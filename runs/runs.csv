@@ -24,3 +24,6 @@ release_1_1_make_signoff,2026-12-25,5dd38c3,make signoff from a clean checkout: 
 release_1_1_release,2026-12-25,5dd38c3,signoff --release on that build; SIGNOFF PASS; 14 of 14 faults caught,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1,2026-12-25,13439bd,.ci/run in a clean clone with an empty HOME: start; change; frozen; floorplan; equivalence; clock tree; scan shift; passed in 27 min 12 s,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1_record,2026-12-25,95eb549,.ci/run in a clean clone with an empty HOME; passed in 30 min 16 s,45.1,0.0,9.0,0,0,80039,13359,70.5
+hold_classes_1_1_flow,2026-12-25,6539047 with the write before repair,clock tree (placement parasitics; release 1.1 clock; lead 30 ps; 1411 repair cells),36.1,0.0,10.0,not routed,not routed,77316,13096,not measured
+hold_classes_1_1_lead44,2026-12-25,6539047 with SRAM_CLOCK_ADVANCE=44,clock tree (placement parasitics; release 1.1 clock; 1039 repair cells),47.0,0.0,10.0,not routed,not routed,76912,13082,not measured
+clock_groups_lead25,2026-12-25,6d19270,clock tree (placement parasitics; SRAM groups; lead 25 ps; spread 42.5/35.7/35.0 ps; 1147 repair cells),49.3,0.0,9.9,not routed,not routed,76922,13058,not measured
