@@ -335,11 +335,24 @@ as release 1.1's no longer pushes the class under the margin.
 Moving the writing registers onto the groups makes two new crossings, ingest
 to the channel registers (36) and the slices to the drain's data register
 (38). The elimination ring and four ingest registers rose by 301 cells
-together. They were not under the margin before repair at either corner
-(elimination ring worst +1.6 against +3.6 ps at FF, ``held_global_base_q``
-+10.1 against +16.3 ps, which the control clock's registers write), so the
-repair itself pushed them under. This was not traced further, and it is the
-largest open item of the structure.
+together, and this is the largest open item of the structure:
+
+- ``held_global_base_q`` and ``held_local_base_q`` (112) take the
+  configuration from the control clock's registers. The control clock is
+  still balanced to the core registers' mean at SS, where it ends 1.8 ps
+  early, but at FF it arrives 9.8 ps before these registers (208.9 against
+  218.7 ps), where it arrived with them before (210.2 against 209.9 ps). Its
+  nine delay buffers at the port scale more from SS to FF than the core's
+  branches now do. Their worst path before repair fell from +16.3 to
+  +10.1 ps at FF, and repair then pushed them under the margin.
+- The elimination ring had 77 endpoints under the margin before repair at FF
+  against 37 (worst +1.6 against +3.6 ps). It lies inside the array tree,
+  which the tree builder built again without the drain's registers.
+- ``skid_data_q`` and ``main_data_q`` (156 against 43) load the stream
+  input through a multiplexer, so these cells belong with the input ports
+  (62 against 120). Together the two rose from 163 to 218.
+
+None of these was traced to its end.
 
 .. list-table:: Timing at the clock tree stage (placement parasitics)
    :header-rows: 1
