@@ -83,7 +83,7 @@ export CLOCK_GATE_SINKS = 12
 export CLOCK_GATE_SPAN = 8
 # Lead of each SRAM group's registers over its SRAM clock pins at SS, ps. It is as large as the
 # clock tree check's 50 ps spread bound allows at every corner.
-export SRAM_CLOCK_ADVANCE = 25
+export SRAM_CLOCK_ADVANCE = 28
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 22
 export CLOCK_TRIM_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

@@ -203,14 +203,14 @@ its SRAM clock pins at SS, ``CLOCK_SRAM_GROUPS = 3``,
 buffer's measured step) and ``CLOCK_TRIM_BUFFERS``.
 
 The lead is set at SS on the stage's placement estimates and then checked at
-every corner. At 30 ps the spread at SS was 51.8 ps, over the 50 ps bound.
-At 25 ps the clock stage ends with::
+every corner. At 30 ps the spread at SS was 51.8 ps, over the 50 ps bound. At
+25 ps it was 42.5 ps, and at 28 ps, the setting, the clock stage ends with::
 
     Clock tree: mean arrival of the west branch 301.5 ps, array branch 304.3 ps,
-      SRAM group 0 280.8 ps with a lead of 23.5 ps, SRAM group 1 276.7 ps with a lead of 28.2 ps,
-      SRAM group 2 272.8 ps with a lead of 26.3 ps, spread 37.1 ps
+      SRAM group 0 277.1 ps with a lead of 24.6 ps, SRAM group 1 282.9 ps with a lead of 29.2 ps,
+      SRAM group 2 270.9 ps with a lead of 28.8 ps, spread 45.4 ps
 
-.. list-table:: Lead, insertion and spread at the clock tree stage, ``SRAM_CLOCK_ADVANCE = 25``
+.. list-table:: Lead, insertion and spread at the clock tree stage, ``SRAM_CLOCK_ADVANCE = 28``
    :header-rows: 1
 
    * - Corner
@@ -220,30 +220,31 @@ At 25 ps the clock stage ends with::
      - Spread (ps)
      - Release 1.1 flow, insertion / spread (ps)
    * - SS
-     - 22.5
-     - 25.8
-     - 331.7
-     - 42.5
+     - 23.0
+     - 28.6
+     - 332.5
+     - 45.6
      - 323.3 / 39.7
    * - TT
-     - 13.6
-     - 18.6
+     - 16.8
+     - 20.1
      - 264.6
-     - 35.7
+     - 39.3
      - 257.7 / 35.2
    * - FF
-     - 8.6
-     - 15.0
+     - 13.1
+     - 15.7
      - 230.4
-     - 35.0
+     - 39.3
      - 224.3 / 34.2
 
 The lead here is the mean arrival of a group's writing registers less that of
-its SRAM clock pins. The spread is set by the array's latest registers (the
-elimination ring, about 27 ps after the array's mean at SS) and the earliest
-SRAM clock pins, so every picosecond of lead costs one of spread. The lead
-falls to about a third from SS to FF because the SRAM stage drives the
-25 fF SRAM clock pins and its delay scales less than the register stage's.
+its SRAM clock pins, from the check's arrival tables. The spread is set by the
+array's latest registers (the elimination ring, about 27 ps after the array's
+mean at SS) and the earliest SRAM clock pins, so every picosecond of lead
+costs one of spread, and 28 ps leaves 4.4 ps of the bound at SS. The lead
+falls to about half from SS to FF because the SRAM stage drives the 25 fF
+SRAM clock pins and its delay scales less than the register stage's.
 
 Against the rebuilt release 1.1 flow (same placement), before repair at FF:
 
@@ -255,30 +256,30 @@ Against the rebuilt release 1.1 flow (same placement), before repair at FF:
      - Release 1.2 clock: endpoints under 10 ps, worst (ps)
    * - stripe-buffer SRAM write data
      - 338, -27.5
-     - 151, -5.0
+     - 120, -4.7
    * - output-buffer SRAM write data
      - 128, -23.2
-     - 65, -1.2
+     - 56, -0.6
    * - output-buffer SRAM address
      - 14, -29.6
-     - 14, -9.9
+     - 14, -9.3
    * - stripe-buffer SRAM control (ce)
      - 12, -37.1
-     - 12, -14.2
+     - 9, -13.8
    * - matrix builder ``stripe`` (under 40 ps)
      - 265, +10.1
      - 260, +15.5
 
-The worst stripe-buffer SRAM input now loses only 16.8 ps of the derate back
-as clock reconvergence pessimism, where it lost all of it before::
+The worst stripe-buffer SRAM input now gets 16.1 ps of the derate back as
+clock reconvergence pessimism, where it got none before::
 
-    175.3 ^ u_stripe_buffer.write_data_q[14]$_DFF_P_/CLK
-    232.7 v ...g_half[0].g_bank[0].u_bank.u_macro/wd_in[14]   data arrival
-    186.5 ^ ...g_half[0].g_bank[0].u_bank.u_macro/clk
+    171.5 ^ u_stripe_buffer.write_data_q[14]$_DFF_P_/CLK
+    229.0 v ...g_half[0].g_bank[0].u_bank.u_macro/wd_in[14]   data arrival
+    181.8 ^ ...g_half[0].g_bank[0].u_bank.u_macro/clk
      18.0     clock uncertainty
-    -16.8     clock reconvergence pessimism
+    -16.1     clock reconvergence pessimism
      50.0     library hold time
-     -5.0     slack (VIOLATED)
+     -4.7     slack (VIOLATED)
 
 Repair cells by class at the clock tree stage:
 
@@ -287,45 +288,46 @@ Repair cells by class at the clock tree stage:
 
    * - Class
      - Release 1.1 flow, lead 30 ps
-     - Release 1.2 clock, lead 25 ps
+     - Release 1.2 clock, lead 28 ps
    * - SRAM inputs, all pins
      - 901
-     - 346
+     - 311
    * - of which stripe-buffer write data
      - 386
-     - 140
+     - 120
    * - of which output-buffer write data
      - 313
-     - 126
+     - 122
    * - matrix builder ``stripe``
      - 14
      - 2
    * - scan path
      - 173
-     - 158
+     - 157
    * - input port
      - 120
-     - 62
+     - 63
    * - stripe buffer ``write_data_q`` (ingest to channel)
      - 0
-     - 36
+     - 60
    * - drain ``sram_data`` (slices to drain)
      - 0
-     - 38
+     - 39
    * - elimination ring
      - 37
-     - 115
+     - 117
    * - ingest ``skid_data_q``, ``main_data_q``, ``held_global_base_q``, ``held_local_base_q``
      - 45
      - 268
    * - other classes
      - 121
-     - 122
+     - 129
    * - total
      - 1,411
-     - 1,147
+     - 1,146
 
-The SRAM classes fell from 901 to 346. The builder's class was unchanged by
+At a 25 ps lead the total was 1,147 (SRAM inputs 346, ingest to channel 36).
+The SRAM classes fell from 901 to 311. The builder's class was unchanged by
 the lead (14 at 30 ps and at 44 ps) and fell to 2 with the shared tap stage
 and the pair brought within 2.8 ps at SS by the last pad's size. Its worst
 path before repair rose from +10.1 to +15.5 ps, and the shortfall of its
@@ -333,13 +335,13 @@ paths against 40 ps fell from 4,540 to 2,947 ps, so a 13 ps imbalance such
 as release 1.1's no longer pushes the class under the margin.
 
 Moving the writing registers onto the groups makes two new crossings, ingest
-to the channel registers (36) and the slices to the drain's data register
-(38). The elimination ring and four ingest registers rose by 301 cells
+to the channel registers (60) and the slices to the drain's data register
+(39). The elimination ring and four ingest registers rose by 303 cells
 together, and this is the largest open item of the structure:
 
 - ``held_global_base_q`` and ``held_local_base_q`` (112) take the
   configuration from the control clock's registers. The control clock is
-  still balanced to the core registers' mean at SS, where it ends 1.8 ps
+  still balanced to the core registers' mean at SS, where it ends 1.7 ps
   early, but at FF it arrives 9.8 ps before these registers (208.9 against
   218.7 ps), where it arrived with them before (210.2 against 209.9 ps). Its
   nine delay buffers at the port scale more from SS to FF than the core's
@@ -350,7 +352,7 @@ together, and this is the largest open item of the structure:
   which the tree builder built again without the drain's registers.
 - ``skid_data_q`` and ``main_data_q`` (156 against 43) load the stream
   input through a multiplexer, so these cells belong with the input ports
-  (62 against 120). Together the two rose from 163 to 218.
+  (63 against 120). Together the two rose from 163 to 219.
 
 None of these was traced to its end.
 
@@ -362,19 +364,19 @@ None of these was traced to its end.
      - Release 1.2 clock
    * - setup WNS at SS (ps)
      - +36.1
-     - +49.3
+     - +50.2
    * - hold WNS at SS / FF (ps)
      - +24.3 / +10.0
      - +18.6 / +9.9
    * - worst multiply-accumulate / Horner loop at SS (ps)
      - +43.4 / +88.0
-     - +57.4 / +83.7
+     - +60.9 / +95.3
    * - accumulator loops met
      - 40 of 40
      - 40 of 40
    * - standard cells
      - 77,316
-     - 76,922
+     - 76,934
 
 The loops were timed by ``checks/accumulator_loops.tcl`` on a SPEF written
 from the stage's placement estimates.
