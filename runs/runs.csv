@@ -27,3 +27,4 @@ ci_1_1_record,2026-12-25,95eb549,.ci/run in a clean clone with an empty HOME; pa
 hold_classes_1_1_flow,2026-12-25,6539047 with the write before repair,clock tree (placement parasitics; release 1.1 clock; lead 30 ps; 1411 repair cells),36.1,0.0,10.0,not routed,not routed,77316,13096,not measured
 hold_classes_1_1_lead44,2026-12-25,6539047 with SRAM_CLOCK_ADVANCE=44,clock tree (placement parasitics; release 1.1 clock; 1039 repair cells),47.0,0.0,10.0,not routed,not routed,76912,13082,not measured
 clock_groups_lead25,2026-12-25,6d19270,clock tree (placement parasitics; SRAM groups; lead 25 ps; spread 42.5/35.7/35.0 ps; 1147 repair cells),49.3,0.0,9.9,not routed,not routed,76922,13058,not measured
+clock_groups_lead28,2026-12-25,76e5261,clock tree (placement parasitics; SRAM groups; lead 28 ps; spread 45.6/39.3/39.3 ps; 1146 repair cells),50.2,0.0,9.9,not routed,not routed,76934,13060,not measured
