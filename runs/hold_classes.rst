@@ -401,5 +401,6 @@ Not checked
 Everything here is at the clock tree stage on placement parasitics. The
 layout was not routed, so the lead, spread and classes after routing and
 after the post-route hold repair are not known, nor sign-off hold and setup.
-The shift mode was not timed. The release 1.0 and 1.1 rebuilds were not run
+The clock tree check in shift mode gives the same insertion and spread, but
+shift hold was not timed. The release 1.0 and 1.1 rebuilds were not run
 with these scripts, which change their clock structure.
