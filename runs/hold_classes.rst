@@ -381,6 +381,54 @@ None of these was traced to its end.
 The loops were timed by ``checks/accumulator_loops.tcl`` on a SPEF written
 from the stage's placement estimates.
 
+After global routing
+--------------------
+
+Both layouts were taken on through global routing, where the flow repairs
+setup and hold again on global-route parasitics (``make grt``):
+
+.. list-table:: Repair cells after global routing
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 flow, lead 30 ps
+     - Release 1.2 clock, lead 28 ps
+   * - SRAM inputs, all pins
+     - 1,032
+     - 442
+   * - matrix builder ``stripe``
+     - 14
+     - 2
+   * - scan path
+     - 261
+     - 226
+   * - input port
+     - 199
+     - 101
+   * - ingest to channel, slices to drain
+     - 4
+     - 188
+   * - elimination ring
+     - 95
+     - 271
+   * - syndrome slice ``active_matrix``
+     - 101
+     - 164
+   * - ingest ``skid_data_q``, ``main_data_q``, ``held_global_base_q``, ``held_local_base_q``
+     - 181
+     - 307
+   * - total
+     - 2,084
+     - 1,865
+   * - setup WNS at SS (ps)
+     - +38.8
+     - +43.1
+
+The SRAM, builder, scan and port classes keep their gains. The classes
+inside the array tree (elimination ring and the slices' matrix registers)
+grow more than before, which points at the array tree as built beside the
+new groups, and this was not traced.
+
 Clock tree check
 ----------------
 
@@ -398,9 +446,10 @@ With a factor of 6 the spread is 49.00 ps and the check passes.
 Not checked
 -----------
 
-Everything here is at the clock tree stage on placement parasitics. The
-layout was not routed, so the lead, spread and classes after routing and
-after the post-route hold repair are not known, nor sign-off hold and setup.
+Apart from the global routing table, everything here is at the clock tree
+stage on placement parasitics. The layout was not routed in detail, so the
+lead, spread and classes after routing and after the post-route hold repair
+are not known, nor sign-off hold and setup.
 The clock tree check in shift mode gives the same insertion and spread, but
 shift hold was not timed. The release 1.0 and 1.1 rebuilds were not run
 with these scripts, which change their clock structure.

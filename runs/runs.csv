@@ -28,3 +28,5 @@ hold_classes_1_1_flow,2026-12-25,6539047 with the write before repair,clock tree
 hold_classes_1_1_lead44,2026-12-25,6539047 with SRAM_CLOCK_ADVANCE=44,clock tree (placement parasitics; release 1.1 clock; 1039 repair cells),47.0,0.0,10.0,not routed,not routed,76912,13082,not measured
 clock_groups_lead25,2026-12-25,6d19270,clock tree (placement parasitics; SRAM groups; lead 25 ps; spread 42.5/35.7/35.0 ps; 1147 repair cells),49.3,0.0,9.9,not routed,not routed,76922,13058,not measured
 clock_groups_lead28,2026-12-25,76e5261,clock tree (placement parasitics; SRAM groups; lead 28 ps; spread 45.6/39.3/39.3 ps; 1146 repair cells),50.2,0.0,9.9,not routed,not routed,76934,13060,not measured
+hold_classes_1_1_flow_grt,2026-12-25,6539047 (release 1.1 clock scripts),global routing (release 1.1 clock; lead 30 ps; 2084 repair cells),38.8,0.0,10.1,1 track,not routed,77996,13151,not measured
+clock_groups_lead28_grt,2026-12-25,76e5261,global routing (SRAM groups; lead 28 ps; 1865 repair cells),43.1,0.0,8.5,1 track,not routed,77653,13119,not measured
