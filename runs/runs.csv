@@ -30,3 +30,9 @@ releases_planted_1_1_input,2026-12-25,5b04f05 with flow/tapcell.tcl changed,make
 release_1_2_flow,2026-12-25,5b04f05,make final THREADS=4 from scratch in 405 s; check; equivalence; clock tree func and shift; scan shift pass (layout's extraction),45.9,0.0,1.1,0,0,77996,13151,not measured
 release_1_2_frozen_faults,2026-12-25,aaa5957 and 9f95e0c,signoff --only frozen then --only faults: frozen 4 of 4 against the rebuilt release 1.1; faults 10 of 11 then 11 of 11 with slow_horner_loop at factor 10,45.9,0.0,1.1,0,0,77996,13151,not measured
 ci_1_2_layout,2026-12-25,9f95e0c,.ci/run in a clean clone with an empty HOME: tests; front-end sign-off; release 1.2 layout; floorplan; equivalence; clock tree func and shift; scan shift; passed in 25 min 31 s,45.9,0.0,1.1,0,0,77996,13151,not measured
+hold_classes_1_1_flow,2026-12-25,6539047 with the write before repair,clock tree (placement parasitics; release 1.1 clock; lead 30 ps; 1411 repair cells),36.1,0.0,10.0,not routed,not routed,77316,13096,not measured
+hold_classes_1_1_lead44,2026-12-25,6539047 with SRAM_CLOCK_ADVANCE=44,clock tree (placement parasitics; release 1.1 clock; 1039 repair cells),47.0,0.0,10.0,not routed,not routed,76912,13082,not measured
+clock_groups_lead25,2026-12-25,6d19270,clock tree (placement parasitics; SRAM groups; lead 25 ps; spread 42.5/35.7/35.0 ps; 1147 repair cells),49.3,0.0,9.9,not routed,not routed,76922,13058,not measured
+clock_groups_lead28,2026-12-25,76e5261,clock tree (placement parasitics; SRAM groups; lead 28 ps; spread 45.6/39.3/39.3 ps; 1146 repair cells),50.2,0.0,9.9,not routed,not routed,76934,13060,not measured
+hold_classes_1_1_flow_grt,2026-12-25,6539047 (release 1.1 clock scripts),global routing (release 1.1 clock; lead 30 ps; 2084 repair cells),38.8,0.0,10.1,1 track,not routed,77996,13151,not measured
+clock_groups_lead28_grt,2026-12-25,76e5261,global routing (SRAM groups; lead 28 ps; 1865 repair cells),43.1,0.0,8.5,1 track,not routed,77653,13119,not measured
