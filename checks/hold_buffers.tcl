@@ -160,8 +160,12 @@ if {$out_file ne ""} {
   file mkdir [file dirname $out_file]
   set listing [open $out_file w]
 }
+set resized {}
 foreach inst [$block getInsts] {
   if {![regexp "^${prefix}\[0-9\]+$" [$inst getName]]} {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      lappend resized [$inst getName]
+    }
     continue
   }
   incr total
@@ -226,6 +230,9 @@ foreach row [lsort -integer -decreasing -index 1 $rows] {
   say [format "%6d  %7d  %6d  %s" $count [expr {$count - $delay}] $delay $class]
 }
 say [format "%6d  %7d  %6d  total" $total [expr {$total - $delay_total}] $delay_total]
+if {[llength $resized]} {
+  say "[llength $resized] cells of other names were resized to delay cells, such as [lindex [lsort $resized] 0], and are not counted"
+}
 if {$total == 0} {
   stop "no cell is named $prefix<number>, so no hold repair cell was found"
 }

@@ -105,6 +105,10 @@ check gave 69.9% and the SLVT share is 7.1%. The hold cell check passed with
 1,362 cells against its limit of 1,600, and failed on the release 1.1 layout
 (2,530) and on the planted fault (1,601).
 
+Hold repair also resized 32 input port buffers (``input102`` and others) to
+delay cells. They are no added cells, and the check names them apart without
+counting them.
+
 The elimination ring class grew from 95 to 340, one HB1xp67 cell on each
 end. Every one of them sits on a link between two ring registers whose clock
 leaves have different parents, so its cause is in the tree's clustering, not
