@@ -44,6 +44,15 @@ The stage's report on the final run::
     ECO: changed: setup 177.5 ps, hold 5.3 ps at fast
     ECO: router markers 0
 
+How much hold repair stays before routing was judged on a second layout of
+the same inputs, with the tree and global routing stages padding hold to
+0 ps (``HOLD_SLACK_MARGIN=0``) instead of not at all. They inserted 1,022 and
+1,017 buffers, the routed layout then met hold by +7.9 ps at fast on its own
+extraction, and the change stage added 124 delay cells, 2,162 cells in all.
+The estimates before routing overstate the hold misses, and a buffer there
+gives less delay than a delay cell after routing, so no hold repair stays
+before routing.
+
 The scan stage's counts (the chains as stitched by location, then as
 stitched from the tree)::
 

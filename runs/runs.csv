@@ -25,3 +25,4 @@ release_1_1_release,2026-12-25,5dd38c3,signoff --release on that build; SIGNOFF 
 ci_1_1,2026-12-25,13439bd,.ci/run in a clean clone with an empty HOME: start; change; frozen; floorplan; equivalence; clock tree; scan shift; passed in 27 min 12 s,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1_record,2026-12-25,95eb549,.ci/run in a clean clone with an empty HOME; passed in 30 min 16 s,45.1,0.0,9.0,0,0,80039,13359,70.5
 hold_after_route,2026-12-25,8dfa7b5,final from scratch at 4 threads; signoff --only timing (8 of 8 groups passed); 1362 hold delay cells,60.9,0.0,9.2,0,0,78061,13160,69.9
+hold_before_route_0ps,2026-12-25,587dac8,change stage (layout stage figures); HOLD_SLACK_MARGIN=0 before routing; 2030 hold buffers and 132 delay cells,54.6,0.0,9.5,0,0,not measured,not measured,not measured
