@@ -36,3 +36,5 @@ clock_groups_lead25,2026-12-25,6d19270,clock tree (placement parasitics; SRAM gr
 clock_groups_lead28,2026-12-25,76e5261,clock tree (placement parasitics; SRAM groups; lead 28 ps; spread 45.6/39.3/39.3 ps; 1146 repair cells),50.2,0.0,9.9,not routed,not routed,76934,13060,not measured
 hold_classes_1_1_flow_grt,2026-12-25,6539047 (release 1.1 clock scripts),global routing (release 1.1 clock; lead 30 ps; 2084 repair cells),38.8,0.0,10.1,1 track,not routed,77996,13151,not measured
 clock_groups_lead28_grt,2026-12-25,76e5261,global routing (SRAM groups; lead 28 ps; 1865 repair cells),43.1,0.0,8.5,1 track,not routed,77653,13119,not measured
+hold_after_route,2026-12-25,8dfa7b5,final from scratch at 4 threads; signoff --only timing (8 of 8 groups passed); 1362 hold delay cells,60.9,0.0,9.2,0,0,78061,13160,69.9
+hold_before_route_0ps,2026-12-25,587dac8,change stage (layout stage figures); HOLD_SLACK_MARGIN=0 before routing; 2030 hold buffers and 132 delay cells,54.6,0.0,9.5,0,0,not measured,not measured,not measured
