@@ -126,6 +126,9 @@ in the repair. The final DEF and netlist of the run have the MD5 sums
 second run with every stage folder removed gave the same report lines and the
 same hold cell listing.
 
-Not checked: power, the drop map, the clock tree and accumulator loop checks,
+Sign-off power on the final run (``--only power``) gave 112.23 mW on the
+workload, against 112.5 mW for release 1.1.
+
+Not checked: the drop map, the clock tree and accumulator loop checks,
 equivalence and the release 1.0 rebuild. These settings reach the start's
 build inputs as well.
