@@ -100,7 +100,7 @@ foreach rail $rails {
   }
 }
 
-say "macro pins: instance rail stripes connected first-connected-x last-connected-x (um from the macro's west edge)"
+say "macro pins: instance rail stripes connected first-connected-x last-connected-x (um from the macro's west edge), stripes with no via (um from its south edge)"
 set totals [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
@@ -109,6 +109,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set stripes 0
     set connected 0
     set xs {}
+    set open {}
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ne $rail} continue
       foreach geometry [$iterm getGeometries] {
@@ -123,12 +124,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
           }
         }
         incr connected $hit
+        if {!$hit} {
+          lappend open [format %.3f [um [expr {[$box yMin] - [$macro yMin]}]]]
+        }
       }
     }
     set xs [lsort -integer -unique $xs]
     set first [expr {[llength $xs] ? [um [lindex $xs 0]] : -1}]
     set last [expr {[llength $xs] ? [um [lindex $xs end]] : -1}]
-    say [format "macro %-55s %s %3d %3d %6.2f %6.2f (%d via columns)" [$inst getName] $rail $stripes $connected $first $last [llength $xs]]
+    say [format "macro %-55s %s %3d %3d %6.2f %6.2f (%d via columns) open at y %s" [$inst getName] $rail $stripes $connected $first $last [llength $xs] [lsort -real $open]]
     dict incr totals "$rail stripes" $stripes
     dict incr totals "$rail connected" $connected
   }

@@ -24,3 +24,6 @@ release_1_1_make_signoff,2026-12-25,5dd38c3,make signoff from a clean checkout: 
 release_1_1_release,2026-12-25,5dd38c3,signoff --release on that build; SIGNOFF PASS; 14 of 14 faults caught,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1,2026-12-25,13439bd,.ci/run in a clean clone with an empty HOME: start; change; frozen; floorplan; equivalence; clock tree; scan shift; passed in 27 min 12 s,45.1,0.0,9.0,0,0,80039,13359,70.5
 ci_1_1_record,2026-12-25,95eb549,.ci/run in a clean clone with an empty HOME; passed in 30 min 16 s,45.1,0.0,9.0,0,0,80039,13359,70.5
+grid_old_4_threads,2026-12-25,8aca596,layout from synthesis at 4 threads with the release 1.1 grid (flow/pdn.tcl of 6539047); final from the routed database; signoff ir VDD 1.23% VSS 1.79% at 112.8 mW; setup is the routed stage report at SS,45.9,0.0,1.1,0,0,77996,not measured,not measured
+grid_run_1,2026-12-25,b3da34b,layout from synthesis at 4 threads with M5 M6 M7 pairs centred on the mesh and M7 every 5.4 um per rail; change stage stopped on hold -2.4 ps at FF; final from the routed database; signoff ir VDD 0.64% VSS 0.69% at 111.4 mW; setup is the routed stage report at SS,55.4,0.0,-2.4,0,0,78470,not measured,not measured
+grid_run_2,2026-12-25,8aca596,as grid_run_1 with SRAM straps every 1.35 um; final from the routed database; signoff ir VDD 0.52% VSS 0.55% at 111.7 mW; signoff slack setup +55.8 ps at SS and hold -1.9 ps at FF (scan_in[13]),55.8,0.0,-1.9,0,0,78221,not measured,not measured
