@@ -243,3 +243,35 @@ gives the state of each covering test or run.
      - passed: rebuilt start equal to the release 1.0 checksums
        (``runs/release_1_0_start.rst``); a start with one cell moved fails
        the check (sign-off fault ``start_not_released``)
+
+Release 1.2
+-----------
+
+Release 1.2, a new layout of the release 1.1 RTL inside the same outline and
+pins, was reviewed from the requirements, the plan's release 1.2 section and
+the release 1.1 records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - A drop target of 1.0% per rail leaves no margin on VDD. VDD drops
+       0.95% in release 1.1, and placement alone has moved one rail by about
+       0.4 points between layouts of one grid, so building VSS like VDD
+       gives about 0.95% on each rail with nothing left.
+     - Medium
+     - The difference between the rails is fixed at its cause, the M7 run
+       from each M6 strap to its rail's M8 stripe, which was longer on VSS.
+       Every M5, M6 and M7 pair is centred on a mesh stripe, each rail has an
+       M7 strap every 5.4 um, and the SRAM straps lie every 1.35 um, for
+       about 0.7% per rail or less.
+     - Sign-off ir on both rails on the workload at TT, the drop maps before
+       and after, and sign-off setup at SS.
+     - passed on a trial layout of commit 8aca596: 0.52% on VDD and 0.55% on
+       VSS (release 1.1 0.95% and 1.79%, the old grid on the same flow
+       1.23% and 1.79%), setup +55.8 ps at SS

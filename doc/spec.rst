@@ -1164,6 +1164,14 @@ two 128x64). Over 0.035 mm² that is 3.7 W/mm², and the slice array draws
 about 7.7 uA/um². The two-lane block draws 112.5 mW on the sustained workload
 over a die of 0.0337 mm², which is 3.3 W/mm².
 
+Sign-off counts each SRAM at its model's power on the workload plus the
+requirement's figure. The model gives every SRAM 4.03 mW, almost all of it
+the clock pin's energy on every edge, and sign-off adds 2.0 mW to each 256x64
+and 1.2 mW to each 128x64. The fourteen SRAMs thus count 82.9 mW of the
+112.5 mW, and the standard cells 29.6 mW (clock network 15.2, registers 11.7,
+logic and repair cells 2.8 mW). The plan's 26.4 mW for the SRAMs is only the
+added part, and the drop is computed at the whole 112.5 mW.
+
 .. list-table:: Static drop per rail in the slice array (estimate)
    :header-rows: 1
 
@@ -1184,8 +1192,8 @@ The drop is measured from the M9 pins. A chip grid above adds its drop, so
 the 2% is shared between the block and the levels above it (Ilminster-LRC
 integration notes, section Power).
 
-The layout's grid is sparser than the plan's pitches, which leaves more of
-M5 and M6 to signals, and its drop still meets the cap.
+The layout's grid is sparser than the plan's pitches on M5 and M6, which
+leaves more of those layers to signals, and has more M7.
 
 .. list-table:: Grid as built
    :header-rows: 1
@@ -1197,24 +1205,32 @@ M5 and M6 to signals, and its drop still meets the cap.
      - rails on each row, joined along the row
      - 0.54 um
    * - M5
-     - vertical straps, 0.12 um wide, also over the SRAMs at 2.7 um
+     - vertical straps, 0.12 um wide, each pair centred on an M9 stripe,
+       and over the SRAMs at 1.35 um
      - 5.4 um, and 2.7 um in the two channels between SRAM columns
    * - M6
-     - horizontal straps, 0.288 um wide
+     - horizontal straps, 0.288 um wide, each pair centred on an M8 stripe
      - 5.4 um
    * - M7
-     - vertical straps, 0.288 um wide, from M6 to the mesh
-     - 10.8 um
+     - vertical straps, 0.288 um wide, each pair centred on an M9 stripe
+     - 5.4 um
    * - M8, M9
-     - mesh, 1.6 um wide, the block's supply pins on both
+     - mesh, 1.6 um wide, alternating VSS and VDD, the block's supply pins on
+       both
      - 10.8 um
 
 Signals start on M2, so the straps reach the rails through the M2 rails.
-The channel straps were added because a channel row reached one regular
-strap pair up to 4 um away, and the hold and SRAM clock buffers there drew
-the worst drop. On the two-lane layout sign-off measures 0.95% on VDD and
-1.79% on VSS at 112.5 mW on the sustained workload at TT. The SRAMs' power
-comes from their typical views, so these figures are estimates.
+Because every strap pair is centred on a mesh stripe, each rail meets its own
+mesh stripe through a straight via stack from M5 to M9, and both rails see
+the same strap lengths. In release 1.1 the M7 straps lay 10.8 um apart per
+rail and the M6 pairs off the M8 centres, so every M6 strap reached the mesh
+along a thin M7 strap, 0.30 um on VDD and 0.69 um on VSS for the nearer
+straps, and VSS dropped 1.79% against 0.95% on VDD. The channel straps were
+added because a channel row reached one regular strap pair up to 4 um away,
+and the hold and SRAM clock buffers there drew the worst drop. The SRAM
+straps are dense because each SRAM draws 6 to 9 mA through its own supply
+stripes. The SRAMs' power comes from their typical views, so the drop
+figures are estimates.
 
 .. image:: img/power_grid.png
    :alt: Power straps and mesh on M5 to M9, with the macros outlined
