@@ -38,3 +38,6 @@ hold_classes_1_1_flow_grt,2026-12-25,6539047 (release 1.1 clock scripts),global 
 clock_groups_lead28_grt,2026-12-25,76e5261,global routing (SRAM groups; lead 28 ps; 1865 repair cells),43.1,0.0,8.5,1 track,not routed,77653,13119,not measured
 hold_after_route,2026-12-25,8dfa7b5,final from scratch at 4 threads; signoff --only timing (8 of 8 groups passed); 1362 hold delay cells,60.9,0.0,9.2,0,0,78061,13160,69.9
 hold_before_route_0ps,2026-12-25,587dac8,change stage (layout stage figures); HOLD_SLACK_MARGIN=0 before routing; 2030 hold buffers and 132 delay cells,54.6,0.0,9.5,0,0,not measured,not measured,not measured
+grid_old_4_threads,2026-12-25,8aca596,layout from synthesis at 4 threads with the release 1.1 grid (flow/pdn.tcl of 6539047); final from the routed database; signoff ir VDD 1.23% VSS 1.79% at 112.8 mW; setup is the routed stage report at SS,45.9,0.0,1.1,0,0,77996,not measured,not measured
+grid_run_1,2026-12-25,b3da34b,layout from synthesis at 4 threads with M5 M6 M7 pairs centred on the mesh and M7 every 5.4 um per rail; change stage stopped on hold -2.4 ps at FF; final from the routed database; signoff ir VDD 0.64% VSS 0.69% at 111.4 mW; setup is the routed stage report at SS,55.4,0.0,-2.4,0,0,78470,not measured,not measured
+grid_run_2,2026-12-25,8aca596,as grid_run_1 with SRAM straps every 1.35 um; final from the routed database; signoff ir VDD 0.52% VSS 0.55% at 111.7 mW; signoff slack setup +55.8 ps at SS and hold -1.9 ps at FF (scan_in[13]),55.8,0.0,-1.9,0,0,78221,not measured,not measured
