@@ -186,7 +186,8 @@ foreach phase {lead pair groups} {
       }
       groups {
         for {set index 0} {$index < $group_count} {incr index} {
-          dict set gaps [first_stage $block $sram_name$index] [expr {$target - [dict get $means $sram_name${index}_registers]}]
+          dict set gaps [first_stage $block $sram_name$index] \
+            [expr {$target - $::env(CLOCK_GROUP_EARLY) - [dict get $means $sram_name${index}_registers]}]
         }
       }
     }
@@ -240,7 +241,7 @@ foreach phase {lead pair groups} {
     lead {
       for {set index 0} {$index < $group_count} {incr index} {
         set name $sram_name$index
-        foreach stage [list ${name}_lead ${name}_pins] {
+        foreach stage [list ${name}_lead ${name}_pin_buffer] {
           lassign [trim_stage $block $stage $trim_sizes {set m [stage_arrivals $reference]
             expr {[dict get $m ${name}_registers] - [dict get $m ${name}_pins] - $lead}}] size miss
           puts [format "Clock tree: %s sized %s, %.1f ps from the lead" $stage $size $miss]

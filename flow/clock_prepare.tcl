@@ -322,7 +322,7 @@ foreach group $groups loads $group_loads {
   }
   lassign [lay_run $block $branch_buffer $name $source $from_x $from_y $x $y $step] group_net stages length
   $group_net rename $name
-  set pins_net [add_clock_buffer $block $branch_buffer ${name}_pins $group_net $x $y]
+  set pins_net [add_clock_buffer $block $branch_buffer ${name}_pin_buffer $group_net $x $y]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $pins_net

@@ -86,6 +86,11 @@ export CLOCK_GATE_SPAN = 8
 # Lead of each SRAM group's registers over its SRAM clock pins at SS, ps. It is as large as the
 # clock tree check's 50 ps spread bound allows at every corner.
 export SRAM_CLOCK_ADVANCE = 28
+# The groups' registers are aimed this far ahead of the branches' mean arrival, ps. The
+# placement estimate puts the array's deep tree about 16 ps later than extraction after routing,
+# and the groups' repeater runs only 5 to 11 ps later, so groups aimed at the mean ended as the
+# latest registers of the tree.
+export CLOCK_GROUP_EARLY = 10
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 22
 export CLOCK_TRIM_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
