@@ -608,8 +608,9 @@ Modes and scan
      - 1
      - all ports, ``scan_*`` included
 
-Full scan uses 16 chains with 17,689 flops in release 1.1 (17,687 in
-release 1.0), and no chain mixes the two clocks.
+Full scan uses 16 chains with 17,689 flops (17,687 in release 1.0), and no
+chain mixes the two clocks. Release 1.2 cuts each clock's flops into chains
+of equal length.
 
 .. list-table::
    :header-rows: 1
@@ -619,24 +620,50 @@ release 1.0), and no chain mixes the two clocks.
      - Flops per chain
    * - 0 to 14
      - ``core_clk``
-     - 1,159 to 1,161 (chain 7 holds 1,161 since release 1.1)
+     - 1,159 or 1,160 (1,159 to 1,161 in release 1.1)
    * - 15
      - ``ctrl_clk``
      - 297 (296 in release 1.0)
 
-The release 1.1 change puts each of its two new flops into the chain of the
-register beside which it is placed, just ahead of that register, and leaves
-the rest of every chain as it was.
+The flops are swapped to scan flops after the floorplan and stitched by
+location after a first global placement. Once the clock tree stands, the
+chains are stitched again from the built tree. A shift link between flops on
+different leaves loses the derate on both clock paths below their common
+point, which is more than the flop's clock-to-output leaves for hold, so each
+such link would need hold cells. The clock stage therefore takes each clock's
+scan flops depth first through its tree, by branch, trunk stage, parent and
+leaf, and a leaf's own flops nearest first. At every node the subtree with
+the later mean arrival is taken first, so that a link between two leaves of
+one parent runs from the later leaf to the earlier one and gains hold from
+the difference. The order is then cut into the clock's chains in the order of
+their indices, which puts one branch on a chain where the lengths allow. Each
+chain keeps its ``scan_in`` net and its ``scan_out`` gate, and the first
+stage of a reset pipeline is kept off the chain ends.
 
-The flops are swapped to scan flops after the floorplan and stitched by location after a first global placement. Once
-the clock tree stands, each chain keeps its flops and its two ends and is
-reordered leaf by leaf, with the leaves of one parent together. A shift link
-between flops on different leaves loses the derate on both clock paths below
-their common point, which is more than the flop's clock-to-output leaves for
-hold, so each such link would need hold buffers. Each
-chain ends in ``lrc_scan_out``, an AND of ``scan_en`` and the chain's last
-flop, so each ``scan_out`` reads 0 in ``func``. In the RTL the AND's second
-input is tied low, and the stitch connects it.
+.. list-table:: Shift links on the release 1.2 layout
+   :header-rows: 1
+
+   * - Links
+     - Stitched by location
+     - Stitched from the tree
+   * - between leaves
+     - 10,265
+     - 2,113
+   * - above the parent
+     - 3,073
+     - 116
+   * - to a later leaf
+     - 338
+     - 27
+
+The leaf-by-leaf order of release 1.1, which kept each chain's flops, left
+2,696 links between leaves and 555 above the parent on a layout of the same
+flow. Hold repair puts 23 cells on shift links of release 1.2, against 275 in
+release 1.1 (see `Hold repair`_).
+
+Each chain ends in ``lrc_scan_out``, an AND of ``scan_en`` and the chain's
+last flop, so each ``scan_out`` reads 0 in ``func``. In the RTL the AND's
+second input is tied low, and the stitch connects it.
 
 The SI setup arc of ASAP7's scan flops has no condition, so holding
 ``scan_en`` at 0 does not remove it. In ``func`` each ``scan_in`` therefore
@@ -998,8 +1025,15 @@ in for one.
 The plan has no spare flops. A spare flop would need a clock from its nearest
 leaf and a place in a scan chain of its clock to pass the clock tree, scan,
 constrained and equivalence checks. A later fix that needs a register is
-therefore not a metal-only fix. The spare cells are placed in the release 1.1
-change, whose run gives their final places and the cells added.
+therefore not a metal-only fix.
+
+In release 1.1 the spare cells were placed in the change on the routed layout.
+Release 1.2 places the same clusters before global placement. Each cluster is
+laid out a few cells to a row on the free rows nearest its grid point, and its
+cells are fixed and marked don't-touch, so that the placer puts the logic
+around them and no repair step sizes, moves or removes them. On the release
+1.2 layout the 1,000 cells stand in 40 clusters, from (14.4, 17.8) um in the
+south-west to (193.4, 143.4) um in the north-east.
 
 Clock tree
 ----------
