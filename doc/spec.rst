@@ -9,8 +9,9 @@ is one flat ASAP7 block, ``ilminster_lrc``, clocked at 690 ps (1.45 GHz) at SS,
 cells and 14 SRAM macros.
 
 Release 1.1 changes two registers and is built on the routed layout of
-release 1.0 (see `Release 1.1`_). Unless a section says otherwise, the figures
-here are those of release 1.0.
+release 1.0 (see `Release 1.1`_). Release 1.2 lays the release 1.1 RTL out
+again inside the same outline and pins (see `Release 1.2`_). Unless a section
+says otherwise, the figures here are those of release 1.0.
 
 What you see at the ports and registers is given in the Ilminster-LRC
 interface. This document is the plan behind it. It covers the algorithm, the
@@ -186,7 +187,8 @@ SRAM inputs and on the scan paths, the clock tree and timing repair bring the
 routed block to 79,008 placed cells (13,266 um²), not counting taps, fill and
 decaps. The block has 2,532 hold buffers, of which 683 sit on the stripe
 buffer's write data, 296 on the output buffers' write data, 278 on the
-builder's stripe register and 275 on scan paths.
+builder's stripe register and 275 on scan paths. Release 1.2 has 1,145 hold
+cells (see `Hold repair`_).
 
 Lane count
 ~~~~~~~~~~
@@ -1041,125 +1043,299 @@ Clock tree
 Both clocks enter at the south-west corner, where the controller's clock spine
 ends. Block-wide insertion must stay at or below 380 ps and skew at or below
 60 ps, across both clocks. A script of the flow measures both figures from the
-first tree on and fails above these caps.
+first tree on. It fails above the insertion cap, and it fails a spread within
+10 ps of the skew cap, so the spread is held to 50 ps.
 
 Structure
 ~~~~~~~~~
 
-The core clock is split at a tap next to its port into three branches, each
-started by a BUFx16f SLVT root buffer. The tap lies 4 um inside the core from
-the port, at (7.9, 6.2) um, so it moves with the port when the outline
-changes.
+The core clock is split at a tap 4 um inside the core from its port, at
+(7.9, 6.2) um, so the tap moves with the port when the outline changes. A tap
+stage there drives the trunk to the slice array and a feed stage beside it,
+and the feed stage drives the roots of the west branch and of the SRAM
+branch. Every stage of the branches, the trunk and the SRAM groups is placed
+as a BUFx16f SLVT buffer, and padding resizes a few of them.
 
-.. list-table:: Core clock branches
+.. list-table:: Core clock branches and SRAM groups on the release 1.2 layout
    :header-rows: 1
 
-   * - Branch
-     - Root
+   * - Branch or group
+     - Fed from
      - Clock pins
    * - west
-     - at the tap
-     - 1,507: ``lrc_ingest`` and ``lrc_stripe_buffer`` registers, and the
+     - feed stage at the tap
+     - 1,349: ``lrc_ingest``, the rest of ``lrc_stripe_buffer`` and the
        reset registers at the pins
    * - array
-     - at the centroid of the slice registers, at the end of the trunk
-     - 5,854: the slices, builder, elimination unit, sequencer and drain
-   * - SRAM
-     - at the tap
-     - the 14 SRAM clock pins
+     - end of the trunk
+     - 5,772: the slices, builder, elimination unit, sequencer and the rest
+       of the drain
+   * - SRAM group 0, channel A
+     - SRAM branch at the tap
+     - banks 0 to 5 and the 79 registers of channel A that write them (write
+       data, address, bank enables and write)
+   * - SRAM group 1, channel B
+     - SRAM branch at the tap
+     - banks 6 to 11 and the 79 registers of channel B
+   * - SRAM group 2, output buffers
+     - end of the trunk
+     - both output buffers and the 82 drain registers that write them (data,
+       address, enable and write)
 
 The west branch serves the registers that lie near the corner. Fed from the
 array's root instead, their clock would run the length of the trunk and back
 west again, and balancing would lift every other register to their arrival.
-The first two-lane layout had that single tree and gave a spread of 46.6 ps
-at SS, against 41.3 ps with the branches.
 
 The trunk runs from the tap east along the south edge of the core, where no
 macro stands, and then north to the centroid of the placed syndrome and
-reconstruction slice registers. It has a BUFx16f SLVT repeater every 50 um,
-so its stage count is its Manhattan length over 50 um, rounded up. On the
-two-lane layout the centroid of the 11,162 slice registers lies at
-(104.6, 68.2) um, and the trunk is::
+reconstruction slice registers. It has a repeater every 50 um, so its stage
+count is its Manhattan length over 50 um, rounded up. On the release 1.2
+layout the centroid of the 11,161 slice registers lies at (98.9, 69.0) um,
+and the trunk is::
 
-    (104.6 - 7.9) + (68.2 - 6.2) = 159 um
+    (98.9 - 7.9) + (69.0 - 6.2) = 154 um
 
 long in four stages. The centroid is found from the placed registers, so the
 trunk follows the slices wherever the placer puts them.
 
+Every set of SRAMs that share their writing registers forms an SRAM group.
+The clock stage finds the groups from the SRAM input pins back through
+buffers to the registers, and stops with an error unless it finds the three
+that the settings expect (``CLOCK_SRAM_GROUPS``). A run of repeaters, again
+one every 50 um, ends in the group root at the centroid of the group's SRAM
+clock pins and registers. The root drives two stages side by side, one for
+the SRAM clock pins and one for the registers (``core_clk_sram<N>_pins`` and
+``core_clk_sram<N>_registers``). The clock paths of an SRAM input therefore
+share everything down to the group root, and the derate falls only on the two
+short stages below it. The channel groups run from the SRAM branch over 110
+and 125 um in three stages each. The output buffers stand at the east edge,
+so their group runs from the end of the trunk over 96 um in two stages.
+
+A path between branches loses the 5% derate on the clock path below the last
+stage that its two ends share. The builder's ``stripe`` register loads the
+stripe context that ingest writes, with no logic between, which is a crossing
+from the west branch to the array branch. The west branch and the trunk share
+the tap stage, so this crossing and the scan links between the two lose the
+derate only below the tap. The channel registers
+take their data from ingest through the shared feed stage, and the drain's
+output-buffer registers take theirs from the slices at the end of the trunk.
+
 .. image:: img/clock_tree.png
    :alt: Clock nets, buffers and gates of the two-lane block
 
-The tree builder builds each branch from its root with a skew bound of 20 ps,
-SLVT buffers and clock wires priced on M5. With LVT tree buffers the plan
-estimated about 390 ps of insertion, over the cap, so the trunk and tree
-buffers are SLVT.
+The tree builder builds each branch and each group stage from its own root
+with a skew bound of 20 ps, SLVT buffers and clock wires priced on M5. With
+LVT tree buffers the plan estimated about 390 ps of insertion, over the cap.
+Its own delaying of a tree for hold into a later one is off, because the
+clock stage pads the tree afterwards, and the builder had delayed the drain
+group's registers by 152 ps.
 
 The tree builder does not balance gated branches against free ones. Before
 the tree is built, every clock gate is therefore copied until each copy
 drives at most 12 registers within 8 um. A gate then loads its pin as a leaf
 buffer does, and gated and ungated registers are balanced alike. The 90 gates
-of the RTL get 1,500 copies. The gates are SLVT ICGx4.
+of the RTL get 1,499 copies on the release 1.2 layout. The gates are SLVT
+ICGx4.
 
-The branches are then padded at the slow corner with placement parasitics.
-A BUFx4 SLVT delay buffer ahead of a root adds about 22 ps there. The earlier
-of the west and array branches is padded until the mean register arrivals of
-the two are within 7 ps, and a buffer that widens the spread is taken out
-again. The SRAM branch is then padded until its clock pins lead the later
-branch's mean by 30 ps, less up to half a buffer. The lead is set by the
-clock gates. A gate's clock pin leads its registers by the gate's own delay,
-about 27 ps at SS, and the spread is measured from the earliest clock pin, so
-SRAM clock pins up to that far ahead of the registers do not widen it. The
-early SRAM clock gives the SRAM inputs hold time, and the read path gains the
-same. The SRAM clock pins have a branch of their own, so that their lead is
-set once at its root. The architecture feeds them from the west branch, so
-this branch is a change of the plan, and it has not been reviewed as the
-plan was.
+The tree is then padded at SS with placement parasitics. A BUFx4 SLVT delay
+buffer ahead of a stage adds about 22 ps there. Padding runs in three phases,
+and each phase ends by sizing one stage per gap to take up what the 22 ps
+steps leave:
+
+1. Each group's SRAM clock pins are set to lead its registers by
+   ``SRAM_CLOCK_ADVANCE`` (28 ps), with buffers on the register stage or on
+   the SRAM stage, never on both. The two stages are then sized.
+2. The earlier of the west and array branches is padded to the later one. The
+   west branch's buffers go ahead of the feed stage, which delays the channel
+   groups with it, as long as those groups can take them, and ahead of the
+   west root after that.
+3. Each group's registers are padded by buffers ahead of the first stage of
+   its run, aimed ``CLOCK_GROUP_EARLY`` (10 ps) ahead of the later branch.
+   A group takes a buffer already at a quarter step, because its SRAM clock
+   pins are the earliest pins of the tree and an early group widens the
+   spread. The sizing step aims at the later branch itself.
+
+The groups are aimed early because the placement estimate puts the array's
+deep tree about 16 ps later than extraction after routing, and the groups'
+repeater runs only 5 to 11 ps later. Groups aimed at the branches' mean ended
+as the latest registers of the tree and took the spread at SS over its
+bound. On the release 1.2 layout the clock stage ends with::
+
+    Clock tree: mean arrival of the west branch 288.2 ps, array branch 296.3 ps,
+      SRAM group 0 269.5 ps with a lead of 24.9 ps, SRAM group 1 272.4 ps with a lead of 24.3 ps,
+      SRAM group 2 254.8 ps with a lead of 29.9 ps, spread 47.7 ps
+
+The figure per group is the mean arrival of its SRAM clock pins. The early
+SRAM clock gives the SRAM inputs hold time, and the read path gains the same.
+A gate's clock pin leads its registers by the gate's own delay, about 27 ps at
+SS, and the spread is measured from the earliest clock pin, so SRAM clock
+pins about that far ahead of the registers widen it little. The lead of
+28 ps is the largest that keeps the spread under 50 ps. At 30 ps the spread
+at SS came to 51.8 ps at the clock stage.
 
 The control clock has a small tree at the south-west corner. It gets delay
-buffers at its port until its registers' mean arrival is within 7 ps of the
-core clock's.
+buffers at its port until its registers' mean arrival is within half a delay
+buffer (11 ps) of the core clock's.
 
-Note that the branches share only the port and the tap. A path between two
-branches, such as a channel register into an SRAM input or the stripe-word
-bus into the slices, loses the 5% derate on almost its whole clock path,
-which takes back most of the SRAM lead at FF. SRAM input hold still needs one
-to three buffers on most pins for that reason and for the 18 ps hold
-uncertainty that repair applies at the SRAM clock pins. Of the block's 2,532
-hold buffers, 979 sit on SRAM write data.
-
-After the tree is built, each scan chain is reordered by clock leaf (see
-`Modes and scan`_ for the reason).
+After the tree is built, the scan chains are stitched again from it (see
+`Modes and scan`_). Hold is repaired only after routing (see `Hold repair`_).
 
 As built
 ~~~~~~~~
 
 The clock tree check measures every clock pin of both clocks on the final
 layout, with extracted parasitics. The spread covers registers, clock gates
-and SRAM clock pins, and the shift mode gives the same figures.
+and SRAM clock pins.
 
-.. list-table:: Clock pins of both clocks on the final layout, functional mode
+.. list-table:: Clock pins of both clocks on the release 1.2 layout, functional mode
    :header-rows: 1
 
    * - Corner
      - Insertion
      - Spread
+     - Earliest clock pin
+     - Latest clock pin
    * - SS
-     - 281.9 ps
-     - 41.3 ps
+     - 291.4 ps
+     - 48.6 ps
+     - output buffer 0, SRAM clock (242.8 ps)
+     - channel A ``write_data_q[12]`` (291.4 ps)
    * - TT
-     - 219.6 ps
-     - 33.3 ps
+     - 227.0 ps
+     - 36.3 ps
+     - clock gate of reconstruction slice 4's join register (190.7 ps)
+     - syndrome slice 8 ``next_matrix[36]`` (227.0 ps)
    * - FF
-     - 185.7 ps
-     - 28.9 ps
+     - 196.4 ps
+     - 33.9 ps
+     - the same gate (162.5 ps)
+     - the same register (196.4 ps)
 
-Insertion keeps about 98 ps below the cap of 380 ps, and the spread keeps at
-least 18 ps below the cap of 60 ps at every corner. Sign-off measures a clock
-slew of 20.3 ps at the register clock pins at TT, against a limit of 60 ps.
-Each port register must be clocked within 5% of its clock's period of that
-clock's mean arrival, because the port budgets count from that mean. The
-``core_clk`` port registers lie within 8.4 ps (limit 34.5 ps) and the
-``ctrl_clk`` port registers within 1.3 ps (limit 69 ps) at SS.
+Insertion keeps 88.6 ps below the cap of 380 ps. The spread keeps 1.4 ps
+below the 50 ps bound at SS, and 13.7 ps or more at TT and FF.
+
+The lead of each group is the mean arrival of its registers less the mean
+arrival of its SRAM clock pins:
+
+.. list-table:: SRAM lead on the release 1.2 layout
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - channel A
+     - 24.9 ps
+     - 19.9 ps
+     - 16.9 ps
+   * - channel B
+     - 27.1 ps
+     - 21.1 ps
+     - 17.6 ps
+   * - output buffers
+     - 30.1 ps
+     - 23.2 ps
+     - 19.6 ps
+
+The lead falls by about a third from SS to FF, because the SRAM stage drives
+the SRAM clock pins, about 25 fF each, and its delay scales less than that
+of the register stage.
+
+Only at SS do the groups set the spread. Both of its ends are group pins
+there: the output buffers' SRAM clock pins 2.0 ps ahead of the earliest clock
+gate, and channel A's write-data registers 4.8 ps after the array's latest
+register (syndrome slice 8, 286.6 ps). Without the groups' clock pins the spread at
+SS would be 41.9 ps, so the groups cost 6.8 ps of it. The channel groups did
+not keep their early aim (see `Structure`_), and at SS their registers arrive
+10 to 11 ps after the mean of all core registers. At TT and FF the spread
+runs between the slice array's pins, and the groups lie inside it.
+
+The control clock's registers arrive 4.7 ps after the core clock's at SS on
+average. Each port register must be clocked within 5% of its clock's period
+of that clock's mean arrival, because the port budgets count from that mean.
+The registers wired to a port through buffers alone lie within 7.9 ps of the
+mean on ``core_clk`` (limit 34.5 ps) and within 2.1 ps on ``ctrl_clk``
+(limit 69 ps) at SS.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once, after routing, in the engineering change stage. The
+clock tree and global routing stages repair setup alone. The change stage
+extracts the routed wires, removes the fillers and repairs hold at SS and FF
+in the room that the fillers leave. It then upsizes the buffers over the
+kit's 320 ps slew limit at SS, less 5%, legalizes the changed cells alone, fills again,
+routes the changed nets again and extracts once more. The estimates before
+routing overstate the hold misses, and a delay cell after routing gives more
+delay than a buffer before it.
+
+The kit's delay cells HB1xp67 to HB4xp67 are allowed for this repair alone.
+They stay barred for synthesis and setup repair, and a pin that needed a
+chain of buffers takes one of them. Repair aims at a margin of 2 ps. Sign-off
+has timed the repaired layout 4 to 5 ps above the repair margin at FF, so
+2 ps keeps the +3 ps of final hold that the release needs with about half
+the delay cells of a 5 ps margin. The SRAM clock pins carry 18 ps of hold
+uncertainty in repair, against 8 ps elsewhere, because the SRAM views are
+typical only.
+
+On the release 1.2 layout the routed hold of -47.8 ps at SS and -36.4 ps at
+FF became +17.1 and +7.6 ps on the layout's own extraction. Repair added
+1,145 cells, 1,144 delay cells and one buffer, against the limit of 1,600 that
+``make hold-buffers`` checks. Release 1.1 had 2,530 buffers.
+
+.. list-table:: Hold repair cells by class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.1
+   * - stripe-buffer SRAM write data
+     - 212
+     - 683
+   * - output-buffer SRAM write data
+     - 101
+     - 296
+   * - SRAM address and control, stripe and output buffers
+     - 45
+     -
+   * - elimination ring
+     - 199
+     -
+   * - matrix builder ``local_base``
+     - 96
+     -
+   * - syndrome slice ``active_matrix``
+     - 88
+     -
+   * - matrix builder ``stripe``
+     - 80
+     - 278
+   * - stripe buffer ``write_data_q``, from ingest
+     - 75
+     -
+   * - ingest ``skid_data_q``
+     - 70
+     -
+   * - input port
+     - 35
+     - 151
+   * - drain ``sram_data``, from the slices
+     - 27
+     -
+   * - scan path
+     - 23
+     - 275
+   * - other classes (22 in release 1.2, each under 20)
+     - 94
+     - 847
+   * - total
+     - 1,145
+     - 2,530
+
+Release 1.1 counts the smaller classes among its other classes. On the first
+layout with repair after routing every elimination ring cell sat on a link
+between ring registers whose clock leaves have different parents, so that
+class comes from the tree's clustering.
 
 Power grid
 ----------
@@ -1283,7 +1459,10 @@ Plan figures
 ------------
 
 The plan was made for four lanes. The table sets its figures against those
-measured on the two-lane layout (commit e63b3c0) and its sign-off.
+measured on the two-lane layout (commit e63b3c0) and its sign-off. The release
+1.2 column gives the figures of the project's own checks on the release 1.2
+layout, and its SRAM hold cells count the write data alone, as the two-lane
+figure does.
 
 .. list-table::
    :header-rows: 1
@@ -1291,60 +1470,84 @@ measured on the two-lane layout (commit e63b3c0) and its sign-off.
    * - Figure
      - Plan, four lanes
      - Measured, two lanes
+     - Release 1.2
    * - synthesized cells
      - 77,000
      - 70,928
+     -
    * - placed cells, with hold, tree and repair
      - 87,000
      - 79,008
+     -
    * - standard-cell area
      - 12,400 um²
      - 13,266 um²
+     -
    * - macro area
+     - 9,149 um²
      - 9,149 um²
      - 9,149 um²
    * - core
      - 213 x 164 um
      - 204.6 x 157.1 um
+     - 204.6 x 157.1 um
    * - utilization
      - 62%
      - 62% at the floorplan, 70.2% final
+     -
    * - multiply-accumulate loop slack at SS
      - about 80 ps
      - +57.5 ps (slice 6, lane 1)
+     - +52.2 ps (slice 6, lane 1)
    * - Horner loop slack at SS
      - about 220 ps
      - +68.4 ps (slice 3, lane 1)
+     - +89.0 ps (slice 8, lane 1)
    * - setup slack at SS, whole block
      -
      - +45.5 ps
+     -
    * - hold slack, whole block
      -
      - +9.0 ps at FF
+     -
    * - clock insertion at SS
      - 340 ps (cap 380 ps)
      - 281.9 ps
+     - 291.4 ps
    * - clock skew at SS
      - 60 ps at most
      - 41.3 ps spread
+     - 48.6 ps spread (bound 50 ps)
    * - SLVT share
      - about 1% (cap 35%)
      - 3.69%
+     -
    * - SRAM hold buffers
      - about 1,000 (estimate)
      - 979
+     - 313 delay cells
+   * - hold repair cells, all classes
+     -
+     - 2,532
+     - 1,145 (limit 1,600)
    * - power, typical
      - 130 mW
      - 112.5 mW
+     -
    * - static drop per rail
      - 0.65% (cap 2%)
      - 0.95% VDD, 1.79% VSS
+     -
    * - cycles per 192-sector slice
      - 1,536
      - 3,072 (limit 3,072 at two lanes)
+     -
 
 The loop slacks are measured with extracted parasitics, propagated clocks and
 the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
+The release 1.2 loops were timed on the layout built just before the SRAM
+groups were aimed early, whose tree is otherwise the same.
 
 Release 1.1
 -----------
@@ -1409,3 +1612,25 @@ cell, placed 1,000 spare cells and routed 999 nets again. Gates on new-logic
 paths with less than 40 ps of setup slack took their SLVT twin of the same
 footprint (42 new gates and 13 start gates), and no hold buffer was needed.
 The run record is in the project's runs, release 1.1 change stage.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 RTL, built from synthesis
+inside the same outline and with the same pins and pin order, so the abstract
+that chip integration holds does not change. The RTL and the testbench are
+those of release 1.1. It recovers the grid and hold margins that release 1.1
+left short:
+
+- Both supply rails are built alike, with every strap pair centred on a mesh
+  stripe (see `Power grid`_).
+- The SRAMs and the registers that write them are clocked from SRAM groups,
+  the west branch and the trunk share the tap stage, the scan chains are
+  stitched from the built tree, and hold is repaired after routing with delay
+  cells (see `Clock tree`_ and `Modes and scan`_). This takes the hold repair
+  cells from 2,530 to 1,145.
+- The spare cells of the release 1.1 plan are placed before global placement
+  instead of in a change on the routed layout (see `Spare cells`_).
+
+Releases 1.0 and 1.1 still rebuild from copies of their own build inputs, and
+each must match the checksums recorded from it.
