@@ -280,6 +280,59 @@ pins, was reviewed from the requirements, the whole plan with its release
      - passed: both equal in a clean clone (549 s), and again with the lead
        at 38 ps and a new flow file; a changed ``flow/tapcell.tcl`` fails
        the manifest check; CI 25 min 31 s (``runs/release_1_2_builds.rst``)
+   * - At most 1,500 hold cells is out of reach with the lead and the scan
+       order alone. Neither touches the builder's 278 cells, the ports' 153
+       or the other 845, which leaves 224 cells for 1,034 SRAM input pins,
+       and a channel write-data pin at FF is 44.3 ps short under the flow's
+       margins. The reports support about 2,100 to 2,400 cells.
+     - High
+     - The limit is 1,600 hold cells. Each channel's registers and SRAM
+       clock pins share their clock path down to a group root, the west
+       branch and the trunk share the tap stage, and hold is repaired after
+       routing on extracted wires with the kit's delay cells, allowed for
+       that repair alone, to a final hold of at least +3 ps at every corner.
+     - The hold cell classes before and after (``make hold-buffers``, which
+       fails above 1,600), and sign-off hold at SS, TT and FF in both modes.
+     - passed for the count: 1,145 cells (1,144 delay cells and one buffer)
+       against 2,530 in release 1.1, SRAM write data 212 + 101 against
+       683 + 296. Sign-off hold +20.6 / +13.7 / +6.5 ps at SS / TT / FF in
+       both modes on the layout just before the groups' early aim
+   * - Leaf-order stitching is already built. The clock stage has ordered
+       each chain by leaf since release 1.0, and the 275 scan path cells
+       that remain come from a leaf's flops split over chains and from hops
+       between the west branch and the trunk, which lose about 17 ps to the
+       derate.
+     - Medium
+     - The chains are stitched again from the built tree, depth first by
+       branch, trunk stage, parent and leaf, later subtrees first, and cut
+       into chains of equal length, so one branch goes to a chain where the
+       lengths allow and a link between leaves of one parent runs from the
+       later leaf to the earlier one.
+     - The clock stage's counts of links between leaves and above the
+       parent, the scan path class, shift hold at FF, the scan shift check
+       and the chain lengths.
+     - passed for the links and the class: links between leaves 10,265 to
+       2,113, above the parent 3,073 to 116, to a later leaf 27; scan path
+       class 261 on the release 1.1 flow to 23 on this layout; chains of
+       1,159 or 1,160 flops and one of 297. Shift hold +6.5 ps at FF on the
+       layout just before the groups' early aim
+   * - The SRAM lead is traded against a class that it cannot touch. The
+       builder's stripe register loads the stripe context that ingest
+       writes, a crossing from the west branch to the trunk, and every SRAM
+       output reaches a channel register with more than 100 ps of hold slack
+       at any lead that the spread allows.
+     - Medium
+     - The lead is set as large as the spread allows with 10 ps of the cap
+       left at every corner (28 ps at SS). The builder's class is treated as
+       a branch crossing and fixed at the tree, where the west branch and
+       the trunk share the tap stage.
+     - The hold cell classes at the old and the new lead, the builder's
+       class unchanged by the lead and then falling with the crossing fix,
+       and the clock tree check at every corner.
+     - passed: builder's class 14 at leads of 30 and 44 ps and 2 with the
+       shared tap stage at the clock stage, 80 on this layout against 278 in
+       release 1.1; spread 48.6 / 36.3 / 33.9 ps at SS / TT / FF against
+       50 ps, lead 24.9 to 30.1 ps at SS and 16.9 to 19.6 ps at FF
    * - A drop target of 1.0% per rail leaves no margin on VDD. VDD drops
        0.95% in release 1.1, and placement alone has moved one rail by about
        0.4 points between layouts of one grid, so building VSS like VDD
