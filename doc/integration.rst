@@ -8,17 +8,204 @@ its west edge and returns rebuilt sectors over a 64-bit AXI4-Stream output on
 its east edge. AXI4-Lite, resets and scan sit at the western end of its south
 edge, and both clocks enter at the south-west corner. The die is
 208.706 x 161.419 um (33,689 um²). The outline was fixed at RTL freeze, and
-release 1.1 keeps it.
+releases 1.1 and 1.2 keep it.
 
 These notes give what the chip around the block needs, and what you cannot
 read from the hand-off views. The Ilminster-LRC interface gives the ports, the
 stream formats and the registers. The Ilminster-LRC specification gives the
 floorplan, the clock tree and the power grid. Each measured figure below names
-the run that gave it. Figures of release 1.1 come from the build of commit
-0adb511, from its change stage, its hand-off views and its own checks. The
-other figures are those of release 1.0, from the full sign-off of the
-two-lane layout of commit e63b3c0, which passed, and they have not been
-measured again on release 1.1.
+the run that gave it. Figures of release 1.2 come from the build of commit
+3d9c7b8, from its hand-off views, its own checks and its sign-off timing.
+Figures of release 1.1 come from the build of commit 0adb511, from its change
+stage, its hand-off views and its own checks. The other figures are those of
+release 1.0, from the full sign-off of the two-lane layout of commit
+e63b3c0, which passed, and they have not been measured again on the later
+releases.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 RTL. The register map, the
+ports and the behaviour are those of release 1.1, and CAPABILITY still reads
+0x1818_0A02. The outline, the pins and their order are kept and the LEF
+abstract is the release 1.1 file, so the floorplan and the pin plan that you
+hold stay valid. Inside the outline the block is placed and routed anew, with
+a new power grid under the M8 and M9 mesh, SRAM clock pins that lead their
+registers by 28 ps at SS, scan chains stitched again from the clock tree,
+hold repaired after routing with delay cells, and spare cells placed before
+global placement. Release 1.2 is the base for the next tapeout, and later
+fixes of the block are made in the metal layers on its spare cells (see
+`Spare cells`_).
+
+Take up the new Liberty views and constraints, the new clock insertion (see
+`Clocks`_), new scan patterns (see `Scan`_) and the new drop figures (see
+`Power`_). The port budgets and their values are those of release 1.1.
+
+Sign-off timing of the release 1.2 layout, with the port budgets in both
+modes and extracted wires, gives a worst setup slack of
++55.2 ps at SS and a worst hold slack of +6.5 ps at FF. Release 1.1 signed off
+with +45.1 ps and +9.0 ps.
+
+The table compares the hand-off views of the signed-off release 1.1 build
+(commit 6539047) with those that ``make views`` built at commit 3d9c7b8.
+
+.. list-table:: What changed in each view against release 1.1
+   :header-rows: 1
+
+   * - View
+     - What differs
+   * - layout (GDS)
+     - The outline, the 276 pin labels and the shapes of the pins, the M1
+       rails and the M8 and M9 mesh are the same (their XOR is empty), and
+       the 14 macros and 5,327 tap cells stand where they stood. M6 and M7
+       differ, because they carry the straps of the new grid beside the
+       signal wires. Every other cell is placed anew, and of the 77,998
+       logic cells only 374 stand where a release 1.1 cell of the same
+       master stood. There are 1,021 decap and 265 filler cells more. M2 to
+       M7 carry 11,366 fewer shapes and 1,576 fewer vias.
+   * - abstract (LEF)
+     - None. The file is byte for byte the release 1.1 file, which is the
+       release 1.0 file.
+   * - timing, slow
+     - The same pins, arcs and table kinds, with new values on every pin
+       (next table). The minimum period of ``core_clk`` falls from 653.3 to
+       646.7 ps and that of ``ctrl_clk`` from 954.2 to 781.3 ps. The area
+       falls from 22,302.8 to 22,092.4 um². The pin capacitance changes by
+       0.1 fF or more on 224 pins, most on the AXI4-Lite read data pins (up
+       to 20.0 fF, ``s_axil_rdata[17]``) and on ``scan_in`` (up to 18.8 fF,
+       ``scan_in[10]``).
+   * - timing, typical
+     - As at SS. The minimum period of ``core_clk`` falls from 467.5 to
+       460.0 ps and that of ``ctrl_clk`` from 678.4 to 570.0 ps.
+   * - timing, fast
+     - As at SS. The minimum period of ``core_clk`` falls from 415.7 to
+       378.9 ps and that of ``ctrl_clk`` from 517.1 to 450.6 ps.
+   * - netlist
+     - The same ports. Instances fall from 80,053 to 78,012, macros
+       included, and the 17,689 flops are the same registers (SDFHx1
+       17,151, SDFHx2 423, SDFHx3 115). The 2,530 hold buffers of release
+       1.1 (BUFx2 and BUFx4) are gone, and 1,145 delay cells (HB1xp67 to
+       HB4xp67) repair hold in their place, both named ``hold<n>``. 32 more
+       delay cells buffer input ports. The 1,000 spare cells keep their
+       names, masters and tie nets. SLVT cells rise from 2,958 to 6,017.
+       Of the 74,559 instance names found in both netlists, 38,693 keep
+       their master.
+   * - parasitics (SPEF)
+     - Nets fall from 80,331 to 78,289, and 72,518 net names occur in both
+       files. The total wire capacitance rises from 83.77 to 85.80 pF. Every
+       port net was routed again. The AXI4-Lite read data nets change by up
+       to 20.0 fF, ``scan_in`` by up to 19.5 fF, the stream nets by up to
+       13.1 fF, ``irq`` by 9.7 fF and the clock port nets by at most 4.7 fF.
+   * - constraints, func
+     - The same 875 lines with the same values. The 538 lines of port budgets
+       name another reference register, ``u_ingest.ctx_q[287]`` for
+       ``core_clk`` (was ``u_matrix_builder.stripe[21]``) and
+       ``u_regs.rdata_q[26]`` for ``ctrl_clk`` (was
+       ``u_regs.global_base_q[60]``). At SS the mean register arrival of the
+       clock tree check moved from 272.0 to 278.4 ps on ``core_clk`` and
+       from 281.2 to 283.1 ps on ``ctrl_clk``.
+   * - constraints, shift
+     - As func, in 861 lines, of which 542 name the new reference registers.
+
+Each Liberty table entry of release 1.1 was compared with the release 1.2
+table at the same index. Where an index moved with a pin's load or slew, the
+release 1.2 table was interpolated onto the release 1.1 index first. A figure
+is the release 1.2 value less the release 1.1 value, so a negative setup or
+delay figure means a smaller requirement or a shorter delay.
+
+.. list-table:: Largest change of a Liberty timing value against release 1.1
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rvalid``, ``s_axil_arready``,
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``irq``
+     - clock to output
+     - -102.4 ps
+     - -76.4 ps
+     - -83.5 ps
+   * - the same
+     - output transition, at loads up to 23 fF
+     - +48.4 ps
+     - -45.8 ps
+     - -46.9 ps
+   * - the same
+     - output transition, whole table
+     - -292.0 ps
+     - -300.9 ps
+     - +316.7 ps
+   * - AXI4-Lite inputs, largest on ``s_axil_arvalid``
+     - setup
+     - -158.5 ps
+     - -98.5 ps
+     - -64.1 ps
+   * - AXI4-Lite inputs, largest on ``s_axil_araddr[5]``
+     - hold
+     - +80.0 ps
+     - +54.8 ps
+     - +39.1 ps
+   * - ``scan_in``, largest on ``scan_in[11]``
+     - hold
+     - +63.1 ps
+     - +43.6 ps
+     - +33.8 ps
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``
+     - setup
+     - -87.9 ps
+     - -63.0 ps
+     - -53.0 ps
+   * - the same
+     - hold
+     - +72.3 ps
+     - +53.7 ps
+     - +44.4 ps
+   * - ``s_axis_tready``
+     - clock to output
+     - +65.9 ps
+     - +56.6 ps
+     - +52.6 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - clock to output
+     - -48.1 ps
+     - -30.6 ps
+     - -20.7 ps
+   * - ``m_axis_tready``
+     - setup, hold
+     - -10.2, +28.8 ps
+     - -3.7, +22.2 ps
+     - -2.0, +19.2 ps
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - setup, hold
+     - -28.4, +34.3 ps
+     - -25.8, +30.4 ps
+     - -25.1, +28.6 ps
+   * - ``core_clk``
+     - clock tree path
+     - +33.9 ps
+     - +20.9 ps
+     - +19.6 ps
+   * - ``ctrl_clk``
+     - clock tree path
+     - +3.6 ps
+     - +2.7 ps
+     - +1.3 ps
+
+Every arc changes because every path inside the block was laid out again.
+Release 1.1 padded hold with buffers at placement, and release 1.2 repairs it
+after routing to a small margin at FF, so the input paths are shorter. Their
+setup values fall and their hold values rise. The ports remain within the
+budgets of `Port budgets`_, whose smallest input delay of 0 ps each hold
+check still meets. The largest output transition changes lie at the tables'
+largest loads of 92 and 184 fF, where release 1.2 has other output drivers
+(``irq`` is driven by an INVx5 SLVT in place of a BUFx6f), and at the
+budgeted loads they stay within 57 ps (``s_axis_tready``, -57.0 ps at SS).
+``core_clk`` insertion rose with the tree (see `Clocks`_). All minimum
+periods stay below the clock periods of 690 ps and 1,380 ps.
 
 Release 1.1
 -----------
