@@ -42,9 +42,9 @@ Take up the new Liberty views and constraints, the new clock insertion (see
 `Power`_). The port budgets and their values are those of release 1.1.
 
 Sign-off timing of the release 1.2 layout, with the port budgets in both
-modes and extracted wires, gives a worst setup slack of
-+55.2 ps at SS and a worst hold slack of +6.5 ps at FF. Release 1.1 signed off
-with +45.1 ps and +9.0 ps.
+modes and extracted wires, gives a worst setup slack of +55.2 ps at SS and a
+worst hold slack of +6.5 ps at FF. The release 1.1 sign-off gave +45.1 ps
+and +9.0 ps.
 
 The table compares the hand-off views of the signed-off release 1.1 build
 (commit 6539047) with those that ``make views`` built at commit 3d9c7b8.
@@ -437,8 +437,8 @@ Inside the block, the insertion delay from either clock pin to any register,
 clock gate or SRAM clock pin is at most 380 ps, and the spread is at most
 60 ps across both clocks. Balance your own registers that talk to the block
 against its mean insertion at each corner. The clock tree check of ``make
-checks`` measured release 1.1 on the final layout of commit 0adb511, and the
-release 1.0 figures are given beside it:
+checks`` measured release 1.2 in functional mode on the final layout of the
+build of commit 3d9c7b8, and the release 1.1 figures are given beside it:
 
 .. list-table:: Block insertion and spread, both clocks, clock tree check on the final layout
    :header-rows: 1
@@ -446,27 +446,32 @@ release 1.0 figures are given beside it:
    * - Corner
      - Insertion
      - Spread
-     - Insertion, release 1.0
-     - Spread, release 1.0
+     - Insertion, release 1.1
+     - Spread, release 1.1
    * - SS
+     - 291.4 ps
+     - 48.6 ps
      - 282.3 ps
      - 41.2 ps
-     - 281.9 ps
-     - 41.3 ps
    * - TT
+     - 227.0 ps
+     - 36.3 ps
      - 220.1 ps
      - 33.6 ps
-     - 219.6 ps
-     - 33.3 ps
    * - FF
+     - 196.4 ps
+     - 33.9 ps
      - 186.2 ps
      - 29.2 ps
-     - 185.7 ps
-     - 28.9 ps
 
-Shift mode gives the same figures. The two new registers of release 1.1 hang
-on existing leaves of their own clocks, and every clock buffer and clock gate
-keeps its cell and its connections. The clock tree is described in the
+Release 1.2 builds its clock tree anew. The 14 SRAM clock pins hang on groups
+of their own, which are set to lead the registers that write them by 28 ps at
+SS, to give the SRAM inputs hold time. At SS the output buffers' SRAM clock
+pins are the earliest clock pins of the block and widen the spread. The mean
+register arrival at SS rose from 272.0 to 278.4 ps on ``core_clk`` and from
+281.2 to 283.1 ps on ``ctrl_clk``, so balance your registers against the new
+figures.
+The clock tree and the lead of each SRAM group are described in the
 Ilminster-LRC specification, section Clock tree.
 
 Resets
@@ -603,38 +608,36 @@ Scan
 Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and each chain holds
 flops of one clock only. The 16 chains hold 17,689 flops:
 
-.. list-table:: Scan chains of release 1.1, scan shift check on the final layout of commit 0adb511
+.. list-table:: Scan chains of release 1.2, traced from each scan_in pin on the final netlist of the build of commit 3d9c7b8
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``core_clk``
      - 1,159
-   * - 2, 4, 9, 12, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``core_clk``
      - 1,160
-   * - 7
-     - ``core_clk``
-     - 1,161
    * - 15
      - ``ctrl_clk``
      - 297
 
-A full load therefore takes 1,161 shift cycles, 11.61 us at 100 MHz. The scan
-shift check of the final layout simulates a shift through every chain, and it
-passed on all 16 chains with these lengths. ``scan_en`` also drives the SE
-pins of the clock gates, so all gated clocks run in shift.
+A full load therefore takes 1,160 shift cycles, 11.60 us at 100 MHz. The scan
+shift check of the final layout simulates a shift through every chain.
+``scan_en`` also drives the SE pins of the clock gates, so all gated clocks
+run in shift.
 
-Release 1.1 adds one flop to each of two chains, and every other flop keeps
-its chain and its position in the shift order. ``u_drain.stripes_read_seen``
-is the 341st flop from ``scan_in[7]``, just ahead of
-``u_drain.stripes_count[6]``, which makes chain 7 1,161 flops long (1,160 in
-release 1.0). ``u_regs.stripes_read_q`` is the 38th flop from ``scan_in[15]``,
-just ahead of ``u_regs.rdata_q[8]``, which makes chain 15 297 flops long (296
-in release 1.0). Release 1.0 had 17,687 flops. Generate your scan patterns
-again from the release 1.1 netlist.
+Release 1.2 stitches the chains again from the built clock tree. The flops
+are those of release 1.1, but only 2 of the 17,689 keep their chain and their
+position, and 597 of the 17,673 links between neighbours in a chain are
+kept. Scan patterns made for
+release 1.1 therefore do not fit release 1.2. Generate your scan patterns
+again from the release 1.2 netlist.
+
+In release 1.1 chain 7 held 1,161 flops and chains 6, 8 and 10 held 1,159,
+which made a full load 1,161 shift cycles.
 
 Hold ``scan_en`` at 0 in functional mode. All ``scan_out`` bits then read 0.
 ``scan_in`` is not timed for setup in functional mode, but its hold check
@@ -711,7 +714,7 @@ sign-off. Nothing under ``build/`` is committed.
    * - netlist
      - ``ilminster_lrc.v``
      - the routed netlist, with the scan chains stitched and the clock tree,
-       hold and repair buffers and the spare cells in place. Taps, fill and
+       repair buffers, hold delay cells and the spare cells in place. Taps, fill and
        decaps are left out.
    * - parasitics
      - ``ilminster_lrc.spef``
@@ -743,7 +746,8 @@ The reference model ``model/lrc_model.py`` comes with the views and stays in
 the repository. It takes the stream-in beats, the resets and the register
 accesses, and gives the stream-out beats, the register values and ``irq``
 bit for bit. It keeps the order of beats but not their cycles, so its data
-serve at any lane count. It models release 1.1, so its CAPABILITY reads
+serve at any lane count. It models release 1.1, whose RTL release 1.2 keeps,
+so its CAPABILITY reads
 0x1818_0A02, as this block does, and its STRIPES clears on read and stops at
 0xFFFF. ``LrcModel(lanes=4)`` gives the four-lane value of CAPABILITY.
 
@@ -776,218 +780,223 @@ routed block has no signal wire on M1, so such a fix changes only the vias and
 the wires on M2 to M7, and it keeps the outline and the pins. A fix that needs
 a register is not a metal-only fix.
 
-The table gives each cluster's seed point in um from the die's south-west
-corner, from the change stage record of commit 0adb511. The change stage put
-the cells in free sites around it, and every spare cell of the final layout
-lies within 3.7 um of its seed point. The seed points of 17 clusters fell on a
-stripe-buffer or output-buffer macro and were moved beside it, off the grid.
+Release 1.2 places the same clusters with the same contents and names
+before global placement, fixed and marked don't-touch, so that the logic is
+placed around them and no repair step sizes, moves or removes them. Each
+cluster is laid out five cells to a row on the free rows nearest its grid
+point, in a block of 2.48 by 1.35 um. The table gives the centre of each
+cluster's block in um from the die's south-west corner, from the final DEF of
+the build of commit 3d9c7b8, and every spare cell lies within 1.3 um of it.
+The grid points of 17 clusters fall on a stripe-buffer or output-buffer
+macro, and those clusters stand on the nearest free rows beside it, 5.4 to
+6.8 um off the grid.
 
-.. list-table:: Spare clusters
+.. list-table:: Spare clusters of release 1.2
    :header-rows: 1
 
    * - Cluster
      - x (um)
      - y (um)
      - Cells
-     - Seed point
+     - Place
    * - ``spare_0_0``
-     - 14.839
-     - 17.874
+     - 14.850
+     - 17.955
      - 25
      - grid point
    * - ``spare_0_1``
-     - 6.258
-     - 49.302
+     - 9.396
+     - 49.275
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_0_2``
-     - 6.258
-     - 80.730
+     - 9.396
+     - 80.595
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_0_3``
-     - 6.258
-     - 112.158
+     - 9.396
+     - 112.185
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_0_4``
-     - 6.258
-     - 143.586
+     - 9.396
+     - 143.505
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_1_0``
-     - 40.415
-     - 17.874
+     - 40.392
+     - 17.955
      - 25
      - grid point
    * - ``spare_1_1``
-     - 30.450
-     - 49.302
+     - 33.588
+     - 49.275
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_1_2``
-     - 30.450
-     - 80.730
+     - 33.588
+     - 80.595
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_1_3``
-     - 30.450
-     - 112.158
+     - 33.588
+     - 112.185
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_1_4``
-     - 30.450
-     - 143.586
+     - 33.588
+     - 143.505
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_2_0``
-     - 65.991
-     - 17.874
+     - 65.988
+     - 17.955
      - 25
      - grid point
    * - ``spare_2_1``
-     - 73.890
-     - 49.302
+     - 72.792
+     - 49.275
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_2_2``
-     - 73.890
-     - 80.730
+     - 72.792
+     - 80.595
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_2_3``
-     - 73.890
-     - 112.158
+     - 72.792
+     - 112.185
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_2_4``
-     - 73.890
-     - 143.586
+     - 72.792
+     - 143.505
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_3_0``
-     - 91.567
-     - 17.874
+     - 91.584
+     - 17.955
      - 25
      - grid point
    * - ``spare_3_1``
-     - 98.048
-     - 49.302
+     - 96.930
+     - 49.275
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_3_2``
-     - 98.048
-     - 80.730
+     - 96.930
+     - 80.595
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_3_3``
-     - 98.048
-     - 112.158
+     - 96.930
+     - 112.185
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_3_4``
-     - 98.048
-     - 143.586
+     - 96.930
+     - 143.505
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_4_0``
-     - 117.142
-     - 17.874
+     - 117.126
+     - 17.955
      - 25
      - grid point
    * - ``spare_4_1``
-     - 117.142
-     - 49.302
+     - 117.126
+     - 49.275
      - 25
      - grid point
    * - ``spare_4_2``
-     - 117.142
-     - 80.730
+     - 117.126
+     - 80.595
      - 25
      - grid point
    * - ``spare_4_3``
-     - 117.142
-     - 112.158
+     - 117.126
+     - 112.185
      - 25
      - grid point
    * - ``spare_4_4``
-     - 117.142
-     - 143.586
+     - 117.126
+     - 143.505
      - 25
      - grid point
    * - ``spare_5_0``
-     - 142.718
-     - 17.874
+     - 142.722
+     - 17.955
      - 25
      - grid point
    * - ``spare_5_1``
-     - 142.718
-     - 49.302
+     - 142.722
+     - 49.275
      - 25
      - grid point
    * - ``spare_5_2``
-     - 142.718
-     - 80.730
+     - 142.722
+     - 80.595
      - 25
      - grid point
    * - ``spare_5_3``
-     - 142.718
-     - 112.158
+     - 142.722
+     - 112.185
      - 25
      - grid point
    * - ``spare_5_4``
-     - 142.718
-     - 143.586
+     - 142.722
+     - 143.505
      - 25
      - grid point
    * - ``spare_6_0``
-     - 168.294
-     - 17.874
+     - 168.318
+     - 17.955
      - 25
      - grid point
    * - ``spare_6_1``
-     - 168.294
-     - 49.302
+     - 168.318
+     - 49.275
      - 25
      - grid point
    * - ``spare_6_2``
-     - 168.294
-     - 80.730
+     - 168.318
+     - 80.595
      - 25
      - grid point
    * - ``spare_6_3``
-     - 168.294
-     - 112.158
+     - 168.318
+     - 112.185
      - 25
      - grid point
    * - ``spare_6_4``
-     - 168.294
-     - 143.586
+     - 168.318
+     - 143.505
      - 25
      - grid point
    * - ``spare_7_0``
-     - 193.870
-     - 17.874
+     - 193.860
+     - 17.955
      - 25
      - grid point
    * - ``spare_7_1``
-     - 193.870
-     - 49.302
+     - 193.860
+     - 49.275
      - 25
      - grid point
    * - ``spare_7_2``
-     - 183.918
-     - 80.730
+     - 187.056
+     - 80.595
      - 25
-     - moved off a macro
+     - beside a macro
    * - ``spare_7_3``
-     - 193.870
-     - 112.158
+     - 193.860
+     - 112.185
      - 25
      - grid point
    * - ``spare_7_4``
-     - 193.870
-     - 143.586
+     - 193.860
+     - 143.505
      - 25
      - grid point
 
