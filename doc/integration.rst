@@ -195,17 +195,17 @@ delay figure means a smaller requirement or a shorter delay.
      - +2.7 ps
      - +1.3 ps
 
-Every arc changes because every path inside the block was laid out again.
-Release 1.1 padded hold with buffers at placement, and release 1.2 repairs it
-after routing to a small margin at FF, so the input paths are shorter. Their
-setup values fall and their hold values rise. The ports remain within the
-budgets of `Port budgets`_, whose smallest input delay of 0 ps each hold
-check still meets. The largest output transition changes lie at the tables'
-largest loads of 92 and 184 fF, where release 1.2 has other output drivers
-(``irq`` is driven by an INVx5 SLVT in place of a BUFx6f), and at the
-budgeted loads they stay within 57 ps (``s_axis_tready``, -57.0 ps at SS).
-``core_clk`` insertion rose with the tree (see `Clocks`_). All minimum
-periods stay below the clock periods of 690 ps and 1,380 ps.
+Every arc changes, because every path inside the block was laid out again.
+Release 1.1 repaired hold with 2,530 buffers, 71 of them on input port nets.
+Release 1.2 repairs it after routing with 1,145 delay cells, 21 of them on
+input port nets, so the setup values of the inputs fall and their hold values
+rise. Sign-off timing times every input at the smallest input delay of 0 ps
+and meets hold (see above). The largest output transition changes lie at
+loads above 23 fF, where release 1.2 has other output drivers (``irq`` is
+driven by an INVx5 in place of a BUFx6f, both SLVT). At loads up to 23 fF
+they stay within 57 ps (``s_axis_tready``, -57.0 ps at SS). The clock tree
+path of ``core_clk`` grew with the tree (see `Clocks`_). All minimum periods
+stay below the clock periods of 690 ps and 1,380 ps.
 
 Release 1.1
 -----------
