@@ -265,8 +265,8 @@ foreach phase {lead pair groups} {
         set name $sram_name$index
         set stage [last_pad $block [first_stage $block $name]]
         lassign [trim_stage $block $stage $trim_sizes {set m [stage_arrivals $reference]
-          expr {[dict get $m ${name}_registers] - max([dict get $m $west_name], [dict get $m $array_name])}}] size miss
-        puts [format "Clock tree: %s sized %s, the registers of SRAM group %d %.1f ps from the later branch" $stage $size $index $miss]
+          expr {[dict get $m ${name}_registers] - max([dict get $m $west_name], [dict get $m $array_name]) + $::env(CLOCK_GROUP_EARLY)}}] size miss
+        puts [format "Clock tree: %s sized %s, the registers of SRAM group %d %.1f ps from their aim ahead of the later branch" $stage $size $index $miss]
       }
     }
   }
