@@ -187,7 +187,7 @@ SRAM inputs and on the scan paths, the clock tree and timing repair bring the
 routed block to 79,008 placed cells (13,266 um²), not counting taps, fill and
 decaps. The block has 2,532 hold buffers, of which 683 sit on the stripe
 buffer's write data, 296 on the output buffers' write data, 278 on the
-builder's stripe register and 275 on scan paths. Release 1.2 has 1,145 hold
+builder's stripe register and 275 on scan paths. Release 1.2 has 807 hold
 cells (see `Hold repair`_).
 
 Lane count
@@ -660,7 +660,7 @@ stage of a reset pipeline is kept off the chain ends.
 
 The leaf-by-leaf order of release 1.1, which kept each chain's flops, left
 2,696 links between leaves and 555 above the parent on a layout of the same
-flow. Hold repair puts 23 cells on shift links of release 1.2, against 275 in
+flow. Hold repair puts 22 cells on shift links of release 1.2, against 275 in
 release 1.1 (see `Hold repair`_).
 
 Each chain ends in ``lrc_scan_out``, an AND of ``scan_en`` and the chain's
@@ -1153,19 +1153,21 @@ steps leave:
    its run, aimed ``CLOCK_GROUP_EARLY`` (10 ps) ahead of the later branch.
    A group takes a buffer already at a quarter step, because its SRAM clock
    pins are the earliest pins of the tree and an early group widens the
-   spread. The sizing step aims at the later branch itself.
+   spread. The sizing step keeps the same aim.
 
 The groups are aimed early because the placement estimate puts the array's
-deep tree about 16 ps later than extraction after routing, and the groups'
-repeater runs only 5 to 11 ps later. Groups aimed at the branches' mean ended
+deep tree about 17 ps later than extraction after routing, and the groups'
+repeater runs only 3 to 11 ps later. Groups aimed at the branches' mean ended
 as the latest registers of the tree and took the spread at SS over its
 bound. On the release 1.2 layout the clock stage ends with::
 
     Clock tree: mean arrival of the west branch 288.2 ps, array branch 296.3 ps,
-      SRAM group 0 269.5 ps with a lead of 24.9 ps, SRAM group 1 272.4 ps with a lead of 24.3 ps,
+      SRAM group 0 264.2 ps with a lead of 24.9 ps, SRAM group 1 264.9 ps with a lead of 24.3 ps,
       SRAM group 2 254.8 ps with a lead of 29.9 ps, spread 47.7 ps
 
-The figure per group is the mean arrival of its SRAM clock pins. The early
+The figure per group is the mean arrival of its SRAM clock pins. The sizing
+step left the registers of the three groups 2.8, 2.8 and 1.7 ps from their
+aim. The early
 SRAM clock gives the SRAM inputs hold time, and the read path gains the same.
 A gate's clock pin leads its registers by the gate's own delay, about 27 ps at
 SS, and the spread is measured from the earliest clock pin, so SRAM clock
@@ -1196,23 +1198,23 @@ and SRAM clock pins.
      - Earliest clock pin
      - Latest clock pin
    * - SS
-     - 291.4 ps
-     - 48.6 ps
-     - output buffer 0, SRAM clock (242.8 ps)
-     - channel A ``write_data_q[12]`` (291.4 ps)
+     - 287.1 ps
+     - 43.3 ps
+     - output buffer 0, SRAM clock (243.8 ps)
+     - channel A ``write_data_q[30]`` (287.1 ps)
    * - TT
-     - 227.0 ps
-     - 36.3 ps
-     - clock gate of reconstruction slice 4's join register (190.7 ps)
-     - syndrome slice 8 ``next_matrix[36]`` (227.0 ps)
+     - 226.3 ps
+     - 34.6 ps
+     - clock gate of reconstruction slice 6's accumulator (191.7 ps)
+     - syndrome slice 8 ``next_matrix[36]`` (226.3 ps)
    * - FF
-     - 196.4 ps
-     - 33.9 ps
-     - the same gate (162.5 ps)
-     - the same register (196.4 ps)
+     - 195.7 ps
+     - 32.7 ps
+     - the same gate (163.0 ps)
+     - syndrome slice 0 ``hold[10]`` (195.7 ps)
 
-Insertion keeps 88.6 ps below the cap of 380 ps. The spread keeps 1.4 ps
-below the 50 ps bound at SS, and 13.7 ps or more at TT and FF.
+Insertion keeps 92.9 ps below the cap of 380 ps. The spread keeps 6.7 ps
+below the 50 ps bound at SS, and 15.4 ps or more at TT and FF.
 
 The lead of each group is the mean arrival of its registers less the mean
 arrival of its SRAM clock pins:
@@ -1225,36 +1227,65 @@ arrival of its SRAM clock pins:
      - TT
      - FF
    * - channel A
-     - 24.9 ps
-     - 19.9 ps
-     - 16.9 ps
-   * - channel B
-     - 27.1 ps
-     - 21.1 ps
+     - 25.8 ps
+     - 20.6 ps
      - 17.6 ps
+   * - channel B
+     - 27.2 ps
+     - 21.2 ps
+     - 17.7 ps
    * - output buffers
-     - 30.1 ps
-     - 23.2 ps
-     - 19.6 ps
+     - 29.8 ps
+     - 23.0 ps
+     - 19.3 ps
 
 The lead falls by about a third from SS to FF, because the SRAM stage drives
 the SRAM clock pins, about 25 fF each, and its delay scales less than that
 of the register stage.
 
 Only at SS do the groups set the spread. Both of its ends are group pins
-there: the output buffers' SRAM clock pins 2.0 ps ahead of the earliest clock
-gate, and channel A's write-data registers 4.8 ps after the array's latest
-register (syndrome slice 8, 286.6 ps). Without the groups' clock pins the spread at
-SS would be 41.9 ps, so the groups cost 6.8 ps of it. The channel groups did
-not keep their early aim (see `Structure`_), and at SS their registers arrive
-10 to 11 ps after the mean of all core registers. At TT and FF the spread
-runs between the slice array's pins, and the groups lie inside it.
+there: the output buffers' SRAM clock pins 1.6 ps ahead of the earliest clock
+gate, and channel A's write-data registers 0.9 ps after the array's latest
+register (syndrome slice 0, 286.2 ps). Without the groups' clock pins the
+spread at SS would be 40.8 ps, so the groups cost 2.5 ps of it. At TT and FF
+the spread runs between the slice array's pins, and the groups lie inside it.
 
-The control clock's registers arrive 4.7 ps after the core clock's at SS on
+The table gives the mean arrival of each group's registers less the mean
+arrival of all 17,392 core clock registers:
+
+.. list-table:: SRAM group registers against the core clock registers on the release 1.2 layout
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - channel A
+     - +6.8 ps
+     - +2.6 ps
+     - -0.4 ps
+   * - channel B
+     - +2.5 ps
+     - +0.5 ps
+     - -1.3 ps
+   * - output buffers
+     - -5.2 ps
+     - -4.0 ps
+     - -4.0 ps
+
+The clock stage aims on the placement estimate. At SS the array branch's
+registers arrive 17.1 ps earlier after routing than the estimate gave, and
+the groups' registers only 3.3 ps (channel A), 7.8 ps (channel B) and
+10.9 ps (output buffers) earlier. The channel groups therefore end after the
+mean of the core registers at SS, and channel A's registers are the latest of
+the tree there, while the output buffers' registers keep about half of their
+aim.
+
+The control clock's registers arrive 5.4 ps after the core clock's at SS on
 average. Each port register must be clocked within 5% of its clock's period
 of that clock's mean arrival, because the port budgets count from that mean.
-The registers wired to a port through buffers alone lie within 7.9 ps of the
-mean on ``core_clk`` (limit 34.5 ps) and within 2.1 ps on ``ctrl_clk``
+The registers wired to a port through buffers alone lie within 7.8 ps of the
+mean on ``core_clk`` (limit 34.5 ps) and within 1.9 ps on ``ctrl_clk``
 (limit 69 ps) at SS.
 
 Hold repair
@@ -1278,10 +1309,10 @@ the delay cells of a 5 ps margin. The SRAM clock pins carry 18 ps of hold
 uncertainty in repair, against 8 ps elsewhere, because the SRAM views are
 typical only.
 
-On the release 1.2 layout the routed hold of -47.8 ps at SS and -36.4 ps at
-FF became +17.1 and +7.6 ps on the layout's own extraction. Repair added
-1,145 cells, 1,144 delay cells and one buffer, against the limit of 1,600 that
-``make hold-buffers`` checks. Release 1.1 had 2,530 buffers.
+On the release 1.2 layout the routed hold of -54.3 ps at SS and -41.2 ps at
+FF became +13.9 and +2.4 ps on the layout's own extraction. Repair added 807
+delay cells and no buffer, against the limit of 1,600 that ``make
+hold-buffers`` checks. Release 1.1 had 2,530 buffers.
 
 .. list-table:: Hold repair cells by class
    :header-rows: 1
@@ -1290,46 +1321,43 @@ FF became +17.1 and +7.6 ps on the layout's own extraction. Repair added
      - Release 1.2
      - Release 1.1
    * - stripe-buffer SRAM write data
-     - 212
+     - 69
      - 683
    * - output-buffer SRAM write data
-     - 101
+     - 44
      - 296
    * - SRAM address and control, stripe and output buffers
-     - 45
+     - 33
      -
    * - elimination ring
-     - 199
+     - 208
      -
    * - matrix builder ``local_base``
      - 96
      -
-   * - syndrome slice ``active_matrix``
-     - 88
+   * - ingest ``skid_data_q``
+     - 86
      -
    * - matrix builder ``stripe``
-     - 80
+     - 83
      - 278
-   * - stripe buffer ``write_data_q``, from ingest
-     - 75
+   * - syndrome slice ``active_matrix``
+     - 48
      -
-   * - ingest ``skid_data_q``
-     - 70
+   * - stripe buffer ``write_data_q``, from ingest
+     - 12
      -
    * - input port
      - 35
      - 151
-   * - drain ``sram_data``, from the slices
-     - 27
-     -
    * - scan path
-     - 23
+     - 22
      - 275
-   * - other classes (22 in release 1.2, each under 20)
-     - 94
+   * - other classes (18 in release 1.2, each under 20)
+     - 71
      - 847
    * - total
-     - 1,145
+     - 807
      - 2,530
 
 Release 1.1 counts the smaller classes among its other classes. On the first
@@ -1514,11 +1542,11 @@ figure does.
    * - clock insertion at SS
      - 340 ps (cap 380 ps)
      - 281.9 ps
-     - 291.4 ps
+     - 287.1 ps
    * - clock skew at SS
      - 60 ps at most
      - 41.3 ps spread
-     - 48.6 ps spread (bound 50 ps)
+     - 43.3 ps spread (bound 50 ps)
    * - SLVT share
      - about 1% (cap 35%)
      - 3.69%
@@ -1526,11 +1554,11 @@ figure does.
    * - SRAM hold buffers
      - about 1,000 (estimate)
      - 979
-     - 313 delay cells
+     - 113 delay cells
    * - hold repair cells, all classes
      -
      - 2,532
-     - 1,145 (limit 1,600)
+     - 807 (limit 1,600)
    * - power, typical
      - 130 mW
      - 112.5 mW
@@ -1628,7 +1656,7 @@ left short:
   the west branch and the trunk share the tap stage, the scan chains are
   stitched from the built tree, and hold is repaired after routing with delay
   cells (see `Clock tree`_ and `Modes and scan`_). This takes the hold repair
-  cells from 2,530 to 1,145.
+  cells from 2,530 to 807.
 - The spare cells of the release 1.1 plan are placed before global placement
   instead of in a change on the routed layout (see `Spare cells`_).
 
