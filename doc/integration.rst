@@ -15,7 +15,7 @@ read from the hand-off views. The Ilminster-LRC interface gives the ports, the
 stream formats and the registers. The Ilminster-LRC specification gives the
 floorplan, the clock tree and the power grid. Each measured figure below names
 the run that gave it. Figures of release 1.2 come from the build of commit
-3d9c7b8, from its hand-off views, its own checks and its sign-off timing.
+1d9facf, from its hand-off views, its own checks and its sign-off timing.
 Figures of release 1.1 come from the build of commit 0adb511, from its change
 stage, its hand-off views and its own checks. The other figures are those of
 release 1.0, from the full sign-off of the two-lane layout of commit
@@ -47,7 +47,7 @@ worst hold slack of +6.5 ps at FF. The release 1.1 sign-off gave +45.1 ps
 and +9.0 ps.
 
 The table compares the hand-off views of the signed-off release 1.1 build
-(commit 6539047) with those that ``make views`` built at commit 3d9c7b8.
+(commit 6539047) with those that ``make views`` built at commit 1d9facf.
 
 .. list-table:: What changed in each view against release 1.1
    :header-rows: 1
@@ -59,51 +59,52 @@ The table compares the hand-off views of the signed-off release 1.1 build
        rails and the M8 and M9 mesh are the same (their XOR is empty), and
        the 14 macros and 5,327 tap cells stand where they stood. M6 and M7
        differ, because they carry the straps of the new grid beside the
-       signal wires. Every other cell is placed anew, and of the 77,998
-       logic cells only 374 stand where a release 1.1 cell of the same
-       master stood. There are 1,021 decap and 265 filler cells more. M2 to
-       M7 carry 11,366 fewer shapes and 1,576 fewer vias.
+       signal wires. Every other cell is placed anew, and of the 77,788
+       logic cells only 632 stand where a release 1.1 cell of the same
+       master stood. There are 1,270 decap and 862 filler cells more. M2 to
+       M7 carry 12,452 fewer shapes, and the block has 1,697 fewer vias.
    * - abstract (LEF)
      - None. The file is byte for byte the release 1.1 file, which is the
        release 1.0 file.
    * - timing, slow
      - The same pins, arcs and table kinds, with new values on every pin
        (next table). The minimum period of ``core_clk`` falls from 653.3 to
-       646.7 ps and that of ``ctrl_clk`` from 954.2 to 781.3 ps. The area
-       falls from 22,302.8 to 22,092.4 um². The pin capacitance changes by
-       0.1 fF or more on 224 pins, most on the AXI4-Lite read data pins (up
-       to 20.0 fF, ``s_axil_rdata[17]``) and on ``scan_in`` (up to 18.8 fF,
+       639.9 ps and that of ``ctrl_clk`` from 954.2 to 770.6 ps. The area
+       falls from 22,302.8 to 22,053.9 um². The pin capacitance changes by
+       0.1 fF or more on 225 pins, most on the AXI4-Lite read data pins (up
+       to 21.2 fF, ``s_axil_rdata[24]``) and on ``scan_in`` (up to 19.5 fF,
        ``scan_in[10]``).
    * - timing, typical
      - As at SS. The minimum period of ``core_clk`` falls from 467.5 to
-       460.0 ps and that of ``ctrl_clk`` from 678.4 to 570.0 ps.
+       458.3 ps and that of ``ctrl_clk`` from 678.4 to 561.2 ps.
    * - timing, fast
      - As at SS. The minimum period of ``core_clk`` falls from 415.7 to
-       378.9 ps and that of ``ctrl_clk`` from 517.1 to 450.6 ps.
+       380.9 ps and that of ``ctrl_clk`` from 517.1 to 443.0 ps.
    * - netlist
-     - The same ports. Instances fall from 80,053 to 78,012, macros
+     - The same ports. Instances fall from 80,053 to 77,802, macros
        included, and the 17,689 flops are the same registers (SDFHx1
        17,151, SDFHx2 423, SDFHx3 115). The 2,530 hold buffers of release
-       1.1 (BUFx2 and BUFx4) are gone, and 1,145 delay cells (HB1xp67 to
-       HB4xp67) repair hold in their place, both named ``hold<n>``. 32 more
+       1.1 (BUFx2 and BUFx4) are gone, and 807 delay cells (HB1xp67 to
+       HB4xp67) repair hold in their place, both named ``hold<n>``. 40 more
        delay cells buffer input ports. The 1,000 spare cells keep their
-       names, masters and tie nets. SLVT cells rise from 2,958 to 6,017.
-       Of the 74,559 instance names found in both netlists, 38,693 keep
+       names, masters and tie nets. SLVT cells rise from 2,958 to 4,885.
+       Of the 74,919 instance names found in both netlists, 38,884 keep
        their master.
    * - parasitics (SPEF)
-     - Nets fall from 80,331 to 78,289, and 72,518 net names occur in both
-       files. The total wire capacitance rises from 83.77 to 85.80 pF. Every
+     - Nets fall from 80,331 to 78,079, and 73,037 net names occur in both
+       files. The total wire capacitance rises from 83.77 to 85.99 pF. Every
        port net was routed again. The AXI4-Lite read data nets change by up
-       to 20.0 fF, ``scan_in`` by up to 19.5 fF, the stream nets by up to
-       13.1 fF, ``irq`` by 9.7 fF and the clock port nets by at most 4.7 fF.
+       to 21.2 fF, ``scan_in`` by up to 19.5 fF, the stream nets by up to
+       11.8 fF, ``irq`` by 9.2 fF and the clock port nets by at most 4.7 fF.
    * - constraints, func
      - The same 875 lines with the same values. The 538 lines of port budgets
-       name another reference register, ``u_ingest.ctx_q[287]`` for
+       name another reference register,
+       ``u_syndrome_array.g_slice[0].u_slice.active_scope[1]`` for
        ``core_clk`` (was ``u_matrix_builder.stripe[21]``) and
-       ``u_regs.rdata_q[26]`` for ``ctrl_clk`` (was
+       ``u_regs.global_base_q[149]`` for ``ctrl_clk`` (was
        ``u_regs.global_base_q[60]``). At SS the mean register arrival of the
-       clock tree check moved from 272.0 to 278.4 ps on ``core_clk`` and
-       from 281.2 to 283.1 ps on ``ctrl_clk``.
+       clock tree check moved from 272.0 to 278.9 ps on ``core_clk`` and
+       from 281.2 to 284.3 ps on ``ctrl_clk``.
    * - constraints, shift
      - As func, in 861 lines, of which 542 name the new reference registers.
 
@@ -124,86 +125,87 @@ delay figure means a smaller requirement or a shorter delay.
    * - ``s_axil_rdata[31:0]``, ``s_axil_rvalid``, ``s_axil_arready``,
        ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``irq``
      - clock to output
-     - -102.4 ps
-     - -76.4 ps
-     - -83.5 ps
+     - -92.0 ps
+     - -57.4 ps
+     - +72.8 ps
    * - the same
      - output transition, at loads up to 23 fF
-     - +48.4 ps
-     - -45.8 ps
-     - -46.9 ps
+     - -56.8 ps
+     - -59.4 ps
+     - -60.4 ps
    * - the same
      - output transition, whole table
-     - -292.0 ps
-     - -300.9 ps
-     - +316.7 ps
+     - +210.3 ps
+     - +287.2 ps
+     - +331.5 ps
    * - AXI4-Lite inputs, largest on ``s_axil_arvalid``
      - setup
-     - -158.5 ps
-     - -98.5 ps
-     - -64.1 ps
-   * - AXI4-Lite inputs, largest on ``s_axil_araddr[5]``
+     - -150.0 ps
+     - -94.6 ps
+     - -62.8 ps
+   * - AXI4-Lite inputs, largest on ``s_axil_araddr[3]``
      - hold
-     - +80.0 ps
-     - +54.8 ps
-     - +39.1 ps
-   * - ``scan_in``, largest on ``scan_in[11]``
+     - +82.7 ps
+     - +57.8 ps
+     - +42.4 ps
+   * - ``scan_in``, largest on ``scan_in[10]`` at SS and ``scan_in[11]``
+       at TT and FF
      - hold
-     - +63.1 ps
-     - +43.6 ps
-     - +33.8 ps
+     - -60.9 ps
+     - +39.2 ps
+     - +29.5 ps
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser``
      - setup
-     - -87.9 ps
-     - -63.0 ps
-     - -53.0 ps
+     - -86.8 ps
+     - -62.6 ps
+     - -48.5 ps
    * - the same
      - hold
-     - +72.3 ps
-     - +53.7 ps
-     - +44.4 ps
+     - +69.1 ps
+     - +45.8 ps
+     - +40.5 ps
    * - ``s_axis_tready``
      - clock to output
-     - +65.9 ps
-     - +56.6 ps
-     - +52.6 ps
+     - +37.2 ps
+     - +32.1 ps
+     - +29.1 ps
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser``
      - clock to output
-     - -48.1 ps
-     - -30.6 ps
-     - -20.7 ps
+     - -42.2 ps
+     - -24.8 ps
+     - +19.7 ps
    * - ``m_axis_tready``
      - setup, hold
-     - -10.2, +28.8 ps
-     - -3.7, +22.2 ps
-     - -2.0, +19.2 ps
+     - -20.0, +36.3 ps
+     - -12.2, +27.8 ps
+     - -5.3, +24.6 ps
    * - ``core_rst_n``, ``ctrl_rst_n``
      - setup, hold
-     - -28.4, +34.3 ps
-     - -25.8, +30.4 ps
-     - -25.1, +28.6 ps
+     - -32.5, +39.0 ps
+     - -27.7, +33.6 ps
+     - -26.7, +30.6 ps
    * - ``core_clk``
      - clock tree path
-     - +33.9 ps
-     - +20.9 ps
-     - +19.6 ps
+     - +27.1 ps
+     - +20.1 ps
+     - +18.9 ps
    * - ``ctrl_clk``
      - clock tree path
-     - +3.6 ps
-     - +2.7 ps
-     - +1.3 ps
+     - +4.7 ps
+     - +3.7 ps
+     - +2.3 ps
 
 Every arc changes, because every path inside the block was laid out again.
 Release 1.1 repaired hold with 2,530 buffers, 71 of them on input port nets.
-Release 1.2 repairs it after routing with 1,145 delay cells, 21 of them on
+Release 1.2 repairs it after routing with 807 delay cells, 21 of them on
 input port nets, so the setup values of the inputs fall and their hold values
-rise. Sign-off timing times every input at the smallest input delay of 0 ps
+rise, except on ``scan_in[10]``, whose hold value falls at SS. Sign-off timing times every input at the smallest input delay of 0 ps
 and meets hold (see above). The largest output transition changes lie at
 loads above 23 fF, where release 1.2 has other output drivers (``irq`` is
 driven by an INVx5 in place of a BUFx6f, both SLVT). At loads up to 23 fF
-they stay within 57 ps (``s_axis_tready``, -57.0 ps at SS). The clock tree
+they stay within 61 ps (``s_axil_rdata[24]``, -60.4 ps at FF). The clock tree
 path of ``core_clk`` grew with the tree (see `Clocks`_). All minimum periods
 stay below the clock periods of 690 ps and 1,380 ps.
 
@@ -438,7 +440,7 @@ clock gate or SRAM clock pin is at most 380 ps, and the spread is at most
 60 ps across both clocks. Balance your own registers that talk to the block
 against its mean insertion at each corner. The clock tree check of ``make
 checks`` measured release 1.2 in functional mode on the final layout of the
-build of commit 3d9c7b8, and the release 1.1 figures are given beside it:
+build of commit 1d9facf, and the release 1.1 figures are given beside it:
 
 .. list-table:: Block insertion and spread, both clocks, clock tree check on the final layout
    :header-rows: 1
@@ -449,18 +451,18 @@ build of commit 3d9c7b8, and the release 1.1 figures are given beside it:
      - Insertion, release 1.1
      - Spread, release 1.1
    * - SS
-     - 291.4 ps
-     - 48.6 ps
+     - 287.1 ps
+     - 43.3 ps
      - 282.3 ps
      - 41.2 ps
    * - TT
-     - 227.0 ps
-     - 36.3 ps
+     - 226.3 ps
+     - 34.6 ps
      - 220.1 ps
      - 33.6 ps
    * - FF
-     - 196.4 ps
-     - 33.9 ps
+     - 195.7 ps
+     - 32.7 ps
      - 186.2 ps
      - 29.2 ps
 
@@ -468,8 +470,8 @@ Release 1.2 builds its clock tree anew. The 14 SRAM clock pins hang on groups
 of their own, which are set to lead the registers that write them by 28 ps at
 SS, to give the SRAM inputs hold time. At SS the output buffers' SRAM clock
 pins are the earliest clock pins of the block and widen the spread. The mean
-register arrival at SS rose from 272.0 to 278.4 ps on ``core_clk`` and from
-281.2 to 283.1 ps on ``ctrl_clk``, so balance your registers against the new
+register arrival at SS rose from 272.0 to 278.9 ps on ``core_clk`` and from
+281.2 to 284.3 ps on ``ctrl_clk``, so balance your registers against the new
 figures.
 The clock tree and the lead of each SRAM group are described in the
 Ilminster-LRC specification, section Clock tree.
@@ -608,7 +610,7 @@ Scan
 Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and each chain holds
 flops of one clock only. The 16 chains hold 17,689 flops:
 
-.. list-table:: Scan chains of release 1.2, traced from each scan_in pin on the final netlist of the build of commit 3d9c7b8
+.. list-table:: Scan chains of release 1.2, traced from each scan_in pin on the final netlist of the build of commit 1d9facf
    :header-rows: 1
 
    * - Chains
@@ -805,7 +807,7 @@ placed around them and no repair step sizes, moves or removes them. Each
 cluster is laid out five cells to a row on the free rows nearest its grid
 point, in a block of 2.48 by 1.35 um. The table gives the centre of each
 cluster's block in um from the die's south-west corner, from the final DEF of
-the build of commit 3d9c7b8, and every spare cell lies within 1.3 um of it.
+the build of commit 1d9facf, and every spare cell lies within 1.3 um of it.
 The grid points of 17 clusters fall on a stripe-buffer or output-buffer
 macro, and those clusters stand on the nearest free rows beside it, 5.4 to
 6.8 um off the grid.
