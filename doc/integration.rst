@@ -42,8 +42,8 @@ Take up the new Liberty views and constraints, the new clock insertion (see
 `Power`_). The port budgets and their values are those of release 1.1.
 
 Sign-off timing of the release 1.2 layout, with the port budgets in both
-modes and extracted wires, gives a worst setup slack of +55.2 ps at SS and a
-worst hold slack of +6.5 ps at FF. The release 1.1 sign-off gave +45.1 ps
+modes and extracted wires, gives a worst setup slack of +56.3 ps at SS and a
+worst hold slack of +3.6 ps at FF. The release 1.1 sign-off gave +45.1 ps
 and +9.0 ps.
 
 The table compares the hand-off views of the signed-off release 1.1 build
@@ -663,7 +663,7 @@ both rails drop alike (Ilminster-LRC specification, section Power grid).
      - Release 1.2
      - Release 1.1
    * - power per instance
-     - 112.4 mW
+     - 112.3 mW
      - 112.5 mW
    * - power density over the die
      - 3.3 W/mm²
@@ -672,7 +672,7 @@ both rails drop alike (Ilminster-LRC specification, section Power grid).
      - 0.58% (4.04 mV)
      - 0.95% (6.64 mV)
    * - static drop, VSS
-     - 0.62% (4.32 mV)
+     - 0.60% (4.18 mV)
      - 1.79% (12.55 mV)
 
 Sign-off counts each SRAM at its model's power on the workload plus the
@@ -680,9 +680,9 @@ requirement's figure of 2.0 mW for each 256x64 and 1.2 mW for each 128x64.
 The model gives every SRAM about 4.03 mW, so the 14 SRAMs count 82.9 mW of
 the release 1.2 power, and the drop is computed at the whole figure. The
 SRAMs have typical-only views, so their share of the power, and the drop,
-are estimates. The release 1.2 figures come from sign-off's drop check on the
-final layout of the build of commit 3d9c7b8, whose worst nodes are buffers
-of the array clock tree on both rails. The release 1.1 figures are those
+are estimates. The release 1.2 figures come from sign-off's drop check and
+power check on the final layout of the build of commit 1d9facf. The worst
+nodes of the drop are buffers of the array clock tree on both rails. The release 1.1 figures are those
 of its sign-off.
 
 The requirement of at most 2% static drop per rail covers the whole path from
@@ -691,9 +691,9 @@ hierarchy, so the limit is shared between the block and the levels above it.
 
 .. Confirm the next sentence against the release sign-off of release 1.2.
 
-The block's static drop on the workload at TT is 0.58% on VDD and 0.62% on
+The block's static drop on the workload at TT is 0.58% on VDD and 0.60% on
 VSS (sign-off drop check), which leaves your grid at most 1.42% on VDD and
-1.38% on VSS of the 2% up to each instance's M9 pins. In release 1.1 the
+1.40% on VSS of the 2% up to each instance's M9 pins. In release 1.1 the
 VSS share left to your grid was only 0.21%.
 
 Hand-off views
