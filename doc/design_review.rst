@@ -293,10 +293,9 @@ pins, was reviewed from the requirements, the whole plan with its release
        that repair alone, to a final hold of at least +3 ps at every corner.
      - The hold cell classes before and after (``make hold-buffers``, which
        fails above 1,600), and sign-off hold at SS, TT and FF in both modes.
-     - passed for the count: 1,145 cells (1,144 delay cells and one buffer)
-       against 2,530 in release 1.1, SRAM write data 212 + 101 against
-       683 + 296. Sign-off hold +20.6 / +13.7 / +6.5 ps at SS / TT / FF in
-       both modes on the layout just before the groups' early aim
+     - passed: 807 delay cells against 2,530 buffers in
+       release 1.1, SRAM write data 69 + 44 against 683 + 296. Sign-off
+       hold +14.4 / +9.7 / +3.6 ps at SS / TT / FF in both modes
    * - Leaf-order stitching is already built. The clock stage has ordered
        each chain by leaf since release 1.0, and the 275 scan path cells
        that remain come from a leaf's flops split over chains and from hops
@@ -313,9 +312,8 @@ pins, was reviewed from the requirements, the whole plan with its release
        and the chain lengths.
      - passed for the links and the class: links between leaves 10,265 to
        2,113, above the parent 3,073 to 116, to a later leaf 27; scan path
-       class 261 on the release 1.1 flow to 23 on this layout; chains of
-       1,159 or 1,160 flops and one of 297. Shift hold +6.5 ps at FF on the
-       layout just before the groups' early aim
+       class 261 on the release 1.1 flow to 22 on this layout; chains of
+       1,159 or 1,160 flops and one of 297. Shift hold +3.6 ps at FF
    * - The SRAM lead is traded against a class that it cannot touch. The
        builder's stripe register loads the stripe context that ingest
        writes, a crossing from the west branch to the trunk, and every SRAM
@@ -330,9 +328,9 @@ pins, was reviewed from the requirements, the whole plan with its release
        class unchanged by the lead and then falling with the crossing fix,
        and the clock tree check at every corner.
      - passed: builder's class 14 at leads of 30 and 44 ps and 2 with the
-       shared tap stage at the clock stage, 80 on this layout against 278 in
-       release 1.1; spread 48.6 / 36.3 / 33.9 ps at SS / TT / FF against
-       50 ps, lead 24.9 to 30.1 ps at SS and 16.9 to 19.6 ps at FF
+       shared tap stage at the clock stage, 83 on this layout against 278 in
+       release 1.1; spread 43.3 / 34.6 / 32.7 ps at SS / TT / FF against
+       50 ps, lead 25.8 to 29.8 ps at SS and 17.6 to 19.3 ps at FF
    * - A drop target of 1.0% per rail leaves no margin on VDD. VDD drops
        0.95% in release 1.1, and placement alone has moved one rail by about
        0.4 points between layouts of one grid, so building VSS like VDD
@@ -347,4 +345,6 @@ pins, was reviewed from the requirements, the whole plan with its release
        and after, and sign-off setup at SS.
      - passed on a trial layout of commit 8aca596: 0.52% on VDD and 0.55% on
        VSS (release 1.1 0.95% and 1.79%, the old grid on the same flow
-       1.23% and 1.79%), setup +55.8 ps at SS
+       1.23% and 1.79%), setup +55.8 ps at SS. The release 1.2 layout of
+       commit 1d9facf drops 0.58% on VDD and 0.60% on VSS, with setup
+       +56.3 ps at SS
