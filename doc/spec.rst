@@ -1302,10 +1302,10 @@ delay than a buffer before it.
 
 The kit's delay cells HB1xp67 to HB4xp67 are allowed for this repair alone.
 They stay barred for synthesis and setup repair, and a pin that needed a
-chain of buffers takes one of them. Repair aims at a margin of 2 ps. Sign-off
-has timed the repaired layout 4 to 5 ps above the repair margin at FF, so
-2 ps keeps the +3 ps of final hold that the release needs with about half
-the delay cells of a 5 ps margin. The SRAM clock pins carry 18 ps of hold
+chain of buffers takes one of them. Repair aims at a margin of 2 ps, which
+keeps the +3 ps of final hold that the release needs with about half the
+delay cells of a 5 ps margin. Sign-off times the release 1.2 layout at
++3.6 ps of hold at FF, 1.6 ps above the repair margin. The SRAM clock pins carry 18 ps of hold
 uncertainty in repair, against 8 ps elsewhere, because the SRAM views are
 typical only.
 
@@ -1526,11 +1526,11 @@ figure does.
    * - multiply-accumulate loop slack at SS
      - about 80 ps
      - +57.5 ps (slice 6, lane 1)
-     - +52.2 ps (slice 6, lane 1)
+     - +55.0 ps (slice 9, lane 1)
    * - Horner loop slack at SS
      - about 220 ps
      - +68.4 ps (slice 3, lane 1)
-     - +89.0 ps (slice 8, lane 1)
+     - +87.5 ps (slice 6, lane 0)
    * - setup slack at SS, whole block
      -
      - +45.5 ps
@@ -1574,8 +1574,6 @@ figure does.
 
 The loop slacks are measured with extracted parasitics, propagated clocks and
 the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
-The release 1.2 loops were timed on the layout built just before the SRAM
-groups were aimed early, whose tree is otherwise the same.
 
 Release 1.1
 -----------
