@@ -1167,8 +1167,8 @@ bound. On the release 1.2 layout the clock stage ends with::
 
 The figure per group is the mean arrival of its SRAM clock pins. The sizing
 step left the registers of the three groups 2.8, 2.8 and 1.7 ps from their
-aim. The early
-SRAM clock gives the SRAM inputs hold time, and the read path gains the same.
+aim. The early SRAM clock gives the SRAM inputs hold time, and the read path
+gains the same.
 A gate's clock pin leads its registers by the gate's own delay, about 27 ps at
 SS, and the spread is measured from the earliest clock pin, so SRAM clock
 pins about that far ahead of the registers widen it little. The lead of
