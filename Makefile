@@ -177,8 +177,8 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 # delay cells allowed for it alone, then the buffers over the kit's 320 ps slew limit at SS
 # upsized; the changed cells are legalized alone and their nets routed again. The slew margin
 # covers the difference between the layout's extraction and sign-off's. Sign-off has timed the
-# repaired layout 4 to 5 ps above the hold margin at FF, so a 2 ps margin keeps the +3 ps of
-# final hold that the release asks for with fewer delay cells than 5 ps (885 against 1,712).
+# repaired layouts 1.6 to 4.5 ps above the hold margin at FF, so a 2 ps margin keeps the +3 ps
+# of final hold that the release asks for, with half the delay cells of a 5 ps margin.
 ECO_HOLD_MARGIN := 2
 ECO_HOLD_CELLS := $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_L)
 SRAM_HOLD_UNCERTAINTY := $(shell sed -n 's/^export SRAM_HOLD_UNCERTAINTY = *//p' flow/config.mk)

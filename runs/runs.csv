@@ -41,3 +41,7 @@ hold_before_route_0ps,2026-12-25,587dac8,change stage (layout stage figures); HO
 grid_old_4_threads,2026-12-25,8aca596,layout from synthesis at 4 threads with the release 1.1 grid (flow/pdn.tcl of 6539047); final from the routed database; signoff ir VDD 1.23% VSS 1.79% at 112.8 mW; setup is the routed stage report at SS,45.9,0.0,1.1,0,0,77996,not measured,not measured
 grid_run_1,2026-12-25,b3da34b,layout from synthesis at 4 threads with M5 M6 M7 pairs centred on the mesh and M7 every 5.4 um per rail; change stage stopped on hold -2.4 ps at FF; final from the routed database; signoff ir VDD 0.64% VSS 0.69% at 111.4 mW; setup is the routed stage report at SS,55.4,0.0,-2.4,0,0,78470,not measured,not measured
 grid_run_2,2026-12-25,8aca596,as grid_run_1 with SRAM straps every 1.35 um; final from the routed database; signoff ir VDD 0.52% VSS 0.55% at 111.7 mW; signoff slack setup +55.8 ps at SS and hold -1.9 ps at FF (scan_in[13]),55.8,0.0,-1.9,0,0,78221,not measured,not measured
+release_1_2_run_1,2026-12-25,d521c57,final at 8 threads with grid clock groups scan order spares and hold repair after routing (5 ps margin); signoff --only timing failed parasitics on the SRAM pin stage nets; 1712 hold delay cells; clock spread 60.5 ps at SS,55.2,0.0,9.2,0,0,not measured,not measured,not measured
+release_1_2_run_2,2026-12-25,8fafc9e,as run 1 with the pin stage buffers renamed and a 2 ps hold margin; signoff --only timing 8 of 8; 885 hold delay cells; clock spread 51.7 ps at SS (check failed),55.2,0.0,6.5,0,0,not measured,not measured,not measured
+release_1_2_run_3,2026-12-25,8fafc9e,groups aimed 10 ps early at padding only; signoff ir VDD 0.58% VSS 0.62%; 1145 hold delay cells; spread 48.6 ps at SS; sign-off record (setup and hold) not kept,51.9,0.0,6.9,0,0,not measured,13149,not measured
+release_1_2_run_4,2026-12-25,1d9facf,release 1.2 layout; group sizing aimed early too; signoff --only bench size placement routing slack exceptions power goals --record; 807 hold delay cells; spread 43.3 ps at SS; own checks floorplan and equivalence pass,56.3,0.0,3.6,0,0,77788,13110,69.7
