@@ -267,7 +267,11 @@ the layout's own reports at SS unless they say sign-off.
 
 The old grid on a new layout shows how much the placement moved it: VDD
 went from 0.95% to 1.23% with a clock buffer as its worst node, while VSS
-stayed at the output buffer. Run 2 is the grid of release 1.2. Its drop maps, on the same scale as those
+stayed at the output buffer. Run 2 is the grid of release 1.2. On the
+release 1.2 layout (commit 1d9facf) sign-off ir gave 0.58% on VDD (4.04 mV,
+at the clock leaf buffer ``clkbuf_leaf_101_core_clk_array`` near the west
+edge) and 0.60% on VSS (4.18 mV, beside the output buffers at the east edge),
+with mean drops of 0.49 and 0.46 mV. Its drop maps, on the same scale as those
 of release 1.1:
 
 .. image:: ../doc/img/drop_1_2_VDD.png
