@@ -269,7 +269,8 @@ pins, was reviewed from the requirements, the whole plan with its release
      - The release 1.1 build inputs are listed with their checksums in
        ``eco/release_1_1_inputs.sha256``, and ``make releases`` rebuilds
        both older releases from a copy of them in which
-       ``eco/release_1_1_inputs.patch`` recreates every changed file whole.
+       ``eco/release_1_1_inputs.patch`` and, for the tool files,
+       ``tools/release_1_1.patch`` recreate every changed file whole.
        The build fails unless the copy matches the list and each rebuilt
        release matches its checksums (``eco/release_1_0.md5``,
        ``eco/release_1_1.md5``). Release 1.2 builds in the main tree. CI

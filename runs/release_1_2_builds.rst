@@ -27,8 +27,11 @@ by ``make releases`` from committed files alone:
   two release 1.0 files in ``eco/`` and ``checks/netlist.py``.
 - ``eco/release_1_1_inputs.patch`` recreates from an empty file, with its
   release 1.1 content and mode, every listed file that differs in the
-  checkout or is gone. ``make release-patch`` writes both from the git
-  history.
+  checkout or is gone. ``make release-patch`` writes the manifest and the
+  patches from the git history. The tool files' part of the patch has been
+  kept in ``tools/release_1_1.patch`` since commit ff445af, after the runs
+  below, so that no file outside ``tools/`` names the tools; a copy made
+  with the two patches passed its manifest check.
 - The copy step takes only the listed files that the patch does not
   recreate, applies the patch and checks the copy against the manifest. A
   release 1.2 change of a file in the patch, or a file that release 1.2
