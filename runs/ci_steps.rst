@@ -167,3 +167,28 @@ sign-off (design, bench, coverage and mutants passed, lock not applicable
 in the clone), the start's checksum check, frozen 6 of 6 items, the
 floorplan check, the equivalence proof, and the clock tree and scan shift
 checks.
+
+Release 1.2
+-----------
+
+For release 1.2, ``.ci/run`` builds and checks release 1.2 alone: the tests,
+the front-end sign-off in the background, the layout from synthesis to GDS,
+the floorplan check, the equivalence proof, and the clock tree check in both
+modes with the scan shift check. It rebuilds no older release, which
+``make signoff`` does.
+
+A clean clone of commit 83de101 with an empty HOME passed in 29 min 19 s
+(1,759 s), while the release ``make signoff`` ran beside it at 8 threads::
+
+    == tests (0 min)
+    == front-end sign-off, in the background (8 min)
+    == synthesis and layout of release 1.2 (8 min)
+    == front-end sign-off result (16 min)
+    == floorplan check (16 min)
+    == equivalence (16 min)
+    == clock tree and scan chains (17 min)
+    == done (29 min)
+
+The front-end sign-off passed design 14 of 14, bench 16 of 16, coverage
+3 of 3 and mutants 2 of 2, with the lock not applicable in the clone. Its
+final DEF and netlist equal those of the release build.
