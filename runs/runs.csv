@@ -45,3 +45,5 @@ release_1_2_run_1,2026-12-25,d521c57,final at 8 threads with grid clock groups s
 release_1_2_run_2,2026-12-25,8fafc9e,as run 1 with the pin stage buffers renamed and a 2 ps hold margin; signoff --only timing 8 of 8; 885 hold delay cells; clock spread 51.7 ps at SS (check failed),55.2,0.0,6.5,0,0,not measured,not measured,not measured
 release_1_2_run_3,2026-12-25,8fafc9e,groups aimed 10 ps early at padding only; signoff ir VDD 0.58% VSS 0.62%; 1145 hold delay cells; spread 48.6 ps at SS; sign-off record (setup and hold) not kept,51.9,0.0,6.9,0,0,not measured,13149,not measured
 release_1_2_run_4,2026-12-25,1d9facf,release 1.2 layout; group sizing aimed early too; signoff --only bench size placement routing slack exceptions power goals --record; 807 hold delay cells; spread 43.3 ps at SS; own checks floorplan and equivalence pass,56.3,0.0,3.6,0,0,77788,13110,69.7
+release_1_2_make_signoff,2026-12-25,83de101,clean clone; make signoff: releases 1.0 and 1.1 equal to their checksums; release 1.2 to GDS and views; SIGNOFF PASS 31 passed (frozen 4/4 faults 12/12 record 15/15); own checks floorplan and equivalence pass; 3137 s; ir VDD 0.58% VSS 0.60%,56.3,0.0,3.6,0,0,77788,13110,69.7
+release_1_2_ci,2026-12-25,83de101,clean clone with empty HOME; .ci/run passed in 1759 s; final DEF and netlist equal to the release build,56.3,0.0,3.6,0,0,77788,13110,69.7
