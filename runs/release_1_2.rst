@@ -124,4 +124,44 @@ Sign-off figures
 ``signoff run --release``
 -------------------------
 
-RELEASE_RUN
+``signoff run signoff/ilminster_lrc.toml --release --out
+build/signoff/release`` on the same build passed, with all sixteen planted
+faults caught (the twelve of ``make signoff`` and the four planted only at a
+release: the clock tree check in both modes, equivalence and the engineering
+change stage's slew rule), and took 1,886 s (31.4 minutes)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 82 s
+    PASS  size         2 of 2 items passed, 98 s
+    PASS  grid         7 of 7 items passed, 114 s
+    PASS  structure    7 of 7 items passed, 120 s
+    PASS  design       14 of 14 items passed, 127 s
+    PASS  bench        16 of 16 items passed, 141 s
+    PASS  macros       11 of 11 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 253 s
+    PASS  crossings    4 of 4 items passed, 305 s
+    PASS  parasitics   3 of 3 items passed, 343 s
+    PASS  electrical   13 of 13 items passed, 344 s
+    PASS  corners      11 of 11 items passed, 373 s
+    PASS  slack        36 of 36 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 376 s
+    PASS  frozen       4 of 4 items passed, 450 s
+    PASS  lvs          7 of 7 items passed, 612 s
+    PASS  exceptions   3 of 3 items passed, 875 s
+    PASS  clocks       16 of 16 items passed, 876 s
+    PASS  sdc          21 of 21 items passed, 877 s
+    PASS  constrained  19 of 19 items passed, 877 s
+    PASS  rtl          7 of 7 items passed, 922 s
+    PASS  routing      6 of 6 items passed, 1020 s
+    PASS  gatesim      24 of 24 items passed, 1080 s
+    PASS  mutants      2 of 2 items passed, 1156 s
+    PASS  drc          3 of 3 items passed, 1156 s
+    PASS  power        4 of 4 items passed, 1180 s
+    PASS  ir           2 of 2 items passed, 1354 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 515 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS ilminster_lrc: 31 passed; not applicable: antenna, rebuilt, levels
