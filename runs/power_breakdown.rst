@@ -195,3 +195,38 @@ gating there would gain a few mW at most.
 
 Not checked: glitch power (the activity comes from a simulation without cell
 delays), and the SRAMs' real power, for which the kit has only the models.
+
+Release 1.2
+-----------
+
+Sign-off's power check on the release 1.2 layout (``make signoff`` of commit
+83de101, the same figures as the record run on commit 1d9facf) gives
+112.3 mW on the same workload at TT, against 112.5 mW in release 1.1, in its
+own groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2 (mW)
+     - Release 1.1 (mW)
+   * - clock network and gates
+     - 15.20
+     - 15.17
+   * - sequential (registers)
+     - 11.69
+     - 11.67
+   * - combinational (logic, repair cells, port buffers)
+     - 2.58
+     - 2.80
+   * - SRAMs, model and added
+     - 82.86
+     - 82.9
+   * - leakage, all cells (included above)
+     - 2.04
+     - 2.02
+
+The combinational group falls by 0.22 mW with 807 hold delay cells in place
+of 2,530 buffers. The breakdown by unit and the split of the repair cells
+from the logic were not computed for release 1.2, since the sign-off folder
+of the release build was not kept for ``flow/power_breakdown.py``.
