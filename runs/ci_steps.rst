@@ -192,3 +192,7 @@ A clean clone of commit 83de101 with an empty HOME passed in 29 min 19 s
 The front-end sign-off passed design 14 of 14, bench 16 of 16, coverage
 3 of 3 and mutants 2 of 2, with the lock not applicable in the clone. Its
 final DEF and netlist equal those of the release build.
+
+A clean clone of commit 9affe20, which holds the release record and has the
+build inputs of 83de101, passed ``.ci/run`` with an empty HOME in 18 min 44 s
+(1,124 s), with nothing else running.
