@@ -206,6 +206,7 @@ module ilminster_lrc
   lrc_stripe_buffer u_stripe_buffer (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .wr_en(buf_wr_en),
     .wr_half(buf_wr_half),
     .wr_addr(buf_wr_addr),
@@ -362,6 +363,7 @@ module ilminster_lrc
   lrc_drain u_drain (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_index(res_index),
     .res_word(res_word),

@@ -5,6 +5,8 @@ module lrc_drain
 (
   input  logic clk,
   input  logic rst,
+  // Held off where the unit is tested alone
+  input  logic scan_en = 1'b0,
 
   input  logic res_valid,
   input  logic [3:0] res_index,
@@ -294,6 +296,7 @@ module lrc_drain
   // Output buffers, one slice each
   lrc_sram_128x64 u_buffer0 (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(sram_enable[0]),
     .write_enable(sram_write[0]),
     .address(sram_address[0]),
@@ -303,6 +306,7 @@ module lrc_drain
 
   lrc_sram_128x64 u_buffer1 (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(sram_enable[1]),
     .write_enable(sram_write[1]),
     .address(sram_address[1]),

@@ -2,6 +2,7 @@
 
 module lrc_sram_256x64 (
   input  logic clk,
+  input  logic scan_en,
   input  logic chip_enable,
   input  logic write_enable,
   input  logic [7:0] address,
@@ -9,8 +10,18 @@ module lrc_sram_256x64 (
   output logic [63:0] read_data
 );
 
-  fakeram_256x64 u_macro (
+  logic sram_clk;
+
+  // Gate the macro's clock with the enable that it samples on the same edge
+  lrc_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(chip_enable),
+    .scan_en(scan_en),
+    .gated_clk(sram_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(sram_clk),
     .ce_in(chip_enable),
     .we_in(write_enable),
     .addr_in(address),

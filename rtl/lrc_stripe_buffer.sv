@@ -3,6 +3,8 @@
 module lrc_stripe_buffer (
   input  logic clk,
   input  logic rst,
+  // Held off where the unit is tested alone
+  input  logic scan_en = 1'b0,
 
   input  logic wr_en,
   input  logic wr_half,
@@ -88,6 +90,7 @@ module lrc_stripe_buffer (
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       lrc_sram_256x64 u_bank (
         .clk(clk),
+        .scan_en(scan_en),
         .chip_enable(bank_enable_q[h][b]),
         .write_enable(write_q[h]),
         .address(address_q[h]),
