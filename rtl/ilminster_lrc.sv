@@ -203,7 +203,9 @@ module ilminster_lrc
   );
 
   // Stripe buffer
-  lrc_stripe_buffer u_stripe_buffer (
+  lrc_stripe_buffer #(
+    .SRAM_CLOCK_GATE(1'b1)
+  ) u_stripe_buffer (
     .clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
@@ -360,7 +362,9 @@ module ilminster_lrc
   );
 
   // Drain
-  lrc_drain u_drain (
+  lrc_drain #(
+    .SRAM_CLOCK_GATE(1'b1)
+  ) u_drain (
     .clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),

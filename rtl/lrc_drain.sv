@@ -2,10 +2,12 @@
 
 module lrc_drain
   import lrc_pkg::*;
-(
+#(
+  // The block gates every SRAM clock; a unit tested alone, without kit cells, does not
+  parameter bit SRAM_CLOCK_GATE = 1'b0
+) (
   input  logic clk,
   input  logic rst,
-  // Held off where the unit is tested alone
   input  logic scan_en = 1'b0,
 
   input  logic res_valid,
@@ -294,7 +296,9 @@ module lrc_drain
   assign m_axis_tuser = out_status;
 
   // Output buffers, one slice each
-  lrc_sram_128x64 u_buffer0 (
+  lrc_sram_128x64 #(
+    .CLOCK_GATE(SRAM_CLOCK_GATE)
+  ) u_buffer0 (
     .clk(clk),
     .scan_en(scan_en),
     .chip_enable(sram_enable[0]),
@@ -304,7 +308,9 @@ module lrc_drain
     .read_data(sram_read[0])
   );
 
-  lrc_sram_128x64 u_buffer1 (
+  lrc_sram_128x64 #(
+    .CLOCK_GATE(SRAM_CLOCK_GATE)
+  ) u_buffer1 (
     .clk(clk),
     .scan_en(scan_en),
     .chip_enable(sram_enable[1]),

@@ -1,6 +1,8 @@
 // Stripe buffer bank, 256 x 64
 
-module lrc_sram_256x64 (
+module lrc_sram_256x64 #(
+  parameter bit CLOCK_GATE = 1'b1
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic chip_enable,
@@ -13,12 +15,16 @@ module lrc_sram_256x64 (
   logic sram_clk;
 
   // Gate the macro's clock with the enable that it samples on the same edge
-  lrc_clock_gate u_clock_gate (
-    .clk(clk),
-    .enable(chip_enable),
-    .scan_en(scan_en),
-    .gated_clk(sram_clk)
-  );
+  if (CLOCK_GATE) begin : g_clock_gate
+    lrc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(chip_enable),
+      .scan_en(scan_en),
+      .gated_clk(sram_clk)
+    );
+  end else begin : g_free_clock
+    assign sram_clk = clk;
+  end
 
   fakeram_256x64 u_macro (
     .clk(sram_clk),

@@ -1,9 +1,11 @@
 // Stripe buffer
 
-module lrc_stripe_buffer (
+module lrc_stripe_buffer #(
+  // The block gates every SRAM clock; a unit tested alone, without kit cells, does not
+  parameter bit SRAM_CLOCK_GATE = 1'b0
+) (
   input  logic clk,
   input  logic rst,
-  // Held off where the unit is tested alone
   input  logic scan_en = 1'b0,
 
   input  logic wr_en,
@@ -88,7 +90,9 @@ module lrc_stripe_buffer (
   // Instantiate the banks
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      lrc_sram_256x64 u_bank (
+      lrc_sram_256x64 #(
+        .CLOCK_GATE(SRAM_CLOCK_GATE)
+      ) u_bank (
         .clk(clk),
         .scan_en(scan_en),
         .chip_enable(bank_enable_q[h][b]),
