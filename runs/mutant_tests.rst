@@ -187,7 +187,7 @@ Sign-off
 --------
 
 ``signoff run signoff/ilminster_lrc.toml --only bench,mutants,coverage --out
-/var/cache/ilminster/so_mut`` at commit ffe949e, in 7.5 minutes::
+build/so_mut`` at commit ffe949e, in 7.5 minutes::
 
     PASS  bench        16 of 16 items passed, 86 s
     PASS  coverage     3 of 3 items passed, 120 s
