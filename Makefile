@@ -105,13 +105,16 @@ CHECK_UTILIZATION := $(if $(filter eco,$(FINAL_FROM)),61 70,61 77)
 check: $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place/$(TOP).odb,final/$(TOP).gds)
 	STAGE_DEF=$(CHECK_DEF) FLOORPLAN_UTILIZATION="$(CHECK_UTILIZATION)" $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
-# Tests: reference model, unit benches, the top-level testbench runs against tb/pending, and the workload at four lanes
+# Tests: reference model, unit benches, the top-level testbench runs against tb/pending, the workload at four lanes,
+# and the SRAM clock gate checks in both simulators
 .PHONY: test
 test:
 	python3 -m pytest -q tests
 	tb/unit/run.sh
 	tb/run.sh verilator
 	BENCH_LANES=4 tb/run.sh verilator test=workload
+	tb/gate_checks.sh verilator
+	tb/gate_checks.sh simulator
 
 # Both corners' libraries for the stage reports: LVT and SLVT cells, then the SRAMs
 corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_nldm_211120 INVBUF_$(threshold)_$(1)_nldm_220122 OA_$(threshold)_$(1)_nldm_211120 SIMPLE_$(threshold)_$(1)_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \
