@@ -26,12 +26,15 @@ fi
 period_ns=${PERIOD_NS:-0.690}
 threads=3
 srams=14
-build=${GATE_BUILD:-build/gate_checks}
+# BENCH_LANES builds the design at that lane count, as for tb/run.sh
+lanes=${BENCH_LANES:-}
+build=${GATE_BUILD:-build/gate_checks}${lanes:+_lanes$lanes}
 mkdir -p "$build"
 
 # List the sources of tb/run.sh and add the gate checks
 files=$build/files.f
 {
+  [[ -n $lanes ]] && echo "+define+BENCH_LANES=$lanes"
   echo rtl/lrc_pkg.sv
   ls rtl/*.sv | grep -v '^rtl/lrc_pkg.sv$'
   ls tb/models/*.sv
@@ -102,7 +105,7 @@ run_one() {
   fi
 }
 
-echo "running ${#runs[@]} runs in $simulator at $period_ns ns"
+echo "running ${#runs[@]} runs in $simulator at $period_ns ns${lanes:+ with the design at $lanes lanes}"
 if [[ $simulator == verilator ]]; then
   batch=$threads
 else
