@@ -267,6 +267,23 @@ check-clock-func check-clock-shift: check-clock-%: $(FINAL).gds
 	CLOCK_TREE_SPEF_slow=$(FINAL).spef CLOCK_TREE_SPEF_fast=$(FINAL).spef CLOCK_TREE_SPEF_typical=$(FINAL).spef \
 	CLOCK_TREE_OUT=$(CHECKS)/clock_tree $(OPEN_TOOL) -no_init -no_splash -exit checks/clock_tree.tcl
 
+# Arrivals of each SRAM group at every corner from the clock tree check's tables: gates, SRAM
+# pins and registers, the gates' delay and the lead
+.PHONY: clock-groups
+clock-groups: check-clock-func
+	python3 flow/clock_groups.py $(FINAL).def $(foreach corner,slow fast typical,$(corner)=$(CHECKS)/clock_tree/func_$(corner)_arrivals.txt) \
+		| tee $(CHECKS)/clock_groups.txt
+
+# Setup and hold of the SRAM gates' enables and hold at the SRAM inputs, at each corner
+.PHONY: gate-enables
+gate-enables: $(FINAL).gds
+	mkdir -p $(CHECKS)
+	grep -v '^set_driving_cell' $(FINAL).sdc > $(CHECKS)/gate_enables.sdc
+	$(foreach corner,SS TT FF,REPORT_CORNER=$(corner) REPORT_LIBS="$(call corner_libs,$(corner))" STAGE_DB=$(FINAL).odb \
+		STAGE_SDC=$(CHECKS)/gate_enables.sdc STAGE_SPEF=$(FINAL).spef SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) \
+		$(LAYOUT) flow/report_gate_enables.tcl > $(CHECKS)/gate_enables_$(corner).txt &&) true
+	grep -h '^gate_enables:' $(foreach corner,SS TT FF,$(CHECKS)/gate_enables_$(corner).txt)
+
 # Setup of every Horner and multiply-accumulate loop at SS, with the lane count from the RTL's top
 LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 ACCUMULATOR_LOOPS := checks/accumulator_loops.tcl

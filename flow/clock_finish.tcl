@@ -68,9 +68,16 @@ proc stage_arrivals {clock} {
     set earliest [expr {min($earliest, $arrival)}]
   }
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ ICG*}] -filter {direction == input && is_clock}] {
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set stage [expr {$net eq "NULL" ? "" : [clock_stage $net]}]
+    if {[string match *_pins $stage]} {
+      dict set sums ${stage}_gates [expr {([dict exists $sums ${stage}_gates] ? [dict get $sums ${stage}_gates] : 0.0) + $arrival}]
+      dict incr counts ${stage}_gates
+    }
   }
-  set means [dict create spread [expr {$latest - $earliest}]]
+  set means [dict create spread [expr {$latest - $earliest}] latest $latest earliest $earliest]
   dict for {stage total} $sums {
     dict set means $stage [expr {$total / [dict get $counts $stage]}]
   }
@@ -120,6 +127,9 @@ proc report_arrivals {means west_name array_name sram_name group_count} {
     set pins [dict get $means $sram_name${index}_pins]
     append report [format ", SRAM group %d %.1f ps with a lead of %.1f ps" $index $pins \
       [expr {[dict get $means $sram_name${index}_registers] - $pins}]]
+    if {[dict exists $means $sram_name${index}_pins_gates]} {
+      append report [format " behind gates at %.1f ps" [dict get $means $sram_name${index}_pins_gates]]
+    }
   }
   puts [format "%s, spread %.1f ps" $report [dict get $means spread]]
 }
@@ -149,6 +159,14 @@ proc last_pad {block name} {
   return $last
 }
 
+# Lead that the spread allows a group: the spread aim less its gate's delay and less the distance
+# from its registers to the latest clock pin, and never more than the set lead
+proc allowed_lead {means name} {
+  set gate_delay [expr {[dict get $means ${name}_pins] - [dict get $means ${name}_pins_gates]}]
+  set distance [expr {[dict get $means latest] - [dict get $means ${name}_registers]}]
+  return [expr {min($::env(SRAM_CLOCK_ADVANCE), $::env(CLOCK_SPREAD_AIM) - $gate_delay - $distance)}]
+}
+
 # Pad in three phases: each group's lead, then the earlier of the west and array branches to
 # the later one, then each group's registers to the later of the two. A delay buffer is added
 # where the gap is over half of its delay there, which is taken from the last buffer added at
@@ -156,10 +174,12 @@ proc last_pad {block name} {
 # one direction only, on its register or its SRAM side. Each phase ends by sizing one stage per
 # gap to take up what the steps leave. A group takes a buffer already at a quarter step, since
 # its SRAM clock pins are the earliest pins of the tree and an early group widens the spread.
+# A last phase sizes each group's gate stage so that its lead is no more than the spread allows,
+# because its gates' clock pins are the earliest pins of the tree.
 set steps {}
 set sides {}
 set trim_sizes $::env(CLOCK_TRIM_BUFFERS)
-foreach phase {lead pair groups} {
+foreach phase {lead pair groups spread} {
   set last_gaps {}
   for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
@@ -189,6 +209,9 @@ foreach phase {lead pair groups} {
           dict set gaps [first_stage $block $sram_name$index] \
             [expr {$target - $::env(CLOCK_GROUP_EARLY) - [dict get $means $sram_name${index}_registers]}]
         }
+      }
+      spread {
+        break
       }
     }
 
@@ -258,6 +281,21 @@ foreach phase {lead pair groups} {
         lassign [trim_stage $block $stage $trim_sizes {set m [stage_arrivals $reference]
           expr {[dict get $m $west_name] - [dict get $m $array_name]}}] size miss
         puts [format "Clock tree: %s sized %s, the west and array branches %.1f ps apart" $stage $size $miss]
+      }
+    }
+    spread {
+      for {set index 0} {$index < $group_count} {incr index} {
+        set name $sram_name$index
+        set sizes {}
+        foreach stage [list ${name}_lead ${name}_pin_buffer] {
+          lappend sizes [lindex [trim_stage $block $stage $trim_sizes {set m [stage_arrivals $reference]
+            expr {[dict get $m ${name}_registers] - [dict get $m ${name}_pins] - [allowed_lead $m $name]}}] 0]
+        }
+        set m [stage_arrivals $reference]
+        puts [format "Clock tree: SRAM group %d stages sized %s, gate delay %.1f ps, registers %.1f ps before the latest pin, lead %.1f ps against %.1f ps allowed" \
+          $index [join $sizes " and "] [expr {[dict get $m ${name}_pins] - [dict get $m ${name}_pins_gates]}] \
+          [expr {[dict get $m latest] - [dict get $m ${name}_registers]}] \
+          [expr {[dict get $m ${name}_registers] - [dict get $m ${name}_pins]}] [allowed_lead $m $name]]
       }
     }
     groups {

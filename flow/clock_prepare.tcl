@@ -78,13 +78,37 @@ foreach gate $gates {
     incr index
   }
 }
-# Give every gate the tree's threshold, keeping its size
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    $gate swapMaster $gate_master
+# Find the SRAM clock pin behind a clock gate, if the gate clocks one
+proc gated_sram_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
   }
+  return ""
 }
+
+# Give every register gate the tree's one gate cell. An SRAM's gate takes the fastest gate
+# instead, at the SRAM's clock pin, because its delay comes out of the SRAM clock's lead.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set sram_gate_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_GATE_CELL)]
+set sram_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sram_pin [gated_sram_pin $gate]
+  if {$sram_pin eq ""} {
+    $gate swapMaster $gate_master
+    continue
+  }
+  $gate swapMaster $sram_gate_master
+  set box [$sram_pin getBBox]
+  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+  dict set sram_gates [$gate getName] $sram_pin
+}
+puts "Clock tree: [dict size $sram_gates] SRAM clock gates sized $::env(CLOCK_SRAM_GATE_CELL) and placed at their SRAM clock pins"
 puts "Clock tree: [llength $gates] clock gates, $copies copies added for at most $gate_sinks registers within $gate_span um a gate"
 
 # Split the core clock at its port into branches. The west branch feeds the ingest, both
@@ -159,16 +183,24 @@ proc driving_register {net depth} {
 }
 
 # Group the SRAMs by the registers that write them. Each stripe-buffer channel's banks share
-# their address and data registers, and the two output buffers share their data register.
+# their address and data registers, and the two output buffers share their data register. An
+# SRAM clocked through its gate joins its group by the gate's clock pin.
 set groups {}
 foreach iterm [$core_clock getITerms] {
-  set sram [$iterm getInst]
-  if {![$iterm isInputSignal] || ![[$sram getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[dict exists $sram_gates [$inst getName]]} {
+    set sram_pin [dict get $sram_gates [$inst getName]]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set sram_pin $iterm
+  } else {
     continue
   }
   set writers {}
-  foreach pin [$sram getITerms] {
-    if {[$pin isInputSignal] && $pin ne $iterm && [$pin getNet] ne "NULL"} {
+  foreach pin [[$sram_pin getInst] getITerms] {
+    if {[$pin isInputSignal] && $pin ne $sram_pin && [$pin getNet] ne "NULL"} {
       set register [driving_register [$pin getNet] 0]
       if {$register ne ""} {
         lappend writers [$register getName]
@@ -235,7 +267,7 @@ set west_units $::env(CLOCK_WEST_UNITS)
 set west_loads {}
 set array_loads {}
 foreach iterm [$core_clock getITerms] {
-  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] || [dict exists $sram_gates [[$iterm getInst] getName]]} {
     continue
   }
   set name [[$iterm getInst] getName]
@@ -335,7 +367,7 @@ foreach group $groups loads $group_loads {
     $iterm connect $registers_net
   }
   $registers_net rename ${name}_registers
-  puts [format "Clock tree: SRAM group %d of %d SRAM clock pins and %d writing registers, fed from the %s over %.0f um in %d stages to (%.1f, %.1f) um" \
+  puts [format "Clock tree: SRAM group %d of %d SRAM clock gates or pins and %d writing registers, fed from the %s over %.0f um in %d stages to (%.1f, %.1f) um" \
     $index [llength $pins] [llength $loads] [expr {$from_trunk ? "trunk end" : "SRAM branch at the tap"}] \
     [expr {$length / $dbu}] $stages [expr {$x / $dbu}] [expr {$y / $dbu}]]
   incr index

@@ -81,16 +81,19 @@ export CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_INSET = 4
 export CLOCK_TRUNK_STEP = 50
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 12
 export CLOCK_GATE_SPAN = 8
-# Lead of each SRAM group's registers over its SRAM clock pins at SS, ps. It is as large as the
-# clock tree check's 50 ps spread bound allows at every corner.
-export SRAM_CLOCK_ADVANCE = 28
-# The groups' registers are aimed this far ahead of the branches' mean arrival, ps. The
-# placement estimate puts the array's deep tree about 16 ps later than extraction after routing,
-# and the groups' repeater runs only 5 to 11 ps later, so groups aimed at the mean ended as the
-# latest registers of the tree.
-export CLOCK_GROUP_EARLY = 10
+# Lead of each SRAM group's registers over its SRAM clock pins at SS, ps, at most. Each SRAM is
+# clocked through its gate, whose clock pin leads the SRAM pin by the gate's delay, so the lead
+# is cut to the spread aim less that delay and less the distance from the group's registers to
+# the latest clock pin. The aim stays 6 ps under the clock tree check's 50 ps bound, the most
+# that the spread moved between the estimate and extraction.
+export SRAM_CLOCK_ADVANCE = 14
+export CLOCK_SPREAD_AIM = 44
+# The groups' registers are aimed this far ahead of the branches' mean arrival, ps. With gates
+# ahead of the SRAMs, the earliest pins are the gates', so the groups are aimed at the mean.
+export CLOCK_GROUP_EARLY = 0
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 22
 export CLOCK_TRIM_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
