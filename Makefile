@@ -343,93 +343,136 @@ layout-script:
 equivalence: $(LAST_NETLIST)
 	$(EQUIVALENCE) $(LAST_NETLIST) $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
-# Releases 1.0 and 1.1, rebuilt byte for byte from a copy of the release 1.1 build inputs. The
-# copy takes the manifest's files from the checkout, and the reverse patch recreates whole every
-# file that has changed since release 1.1, so that no release 1.2 change reaches it. Its own make
-# rebuilds the release 1.0 start, checks it against eco/release_1_0.md5 and runs the change
-# stage on it. The layout tool repeats a layout byte for byte only at 8 threads.
+# Older releases, each rebuilt byte for byte from a copy of its build inputs. The copy takes the
+# files of the release's manifest from the checkout, and two reverse patches recreate whole every
+# one of them that has changed since the release, so that no later change reaches it. The
+# copy's own make rebuilds the release, and its final DEF and netlist are checked against the
+# release's checksums. The layout tool repeats a layout byte for byte only at 8 threads.
+RELEASE_THREADS := 8
+RELEASES := 1_1 1_2
+
+# Release 1.1: the copy rebuilds the release 1.0 start, checks it against eco/release_1_0.md5 and
+# runs the change stage on it
 RELEASE_1_1 := $(BUILD)/release_1_1
-RELEASE_1_1_SOURCE := $(RELEASE_1_1)/source
+RELEASE_1_1_COMMIT := 6539047
+RELEASE_1_1_INPUTS := Makefile design.json constraints flow rtl tools eco checks/netlist.py
 RELEASE_1_1_MANIFEST := eco/release_1_1_inputs.sha256
 RELEASE_1_1_PATCH := eco/release_1_1_inputs.patch
 RELEASE_1_1_TOOLS_PATCH := tools/release_1_1.patch
-RELEASE_1_1_PATCHES := $(RELEASE_1_1_PATCH) $(RELEASE_1_1_TOOLS_PATCH)
 RELEASE_1_1_CHECKSUMS := eco/release_1_1.md5
-RELEASE_THREADS := 8
 
-# Manifest files found in the checkout, and those that the patch recreates
-RELEASE_1_1_FILES = $(wildcard $(shell awk '!/^#/ { print $$2 }' $(RELEASE_1_1_MANIFEST)))
-RELEASE_1_1_RECREATED = $(shell sed -n 's/^diff --git \([^ ]*\) .*/\1/p' $(RELEASE_1_1_PATCHES))
+# Release 1.2: the copy lays the release 1.2 RTL out from synthesis to GDS
+RELEASE_1_2 := $(BUILD)/release_1_2
+RELEASE_1_2_COMMIT := 83de101
+RELEASE_1_2_INPUTS := Makefile design.json constraints flow rtl tools/checks.mk tools/synth.tcl tools/tools.mk
+RELEASE_1_2_MANIFEST := eco/release_1_2_inputs.sha256
+RELEASE_1_2_PATCH := eco/release_1_2_inputs.patch
+RELEASE_1_2_TOOLS_PATCH := tools/release_1_2.patch
+RELEASE_1_2_CHECKSUMS := eco/release_1_2.md5
 
-$(RELEASE_1_1)/source.sha256: FORCE
-	$(call record_inputs,$(RELEASE_1_1_MANIFEST) $(RELEASE_1_1_PATCHES) $(RELEASE_1_1_FILES),)
+# Manifest files found in the checkout, and those that the patches recreate
+release_patches = $(RELEASE_$(1)_PATCH) $(RELEASE_$(1)_TOOLS_PATCH)
+release_files = $(wildcard $(shell awk '!/^#/ { print $$2 }' $(RELEASE_$(1)_MANIFEST)))
+release_recreated = $(shell sed -n 's/^diff --git \([^ ]*\) .*/\1/p' $(call release_patches,$(1)))
 
-# Copy, patch and check in a folder of its own, so that a failed step leaves no copy behind
-$(RELEASE_1_1_SOURCE)/Makefile: $(RELEASE_1_1)/source.sha256
-	@echo "Copying the release 1.1 build inputs to $(RELEASE_1_1_SOURCE)"
-	rm -rf $(RELEASE_1_1_SOURCE) $(RELEASE_1_1_SOURCE).new
-	mkdir -p $(RELEASE_1_1_SOURCE).new
-	cp --parents $(filter-out $(RELEASE_1_1_RECREATED),$(RELEASE_1_1_FILES)) $(RELEASE_1_1_SOURCE).new/
-	$(foreach patch,$(RELEASE_1_1_PATCHES),patch -p0 -s --batch -d $(RELEASE_1_1_SOURCE).new -i $(abspath $(patch)) &&) true
-	@cd $(RELEASE_1_1_SOURCE).new && sha256sum --check --strict --quiet $(abspath $(RELEASE_1_1_MANIFEST)) \
-		|| { echo "The copy differs from the release 1.1 build inputs: a file that $(RELEASE_1_1_PATCHES) do not recreate has changed since release 1.1. Run make release-patch to write the patches again."; exit 1; }
-	mv $(RELEASE_1_1_SOURCE).new $(RELEASE_1_1_SOURCE)
+RELEASE_SOURCES := $(foreach release,$(RELEASES),$(RELEASE_$(release))/source/Makefile)
+$(RELEASE_SOURCES:/Makefile=.sha256): $(BUILD)/release_%/source.sha256: FORCE
+	$(call record_inputs,$(RELEASE_$*_MANIFEST) $(call release_patches,$*) $(call release_files,$*),)
 
-# Variables set on this make's command line stay out of the copy's make
-.PHONY: releases release-1-0-check release-1-1-check
-releases release-1-0-check: MAKEOVERRIDES :=
-releases: $(RELEASE_1_1_SOURCE)/Makefile
+# Copy, patch and check in a folder of its own, which a failed step removes, so that no copy is
+# left behind
+$(RELEASE_SOURCES): $(BUILD)/release_%/source/Makefile: $(BUILD)/release_%/source.sha256
+	@echo "Copying the release $(subst _,.,$*) build inputs to $(@D)"
+	rm -rf $(@D) $(@D).new
+	mkdir -p $(@D).new
+	@trap 'rm -rf $(@D).new' EXIT; set -e; \
+	cp --parents $(filter-out $(call release_recreated,$*),$(call release_files,$*)) $(@D).new/; \
+	$(foreach patch,$(shell grep -l '^diff --git' $(call release_patches,$*)),patch -p0 -s --batch -d $(@D).new -i $(abspath $(patch));) \
+	(cd $(@D).new && sha256sum --check --strict --quiet $(abspath $(RELEASE_$*_MANIFEST))) \
+		|| { echo "The copy differs from the release $(subst _,.,$*) build inputs: a file that $(call release_patches,$*) do not recreate has changed since release $(subst _,.,$*). Run make release-patch to write the patches again."; exit 1; }; \
+	mv $(@D).new $(@D)
+
+# Make puts the variables of its command line into the environment as well as into MAKEFLAGS, so
+# both are cleared for the copy's make, where they would override the release's settings
+COMMAND_LINE_VARIABLES = $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable))))
+RELEASE_MAKE = env $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) $(MAKE) --no-print-directory
+release-1-0-check release-1-1 release-1-2: MAKEOVERRIDES :=
+
+# Compare a rebuilt release's final DEF and netlist with its checksums
+define release_check
+	@cd $(RELEASE_$(1)) && md5sum --check --strict $(abspath $(RELEASE_$(1)_CHECKSUMS)) \
+		|| { echo "The rebuilt release $(subst _,.,$(1)) differs from the release $(subst _,.,$(1)) layout"; exit 1; }
+	@echo "The rebuilt release $(subst _,.,$(1)) equals the release $(subst _,.,$(1)) layout"
+endef
+
+# Rebuild the older releases one after the other, each at the threads that repeat it
+.PHONY: releases release-1-1 release-1-2 release-1-0-check release-1-1-check release-1-2-check
+releases:
+	$(MAKE) --no-print-directory release-1-1
+	$(MAKE) --no-print-directory release-1-2
+
+release-1-1: $(RELEASE_1_1)/source/Makefile
 	@echo "Rebuilding release 1.1 in $(RELEASE_1_1), on the release 1.0 start in $(RELEASE_1_1)/start"
-	$(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) BUILD=$(abspath $(RELEASE_1_1)) THREADS=$(RELEASE_THREADS) \
+	$(RELEASE_MAKE) -C $(RELEASE_1_1)/source BUILD=$(abspath $(RELEASE_1_1)) THREADS=$(RELEASE_THREADS) \
 		final $(abspath $(RELEASE_1_1))/change/$(TOP).v
-	$(MAKE) --no-print-directory release-1-1-check
+	$(call release_check,1_1)
 
-# Compare the rebuilt start with the checksums of release 1.0, in the copy
+release-1-2: $(RELEASE_1_2)/source/Makefile
+	@echo "Rebuilding release 1.2 in $(RELEASE_1_2)"
+	$(RELEASE_MAKE) -C $(RELEASE_1_2)/source BUILD=$(abspath $(RELEASE_1_2)) THREADS=$(RELEASE_THREADS) final
+	$(call release_check,1_2)
+
+# Compare the rebuilt start with the checksums of release 1.0, in the release 1.1 copy
 release-1-0-check:
-	@$(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) BUILD=$(abspath $(RELEASE_1_1)) start-check
+	@$(RELEASE_MAKE) -C $(RELEASE_1_1)/source BUILD=$(abspath $(RELEASE_1_1)) start-check
 
-# Compare the rebuilt release 1.1 final DEF and netlist with its checksums
 release-1-1-check:
-	@cd $(RELEASE_1_1) && md5sum --check --strict $(abspath $(RELEASE_1_1_CHECKSUMS)) \
-		|| { echo "The rebuilt release 1.1 differs from the release 1.1 layout"; exit 1; }
-	@echo "The rebuilt release 1.1 equals the release 1.1 layout"
+	$(call release_check,1_1)
 
-# Write the manifest and the reverse patches again after a change of a release 1.1 build input.
-# The manifest holds every file that the release 1.1 build reads, as it was at the release
-# commit. The patches recreate each of them that differs in the checkout, or is gone, from an
-# empty file, so that they apply whatever changed in the file since: the tool files' patch lives
-# with them in tools/, the other in eco/. This alone needs the git history.
-RELEASE_1_1_COMMIT := 6539047
-RELEASE_1_1_INPUTS := Makefile design.json constraints flow rtl tools eco checks/netlist.py
+release-1-2-check:
+	$(call release_check,1_2)
+
+# Write a release's manifest and reverse patches from the git history. The manifest holds every
+# file that the release build reads, as it was at the release commit. The patches recreate each
+# of them that differs in the checkout, or is gone, from an empty file, so that they apply
+# whatever changed in the file since: the tool files' patch lives with them in tools/, the other
+# in eco/.
 EMPTY_TREE := 4b825dc642cb6eb9a060e54bf8d69288fbee4904
-.PHONY: release-patch
-release-patch:
-	git ls-tree -r --name-only $(RELEASE_1_1_COMMIT) -- $(RELEASE_1_1_INPUTS) | while read -r path; do \
-	  echo "$$(git show $(RELEASE_1_1_COMMIT):$$path | sha256sum | cut -d ' ' -f 1)  $$path"; \
-	done > $(RELEASE_1_1_MANIFEST)
-	changed=$$(git diff --name-only --no-renames --diff-filter=DMT $(RELEASE_1_1_COMMIT) -- $(RELEASE_1_1_INPUTS)); \
+define write_release_patch
+	git ls-tree -r --name-only $(RELEASE_$(1)_COMMIT) -- $(RELEASE_$(1)_INPUTS) | while read -r path; do \
+	  echo "$$(git show $(RELEASE_$(1)_COMMIT):$$path | sha256sum | cut -d ' ' -f 1)  $$path"; \
+	done > $(RELEASE_$(1)_MANIFEST)
+	changed=$$(git diff --name-only --no-renames --diff-filter=DMT $(RELEASE_$(1)_COMMIT) -- $(RELEASE_$(1)_INPUTS)); \
 	for part in eco tools; do \
-	  if [ $$part = tools ]; then files=$$(echo "$$changed" | grep '^tools/'); out=$(RELEASE_1_1_TOOLS_PATCH); \
-	  else files=$$(echo "$$changed" | grep -v '^tools/'); out=$(RELEASE_1_1_PATCH); fi; \
-	  { echo "Release 1.1 build inputs that differ from commit $(RELEASE_1_1_COMMIT), each recreated whole, for patch -p0"; \
+	  if [ $$part = tools ]; then files=$$(echo "$$changed" | grep '^tools/'); out=$(RELEASE_$(1)_TOOLS_PATCH); \
+	  else files=$$(echo "$$changed" | grep -v '^tools/'); out=$(RELEASE_$(1)_PATCH); fi; \
+	  { echo "Release $(subst _,.,$(1)) build inputs that differ from commit $(RELEASE_$(1)_COMMIT), each recreated whole, for patch -p0"; \
 	    echo "in a copy without them. Generated by make release-patch with git diff from the empty tree."; echo; \
 	    if [ -n "$$files" ]; then git -c core.quotepath=off diff --no-color --no-ext-diff --full-index --no-prefix \
-	      $(EMPTY_TREE) $(RELEASE_1_1_COMMIT) -- $$files; fi; } > $$out; \
+	      $(EMPTY_TREE) $(RELEASE_$(1)_COMMIT) -- $$files; fi; } > $$out; \
 	done
-	@echo "$$(wc -l < $(RELEASE_1_1_MANIFEST)) files in $(RELEASE_1_1_MANIFEST), $$(cat $(RELEASE_1_1_PATCHES) | grep -c '^diff --git') recreated by $(RELEASE_1_1_PATCHES)"
+	@echo "$$(wc -l < $(RELEASE_$(1)_MANIFEST)) files in $(RELEASE_$(1)_MANIFEST), $$(cat $(call release_patches,$(1)) | grep -c '^diff --git') recreated by $(call release_patches,$(1))"
+endef
+
+# Write the manifests and patches again after a change of a build input of an older release.
+# This alone needs the git history.
+.PHONY: release-patch
+release-patch:
+	$(call write_release_patch,1_1)
+	$(call write_release_patch,1_2)
 
 # Write the pin table again from the rebuilt release 1.0 start
 .PHONY: pin-table
 pin-table:
 	tclsh flow/pin_table.tcl $(RELEASE_1_1)/start/final/$(TOP).def flow/pins.csv
 
-# Sign-off from a clean checkout: releases 1.0 and 1.1 rebuilt and checked, every stage of
-# release 1.2 to GDS with the hand-off views, the sign-off command, then the own checks, the
-# floorplan check and the equivalence proof
+# Sign-off from a clean checkout: release 1.2 rebuilt and checked for the frozen-layout
+# comparison, every stage of the new layout to GDS with the hand-off views, the sign-off command,
+# then the own checks, the floorplan check and the equivalence proof
 .PHONY: signoff
 signoff:
-	rm -rf $(RELEASE_1_1) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
-	$(MAKE) --no-print-directory releases
+	rm -rf $(RELEASE_1_2) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
+	$(MAKE) --no-print-directory release-1-2
 	$(MAKE) --no-print-directory final $(LAST_NETLIST) views
 	status=0; \
 	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
