@@ -5,8 +5,8 @@ BUILD := build
 FLOW_WORK := $(BUILD)/flow
 THREADS := 8
 
-# Database that the final stage finishes: release 1.2 is laid out from the RTL, and the engineering
-# change stage's database is its last
+# Database that the final stage finishes: from release 1.2 on the layout is made from the RTL, and
+# the engineering change stage's database is its last
 FINAL_FROM := eco
 export CONSTRAINTS_DIR := $(abspath constraints)
 RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
@@ -96,7 +96,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	STAGE_DB=$@ REPORT_DIR=$(BUILD)/place TIMING_LIBS="$(TIMING_LIBS)" $(LAYOUT) flow/report_timing.tcl
 	STAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE=$(FLOW_WORK)/place.png $(OPEN_LAYOUT) flow/picture.tcl
 
-# Floorplan targets on the placed design where the stages run from the RTL, as in release 1.2,
+# Floorplan targets on the placed design where the stages run from the RTL, as from release 1.2 on,
 # and on the final layout where it comes from another stage. The final layout holds the tree,
 # the repair and the spare cells, so its utilization may reach the final bound of the
 # utilization check (62% and 15 points).
@@ -433,7 +433,8 @@ release-1-2-check:
 	$(call release_check,1_2)
 
 # Write a release's manifest and reverse patches from the git history. The manifest holds every
-# file that the release build reads, as it was at the release commit. The patches recreate each
+# file that the release build reads, with the rest of their folders, as it was at the release
+# commit. The patches recreate each
 # of them that differs in the checkout, or is gone, from an empty file, so that they apply
 # whatever changed in the file since: the tool files' patch lives with them in tools/, the other
 # in eco/.
