@@ -440,6 +440,8 @@ release-1-2-check:
 # in eco/.
 EMPTY_TREE := 4b825dc642cb6eb9a060e54bf8d69288fbee4904
 define write_release_patch
+	@git cat-file -e $(RELEASE_$(1)_COMMIT)^{commit} 2>/dev/null || { echo "Commit $(RELEASE_$(1)_COMMIT) of release \
+		$(subst _,.,$(1)) is not in this checkout's history. make release-patch needs a clone with the whole history."; exit 1; }
 	git ls-tree -r --name-only $(RELEASE_$(1)_COMMIT) -- $(RELEASE_$(1)_INPUTS) | while read -r path; do \
 	  echo "$$(git show $(RELEASE_$(1)_COMMIT):$$path | sha256sum | cut -d ' ' -f 1)  $$path"; \
 	done > $(RELEASE_$(1)_MANIFEST)
