@@ -434,10 +434,9 @@ release-1-2-check:
 
 # Write a release's manifest and reverse patches from the git history. The manifest holds every
 # file that the release build reads, with the rest of their folders, as it was at the release
-# commit. The patches recreate each
-# of them that differs in the checkout, or is gone, from an empty file, so that they apply
-# whatever changed in the file since: the tool files' patch lives with them in tools/, the other
-# in eco/.
+# commit. The patches recreate each of them that differs in the checkout, or is gone, from an
+# empty file, so that they apply whatever changed in the file since: the tool files' patch lives
+# with them in tools/, the other in eco/.
 EMPTY_TREE := 4b825dc642cb6eb9a060e54bf8d69288fbee4904
 define write_release_patch
 	@git cat-file -e $(RELEASE_$(1)_COMMIT)^{commit} 2>/dev/null || { echo "Commit $(RELEASE_$(1)_COMMIT) of release \
