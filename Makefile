@@ -393,9 +393,12 @@ $(RELEASE_SOURCES): $(BUILD)/release_%/source/Makefile: $(BUILD)/release_%/sourc
 	mv $(@D).new $(@D)
 
 # Make puts the variables of its command line into the environment as well as into MAKEFLAGS, so
-# both are cleared for the copy's make, where they would override the release's settings
+# both are cleared for the copy's make, where they would override the release's settings. The
+# variables that these makefiles export are cleared too, so that a later export cannot reach a
+# release that does not set it.
 COMMAND_LINE_VARIABLES = $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable))))
-RELEASE_MAKE = env $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) $(MAKE) --no-print-directory
+EXPORTED_VARIABLES = $(shell sed -n 's/^export  *\([A-Za-z0-9_]*\).*/\1/p' $(MAKEFILE_LIST))
+RELEASE_MAKE = env $(addprefix -u ,$(COMMAND_LINE_VARIABLES) $(EXPORTED_VARIABLES)) $(MAKE) --no-print-directory
 release-1-0-check release-1-1 release-1-2: MAKEOVERRIDES :=
 
 # Compare a rebuilt release's final DEF and netlist with its checksums
