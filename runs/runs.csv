@@ -47,3 +47,6 @@ release_1_2_run_3,2026-12-25,8fafc9e,groups aimed 10 ps early at padding only; s
 release_1_2_run_4,2026-12-25,1d9facf,release 1.2 layout; group sizing aimed early too; signoff --only bench size placement routing slack exceptions power goals --record; 807 hold delay cells; spread 43.3 ps at SS; own checks floorplan and equivalence pass,56.3,0.0,3.6,0,0,77788,13110,69.7
 release_1_2_make_signoff,2026-12-25,83de101,clean clone; make signoff: releases 1.0 and 1.1 equal to their checksums; release 1.2 to GDS and views; SIGNOFF PASS 31 passed (frozen 4/4 faults 12/12 record 15/15); own checks floorplan and equivalence pass; 3137 s; ir VDD 0.58% VSS 0.60%,56.3,0.0,3.6,0,0,77788,13110,69.7
 release_1_2_ci,2026-12-25,83de101,clean clone with empty HOME; .ci/run passed in 1759 s; final DEF and netlist equal to the release build,56.3,0.0,3.6,0,0,77788,13110,69.7
+releases_1_3_clean,2026-12-25,2b86a73,make releases with an empty build folder: releases 1.0; 1.1 and 1.2 equal to their checksums; 672 s at 8 threads (990 s under a system-call trace at 31ef884); figures as release_1_2_make_signoff,56.3,0.0,3.6,0,0,77788,13110,69.7
+releases_1_3_planted_setting,2026-12-25,2b86a73 with SRAM_CLOCK_ADVANCE 20 and a new flow file (patches written again),make releases THREADS=4 FINAL_FROM=route SRAM_CLOCK_ADVANCE=38: release 1.2 copy made again; no stage redone; all three equal; 4 s,56.3,0.0,3.6,0,0,77788,13110,69.7
+releases_1_3_planted_input,2026-12-25,2b86a73 with flow/clock_prepare.tcl changed,make releases: releases 1.0 and 1.1 equal; release 1.2 failed at its manifest check; 3 s,not built,not built,not built,not built,not built,not built,not built,not built
