@@ -178,7 +178,10 @@ Not checked
 -----------
 
 A whole ``make signoff`` was not run, nor sign-off's ``frozen`` or
-``faults`` check, because the release 1.3 layout was not built here. The
-configuration passed ``signoff validate``, and the new planted fault was seen
+``faults`` check, because the release 1.3 layout could not be built here:
+``make THREADS=8 final`` at 2b86a73 stopped after 87 s in the clock stage
+with "the SRAMs form 0 groups by their writing registers, the settings expect
+3", as the clock scripts do not yet find the SRAM groups behind the gates.
+The configuration passed ``signoff validate``, and the new planted fault was seen
 to fail only by hand in run (d). ``.ci/run`` builds no older release and was
 not run.
