@@ -227,6 +227,578 @@ own groups:
      - 2.02
 
 The combinational group falls by 0.22 mW with 807 hold delay cells in place
-of 2,530 buffers. The breakdown by unit and the split of the repair cells
-from the logic were not computed for release 1.2, since the sign-off folder
-of the release build was not kept for ``flow/power_breakdown.py``.
+of 2,530 buffers.
+
+The breakdown below comes from a power run of sign-off on the release 1.2
+build (``make`` of commit 33da3ba with the build inputs of commit 83de101,
+final DEF e31f59b1f253fd81151507df6b1084e6), made with
+``signoff run signoff/ilminster_lrc.toml --only power``. It gave
+``power_mw=112.33`` on the same workload, with all 306,831 pins annotated
+from the workload simulation of the final netlist (20.3 us). The tables are
+written by::
+
+    python3 flow/power_breakdown.py SIGNOFF/power/instances.tsv \
+        --macro-mw fakeram_256x64=2.0 fakeram7_128x64=1.2 \
+        --activity SIGNOFF/activity/activity.tcl \
+        --netlist SIGNOFF/layout/final.v \
+        --groups flow/register_groups.txt --loads LOADS.log
+
+where ``LOADS.log`` is the output of the bench run ``test=workload`` in
+Verilator with ``flow/load_probe.sv`` bound into the release 1.2 RTL (the
+files of ``tb/run.sh`` plus the probe, 29,461 cycles). The probe counts the
+cycles in which each register group loads, by the load conditions of the
+RTL.
+
+Release 1.2 by class
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Dynamic (mW)
+     - Leakage (mW)
+   * - Clock network and gates
+     - 2,323
+     - 15.11
+     - 0.092
+   * - Registers
+     - 17,689
+     - 11.64
+     - 0.049
+   * - Logic
+     - 52,145
+     - 1.86
+     - 0.071
+   * - Repair cells (hold, rebuffer, slew)
+     - 4,413
+     - 0.58
+     - 0.017
+   * - Port buffers
+     - 209
+     - 0.04
+     - 0.001
+   * - Spare cells
+     - 800
+     - 0.00
+     - 0.001
+   * - SRAMs, model
+     - 14
+     - 54.65
+     - 1.805
+   * - SRAMs, added by sign-off
+     - 14
+     - 26.40
+     - -
+   * - Total
+     - 77,593
+     - 110.30
+     - 2.036
+
+The hold delay cells are counted as repair cells. Sign-off's own groups of
+the same run: clock 15.20 mW, sequential 11.69 mW, combinational 2.58 mW.
+
+Release 1.2 by unit
+~~~~~~~~~~~~~~~~~~~
+
+Each figure includes leakage, in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock gates
+     - Registers
+     - Logic
+     - Repair and ports
+     - SRAMs
+     - Total
+   * - ingest
+     - 0.00
+     - 2.29
+     - 0.22
+     - 0.00
+     - 0.00
+     - 2.51
+   * - stripe buffer
+     - 0.00
+     - 0.75
+     - 0.76
+     - 0.00
+     - 72.40
+     - 73.91
+   * - matrix builder
+     - 0.00
+     - 1.30
+     - 0.01
+     - 0.00
+     - 0.00
+     - 1.31
+   * - elimination
+     - 0.54
+     - 1.11
+     - 0.11
+     - 0.00
+     - 0.00
+     - 1.76
+   * - sequencer
+     - 0.00
+     - 1.02
+     - 0.05
+     - 0.00
+     - 0.00
+     - 1.08
+   * - syndrome array
+     - 1.19
+     - 1.61
+     - 0.64
+     - 0.00
+     - 0.00
+     - 3.44
+   * - reconstruction array
+     - 0.36
+     - 1.64
+     - 0.13
+     - 0.00
+     - 0.00
+     - 2.12
+   * - drain
+     - 0.00
+     - 1.70
+     - 0.02
+     - 0.00
+     - 10.46
+     - 12.17
+   * - register block
+     - 0.00
+     - 0.27
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.27
+   * - top (tree, repair, ports, spares)
+     - 13.12
+     - 0.01
+     - 0.00
+     - 0.64
+     - 0.00
+     - 13.77
+
+SRAM chip enables and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for each SRAM, the activity of its chip enable and clock
+pin on the workload, read from the same run's activity. Every clock pin
+toggles on every edge of the core clock (2.90 transitions per ns). An
+enabled edge is a clock edge of a cycle whose chip enable is high, two
+transitions per such cycle. The model charges 1.345 pJ on each clock
+transition, 3.90 mW at the core clock. With the clock gated by the chip
+enable it would charge the same energy on the enabled edges only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - ce_in transitions
+     - ce_in high (% of cycles)
+     - clk transitions (per ns)
+     - Enabled edges (per us)
+     - Model clock now (mW)
+     - Model clock gated (mW)
+   * - output buffer 0
+     - 80
+     - 2.72
+     - 2.9
+     - 78.7
+     - 3.90
+     - 0.11
+   * - output buffer 1
+     - 64
+     - 2.17
+     - 2.9
+     - 63
+     - 3.90
+     - 0.08
+   * - stripe buffer half 0 bank 0
+     - 170
+     - 12.87
+     - 2.9
+     - 373
+     - 3.90
+     - 0.50
+   * - stripe buffer half 0 bank 1
+     - 170
+     - 12.93
+     - 2.9
+     - 375
+     - 3.90
+     - 0.50
+   * - stripe buffer half 0 bank 2
+     - 170
+     - 12.84
+     - 2.9
+     - 372
+     - 3.90
+     - 0.50
+   * - stripe buffer half 0 bank 3
+     - 170
+     - 12.55
+     - 2.9
+     - 364
+     - 3.90
+     - 0.49
+   * - stripe buffer half 0 bank 4
+     - 170
+     - 12.84
+     - 2.9
+     - 372
+     - 3.90
+     - 0.50
+   * - stripe buffer half 0 bank 5
+     - 170
+     - 12.82
+     - 2.9
+     - 372
+     - 3.90
+     - 0.50
+   * - stripe buffer half 1 bank 0
+     - 136
+     - 10.35
+     - 2.9
+     - 300
+     - 3.90
+     - 0.40
+   * - stripe buffer half 1 bank 1
+     - 136
+     - 10.29
+     - 2.9
+     - 298
+     - 3.90
+     - 0.40
+   * - stripe buffer half 1 bank 2
+     - 136
+     - 10.29
+     - 2.9
+     - 298
+     - 3.90
+     - 0.40
+   * - stripe buffer half 1 bank 3
+     - 136
+     - 10.10
+     - 2.9
+     - 293
+     - 3.90
+     - 0.39
+   * - stripe buffer half 1 bank 4
+     - 136
+     - 10.21
+     - 2.9
+     - 296
+     - 3.90
+     - 0.40
+   * - stripe buffer half 1 bank 5
+     - 136
+     - 10.24
+     - 2.9
+     - 297
+     - 3.90
+     - 0.40
+
+The stripe-buffer banks are enabled on 10.1 to 12.9% of cycles, the output
+buffers on 2.2 and 2.7%. The model clocks fall from 54.6 mW to 5.6 mW and
+the SRAM models as a whole, with their 1.8 mW of leakage, from 56.46 mW to
+7.46 mW.
+
+Registers on free-running clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register is free-running when no clock gate lies between it and the
+clock root in the final netlist. The clock pin power of a register cell is
+the internal power of the free-running registers whose D and Q never move
+on the workload (1.82 uW for SDFHx1, from 1,829 registers). A leaf's power
+is that of the clock buffer that drives the register, with its net, shared
+equally among the buffer's clock sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Free-running registers
+     - Of all registers
+     - Clock pins (mW)
+     - Leaf share (mW)
+   * - ingest
+     - 1,196
+     - 1,196
+     - 2.17
+     - 1.33
+   * - stripe buffer
+     - 309
+     - 309
+     - 0.56
+     - 0.49
+   * - matrix builder
+     - 724
+     - 724
+     - 1.32
+     - 0.68
+   * - elimination
+     - 518
+     - 3,718
+     - 0.94
+     - 0.50
+   * - sequencer
+     - 540
+     - 540
+     - 0.98
+     - 0.53
+   * - syndrome array
+     - 694
+     - 6,554
+     - 1.26
+     - 0.71
+   * - reconstruction array
+     - 848
+     - 3,408
+     - 1.54
+     - 0.84
+   * - drain
+     - 941
+     - 941
+     - 1.71
+     - 0.93
+   * - register block
+     - 295
+     - 295
+     - 0.54
+     - 0.21
+
+The groups below are the RTL registers of each unit that share a load
+condition (``flow/register_groups.txt``). The Q activity is the mean of
+their Q transitions per bit. A gate's copies are the flow's, one for each
+12 registers. Each copy costs its internal power, fitted to the 1,589 gate
+copies of this layout (1.18 uW shut, plus 3.40 uW times the fraction of
+cycles that it opens), and one leaf share for its clock pin. The saving is
+the clock pin and leaf power times the fraction of cycles that do not load,
+less the copies' power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Q transitions per bit per 1,000 cycles
+     - Clock pins (mW)
+     - Leaf (mW)
+     - Loads (% of cycles)
+     - Gate copies
+     - Gate (mW)
+     - Saved (mW)
+   * - ingest.context
+     - 498
+     - 0.015
+     - 0.91
+     - 0.54
+     - 0.1
+     - 42
+     - 0.10
+     - 1.35
+   * - ingest.settings
+     - 214
+     - 0.018
+     - 0.39
+     - 0.23
+     - 100.0
+     - 18
+     - 0.10
+     - -0.10
+   * - ingest.stream
+     - 132
+     - 216.022
+     - 0.24
+     - 0.17
+     - 61.6
+     - 11
+     - 0.05
+     - 0.11
+   * - ingest.write
+     - 76
+     - 199.211
+     - 0.14
+     - 0.10
+     - 82.8
+     - 7
+     - 0.04
+     - 0.00
+   * - matrix_builder.build
+     - 641
+     - 0.390
+     - 1.17
+     - 0.60
+     - 2.3
+     - 54
+     - 0.12
+     - 1.61
+   * - sequencer.stripe
+     - 280
+     - 0.010
+     - 0.51
+     - 0.27
+     - 0.0
+     - 24
+     - 0.05
+     - 0.73
+   * - sequencer.outbox
+     - 64
+     - 0.045
+     - 0.12
+     - 0.06
+     - 100.0
+     - 6
+     - 0.03
+     - -0.03
+   * - sequencer.issue
+     - 42
+     - 48.973
+     - 0.08
+     - 0.04
+     - 93.8
+     - 4
+     - 0.02
+     - -0.01
+   * - drain.holding
+     - 656
+     - 2.385
+     - 1.19
+     - 0.59
+     - 2.5
+     - 55
+     - 0.12
+     - 1.62
+   * - drain.status
+     - 64
+     - 0.007
+     - 0.12
+     - 0.06
+     - 0.0
+     - 6
+     - 0.01
+     - 0.16
+   * - drain.output
+     - 64
+     - 12.355
+     - 0.12
+     - 0.06
+     - 100.0
+     - 6
+     - 0.03
+     - -0.03
+   * - elimination.rows
+     - 336
+     - 6.348
+     - 0.61
+     - 0.33
+     - 4.3
+     - 28
+     - 0.07
+     - 0.84
+   * - elimination.inverter
+     - 64
+     - 2.160
+     - 0.12
+     - 0.06
+     - 1.1
+     - 6
+     - 0.01
+     - 0.16
+   * - elimination.solve
+     - 416
+     - 5.480
+     - 0.76
+     - 0.41
+     - 4.4
+     - 35
+     - 0.08
+     - 1.03
+   * - syndrome_array.matrix
+     - 214
+     - 1.023
+     - 0.39
+     - 0.20
+     - 100.0
+     - 18
+     - 0.10
+     - -0.10
+   * - reconstruction_array.operands
+     - 480
+     - 20.326
+     - 0.87
+     - 0.49
+     - 100.0
+     - 40
+     - 0.22
+     - -0.22
+   * - reconstruction_array.inverse
+     - 164
+     - 1.940
+     - 0.30
+     - 0.16
+     - 100.0
+     - 14
+     - 0.08
+     - -0.08
+
+The registers of ``ingest.settings``, ``syndrome_array.matrix`` and both
+reconstruction array groups load on every cycle in the RTL, though they
+hold their value for most of the workload, so a gate cannot leave out any
+cycle without a change of their load condition. The operands of the
+reconstruction slices would save 1.20 mW if loaded only with a valid
+syndrome (4.9% of cycles), but they sit ten to a slice, one gate per slice
+at 0.12 mW each. ``elimination.solve`` is the rows' operands and factors
+together with the pivot value and the inverter's registers, under one
+enable (4.4% of cycles). It reaches 1.03 mW only as a whole, since the
+rows alone give 0.84 mW and the inverter 0.16 mW.
+
+Three groups save clearly over 1 mW: the ingest's stripe context
+(1.35 mW), the matrix builder's build registers (1.61 mW) and the drain's
+holding registers (1.62 mW). The sequencer's stripe context saves 0.73 mW.
+The register block (0.27 mW in all) stays ungated.
+
+Predicted power of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prediction starts from this run and changes only the SRAM model clocks,
+the gates' own power and the register groups gated. Each SRAM's gate is an
+ICGx8DC at its clock pin. The Liberty gives it 2.3 times the clock pin
+internal energy of the ICGx4, so each is taken at 2.7 uW plus 7.8 uW times
+its enable fraction, 0.05 mW for the fourteen. The power that the gated SRAM
+clock nets no longer switch is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Power (mW)
+   * - Release 1.2, sign-off
+     - 112.33
+   * - SRAM model clocks gated by the chip enable (56.46 to 7.46 mW)
+     - -49.00
+   * - Fourteen SRAM clock gates
+     - +0.05
+   * - Release 1.3 with the SRAM gates
+     - 63.38
+   * - Gates on ``ingest.context``, ``matrix_builder.build`` and ``drain.holding``
+     - -4.58
+   * - Release 1.3 with the three register gates
+     - 58.80
+   * - Gate on ``elimination.solve`` as well
+     - -1.03
+   * - Release 1.3 with four register gates
+     - 57.77
+
+Against the target of at most 70 mW the SRAM gates alone give 63.4 mW,
+the design point of about 63 mW, and the register gates take off a further
+4.6 to 5.6 mW. The 26.40 mW that sign-off adds for the SRAMs stays, and so
+does the clock tree above the leaves. Not checked here: glitch power, the
+clock tree that the new layout builds, and the placement of the gates.
