@@ -177,6 +177,7 @@ module ilminster_lrc
   lrc_ingest u_ingest (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -222,6 +223,7 @@ module ilminster_lrc
   lrc_matrix_builder u_matrix_builder (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .ctx_valid(ctx_valid),
     .ctx_ready(ctx_ready),
     .ctx(ctx),

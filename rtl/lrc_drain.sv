@@ -266,24 +266,39 @@ module lrc_drain
     end
   end
 
-  // Data registers
-  always_ff @(posedge clk) begin
+  // Clock the holding registers in the cycles that load any of them
+  logic holding_load;
+  logic holding_clk;
+
+  assign holding_load = queue_push | (desc_valid & ~desc[64]) | in_valid | stage2_valid;
+
+  lrc_clock_gate u_holding_gate (
+    .clk(clk),
+    .enable(holding_load),
+    .scan_en(scan_en),
+    .gated_clk(holding_clk)
+  );
+
+  // Holding registers
+  always_ff @(posedge holding_clk) begin
     if (queue_push) queue[queue_tail] <= desc;
     if (desc_valid & ~desc[64]) size[desc[4]] <= desc[3:0];
+    if (status_issue) status_copy <= head[63:0];
+    if (stage2_valid) stage3_data <= stage2_buffer ? sram_read[1] : sram_read[0];
 
+    // Write every beat at the tail, which moves only when the beat is kept
+    if (in_valid) spill[spill_tail[1:0]] <= in_beat;
+  end
+
+  // Data registers
+  always_ff @(posedge clk) begin
     // Select the address by the read, which never meets a write on one buffer
     for (int b = 0; b < 2; b++) begin
       if (write_hit[b] | read_hit[b]) sram_address[b] <= read_hit[b] ? read_address : {res_index, res_word};
     end
     sram_data <= res_data;
-    if (status_issue) status_copy <= head[63:0];
-
     stage1_buffer <= head_buffer;
     stage2_buffer <= stage1_buffer;
-    if (stage2_valid) stage3_data <= stage2_buffer ? sram_read[1] : sram_read[0];
-
-    // Write every beat at the tail, which moves only when the beat is kept
-    if (in_valid) spill[spill_tail[1:0]] <= in_beat;
     if (out_load) m_axis_tdata <= spill_empty ? in_beat[63:0] : spill[spill_head[1:0]][63:0];
   end
 

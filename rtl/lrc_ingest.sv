@@ -5,6 +5,8 @@ module lrc_ingest
 (
   input  logic clk,
   input  logic rst,
+  // Held off where the unit is tested alone
+  input  logic scan_en = 1'b0,
 
   input  logic [63:0] s_axis_tdata,
   input  logic s_axis_tvalid,
@@ -108,6 +110,8 @@ module lrc_ingest
   logic header_truncated_q;
   logic header_last_q;
   logic [8:0] sectors_full_q;
+  logic context_load;
+  logic context_clk;
 
   // Erasure count and header checks
   logic [7:0][3:0] group_count_q;
@@ -428,8 +432,18 @@ module lrc_ingest
     end
   end
 
+  // Clock the context in the cycles that can load it
+  assign context_load = ctx_capture || state_q[HEADER] || state_q[CHECK] || beat_count_valid_q;
+
+  lrc_clock_gate u_context_gate (
+    .clk(clk),
+    .enable(context_load),
+    .scan_en(scan_en),
+    .gated_clk(context_clk)
+  );
+
   // Capture the header and the context
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (ctx_capture) begin
       ctx_q.tag <= main_data_q[63:32];
       ctx_q.slices <= main_data_q[31:16];

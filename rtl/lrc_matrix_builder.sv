@@ -5,6 +5,8 @@ module lrc_matrix_builder
 (
   input  logic clk,
   input  logic rst,
+  // Held off where the unit is tested alone
+  input  logic scan_en = 1'b0,
 
   input  logic ctx_valid,
   output logic ctx_ready,
@@ -103,6 +105,8 @@ module lrc_matrix_builder
   logic [3:0] globals_needed;
   logic [3:0] global_limit;
   logic skip;
+  logic build_load;
+  logic build_clk;
 
   assign erasures = stripe.erasures[3:0];
 
@@ -372,8 +376,19 @@ module lrc_matrix_builder
     end
   end
 
+  // Clock the stripe's registers in the cycles that load any of them
+  assign build_load = (state == IDLE && ctx_valid) || state == SETUP || state == SELECT || state == FINALIZE
+                   || state == WALK || (state == SOLVE && solve_done) || mat_wr_en;
+
+  lrc_clock_gate u_build_gate (
+    .clk(clk),
+    .enable(build_load),
+    .scan_en(scan_en),
+    .gated_clk(build_clk)
+  );
+
   // Context and flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge build_clk) begin
     if (state == IDLE && ctx_valid) begin
       stripe.tag <= ctx.tag;
       stripe.slices <= ctx.slices;
@@ -396,7 +411,7 @@ module lrc_matrix_builder
   end
 
   // Geometry for the scan and the walk
-  always_ff @(posedge clk) begin
+  always_ff @(posedge build_clk) begin
     if (state == SETUP) begin
       for (int r = 0; r < 7; r++) begin
         boundary[r] <= 8'(r + 1) * {3'b000, stripe.drives};
@@ -407,7 +422,7 @@ module lrc_matrix_builder
 
   // Map chunk under scan, and the one after it
   // The walk reuses both, shifting the current chunk down one sector a cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge build_clk) begin
     if (state == SETUP || state == FINALIZE) begin
       chunk <= stripe.erased[15:0];
       chunk_next <= stripe.erased[31:16];
@@ -429,7 +444,7 @@ module lrc_matrix_builder
   end
 
   // Erasure position and row
-  always_ff @(posedge clk) begin
+  always_ff @(posedge build_clk) begin
     if (state == SELECT) begin
       position <= {chunk_index, chunk_bit};
       erased_row <= position_row;
@@ -440,7 +455,7 @@ module lrc_matrix_builder
   end
 
   // Fill the slots: globals in order, each local pushed in ahead of them
-  always_ff @(posedge clk) begin
+  always_ff @(posedge build_clk) begin
     if (state == IDLE && ctx_valid) begin
       for (int x = 0; x < 10; x++) begin
         slot_base[x] <= ctx.global_base[x];
