@@ -802,3 +802,73 @@ the design point of about 63 mW, and the register gates take off a further
 4.6 to 5.6 mW. The 26.40 mW that sign-off adds for the SRAMs stays, and so
 does the clock tree above the leaves. Not checked here: glitch power, the
 clock tree that the new layout builds, and the placement of the gates.
+
+Register gates of release 1.3
+-----------------------------
+
+The three groups that save over 1 mW each get one clock gate, by the rules
+of the accumulator bank gates: an ``lrc_clock_gate`` whose enable is a
+function of register outputs and whose test enable is ``scan_en``. Each
+enable is high in every cycle in which a register behind it loads, so every
+register keeps its name and holds the same value on every cycle as in
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Loads (% of cycles)
+     - Saved (mW)
+   * - ``u_ingest.u_context_gate``
+     - ``ctx_q``, ``sectors_full_q``, ``header_beat_q``,
+       ``header_truncated_q``, ``header_last_q`` (498)
+     - ``ctx_capture``, the HEADER or CHECK state, or ``beat_count_valid_q``
+     - 0.1
+     - 1.35
+   * - ``u_matrix_builder.u_build_gate``
+     - ``stripe``, ``locals``, ``globals``, ``local_base``, the slots,
+       ``boundary``, ``last_drive``, ``chunk``, ``chunk_next``,
+       ``position``, ``erased_row``, ``last_row`` (641)
+     - a context taken in IDLE, the SETUP, SELECT, FINALIZE or WALK state,
+       ``solve_done`` in SOLVE, or ``mat_wr_en``
+     - 2.3
+     - 1.61
+   * - ``u_drain.u_holding_gate``
+     - ``queue``, ``size``, ``spill``, ``status_copy``, ``stage3_data``
+       (656)
+     - ``queue_push``, a slice descriptor offered, ``in_valid`` or
+       ``stage2_valid``
+     - 2.5
+     - 1.62
+
+The ingest and the matrix builder take ``scan_en`` as a new port, held off
+by default where a unit bench instantiates them. The elimination unit gets
+no gate, since its rows save 0.84 mW and reach 1 mW only together with the
+inverter's registers in another module.
+
+Tests on commit a921b7e:
+
+- ``tb/run.sh verilator``: 12 of 12 runs pass, and so do the 12 in the
+  simulator.
+- ``tb/unit/run.sh``: the arrays bench at two and four lanes and the solver
+  bench pass. The pipeline and front benches fail to build, as they already
+  do on commit 86f7297: their source lists name the SRAM wrappers but not
+  ``rtl/lrc_clock_gate.sv`` and the kit cell models, which the wrappers'
+  SRAM clock gates need. With those two files added to a copy of the
+  runner, both benches pass at every lane count.
+- Equivalence: the netlist synthesized from commit a921b7e is equivalent to
+  the RTL of commit 86f7297 (no register gates) in mode replace from reset,
+  with ``scan_en`` held at 0. With ``mat_wr_en`` left out of the builder's
+  enable the same check finds no proof.
+- A missed load term is caught by the testbench for ``mat_wr_en`` and
+  WALK in the builder, HEADER in the ingest, and ``in_valid`` and
+  ``stage2_valid`` in the drain. It is not caught for
+  ``beat_count_valid_q`` in the ingest and the descriptor term in the
+  drain, whose loads fall in cycles that another term covers or repeat
+  the same value at the push. The property of each enable is not written
+  yet.
+
+Not run: a layout with the gates, so their copies, hold repair and the
+power they save are predictions from the release 1.2 layout.
