@@ -174,7 +174,9 @@ module ilminster_lrc
   logic stripe_done;
 
   // Ingest
-  lrc_ingest u_ingest (
+  lrc_ingest #(
+    .CLOCK_GATES(1'b1)
+  ) u_ingest (
     .clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
@@ -205,7 +207,7 @@ module ilminster_lrc
 
   // Stripe buffer
   lrc_stripe_buffer #(
-    .SRAM_CLOCK_GATE(1'b1)
+    .CLOCK_GATES(1'b1)
   ) u_stripe_buffer (
     .clk(core_clk),
     .rst(core_rst),
@@ -365,7 +367,7 @@ module ilminster_lrc
 
   // Drain
   lrc_drain #(
-    .SRAM_CLOCK_GATE(1'b1)
+    .CLOCK_GATES(1'b1)
   ) u_drain (
     .clk(core_clk),
     .rst(core_rst),

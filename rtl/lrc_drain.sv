@@ -3,8 +3,8 @@
 module lrc_drain
   import lrc_pkg::*;
 #(
-  // The block gates every SRAM clock; a unit tested alone, without kit cells, does not
-  parameter bit SRAM_CLOCK_GATE = 1'b0
+  // The block gates these clocks; a unit tested alone, without kit cells, does not
+  parameter bit CLOCK_GATES = 1'b0
 ) (
   input  logic clk,
   input  logic rst,
@@ -274,12 +274,16 @@ module lrc_drain
 
   assign holding_load = queue_push | (desc_valid & ~desc[64]) | in_valid | stage2_valid;
 
-  lrc_clock_gate u_holding_gate (
-    .clk(clk),
-    .enable(holding_load),
-    .scan_en(scan_en),
-    .gated_clk(holding_clk)
-  );
+  if (CLOCK_GATES) begin : g_holding_gate
+    lrc_clock_gate u_holding_gate (
+      .clk(clk),
+      .enable(holding_load),
+      .scan_en(scan_en),
+      .gated_clk(holding_clk)
+    );
+  end else begin : g_holding_clock
+    assign holding_clk = clk;
+  end
 
   // Holding registers
   always_ff @(posedge holding_clk) begin
@@ -312,7 +316,7 @@ module lrc_drain
 
   // Output buffers, one slice each
   lrc_sram_128x64 #(
-    .CLOCK_GATE(SRAM_CLOCK_GATE)
+    .CLOCK_GATE(CLOCK_GATES)
   ) u_buffer0 (
     .clk(clk),
     .scan_en(scan_en),
@@ -324,7 +328,7 @@ module lrc_drain
   );
 
   lrc_sram_128x64 #(
-    .CLOCK_GATE(SRAM_CLOCK_GATE)
+    .CLOCK_GATE(CLOCK_GATES)
   ) u_buffer1 (
     .clk(clk),
     .scan_en(scan_en),

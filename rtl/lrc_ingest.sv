@@ -2,10 +2,12 @@
 
 module lrc_ingest
   import lrc_pkg::*;
-(
+#(
+  // The block gates these clocks; a unit tested alone, without kit cells, does not
+  parameter bit CLOCK_GATES = 1'b0
+) (
   input  logic clk,
   input  logic rst,
-  // Held off where the unit is tested alone
   input  logic scan_en = 1'b0,
 
   input  logic [63:0] s_axis_tdata,
@@ -435,12 +437,16 @@ module lrc_ingest
   // Clock the context in the cycles that can load it
   assign context_load = ctx_capture || state_q[HEADER] || state_q[CHECK] || beat_count_valid_q;
 
-  lrc_clock_gate u_context_gate (
-    .clk(clk),
-    .enable(context_load),
-    .scan_en(scan_en),
-    .gated_clk(context_clk)
-  );
+  if (CLOCK_GATES) begin : g_context_gate
+    lrc_clock_gate u_context_gate (
+      .clk(clk),
+      .enable(context_load),
+      .scan_en(scan_en),
+      .gated_clk(context_clk)
+    );
+  end else begin : g_context_clock
+    assign context_clk = clk;
+  end
 
   // Capture the header and the context
   always_ff @(posedge context_clk) begin

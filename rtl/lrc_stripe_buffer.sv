@@ -1,8 +1,8 @@
 // Stripe buffer
 
 module lrc_stripe_buffer #(
-  // The block gates every SRAM clock; a unit tested alone, without kit cells, does not
-  parameter bit SRAM_CLOCK_GATE = 1'b0
+  // The block gates these clocks; a unit tested alone, without kit cells, does not
+  parameter bit CLOCK_GATES = 1'b0
 ) (
   input  logic clk,
   input  logic rst,
@@ -91,7 +91,7 @@ module lrc_stripe_buffer #(
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       lrc_sram_256x64 #(
-        .CLOCK_GATE(SRAM_CLOCK_GATE)
+        .CLOCK_GATE(CLOCK_GATES)
       ) u_bank (
         .clk(clk),
         .scan_en(scan_en),
