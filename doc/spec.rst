@@ -10,8 +10,10 @@ cells and 14 SRAM macros.
 
 Release 1.1 changes two registers and is built on the routed layout of
 release 1.0 (see `Release 1.1`_). Release 1.2 lays the release 1.1 RTL out
-again inside the same outline and pins (see `Release 1.2`_). Unless a section
-says otherwise, the figures here are those of release 1.0.
+again inside the same outline and pins (see `Release 1.2`_). Release 1.3
+gates the clock of every SRAM and of three register groups to save power,
+and is laid out again inside the same outline and pins (see `Release 1.3`_).
+Unless a section says otherwise, the figures here are those of release 1.0.
 
 What you see at the ports and registers is given in the Ilminster-LRC
 interface. This document is the plan behind it. It covers the algorithm, the
@@ -674,32 +676,90 @@ carries a setup false path with that reason, and its hold check stays.
 tree.
 
 Each clock gate is an ``lrc_clock_gate`` (ICGx4_ASAP7_75t_L) with its SE pin
-on ``scan_en``, so all gated clocks run in ``shift``. The RTL has one gate on
-each register bank that loads as a whole:
+on ``scan_en``, so all gated clocks run in ``shift``, the SRAM clocks
+included. Every enable is a function of register outputs. The RTL has one
+gate on each register bank that loads as a whole, and from release 1.3 one
+on each SRAM and one on each of three register groups that hold their value
+for most of the workload:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Gated banks
+     - Gated registers or macro
+     - Enable
      - Gates
    * - each syndrome slice
      - active M_k, next M_k, Horner accumulators, hold register
+     - the bank's load condition
      - 4
    * - each reconstruction slice
      - row k of R^-1, multiply-accumulates, join register, result register
+     - the bank's load condition
      - 4
    * - elimination
      - each row of the matrix
+     - the row's update
      - 10
+   * - stripe buffer, from release 1.3
+     - each bank's macro clock
+     - the bank's chip enable register (``bank_enable_q``)
+     - 12
+   * - drain, from release 1.3
+     - each output buffer's macro clock
+     - the buffer's chip enable register (``sram_enable``)
+     - 2
+   * - ingest, from release 1.3
+     - stripe context ``ctx_q``, ``sectors_full_q`` and the header
+       registers (498 flops)
+     - ``context_load``: a first header beat taken in HUNT, the HEADER or
+       CHECK state, or ``beat_count_valid_q``
+     - 1
+   * - matrix builder, from release 1.3
+     - ``stripe``, ``locals``, ``globals``, ``local_base``, the slots, the
+       geometry, the map chunks, ``position``, ``erased_row`` and
+       ``last_row`` (641 flops)
+     - ``build_load``: a context taken in IDLE, the SETUP, SELECT, FINALIZE
+       or WALK state, ``solve_done`` in SOLVE, or ``mat_wr_en``
+     - 1
+   * - drain, from release 1.3
+     - holding registers ``queue``, ``size``, ``spill``, ``status_copy`` and
+       ``stage3_data`` (656 flops)
+     - ``holding_load``: ``queue_push``, a slice descriptor offered,
+       ``in_valid`` or ``stage2_valid``
+     - 1
    * - total
      -
-     - 90
+     -
+     - 107 (90 before release 1.3)
 
 The banks range from 32 flops (the accumulators at two lanes) to 256 (a bit
-matrix). The clock tree stage copies every gate until each copy drives at most
-12 registers within 8 um, which gives 1,500 copies. See `Clock tree`_ for the
-reason.
+matrix). The clock tree stage copies every register gate until each copy
+drives at most 12 registers within 8 um, which gave 1,499 copies on the
+release 1.2 layout. An SRAM's gate drives its one clock pin and is not
+copied. See `Clock tree`_ for the reason.
+
+An SRAM gate's enable is the chip enable register output that the macro
+samples on the same edge, so the gated clock has an edge in exactly the
+cycles whose chip enable is high. The macro reads or writes only on such an
+edge and its read data hold otherwise, so the function is that of release
+1.2. A register gate's enable is the union of the load conditions of its
+registers, so every register keeps its name and holds the same value on
+every cycle as on a free-running clock. The SRAM gates and the ingest and
+drain gates are built only when the top sets ``CLOCK_GATES`` (``CLOCK_GATE``
+in the SRAM wrappers), so a unit bench that instantiates a unit alone,
+without kit cell models, keeps free-running clocks there. The matrix
+builder's gate is always built, and its ``scan_en`` is held low where a unit
+bench leaves it open.
+
+Each gate has a test of its own beside the locked testbench. A property
+bound into both SRAM wrappers counts the gated clock edges in each core
+cycle, and fails on a missing or extra edge outside shift and on a closed
+gate in shift. Its runner runs six bench runs in both simulators in ``make
+test``. The register gate property file checks, at every core edge outside
+reset and shift, that each register gate's enable is high and its gated
+clock rises whenever one of the gate's load conditions holds in the cycle
+that the edge ends. It has a runner of its own.
 
 Timing budgets
 --------------
@@ -755,6 +815,11 @@ bank that is almost nothing, and between two slice regions it is about 15 ps.
      - 690 ps less 41 ps of uncertainty and 34 ps of derate
      - 615 ps available
      -
+   * - SRAM gate enable (release 1.3)
+     - 690 ps less 21 ps of uncertainty, the SRAM lead and the gate's delay
+       (about 44 ps together)
+     - about 625 ps available
+     -
 
 The Horner loop and the multiply-accumulate each close in one cycle. This is
 fixed, and neither loop may be pipelined. The multiply-accumulate has the
@@ -771,6 +836,16 @@ later than it captures. On the two-lane layout the worst Horner loop (slice
 and still has +68.4 ps at SS. The worst multiply-accumulate loop (slice 6,
 lane 1) launches at 269.2 ps, captures at 235.1 ps and has +57.5 ps. Every
 one of the 20 Horner and 20 multiply-accumulate loops meets setup.
+
+An SRAM gate's enable is launched by the chip enable register in the
+group's register stage and captured at the gate's clock pin. That pin leads
+the SRAM clock pin by the gate's delay, and the SRAM clock pin leads the
+register stage by the SRAM lead (see `SRAM lead`_), so the enable's budget is
+the period less the lead and the gate's delay, not less the lead alone.
+``make gate-enables`` reports the setup and hold slack of the fourteen
+enables and the hold slack at the SRAM inputs at SS, TT and FF on the final
+layout. On the release 1.3 clock-stage trial the worst enable has +344 ps of
+setup slack at SS.
 
 Placed timing at SS, with scan flops, clock gates, derate and uncertainty,
 must come within 5% of the period (35 ps) before the flow goes on past
@@ -1101,15 +1176,23 @@ trunk follows the slices wherever the placer puts them.
 Every set of SRAMs that share their writing registers forms an SRAM group.
 The clock stage finds the groups from the SRAM input pins back through
 buffers to the registers, and stops with an error unless it finds the three
-that the settings expect (``CLOCK_SRAM_GROUPS``). A run of repeaters, again
-one every 50 um, ends in the group root at the centroid of the group's SRAM
-clock pins and registers. The root drives two stages side by side, one for
-the SRAM clock pins and one for the registers (``core_clk_sram<N>_pins`` and
-``core_clk_sram<N>_registers``). The clock paths of an SRAM input therefore
-share everything down to the group root, and the derate falls only on the two
-short stages below it. The channel groups run from the SRAM branch over 110
-and 125 um in three stages each. The output buffers stand at the east edge,
-so their group runs from the end of the trunk over 96 um in two stages.
+that the settings expect (``CLOCK_SRAM_GROUPS``). From release 1.3 each SRAM
+is clocked through its own gate, and no SRAM clock pin sits on ``core_clk``.
+The stage then finds each SRAM from its gate's output and takes the gate's
+clock pin into that SRAM's group, so the groups hold 6, 6 and 2 gates,
+fourteen in all, and no SRAM gate falls onto the west or array branch. A run
+of repeaters, again one every 50 um, ends in the group root at the centroid
+of the group's SRAM side and registers. The root drives two stages side by
+side, one for the SRAM side and one for the registers
+(``core_clk_sram<N>_pins`` and ``core_clk_sram<N>_registers``). In release
+1.3 the SRAM stage drives the group's gates, and each gate drives one SRAM
+clock pin. The clock paths of an SRAM input therefore share everything down
+to the group root, and the derate falls only on the short stages below it.
+On the release 1.2 layout the channel groups run from the SRAM branch over
+110 and 125 um in three stages each, and the output buffers, which stand at
+the east edge, run from the end of the trunk over 96 um in two stages. In
+the release 1.3 clock-stage trial the runs are 153 and 167 um in four stages
+and 120 um in three.
 
 A path between branches loses the 5% derate on the clock path below the last
 stage that its two ends share. The builder's ``stripe`` register loads the
@@ -1134,8 +1217,14 @@ The tree builder does not balance gated branches against free ones. Before
 the tree is built, every clock gate is therefore copied until each copy
 drives at most 12 registers within 8 um. A gate then loads its pin as a leaf
 buffer does, and gated and ungated registers are balanced alike. The 90 gates
-of the RTL get 1,499 copies on the release 1.2 layout. The gates are SLVT
-ICGx4.
+of the RTL get 1,499 copies on the release 1.2 layout. The register gates are
+SLVT ICGx4 (``CLOCK_GATE_CELL``).
+
+An SRAM gate is sized ICGx8DC_ASAP7_75t_SL (``CLOCK_SRAM_GATE_CELL``) and
+placed at its SRAM's clock pin, and the swap of every other gate to the one
+ICGx4 size passes it over. Its delay comes out of the SRAM lead (see `SRAM
+lead`_), and the ICGx8DC is the kit's fastest gate into one SRAM pin, about
+30 ps at SS into the 25 fF pin against about 48 ps for the ICGx4.
 
 The tree is then padded at SS with placement parasitics. A BUFx4 SLVT delay
 buffer ahead of a stage adds about 22 ps there. Padding runs in three phases,
@@ -1143,23 +1232,30 @@ and each phase ends by sizing one stage per gap to take up what the 22 ps
 steps leave:
 
 1. Each group's SRAM clock pins are set to lead its registers by
-   ``SRAM_CLOCK_ADVANCE`` (28 ps), with buffers on the register stage or on
-   the SRAM stage, never on both. The two stages are then sized.
+   ``SRAM_CLOCK_ADVANCE`` (14 ps in release 1.3, 28 ps in release 1.2),
+   with buffers on the register stage or on the SRAM stage, never on both.
+   The two stages are then sized.
 2. The earlier of the west and array branches is padded to the later one. The
    west branch's buffers go ahead of the feed stage, which delays the channel
    groups with it, as long as those groups can take them, and ahead of the
    west root after that.
 3. Each group's registers are padded by buffers ahead of the first stage of
-   its run, aimed ``CLOCK_GROUP_EARLY`` (10 ps) ahead of the later branch.
-   A group takes a buffer already at a quarter step, because its SRAM clock
-   pins are the earliest pins of the tree and an early group widens the
-   spread. The sizing step keeps the same aim.
+   its run, aimed ``CLOCK_GROUP_EARLY`` ahead of the later branch (0 ps in
+   release 1.3, 10 ps in release 1.2). A group takes a buffer already at a
+   quarter step, because its SRAM side holds the earliest pins of the tree
+   and an early group widens the spread. The sizing step keeps the same aim.
 
-The groups are aimed early because the placement estimate puts the array's
-deep tree about 17 ps later than extraction after routing, and the groups'
-repeater runs only 3 to 11 ps later. Groups aimed at the branches' mean ended
-as the latest registers of the tree and took the spread at SS over its
-bound. On the release 1.2 layout the clock stage ends with::
+Release 1.3 adds a fourth phase, which sizes each group's lead stage and SRAM
+stage until the lead is no more than the spread allows (see `SRAM lead`_).
+
+Release 1.2 aimed the groups early because the placement estimate puts the
+array's deep tree about 17 ps later than extraction after routing, and the
+groups' repeater runs only 3 to 11 ps later. Groups aimed at the branches'
+mean ended as the latest registers of the tree and took the spread at SS
+over its bound. In release 1.3 the earliest pins are the SRAM gates' clock
+pins, so the groups are aimed at the mean and the fourth phase cuts the
+lead instead.
+On the release 1.2 layout the clock stage ends with::
 
     Clock tree: mean arrival of the west branch 288.2 ps, array branch 296.3 ps,
       SRAM group 0 264.2 ps with a lead of 24.9 ps, SRAM group 1 264.9 ps with a lead of 24.3 ps,
@@ -1168,12 +1264,9 @@ bound. On the release 1.2 layout the clock stage ends with::
 The figure per group is the mean arrival of its SRAM clock pins. The sizing
 step left the registers of the three groups 2.8, 2.8 and 1.7 ps from their
 aim. The early SRAM clock gives the SRAM inputs hold time, and the read path
-gains the same.
-A gate's clock pin leads its registers by the gate's own delay, about 27 ps at
-SS, and the spread is measured from the earliest clock pin, so SRAM clock
-pins about that far ahead of the registers widen it little. The lead of
-28 ps is the largest that keeps the spread under 50 ps. At 30 ps the spread
-at SS came to 51.8 ps at the clock stage.
+gains the same. In release 1.3 the stage also prints the mean arrival of
+each group's gates, and the fourth phase prints each group's gate delay, the
+distance of its registers from the latest pin, its lead and the lead allowed.
 
 The control clock has a small tree at the south-west corner. It gets delay
 buffers at its port until its registers' mean arrival is within half a delay
@@ -1182,12 +1275,92 @@ buffer (11 ps) of the core clock's.
 After the tree is built, the scan chains are stitched again from it (see
 `Modes and scan`_). Hold is repaired only after routing (see `Hold repair`_).
 
+SRAM lead
+~~~~~~~~~
+
+Each group's SRAM clock pins lead the group's registers, which gives the SRAM
+inputs hold time. The lead is the mean arrival of the group's registers less
+the mean arrival of its SRAM clock pins. The spread limits it. The clock tree
+check measures the spread over registers, gate clock pins and SRAM clock pins
+and fails within 10 ps of the 60 ps cap, so the spread limit is 50 ps at
+every corner.
+
+In release 1.2 the SRAM clock pins hung on the group's SRAM stage. The bank
+gates' clock pins already led their registers by about 27 ps at SS, so SRAM
+clock pins about that far ahead widened the spread little, and 28 ps was the
+largest lead that kept the spread under 50 ps. At 30 ps the spread at SS came
+to 51.8 ps at the clock stage.
+
+In release 1.3 a gate stands ahead of each SRAM clock pin, and the gate's
+clock pin leads the SRAM pin by the gate's own delay. The gate pins are then
+the earliest pins of the tree, and the lead that the spread allows is::
+
+    lead = spread limit - gate delay - (latest clock pin - group registers)
+
+where the group registers stand for their mean arrival. With release 1.2's
+lead and an ICGx4 at each SRAM (about 47 to 50 ps at SS into the SRAM pin),
+output buffer 0's gate would have stood near 197 ps against the latest pin
+at 287.1 ps, about 90 ps of spread, and a 50 ps spread would have left a lead
+of about 3 ps. The ICGx8DC leaves about 7 to 20 ps at SS.
+
+The clock stage works on the placement estimate, and the spread has moved by
+up to 6 ps between the estimate and extraction after routing. Its fourth
+phase therefore aims at ``CLOCK_SPREAD_AIM`` (44 ps) in place of the limit.
+It cuts each group's lead to the aim less the gate's delay less the distance
+from the group's registers to the latest pin, and to no more than
+``SRAM_CLOCK_ADVANCE`` (14 ps).
+
+After routing, ``make clock-groups`` reads the clock tree check's arrivals
+at SS, TT and FF. For each group it gives the gates, the SRAM pins and the
+registers, the gate delay, the lead and the lead that a 50 ps spread allows.
+It fails unless every SRAM clock pin sits behind a gate of a group and every
+group has gates, SRAM pins and registers.
+
+.. list-table:: SRAM groups in the release 1.3 clock-stage trial, after routing
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Gate delay at SS
+     - Lead at SS
+     - Lead at TT
+     - Lead at FF
+   * - channel A
+     - 6
+     - 29.1 ps
+     - 13.5 ps
+     - 10.8 ps
+     - 9.2 ps
+   * - channel B
+     - 6
+     - 28.8 ps
+     - 15.0 ps
+     - 13.4 ps
+     - 12.3 ps
+   * - output buffers
+     - 2
+     - 30.1 ps
+     - 12.4 ps
+     - 8.8 ps
+     - 6.5 ps
+
+The trial layout has the SRAM gates but not yet the register gates, and was
+built with a lead of 12 ps and without the fourth phase. Its figures come
+from ``make clock-groups`` and the clock tree check. The gate delay is 20.8
+to 21.8 ps at TT and 16.3 to 17.1 ps at FF. The spread is 49.5 ps at SS,
+37.8 ps at TT and 33.2 ps at FF, and the insertion 286.4 ps at SS. At SS both
+ends of the spread are group pins, output buffer 1's gate at 236.9 ps and
+channel B's write data registers at 286.4 ps. The leads at SS lie 4.1, 4.6
+and 0.6 ps under the leads that a 50 ps spread allows. The figures of the
+release 1.3 layout come from its release build.
+
 As built
 ~~~~~~~~
 
 The clock tree check measures every clock pin of both clocks on the final
 layout, with extracted parasitics. The spread covers registers, clock gates
-and SRAM clock pins.
+and SRAM clock pins. The figures in this section are those of the release
+1.2 layout.
 
 .. list-table:: Clock pins of both clocks on the release 1.2 layout, functional mode
    :header-rows: 1
@@ -1320,50 +1493,80 @@ hold-buffers`` checks. Release 1.1 had 2,530 buffers.
    * - Class
      - Release 1.2
      - Release 1.1
+     - Release 1.3 trial
    * - stripe-buffer SRAM write data
      - 69
      - 683
+     - 250
    * - output-buffer SRAM write data
      - 44
      - 296
+     - 65
    * - SRAM address and control, stripe and output buffers
      - 33
      -
+     - 66
    * - elimination ring
      - 208
      -
+     - 146
    * - matrix builder ``local_base``
      - 96
      -
+     - 86
    * - ingest ``skid_data_q``
      - 86
      -
+     - 80
    * - matrix builder ``stripe``
      - 83
      - 278
+     - 0
    * - syndrome slice ``active_matrix``
      - 48
      -
+     - 98
    * - stripe buffer ``write_data_q``, from ingest
      - 12
      -
+     - 88
+   * - ingest ``held_global_base_q`` and ``held_local_base_q``
+     - among the other classes
+     -
+     - 295
+   * - drain ``sram_data``
+     - among the other classes
+     -
+     - 77
    * - input port
      - 35
      - 151
+     - 86
    * - scan path
      - 22
      - 275
+     - 12
    * - other classes (18 in release 1.2, each under 20)
      - 71
      - 847
+     - 60
    * - total
      - 807
      - 2,530
+     - 1,409
 
 Release 1.1 counts the smaller classes among its other classes. On the first
 layout with repair after routing every elimination ring cell sat on a link
 between ring registers whose clock leaves have different parents, so that
 class comes from the tree's clustering.
+
+The release 1.3 column is the clock-stage trial of `SRAM lead`_, with the
+SRAM gates, a lead of 12 to 15 ps at SS and no register gates. Its 1,409
+cells keep within the limit of 1,600. The SRAM write data take 315 cells
+against 113 at release 1.2's lead of 26 to 30 ps. The ingest's held bases,
+which take the configuration from the control clock, take 295. The figures
+of the release 1.3 layout come from ``make hold-buffers`` in its release
+build.
 
 Power grid
 ----------
@@ -1409,6 +1612,11 @@ and 1.2 mW to each 128x64. The fourteen SRAMs thus count 82.9 mW of the
 112.5 mW, and the standard cells 29.6 mW (clock network 15.2, registers 11.7,
 logic and repair cells 2.8 mW). The plan's 26.4 mW for the SRAMs is only the
 added part, and the drop is computed at the whole 112.5 mW.
+
+From release 1.3 each SRAM's clock is gated by its chip enable, so the model
+charges its clock energy only in the cycles whose chip enable is high. The
+fourteen SRAM models are predicted to fall from 56.5 to 7.5 mW (see `Release
+1.3`_), and the added 26.4 mW stays.
 
 .. list-table:: Static drop per rail in the slice array (estimate)
    :header-rows: 1
@@ -1575,6 +1783,84 @@ figure does.
 The loop slacks are measured with extracted parasitics, propagated clocks and
 the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
 
+Release 1.3 sets its own power target and keeps every other target of
+release 1.2. The table gives each target beside the release 1.2 figure and
+the figure that release 1.3 has so far, from the prediction on the release
+1.2 power run or from the clock-stage trial (see `SRAM lead`_). The release
+build gives the figures of the release 1.3 layout.
+
+.. list-table:: Release 1.3 targets
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 target
+     - Release 1.3 so far
+   * - power on the sustained workload at TT
+     - 112.3 mW
+     - at most 70 mW, designed for about 63 mW
+     - 63.4 mW with the SRAM gates, 58.8 mW with the register gates
+       (predicted)
+   * - SRAM model clocks
+     - 54.6 mW
+     - about 6 mW at the measured chip enable duty
+     - 5.6 mW (predicted)
+   * - SRAM power that sign-off adds
+     - 26.4 mW
+     - 26.4 mW
+     - 26.4 mW
+   * - static drop per rail
+     - 0.58% VDD, 0.60% VSS
+     - at most 1.0%
+     -
+   * - setup slack at SS
+     - +56.3 ps
+     - at least +40 ps, every accumulator loop met with OCV
+     -
+   * - hold slack at SS, TT and FF, both modes
+     - +14.4, +9.7 and +3.6 ps
+     - at least +3 ps, with 18 ps of SRAM hold margin and no hold exception
+     -
+   * - hold repair cells
+     - 807
+     - at most 1,600
+     - 1,409 (trial)
+   * - clock insertion at SS
+     - 287.1 ps
+     - at most 380 ps
+     - 286.4 ps (trial)
+   * - spread at SS, TT and FF (registers, gates and SRAM pins)
+     - 43.3, 34.6 and 32.7 ps
+     - at most 50 ps
+     - 49.5, 37.8 and 33.2 ps (trial)
+   * - SRAM lead at SS
+     - 25.8 to 29.8 ps
+     - the spread limit less the gate's delay less the registers' distance
+       to the latest pin, at most 14 ps
+     - 12.4 to 15.0 ps (trial)
+   * - SRAM gate enable setup slack at SS
+     -
+     - reported, on a budget of the period less the lead and the gate's
+       delay
+     - +344 ps (trial)
+   * - SLVT share
+     -
+     - at most 35%
+     - 3.8% (trial)
+   * - placed cells
+     -
+     - within 1% of release 1.2 plus the added gates
+     -
+   * - cycles per 192-sector slice
+     - 3,072
+     - at most 3,072
+     -
+
+The release 1.1 spare-cell plan stays. The power prediction starts from
+sign-off's power run on the release 1.2 layout and changes only the SRAM
+model clocks, the SRAM gates' own power and the gated register groups. It
+leaves out glitch power and the new layout's clock tree.
+
 Release 1.1
 -----------
 
@@ -1660,3 +1946,46 @@ left short:
 
 Releases 1.0 and 1.1 still rebuild from copies of their own build inputs, and
 each must match the checksums recorded from it.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the release 1.2 RTL to save power and lays it out again
+from synthesis inside the same outline, with the same pins and pin order, so
+the abstract that chip integration holds does not change. Release 1.2 draws
+112.3 mW on the sustained workload at TT, and half of that is the fourteen
+SRAM clocks. Each SRAM model charges 1.345 pJ on every clock edge whatever
+its chip enable, 3.90 mW per SRAM, while the chip enables are high on 10.1 to
+12.9% of cycles in the stripe-buffer banks and on 2.2 and 2.7% in the output
+buffers. The 26.4 mW that sign-off adds for the SRAMs does not move. The
+power breakdown of release 1.2 by unit and by class, and each SRAM's chip
+enable duty, are in the run record Power by unit and by class, section
+Release 1.2.
+
+- Each SRAM's clock is gated by the chip enable that the SRAM samples on the
+  same edge (see `Modes and scan`_). This is predicted to take the power
+  from 112.3 to 63.4 mW.
+- Each register group that would save at least 1 mW on the workload gets a
+  gate whose enable is the union of its registers' load conditions: the
+  ingest's stripe context (1.35 mW), the matrix builder's build registers
+  (1.61 mW) and the drain's holding registers (1.62 mW). This is predicted to
+  take the power to 58.8 mW. The elimination rows (0.84 mW), the sequencer's
+  stripe context (0.73 mW) and the register block (0.27 mW in all) stay
+  ungated, because each saves less than 1 mW.
+- The clock stage finds the SRAM groups through the gates, sizes the SRAM
+  gates for speed, and cuts each group's lead to what the spread allows once
+  the gate's delay is counted (see `Clock tree`_ and `SRAM lead`_). The gate
+  enables get a setup budget of their own (see `Timing budgets`_).
+
+The ports, the registers and the function do not change, and CAPABILITY
+still reads revision 1. The locked testbench passes unchanged, the gate
+checks of `Modes and scan`_ run beside it, and the release 1.3 netlist must
+be proved equal to its RTL. The targets are given in `Plan figures`_.
+
+Releases 1.0, 1.1 and 1.2 rebuild from copies of their own build inputs, and
+each must match the checksums recorded from it (release 1.2: final DEF
+e31f59b1f253fd81151507df6b1084e6, netlist 5e6a0e49fe48b6c3197fe983c724023a).
+Sign-off's frozen comparison takes the rebuilt release 1.2 layout as its
+start and requires the same ports, pins, pin order and outline. ``make
+signoff`` rebuilds release 1.2 for it, and ``make releases`` rebuilds all
+three older releases.
