@@ -349,3 +349,74 @@ pins, was reviewed from the requirements, the whole plan with its release
        1.23% and 1.79%), setup +55.8 ps at SS. The release 1.2 layout of
        commit 1d9facf drops 0.58% on VDD and 0.60% on VSS, with setup
        +56.3 ps at SS
+
+Release 1.3
+-----------
+
+Release 1.3, the SRAM and register clock gates of the release 1.2 RTL laid
+out again inside the same outline and pins, was reviewed from the
+requirements, the whole plan with its release 1.3 section, the release 1.2
+clock tree scripts and check, the SRAM wrappers and models, the drain's read
+path, the power breakdown and the kit's SRAM and gate Liberty. Results
+marked as trial come from a clock-stage trial after routing, with the SRAM
+gates but not yet the register gates, a lead of 12 ps and no last phase
+(Ilminster-LRC specification, section SRAM lead). A result that only the
+release 1.3 layout can give is open until the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - The gate's delay takes the SRAM lead away. The spread counts gate
+       clock pins, and a gate ahead of an SRAM pin leads it by its own delay,
+       about 47 to 50 ps at SS for the ICGx4 into the 25 fF SRAM pin.
+       Release 1.2's lead puts output buffer 0's gate near 197 ps against
+       the latest pin at 287.1 ps, about 90 ps of spread, and a 50 ps spread
+       leaves a lead of about 3 ps, near release 1.1's -0.7 ps at FF that
+       cost 979 SRAM input hold cells.
+     - High
+     - The lead is the spread limit less the gate's delay less the distance
+       from the group's registers to the latest pin, and at most 14 ps. A
+       last phase of the clock stage cuts it against a spread aim of 44 ps.
+       The SRAM gates are ICGx8DC, about 30 ps at SS, placed at their SRAM
+       pins and kept out of the one-size gate swap.
+     - The trial's lead at every corner and its hold cell classes, the clock
+       tree check at every corner with 10 ps of the cap left, and sign-off
+       hold at FF.
+     - trial: lead 12.4 to 15.0 ps at SS, 8.8 to 13.4 ps at TT and 6.5 to
+       12.3 ps at FF; spread 49.5 / 37.8 / 33.2 ps at SS / TT / FF; 1,409
+       hold cells, SRAM write data 250 + 65 against 69 + 44 in release 1.2.
+       Open until the release run: the clock tree check and sign-off hold
+       on the release 1.3 layout
+   * - The clock tree scripts lose the SRAM groups once the gates are in.
+       The clock stage finds the groups from SRAM clock pins on
+       ``core_clk``, finds none behind gates and stops at its group count
+       check, and the gates' clock pins fall onto the west or array branch
+       rather than the group roots.
+     - Medium
+     - The clock stage finds each SRAM from its gate's output and puts the
+       gate's clock pin into the SRAM's group. Each group root drives its
+       gates and its register stage side by side.
+     - The clock stage's group report (three groups, fourteen gates), and
+       ``make clock-groups``, the clock tree check's arrivals per group at
+       SS, TT and FF.
+     - trial: groups of 6, 6 and 2 gates with 79, 79 and 82 registers, and
+       every SRAM behind a gate of its group at every corner. Open until the
+       release run: the same on the release 1.3 layout
+   * - Two plan figures are wrong. The gate enable's setup budget is the
+       period less the lead and the gate's delay, not the lead alone, and
+       the register block draws 0.27 mW, under the plan's own 1 mW rule for
+       a register gate.
+     - Low
+     - Both are corrected in the plan (Ilminster-LRC specification, sections
+       Timing budgets and Release 1.3), and the register block stays
+       ungated.
+     - The gate enables' setup slack at SS from ``make gate-enables``.
+     - passed for the plan, and in the trial the worst SRAM gate enable
+       has +344 ps of setup slack at SS. Open until the release run:
+       ``make gate-enables`` on the release 1.3 layout
