@@ -433,6 +433,8 @@ while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 The revision in CAPABILITY is 1 in release 1.1 and 0 in release 1.0. It tells
 you whether STRIPES clears on read and stops at 0xFFFF (release 1.1) or keeps
 counting and wraps (release 1.0). The other registers are the same in both.
+Releases 1.2 and 1.3 keep revision 1, and their ports and registers behave
+as those of release 1.1, cycle for cycle.
 
 STRIPES, LAST_STATUS and LAST_TAG are kept on ``core_clk``, are updated for
 every status beat in order however close together they come, and are cleared
@@ -581,5 +583,7 @@ Scan
 ----
 
 ``scan_en`` selects shift for all 16 chains. Chains are stitched after
-placement, and each chain holds flops of one clock only. In functional mode
-``scan_en`` must be 0, and ``scan_out`` then reads 0.
+placement, and each chain holds flops of one clock only. While ``scan_en`` is
+high every clock gate of the block is open, the SRAM clock gates of release
+1.3 included, so every flop and every SRAM is clocked on every edge. In
+functional mode ``scan_en`` must be 0, and ``scan_out`` then reads 0.
