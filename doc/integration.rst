@@ -8,7 +8,7 @@ its west edge and returns rebuilt sectors over a 64-bit AXI4-Stream output on
 its east edge. AXI4-Lite, resets and scan sit at the western end of its south
 edge, and both clocks enter at the south-west corner. The die is
 208.706 x 161.419 um (33,689 um²). The outline was fixed at RTL freeze, and
-releases 1.1 and 1.2 keep it.
+releases 1.1, 1.2 and 1.3 keep it.
 
 These notes give what the chip around the block needs, and what you cannot
 read from the hand-off views. The Ilminster-LRC interface gives the ports, the
@@ -20,7 +20,57 @@ Figures of release 1.1 come from the build of commit 0adb511, from its change
 stage, its hand-off views and its own checks. The other figures are those of
 release 1.0, from the full sign-off of the two-lane layout of commit
 e63b3c0, which passed, and they have not been measured again on the later
-releases.
+releases. Figures of release 1.3 are either predictions from the release 1.2
+power run or figures of a clock-stage trial after routing, and each is named
+as such. The release build of release 1.3 gives its own.
+
+Release 1.3
+-----------
+
+Release 1.3 cuts the block's power. Each of the 14 SRAMs gets a clock gate
+whose enable is the chip enable that the SRAM samples on the same edge, and
+three register groups that hold their value for most of the workload get a
+gate each (Ilminster-LRC specification, section Release 1.3). The changed
+RTL is laid out again from synthesis. The register map, the ports and the
+behaviour are those of release 1.2, cycle for cycle, and CAPABILITY still
+reads 0x1818_0A02. The outline, the pins and their order are kept, and
+sign-off's frozen comparison checks them against the rebuilt release 1.2
+layout, so the floorplan and the pin plan that you hold stay valid.
+
+Take up the new views, the new clock insertion (see `Clocks`_), new scan
+patterns (see `Scan`_) and the new power and drop figures (see `Power`_). The
+port budgets and their values are those of release 1.2.
+
+.. list-table:: What changes in each view against release 1.2
+   :header-rows: 1
+
+   * - View
+     - What differs
+   * - layout (GDS)
+     - The outline and the pins are kept. Every cell inside is placed anew,
+       with an SRAM clock gate (ICGx8DC_ASAP7_75t_SL) beside each SRAM clock
+       pin and the copies of the three new register gates in the core.
+   * - abstract (LEF)
+     - The outline, the pins and the pin order are those of release 1.2,
+       which sign-off's frozen comparison checks.
+   * - timing, slow, typical and fast
+     - New values on every arc, because every path inside the block is laid
+       out again. The clock tree path of ``core_clk`` follows the new tree.
+       The views hold timing alone and no power values, so take the block's
+       power from `Power`_.
+   * - netlist
+     - The same ports and registers. The RTL has 107 clock gates in place of 90,
+       the 14 SRAM gates and the three register gates added, and hold is
+       repaired with new delay cells.
+   * - parasitics (SPEF)
+     - New, from the new routing.
+   * - constraints, func and shift
+     - The same commands and values. The port budgets may name another
+       reference register, because they are resolved against the new
+       tree's mean register arrival at SS.
+
+The release build of release 1.3 gives the figures of this comparison, in
+the form of the release 1.2 comparison below.
 
 Release 1.2
 -----------
@@ -476,6 +526,17 @@ figures.
 The clock tree and the lead of each SRAM group are described in the
 Ilminster-LRC specification, section Clock tree.
 
+Release 1.3 builds its clock tree anew again. Each SRAM is clocked through
+its own gate, which hangs on the SRAM group's stage. In the clock-stage
+trial each group's SRAM clock pins led its registers by 12.4 to 15.0 ps at
+SS, where release 1.2 has 25.8 to 29.8 ps, and the gates' clock pins were
+the earliest of the block at SS. The internal arrival of every clock pin changes, and with it the clock
+tree path in the Liberty views and the mean register arrival that the port
+budgets count from. The clock-stage trial gave an insertion of 286.4 ps at
+SS, 225.9 ps at TT and 194.3 ps at FF, and a spread of 49.5, 37.8 and
+33.2 ps, within the limits above. Balance your registers against the
+figures of the release 1.3 views, which its release build gives.
+
 Resets
 ------
 
@@ -629,7 +690,9 @@ flops of one clock only. The 16 chains hold 17,689 flops:
 A full load therefore takes 1,160 shift cycles, 11.60 us at 100 MHz. The scan
 shift check of the final layout simulates a shift through every chain.
 ``scan_en`` also drives the SE pins of the clock gates, so all gated clocks
-run in shift.
+run in shift. From release 1.3 these include the 14 SRAM clock gates and the
+three register gates, so every SRAM is clocked on every shift edge, as in
+release 1.2.
 
 Release 1.2 stitches the chains again from the built clock tree. The flops
 are those of release 1.1, but only 2 of the 17,689 keep their chain and their
@@ -637,6 +700,10 @@ position, and 597 of the 17,673 links between neighbours in a chain are
 kept. Scan patterns made for
 release 1.1 therefore do not fit release 1.2. Generate your scan patterns
 again from the release 1.2 netlist.
+
+Release 1.3 is placed anew and stitches its chains again from its own tree,
+so scan patterns made for release 1.2 do not fit it either. Generate them
+again from the release 1.3 netlist.
 
 In release 1.1 chain 7 held 1,161 flops and chains 6, 8 and 10 held 1,159,
 which made a full load 1,161 shift cycles.
@@ -684,6 +751,15 @@ are estimates. The release 1.2 figures come from sign-off's drop check and
 power check on the final layout of the build of commit 1d9facf. The worst
 nodes of the drop are buffers of the array clock tree on both rails. The release 1.1 figures are those
 of its sign-off.
+
+Release 1.3 must draw at most 70 mW on the same workload and is designed for
+about 63 mW. The prediction from sign-off's power run on the release 1.2
+layout is 63.4 mW with the SRAM gates and 58.8 mW with the register gates
+as well. The SRAM models fall from 56.5 to about 7.5 mW in it, because each
+SRAM's clock then runs only in the cycles whose chip enable is high, so the
+14 SRAMs count about 34 mW with sign-off's added 26.4 mW. The static drop
+falls with the power. The measured power and drop of release 1.3 come from
+sign-off's power and drop checks on its final layout, in its release build.
 
 The requirement of at most 2% static drop per rail covers the whole path from
 the chip's supply to the cells. Drops add up through the levels of the
@@ -765,8 +841,8 @@ The reference model ``model/lrc_model.py`` comes with the views and stays in
 the repository. It takes the stream-in beats, the resets and the register
 accesses, and gives the stream-out beats, the register values and ``irq``
 bit for bit. It keeps the order of beats but not their cycles, so its data
-serve at any lane count. It models release 1.1, whose RTL release 1.2 keeps,
-so its CAPABILITY reads
+serve at any lane count. It models release 1.1, whose RTL release 1.2 keeps
+and whose function release 1.3 keeps, so its CAPABILITY reads
 0x1818_0A02, as this block does, and its STRIPES clears on read and stops at
 0xFFFF. ``LrcModel(lanes=4)`` gives the four-lane value of CAPABILITY.
 
