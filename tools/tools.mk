@@ -32,3 +32,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Equivalence of a netlist with the RTL, in the checker's own folder layout
 EQUIVALENCE = tools/equivalence.sh
+
+# Equivalence of the RTL with an older release's RTL, through each one's synthesized netlist
+EQUIVALENCE_RELEASES = tools/equivalence_releases.sh
