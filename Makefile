@@ -343,6 +343,24 @@ layout-script:
 equivalence: $(LAST_NETLIST)
 	$(EQUIVALENCE) $(LAST_NETLIST) $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equivalence $(call corner_libs,SS)
 
+# Equivalence of the RTL with release 1.2's, through a synthesis of each, scan held off. The
+# equivalence checker compares the SRAM clock pins, so the release 1.3 gates fail it until they are
+# joined back to core_clk, and the port comparison in simulation stands in for that step.
+RELEASE_1_2_RTL := 83de101
+RELEASE_1_2_TREE := $(BUILD)/release_1_2_tree
+.PHONY: equivalence-releases check-release-diff
+equivalence-releases: $(BUILD)/synth/$(TOP).v
+	rm -rf $(RELEASE_1_2_TREE)
+	mkdir -p $(RELEASE_1_2_TREE)
+	git archive $(RELEASE_1_2_RTL) | tar -x -C $(RELEASE_1_2_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) synth THREADS=$(THREADS)
+	$(EQUIVALENCE_RELEASES) $(RELEASE_1_2_TREE) . $(BUILD)/equivalence_releases $(call corner_libs,SS)
+
+# Every output port of the RTL against release 1.2's at every rising clock edge, in the testbench
+check-release-diff:
+	python3 checks/release_diff/release_diff.py --reference $(RELEASE_1_2_RTL) --out $(CHECKS)/release_diff
+	python3 checks/release_diff/release_diff.py --reference $(RELEASE_1_2_RTL) --out $(CHECKS)/release_diff --simulator simulator
+
 # Releases 1.0 and 1.1, rebuilt byte for byte from a copy of the release 1.1 build inputs. The
 # copy takes the manifest's files from the checkout, and the reverse patch recreates whole every
 # file that has changed since release 1.1, so that no release 1.2 change reaches it. Its own make
