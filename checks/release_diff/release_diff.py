@@ -147,6 +147,8 @@ lines.append("""  // Compare before each rising edge, where the bench samples to
   longint edges = 0;
   longint differences = 0;
 
+  initial $timeformat(-9, 3, " ns", 0);
+
   always @(posedge core_clk) begin
     automatic int differing = 0;
     edges++;""")
