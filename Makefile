@@ -106,7 +106,7 @@ check: $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place/$(TOP).odb,final/$(TOP).g
 	STAGE_DEF=$(CHECK_DEF) FLOORPLAN_UTILIZATION="$(CHECK_UTILIZATION)" $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
 # Tests: reference model, unit benches, the top-level testbench runs against tb/pending, the workload at four lanes,
-# and the SRAM clock gate checks in both simulators
+# and the SRAM and register clock gate checks in both simulators
 .PHONY: test
 test:
 	python3 -m pytest -q tests
