@@ -170,3 +170,15 @@ build = "FAULT_DB=build/final/ilminster_lrc.odb make THREADS=3 layout-script SCR
 command = "make THREADS=3 -o build/final/ilminster_lrc.gds check-hold-cells"
 says = "over the limit of 1600"
 needs = ["build/final/ilminster_lrc.odb"]
+
+[[fault]]
+name = "late_sram_gate_enable"
+patch = "tests/faults/late_sram_gate_enable.patch"
+command = "tb/gate_checks.sh verilator test=workload"
+says = "SRAM gate checks"
+
+[[fault]]
+name = "late_holding_gate_enable"
+patch = "tests/faults/late_holding_gate_enable.patch"
+command = "tb/gate_checks.sh verilator test=workload"
+says = "Register gate checks"
