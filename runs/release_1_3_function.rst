@@ -61,10 +61,15 @@ The three unit bench builds that fail stop before they run::
 ``lrc_pipeline_tb`` and ``lrc_front_tb`` hold the SRAM wrappers but not
 ``rtl/lrc_clock_gate.sv`` and the model of its kit cell
 (``tb/models/kit_cells.sv``), which the wrappers now need. The runner is
-locked, so the three stay failing and are listed under open items. The same
-Verilator commands with those two files added build and pass all three:
-``lrc_front_tb`` with 6,601 checks, and ``lrc_pipeline_tb`` at two and four
-lanes with 1 passed, 0 failed each.
+locked. The same Verilator commands with those two files added build and
+pass all three: ``lrc_front_tb`` with 6,601 checks, and ``lrc_pipeline_tb``
+at two and four lanes with 1 passed, 0 failed each.
+
+Since commit 1cb67fb the gates are built only when the top sets the units'
+``CLOCK_GATES`` parameter (``CLOCK_GATE`` in the SRAM wrappers), so a unit
+instantiated alone keeps its free-running clocks and needs no kit cell. At
+commit 2296f02, with the register gates in too, ``tb/unit/run.sh`` passed
+all six benches and ``tb/run.sh verilator`` all twelve runs.
 
 Sign-off bench, mutants and coverage
 ------------------------------------
@@ -233,10 +238,9 @@ fails too.
 Open items
 ----------
 
-- ``tb/unit/run.sh``: ``lrc_pipeline_tb`` at two and four lanes and
-  ``lrc_front_tb`` fail to build, because the locked source lists lack
-  ``rtl/lrc_clock_gate.sv`` and ``tb/models/kit_cells.sv``. The function
-  itself passes with them added.
+- The unit benches test the stripe buffer, ingest and drain without their
+  gates, since their locked source lists hold no kit cells. The gated units
+  are tested in the top-level testbench and by the gate checks alone.
 - The equivalence checker does not prove release 1.3 equal to release 1.2.
   It fails on the gated SRAM clock pins and proves every other point. The
   port comparison in simulation stands in for the clock pins, which is
