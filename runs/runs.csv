@@ -50,3 +50,4 @@ release_1_2_ci,2026-12-25,83de101,clean clone with empty HOME; .ci/run passed in
 releases_1_3_clean,2026-12-25,2b86a73,make releases with an empty build folder: releases 1.0; 1.1 and 1.2 equal to their checksums; 672 s at 8 threads (990 s under a system-call trace at 31ef884); figures as release_1_2_make_signoff,56.3,0.0,3.6,0,0,77788,13110,69.7
 releases_1_3_planted_setting,2026-12-25,2b86a73 with SRAM_CLOCK_ADVANCE 20 and a new flow file (patches written again),make releases THREADS=4 FINAL_FROM=route SRAM_CLOCK_ADVANCE=38: release 1.2 copy made again; no stage redone; all three equal; 4 s,56.3,0.0,3.6,0,0,77788,13110,69.7
 releases_1_3_planted_input,2026-12-25,2b86a73 with flow/clock_prepare.tcl changed,make releases: releases 1.0 and 1.1 equal; release 1.2 failed at its manifest check; 3 s,not built,not built,not built,not built,not built,not built,not built,not built
+release_1_3_run4,2026-12-25,2296f02 (flow of 78011d0),synthesis to GDS at 8 threads with SRAM and register gates; sign-off full run passed every check but record; figures recorded with --record,72.6,0.0,4.4,0,0,77326,13162,69.9
