@@ -736,7 +736,7 @@ for most of the workload:
 The banks range from 32 flops (the accumulators at two lanes) to 256 (a bit
 matrix). The clock tree stage copies every register gate until each copy
 drives at most 12 registers within 8 um, which gave 1,499 copies on the
-release 1.2 layout. An SRAM's gate drives its one clock pin and is not
+release 1.2 layout and 1,696 on the release 1.3 layout. An SRAM's gate drives its one clock pin and is not
 copied. See `Clock tree`_ for the reason.
 
 An SRAM gate's enable is the chip enable register output that the macro
@@ -844,8 +844,31 @@ register stage by the SRAM lead (see `SRAM lead`_), so the enable's budget is
 the period less the lead and the gate's delay, not less the lead alone.
 ``make gate-enables`` reports the setup and hold slack of the fourteen
 enables and the hold slack at the SRAM inputs at SS, TT and FF on the final
-layout. On the release 1.3 clock-stage trial the worst enable has +344 ps of
-setup slack at SS.
+layout. The release 1.3 sign-off run and own checks give:
+
+.. list-table:: SRAM gate enables and SRAM inputs on the release 1.3 layout, worst of the fourteen
+   :header-rows: 1
+
+   * - Corner
+     - Enable setup
+     - Enable hold
+     - SRAM input hold after repair
+   * - SS
+     - +391.5 ps
+     - +103.1 ps
+     - +48.1 ps
+   * - TT
+     - +479.7 ps
+     - +69.7 ps
+     - +20.6 ps
+   * - FF
+     - +526.5 ps
+     - +50.4 ps
+     - +4.9 ps
+
+The SRAM input figures include the 18 ps of SRAM hold uncertainty, and none
+of the 1,034 SRAM input pins is below zero. The clock-stage trial with the
+SRAM gates alone gave +344 ps of enable setup slack at SS.
 
 Placed timing at SS, with scan flops, clock gates, derate and uncertainty,
 must come within 5% of the period (35 ps) before the flow goes on past
@@ -1217,7 +1240,8 @@ The tree builder does not balance gated branches against free ones. Before
 the tree is built, every clock gate is therefore copied until each copy
 drives at most 12 registers within 8 um. A gate then loads its pin as a leaf
 buffer does, and gated and ungated registers are balanced alike. The 90 gates
-of the RTL get 1,499 copies on the release 1.2 layout. The register gates are
+of the RTL get 1,499 copies on the release 1.2 layout, and the 107 gates of
+release 1.3 get 1,696. The register gates are
 SLVT ICGx4 (``CLOCK_GATE_CELL``).
 
 An SRAM gate is sized ICGx8DC_ASAP7_75t_SL (``CLOCK_SRAM_GATE_CELL``) and
@@ -1316,51 +1340,119 @@ registers, the gate delay, the lead and the lead that a 50 ps spread allows.
 It fails unless every SRAM clock pin sits behind a gate of a group and every
 group has gates, SRAM pins and registers.
 
-.. list-table:: SRAM groups in the release 1.3 clock-stage trial, after routing
+On the release 1.3 layout the groups hold 6, 6 and 2 gates and 79, 79 and
+82 registers. The figures come from ``make clock-groups`` and the clock tree
+check in the release 1.3 sign-off run and own checks.
+
+.. list-table:: SRAM groups on the release 1.3 layout, after routing
    :header-rows: 1
 
    * - Group
-     - Gates
-     - Gate delay at SS
-     - Lead at SS
-     - Lead at TT
-     - Lead at FF
+     - Corner
+     - Gate delay
+     - Lead
+     - Lead allowed by a 50 ps spread
    * - channel A
-     - 6
-     - 29.1 ps
-     - 13.5 ps
+     - SS
+     - 29.2 ps
      - 10.8 ps
-     - 9.2 ps
-   * - channel B
-     - 6
-     - 28.8 ps
-     - 15.0 ps
-     - 13.4 ps
-     - 12.3 ps
-   * - output buffers
-     - 2
-     - 30.1 ps
      - 12.4 ps
-     - 8.8 ps
-     - 6.5 ps
+   * -
+     - TT
+     - 21.1 ps
+     - 9.8 ps
+     - 19.3 ps
+   * -
+     - FF
+     - 16.5 ps
+     - 9.3 ps
+     - 23.0 ps
+   * - channel B
+     - SS
+     - 30.3 ps
+     - 6.7 ps
+     - 14.0 ps
+   * -
+     - TT
+     - 22.0 ps
+     - 5.9 ps
+     - 22.1 ps
+   * -
+     - FF
+     - 17.2 ps
+     - 5.3 ps
+     - 26.8 ps
+   * - output buffers
+     - SS
+     - 30.1 ps
+     - 8.6 ps
+     - 13.4 ps
+   * -
+     - TT
+     - 21.8 ps
+     - 6.8 ps
+     - 21.8 ps
+   * -
+     - FF
+     - 17.1 ps
+     - 6.1 ps
+     - 26.9 ps
 
-The trial layout has the SRAM gates but not yet the register gates, and was
-built with a lead of 12 ps and without the fourth phase. Its figures come
-from ``make clock-groups`` and the clock tree check. The gate delay is 20.8
-to 21.8 ps at TT and 16.3 to 17.1 ps at FF. The spread is 49.5 ps at SS,
-37.8 ps at TT and 33.2 ps at FF, and the insertion 286.4 ps at SS. At SS both
-ends of the spread are group pins, output buffer 1's gate at 236.9 ps and
-channel B's write data registers at 286.4 ps. The leads at SS lie 4.1, 4.6
-and 0.6 ps under the leads that a 50 ps spread allows. The figures of the
-release 1.3 layout come from its release build.
+Every lead is under the lead allowed, at SS by 1.6, 7.3 and 4.8 ps. The
+spread is 49.6 ps at SS, 41.9 ps at TT and 37.8 ps at FF, against the 50 ps
+bound. At SS the register tree itself sets the spread. Its earliest pin is a
+register gate copy
+(``u_reconstruction_array.g_slice[3].u_slice.g_join.u_join_gate.u_icg_copy2``,
+262.3 ps) and its latest is channel B's write-data register
+``u_stripe_buffer.write_data_q[103]`` (311.1 ps), 48.8 ps apart. Channel A's
+gates at 261.5 ps widen it by only 0.8 ps, so a smaller lead would gain
+almost nothing there.
+
+The clock-stage trial with the SRAM gates alone, built with a lead of 12 ps
+and without the fourth phase, gave leads of 12.4 to 15.0 ps at SS and a
+spread of 49.5 ps at SS. Both ends of the trial's spread were group pins,
+output buffer 1's gate and channel B's write-data registers.
 
 As built
 ~~~~~~~~
 
 The clock tree check measures every clock pin of both clocks on the final
 layout, with extracted parasitics. The spread covers registers, clock gates
-and SRAM clock pins. The figures in this section are those of the release
-1.2 layout.
+and SRAM clock pins. The release 1.3 figures come from the release 1.3
+sign-off run and own checks, and shift mode gives the same figures as
+functional mode.
+
+.. list-table:: Clock pins of both clocks on the release 1.3 layout, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Spread
+     - Earliest clock pin
+     - Latest clock pin
+   * - SS
+     - 311.1 ps
+     - 49.6 ps
+     - channel A, SRAM gate of half 0 bank 3 (261.5 ps)
+     - channel B ``write_data_q[103]`` (311.1 ps)
+   * - TT
+     - 244.5 ps
+     - 41.9 ps
+     - the same gate (202.6 ps)
+     - the same register (244.5 ps)
+   * - FF
+     - 209.4 ps
+     - 37.8 ps
+     - the same gate (171.7 ps)
+     - the same register (209.4 ps)
+
+Insertion keeps 68.9 ps below the cap of 380 ps. The spread keeps 0.4 ps
+below the 50 ps bound at SS, 8.1 ps at TT and 12.2 ps at FF. At SS the
+earliest register gate copy (262.3 ps) and channel B's latest write-data
+register are 48.8 ps apart, so the register tree alone nearly fills the
+bound (see `SRAM lead`_).
+
+The rest of this section gives the release 1.2 layout.
 
 .. list-table:: Clock pins of both clocks on the release 1.2 layout, functional mode
    :header-rows: 1
@@ -1478,14 +1570,16 @@ They stay barred for synthesis and setup repair, and a pin that needed a
 chain of buffers takes one of them. Repair aims at a margin of 2 ps, which
 keeps the +3 ps of final hold that the release needs with about half the
 delay cells of a 5 ps margin. Sign-off times the release 1.2 layout at
-+3.6 ps of hold at FF, 1.6 ps above the repair margin. The SRAM clock pins carry 18 ps of hold
++3.6 ps of hold at FF, 1.6 ps above the repair margin, and the release 1.3
+layout at +4.4 ps. The SRAM clock pins carry 18 ps of hold
 uncertainty in repair, against 8 ps elsewhere, because the SRAM views are
 typical only.
 
 On the release 1.2 layout the routed hold of -54.3 ps at SS and -41.2 ps at
 FF became +13.9 and +2.4 ps on the layout's own extraction. Repair added 807
 delay cells and no buffer, against the limit of 1,600 that ``make
-hold-buffers`` checks. Release 1.1 had 2,530 buffers.
+hold-buffers`` checks. Release 1.1 had 2,530 buffers. On the release 1.3
+layout repair added 1,040 delay cells and no buffer.
 
 .. list-table:: Hold repair cells by class
    :header-rows: 1
@@ -1493,80 +1587,81 @@ hold-buffers`` checks. Release 1.1 had 2,530 buffers.
    * - Class
      - Release 1.2
      - Release 1.1
-     - Release 1.3 trial
+     - Release 1.3
    * - stripe-buffer SRAM write data
      - 69
      - 683
-     - 250
+     - 258
    * - output-buffer SRAM write data
      - 44
      - 296
-     - 65
+     - 73
    * - SRAM address and control, stripe and output buffers
      - 33
      -
-     - 66
+     - 76
    * - elimination ring
      - 208
      -
-     - 146
+     - 85
    * - matrix builder ``local_base``
      - 96
      -
-     - 86
+     - 39
    * - ingest ``skid_data_q``
      - 86
      -
-     - 80
+     - 63
    * - matrix builder ``stripe``
      - 83
      - 278
-     - 0
+     - 20
    * - syndrome slice ``active_matrix``
      - 48
      -
-     - 98
+     - 71
    * - stripe buffer ``write_data_q``, from ingest
      - 12
      -
-     - 88
+     - 83
    * - ingest ``held_global_base_q`` and ``held_local_base_q``
      - among the other classes
      -
-     - 295
+     - 0
    * - drain ``sram_data``
      - among the other classes
      -
-     - 77
+     - 83
    * - input port
      - 35
      - 151
-     - 86
+     - 66
    * - scan path
      - 22
      - 275
-     - 12
-   * - other classes (18 in release 1.2, each under 20)
+     - 9
+   * - other classes (18 in release 1.2, each under 20, and 30
+       in release 1.3, each under 25)
      - 71
      - 847
-     - 60
+     - 114
    * - total
      - 807
      - 2,530
-     - 1,409
+     - 1,040
 
 Release 1.1 counts the smaller classes among its other classes. On the first
 layout with repair after routing every elimination ring cell sat on a link
 between ring registers whose clock leaves have different parents, so that
 class comes from the tree's clustering.
 
-The release 1.3 column is the clock-stage trial of `SRAM lead`_, with the
-SRAM gates, a lead of 12 to 15 ps at SS and no register gates. Its 1,409
-cells keep within the limit of 1,600. The SRAM write data take 315 cells
-against 113 at release 1.2's lead of 26 to 30 ps. The ingest's held bases,
-which take the configuration from the control clock, take 295. The figures
-of the release 1.3 layout come from ``make hold-buffers`` in its release
-build.
+The release 1.3 column comes from ``make hold-buffers`` in the release 1.3
+sign-off run and own checks. Its 1,040 cells keep within the limit of 1,600.
+The SRAM write data take 331 cells at leads of 6.7 to 10.8 ps at SS,
+against 113 at release 1.2's lead of 26 to 30 ps. The clock-stage trial with
+the SRAM gates alone took 1,409 cells, of which 295 sat on the ingest's held
+bases, which take the configuration from the control clock. That class is
+empty on the release 1.3 layout.
 
 Power grid
 ----------
