@@ -1709,9 +1709,9 @@ logic and repair cells 2.8 mW). The plan's 26.4 mW for the SRAMs is only the
 added part, and the drop is computed at the whole 112.5 mW.
 
 From release 1.3 each SRAM's clock is gated by its chip enable, so the model
-charges its clock energy only in the cycles whose chip enable is high. The
-fourteen SRAM models are predicted to fall from 56.5 to 7.5 mW (see `Release
-1.3`_), and the added 26.4 mW stays.
+charges its clock energy only in the cycles whose chip enable is high. On the
+release 1.3 layout the fourteen SRAM models draw 7.45 mW against 56.5 mW in
+release 1.2 (see `Release 1.3`_), and the added 26.4 mW stays.
 
 .. list-table:: Static drop per rail in the slice array (estimate)
    :header-rows: 1
@@ -1880,9 +1880,7 @@ the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
 
 Release 1.3 sets its own power target and keeps every other target of
 release 1.2. The table gives each target beside the release 1.2 figure and
-the figure that release 1.3 has so far, from the prediction on the release
-1.2 power run or from the clock-stage trial (see `SRAM lead`_). The release
-build gives the figures of the release 1.3 layout.
+the release 1.3 figure from the release 1.3 sign-off run and own checks.
 
 .. list-table:: Release 1.3 targets
    :header-rows: 1
@@ -1890,16 +1888,15 @@ build gives the figures of the release 1.3 layout.
    * - Figure
      - Release 1.2
      - Release 1.3 target
-     - Release 1.3 so far
+     - Release 1.3
    * - power on the sustained workload at TT
      - 112.3 mW
      - at most 70 mW, designed for about 63 mW
-     - 63.4 mW with the SRAM gates, 58.8 mW with the register gates
-       (predicted)
-   * - SRAM model clocks
-     - 54.6 mW
-     - about 6 mW at the measured chip enable duty
-     - 5.6 mW (predicted)
+     - 59.2 mW (predicted 58.8 mW)
+   * - SRAM models
+     - 56.5 mW, of which 54.6 mW clock
+     - clock about 6 mW at the measured chip enable duty
+     - 7.45 mW in all (predicted 7.46 mW), clock share not reported
    * - SRAM power that sign-off adds
      - 26.4 mW
      - 26.4 mW
@@ -1907,54 +1904,56 @@ build gives the figures of the release 1.3 layout.
    * - static drop per rail
      - 0.58% VDD, 0.60% VSS
      - at most 1.0%
-     -
+     - 0.53% VDD, 0.46% VSS
    * - setup slack at SS
      - +56.3 ps
      - at least +40 ps, every accumulator loop met with OCV
-     -
+     - +72.6 ps, all 40 loops met (multiply-accumulate +67.3 ps, Horner
+       +95.3 ps)
    * - hold slack at SS, TT and FF, both modes
      - +14.4, +9.7 and +3.6 ps
      - at least +3 ps, with 18 ps of SRAM hold margin and no hold exception
-     -
+     - +16.2, +10.9 and +4.4 ps
    * - hold repair cells
      - 807
      - at most 1,600
-     - 1,409 (trial)
+     - 1,040
    * - clock insertion at SS
      - 287.1 ps
      - at most 380 ps
-     - 286.4 ps (trial)
+     - 311.1 ps
    * - spread at SS, TT and FF (registers, gates and SRAM pins)
      - 43.3, 34.6 and 32.7 ps
      - at most 50 ps
-     - 49.5, 37.8 and 33.2 ps (trial)
+     - 49.6, 41.9 and 37.8 ps
    * - SRAM lead at SS
      - 25.8 to 29.8 ps
      - the spread limit less the gate's delay less the registers' distance
        to the latest pin, at most 14 ps
-     - 12.4 to 15.0 ps (trial)
+     - 6.7 to 10.8 ps, against 12.4 to 14.0 ps allowed
    * - SRAM gate enable setup slack at SS
      -
      - reported, on a budget of the period less the lead and the gate's
        delay
-     - +344 ps (trial)
+     - +391.5 ps
    * - SLVT share
-     -
+     - 6.28%
      - at most 35%
-     - 3.8% (trial)
+     - 5.52% (4,268 of 77,326 cells)
    * - placed cells
-     -
+     - 77,788
      - within 1% of release 1.2 plus the added gates
-     -
+     - 77,326 (70,077 from synthesis)
    * - cycles per 192-sector slice
      - 3,072
      - at most 3,072
-     -
+     - 3,072
 
 The release 1.1 spare-cell plan stays. The power prediction starts from
 sign-off's power run on the release 1.2 layout and changes only the SRAM
 model clocks, the SRAM gates' own power and the gated register groups. It
-leaves out glitch power and the new layout's clock tree.
+leaves out glitch power and the new layout's clock tree. The power of the
+release 1.3 layout by class is given in `Release 1.3`_.
 
 Release 1.1
 -----------
@@ -2084,3 +2083,45 @@ Sign-off's frozen comparison takes the rebuilt release 1.2 layout as its
 start and requires the same ports, pins, pin order and outline. ``make
 signoff`` rebuilds release 1.2 for it, and ``make releases`` rebuilds all
 three older releases.
+
+Release 1.3 as built
+~~~~~~~~~~~~~~~~~~~~
+
+A full sign-off run of the release 1.3 layout passed every check but the
+record check, which passes once the run is recorded. The netlist is proved
+equal to the RTL with ``scan_en`` at 0, and the frozen comparison with the
+rebuilt release 1.2 layout finds the same ports, pins, pin order and
+outline. The figures here and in `Plan figures`_ come from the release 1.3
+sign-off run and own checks.
+
+Sign-off's power run gives 59.2 mW on the sustained workload at TT, against
+the target of at most 70 mW, the design point of about 63 mW and the
+prediction of 58.8 mW. The SRAM models come to the predicted figure, and the
+standard cells draw 0.4 mW more than predicted.
+
+.. list-table:: Power by class on the sustained workload at TT
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - SRAM models
+     - 56.46 mW
+     - 7.45 mW
+   * - SRAM power that sign-off adds
+     - 26.40 mW
+     - 26.40 mW
+   * - clock network
+     - 15.20 mW
+     - 14.39 mW
+   * - registers
+     - 11.69 mW
+     - 8.50 mW
+   * - combinational logic and repair cells
+     - 2.58 mW
+     - 2.46 mW
+   * - total
+     - 112.33 mW
+     - 59.21 mW
+
+Leakage is counted within the classes and comes to 2.04 mW in release 1.3.
