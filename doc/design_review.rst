@@ -357,11 +357,12 @@ Release 1.3, the SRAM and register clock gates of the release 1.2 RTL laid
 out again inside the same outline and pins, was reviewed from the
 requirements, the whole plan with its release 1.3 section, the release 1.2
 clock tree scripts and check, the SRAM wrappers and models, the drain's read
-path, the power breakdown and the kit's SRAM and gate Liberty. Results
-marked as trial come from a clock-stage trial after routing, with the SRAM
-gates but not yet the register gates, a lead of 12 ps and no last phase
-(Ilminster-LRC specification, section SRAM lead). A result that only the
-release 1.3 layout can give is open until the release run.
+path, the power breakdown and the kit's SRAM and gate Liberty. Results on
+the release 1.3 layout come from the release 1.3 sign-off run and own
+checks (``runs/release_1_3.rst``). Results marked as trial come from a
+clock-stage trial after routing, with the SRAM gates but not yet the register
+gates, a lead of 12 ps and no last phase (Ilminster-LRC specification,
+section SRAM lead).
 
 .. list-table::
    :header-rows: 1
@@ -385,14 +386,15 @@ release 1.3 layout can give is open until the release run.
        last phase of the clock stage cuts it against a spread aim of 44 ps.
        The SRAM gates are ICGx8DC, about 30 ps at SS, placed at their SRAM
        pins and kept out of the one-size gate swap.
-     - The trial's lead at every corner and its hold cell classes, the clock
-       tree check at every corner with 10 ps of the cap left, and sign-off
-       hold at FF.
-     - trial: lead 12.4 to 15.0 ps at SS, 8.8 to 13.4 ps at TT and 6.5 to
-       12.3 ps at FF; spread 49.5 / 37.8 / 33.2 ps at SS / TT / FF; 1,409
-       hold cells, SRAM write data 250 + 65 against 69 + 44 in release 1.2.
-       Open until the release run: the clock tree check and sign-off hold
-       on the release 1.3 layout
+     - The lead at every corner and the hold cell classes, in the trial and
+       on the release 1.3 layout, the clock tree check at every corner with
+       10 ps of the cap left, and sign-off hold at FF.
+     - passed: lead 6.7 to 10.8 ps at SS, 5.9 to 9.8 ps at TT and 5.3 to
+       9.3 ps at FF, each under the lead allowed; 1,040 hold cells, SRAM
+       write data 258 + 73 against 69 + 44 in release 1.2; spread 49.6 /
+       41.9 / 37.8 ps at SS / TT / FF, with 10 ps of the cap left at every
+       corner; sign-off hold +4.4 ps at FF (``runs/release_1_3.rst``). Trial: lead 12.4 to 15.0 ps at SS,
+       1,409 hold cells
    * - The clock tree scripts lose the SRAM groups once the gates are in.
        The clock stage finds the groups from SRAM clock pins on
        ``core_clk``, finds none behind gates and stops at its group count
@@ -405,9 +407,10 @@ release 1.3 layout can give is open until the release run.
      - The clock stage's group report (three groups, fourteen gates), and
        ``make clock-groups``, the clock tree check's arrivals per group at
        SS, TT and FF.
-     - trial: groups of 6, 6 and 2 gates with 79, 79 and 82 registers, and
-       every SRAM behind a gate of its group at every corner. Open until the
-       release run: the same on the release 1.3 layout
+     - passed: groups of 6, 6 and 2 gates with 79, 79 and 82 registers in
+       the clock stage report and in ``make clock-groups`` at SS, TT and
+       FF, every SRAM behind a gate of its group (``runs/release_1_3.rst``).
+       The trial gave the same groups
    * - Two plan figures are wrong. The gate enable's setup budget is the
        period less the lead and the gate's delay, not the lead alone, and
        the register block draws 0.27 mW, under the plan's own 1 mW rule for
@@ -417,6 +420,6 @@ release 1.3 layout can give is open until the release run.
        Timing budgets and Release 1.3), and the register block stays
        ungated.
      - The gate enables' setup slack at SS from ``make gate-enables``.
-     - passed for the plan, and in the trial the worst SRAM gate enable
-       has +344 ps of setup slack at SS. Open until the release run:
-       ``make gate-enables`` on the release 1.3 layout
+     - passed: plan corrected; worst SRAM gate enable +391.5 ps of setup
+       slack at SS on the release 1.3 layout (``runs/release_1_3.rst``),
+       +344 ps in the trial
