@@ -20,9 +20,8 @@ Figures of release 1.1 come from the build of commit 0adb511, from its change
 stage, its hand-off views and its own checks. The other figures are those of
 release 1.0, from the full sign-off of the two-lane layout of commit
 e63b3c0, which passed, and they have not been measured again on the later
-releases. Figures of release 1.3 are either predictions from the release 1.2
-power run or figures of a clock-stage trial after routing, and each is named
-as such. The release build of release 1.3 gives its own.
+releases. Figures of release 1.3 come from the release 1.3 sign-off run and
+own checks on its final layout and from its hand-off views.
 
 Release 1.3
 -----------
@@ -41,36 +40,139 @@ Take up the new views, the new clock insertion (see `Clocks`_), new scan
 patterns (see `Scan`_) and the new power and drop figures (see `Power`_). The
 port budgets and their values are those of release 1.2.
 
-.. list-table:: What changes in each view against release 1.2
+Sign-off timing of the release 1.3 layout, with the port budgets in both
+modes and extracted wires, gives a worst setup slack of +72.6 ps at SS and a
+worst hold slack of +4.4 ps at FF. Release 1.2 gave +56.3 ps and +3.6 ps.
+
+The table compares the hand-off views of release 1.2 with those of the
+release 1.3 layout.
+
+.. list-table:: What changed in each view against release 1.2
    :header-rows: 1
 
    * - View
      - What differs
    * - layout (GDS)
-     - The outline and the pins are kept. Every cell inside is placed anew,
-       with an SRAM clock gate (ICGx8DC_ASAP7_75t_SL) beside each SRAM clock
-       pin and the copies of the three new register gates in the core.
+     - The outline, the pins and the pin order are kept, which sign-off's
+       frozen comparison with the rebuilt release 1.2 layout checks. Every
+       cell inside is placed anew, with an SRAM clock gate
+       (ICGx8DC_ASAP7_75t_SL) beside each SRAM clock pin and the copies of
+       the three new register gates in the core. The cells, taps and macros
+       take 69.88% of the core.
    * - abstract (LEF)
-     - The outline, the pins and the pin order are those of release 1.2,
-       which sign-off's frozen comparison checks.
-   * - timing, slow, typical and fast
-     - New values on every arc, because every path inside the block is laid
-       out again. The clock tree path of ``core_clk`` follows the new tree.
-       The views hold timing alone and no power values, so take the block's
-       power from `Power`_.
+     - None. The file is byte for byte the release 1.2 file.
+   * - timing, slow
+     - The same pins and arcs, none added or removed, with new values on
+       every pin (next table). The minimum period of ``core_clk`` falls by
+       13.8 ps and that of ``ctrl_clk`` by 31.4 ps. The views hold no power
+       groups (see `Power`_).
+   * - timing, typical
+     - As at SS. The minimum period of ``core_clk`` falls by 1.0 ps and that
+       of ``ctrl_clk`` by 32.1 ps.
+   * - timing, fast
+     - As at SS. The minimum period of ``core_clk`` rises by 29.6 ps and that
+       of ``ctrl_clk`` falls by 30.1 ps.
    * - netlist
-     - The same ports and registers. The RTL has 107 clock gates in place of 90,
-       the 14 SRAM gates and the three register gates added, and hold is
-       repaired with new delay cells.
+     - The same ports and the same 17,689 flops. Logic cells fall from
+       77,788 to 77,326, of which 70,077 come from synthesis. The RTL has
+       107 clock gates in place of 90, the 14 SRAM gates and the three
+       register gates added, and the clock stage copies them 1,696 times
+       (1,499 in release 1.2). Hold is repaired with 1,040 delay cells in
+       place of 807. SLVT cells fall from 4,885 to 4,268.
    * - parasitics (SPEF)
-     - New, from the new routing.
+     - New, from the new routing, with 487,754 um of routed wire.
    * - constraints, func and shift
-     - The same commands and values. The port budgets may name another
-       reference register, because they are resolved against the new
-       tree's mean register arrival at SS.
+     - The same form, commands and values as in release 1.2. The port
+       budgets are resolved against the new tree's mean register arrival
+       at SS.
 
-The release build of release 1.3 gives the figures of this comparison, in
-the form of the release 1.2 comparison below.
+Each Liberty timing table of release 1.3 was compared with the same table
+of release 1.2 by its largest value. A figure is the release 1.3 value less
+the release 1.2 value, and a range gives the smallest and the largest change
+over the pins of the row, so a negative setup or delay figure means a
+smaller requirement or a shorter delay.
+
+.. list-table:: Change of the largest Liberty timing value against release 1.2
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rvalid``, ``s_axil_arready``,
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``irq``
+     - clock to output
+     - -3.8 to +130.5 ps
+     - -8.0 to +92.7 ps
+     - -28.4 to +83.0 ps
+   * - AXI4-Lite inputs
+     - setup
+     - -44.9 to +53.6 ps
+     - -36.6 to +40.2 ps
+     - -33.2 to +29.3 ps
+   * - AXI4-Lite inputs
+     - hold
+     - -26.7 to +39.5 ps
+     - -13.6 to +31.5 ps
+     - -4.4 to +29.1 ps
+   * - ``scan_in[15:0]``
+     - hold
+     - -11.6 to +90.5 ps
+     - +1.2 to +59.0 ps
+     - +1.1 to +44.5 ps
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``
+     - setup
+     - -66.6 to +43.0 ps
+     - -50.1 to +29.8 ps
+     - -40.3 to +21.3 ps
+   * - the same
+     - hold
+     - -32.7 to +57.1 ps
+     - -17.8 to +41.9 ps
+     - -5.4 to +33.0 ps
+   * - ``s_axis_tready``
+     - clock to output
+     - -12.7 ps
+     - +10.2 ps
+     - +19.8 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - clock to output
+     - +16.0 to +59.2 ps
+     - +10.5 to +41.7 ps
+     - +5.7 to +32.0 ps
+   * - ``m_axis_tready``
+     - setup, hold
+     - -38.6, +25.1 ps
+     - -29.6, +15.4 ps
+     - -24.4, +9.7 ps
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - setup
+     - -0.3 to +12.4 ps
+     - -3.4 to +10.5 ps
+     - -4.1 to +6.7 ps
+   * - the same
+     - hold
+     - +10.1 to +14.8 ps
+     - +6.2 to +13.4 ps
+     - +7.3 to +10.7 ps
+   * - ``core_clk``
+     - clock tree path, max and min
+     - +29.9, +30.7 ps
+     - +19.4, +42.5 ps
+     - +10.4, +20.9 ps
+   * - ``ctrl_clk``
+     - clock tree path, max and min
+     - +26.3, +26.1 ps
+     - +19.4, +17.8 ps
+     - +16.6, +13.7 ps
+
+Every arc changes, because every path inside the block was laid out again.
+The clock tree path grew with the tree (see `Clocks`_). The largest change
+is on the AXI4-Lite read data, up to +130.5 ps at SS (``s_axil_rdata``).
+All minimum periods stay below the clock periods of 690 ps and 1,380 ps.
 
 Release 1.2
 -----------
@@ -489,28 +591,38 @@ Inside the block, the insertion delay from either clock pin to any register,
 clock gate or SRAM clock pin is at most 380 ps, and the spread is at most
 60 ps across both clocks. Balance your own registers that talk to the block
 against its mean insertion at each corner. The clock tree check of ``make
-checks`` measured release 1.2 in functional mode on the final layout of the
-build of commit 1d9facf, and the release 1.1 figures are given beside it:
+checks`` measured release 1.3 on its final layout in the release 1.3
+sign-off run and own checks, with the same figures in functional and shift
+mode. Release 1.2 was measured in functional mode on the final layout of the
+build of commit 1d9facf, and release 1.1 on its own.
 
 .. list-table:: Block insertion and spread, both clocks, clock tree check on the final layout
    :header-rows: 1
 
    * - Corner
-     - Insertion
-     - Spread
+     - Insertion, release 1.3
+     - Spread, release 1.3
+     - Insertion, release 1.2
+     - Spread, release 1.2
      - Insertion, release 1.1
      - Spread, release 1.1
    * - SS
+     - 311.1 ps
+     - 49.6 ps
      - 287.1 ps
      - 43.3 ps
      - 282.3 ps
      - 41.2 ps
    * - TT
+     - 244.5 ps
+     - 41.9 ps
      - 226.3 ps
      - 34.6 ps
      - 220.1 ps
      - 33.6 ps
    * - FF
+     - 209.4 ps
+     - 37.8 ps
      - 195.7 ps
      - 32.7 ps
      - 186.2 ps
@@ -527,15 +639,18 @@ The clock tree and the lead of each SRAM group are described in the
 Ilminster-LRC specification, section Clock tree.
 
 Release 1.3 builds its clock tree anew again. Each SRAM is clocked through
-its own gate, which hangs on the SRAM group's stage. In the clock-stage
-trial each group's SRAM clock pins led its registers by 12.4 to 15.0 ps at
-SS, where release 1.2 has 25.8 to 29.8 ps, and the gates' clock pins were
-the earliest of the block at SS. The internal arrival of every clock pin changes, and with it the clock
-tree path in the Liberty views and the mean register arrival that the port
-budgets count from. The clock-stage trial gave an insertion of 286.4 ps at
-SS, 225.9 ps at TT and 194.3 ps at FF, and a spread of 49.5, 37.8 and
-33.2 ps, within the limits above. Balance your registers against the
-figures of the release 1.3 views, which its release build gives.
+its own gate, which hangs on the SRAM group's stage. Each group's SRAM
+clock pins lead its registers by 6.7 to 10.8 ps at SS and 5.3 to 9.3 ps at
+FF, where release 1.2 has 25.8 to 29.8 ps and 17.6 to 19.3 ps. At every
+corner the earliest clock pin is channel A's SRAM gate of half 0 bank 3
+(261.5 ps at SS) and the latest is channel B's write-data register
+``u_stripe_buffer.write_data_q[103]`` (311.1 ps at SS). The spread at SS
+keeps 0.4 ps inside the block's own bound of 50 ps, and the 60 ps limit
+above holds at every corner. The internal arrival of every clock pin
+changes, and with it the clock tree path in the Liberty views (up to
++29.9 ps for ``core_clk`` at SS) and the mean register arrival that the
+port budgets count from. Balance your registers against the release 1.3
+views.
 
 Resets
 ------
@@ -671,7 +786,7 @@ Scan
 Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and each chain holds
 flops of one clock only. The 16 chains hold 17,689 flops:
 
-.. list-table:: Scan chains of release 1.2, traced from each scan_in pin on the final netlist of the build of commit 1d9facf
+.. list-table:: Scan chains of releases 1.2 (build of commit 1d9facf) and 1.3 (release 1.3 sign-off run and own checks), traced from each scan_in pin on the final netlist
    :header-rows: 1
 
    * - Chains
@@ -702,8 +817,10 @@ release 1.1 therefore do not fit release 1.2. Generate your scan patterns
 again from the release 1.2 netlist.
 
 Release 1.3 is placed anew and stitches its chains again from its own tree,
-so scan patterns made for release 1.2 do not fit it either. Generate them
-again from the release 1.3 netlist.
+with the same chain lengths and clocks as release 1.2 (scan shift check of
+the release 1.3 sign-off run and own checks). The chains follow the new
+tree, so scan patterns made for release 1.2 do not fit release 1.3.
+Generate them again from the release 1.3 netlist.
 
 In release 1.1 chain 7 held 1,161 flops and chains 6, 8 and 10 held 1,159,
 which made a full load 1,161 shift cycles.
@@ -727,18 +844,23 @@ both rails drop alike (Ilminster-LRC specification, section Power grid).
    :header-rows: 1
 
    * - Figure
+     - Release 1.3
      - Release 1.2
      - Release 1.1
    * - power per instance
+     - 59.2 mW
      - 112.3 mW
      - 112.5 mW
    * - power density over the die
+     - 1.8 W/mm²
      - 3.3 W/mm²
      - 3.3 W/mm²
    * - static drop, VDD
+     - 0.53% (3.70 mV)
      - 0.58% (4.04 mV)
      - 0.95% (6.64 mV)
    * - static drop, VSS
+     - 0.46% (3.24 mV)
      - 0.60% (4.18 mV)
      - 1.79% (12.55 mV)
 
@@ -747,28 +869,32 @@ requirement's figure of 2.0 mW for each 256x64 and 1.2 mW for each 128x64.
 The model gives every SRAM about 4.03 mW, so the 14 SRAMs count 82.9 mW of
 the release 1.2 power, and the drop is computed at the whole figure. The
 SRAMs have typical-only views, so their share of the power, and the drop,
-are estimates. The release 1.2 figures come from sign-off's drop check and
-power check on the final layout of the build of commit 1d9facf. The worst
-nodes of the drop are buffers of the array clock tree on both rails. The release 1.1 figures are those
-of its sign-off.
+are estimates. The release 1.3 figures come from sign-off's power check and
+drop maps in the release 1.3 sign-off run and own checks. The release 1.2
+figures come from sign-off's drop check and power check on the final layout
+of the build of commit 1d9facf, where the worst nodes of the drop are
+buffers of the array clock tree on both rails. The release 1.1 figures are
+those of its sign-off.
 
-Release 1.3 must draw at most 70 mW on the same workload and is designed for
-about 63 mW. The prediction from sign-off's power run on the release 1.2
-layout is 63.4 mW with the SRAM gates and 58.8 mW with the register gates
-as well. The SRAM models fall from 56.5 to about 7.5 mW in it, because each
-SRAM's clock then runs only in the cycles whose chip enable is high, so the
-14 SRAMs count about 34 mW with sign-off's added 26.4 mW. The static drop
-falls with the power. The measured power and drop of release 1.3 come from
-sign-off's power and drop checks on its final layout, in its release build.
+The Liberty views carry timing alone and no power groups, so take the
+block's power for your chip budget from the table. Release 1.3 must draw at
+most 70 mW on the workload and was designed for about 63 mW. It draws
+59.2 mW, against 112.3 mW in release 1.2 and a prediction of 58.8 mW. Each
+SRAM's clock now runs only in the cycles whose chip enable is high, so the
+SRAM models fall from 56.5 to 7.45 mW, and the 14 SRAMs count 33.85 mW with
+sign-off's added 26.4 mW. The standard cells draw 25.4 mW (clock network
+14.4 mW, registers 8.5 mW, logic and repair cells 2.5 mW), with 2.0 mW of
+leakage among them.
 
 The requirement of at most 2% static drop per rail covers the whole path from
 the chip's supply to the cells. Drops add up through the levels of the
 hierarchy, so the limit is shared between the block and the levels above it.
 
-The block's static drop on the workload at TT is 0.58% on VDD and 0.60% on
-VSS (sign-off drop check of the release build, 4.04 and 4.18 mV), which leaves your grid at most 1.42% on VDD and
-1.40% on VSS of the 2% up to each instance's M9 pins. In release 1.1 the
-VSS share left to your grid was only 0.21%.
+The block's static drop on the workload at TT is 0.53% on VDD and 0.46% on
+VSS in release 1.3 (drop maps of the release 1.3 sign-off run, 3.70 and
+3.24 mV), which leaves your grid at most 1.47% on VDD and 1.54% on VSS of
+the 2% up to each instance's M9 pins. Release 1.2 left 1.42% and 1.40%, and
+release 1.1 only 0.21% on VSS.
 
 Hand-off views
 --------------
