@@ -2063,7 +2063,8 @@ Release 1.2.
   gate whose enable is the union of its registers' load conditions: the
   ingest's stripe context (1.35 mW), the matrix builder's build registers
   (1.61 mW) and the drain's holding registers (1.62 mW). This is predicted to
-  take the power to 58.8 mW. The elimination rows (0.84 mW), the sequencer's
+  take the power to 58.8 mW, and the release 1.3 layout draws 59.2 mW (see
+  `Release 1.3 as built`_). The elimination rows (0.84 mW), the sequencer's
   stripe context (0.73 mW) and the register block (0.27 mW in all) stay
   ungated, because each saves less than 1 mW.
 - The clock stage finds the SRAM groups through the gates, sizes the SRAM
