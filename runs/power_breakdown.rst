@@ -872,3 +872,86 @@ Tests on commit a921b7e:
 
 Not run: a layout with the gates, so their copies, hold repair and the
 power they save are predictions from the release 1.2 layout.
+
+Release 1.3
+-----------
+
+Sign-off's power check on the release 1.3 layout (``make signoff`` of
+commit 45aba9c, the same layout as the run recorded in ``runs/signoff.csv``)
+gives 59.21 mW on the same workload at TT, against 112.33 mW in release 1.2.
+The table is written by ``flow/power_breakdown.py`` from that run's
+``power/instances.tsv``, as for release 1.2.
+
+.. list-table:: By class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+   * - Clock network and gates
+     - 15.20
+     - 14.40
+   * - Registers
+     - 11.69
+     - 8.50
+   * - Logic, repair cells and port buffers
+     - 2.58
+     - 2.46
+   * - SRAMs, model
+     - 56.46
+     - 7.45
+   * - SRAMs, added by sign-off
+     - 26.40
+     - 26.40
+   * - Total
+     - 112.33
+     - 59.21
+
+The first three rows are sign-off's own groups (clock, sequential,
+combinational), each with its leakage. The SRAM models fell from 56.46 to
+7.45 mW, against 7.46 mW predicted from the enable duty, and the registers
+behind the three new gates by 2.75 mW (ingest 2.29 to 1.38, matrix builder
+1.30 to 0.18, drain 1.70 to 0.56 mW), against 4.58 mW predicted for the
+registers and their leaf buffers together. The clock network fell by 0.80 mW,
+less than predicted, because the gates' 232 more copies and the tree above
+them still run every cycle. Leakage is 2.04 mW in both releases.
+
+.. list-table:: By unit, each with its share of the clock gates and leakage (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+   * - ingest
+     - 2.51
+     - 1.66
+   * - stripe buffer
+     - 73.91
+     - 32.49
+   * - matrix builder
+     - 1.31
+     - 0.29
+   * - elimination
+     - 1.76
+     - 1.68
+   * - sequencer
+     - 1.08
+     - 1.07
+   * - syndrome array
+     - 3.44
+     - 3.25
+   * - reconstruction array
+     - 2.12
+     - 2.08
+   * - drain
+     - 12.17
+     - 3.51
+   * - register block
+     - 0.27
+     - 0.27
+   * - top (tree, repair, ports, spares)
+     - 13.77
+     - 12.91
+
+The stripe buffer and drain totals hold their SRAMs, with the 26.40 mW that
+sign-off adds per instance.

@@ -51,3 +51,5 @@ releases_1_3_clean,2026-12-25,2b86a73,make releases with an empty build folder: 
 releases_1_3_planted_setting,2026-12-25,2b86a73 with SRAM_CLOCK_ADVANCE 20 and a new flow file (patches written again),make releases THREADS=4 FINAL_FROM=route SRAM_CLOCK_ADVANCE=38: release 1.2 copy made again; no stage redone; all three equal; 4 s,56.3,0.0,3.6,0,0,77788,13110,69.7
 releases_1_3_planted_input,2026-12-25,2b86a73 with flow/clock_prepare.tcl changed,make releases: releases 1.0 and 1.1 equal; release 1.2 failed at its manifest check; 3 s,not built,not built,not built,not built,not built,not built,not built,not built
 release_1_3_run4,2026-12-25,2296f02 (flow of 78011d0),synthesis to GDS at 8 threads with SRAM and register gates; sign-off full run passed every check but record; figures recorded with --record,72.6,0.0,4.4,0,0,77326,13162,69.9
+release_1_3_make_signoff,2026-12-25,45aba9c,clean clone with empty build and HOME: make signoff rebuilt release 1.2 (equal) and release 1.3; SIGNOFF PASS (31 passed; faults 13 of 13; record 15 of 15); own checks; floorplan; equivalence; 3009 s; --release SIGNOFF PASS with 17 of 17 faults in 2020 s; make releases all three equal in 373 s,72.6,0.0,4.4,0,0,77326,13162,69.9
+release_1_3_ci,2026-12-25,45aba9c,clean clone with empty HOME; .ci/run passed in 1770 s; final DEF equal to the release build,72.6,0.0,4.4,0,0,77326,13162,69.9

@@ -157,3 +157,39 @@ are in the release record.
 Not measured: the ingest's ``held_global_base_q`` class of trial 1 (a
 crossing from the control clock) was not traced to its cause, since it left
 the list with the register gates.
+
+Settings tried on run 4
+-----------------------
+
+Run 4 leaves the SS spread 0.4 ps inside its bound, so four changes of the
+clock stage's settings were laid out from the same RTL at 8 threads in a
+build folder of their own. None was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Leads at the estimate, A / B / output buffers (ps)
+     - Result after routing
+   * - Groups aimed 3 ps ahead of the branch mean
+     - -5.8 / 8.1 / 7.5
+     - the change stage stopped: a hold delay cell that had replaced
+       ``rebuffer3685`` drove 323.0 ps against the 320 ps slew limit, which
+       the stage cannot upsize; hold at FF +2.6 ps
+   * - Lead setting 10 ps instead of 14 ps
+     - 1.5 / 8.1 / 7.5
+     - the change stage stopped the same way (``rebuffer3686``,
+       324.4 ps)
+   * - A 6 ps floor on the lead
+     - 9.6 / 8.1 / 6.5
+     - spread 51.4 ps at SS, over the bound; 1,030 hold cells
+   * - Groups aimed 10 ps ahead, the allowed lead taking that aim into
+       account, and the 6 ps floor
+     - 9.6 / 8.1 / 6.5
+     - spread 61.6 ps at SS: the groups stayed early after routing and
+       their gates became the earliest pins
+
+The first row shows that the last phase, with no floor, can cut a lead
+below zero where a group's registers lie far ahead of the latest pin. The
+last row shows that the groups of this layout do not move later after
+routing, as they did in release 1.2.
