@@ -422,4 +422,4 @@ section SRAM lead).
      - The gate enables' setup slack at SS from ``make gate-enables``.
      - passed: plan corrected; worst SRAM gate enable +391.5 ps of setup
        slack at SS on the release 1.3 layout (``runs/release_1_3.rst``),
-       +344 ps in the trial
+       +343.6 ps in trial 3 of the trial record

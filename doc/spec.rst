@@ -868,7 +868,8 @@ layout. The release 1.3 sign-off run and own checks give:
 
 The SRAM input figures include the 18 ps of SRAM hold uncertainty, and none
 of the 1,034 SRAM input pins is below zero. The clock-stage trial with the
-SRAM gates alone gave +344 ps of enable setup slack at SS.
+SRAM gates alone and the last phase of the release flow gave +343.6 ps of enable
+setup slack at SS.
 
 Placed timing at SS, with scan flops, clock gates, derate and uncertainty,
 must come within 5% of the period (35 ps) before the flow goes on past
