@@ -60,6 +60,9 @@ release ``make signoff``, and passed in 1,770 s (29.5 minutes): tests 8
 minutes, layout to 16 minutes, then the floorplan check, equivalence, and the
 clock tree and scan checks. Its front-end sign-off passed design, bench,
 coverage and mutants, with the lock not applicable outside the locked files.
+A clean clone of commit 3f79c4f (the README of this release, with the build
+inputs of 45aba9c) passed ``.ci/run`` with an empty HOME in 1,225 s
+(20.4 minutes), with nothing else running, and built the same final DEF.
 
 ``make releases`` then ran in the same clone, after the release run. It
 rebuilt the release 1.0 start and the release 1.1 change from an empty
