@@ -16,22 +16,22 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power at every instance
+# SRAM power at every instance: 2.0 and 1.2 mW at 1.45 GHz, scaled with the clock to 1.7 GHz
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_128x64 = 1.2
+macro_mw.fakeram_256x64 = 2.35
+macro_mw.fakeram7_128x64 = 1.41
 
-# Functional clocks
+# Functional clocks, 1.7 GHz grade
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.690
+period_ns = 0.588
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
 name = ["ctrl_clk"]
 modes = ["func"]
-period_ns = 1.380
+period_ns = 1.176
 uncertainty_ns = [0.008, 0.041]
 
 # Scan shift at 100 MHz
