@@ -284,6 +284,22 @@ gate-enables: $(FINAL).gds
 		$(LAYOUT) flow/report_gate_enables.tcl > $(CHECKS)/gate_enables_$(corner).txt &&) true
 	grep -h '^gate_enables:' $(foreach corner,SS TT FF,$(CHECKS)/gate_enables_$(corner).txt)
 
+# Setup slack at SS and hold slack at FF of a stage by path class: arithmetic, control, port
+# paths, crossings, gate enables and SRAM paths, each class's worst path in a report beside it
+CLASS_STAGE := cts
+CLASS_SETUP_LIMIT := 102
+CLASS_HOLD_LIMIT := 2
+.PHONY: path-classes
+path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
+	mkdir -p $(CHECKS)/path_classes_$(CLASS_STAGE)
+	REPORT_CORNER=SS REPORT_SIDE=max REPORT_LIMIT=$(CLASS_SETUP_LIMIT) REPORT_LIBS="$(call corner_libs,SS)" \
+		STAGE_DB=$< STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
+		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/setup.log
+	REPORT_CORNER=FF REPORT_SIDE=min REPORT_LIMIT=$(CLASS_HOLD_LIMIT) REPORT_LIBS="$(call corner_libs,FF)" \
+		STAGE_DB=$< STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
+		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/hold.log
+	cat $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_setup_SS.txt $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_hold_FF.txt
+
 # Setup of every Horner and multiply-accumulate loop at SS, with the lane count from the RTL's top
 LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 ACCUMULATOR_LOOPS := checks/accumulator_loops.tcl
