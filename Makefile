@@ -179,10 +179,16 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 # Engineering change on the routed layout: hold repair on extracted wires, with the kit's hold
 # delay cells allowed for it alone, then the buffers over the kit's 320 ps slew limit at SS
 # upsized; the changed cells are legalized alone and their nets routed again. The slew margin
-# covers the difference between the layout's extraction and sign-off's. Sign-off has timed the
-# repaired layouts 1.6 to 4.5 ps above the hold margin at FF, so a 2 ps margin keeps the +3 ps
-# of final hold that the release asks for, with half the delay cells of a 5 ps margin.
-ECO_HOLD_MARGIN := 2
+# covers the difference between the layout's extraction and sign-off's. The hold margin is added
+# to the constraints' hold uncertainty of the clocks and their crossings, and the repair aims just
+# under zero, because a repair margin above zero also pads the ends that meet it narrowly: at
+# 588 ps that took 1,547 delay cells for a 2 ps margin, against about 430 for 4 ps this way.
+# Sign-off timed a port input 1.3 ps below the repair's estimate at FF, which the 5 ps cover
+# with the +3 ps of final hold that the release asks for.
+ECO_HOLD_MARGIN := 5
+ECO_SETUP_MARGIN := 30
+CLOCK_HOLD_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[get_clocks {core_clk ctrl_clk}\]$$/\1/p' constraints/func.sdc)
+$(if $(CLOCK_HOLD_UNCERTAINTY),,$(error The clocks' hold uncertainty is not found in constraints/func.sdc))
 ECO_HOLD_CELLS := $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_L)
 SRAM_HOLD_UNCERTAINTY := $(shell sed -n 's/^export SRAM_HOLD_UNCERTAINTY = *//p' flow/config.mk)
 ECO_SLEW_LIMIT := 320
@@ -190,13 +196,14 @@ ECO_SLEW_MARGIN := 0.05
 FILL_CELL_NAMES := $(foreach threshold,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(threshold)))
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) \
-		$(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(SRAM_HOLD_UNCERTAINTY) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+		$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_HOLD_UNCERTAINTY) $(ECO_HOLD_CELLS) $(SRAM_HOLD_UNCERTAINTY) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@echo "Changing the routed layout of $(TOP)"
 	mkdir -p $(BUILD)/eco
 	STAGE_DB=$(BUILD)/route/$(TOP).odb ECO_DB=$(BUILD)/eco/$(TOP).new.odb REPORT_DIR=$(BUILD)/eco \
-		DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS)" \
+		DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLOCK_HOLD_UNCERTAINTY=$(CLOCK_HOLD_UNCERTAINTY) \
+		ECO_HOLD_CELLS="$(ECO_HOLD_CELLS)" \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
 		$(STAGE_REPORT) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { grep '^ECO' $(BUILD)/eco/eco.log; tail -20 $(BUILD)/eco/eco.log; exit 1; }
@@ -299,6 +306,33 @@ path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
 		STAGE_DB=$< STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/hold.log
 	cat $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_setup_SS.txt $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_hold_FF.txt
+
+# The 1.45 GHz grade on the same layout: setup by class at SS with the functional constraints
+# at the slower periods, and the power of sign-off's instance table with every internal and
+# switching part scaled by the ratio of the periods and the SRAM figures of that grade. The
+# workload's activity per cycle does not depend on the period, so only the rate changes.
+SLOWER_CORE_PERIOD := 690
+SLOWER_CTRL_PERIOD := 1380
+SLOWER_SRAM_MW := fakeram_256x64=2.0 fakeram7_128x64=1.2
+POWER_SRAM_MW := fakeram_256x64=2.35 fakeram7_128x64=1.41
+CORE_PERIOD_FROM_SDC = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+.PHONY: slower-grade
+slower-grade: $(FINAL).gds
+	mkdir -p $(CHECKS)/slower_grade
+	sed -e 's/^\(create_clock -name core_clk -period\) [0-9.]* /\1 $(SLOWER_CORE_PERIOD) /' \
+		-e 's/^\(create_clock -name ctrl_clk -period\) [0-9.]* /\1 $(SLOWER_CTRL_PERIOD) /' \
+		constraints/func.sdc > $(CHECKS)/slower_grade/func.sdc
+	grep -q '^create_clock -name core_clk -period $(SLOWER_CORE_PERIOD) ' $(CHECKS)/slower_grade/func.sdc
+	grep -q '^create_clock -name ctrl_clk -period $(SLOWER_CTRL_PERIOD) ' $(CHECKS)/slower_grade/func.sdc
+	REPORT_CORNER=SS REPORT_SIDE=max REPORT_LIMIT=$(CLASS_SETUP_LIMIT) REPORT_LIBS="$(call corner_libs,SS)" \
+		STAGE_DB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_SDC=$(CHECKS)/slower_grade/func.sdc \
+		REPORT_DIR=$(CHECKS)/slower_grade SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) \
+		$(LAYOUT) flow/report_classes.tcl > $(CHECKS)/slower_grade/setup.log
+	python3 flow/power_breakdown.py $(DROP_SIGNOFF)/power/instances.tsv --macro-mw $(SLOWER_SRAM_MW) \
+		--dynamic-scale $$(python3 -c 'print($(CORE_PERIOD_FROM_SDC) / $(SLOWER_CORE_PERIOD))') > $(CHECKS)/slower_grade/power.txt
+	python3 flow/power_breakdown.py $(DROP_SIGNOFF)/power/instances.tsv --macro-mw $(POWER_SRAM_MW) > $(CHECKS)/slower_grade/power_signoff_period.txt
+	cat $(CHECKS)/slower_grade/classes_setup_SS.txt
+	sed -n '/^total/p;/^SRAM power/p' $(CHECKS)/slower_grade/power_signoff_period.txt $(CHECKS)/slower_grade/power.txt
 
 # Setup of every Horner and multiply-accumulate loop at SS, with the lane count from the RTL's top
 LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)

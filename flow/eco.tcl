@@ -145,14 +145,29 @@ proc place_and_route {block before} {
 }
 
 # Repair hold at both corners on the extracted wires, in the room that the fillers leave, under
-# the slew limit with its margin. The kit's delay cells are allowed for this repair alone, so
+# the slew limit with its margin. The clocks and their crossings carry the hold margin as added
+# uncertainty while the repair aims at zero, so that no end that meets the margin is padded.
+# The SRAM clock pins keep their own hold uncertainty. A delay cell must leave setup its margin,
+# because the stream inputs' hold and setup share one path and one delay cell took 44 ps of it. The kit's delay cells are allowed for this repair alone, so
 # that a pin that needs a long delay takes one cell, not a chain of buffers.
 remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
 set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN))}] [current_design]
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+proc set_hold_uncertainty {uncertainty} {
+  foreach launch [all_clocks] {
+    set_clock_uncertainty -hold $uncertainty $launch
+    foreach capture [all_clocks] {
+      if {$capture ne $launch} {
+        set_clock_uncertainty -hold $uncertainty -from $launch -to $capture
+      }
+    }
+  }
+}
+set_hold_uncertainty [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $::env(ECO_HOLD_MARGIN)}]
+repair_timing -hold -hold_margin -0.001 -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+set_hold_uncertainty $::env(CLOCK_HOLD_UNCERTAINTY)
 set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 set resized [upsize_slow_buffers $block $::env(ECO_SLEW_MARGIN)]
 puts "ECO: [llength $resized] buffers upsized for slew"

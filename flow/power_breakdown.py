@@ -147,13 +147,21 @@ def main():
     parser.add_argument("--loads", help="log of the load probe on the workload")
     parser.add_argument("--gate-sinks", type=int, default=12, help="registers on each copy of a clock gate")
     parser.add_argument("--sram-edge-pj", type=float, default=1.345, help="SRAM model energy of a clock edge")
+    parser.add_argument("--dynamic-scale", type=float, default=1.0,
+                        help="factor on internal and switching power, such as the ratio of two clock periods")
     arguments = parser.parse_args()
+    if arguments.dynamic_scale <= 0:
+        sys.exit("power_breakdown: --dynamic-scale must be above 0")
+    if arguments.dynamic_scale != 1.0:
+        say(f"internal and switching power scaled by {arguments.dynamic_scale:.4f}, leakage and macro adders as given")
 
     adders = read_adders(arguments.macro_mw)
     dynamic = defaultdict(float)
     leakage = defaultdict(float)
     by_unit = defaultdict(lambda: defaultdict(float))
     counts = defaultdict(int)
+    leakage_by_threshold = defaultdict(float)
+    cells_by_threshold = defaultdict(int)
     added = 0.0
     power_of = {}
     cell_of = {}
@@ -169,10 +177,15 @@ def main():
             kind = class_of(name, cell)
             extra = adders.get(cell, 0.0) / 1000
             added += extra
-            power = float(internal) + float(switching) + extra
+            internal = float(internal) * arguments.dynamic_scale
+            switching = float(switching) * arguments.dynamic_scale
+            power = internal + switching + extra
             dynamic[kind] += power
             leakage[kind] += float(leak)
             counts[kind] += 1
+            threshold = "SRAM" if cell.startswith("fakeram") else "SLVT" if cell.endswith("_SL") else "LVT" if cell.endswith("_L") else "other"
+            leakage_by_threshold[threshold] += float(leak)
+            cells_by_threshold[threshold] += 1
             power_of[name] = power + float(leak)
             cell_of[name] = cell
             internal_of[name] = float(internal)
@@ -188,6 +201,11 @@ def main():
         print(f"{kind:26s} {counts[kind]:7d} {dynamic[kind] * 1000:11.2f} {leakage[kind] * 1000:11.3f}")
     print(f"{'total':26s} {sum(counts.values()):7d} {sum(dynamic.values()) * 1000:11.2f} {sum(leakage.values()) * 1000:11.3f}")
     print(f"SRAM power added by sign-off: {added * 1000:.2f} mW; SRAM model power {(dynamic['SRAMs'] + leakage['SRAMs'] - added) * 1000:.2f} mW")
+    print()
+    print("Threshold     Cells  Leakage mW")
+    for threshold in ["LVT", "SLVT", "SRAM", "other"]:
+        if cells_by_threshold[threshold]:
+            print(f"{threshold:8s} {cells_by_threshold[threshold]:10d} {leakage_by_threshold[threshold] * 1000:11.3f}")
     print()
     print("Unit                                 " + " ".join(f"{kind.split()[0][:8]:>8s}" for kind in CLASSES) + "    total")
     for unit in UNITS + ["top (tree, repair, ports, spares)"]:
