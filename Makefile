@@ -387,7 +387,7 @@ check-release-diff:
 # copy's own make rebuilds the release, and its final DEF and netlist are checked against the
 # release's checksums. The layout tool repeats a layout byte for byte only at 8 threads.
 RELEASE_THREADS := 8
-RELEASES := 1_1 1_2
+RELEASES := 1_1 1_2 1_3
 
 # Release 1.1: the copy rebuilds the release 1.0 start, checks it against eco/release_1_0.md5 and
 # runs the change stage on it
@@ -407,6 +407,16 @@ RELEASE_1_2_MANIFEST := eco/release_1_2_inputs.sha256
 RELEASE_1_2_PATCH := eco/release_1_2_inputs.patch
 RELEASE_1_2_TOOLS_PATCH := tools/release_1_2.patch
 RELEASE_1_2_CHECKSUMS := eco/release_1_2.md5
+
+# Release 1.3: the copy lays the release 1.3 RTL out from synthesis to GDS at 690 ps, with the
+# functional constraints and design description of its commit
+RELEASE_1_3 := $(BUILD)/release_1_3
+RELEASE_1_3_COMMIT := 45aba9c
+RELEASE_1_3_INPUTS := Makefile design.json constraints flow rtl tools/checks.mk tools/synth.tcl tools/tools.mk
+RELEASE_1_3_MANIFEST := eco/release_1_3_inputs.sha256
+RELEASE_1_3_PATCH := eco/release_1_3_inputs.patch
+RELEASE_1_3_TOOLS_PATCH := tools/release_1_3.patch
+RELEASE_1_3_CHECKSUMS := eco/release_1_3.md5
 
 # Manifest files found in the checkout, and those that the patches recreate
 release_patches = $(RELEASE_$(1)_PATCH) $(RELEASE_$(1)_TOOLS_PATCH)
@@ -437,7 +447,7 @@ $(RELEASE_SOURCES): $(BUILD)/release_%/source/Makefile: $(BUILD)/release_%/sourc
 COMMAND_LINE_VARIABLES = $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable))))
 EXPORTED_VARIABLES = $(shell sed -n 's/^export  *\([A-Za-z0-9_]*\).*/\1/p' $(MAKEFILE_LIST))
 RELEASE_MAKE = env $(addprefix -u ,$(COMMAND_LINE_VARIABLES) $(EXPORTED_VARIABLES)) $(MAKE) --no-print-directory
-release-1-0-check release-1-1 release-1-2: MAKEOVERRIDES :=
+release-1-0-check release-1-1 release-1-2 release-1-3: MAKEOVERRIDES :=
 
 # Compare a rebuilt release's final DEF and netlist with its checksums
 define release_check
@@ -447,10 +457,14 @@ define release_check
 endef
 
 # Rebuild the older releases one after the other, each at the threads that repeat it
-.PHONY: releases release-1-1 release-1-2 release-1-0-check release-1-1-check release-1-2-check
+.PHONY: releases release-1-1 release-1-2 release-1-3 release-1-0-check release-1-1-check release-1-2-check release-1-3-check
 releases:
-	$(MAKE) --no-print-directory release-1-1
-	$(MAKE) --no-print-directory release-1-2
+	@started=$$(date +%s); status=0; \
+	for release in $(subst _,-,$(RELEASES)); do \
+	  $(MAKE) --no-print-directory release-$$release || { status=1; break; }; \
+	done; \
+	echo "make releases took $$(( $$(date +%s) - started )) s"; \
+	exit $$status
 
 release-1-1: $(RELEASE_1_1)/source/Makefile
 	@echo "Rebuilding release 1.1 in $(RELEASE_1_1), on the release 1.0 start in $(RELEASE_1_1)/start"
@@ -463,6 +477,11 @@ release-1-2: $(RELEASE_1_2)/source/Makefile
 	$(RELEASE_MAKE) -C $(RELEASE_1_2)/source BUILD=$(abspath $(RELEASE_1_2)) THREADS=$(RELEASE_THREADS) final
 	$(call release_check,1_2)
 
+release-1-3: $(RELEASE_1_3)/source/Makefile
+	@echo "Rebuilding release 1.3 in $(RELEASE_1_3)"
+	$(RELEASE_MAKE) -C $(RELEASE_1_3)/source BUILD=$(abspath $(RELEASE_1_3)) THREADS=$(RELEASE_THREADS) final
+	$(call release_check,1_3)
+
 # Compare the rebuilt start with the checksums of release 1.0, in the release 1.1 copy
 release-1-0-check:
 	@$(RELEASE_MAKE) -C $(RELEASE_1_1)/source BUILD=$(abspath $(RELEASE_1_1)) start-check
@@ -472,6 +491,9 @@ release-1-1-check:
 
 release-1-2-check:
 	$(call release_check,1_2)
+
+release-1-3-check:
+	$(call release_check,1_3)
 
 # Write a release's manifest and reverse patches from the git history. The manifest holds every
 # file that the release build reads, with the rest of their folders, as it was at the release
@@ -503,19 +525,20 @@ endef
 release-patch:
 	$(call write_release_patch,1_1)
 	$(call write_release_patch,1_2)
+	$(call write_release_patch,1_3)
 
 # Write the pin table again from the rebuilt release 1.0 start
 .PHONY: pin-table
 pin-table:
 	tclsh flow/pin_table.tcl $(RELEASE_1_1)/start/final/$(TOP).def flow/pins.csv
 
-# Sign-off from a clean checkout: release 1.2 rebuilt and checked for the frozen-layout
+# Sign-off from a clean checkout: release 1.3 rebuilt and checked for the frozen-layout
 # comparison, every stage of the new layout to GDS with the hand-off views, the sign-off command,
 # then the own checks, the floorplan check and the equivalence proof
 .PHONY: signoff
 signoff:
-	rm -rf $(RELEASE_1_2) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
-	$(MAKE) --no-print-directory release-1-2
+	rm -rf $(RELEASE_1_3) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
+	$(MAKE) --no-print-directory release-1-3
 	$(MAKE) --no-print-directory final $(LAST_NETLIST) views
 	status=0; \
 	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
