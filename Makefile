@@ -13,6 +13,9 @@ RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 
 # Sources, in the order of the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Core clock period of the design description, ns
+PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "core_clk"))')
 UNIT_MODULES := lrc_ingest lrc_stripe_buffer lrc_matrix_builder lrc_elimination lrc_sequencer \
 	lrc_syndrome_array lrc_reconstruction_array lrc_drain lrc_regs
 
@@ -111,10 +114,10 @@ check: $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place/$(TOP).odb,final/$(TOP).g
 test:
 	python3 -m pytest -q tests
 	tb/unit/run.sh
-	tb/run.sh verilator
-	BENCH_LANES=4 tb/run.sh verilator test=workload
-	tb/gate_checks.sh verilator
-	tb/gate_checks.sh simulator
+	PERIOD_NS=$(PERIOD_NS) tb/run.sh verilator
+	PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=workload
+	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh verilator
+	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh simulator
 
 # Both corners' libraries for the stage reports: LVT and SLVT cells, then the SRAMs
 corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_nldm_211120 INVBUF_$(threshold)_$(1)_nldm_220122 OA_$(threshold)_$(1)_nldm_211120 SIMPLE_$(threshold)_$(1)_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \
@@ -123,8 +126,9 @@ corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_
 STAGE_REPORT = SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" STAGE_SDC=constraints/layout.sdc
 LAYOUT_SCRIPTS := flow/config.mk flow/report_stage.tcl flow/write_def.tcl tools/tools.mk
 
-# Setup slack that global routing must reach before detailed routing starts, ps
-ROUTE_MIN_SLACK := -35
+# Setup slack that global routing must reach before detailed routing starts: 5% of the core
+# clock period below zero, in ps
+ROUTE_MIN_SLACK := $(shell python3 -c 'print(round(-0.05 * $(PERIOD_NS) * 1000, 1))')
 
 # Clock tree, then setup and hold repair at both corners
 CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl constraints/func.sdc constraints/layout.sdc

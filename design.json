@@ -25,13 +25,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.69,
-      "target_ns": 0.69
+      "period_ns": 0.588,
+      "target_ns": 0.588
     },
     {
       "port": "ctrl_clk",
-      "period_ns": 1.38,
-      "target_ns": 1.38
+      "period_ns": 1.176,
+      "target_ns": 1.176
     }
   ],
   "reset": {

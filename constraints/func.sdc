@@ -1,15 +1,15 @@
 # Ilminster-LRC functional mode
 
 # Clocks
-create_clock -name core_clk -period 690 [get_ports core_clk]
-create_clock -name ctrl_clk -period 1380 [get_ports ctrl_clk]
+create_clock -name core_clk -period 588 [get_ports core_clk]
+create_clock -name ctrl_clk -period 1176 [get_ports ctrl_clk]
 
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -setup 41 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ctrl_clk}]
 
 # Crossings
-# The clocks are phase-aligned, so a crossing is a single-cycle path of 690 ps.
+# The clocks are phase-aligned, so a crossing is a single-cycle path of 588 ps.
 # It carries the control clock's uncertainty in both directions.
 set_clock_uncertainty -setup 41 -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
 set_clock_uncertainty -setup 41 -from [get_clocks ctrl_clk] -to [get_clocks core_clk]

@@ -13,13 +13,13 @@ synth = "$build/synth/ilminster_lrc.v"
 def = "$build/final/ilminster_lrc.def"
 gds = "$build/final/ilminster_lrc.gds"
 
-# Release 1.3 is a new layout of a changed RTL inside the outline and pins of release 1.2, so
-# chip integration keeps its abstract. make signoff rebuilds the release 1.2 layout and checks its
-# checksums before this comparison.
+# Release 1.4 is a new layout of the release 1.3 RTL at 588 ps inside the outline and pins of
+# release 1.3, so chip integration keeps its abstract. make signoff rebuilds the release 1.3 layout
+# and checks its checksums before this comparison.
 [frozen]
-start = "$build/release_1_2/final/ilminster_lrc.def"
+start = "$build/release_1_3/final/ilminster_lrc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 changes the release 1.2 RTL (SRAM clock gates) and lays it out again from synthesis, so its cells and placement differ by design, while the ports, pin shapes, pin order and outline that the abstract holds stay those of release 1.2"
+reason = "release 1.4 lays the release 1.3 RTL out again from synthesis at 588 ps for the 1.7 GHz grade, so its cells and placement differ by design, while the ports, pin shapes, pin order and outline that the abstract holds stay those of release 1.3"
 
 # Modes
 [[mode]]
@@ -142,11 +142,11 @@ says = "FAIL  die"
 needs = ["build/place/ilminster_lrc.def"]
 
 [[fault]]
-name = "release_1_2_not_released"
-build = "python3 tests/faults/move_cell.py build/release_1_2/final/ilminster_lrc.def"
-command = "make release-1-2-check"
-says = "The rebuilt release 1.2 differs from the release 1.2 layout"
-needs = ["build/release_1_2/final/ilminster_lrc.def", "build/release_1_2/final/ilminster_lrc.v"]
+name = "release_1_3_not_released"
+build = "python3 tests/faults/move_cell.py build/release_1_3/final/ilminster_lrc.def"
+command = "make release-1-3-check"
+says = "The rebuilt release 1.3 differs from the release 1.3 layout"
+needs = ["build/release_1_3/final/ilminster_lrc.def", "build/release_1_3/final/ilminster_lrc.v"]
 
 [[fault]]
 name = "inverted_output_bit"

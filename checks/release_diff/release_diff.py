@@ -77,15 +77,20 @@ def write(path, text):
     return path
 
 
-# Read both file lists
+# Read both file lists, and the core clock period of the checkout
 with open("design.json") as handle:
-    candidate_files = json.load(handle)["files"]
+    description = json.load(handle)
+candidate_files = description["files"]
+period_ns = next((clock["period_ns"] for clock in description["clocks"] if clock["port"] == "core_clk"), None)
+if period_ns is None:
+    fail("design.json gives no period for core_clk")
 reference_files = json.loads(git_show("design.json"))["files"]
 reference_commit = subprocess.run(["git", "rev-parse", "--short", args.reference], capture_output=True, text=True).stdout.strip()
 candidate_commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
 changed = subprocess.run(["git", "status", "--porcelain", "--"] + candidate_files, capture_output=True, text=True).stdout.strip()
 say(f"candidate: {len(candidate_files)} files of the checkout at {candidate_commit}{' with changes' if changed else ''}")
 say(f"reference: {len(reference_files)} files of {args.reference} ({reference_commit})")
+say(f"both run at the checkout's core clock period of {period_ns} ns")
 
 # Copy the reference, every module and package renamed
 texts = {path: git_show(path) for path in reference_files}
@@ -196,7 +201,7 @@ def run_one(run):
         command = [os.path.join(build, "verilator", "lrc_tb"), "+verilator+seed+1"] + plusargs
     else:
         command = ["tools/simulate.sh", file_list, "lrc_tb", seed.group(1) if seed else "1"] + plusargs
-    command.append("+period_ns=0.690")
+    command.append(f"+period_ns={period_ns}")
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     with open(log_path, errors="replace") as log:

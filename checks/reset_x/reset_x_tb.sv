@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_HALF = 0.345;
+  `include "reset_x_clock.svh"
   localparam int CORE_HOLD = 4;
   localparam int CTRL_HOLD = 4;
   localparam int CYCLES_AFTER = 40;
@@ -87,8 +87,8 @@ module reset_x_tb;
   );
 
   // Phase-aligned clocks, the control clock at half the core rate
-  always #(CORE_HALF) core_clk = ~core_clk;
-  always #(2 * CORE_HALF) ctrl_clk = ~ctrl_clk;
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always #(CORE_PERIOD) ctrl_clk = ~ctrl_clk;
 
   int unknown_cycles = 0;
   bit checking = 1'b0;
