@@ -119,6 +119,13 @@ test:
 	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh verilator
 	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh simulator
 
+# Clock gate checks of some runs in one simulator, as sign-off's planted gate faults run them
+GATE_SIMULATOR := verilator
+GATE_RUNS :=
+.PHONY: gate-checks
+gate-checks:
+	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh $(GATE_SIMULATOR) $(GATE_RUNS)
+
 # Both corners' libraries for the stage reports: LVT and SLVT cells, then the SRAMs
 corner_libs = $(foreach threshold,LVT SLVT,$(foreach group,AO_$(threshold)_$(1)_nldm_211120 INVBUF_$(threshold)_$(1)_nldm_220122 OA_$(threshold)_$(1)_nldm_211120 SIMPLE_$(threshold)_$(1)_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(threshold)_$(1)_nldm_220123.lib) \

@@ -174,11 +174,11 @@ needs = ["build/final/ilminster_lrc.odb"]
 [[fault]]
 name = "late_sram_gate_enable"
 patch = "tests/faults/late_sram_gate_enable.patch"
-command = "tb/gate_checks.sh verilator test=workload"
+command = "make --no-print-directory gate-checks GATE_RUNS=test=workload"
 says = "SRAM gate checks"
 
 [[fault]]
 name = "late_holding_gate_enable"
 patch = "tests/faults/late_holding_gate_enable.patch"
-command = "tb/gate_checks.sh verilator test=workload"
+command = "make --no-print-directory gate-checks GATE_RUNS=test=workload"
 says = "Register gate checks"
