@@ -194,20 +194,23 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 # to the constraints' hold uncertainty of the clocks and their crossings, and the repair aims just
 # under zero, because a repair margin above zero also pads the ends that meet it narrowly: at
 # 588 ps that took 1,547 delay cells for a 2 ps margin, against about 430 for 4 ps this way.
-# Sign-off timed a port input 1.3 ps below the repair's estimate at FF, which the 5 ps cover
-# with the +3 ps of final hold that the release asks for.
-ECO_HOLD_MARGIN := 5
+# Sign-off has timed port inputs up to 2.2 ps below the repair's estimate at FF, where the repair
+# reads both corners in one session, so a 6 ps margin keeps the +3 ps of final hold that the
+# release asks for.
+ECO_HOLD_MARGIN := 6
 ECO_SETUP_MARGIN := 30
 CLOCK_HOLD_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[get_clocks {core_clk ctrl_clk}\]$$/\1/p' constraints/func.sdc)
 $(if $(CLOCK_HOLD_UNCERTAINTY),,$(error The clocks' hold uncertainty is not found in constraints/func.sdc))
 ECO_HOLD_CELLS := $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_L)
 SRAM_HOLD_UNCERTAINTY := $(shell sed -n 's/^export SRAM_HOLD_UNCERTAINTY = *//p' flow/config.mk)
 ECO_SLEW_LIMIT := 320
+ECO_CLOCK_PADS := core_clk_west_*_delay* core_clk_array_*_delay* core_clk_sram*_trunk*_delay*
+ECO_CLOCK_TRIM_BUFFERS := $(shell sed -n 's/^export CLOCK_TRIM_BUFFERS = *//p' flow/config.mk)
 ECO_SLEW_MARGIN := 0.05
 FILL_CELL_NAMES := $(foreach threshold,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(threshold)))
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call record_inputs,$(BUILD)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc constraints/layout.sdc,$(DONT_USE) \
-		$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_HOLD_UNCERTAINTY) $(ECO_HOLD_CELLS) $(SRAM_HOLD_UNCERTAINTY) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+		$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_HOLD_UNCERTAINTY) $(ECO_HOLD_CELLS) $(SRAM_HOLD_UNCERTAINTY) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_PADS) $(ECO_CLOCK_TRIM_BUFFERS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@echo "Changing the routed layout of $(TOP)"
@@ -216,7 +219,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 		DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLOCK_HOLD_UNCERTAINTY=$(CLOCK_HOLD_UNCERTAINTY) \
 		ECO_HOLD_CELLS="$(ECO_HOLD_CELLS)" \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-		ECO_FILL_CELLS="$(FILL_CELL_NAMES)" \
+		ECO_FILL_CELLS="$(FILL_CELL_NAMES)" ECO_CLOCK_PADS="$(ECO_CLOCK_PADS)" ECO_CLOCK_TRIM_BUFFERS="$(ECO_CLOCK_TRIM_BUFFERS)" \
 		$(STAGE_REPORT) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { grep '^ECO' $(BUILD)/eco/eco.log; tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	grep '^ECO' $(BUILD)/eco/eco.log
 	mv $(BUILD)/eco/$(TOP).new.odb $@

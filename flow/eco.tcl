@@ -144,14 +144,54 @@ proc place_and_route {block before} {
   return [expr {[file exists $::env(REPORT_DIR)/eco_drc.rpt] ? [file size $::env(REPORT_DIR)/eco_drc.rpt] : 0}]
 }
 
-# Repair hold at both corners on the extracted wires, in the room that the fillers leave, under
-# the slew limit with its margin. The clocks and their crossings carry the hold margin as added
-# uncertainty while the repair aims at zero, so that no end that meets the margin is padded.
-# The SRAM clock pins keep their own hold uncertainty. A delay cell must leave setup its margin,
-# because the stream inputs' hold and setup share one path and one delay cell took 44 ps of it. The kit's delay cells are allowed for this repair alone, so
-# that a pin that needs a long delay takes one cell, not a chain of buffers.
+# Spread of the core clock's pins at the slow corner: registers, clock gates and SRAMs
+proc clock_spread {} {
+  set pins [concat [all_registers -clock [get_clocks core_clk] -clock_pins] \
+    [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ ICG*}] -filter {direction == input && is_clock}] \
+    [get_pins -of_objects [get_cells -hierarchical -filter is_memory] -filter is_clock]]
+  set latest -1e30
+  set earliest 1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  return [expr {$latest - $earliest}]
+}
+
+# Size the clock stage's delay buffers again on the extracted wires. The stage balances the
+# branches on placement estimates, which put the array trunk about 15 ps later than its wires
+# do, so the west branch and the SRAM groups at the tap end up the latest pins of the tree.
 remove_fillers
 set before [cell_states $block]
+set spread [clock_spread]
+puts [format "ECO: clock spread %.1f ps at slow on the routed wires" $spread]
+foreach round {1 2} {
+  foreach inst [lsort [get_cells $::env(ECO_CLOCK_PADS)]] {
+    set name [get_full_name $inst]
+    set best [list [get_property $inst ref_name] $spread]
+    foreach size $::env(ECO_CLOCK_TRIM_BUFFERS) {
+      replace_cell $inst $size
+      set measured [clock_spread]
+      if {$measured < [lindex $best 1] - 0.2} {
+        set best [list $size $measured]
+      }
+    }
+    replace_cell $inst [lindex $best 0]
+    if {[lindex $best 1] < $spread} {
+      puts [format "ECO: %s sized %s, clock spread %.1f ps" $name [lindex $best 0] [lindex $best 1]]
+      set spread [lindex $best 1]
+    }
+  }
+}
+
+# Repair hold at both corners on the extracted wires, in the room that the fillers leave, under
+# the slew limit with its margin. The kit's delay cells are allowed for this repair alone, so
+# that a pin that needs a long delay takes one cell, not a chain of buffers. The clocks and their
+# crossings carry the hold margin as added uncertainty while the repair aims at zero, so that no
+# end that meets the margin is padded, and the SRAM clock pins keep their own hold uncertainty.
+# A delay cell must leave setup its margin, because the stream inputs' hold and setup share one
+# path, and one delay cell took 44 ps of it.
 global_route -start_incremental
 set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN))}] [current_design]
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
