@@ -192,9 +192,6 @@ foreach round {1 2} {
 # end that meets the margin is padded, and the SRAM clock pins keep their own hold uncertainty.
 # A delay cell must leave setup its margin, because the stream inputs' hold and setup share one
 # path, and one delay cell took 44 ps of it.
-global_route -start_incremental
-set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN))}] [current_design]
-unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 proc set_hold_uncertainty {uncertainty} {
   foreach launch [all_clocks] {
     set_clock_uncertainty -hold $uncertainty $launch
@@ -205,15 +202,39 @@ proc set_hold_uncertainty {uncertainty} {
     }
   }
 }
-set_hold_uncertainty [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $::env(ECO_HOLD_MARGIN)}]
-repair_timing -hold -hold_margin -0.001 -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-set_hold_uncertainty $::env(CLOCK_HOLD_UNCERTAINTY)
-set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
-set resized [upsize_slow_buffers $block $::env(ECO_SLEW_MARGIN)]
-puts "ECO: [llength $resized] buffers upsized for slew"
-puts "ECO: hold repair cells after the repair: [hold_cells $block]"
-set markers [place_and_route $block $before]
-extract $::env(REPORT_DIR)/after.spef
+proc worst_hold {} {
+  set worst 1e30
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
+  }
+  return $worst
+}
+
+# Repair again where the new wires take an end back under the margin, in up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+  set_hold_uncertainty [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $::env(ECO_HOLD_MARGIN)}]
+  if {$round > 1} {
+    set worst [worst_hold]
+    puts [format "ECO: round %d: hold %.1f ps against the margin on the new wires" $round $worst]
+    if {$worst >= -0.001} {
+      set_hold_uncertainty $::env(CLOCK_HOLD_UNCERTAINTY)
+      break
+    }
+    remove_fillers
+    set before [cell_states $block]
+  }
+  global_route -start_incremental
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN))}] [current_design]
+  unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+  repair_timing -hold -hold_margin -0.001 -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  set_hold_uncertainty $::env(CLOCK_HOLD_UNCERTAINTY)
+  set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+  set resized [upsize_slow_buffers $block $::env(ECO_SLEW_MARGIN)]
+  puts "ECO: [llength $resized] buffers upsized for slew"
+  puts "ECO: hold repair cells after round $round: [hold_cells $block]"
+  set markers [place_and_route $block $before]
+  extract $::env(REPORT_DIR)/after.spef
+}
 
 # Upsize again the buffers that the new wires left over their limit
 for {set round 0} {$round < 3} {incr round} {
