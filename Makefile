@@ -310,14 +310,15 @@ gate-enables: $(FINAL).gds
 CLASS_STAGE := cts
 CLASS_SETUP_LIMIT := 102
 CLASS_HOLD_LIMIT := 2
+CLASS_SPEF = $(if $(filter final,$(CLASS_STAGE)),$(FINAL).spef)
 .PHONY: path-classes
 path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
 	mkdir -p $(CHECKS)/path_classes_$(CLASS_STAGE)
 	REPORT_CORNER=SS REPORT_SIDE=max REPORT_LIMIT=$(CLASS_SETUP_LIMIT) REPORT_LIBS="$(call corner_libs,SS)" \
-		STAGE_DB=$< STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
+		STAGE_DB=$< STAGE_SPEF=$(CLASS_SPEF) STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/setup.log
 	REPORT_CORNER=FF REPORT_SIDE=min REPORT_LIMIT=$(CLASS_HOLD_LIMIT) REPORT_LIBS="$(call corner_libs,FF)" \
-		STAGE_DB=$< STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
+		STAGE_DB=$< STAGE_SPEF=$(CLASS_SPEF) STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/hold.log
 	cat $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_setup_SS.txt $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_hold_FF.txt
 
@@ -328,6 +329,7 @@ path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
 SLOWER_CORE_PERIOD := 690
 SLOWER_CTRL_PERIOD := 1380
 SLOWER_SRAM_MW := fakeram_256x64=2.0 fakeram7_128x64=1.2
+SLOWER_SETUP_LIMIT := 250
 POWER_SRAM_MW := fakeram_256x64=2.35 fakeram7_128x64=1.41
 CORE_PERIOD_FROM_SDC = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
 .PHONY: slower-grade
@@ -338,7 +340,7 @@ slower-grade: $(FINAL).gds
 		constraints/func.sdc > $(CHECKS)/slower_grade/func.sdc
 	grep -q '^create_clock -name core_clk -period $(SLOWER_CORE_PERIOD) ' $(CHECKS)/slower_grade/func.sdc
 	grep -q '^create_clock -name ctrl_clk -period $(SLOWER_CTRL_PERIOD) ' $(CHECKS)/slower_grade/func.sdc
-	REPORT_CORNER=SS REPORT_SIDE=max REPORT_LIMIT=$(CLASS_SETUP_LIMIT) REPORT_LIBS="$(call corner_libs,SS)" \
+	REPORT_CORNER=SS REPORT_SIDE=max REPORT_LIMIT=$(SLOWER_SETUP_LIMIT) REPORT_LIBS="$(call corner_libs,SS)" \
 		STAGE_DB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_SDC=$(CHECKS)/slower_grade/func.sdc \
 		REPORT_DIR=$(CHECKS)/slower_grade SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) \
 		$(LAYOUT) flow/report_classes.tcl > $(CHECKS)/slower_grade/setup.log
