@@ -423,3 +423,137 @@ section SRAM lead).
      - passed: plan corrected; worst SRAM gate enable +391.5 ps of setup
        slack at SS on the release 1.3 layout (``runs/release_1_3.rst``),
        +343.6 ps in trial 3 of the trial record
+
+Release 1.4
+-----------
+
+Release 1.4, the 1.7 GHz speed grade, lays the release 1.3 RTL out again at
+588 ps inside the same outline and pins. Two reviewers read it independently
+from the requirements, the whole plan with its release 1.4 section, the
+locked limits and pending list, the release 1.3 records (sign-off, power
+breakdown), the constraints, the design description, the ``Makefile`` and
+flow settings, the benches' run scripts, the loop and utilization checks,
+the release comparison script and the release 1.3 sign-off timing at 690 ps.
+The six distinct faults are below. Results marked as trial come from the
+release 1.3 RTL and flow placed at 588 ps to the clock tree stage (run
+record Release 1.4 trial). Results on the release 1.4 layout come from its
+sign-off run (build inputs of commit 856fa3e) and from the own checks of the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - Port paths have no lever that reaches them. The port budgets stay in
+       picoseconds, so the port paths lose the whole 102 ps: ``s_axis_tuser``
+       into ingest's ``ready_q`` (+77.1 ps at 690 ps), ``s_axis_tlast`` into
+       ``main_last_q`` (+82.7 ps) and ``m_axis_tready`` into the drain's
+       registers (+82 to +100 ps) come to -25 to -2 ps at 588 ps, and SLVT on
+       the multipliers or a stronger flop does not touch them.
+     - High
+     - Port paths are a class of their own in the trial and in the class
+       report (``make path-classes``, port inputs and port outputs apart).
+       The budgets stay. A registered ready with a skid entry was held in
+       reserve for a port class that the trial could not close. The trial
+       closed both, so the RTL is unchanged and the port registers, their
+       clocks and the ``m_axis_tready`` fanout are left to placement and
+       timing repair.
+     - The trial's port classes, the class report on the final layout, and
+       sign-off setup of each port path at SS.
+     - passed: trial port inputs +24.2 ps (``s_axis_tvalid`` into
+       ``ready_q``) and outputs +66.5 ps; final layout +36.9 and +60.5 ps
+       by the class report; sign-off's worst path at SS is a port input,
+       ``s_axis_tdata[2]`` into ``main_data_q[2]``, at +32.9 ps
+   * - The old period is written in several files. The design description
+       gives 0.69 and 1.38 ns, which sign-off passes to every bench run, so
+       the power would be measured at 1.45 GHz activity, and the functional
+       constraints, the loop check, the bench scripts' defaults and the
+       release comparison script name it too. The routing stage's slack gate
+       of -35 ps is 5% of 690 ps.
+     - Medium
+     - The period is set in the design description and the functional
+       constraints alone, at 588 and 1,176 ps. ``make test`` passes it to
+       every bench and gate check run, the global routing slack gate is 5%
+       of it (-29.4 ps), and the release port comparison and the reset
+       check read it from the design description. A test holds the
+       constraints' periods to the design description. Release 1.3 keeps
+       its own constraints and description through its manifest and
+       patches.
+     - Sign-off's power run at 588 ps, the workload's printed period, the
+       period test seen to fail on a planted 1,380 ps, and a search of the
+       project for the old period.
+     - passed: sign-off ran at ``period_ns=0.588``; every run of ``make
+       test`` at 0.588 ns, the port comparison printed "core clock
+       0.588 ns, control clock 1.176 ns"; the test failed on ``ctrl_clk``
+       at 1,380 ps; the search left only release 1.3's kept inputs, locked
+       files, checksums and records (run record Release builds from
+       release 1.4 on)
+   * - The 1.45 GHz part loses its sign-off. One locked limits file moves to
+       588 ps, and sign-off binds the period as the longest allowed, so the
+       release 1.3 layout could no longer be signed off, nor a later fix
+       of it.
+     - Medium
+     - Both grades are built from the release 1.4 layout, which closes at
+       588 ps with every other bound the same, and later changes go to it.
+       Release 1.3 stays buildable byte for byte and signed off at its own
+       commit (45aba9c) under the 690 ps limits, and is not changed again.
+       ``make slower-grade`` times the release 1.4 layout at 690 and
+       1,380 ps and scales sign-off's power to 1.45 GHz.
+     - The integration notes' figures for both grades, and ``make
+       releases`` with release 1.4 settings planted.
+     - passed: setup at 690 ps +138.9 ps worst by class (port inputs),
+       power at 1.45 GHz 60.2 mW by the scaled instance table; release 1.3
+       rebuilt equal to its checksums, all four older releases in 1,134 s
+   * - The loops are judged by a harsher check than the plan quoted. The own
+       loop check gives +67.3 ps for the worst multiply-accumulate and
+       +95.3 ps for the worst Horner loop at 690 ps, -34.7 and -6.7 ps at
+       588 ps. The 273 failing arithmetic endpoints start at SDFHx1 to
+       SDFHx3 flops driving 13 to 18 loads, a stronger flop gains little,
+       and the layout never resizes a scan flop.
+     - Medium
+     - Synthesis maps to 588 ps, and timing repair swaps the XOR and
+       full-adder cones to SLVT, keeping the footprint. It splits an
+       operand register's loads by a buffer where the register drives a
+       whole multiplier. No register copy was needed. The loops close by
+       cell choice and placement, and the trial reports them through the
+       own loop check with the SLVT share and hold at FF by class.
+     - The own loop check in the trial and on the release 1.4 layout, with
+       each loop's clock latency.
+     - passed: trial +46.0 ps (multiply-accumulate) and +72.1 ps (Horner)
+       at 12.0% SLVT; release 1.4 layout 40 loops met, +54.3 ps (slice 1,
+       lane 0, latency 288.8 ps launch and 246.1 ps capture) and +68.0 ps
+       (slice 9, lane 1), at 10.97% SLVT
+   * - The SRAM power stays at its 1.45 GHz value. Sign-off adds 2.0 mW per
+       256x64 and 1.2 mW per 128x64 SRAM, 26.4 mW, while an SRAM's power
+       scales with its clock to 31.0 mW at 588 ps, which puts the estimate
+       at 69.2 mW before sizing and above the 70 mW budget.
+     - Medium
+     - The locked limits carry 2.35 and 1.41 mW per SRAM. The budget is the
+       release 1.3 energy per cycle plus 3%, 72 mW, designed for about
+       70 mW, and register groups that save at least 1 mW get gates only if
+       the trial's estimate lies above 70 mW.
+     - Sign-off power and ir at 588 ps with the scaled figures, and the
+       breakdown by class and unit against release 1.3.
+     - passed: trial estimate 69.5 mW, so no new gate; sign-off 70.30 mW
+       with 31.02 mW added for the SRAMs, drop 0.66% on VDD and
+       0.74% on VSS (run record Power by unit and by class, section
+       Release 1.4)
+   * - The fixed outline has about 450 um² left. The own utilization check
+       bars 71.3% at the final layout and release 1.3 measures 69.88%, so
+       3% more placed cells, before any upsizing, register copy, buffer or
+       hold cell, would leave almost nothing.
+     - High
+     - The release budgets standard-cell area at most 3% over release 1.3's
+       13,162 um², with the final utilization inside the own check. Threshold
+       swaps come before upsizing, and the trial reports cell area and
+       utilization against the placement and final bounds.
+     - The own utilization check on the trial and on the release 1.4
+       layout, and sign-off's placement figures.
+     - passed: trial 13,400 um² and 70.64% at the clock tree stage; release
+       1.4 layout 13,440 um² of cells (2.1% over release 1.3) and 70.74%
+       against 71.3%, with 539 hold repair cells against 1,040

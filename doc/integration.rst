@@ -8,7 +8,7 @@ its west edge and returns rebuilt sectors over a 64-bit AXI4-Stream output on
 its east edge. AXI4-Lite, resets and scan sit at the western end of its south
 edge, and both clocks enter at the south-west corner. The die is
 208.706 x 161.419 um (33,689 um²). The outline was fixed at RTL freeze, and
-releases 1.1, 1.2 and 1.3 keep it.
+releases 1.1 to 1.4 keep it.
 
 These notes give what the chip around the block needs, and what you cannot
 read from the hand-off views. The Ilminster-LRC interface gives the ports, the
@@ -21,7 +21,274 @@ stage, its hand-off views and its own checks. The other figures are those of
 release 1.0, from the full sign-off of the two-lane layout of commit
 e63b3c0, which passed, and they have not been measured again on the later
 releases. Figures of release 1.3 come from the release 1.3 sign-off run and
-own checks on its final layout and from its hand-off views.
+own checks on its final layout and from its hand-off views. Figures of
+release 1.4 at 1.7 GHz come from the sign-off run of the release 1.4 layout
+(build inputs of commit 856fa3e), from the own checks of the same layout and
+from its hand-off views. Its figures at 1.45 GHz come from ``make
+slower-grade`` on that layout, an own run described below.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.7 GHz speed grade of the block. ``core_clk`` runs at
+588 ps (1.70 GHz) and ``ctrl_clk`` at 1,176 ps (850 MHz), still divided by
+two from the same source with rising edges aligned. The release 1.3 RTL is
+laid out again from synthesis to GDS (Ilminster-LRC specification, section
+Release 1.4). The register map, the ports and the behaviour are those of
+release 1.3, cycle for cycle, and CAPABILITY still reads 0x1818_0A02. The
+outline, the pins and their order are kept, and sign-off's frozen
+comparison checks them against the rebuilt release 1.3 layout, so the
+floorplan and the pin plan that you hold stay valid.
+
+The release 1.4 layout serves both grades. It closes at 588 ps, and every
+other bound is the same, so you can use its views for the 1.45 GHz part as
+well, with the 690 and 1,380 ps clocks in your constraints. Release 1.3
+stays buildable and signed off at its own commit (45aba9c) under the 690 ps
+limits, and it is not changed again. A later fix of the block is made to
+release 1.4.
+
+Take up the new views, the new clock periods for the 1.7 GHz part, the new
+clock insertion (see `Clocks`_), new scan patterns and the new power and
+drop figures. The port budgets keep their values in picoseconds, so at
+588 ps the stream input leaves 288 ps of the period inside the block and
+AXI4-Lite 476 ps. The uncertainties stay at 21 ps of core setup, 41 ps of
+control setup and 8 ps of hold.
+
+.. list-table:: Both grades from the release 1.4 layout, sustained workload and SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - 1.7 GHz (588 ps)
+     - 1.45 GHz (690 ps)
+     - Release 1.3 at 1.45 GHz
+   * - worst setup slack, functional mode
+     - +32.9 ps, a stream input (sign-off)
+     - +138.9 ps, a stream input (class report)
+     - +72.6 ps (sign-off)
+   * - worst hold slack at FF
+     - +5.2 ps (sign-off)
+     - +5.2 ps, the same paths
+     - +4.4 ps (sign-off)
+   * - power at TT
+     - 70.3 mW (sign-off)
+     - 60.2 mW (scaled, see below)
+     - 59.2 mW (sign-off)
+   * - static drop, VDD / VSS
+     - 0.66% / 0.74% (sign-off)
+     - not measured
+     - 0.53% / 0.46% (sign-off)
+   * - time per 192-sector slice
+     - 1.81 us (3,072 cycles)
+     - 2.12 us (3,072 cycles)
+     - 2.12 us
+
+The 1.7 GHz figures come from sign-off. The 1.45 GHz figures come from
+``make slower-grade``, an own run on the same final layout and extraction.
+It times the layout at SS with the functional constraints at 690 and
+1,380 ps and gives the worst setup slack of each class of paths. For power
+it takes sign-off's instance table of the 588 ps workload run, scales the
+internal and switching power of every cell by 588/690, keeps the leakage
+and counts the SRAMs at 2.0 and 1.2 mW each. It is not a power run at
+1.45 GHz, and sign-off has not been run on the layout at 690 ps. Hold does
+not depend on the period, so it is the same at both grades.
+
+.. list-table:: Setup slack at SS by class of path, release 1.4 layout, final extraction
+   :header-rows: 1
+
+   * - Class
+     - At 588 ps (class report)
+     - At 690 ps (``make slower-grade``)
+   * - stream and AXI4-Lite inputs
+     - +36.9 ps
+     - +138.9 ps
+   * - outputs
+     - +60.5 ps
+     - +162.5 ps
+   * - arithmetic cones
+     - +52.7 ps
+     - +154.7 ps
+   * - other logic
+     - +59.1 ps
+     - +161.1 ps
+   * - SRAM reads
+     - +87.6 ps
+     - +189.6 ps
+   * - clock gate enables
+     - above +102 ps
+     - +222.9 ps
+   * - crossings between the clocks
+     - above +102 ps
+     - +232.8 ps
+
+The class report measures the worst input 4 ps above sign-off (+36.9
+against +32.9 ps), so read its figures as its own measure. Every class
+gains exactly the 102 ps by which the period grows, since nothing else in
+the constraints changes.
+
+The table compares the hand-off views of release 1.3 (commit 45aba9c) with
+those of the release 1.4 layout.
+
+.. list-table:: What changed in each view against release 1.3
+   :header-rows: 1
+
+   * - View
+     - What differs
+   * - layout (GDS)
+     - The outline, the pins and the pin order are kept, which sign-off's
+       frozen comparison with the rebuilt release 1.3 layout checks. Every
+       cell inside is placed anew. The cells, taps and macros take 70.74%
+       of the core, against 69.88%.
+   * - abstract (LEF)
+     - None. The file is byte for byte the release 1.3 file.
+   * - timing, slow
+     - The same pins and arcs, none added or removed, with new values on
+       every pin (next table). The minimum period of ``core_clk`` falls
+       from 626.1 to 535.3 ps and that of ``ctrl_clk`` from 739.2 to
+       706.1 ps, both below the 588 and 1,176 ps periods. The area rises
+       from 22,105.6 to 22,383.4 um². The views hold no power groups.
+   * - timing, typical
+     - As at SS. The minimum period of ``core_clk`` falls from 457.3 to
+       437.7 ps and that of ``ctrl_clk`` from 529.1 to 515.2 ps.
+   * - timing, fast
+     - As at SS. The minimum period of ``core_clk`` falls from 410.5 to
+       400.2 ps and that of ``ctrl_clk`` from 412.9 to 406.6 ps.
+   * - netlist
+     - The same ports and the same 17,689 flops. Logic cells rise from
+       77,326 to 78,765, of which 71,203 come from synthesis (70,077). The
+       clock gates and their copies rise from 1,803 to 1,816. Hold is
+       repaired with 538 delay cells and one buffer in place of 1,040 delay
+       cells, and 16 other cells, such as the input buffer ``input106``, are
+       resized to delay cells. SLVT cells
+       rise from 4,268 to 8,642.
+   * - parasitics (SPEF)
+     - New, from the new routing: 79,054 nets against 77,618, and
+       499,917 um of routed wire against 487,754 um.
+   * - constraints, func
+     - The same 875 lines and commands. The clocks are created at 588 and
+       1,176 ps in place of 690 and 1,380 ps. The 538 lines of port budgets
+       keep their values and name other reference registers,
+       ``u_reconstruction_array.g_slice[7].u_slice.result[21]`` for
+       ``core_clk`` (was ``u_syndrome_array.g_slice[1].u_slice.active_matrix[37]``)
+       and ``u_regs.local_base_q[9]`` for ``ctrl_clk`` (was
+       ``u_regs.globals_q[1]``). At SS the mean register arrival of sign-off
+       is 270.3 ps on ``core_clk`` and 280.3 ps on ``ctrl_clk``.
+   * - constraints, shift
+     - As func, in 861 lines, with both clocks at 10 ns as before.
+
+Each Liberty timing table of release 1.4 was compared with the same table
+of release 1.3 by its largest delay or constraint value, as for release
+1.3. A figure is the release 1.4 value less the release 1.3 value, and a
+range gives the smallest and the largest change over the pins of the row,
+so a negative setup or delay figure means a smaller requirement or a
+shorter delay.
+
+.. list-table:: Change of the largest Liberty timing value against release 1.3
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rvalid``, ``s_axil_arready``,
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``irq``
+     - clock to output
+     - -114.0 to +1.9 ps
+     - -88.9 to +21.6 ps
+     - -81.2 to +44.3 ps
+   * - AXI4-Lite inputs
+     - setup
+     - -29.4 to +95.0 ps
+     - -25.1 to +68.5 ps
+     - -19.7 to +53.3 ps
+   * - AXI4-Lite inputs
+     - hold
+     - -48.5 to +6.7 ps
+     - -30.6 to +6.4 ps
+     - -20.8 to +5.3 ps
+   * - ``scan_in[15:0]``
+     - hold
+     - -53.8 to +39.7 ps
+     - -39.2 to +27.7 ps
+     - -30.7 to +20.6 ps
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``
+     - setup
+     - -86.7 to +45.8 ps
+     - -61.8 to +36.1 ps
+     - -45.9 to +29.5 ps
+   * - the same
+     - hold
+     - -7.0 to +57.5 ps
+     - -6.1 to +37.8 ps
+     - -2.9 to +24.9 ps
+   * - ``s_axis_tready``
+     - clock to output
+     - -93.2 ps
+     - -70.8 ps
+     - -57.2 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - clock to output
+     - -132.7 to -27.1 ps
+     - -83.5 to -12.1 ps
+     - -56.8 to -5.0 ps
+   * - ``m_axis_tready``
+     - setup, hold
+     - -56.9, +14.2 ps
+     - -41.3, +9.3 ps
+     - -33.3, +7.8 ps
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - setup
+     - -73.9 to -15.7 ps
+     - -49.4 to -13.2 ps
+     - -37.4 to -9.4 ps
+   * - the same
+     - hold
+     - -9.3 to +41.6 ps
+     - -7.9 to +25.4 ps
+     - -6.3 to +16.0 ps
+   * - ``core_clk``
+     - clock tree path, max and min
+     - -7.7, -4.2 ps
+     - -5.9, -2.0 ps
+     - -2.0, -0.1 ps
+   * - ``ctrl_clk``
+     - clock tree path, max and min
+     - -10.1, -9.2 ps
+     - -9.5, -7.5 ps
+     - -8.7, -6.8 ps
+
+Every arc changes, because every path inside the block was laid out again
+and repaired against the shorter period. Most output delays and input setup
+values fall, the stream outputs by up to 132.7 ps at SS. The largest rises
+are on the setup of ``s_axil_arvalid`` (+95.0 ps at SS) and of the other
+AXI4-Lite inputs, whose paths inside the block still have +179.0 ps of
+setup slack at SS in sign-off. The clock tree paths shorten by up to
+10.1 ps with the tree.
+
+The clock tree check of the release 1.4 layout gives an insertion of 303.9,
+238.8 and 204.7 ps and a spread of 46.8, 37.7 and 33.0 ps at SS, TT and FF,
+in both modes. The earliest clock pins are clock gates of the syndrome
+array and stripe-buffer banks (257.1 ps at SS), and the latest are the
+stripe buffer's write-data registers (303.9 ps at SS). Balance your
+registers against the release 1.4 views.
+
+The chains are stitched again from the new tree, with the same clocks and
+lengths as release 1.3: 16 chains, 15 of 1,159 or 1,160 flops and one of
+297 (scan shift check of the release 1.4 layout). Scan patterns made for
+release 1.3 do not fit release 1.4. Generate them again from the release
+1.4 netlist.
+
+The block draws 70.3 mW on the sustained workload at TT at 1.7 GHz, against
+the release's budget of 72 mW, and sign-off now adds 2.35 mW for each
+256x64 SRAM and 1.41 mW for each 128x64 SRAM, 31.02 mW in all. The standard
+cells draw 30.8 mW (clock network 17.9 mW, registers 9.9 mW, logic and
+repair cells 3.1 mW), with 0.30 mW of leakage among them. The static drop
+is 0.66% on VDD (4.65 mV) and 0.74% on VSS (5.20 mV), which leaves your
+grid at most 1.34% on VDD and 1.26% on VSS of the 2% at 1.7 GHz. The SRAMs
+have typical-only views, so their share of the power, and the drop, are
+estimates. The Liberty views still carry no power groups.
 
 Release 1.3
 -----------
@@ -572,17 +839,20 @@ Clocks
      - Relation
      - Loads
    * - ``core_clk``
-     - 690 ps (1.45 GHz)
+     - 588 ps (1.70 GHz) from release 1.4, 690 ps (1.45 GHz) for the
+       slower grade and up to release 1.3
      - source
      - all units except the register block
    * - ``ctrl_clk``
-     - 1,380 ps (725 MHz)
+     - 1,176 ps (850 MHz) from release 1.4, 1,380 ps (725 MHz) for the
+       slower grade and up to release 1.3
      - ``core_clk`` divided by two, rising edges aligned
      - the AXI4-Lite register block
 
 Both clocks must come from one source and reach their pins phase-aligned. The
 block has no synchronizer. Each path between the two clocks is timed as a
-single-cycle path of 690 ps, and the block's sign-off assumes no offset
+single-cycle path of one core period (588 ps at 1.7 GHz, 690 ps at
+1.45 GHz), and the block's sign-off assumes no offset
 between the two pins. Any offset that your clock spine leaves between them
 comes out of the margin of those paths, so carry it in your clock
 uncertainty. In scan shift both clocks run at 10 ns (100 MHz).
@@ -591,15 +861,18 @@ Inside the block, the insertion delay from either clock pin to any register,
 clock gate or SRAM clock pin is at most 380 ps, and the spread is at most
 60 ps across both clocks. Balance your own registers that talk to the block
 against its mean insertion at each corner. The clock tree check of ``make
-checks`` measured release 1.3 on its final layout in the release 1.3
-sign-off run and own checks, with the same figures in functional and shift
-mode. Release 1.2 was measured in functional mode on the final layout of the
+checks`` measured release 1.4 on its final layout in the own checks of the
+release 1.4 layout, and release 1.3 on its final layout in the release 1.3
+sign-off run and own checks, each with the same figures in functional and
+shift mode. Release 1.2 was measured in functional mode on the final layout of the
 build of commit 1d9facf, and release 1.1 on its own.
 
 .. list-table:: Block insertion and spread, both clocks, clock tree check on the final layout
    :header-rows: 1
 
    * - Corner
+     - Insertion, release 1.4
+     - Spread, release 1.4
      - Insertion, release 1.3
      - Spread, release 1.3
      - Insertion, release 1.2
@@ -607,6 +880,8 @@ build of commit 1d9facf, and release 1.1 on its own.
      - Insertion, release 1.1
      - Spread, release 1.1
    * - SS
+     - 303.9 ps
+     - 46.8 ps
      - 311.1 ps
      - 49.6 ps
      - 287.1 ps
@@ -614,6 +889,8 @@ build of commit 1d9facf, and release 1.1 on its own.
      - 282.3 ps
      - 41.2 ps
    * - TT
+     - 238.8 ps
+     - 37.7 ps
      - 244.5 ps
      - 41.9 ps
      - 226.3 ps
@@ -621,6 +898,8 @@ build of commit 1d9facf, and release 1.1 on its own.
      - 220.1 ps
      - 33.6 ps
    * - FF
+     - 204.7 ps
+     - 33.0 ps
      - 209.4 ps
      - 37.8 ps
      - 195.7 ps
@@ -844,22 +1123,27 @@ both rails drop alike (Ilminster-LRC specification, section Power grid).
    :header-rows: 1
 
    * - Figure
+     - Release 1.4 at 1.7 GHz
      - Release 1.3
      - Release 1.2
      - Release 1.1
    * - power per instance
+     - 70.3 mW
      - 59.2 mW
      - 112.3 mW
      - 112.5 mW
    * - power density over the die
+     - 2.1 W/mm²
      - 1.8 W/mm²
      - 3.3 W/mm²
      - 3.3 W/mm²
    * - static drop, VDD
+     - 0.66% (4.65 mV)
      - 0.53% (3.70 mV)
      - 0.58% (4.04 mV)
      - 0.95% (6.64 mV)
    * - static drop, VSS
+     - 0.74% (5.20 mV)
      - 0.46% (3.24 mV)
      - 0.60% (4.18 mV)
      - 1.79% (12.55 mV)
@@ -869,8 +1153,12 @@ requirement's figure of 2.0 mW for each 256x64 and 1.2 mW for each 128x64.
 The model gives every SRAM about 4.03 mW, so the 14 SRAMs count 82.9 mW of
 the release 1.2 power, and the drop is computed at the whole figure. The
 SRAMs have typical-only views, so their share of the power, and the drop,
-are estimates. The release 1.3 figures come from sign-off's power check and
-drop maps in the release 1.3 sign-off run and own checks. The release 1.2
+are estimates. The release 1.4 figures come from sign-off's power and drop
+checks in the sign-off run of the release 1.4 layout, at 1.7 GHz with
+2.35 mW for each 256x64 and 1.41 mW for each 128x64 SRAM, and its power at
+1.45 GHz is given in `Release 1.4`_. The release 1.3 figures come from
+sign-off's power check and drop maps in the release 1.3 sign-off run and
+own checks. The release 1.2
 figures come from sign-off's drop check and power check on the final layout
 of the build of commit 1d9facf, where the worst nodes of the drop are
 buffers of the array clock tree on both rails. The release 1.1 figures are

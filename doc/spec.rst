@@ -13,7 +13,10 @@ release 1.0 (see `Release 1.1`_). Release 1.2 lays the release 1.1 RTL out
 again inside the same outline and pins (see `Release 1.2`_). Release 1.3
 gates the clock of every SRAM and of three register groups to save power,
 and is laid out again inside the same outline and pins (see `Release 1.3`_).
-Unless a section says otherwise, the figures here are those of release 1.0.
+Release 1.4 is the 1.7 GHz speed grade: the release 1.3 RTL laid out again
+at 588 ps inside the same outline and pins, which serves the 1.45 GHz part
+as well (see `Release 1.4`_). Unless a section says otherwise, the figures
+here are those of release 1.0.
 
 What you see at the ports and registers is given in the Ilminster-LRC
 interface. This document is the plan behind it. It covers the algorithm, the
@@ -1794,7 +1797,11 @@ The plan was made for four lanes. The table sets its figures against those
 measured on the two-lane layout (commit e63b3c0) and its sign-off. The release
 1.2 column gives the figures of the project's own checks on the release 1.2
 layout, and its SRAM hold cells count the write data alone, as the two-lane
-figure does.
+figure does. The release 1.4 column gives the figures of the release 1.4
+layout at 588 ps: setup, hold, cells, area, power and drop from its sign-off
+run (build inputs of commit 856fa3e), and the loops, the clock tree, the
+utilization, the SLVT share and the hold cells from the own checks of the
+same layout. Its SRAM hold cells count the write data alone.
 
 .. list-table::
    :header-rows: 1
@@ -1803,19 +1810,24 @@ figure does.
      - Plan, four lanes
      - Measured, two lanes
      - Release 1.2
+     - Release 1.4 (588 ps)
    * - synthesized cells
      - 77,000
      - 70,928
      -
+     - 71,203
    * - placed cells, with hold, tree and repair
      - 87,000
      - 79,008
      -
+     - 78,765
    * - standard-cell area
      - 12,400 um²
      - 13,266 um²
      -
+     - 13,440 um²
    * - macro area
+     - 9,149 um²
      - 9,149 um²
      - 9,149 um²
      - 9,149 um²
@@ -1823,58 +1835,72 @@ figure does.
      - 213 x 164 um
      - 204.6 x 157.1 um
      - 204.6 x 157.1 um
+     - 204.6 x 157.1 um
    * - utilization
      - 62%
      - 62% at the floorplan, 70.2% final
      -
+     - 70.74% final
    * - multiply-accumulate loop slack at SS
      - about 80 ps
      - +57.5 ps (slice 6, lane 1)
      - +55.0 ps (slice 9, lane 1)
+     - +54.3 ps (slice 1, lane 0)
    * - Horner loop slack at SS
      - about 220 ps
      - +68.4 ps (slice 3, lane 1)
      - +87.5 ps (slice 6, lane 0)
+     - +68.0 ps (slice 9, lane 1)
    * - setup slack at SS, whole block
      -
      - +45.5 ps
      -
+     - +32.9 ps
    * - hold slack, whole block
      -
      - +9.0 ps at FF
      -
+     - +5.2 ps at FF
    * - clock insertion at SS
      - 340 ps (cap 380 ps)
      - 281.9 ps
      - 287.1 ps
+     - 303.9 ps
    * - clock skew at SS
      - 60 ps at most
      - 41.3 ps spread
      - 43.3 ps spread (bound 50 ps)
+     - 46.8 ps spread (bound 50 ps)
    * - SLVT share
      - about 1% (cap 35%)
      - 3.69%
      -
+     - 10.97%
    * - SRAM hold buffers
      - about 1,000 (estimate)
      - 979
      - 113 delay cells
+     - 229 delay cells
    * - hold repair cells, all classes
      -
      - 2,532
      - 807 (limit 1,600)
+     - 539 (limit 1,600)
    * - power, typical
      - 130 mW
      - 112.5 mW
      -
+     - 70.3 mW at 1.7 GHz (limit 72 mW)
    * - static drop per rail
      - 0.65% (cap 2%)
      - 0.95% VDD, 1.79% VSS
      -
+     - 0.66% VDD, 0.74% VSS
    * - cycles per 192-sector slice
      - 1,536
      - 3,072 (limit 3,072 at two lanes)
      -
+     - 3,072 (1.81 us)
 
 The loop slacks are measured with extracted parasitics, propagated clocks and
 the 5% derate, and include the skew inside each loop (see `Timing budgets`_).
@@ -1955,6 +1981,110 @@ sign-off's power run on the release 1.2 layout and changes only the SRAM
 model clocks, the SRAM gates' own power and the gated register groups. It
 leaves out glitch power and the new layout's clock tree. The power of the
 release 1.3 layout by class is given in `Release 1.3`_.
+
+Release 1.4 keeps every bound of release 1.3 but the period and the SRAM
+power that sign-off adds, and sets its own setup, power and area targets.
+The release 1.4 figures come from the sign-off run of the release 1.4 layout
+(build inputs of commit 856fa3e) and the own checks of the same layout, as
+the last column names them.
+
+.. list-table:: Release 1.4 targets
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 at 690 ps
+     - Release 1.4 target at 588 ps
+     - Release 1.4
+     - Run
+   * - setup slack at SS, functional mode
+     - +72.6 ps
+     - at least +10 ps (sign-off's bar is 0)
+     - +32.9 ps (``s_axis_tdata[2]`` into ingest's ``main_data_q[2]``), no
+       failing endpoint
+     - sign-off slack
+   * - accumulator loops at SS with OCV
+     - 40 met, multiply-accumulate +67.3 ps, Horner +95.3 ps
+     - all 40 met, reported with their clock latency
+     - 40 met, multiply-accumulate +54.3 ps (288.8 ps launch, 246.1 ps
+       capture), Horner +68.0 ps (290.5 ps, 246.6 ps)
+     - own loop check
+   * - port paths at SS
+     - +77.1 ps worst
+     - met against the port budgets in picoseconds
+     - inputs +32.9 ps, outputs +91.4 ps
+     - sign-off slack
+   * - SRAM and register gate enables at SS
+     - +391.5 ps (SRAM gates)
+     - met
+     - SRAM gates +250.4 ps (hold +106.7 ps), every other gate enable
+       above +102 ps
+     - ``make gate-enables``, class report on the final layout
+   * - crossings between ``core_clk`` and ``ctrl_clk`` at SS
+     - not reported
+     - timed at 588 and 1,176 ps
+     - none under +102 ps; +232.8 ps at 690 ps
+     - class report on the final layout, ``make slower-grade``
+   * - hold slack at SS, TT and FF, both modes
+     - +16.2, +10.9 and +4.4 ps
+     - at least +3 ps, with 18 ps of SRAM hold margin and no hold exception
+     - +19.7, +14.0 and +5.2 ps
+     - sign-off slack
+   * - hold repair cells
+     - 1,040
+     - at most 1,600
+     - 539 (538 delay cells and one buffer)
+     - own hold repair cell check
+   * - clock insertion at SS, TT and FF
+     - 311.1, 244.5 and 209.4 ps
+     - at most 380 ps
+     - 303.9, 238.8 and 204.7 ps
+     - own clock tree check
+   * - spread at SS, TT and FF (registers, gates and SRAM pins)
+     - 49.6, 41.9 and 37.8 ps
+     - at most 50 ps
+     - 46.8, 37.7 and 33.0 ps
+     - own clock tree check
+   * - power on the sustained workload at TT
+     - 59.2 mW at 1.45 GHz
+     - at most 72 mW, designed for about 70 mW
+     - 70.3 mW (SRAM models 8.44 mW, added by sign-off 31.02 mW)
+     - sign-off power
+   * - static drop per rail
+     - 0.53% VDD, 0.46% VSS
+     - at most 1.0%
+     - 0.66% VDD, 0.74% VSS
+     - sign-off ir (estimate)
+   * - SLVT share
+     - 5.52%
+     - at most 35%, design aim 20%
+     - 10.97% (8,642 of 78,765 cells)
+     - own threshold check
+   * - standard-cell area
+     - 13,162 um²
+     - at most 3% over release 1.3
+     - 13,440 um² (2.1% over)
+     - sign-off placement
+   * - utilization of the final layout
+     - 69.88%
+     - inside the own check's 71.3%
+     - 70.74%
+     - own utilization check
+   * - placed cells
+     - 77,326
+     - reported
+     - 78,765 (71,203 from synthesis)
+     - sign-off placement and size
+   * - cycles per 192-sector slice
+     - 3,072 (2.12 us)
+     - 3,072 (1.81 us)
+     - 3,072
+     - sign-off goals, bench run ``test=workload``
+
+Sign-off's worst setup path is a stream input. The class report of the
+final layout (``make path-classes``) gives the arithmetic cones +52.7 ps at
+their worst (elimination ``factor`` into ``ring``), the SRAM reads +87.6 ps,
+the control logic +59.1 ps and the port outputs +60.5 ps by its own
+measure, and no crossing or gate enable under +102 ps.
 
 Release 1.1
 -----------
@@ -2127,3 +2257,169 @@ standard cells draw 0.4 mW more than predicted.
      - 59.21 mW
 
 Leakage is counted within the classes and comes to 2.04 mW in release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.7 GHz speed grade of the same block. ``core_clk`` runs
+at 588 ps (1.70 GHz) at SS, 0.63 V and 100 C, and ``ctrl_clk`` at 1,176 ps
+(850 MHz), still divided by two from the same source and phase-aligned, so
+the crossings stay timed paths. The release 1.3 RTL is laid out again from
+synthesis to GDS inside the same outline, with the same pins and pin order,
+so the abstract that chip integration holds does not change. The register
+map, the ports and the function are those of release 1.3, and CAPABILITY
+still reads revision 1.
+
+A layout closed at 588 ps also serves the 1.45 GHz part, because every other
+bound is the same and the period is longer. From release 1.4 on, both grades
+are built from the release 1.4 layout, and later changes are made to it.
+Release 1.3 stays buildable byte for byte and signed off at its own commit
+(45aba9c) under the 690 ps limits, and it is not changed again.
+
+Period
+~~~~~~
+
+The period is set in two places only: the design description (0.588 and
+1.176 ns) and the functional constraints (588 and 1,176 ps). A test in
+``make test`` holds each clock of the constraints to the period of the same
+port in the design description. Every bench and gate check run of ``make
+test`` takes the period from the design description, and so do the release
+port comparison and the reset check. The global routing stage stops below a slack of 5% of
+the core period, -29.4 ps. The locked bench scripts still default to
+0.690 ns, and ``make test`` overrides that default. Release 1.3 keeps its own
+constraints and design description through its manifest and patches.
+
+What does not move with the clock:
+
+- The uncertainties: 21 ps of core setup, 41 ps of control setup and 8 ps of
+  hold, since jitter does not shrink with the period.
+- The port budgets, in picoseconds: 300 ps on the stream input, 310 ps on
+  the stream output, 700 ps on AXI4-Lite and scan, and 300 ps on the
+  resets. The neighbours' delays do not shrink with this block's clock, so
+  the stream input leaves 288 ps of the period and AXI4-Lite 476 ps.
+- Scan shift at 100 MHz, insertion at most 380 ps, spread at most 50 ps at
+  every corner, SLVT at most 35%, static drop at most 1.0% per rail and hold
+  repair cells at most 1,600.
+- The one-cycle accumulator loops, elimination within 500 cycles, and
+  3,072 cycles per 192-sector slice, which now take 1.81 us against
+  2.12 us.
+
+The SRAM power that sign-off adds moves with the clock. The requirements
+give 2.0 mW per 256x64 and 1.2 mW per 128x64 SRAM at 1.45 GHz, and release
+1.4 counts 2.35 and 1.41 mW, 31.0 mW for the fourteen. The power budget is
+the release 1.3 energy per cycle plus 3%, 72 mW on the sustained workload
+at TT, and the release is designed for about 70 mW.
+
+Closure levers and the trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 588 ps, the release 1.3 layout would fail by up to 29.4 ps on 300
+endpoints: 273 in the arithmetic cones of elimination and the arrays, and 27
+port paths, which lose the whole 102 ps because their budgets stay in
+picoseconds. The plan ranks its levers in this order:
+
+#. SLVT on the XOR and full-adder cones of the failing classes, a swap that
+   keeps the footprint, up to a design aim of 20% of cells, with synthesis
+   mapped to the 588 ps clock.
+#. The loads of an operand register that drives a whole multiplier split by
+   a buffer, or by a copy of the register chosen in synthesis. A scan flop
+   is never resized in the layout.
+#. For the port paths, each port register at its pin and clocked at or just
+   after the mean arrival, and the ``m_axis_tready`` fanout buffered as a
+   tree. Where that could not close, the handshake decode would move behind
+   a register (a registered ready with a skid entry).
+#. Compact placement of the elimination rows, the inverter and each
+   reconstruction slice, with the release 1.3 clock structure, groups and
+   gates.
+#. Any other RTL change, only with a timing report after placement at
+   588 ps as its reason. The accumulator loops cannot be pipelined.
+
+Before any RTL change, a trial placed the release 1.3 RTL with the release
+1.3 flow at 588 ps, up to the clock tree stage (run record Release 1.4
+trial). Every class closed there: the port inputs at +24.2 ps, the
+arithmetic cones at +46.0 ps, the multiply-accumulate loops at +46.0 ps and
+the Horner loops at +72.1 ps by the own loop check, with 12.0% SLVT from the
+swaps of timing repair, 70.64% utilization against the bound of 71.3% and
+about 69.5 mW estimated. The trial therefore decided that release 1.4 is
+the release 1.3 RTL with the release 1.3 flow at 588 ps: no RTL change, no
+register copy, no registered ready and no new register gate, since the
+power estimate lay under the design point of 70 mW.
+
+Change stage
+~~~~~~~~~~~~
+
+The change stage after routing has three new steps at 588 ps:
+
+- It sizes the clock stage's delay pads again on the routed wires. The
+  clock stage balances the branches on placement estimates, which put the
+  array trunk about 15 ps later than its wires do, so the west branch and
+  the SRAM groups at the tap became the latest pins of the tree. The
+  release layout measured a spread of 54.9 ps at SS on its routed wires, and
+  one pad at the west feed sized up (``core_clk_west_feed_delay0``, to
+  BUFx16f) brought it to 46.5 ps by the stage's own measure.
+- It repairs hold to a margin of 6 ps carried as added hold uncertainty on
+  the clocks and their crossings, with the repair aimed just under zero, so
+  that an end that already meets the margin is not padded. A delay cell
+  must leave 30 ps of setup, because the stream inputs' setup and hold
+  share one path. The SRAM clock pins keep their own hold uncertainty of
+  18 ps. Sign-off has timed port inputs up to 2.2 ps below the repair's
+  estimate at FF, and the 6 ps margin covers that with the +3 ps of final
+  hold left.
+- It repairs again where the rerouted wires take an end back under the
+  margin, in up to three rounds. On the release layout the first round
+  placed 487 delay cells and one buffer and the second 51 more delay
+  cells. In the third every end met the margin, the worst by 0.3 ps, and
+  no cell was added.
+
+Release 1.4 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of the release 1.4 layout (build inputs of commit 856fa3e,
+laid out at 8 threads) passed every check, with the record check not
+applicable because the run was not compared with a recorded one. The
+frozen comparison with the rebuilt release 1.3 layout finds the same ports,
+pins, pin order and outline, and the netlist is proved equal to the RTL
+with ``scan_en`` at 0. The figures are given in `Plan figures`_.
+
+Setup at SS is +32.9 ps, against the target of +10 ps, and the worst path is
+now a stream input (``s_axis_tdata[2]`` into ingest's ``main_data_q[2]``).
+The change stage measured +31.5 ps on its own extraction. The 40
+accumulator loops meet setup by the own loop check, at +54.3 ps for the
+worst multiply-accumulate and +68.0 ps for the worst Horner loop. Hold is
++5.2 ps at FF, on a stripe-buffer write data register, with 539 hold repair
+cells against 1,040 in release 1.3. The spread at SS is 46.8 ps, 3.2 ps
+inside its bound.
+
+Sign-off's power run gives 70.3 mW on the sustained workload at TT with the
+bench at 0.588 ns, 0.3 mW above the design point and inside the 72 mW
+budget. The power by class and unit against release 1.3 is in the run
+record Power by unit and by class, section Release 1.4.
+
+.. list-table:: Power by class on the sustained workload at TT
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 at 690 ps
+     - Release 1.4 at 588 ps
+   * - SRAM models
+     - 7.45 mW
+     - 8.44 mW
+   * - SRAM power that sign-off adds
+     - 26.40 mW
+     - 31.02 mW
+   * - clock network
+     - 14.39 mW
+     - 17.85 mW
+   * - registers
+     - 8.50 mW
+     - 9.92 mW
+   * - combinational logic and repair cells
+     - 2.46 mW
+     - 3.07 mW
+   * - total
+     - 59.21 mW
+     - 70.30 mW
+
+Leakage is counted within the classes and comes to 2.10 mW, of which the
+SRAM models draw 1.81 mW, the SLVT cells 0.19 mW and the LVT cells
+0.11 mW.

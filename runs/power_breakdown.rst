@@ -955,3 +955,132 @@ them still run every cycle. Leakage is 2.04 mW in both releases.
 
 The stripe buffer and drain totals hold their SRAMs, with the 26.40 mW that
 sign-off adds per instance.
+
+Release 1.4
+-----------
+
+Release 1.4 is the release 1.3 RTL laid out again at 588 ps, and sign-off
+measures its power on the same workload at TT with the bench clocked at
+0.588 ns, so every edge comes 690/588 times as often as in release 1.3.
+Sign-off now adds 2.35 mW for each 256x64 SRAM and 1.41 mW for each 128x64
+SRAM, the 1.45 GHz figures scaled with the clock, 31.02 mW in all. The
+figures come from the sign-off run of the release 1.4 layout (build inputs
+of commit 856fa3e, laid out at 8 threads), which gives
+``power_mw=70.297``. The tables are written by::
+
+    python3 flow/power_breakdown.py SIGNOFF/power/instances.tsv \
+        --macro-mw fakeram_256x64=2.35 fakeram7_128x64=1.41
+
+and its total, 70.30 mW, equals sign-off's.
+
+.. list-table:: By class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 at 690 ps (mW)
+     - Release 1.4 at 588 ps (mW)
+   * - Clock network and gates
+     - 14.40
+     - 17.86
+   * - Registers
+     - 8.50
+     - 9.92
+   * - Logic, repair cells and port buffers
+     - 2.46
+     - 3.06
+   * - SRAMs, model
+     - 7.45
+     - 8.44
+   * - SRAMs, added by sign-off
+     - 26.40
+     - 31.02
+   * - Total
+     - 59.21
+     - 70.30
+
+The first three rows hold each class's leakage, as in release 1.3. Release
+1.3's classes scaled by 690/588 would give 16.90 mW of clock network,
+9.97 mW of registers and 2.89 mW of logic. The clock network draws 0.96 mW
+more than that and the logic 0.17 mW more, while the registers draw
+0.05 mW less. The release 1.4 tree holds 1,816 clock gates and copies against
+1,803, and 8,642 SLVT cells against 4,268. The
+share of each in the difference was not traced. The SRAM models rise with
+the clock alone, from 7.45 to 8.44 mW, 1.81 mW of it leakage.
+
+The release was designed for about 70 mW from the trial's estimate of
+69.5 mW, and draws 0.30 mW above that point, inside the budget of 72 mW.
+No register group was given a new gate, because the trial's estimate lay
+under the design point.
+
+.. list-table:: By unit, each with its share of the clock gates and leakage (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3
+     - Release 1.4
+   * - ingest
+     - 1.66
+     - 1.97
+   * - stripe buffer
+     - 32.49
+     - 37.91
+   * - matrix builder
+     - 0.29
+     - 0.33
+   * - elimination
+     - 1.68
+     - 2.01
+   * - sequencer
+     - 1.07
+     - 1.26
+   * - syndrome array
+     - 3.25
+     - 3.72
+   * - reconstruction array
+     - 2.08
+     - 2.44
+   * - drain
+     - 3.51
+     - 4.07
+   * - register block
+     - 0.27
+     - 0.32
+   * - top (tree, repair, ports, spares)
+     - 12.91
+     - 16.27
+
+The stripe buffer and drain totals hold their SRAMs with sign-off's added
+power. Every unit rises by 14 to 20%, close to the clock ratio of 1.17,
+and the top by 26%. The top holds the clock tree above the gates and the
+repair cells.
+
+.. list-table:: Leakage by threshold voltage at TT
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Leakage (mW)
+   * - LVT
+     - 69,914
+     - 0.108
+   * - SLVT
+     - 8,642
+     - 0.190
+   * - SRAM macros
+     - 14
+     - 1.805
+   * - Total
+     - 78,570
+     - 2.103
+
+SLVT cells are 11.0% of the standard cells and draw 64% of their leakage.
+The standard cells leak 0.30 mW, against 0.20 mW on the release 1.3 clock
+tree database in the run record Release 1.4 trial. The instance table of the
+release 1.3 sign-off run is not kept, so its leakage by threshold is not
+given here. Release 1.3 leaked 2.04 mW in all, and release 1.4 2.10 mW.
+
+Not run: a power run at 1.45 GHz on the release 1.4 layout. Its power for
+the slower grade comes from ``make slower-grade``, which scales the dynamic
+part of this run's instance table by 588/690 and counts the SRAMs at 2.0
+and 1.2 mW: 60.2 mW (Ilminster-LRC integration notes, section Release
+1.4).
