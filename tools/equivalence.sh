@@ -14,7 +14,7 @@ threads=${EQUIVALENCE_THREADS:-4}
 # Work in the real folder, because the checker refuses paths through symbolic links
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/synthesis" "$work/layout"
+rm -rf "$work/synthesis" "$work/layout" "$work/layout_settled"
 mkdir -p "$work/synthesis/inputs" "$work/layout/inputs"
 echo "equivalence: working in $work with $threads threads"
 
@@ -85,19 +85,38 @@ threads: $threads
 budget_wall_s: 900
 EOF
 
-# Run both jobs; only exit 0 is a pass
-failed=0
-for job in synthesis layout; do
+# Job 2 with free registers, settled after four ticks, for a layout whose paired job ends without
+# an answer. At 588 ps the paired job leaves a few ingest data points undecided and names the gate
+# copies as registers without a partner, while the settled job proves every point.
+mkdir -p "$work/layout_settled/inputs"
+cp "$work/layout/inputs/synthesized.v" "$work/layout/inputs/final.v" "$work/layout_settled/inputs/"
+sed -e 's/^registers: paired$/registers: free\nmode: settled/' "$work/layout/job.yaml" > "$work/layout_settled/job.yaml"
+grep -q '^mode: settled$' "$work/layout_settled/job.yaml"
+
+# Run the jobs; only exit 0 is a pass, and the settled job runs only where the paired one has
+# no answer
+run_job() {
+  local job=$1
   echo "equivalence: proving $job, log in $work/$job/run.log"
-  start=$SECONDS
+  local start=$SECONDS
   status=0
   (cd "$work/$job" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
   grep -o 'Verdict: .*' "$work/$job/run.log" | sed "s/^/equivalence: $job: /" || true
   echo "equivalence: $job ended with exit $status after $((SECONDS - start)) s"
-  if [ "$status" -ne 0 ]; then
-    failed=1
-  fi
-done
+}
+failed=0
+run_job synthesis
+if [ "$status" -ne 0 ]; then
+  failed=1
+fi
+run_job layout
+if [ "$status" -eq 2 ]; then
+  echo "equivalence: layout: no answer with paired registers; proving it again with free registers, settled"
+  run_job layout_settled
+fi
+if [ "$status" -ne 0 ]; then
+  failed=1
+fi
 
 if [ "$failed" -ne 0 ]; then
   echo "equivalence: FAIL"
