@@ -428,7 +428,7 @@ Release 1.4
 -----------
 
 Release 1.4, the 1.7 GHz speed grade, lays the release 1.3 RTL out again at
-588 ps inside the same outline and pins. Two reviewers read it independently
+588 ps inside the same outline and pins, and was reviewed twice, apart,
 from the requirements, the whole plan with its release 1.4 section, the
 locked limits and pending list, the release 1.3 records (sign-off, power
 breakdown), the constraints, the design description, the ``Makefile`` and
