@@ -123,4 +123,7 @@ inside its bound before hold repair, and the power, 0.5 mW under the design
 point.
 
 Not run here: global and detailed routing, extraction, sign-off's own
-power and the clock tree check.
+power, the clock tree check and the floorplan check (``make check``). The
+utilization above is the own utilization check run on the clock tree
+stage's DEF. The trial's build folder was not kept; the floorplan check runs
+on the release 1.4 placement in ``make signoff``.

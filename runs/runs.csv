@@ -54,4 +54,5 @@ release_1_3_run4,2026-12-25,2296f02 (flow of 78011d0),synthesis to GDS at 8 thre
 release_1_3_make_signoff,2026-12-25,45aba9c,clean clone with empty build and HOME: make signoff rebuilt release 1.2 (equal) and release 1.3; SIGNOFF PASS (31 passed; faults 13 of 13; record 15 of 15); own checks; floorplan; equivalence; 3009 s; --release SIGNOFF PASS with 17 of 17 faults in 2020 s; make releases all three equal in 373 s,72.6,0.0,4.4,0,0,77326,13162,69.9
 release_1_3_ci,2026-12-25,45aba9c,clean clone with empty HOME; .ci/run passed in 1770 s; final DEF equal to the release build,72.6,0.0,4.4,0,0,77326,13162,69.9
 release_1_3_ci_readme,2026-12-25,3f79c4f,clean clone with empty HOME; .ci/run passed in 1225 s with nothing else running; final DEF equal to the release build,72.6,0.0,4.4,0,0,77326,13162,69.9
+release_1_4_trial,2026-12-26,2a15993 (periods 588 and 1176 ps),synthesis to the clock tree at 8 threads; class report make path-classes on placement parasitics; no routing,24.2,0.0,-33.6 (FF before hold repair),not routed,not routed,77958,13400,70.6
 release_1_4_candidate,2026-12-26,856fa3e,synthesis to GDS at 8 threads at 588 ps; sign-off full run SIGNOFF PASS (30 passed; faults 13 of 13) with figures recorded by --record; own checks pass,32.9,0.0,5.2,0,0,78765,13440,70.7
