@@ -56,3 +56,7 @@ release_1_3_ci,2026-12-25,45aba9c,clean clone with empty HOME; .ci/run passed in
 release_1_3_ci_readme,2026-12-25,3f79c4f,clean clone with empty HOME; .ci/run passed in 1225 s with nothing else running; final DEF equal to the release build,72.6,0.0,4.4,0,0,77326,13162,69.9
 release_1_4_trial,2026-12-26,2a15993 (periods 588 and 1176 ps),synthesis to the clock tree at 8 threads; class report make path-classes on placement parasitics; no routing,24.2,0.0,-33.6 (FF before hold repair),not routed,not routed,77958,13400,70.6
 release_1_4_candidate,2026-12-26,856fa3e,synthesis to GDS at 8 threads at 588 ps; sign-off full run SIGNOFF PASS (30 passed; faults 13 of 13) with figures recorded by --record; own checks pass,32.9,0.0,5.2,0,0,78765,13440,70.7
+release_1_4_make_signoff_822fc82,2026-12-26,822fc82,clean clone with empty build and HOME: make signoff rebuilt release 1.3 (equal) and release 1.4; SIGNOFF PASS (31 passed; faults 13 of 13; record 15 of 15); own checks and floorplan pass; own equivalence exit 2 (paired layout job undecided); make exit 2 after 2521 s,32.9,0.0,5.2,0,0,78765,13440,70.7
+release_1_4_make_signoff,2026-12-26,6ecda5b,clean clone with empty build and HOME: make signoff rebuilt release 1.3 (equal) and release 1.4; SIGNOFF PASS (31 passed; faults 13 of 13; record 15 of 15); own checks; floorplan; equivalence (settled job); 2639 s; --release SIGNOFF PASS with 17 of 17 faults in 2857 s; make releases (61b38cc) all four equal in 553 s,32.9,0.0,5.2,0,0,78765,13440,70.7
+release_1_4_ci,2026-12-26,14030b8,clean clone with empty HOME; .ci/run passed in 1308 s beside the release run; final DEF equal to the release build,32.9,0.0,5.2,0,0,78765,13440,70.7
+release_1_4_ci_release,2026-12-26,61b38cc,clean clone with empty HOME; .ci/run passed in 1217 s with nothing else running; final DEF equal to the release build,32.9,0.0,5.2,0,0,78765,13440,70.7
