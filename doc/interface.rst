@@ -117,7 +117,7 @@ Ports
      - out
      - 2
      - ``ctrl_clk``
-     - Write response, always OKAY (0)
+     - Write response: OKAY (0), or SLVERR (2) for an unmapped word
    * - ``s_axil_bvalid``, ``s_axil_bready``
      - out, in
      - 1
@@ -142,7 +142,7 @@ Ports
      - out
      - 2
      - ``ctrl_clk``
-     - Read response, always OKAY (0)
+     - Read response: OKAY (0), or SLVERR (2) for an unmapped word
    * - ``s_axil_rvalid``, ``s_axil_rready``
      - out, in
      - 1
@@ -170,8 +170,9 @@ Ports
      - Scan chain outputs, 0 while ``scan_en`` is 0
 
 Every output is driven from a register, apart from ``scan_out`` (the register
-through an AND gate with ``scan_en``) and ``irq``. No output depends
-combinationally on an input.
+through an AND gate with ``scan_en``), ``irq``, and bit 1 of ``s_axil_bresp``
+and ``s_axil_rresp`` (the held word address decoded and qualified by the
+valid register). No output depends combinationally on an input.
 
 Arithmetic
 ----------
@@ -370,9 +371,15 @@ Registers
 ---------
 
 Registers are 32 bits wide and are accessed on ``ctrl_clk``. Writes honour
-``s_axil_wstrb``. Unmapped addresses read as zero and ignore writes. Both
-responses are always OKAY. Every register apart from CAPABILITY resets to
-zero, under the reset of its own clock.
+``s_axil_wstrb``. Address bits 1:0 are not read, so the word address (bits 7:2)
+selects the register. Every register apart from CAPABILITY resets to zero,
+under the reset of its own clock.
+
+The mapped words are 0x00 to 0x28 and 0x40 to 0x64, as the table lists them.
+An access to any other word (0x2C to 0x3C and 0x68 to 0xFC) is unmapped: a
+read of it returns zero data and a write to it is ignored. In revision 2 an
+unmapped access is answered SLVERR (``2'b10``) and a mapped one OKAY
+(``2'b00``). Revisions 0 and 1 answer OKAY to every access.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +392,7 @@ zero, under the reset of its own clock.
      - CAPABILITY
      - RO
      - [3:0] lanes (2, or 4 in a four-lane build), [11:8] most erasures (10), [20:16] most drives (24),
-       [27:24] most rows (8), [31:28] revision (1). Reads 0x1818_0A02, or 0x1818_0A04 in a four-lane
+       [27:24] most rows (8), [31:28] revision (2). Reads 0x2818_0A02, or 0x2818_0A04 in a four-lane
        build.
    * - 0x04
      - CONTROL
@@ -430,11 +437,30 @@ zero, under the reset of its own clock.
 A read of an RC register returns its value and clears it. ``irq`` is high
 while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
-The revision in CAPABILITY is 1 in release 1.1 and 0 in release 1.0. It tells
-you whether STRIPES clears on read and stops at 0xFFFF (release 1.1) or keeps
-counting and wraps (release 1.0). The other registers are the same in both.
-Releases 1.2 and 1.3 keep revision 1, and their ports and registers behave
-as those of release 1.1, cycle for cycle.
+Read the revision in CAPABILITY to learn how the block behaves. The other
+fields of CAPABILITY and every other register are the same in all revisions.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - What it tells firmware
+   * - 0
+     - 1.0
+     - STRIPES keeps counting and wraps, and a read does not clear it. Every
+       access is answered OKAY.
+   * - 1
+     - 1.1 to 1.4
+     - STRIPES clears on read and each field stops at 0xFFFF. Every access
+       is answered OKAY.
+   * - 2
+     - 1.5
+     - As revision 1, and an access to an unmapped word is answered SLVERR.
+
+Releases 1.2 to 1.4 behave as release 1.1 at the ports and registers, cycle
+for cycle, and release 1.5 differs from them only in the responses and in
+CAPABILITY.
 
 STRIPES, LAST_STATUS and LAST_TAG are kept on ``core_clk``, are updated for
 every status beat in order however close together they come, and are cleared
@@ -469,6 +495,14 @@ is taken one edge later at the earliest.
 
 A write whose address and data are complete at edge A is applied first, and
 ``s_axil_rvalid`` then rises one edge later than the table gives.
+
+``s_axil_bresp`` and ``s_axil_rresp`` are decoded from the word address of
+the access that they answer, which the block holds until the response is
+taken. Each response keeps its value while its valid is high and the
+manager holds ready low, and reads ``2'b00`` while its valid is low. A
+control reset during a response drops the valid and the response with it.
+A read of STRIPES is mapped and answers OKAY, as does a write to it, which
+is ignored.
 
 Reading STRIPES
 ~~~~~~~~~~~~~~~
