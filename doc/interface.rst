@@ -504,6 +504,10 @@ control reset during a response drops the valid and the response with it.
 A read of STRIPES is mapped and answers OKAY, as does a write to it, which
 is ignored.
 
+``s_axil_rdata`` changes only at an edge at which ``s_axil_rvalid`` rises, and
+keeps the data of the last read until then, also while a read waits behind a
+write.
+
 Reading STRIPES
 ~~~~~~~~~~~~~~~
 
