@@ -250,18 +250,142 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast typical
 view_libs = $(call corner_libs,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
-views: $(BUILD)/final/$(TOP).gds flow/views.tcl flow/views_sdc.tcl
+VIEWS_FROM := $(BUILD)/final
+views: $(VIEWS_FROM)/$(TOP).gds flow/views.tcl flow/views_sdc.tcl
 	@echo "Writing the hand-off views of $(TOP)"
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
+	cp $(VIEWS_FROM)/$(TOP).gds $(VIEWS_FROM)/$(TOP).v $(VIEWS_FROM)/$(TOP).spef $(VIEWS)/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model.sdc
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" VIEW_DIR=$(VIEWS) \
-		VIEW_SDC=$(VIEWS)/model.sdc STAGE_DB=$(BUILD)/final/$(TOP).odb STAGE_SPEF=$(BUILD)/final/$(TOP).spef \
+		VIEW_SDC=$(VIEWS)/model.sdc STAGE_DB=$(VIEWS_FROM)/$(TOP).odb STAGE_SPEF=$(VIEWS_FROM)/$(TOP).spef \
 		$(LAYOUT) flow/views.tcl &&) true
 	$(foreach mode,func shift,VIEW_MODE=$(mode) VIEW_LIBS="$(call view_libs,slow)" VIEW_DIR=$(VIEWS) \
-		STAGE_DB=$(BUILD)/final/$(TOP).odb STAGE_SPEF=$(BUILD)/final/$(TOP).spef $(LAYOUT) flow/views_sdc.tcl &&) true
+		STAGE_DB=$(VIEWS_FROM)/$(TOP).odb STAGE_SPEF=$(VIEWS_FROM)/$(TOP).spef $(LAYOUT) flow/views_sdc.tcl &&) true
 	rm $(VIEWS)/model.sdc
 	ls -l $(VIEWS)
+
+# Release 1.4 is the base layers' release: its rebuilt final DEF and netlist must equal the
+# released ones, since the metal-only change starts from them
+RELEASE_1_4_CHECKSUMS := eco/release_1_4.md5
+.PHONY: release-1-4-check
+release-1-4-check: $(BUILD)/final/$(TOP).gds
+	@cd $(BUILD) && md5sum --check --strict $(abspath $(RELEASE_1_4_CHECKSUMS)) \
+		|| { echo "The rebuilt release 1.4 differs from the release 1.4 layout"; exit 1; }
+	@echo "The rebuilt release 1.4 equals the release 1.4 layout"
+
+# Release 1.5: a metal-only change of the release 1.4 layout. The RTL and testbench changes are
+# patches that make applies to a copy of the release 1.4 sources. The copy's RTL is synthesized,
+# compared with the release 1.4 layout's own netlist, mapped onto the spare gates and wired on
+# M1 to M5 alone, in build folders of its own.
+CHANGE := $(BUILD)/change
+CHANGE_SOURCE := $(CHANGE)/source
+CHANGE_PATCHES := eco/release_1_5_rtl.patch eco/release_1_5_tb.patch
+CHANGE_COPIED := design.json $(RTL_FILES) $(sort $(shell find tb tests/cases -type f))
+CHANGE_RTL_FILES := $(addprefix $(CHANGE_SOURCE)/,$(RTL_FILES))
+SPARE_KINDS := INVx2 NAND2x1 NOR2x1 XOR2x1 AOI21x1 AOI22x1 AO22x1
+SPARE_CELLS := $(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))
+SPARE_LIBS := $(filter-out %SEQ_LVT_SS_nldm_220123.lib %fakeram_256x64.lib %fakeram7_128x64.lib,$(SYNTH_LIBS))
+
+include tools/change.mk
+
+# Copy the sources and apply the patches, in a folder that a failed patch removes
+$(CHANGE)/source.sha256: FORCE
+	$(call record_inputs,$(CHANGE_PATCHES) $(CHANGE_COPIED),)
+
+$(CHANGE_SOURCE)/design.json: $(CHANGE)/source.sha256
+	@echo "Copying the sources to $(CHANGE_SOURCE) and applying $(CHANGE_PATCHES)"
+	rm -rf $(CHANGE_SOURCE) $(CHANGE_SOURCE).new
+	mkdir -p $(CHANGE_SOURCE).new
+	@trap 'rm -rf $(CHANGE_SOURCE).new' EXIT; set -e; \
+	cp --parents $(CHANGE_COPIED) $(CHANGE_SOURCE).new/; \
+	$(foreach patch,$(CHANGE_PATCHES),patch -p1 -s --batch -d $(CHANGE_SOURCE).new -i $(abspath $(patch));) \
+	mv $(CHANGE_SOURCE).new $(CHANGE_SOURCE)
+
+# Design description for sign-off, whose paths count from the project's root
+$(CHANGE)/design.json: $(CHANGE_SOURCE)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+		d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(CHANGE_SOURCE) $@
+
+# Synthesis of the change, with the settings of release 1.4's
+$(CHANGE)/synth/inputs.sha256: $(CHANGE_SOURCE)/design.json FORCE
+	$(call record_inputs,$(CHANGE_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/change.mk,$(SYNTH_LIBS) $(DONT_USE) $(UNIT_MODULES) $(SYNTH_EFFORT))
+
+$(CHANGE)/synth/$(TOP).v: $(CHANGE)/synth/inputs.sha256
+	@echo "Synthesizing the change of $(TOP)"
+	$(SYNTHESIZE_CHANGE) > $(CHANGE)/synth/synth.log 2>&1 || { tail -20 $(CHANGE)/synth/synth.log; exit 1; }
+
+# Patch: the endpoints that differ from release 1.4's synthesis, their new logic over nets that
+# the layout holds within the radius, mapped onto the spare kinds and given spares of the
+# clusters nearest each endpoint
+CHANGE_RADIUS := 25
+$(CHANGE)/patch/inputs.sha256: $(CHANGE)/synth/$(TOP).v $(BUILD)/final/$(TOP).gds FORCE
+	$(call record_inputs,$(BUILD)/synth/$(TOP).v $(CHANGE)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
+		flow/metal_patch.py flow/change_patch.py tools/spare_map.tcl tools/change.mk,$(SPARE_KINDS) $(SPARE_LIBS) $(TIMING_LIBS) $(CHANGE_RADIUS))
+
+$(CHANGE)/patch/edits.txt: $(CHANGE)/patch/inputs.sha256
+	@echo "Finding the metal-only patch of $(TOP)"
+	python3 flow/metal_patch.py cones $(BUILD)/synth/$(TOP).v $(CHANGE)/synth/$(TOP).v --layout $(BUILD)/final/$(TOP).v \
+		--def $(BUILD)/final/$(TOP).def --lib $(TIMING_LIBS) --radius $(CHANGE_RADIUS) --out $(CHANGE)/patch
+	$(SPARE_MAP) > $(CHANGE)/patch/map.log 2>&1 || { tail -20 $(CHANGE)/patch/map.log; exit 1; }
+	python3 flow/metal_patch.py spares --mapped $(CHANGE)/patch/mapped.v --kinds $(SPARE_KINDS) \
+		--def $(BUILD)/final/$(TOP).def --lib $(TIMING_LIBS) --out $(CHANGE)/patch
+	cat $(CHANGE)/patch/spares.txt
+
+.PHONY: change change-source change-patch
+change-source: $(CHANGE)/design.json
+change-patch: $(CHANGE)/patch/edits.txt
+change: $(CHANGE)/final/$(TOP).gds
+
+# Own checks of the changed layout, in a folder of their own: the same checks as release 1.4's,
+# the floorplan check on the final DEF, the equivalence proof against the change's synthesis, and
+# the clock tree's figures, which the change must leave as release 1.4 has them
+CHANGE_FINAL := $(CHANGE)/final/$(TOP)
+CHANGE_CHECKS := $(CHANGE)/checks
+CHANGE_MAKE = $(MAKE) --no-print-directory FINAL=$(CHANGE_FINAL) CHECKS=$(CHANGE_CHECKS) CHECK_DESIGN=$(CHANGE)/design.json
+.PHONY: change-checks change-check change-equivalence change-clock-compare change-views change-test change-slower-grade \
+	change-path-classes
+change-checks: $(CHANGE)/design.json
+	$(CHANGE_MAKE) -k checks
+
+change-check: $(CHANGE_FINAL).gds
+	STAGE_DEF=$(CHANGE_FINAL).def FLOORPLAN_UTILIZATION="61 77" $(OPEN_LAYOUT) flow/check_floorplan.tcl
+
+change-equivalence: $(CHANGE_FINAL).gds
+	$(EQUIVALENCE) $(CHANGE_FINAL).v $(CHANGE)/synth/$(TOP).v $(CHANGE)/synth/stages $(CHANGE)/equivalence $(call corner_libs,SS)
+
+# Insertion and spread of every mode and corner, as the clock tree check prints them for each layout
+change-clock-compare:
+	$(MAKE) --no-print-directory check-clock-func check-clock-shift
+	$(CHANGE_MAKE) check-clock-func check-clock-shift
+	@for mode in func shift; do for corner in slow fast typical; do \
+	  release=$$(grep -h '^clock_tree: result' $(CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
+	  change=$$(grep -h '^clock_tree: result' $(CHANGE_CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
+	  echo "release 1.4: $$release"; echo "release 1.5: $$change"; \
+	  if [ -z "$$release" ] || [ "$$release" != "$$change" ]; then \
+	    echo "FAIL clock tree of the change differs from release 1.4's in $$mode at $$corner"; exit 1; fi; \
+	done; done
+	@echo "PASS clock tree of the change equals release 1.4's in both modes at every corner"
+
+# Hand-off views of the changed layout; its abstract must equal release 1.4's
+change-views: views
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(CHANGE)/final VIEWS=$(CHANGE)/views
+	cmp $(VIEWS)/$(TOP).lef $(CHANGE)/views/$(TOP).lef || { echo "The abstract of the change differs from release 1.4's"; exit 1; }
+	@echo "The abstract of the change equals release 1.4's"
+
+# The change's front-end unit bench and testbench, in the copy
+change-test: $(CHANGE)/design.json
+	cd $(CHANGE_SOURCE) && tb/unit/run.sh lrc_front_tb
+	cd $(CHANGE_SOURCE) && PERIOD_NS=$(PERIOD_NS) tb/run.sh verilator
+	cd $(CHANGE_SOURCE) && PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=axil test=workload
+	cd $(CHANGE_SOURCE) && PERIOD_NS=$(PERIOD_NS) tb/run.sh simulator test=axil
+
+change-slower-grade: $(CHANGE_FINAL).gds
+	$(CHANGE_MAKE) slower-grade DROP_SIGNOFF=$(BUILD)/signoff/ilminster_lrc_1_5
+
+change-path-classes: $(CHANGE_FINAL).gds
+	$(CHANGE_MAKE) path-classes CLASS_STAGE=final
 
 # Own checks on the final layout. Each check runs, and the target fails if any failed.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -311,14 +435,15 @@ CLASS_STAGE := cts
 CLASS_SETUP_LIMIT := 102
 CLASS_HOLD_LIMIT := 2
 CLASS_SPEF = $(if $(filter final,$(CLASS_STAGE)),$(FINAL).spef)
+CLASS_DB = $(if $(filter final,$(CLASS_STAGE)),$(FINAL).odb,$(BUILD)/$(CLASS_STAGE)/$(TOP).odb)
 .PHONY: path-classes
-path-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
+path-classes: $(if $(filter final,$(CLASS_STAGE)),$(FINAL).gds,$(CLASS_DB))
 	mkdir -p $(CHECKS)/path_classes_$(CLASS_STAGE)
 	REPORT_CORNER=SS REPORT_SIDE=max REPORT_LIMIT=$(CLASS_SETUP_LIMIT) REPORT_LIBS="$(call corner_libs,SS)" \
-		STAGE_DB=$< STAGE_SPEF=$(CLASS_SPEF) STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
+		STAGE_DB=$(CLASS_DB) STAGE_SPEF=$(CLASS_SPEF) STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/setup.log
 	REPORT_CORNER=FF REPORT_SIDE=min REPORT_LIMIT=$(CLASS_HOLD_LIMIT) REPORT_LIBS="$(call corner_libs,FF)" \
-		STAGE_DB=$< STAGE_SPEF=$(CLASS_SPEF) STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
+		STAGE_DB=$(CLASS_DB) STAGE_SPEF=$(CLASS_SPEF) STAGE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/path_classes_$(CLASS_STAGE) \
 		SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) $(LAYOUT) flow/report_classes.tcl > $(CHECKS)/path_classes_$(CLASS_STAGE)/hold.log
 	cat $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_setup_SS.txt $(CHECKS)/path_classes_$(CLASS_STAGE)/classes_hold_FF.txt
 
@@ -366,8 +491,9 @@ check-utilization: $(FINAL).gds
 check-scan: $(FINAL).gds
 	python3 checks/scan_shift/scan_shift.py $(FINAL).v --models $(SRAM_MODELS) --out $(CHECKS)/scan_shift
 
-check-reset-rtl:
-	python3 checks/reset_x/reset_x.py rtl --out $(CHECKS)/reset_x
+CHECK_DESIGN := design.json
+check-reset-rtl: $(CHECK_DESIGN)
+	python3 checks/reset_x/reset_x.py rtl --design $(CHECK_DESIGN) --out $(CHECKS)/reset_x
 
 check-reset-netlist: $(FINAL).gds
 	python3 checks/reset_x/reset_x.py netlist $(FINAL).v --out $(CHECKS)/reset_x
