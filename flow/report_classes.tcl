@@ -6,19 +6,75 @@ foreach library $::env(REPORT_LIBS) {
 }
 read_db $::env(STAGE_DB)
 
+# Read the parasitics ahead of the constraints, as sign-off does, because the port budgets take
+# their reference register from the clock arrivals at that point
+set parasitics "placement estimate"
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+  set parasitics [file tail $::env(STAGE_SPEF)]
+}
+
+# Hold back output budgets that count from a reference register
+set pinned_outputs {}
+rename set_output_delay set_output_delay_as_read
+proc set_output_delay {args} {
+  if {"-reference_pin" in $args} {
+    lappend ::pinned_outputs $args
+  } else {
+    set_output_delay_as_read {*}$args
+  }
+}
+
 # Time the ports from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
+rename set_output_delay {}
+rename set_output_delay_as_read set_output_delay
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
-  read_spef $::env(STAGE_SPEF)
-  set parasitics "[file tail $::env(STAGE_SPEF)]"
-} else {
+if {$parasitics eq "placement estimate"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $::env(REPORT_DIR)/placement_$::env(REPORT_CORNER).spef
-  set parasitics "placement estimate"
 }
+
+# Count output budgets from the reference register's late arrival for setup and its early one for
+# hold, with no pessimism removed, as sign-off's timer does. The layout tool takes the early
+# arrival for setup and the late one for hold and removes the common clock path's pessimism,
+# which put the worst output port 26 ps under sign-off at SS.
+foreach call $pinned_outputs {
+  set options {}
+  set values {}
+  set sides {}
+  for {set index 0} {$index < [llength $call]} {incr index} {
+    set word [lindex $call $index]
+    switch -- $word {
+      -clock { set clock [lindex $call [incr index]] }
+      -reference_pin { set reference [lindex $call [incr index]] }
+      -max - -min { lappend sides [string range $word 1 end] }
+      default {
+        if {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend values $word
+        }
+      }
+    }
+  }
+  lassign $values delay ports
+  set clock_name [get_name [get_clocks $clock]]
+  with_output_to_variable arrivals { report_arrival $reference }
+  if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrivals -> early late]} {
+    error "no rising arrival of $clock_name at [get_full_name $reference]"
+  }
+  if {![llength $sides]} {
+    set sides {min max}
+  }
+  foreach side $sides {
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    set_output_delay -clock $clock -$side {*}$options [expr {$delay - $arrival}] $ports
+  }
+}
+puts "[llength $pinned_outputs] output budgets counted from their reference register"
 
 # Hold the SRAM inputs to the layout's larger hold uncertainty
 set sram_cells [get_cells -hierarchical -filter is_memory]
