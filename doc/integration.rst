@@ -63,7 +63,7 @@ control setup and 8 ps of hold.
      - Release 1.3 at 1.45 GHz
    * - worst setup slack, functional mode
      - +32.9 ps, a stream input (sign-off)
-     - +138.9 ps, a stream input (class report)
+     - +134.3 ps, a stream input (class report)
      - +72.6 ps (sign-off)
    * - worst hold slack at FF
      - +5.2 ps (sign-off)
@@ -99,11 +99,11 @@ not depend on the period, so it is the same at both grades.
      - At 588 ps (class report)
      - At 690 ps (``make slower-grade``)
    * - stream and AXI4-Lite inputs
-     - +36.9 ps
-     - +138.9 ps
+     - +32.3 ps
+     - +134.3 ps
    * - outputs
-     - +60.5 ps
-     - +162.5 ps
+     - +89.9 ps
+     - +191.9 ps
    * - arithmetic cones
      - +52.7 ps
      - +154.7 ps
@@ -120,10 +120,11 @@ not depend on the period, so it is the same at both grades.
      - above +102 ps
      - +232.8 ps
 
-The class report measures the worst input 4 ps above sign-off (+36.9
-against +32.9 ps), so read its figures as its own measure. Every class
-gains exactly the 102 ps by which the period grows, since nothing else in
-the constraints changes.
+The class report counts the port budgets as sign-off does and measures the
+worst input at +32.3 ps and the worst output at +89.9 ps, against +32.9 and
++91.4 ps from sign-off. The rest of the difference comes from sign-off's own
+extraction. Every class gains exactly the 102 ps by which the period grows,
+since nothing else in the constraints changes.
 
 The table compares the hand-off views of release 1.3 (commit 45aba9c) with
 those of the release 1.4 layout.

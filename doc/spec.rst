@@ -2083,8 +2083,8 @@ the last column names them.
 Sign-off's worst setup path is a stream input. The class report of the
 final layout (``make path-classes``) gives the arithmetic cones +52.7 ps at
 their worst (elimination ``factor`` into ``ring``), the SRAM reads +87.6 ps,
-the control logic +59.1 ps and the port outputs +60.5 ps by its own
-measure, and no crossing or gate enable under +102 ps.
+the control logic +59.1 ps and the port outputs +89.9 ps, and no crossing
+or gate enable under +102 ps.
 
 Release 1.1
 -----------
