@@ -32,7 +32,7 @@ What was compared
      - the same endpoint and register
    * - Output budget
      - 310 ps from the register nearest the mean clock arrival
-     - the same ``constraints/func.sdc`` line and helper
+     - the same ``constraints/func.sdc`` line and ``at_mean_arrival``
    * - Reference register
      - ``u_matrix_builder.erased_row[2]``
      - ``u_reconstruction_array.g_slice[1].u_slice.result[23]``
@@ -70,8 +70,9 @@ constraints, gave +85.2 ps with ``erased_row[2]`` at its late arrival of
 285.6 ps and no pessimism removal, where the layout tool gave +60.5 ps.
 
 The smaller one is the order of the script. The class report read the
-constraints before the parasitics, so the helper that picks the reference
-register measured clock arrivals without wires and chose ``erased_row[2]``.
+constraints before the parasitics, so ``at_mean_arrival``, which picks the
+reference register, measured clock arrivals without wires and chose
+``erased_row[2]``.
 Sign-off reads its parasitics first. With the SPEF read first the class
 report picks ``g_slice[7].u_slice.result[21]``, whose arrival equals that of
 sign-off's ``g_slice[1].u_slice.result[23]`` to 0.3 ps.
