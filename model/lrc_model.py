@@ -39,8 +39,14 @@ GLOBAL_BASE = tuple(0x40 + 4 * g for g in range(GLOBALS_MAX))
 
 # CAPABILITY without its lane field, which reports the symbol lanes of the build, and its revision
 CAPABILITY_FIXED = 0x0818_0A00
-REVISION = 1
+REVISION = 2
 REVISION_SHIFT = 28
+
+# Responses. From revision 2 an access to a word that selects no register is answered SLVERR.
+OKAY = 0b00
+SLVERR = 0b10
+MAPPED = frozenset((CAPABILITY, CONTROL, CHECKS, IRQ_ENABLE, IRQ_STATUS, STRIPES, LAST_STATUS, LAST_TAG)
+                   + LOCAL_BASE + GLOBAL_BASE)
 
 # Both STRIPES fields stop here
 COUNT_MAX = 0xFFFF
@@ -363,7 +369,11 @@ class _Stripe:
 
 
 class LrcModel:
-    """Beat-level model of the ports and registers. It keeps order, not cycle timing."""
+    """Beat-level model of the ports and registers. It keeps order, not cycle timing.
+
+    The revision selects the register behaviour of that revision: 0 for release 1.0 (STRIPES wraps
+    and a read leaves it), 1 for releases 1.1 to 1.4, and 2 for release 1.5 (SLVERR on unmapped words).
+    """
 
     def __init__(self, lanes=2, revision=REVISION):
         self.lanes = lanes
@@ -416,6 +426,17 @@ class LrcModel:
         for address, data in config.writes():
             self.write(address, data)
 
+    def response(self, address):
+        if self.revision >= 2 and (address & 0xFC) not in MAPPED:
+            return SLVERR
+        return OKAY
+
+    def read_with_response(self, address):
+        """Read data and response of one read. A read during a control reset gets no response (None)."""
+        if self.ctrl_in_reset:
+            return 0, None
+        return self.read(address), self.response(address)
+
     def read(self, address):
         address &= 0xFC
         if self.ctrl_in_reset:
@@ -433,8 +454,9 @@ class LrcModel:
         # Sample and clear both fields, so that a later beat counts in the next read
         if address == STRIPES:
             value = (self.flagged_count << 16) | self.status_count
-            self.status_count = 0
-            self.flagged_count = 0
+            if self.revision >= 1:
+                self.status_count = 0
+                self.flagged_count = 0
             return value
         if address == LAST_STATUS:
             return self.last_status & 0xFFFFFFFF
@@ -447,9 +469,10 @@ class LrcModel:
         return 0
 
     def write(self, address, data, strobe=0xF):
+        """Apply one write and return its response, or None during a control reset, which drops it."""
         address &= 0xFC
         if self.ctrl_in_reset:
-            return
+            return None
         byte_mask = 0
         for byte in range(4):
             if strobe >> byte & 1:
@@ -472,6 +495,7 @@ class LrcModel:
         elif address in GLOBAL_BASE:
             index = GLOBAL_BASE.index(address)
             self.global_bases[index] = merge(self.global_bases[index], 0xFFFF)
+        return self.response(address)
 
     def _irq_event(self, bit):
         if not self.ctrl_in_reset:
@@ -479,13 +503,18 @@ class LrcModel:
 
     # Stream out
 
+    def _count(self, count):
+        if self.revision == 0:
+            return (count + 1) & COUNT_MAX
+        return min(count + 1, COUNT_MAX)
+
     def _send_status(self, flags):
         header = self.stripe.header
         status = header.status_word(flags)
         self.output.append(Beat(status, 1, 1))
-        self.status_count = min(self.status_count + 1, COUNT_MAX)
+        self.status_count = self._count(self.status_count)
         if status & 0xFF:
-            self.flagged_count = min(self.flagged_count + 1, COUNT_MAX)
+            self.flagged_count = self._count(self.flagged_count)
         self.last_status = status
         self._irq_event(IRQ_DONE)
         if status & 0xFF:

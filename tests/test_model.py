@@ -597,20 +597,76 @@ def test_core_reset_mid_stripe():
 
 def test_register_reset_values_and_capability():
     model = m.LrcModel()
-    assert model.read(m.CAPABILITY) == 0x1818_0A02
+    assert model.read(m.CAPABILITY) == 0x2818_0A02
     for address in range(4, 0x100, 4):
         assert model.read(address) == 0, hex(address)
     model.write(m.CAPABILITY, 0xFFFFFFFF)
-    assert model.read(m.CAPABILITY) == 0x1818_0A02
-    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x1818_0A04
+    assert model.read(m.CAPABILITY) == 0x2818_0A02
+    assert m.LrcModel(lanes=4).read(m.CAPABILITY) == 0x2818_0A04
 
 
 @pytest.mark.parametrize("lanes", [2, 4])
 def test_capability_revision(lanes):
     value = m.LrcModel(lanes=lanes).read(m.CAPABILITY)
-    assert value >> 28 == 1
+    assert value >> 28 == 2
     assert value & 0x0FFF_FFFF == 0x0818_0A00 | lanes
+    assert m.LrcModel(lanes=lanes, revision=1).read(m.CAPABILITY) == 0x1818_0A00 | lanes
     assert m.LrcModel(lanes=lanes, revision=0).read(m.CAPABILITY) == 0x0818_0A00 | lanes
+
+
+# Words 0x2C to 0x3C and 0x68 to 0xFC, typed in from the interface specification
+UNMAPPED = set(range(0x2C, 0x40, 4)) | set(range(0x68, 0x100, 4))
+
+
+def test_responses_of_every_word():
+    model = m.LrcModel()
+    for address in range(0x100):
+        word = address & 0xFC
+        expected = m.SLVERR if word in UNMAPPED else m.OKAY
+        data = 0x2818_0A02 if word == m.CAPABILITY else 0
+        assert model.read_with_response(address) == (data, expected), hex(address)
+    print(f"{len(UNMAPPED)} unmapped words answer SLVERR")
+
+
+def test_unmapped_writes_answered_and_ignored():
+    model = m.LrcModel()
+    for address in sorted(UNMAPPED):
+        assert model.write(address + (address >> 2) % 4, 0xFFFF_FFFF) == m.SLVERR, hex(address)
+    assert model.write(m.LOCAL_BASE[2] + 3, 0x1234) == m.OKAY
+    assert model.write(m.STRIPES, 0xFFFF_FFFF) == m.OKAY
+    assert model.write(m.CAPABILITY, 0xFFFF_FFFF) == m.OKAY
+    for address in range(0, 0x100, 4):
+        expected = {m.CAPABILITY: 0x2818_0A02, m.LOCAL_BASE[2]: 0x1234}.get(address, 0)
+        assert model.read(address) == expected, hex(address)
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_earlier_revisions_answer_okay(revision):
+    model = m.LrcModel(revision=revision)
+    for address in range(0x100):
+        assert model.response(address) == m.OKAY
+    assert model.write(0x30, 0xFFFF_FFFF) == m.OKAY
+    assert model.read_with_response(0xFC) == (0, m.OKAY)
+
+
+def test_control_reset_drops_the_response():
+    model = m.LrcModel()
+    model.set_ctrl_reset(True)
+    assert model.write(0x30, 1) is None
+    assert model.read_with_response(0x30) == (0, None)
+    model.set_ctrl_reset(False)
+    assert model.read_with_response(0x30) == (0, m.SLVERR)
+
+
+def test_revision_0_stripes_wraps_and_keeps_its_count():
+    config, stripe = good_stripe(slices=1)
+    model = m.LrcModel(revision=0)
+    model.configure(config)
+    model.status_count = 0xFFFF
+    model.run(m.stripe_beats(4, 2, 1, 1, [3], stripe))
+    model.run(m.stripe_beats(4, 2, 1, 2, [9], stripe))
+    assert model.read(m.STRIPES) == 0x0001_0001
+    assert model.read(m.STRIPES) == 0x0001_0001
 
 
 def test_register_strobes_and_unmapped():
