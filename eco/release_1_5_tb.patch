@@ -101,8 +101,8 @@ the release 1.4 tree, after the release 1.5 RTL patch.
 +                           s_axil_rresp, previous_rresp));
 +          end
 +        end
-+        // A read of STRIPES clears the read data one edge before RVALID rises, which the interface
-+        // specification does not allow. Count it, and fail any other change.
++        // A read of STRIPES clears the read data one edge before RVALID rises. Count that change
++        // apart, because it is still to be settled, and fail any other.
 +        if (s_axil_rdata !== previous_rdata && s_axil_rvalid !== 1'b1 && s_axil_rdata === 32'h0 && axil_read_open &&
 +            axil_read_address[7:2] == 6'd5) begin
 +          stripes_early_clears++;
@@ -718,8 +718,8 @@ the release 1.4 tree, after the release 1.5 RTL patch.
 +          end
 +        end
 +
-+        // A read of STRIPES clears the read data one edge before RVALID rises, which the interface
-+        // specification does not allow. Count it, and fail any other change.
++        // A read of STRIPES clears the read data one edge before RVALID rises. Count that change
++        // apart, because it is still to be settled, and fail any other.
 +        if (s_axil_rdata !== previous_rdata && s_axil_rvalid !== 1'b1 && s_axil_rdata === 32'h0 &&
 +            s_axil_araddr[7:2] == 6'd5) begin
 +          stripes_early_clears++;
