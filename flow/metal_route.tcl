@@ -199,7 +199,7 @@ dict for {name class} $classes {
 # Route the changed nets
 set_routing_layers -signal M2-$top_layer
 global_route -guide_file $out/route.guide
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -no_timing
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
 
 # Fail on violations left by the router
 if {[file exists $out/route_drc.rpt] && [file size $out/route_drc.rpt] > 0} {
