@@ -14,12 +14,16 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Find the changed nets and the spare gates that drive them
 set nets {}
+set drawn {}
 set file [open $::env(METAL_OUT)/changes.txt]
 while {[gets $file line] >= 0} {
   lassign [regexp -all -inline {\S+} $line] class name
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     lappend nets $net
+    if {$class ne "tapped"} {
+      lappend drawn $net
+    }
   }
 }
 close $file
@@ -35,31 +39,42 @@ foreach net $nets {
 }
 puts "Picture: [llength $nets] changed nets, [llength $spares] spare gates used"
 
-# Frame the changed nets' cells and pins with the south edge
+# Frame the used spares and the pins of new and rerouted nets with the south edge. Tapped
+# nets are left out of the frame, because their old wires may run far.
 set x0 1e9
 set y0 0
 set x1 -1e9
 set y1 -1e9
-foreach net $nets {
-  set boxes {}
+set boxes {}
+foreach inst $spares {
+  lappend boxes [$inst getBBox]
+}
+foreach net $drawn {
   foreach iterm [$net getITerms] {
     lappend boxes [[$iterm getInst] getBBox]
   }
   foreach bterm [$net getBTerms] {
     lappend boxes [$bterm getBBox]
   }
-  foreach box $boxes {
-    set x0 [expr {min($x0, [$box xMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
 }
-set margin [expr {3 * $dbu}]
-set area [list [expr {($x0 - $margin) / $dbu}] [expr {$y0 / $dbu}] [expr {($x1 + 4 * $margin) / $dbu}] [expr {($y1 + $margin) / $dbu}]]
+foreach box $boxes {
+  set x0 [expr {min($x0, [$box xMin])}]
+  set x1 [expr {max($x1, [$box xMax])}]
+  set y1 [expr {max($y1, [$box yMax])}]
+}
+set margin [expr {4 * $dbu}]
+set area [list [expr {($x0 - $margin) / $dbu}] [expr {$y0 / $dbu}] [expr {($x1 + 3 * $margin) / $dbu}] [expr {($y1 + $margin) / $dbu}]]
+
+# Count the used spares by cluster
+set clusters {}
+foreach inst $spares {
+  regexp {^spare_(\d+_\d+)_} [$inst getName] -> cluster
+  dict lappend clusters $cluster $inst
+}
 
 # Draw cells dimmed, the changed nets and the used spares highlighted
 proc draw {} {
-  global nets spares area
+  global nets spares area clusters
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/*" visible false
@@ -68,9 +83,16 @@ proc draw {} {
   }
   foreach inst $spares {
     gui::highlight_inst [$inst getName] 0
-    set box [$inst getBBox]
-    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    gui::add_label [expr {[$box xMax] / $dbu + 0.2}] [expr {[$box yMax] / $dbu + 0.2}] [$inst getName] "bottom left" white 9
+  }
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  dict for {cluster insts} $clusters {
+    set top 0
+    set right 0
+    foreach inst $insts {
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+      set right [expr {max($right, [[$inst getBBox] xMax])}]
+    }
+    gui::add_label [expr {$right / $dbu + 0.5}] [expr {$top / $dbu + 0.5}] "cluster $cluster: [llength $insts] spares used" "bottom left" white 12
   }
   save_image -area $area -width 1600 $::env(IMAGE)
 }

@@ -11,7 +11,6 @@ read_def $::env(METAL_DEF)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 set out $::env(METAL_OUT)
 file mkdir $out
 set top_layer [expr {[info exists ::env(METAL_TOP_LAYER)] ? $::env(METAL_TOP_LAYER) : "M5"}]
@@ -45,7 +44,7 @@ while {[gets $file line] >= 0} {
     }
     set old_net [$iterm getNet]
     if {$old_net ne "NULL"} {
-      dict lappend lost [$old_net getName] "$first $second"
+      dict lappend lost [$old_net getName] [list $first $second]
       $iterm disconnect
     }
     if {$third ne "-"} {
@@ -54,7 +53,7 @@ while {[gets $file line] >= 0} {
         error "edits line $line_number: no net $third"
       }
       $iterm connect $net
-      dict lappend gained $third "$first $second"
+      dict lappend gained $third [list $first $second]
     }
   } else {
     error "edits line $line_number: cannot read '$line'"
@@ -107,7 +106,7 @@ foreach name [dict keys $lost] {
     }
   }
   if {[llength $high] > 0} {
-    lappend held_masks "$name [lsort $high]"
+    lappend held_masks [list $name [lsort $high]]
     continue
   }
   dict set classes $name rerouted
@@ -119,27 +118,21 @@ foreach name [dict keys $gained] {
 }
 if {[llength $held_masks] > 0} {
   foreach item $held_masks {
-    puts "Metal route: net [lindex $item 0] loses a pin and has wire on [lrange $item 1 end], a held mask"
+    lassign $item name high
+    puts "Metal route: net $name loses a pin and has wire on $high, a held mask"
   }
   error "[llength $held_masks] nets that lose a pin reach above $top_layer"
 }
 
-# Record each changed net's class
-set record [open $out/changes.txt w]
-dict for {name class} $classes {
-  puts $record "$class $name"
-  puts "Metal route: $class $name"
-}
-close $record
-
 # Destroy the old wires of rerouted nets
 dict for {name class} $classes {
-  if {$class eq "rerouted"} {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+  set wire [[$block findNet $name] getWire]
+  if {$class eq "rerouted" && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 
-# Hold every other net as special wires, so that the router sees it and leaves it alone
+# Hold a net as special wires, so that the router sees it and leaves it alone
 proc hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -161,9 +154,87 @@ proc hold_net {net} {
   odb::dbWire_destroy $wire
 }
 
+# Pick the piece of a net's wire, from M2 up to the top layer, nearest to a point. Pieces shorter
+# than a few tracks (via landings, patches) leave the router no way in once the vias at their
+# ends are held, so they are taken only where the net has no longer one.
+proc anchor_shape {net x y top_level} {
+  set best {}
+  set best_score {}
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} continue
+    set layer [$shape getTechLayer]
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level > $top_level} continue
+    set dx [expr {max(0, [$shape xMin] - $x, $x - [$shape xMax])}]
+    set dy [expr {max(0, [$shape yMin] - $y, $y - [$shape yMax])}]
+    set span [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    set score [expr {$dx + $dy + ($span < 250 ? 1000000000 : 0)}]
+    if {$best eq "" || $score < $best_score} {
+      set best [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# Move each tapped net's new pins onto a branch net that ends on a pin placed on a piece of
+# the tapped net's own wire. The tapped net is held whole, so that none of its wires can move,
+# and the pin lies on top of that piece.
+set branches {}
+dict for {name class} $classes {
+  if {$class ne "tapped"} continue
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    error "tapped net $name has no wire to branch from"
+  }
+  set pins {}
+  set x 0
+  set y 0
+  foreach item [dict get $gained $name] {
+    lassign $item instance pin
+    set iterm [[$block findInst $instance] findITerm $pin]
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    lappend pins $iterm
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set anchor [anchor_shape $net $x $y $top_level]
+  if {$anchor eq ""} {
+    error "tapped net $name has no wire from M2 to $top_layer to branch from"
+  }
+
+  set branch_name "metal_branch_[expr {[dict size $branches] + 1}]"
+  if {[$block findNet $branch_name] ne "NULL"} {
+    error "net $branch_name exists already"
+  }
+  set branch [odb::dbNet_create $block $branch_name]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set bterm [odb::dbBTerm_create $branch $branch_name]
+  $bterm setIoType INOUT
+  $bterm setSigType SIGNAL
+  set bpin [odb::dbBPin_create $bterm]
+  lassign $anchor layer x0 y0 x1 y1
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+
+  hold_net $net
+  $net setSpecial
+  dict set branches $name $branch_name
+  puts "Metal route: tapped $name branches as $branch_name from $layer ($x0 $y0) ($x1 $y1)"
+}
+
+# Hold every other net
 set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $classes [$net getName]]} continue
+  if {[$net isSpecial] || [dict exists $classes [$net getName]] || [string match metal_branch_* [$net getName]]} continue
   if {[$net getWire] ne "NULL"} {
     hold_net $net
     incr held
@@ -172,55 +243,81 @@ foreach net [$block getNets] {
 }
 puts "Metal route: $held nets held as special wires"
 
-# Keep the tapped nets' shapes to compare after routing
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set shape [odb::dbShape]
-  while {[$iterator next $shape]} {
-    set layer [expr {[$shape isVia] ? [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getName] : [[$shape getTechLayer] getName]}]
-    lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-  }
-  return [lsort $shapes]
-}
-
-set tapped_shapes {}
+# Record each changed net's class, and the branch net of each tapped net
+set record [open $out/changes.txt w]
 dict for {name class} $classes {
   if {$class eq "tapped"} {
-    dict set tapped_shapes $name [wire_shapes [$block findNet $name]]
+    puts $record "$class $name [dict get $branches $name]"
+  } else {
+    puts $record "$class $name"
   }
 }
+close $record
 
 # Route the changed nets
 set_routing_layers -signal M2-$top_layer
 global_route -guide_file $out/route.guide
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+detailed_route -output_drc $out/route_drc.rpt
 
-# Fail on violations left by the router
-if {[file exists $out/route_drc.rpt] && [file size $out/route_drc.rpt] > 0} {
-  error "the router left violations, see $out/route_drc.rpt"
-}
-
-# Check that every tapped net kept its old wires
-set moved 0
-dict for {name shapes} $tapped_shapes {
-  set now [wire_shapes [$block findNet $name]]
-  set kept 0
-  foreach shape $shapes {
-    if {$shape in $now} {
-      incr kept
+# Fail on violations left by the router. A branch pin meets the rest of its tapped net's wire,
+# which the router counts as a short between two nets, so violations between a tapped net and
+# its own branch alone are set aside here. The merged layout is checked whole when it is finished.
+set own 0
+set foreign 0
+if {[file exists $out/route_drc.rpt]} {
+  set file [open $out/route_drc.rpt]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set nets [lsort -unique [regsub -all {net:} [string trim $sources] {}]]
+    set allowed 0
+    dict for {name branch_name} $branches {
+      if {[llength [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $nets $name] $branch_name]] == 0} {
+        set allowed 1
+      }
+    }
+    if {$allowed} {
+      incr own
+    } else {
+      incr foreign
+      puts "Metal route: violation between $nets"
     }
   }
-  puts "Metal route: tapped $name keeps $kept of [llength $shapes] shapes and has [llength $now] now"
-  incr moved [expr {[llength $shapes] - $kept}]
+  close $file
 }
-if {$moved > 0} {
-  error "the router moved $moved shapes of tapped nets"
+puts "Metal route: $own violations between tapped nets and their branches set aside, $foreign others"
+if {$foreign > 0} {
+  error "the router left $foreign violations, see $out/route_drc.rpt"
+}
+
+# Check that every branch is routed and reaches its pin on the tapped net's wire
+dict for {name branch_name} $branches {
+  set branch [$block findNet $branch_name]
+  if {[$branch getWire] eq "NULL"} {
+    error "branch $branch_name of $name is not routed"
+  }
+  set box [[lindex [[lindex [$branch getBTerms] 0] getBPins] 0] getBoxes]
+  set pin [lindex $box 0]
+  set pin_layer [[$pin getTechLayer] getName]
+  set touches 0
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$branch getWire]
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {$pin_layer in $layers && [$shape xMax] >= [$pin xMin] && [$shape xMin] <= [$pin xMax] \
+        && [$shape yMax] >= [$pin yMin] && [$shape yMin] <= [$pin yMax]} {
+      set touches 1
+    }
+  }
+  if {!$touches} {
+    error "branch $branch_name does not reach the wire of $name"
+  }
+  puts "Metal route: branch $branch_name reaches $name on $pin_layer"
 }
 
 write_def $out/scratch.def

@@ -227,14 +227,18 @@ def main():
 
     # Read the classes and the routed changed nets
     classes = {}
+    branches = {}
     with open(os.path.join(out_dir, 'changes.txt')) as stream:
         for line in stream:
-            kind, name = line.split()
-            classes[name] = kind
+            words = line.split()
+            classes[words[1]] = words[0]
+            if words[0] == 'tapped':
+                branches[words[1]] = words[2]
     print('Metal splice: %d changed nets' % len(classes))
     _, scratch_parts, _ = sections(os.path.join(out_dir, 'scratch.def'))
-    scratch = {name: lines for name, lines in entries(scratch_parts['NETS']) if name in classes}
-    missing = sorted(set(classes) - set(scratch))
+    wanted = set(classes) | set(branches.values())
+    scratch = {name: lines for name, lines in entries(scratch_parts['NETS']) if name in wanted}
+    missing = sorted(wanted - set(scratch))
     if missing:
         sys.exit('Metal splice: no routed entry for %s' % ' '.join(missing))
 
@@ -245,23 +249,24 @@ def main():
     rows = []
     for name in sorted(classes):
         kind = classes[name]
-        header, routing = split_entry(scratch[name])
-        new_statements = statements(routing)
         if kind == 'tapped':
+            # Keep the start entry's connections and wires, and add the branch's pins and wires
             old_header, old_routing = split_entry(start_by_name[name])
-            old_statements = statements(old_routing)
-            branch = list((collections.Counter(new_statements) - collections.Counter(old_statements)).elements())
-            lost = collections.Counter(old_statements) - collections.Counter(new_statements)
-            if lost:
-                sys.exit('Metal splice: tapped net %s lost %d old statements' % (name, sum(lost.values())))
+            branch_header, branch_routing = split_entry(scratch[branches[name]])
+            pins = ''.join(' ( %s %s )' % pin for pin in connections(branch_header) if pin[0] != 'PIN')
+            text = ''.join(old_header)
+            position = text.find(' + USE')
+            position = position if position >= 0 else len(text.rstrip('\n'))
+            header = [text[:position] + pins + text[position:]]
+            drawn = statements(branch_routing)
             body = old_routing[:-1] + [old_routing[-1].rstrip('\n').rstrip(';').rstrip() + '\n']
-            body += ['      NEW %s\n' % statement for statement in branch]
+            body += ['      NEW %s\n' % statement for statement in drawn]
             body[-1] = body[-1].rstrip('\n') + ' ;\n'
             spliced[name] = header + body
-            drawn = branch
         else:
+            header, routing = split_entry(scratch[name])
             spliced[name] = scratch[name]
-            drawn = new_statements
+            drawn = statements(routing)
         length = sum(statement_length(statement) for statement in drawn)
         layers = set()
         for statement in drawn:
