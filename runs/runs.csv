@@ -60,3 +60,4 @@ release_1_4_make_signoff_822fc82,2026-12-26,822fc82,clean clone with empty build
 release_1_4_make_signoff,2026-12-26,6ecda5b,clean clone with empty build and HOME: make signoff rebuilt release 1.3 (equal) and release 1.4; SIGNOFF PASS (31 passed; faults 13 of 13; record 15 of 15); own checks; floorplan; equivalence (settled job); 2639 s; --release SIGNOFF PASS with 17 of 17 faults in 2857 s; make releases (61b38cc) all four equal in 553 s,32.9,0.0,5.2,0,0,78765,13440,70.7
 release_1_4_ci,2026-12-26,14030b8,clean clone with empty HOME; .ci/run passed in 1308 s beside the release run; final DEF equal to the release build,32.9,0.0,5.2,0,0,78765,13440,70.7
 release_1_4_ci_release,2026-12-26,61b38cc,clean clone with empty HOME; .ci/run passed in 1217 s with nothing else running; final DEF equal to the release build,32.9,0.0,5.2,0,0,78765,13440,70.7
+release_1_5_metal_route,2026-12-26,3ac3b03,metal-only change of the release 1.4 final DEF with the change's 21 new nets: routed with every other net held; GDS; held layers M6 to M9 and V5 to V8 unchanged; figures from the flow's final report (not sign-off),-121.4,-121.4,0.3,0,0,78765,13440,70.7
