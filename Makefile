@@ -280,7 +280,7 @@ release-1-4-check: $(BUILD)/final/$(TOP).gds
 CHANGE := $(BUILD)/change
 CHANGE_SOURCE := $(CHANGE)/source
 CHANGE_PATCHES := eco/release_1_5_rtl.patch eco/release_1_5_tb.patch
-CHANGE_COPIED := design.json $(RTL_FILES) $(sort $(shell find tb tests/cases -type f))
+CHANGE_COPIED := design.json $(RTL_FILES) $(sort $(shell find tb tests/cases -type f)) tools/simulate.sh
 CHANGE_RTL_FILES := $(addprefix $(CHANGE_SOURCE)/,$(RTL_FILES))
 SPARE_KINDS := INVx2 NAND2x1 NOR2x1 XOR2x1 AOI21x1 AOI22x1 AO22x1
 SPARE_CELLS := $(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))
@@ -322,7 +322,7 @@ $(CHANGE)/synth/$(TOP).v: $(CHANGE)/synth/inputs.sha256
 CHANGE_RADIUS := 25
 $(CHANGE)/patch/inputs.sha256: $(CHANGE)/synth/$(TOP).v $(BUILD)/final/$(TOP).gds FORCE
 	$(call record_inputs,$(BUILD)/synth/$(TOP).v $(CHANGE)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
-		flow/metal_patch.py flow/change_patch.py tools/spare_map.tcl tools/change.mk,$(SPARE_KINDS) $(SPARE_LIBS) $(TIMING_LIBS) $(CHANGE_RADIUS))
+		flow/metal_patch.py flow/change_patch.py tools/spare_map.tcl tools/change.mk constraints/metal_patch.sdc,$(SPARE_KINDS) $(SPARE_LIBS) $(TIMING_LIBS) $(CHANGE_RADIUS))
 
 $(CHANGE)/patch/edits.txt: $(CHANGE)/patch/inputs.sha256
 	@echo "Finding the metal-only patch of $(TOP)"
@@ -332,6 +332,46 @@ $(CHANGE)/patch/edits.txt: $(CHANGE)/patch/inputs.sha256
 	python3 flow/metal_patch.py spares --mapped $(CHANGE)/patch/mapped.v --kinds $(SPARE_KINDS) \
 		--def $(BUILD)/final/$(TOP).def --lib $(TIMING_LIBS) --out $(CHANGE)/patch
 	cat $(CHANGE)/patch/spares.txt
+
+# Route the changed nets in a scratch session with every other net held, on M1 to M5, and splice
+# them into the release 1.4 DEF, whose checksums are checked first
+$(CHANGE)/route/inputs.sha256: $(CHANGE)/patch/edits.txt FORCE
+	$(call record_inputs,$(BUILD)/final/$(TOP).def $(CHANGE)/patch/edits.txt flow/metal_route.tcl flow/metal_splice.py tools/tools.mk,)
+
+$(CHANGE)/route/patched.def: $(CHANGE)/route/inputs.sha256
+	@echo "Routing the changed nets of $(TOP) on M1 to M5"
+	@cd $(BUILD) && md5sum --check --strict --quiet $(abspath $(RELEASE_1_4_CHECKSUMS)) \
+		|| { echo "The start is not the release 1.4 layout"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) METAL_DEF=$(BUILD)/final/$(TOP).def METAL_EDITS=$(CHANGE)/patch/edits.txt METAL_OUT=$(CHANGE)/route \
+		$(LAYOUT) flow/metal_route.tcl > $(CHANGE)/route/route.log 2>&1 || { grep '^Metal\|rror' $(CHANGE)/route/route.log; exit 1; }
+	grep '^Metal' $(CHANGE)/route/route.log
+	FLOW_HOME=$(FLOW_HOME) METAL_DEF=$(BUILD)/final/$(TOP).def METAL_OUT=$(CHANGE)/route python3 flow/metal_splice.py \
+		> $(CHANGE)/route/splice.log || { cat $(CHANGE)/route/splice.log; exit 1; }
+	cat $(CHANGE)/route/record.txt
+
+# Finish the changed layout in the stock flow's final report and GDS merge, in a work folder of
+# its own, check the routing rules, compare it with the start by layer and draw the new wiring
+CHANGE_RESULTS = $(CHANGE)/flow/results/asap7/$(TOP)/base
+$(CHANGE)/final/inputs.sha256: $(CHANGE)/route/patched.def FORCE
+	$(call record_inputs,$(CHANGE)/route/patched.def $(BUILD)/final/$(TOP).sdc flow/metal_finish.tcl flow/metal_picture.tcl \
+		flow/metal_splice.py $(LAYOUT_SCRIPTS) flow/supply_rc.tcl,$(DONT_USE))
+
+$(CHANGE)/final/$(TOP).gds: FLOW_WORK = $(CHANGE)/flow
+$(CHANGE)/final/$(TOP).gds: $(CHANGE)/final/inputs.sha256
+	@echo "Finishing the changed layout of $(TOP)"
+	mkdir -p $(CHANGE_RESULTS) $(CHANGE)/final
+	FLOW_HOME=$(FLOW_HOME) STAGE_DEF=$(CHANGE)/route/patched.def STAGE_DRC=$(CHANGE)/route/patched_drc.rpt \
+		STAGE_DB=$(CHANGE_RESULTS)/6_1_fill.odb $(LAYOUT) flow/metal_finish.tcl
+	cp $(BUILD)/final/$(TOP).sdc $(CHANGE_RESULTS)/5_route.sdc
+	cp $(BUILD)/final/$(TOP).sdc $(CHANGE_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	$(foreach view,odb def v spef sdc,cp $(CHANGE_RESULTS)/6_final.$(view) $(CHANGE)/final/$(TOP).$(view) &&) true
+	FLOW_HOME=$(FLOW_HOME) METAL_DEF=$(BUILD)/final/$(TOP).def METAL_OUT=$(CHANGE)/route python3 flow/metal_splice.py \
+		--check $(CHANGE)/final/$(TOP).def > $(CHANGE)/route/check.log || { cat $(CHANGE)/route/check.log; exit 1; }
+	tail -22 $(CHANGE)/route/check.txt
+	FLOW_HOME=$(FLOW_HOME) STAGE_DEF=$(CHANGE)/final/$(TOP).def METAL_OUT=$(CHANGE)/route IMAGE=$(CHANGE)/final/$(TOP)_wiring.png \
+		$(OPEN_LAYOUT) flow/metal_picture.tcl
+	cp $(CHANGE_RESULTS)/6_final.gds $@
 
 .PHONY: change change-source change-patch
 change-source: $(CHANGE)/design.json
@@ -355,10 +395,9 @@ change-check: $(CHANGE_FINAL).gds
 change-equivalence: $(CHANGE_FINAL).gds
 	$(EQUIVALENCE) $(CHANGE_FINAL).v $(CHANGE)/synth/$(TOP).v $(CHANGE)/synth/stages $(CHANGE)/equivalence $(call corner_libs,SS)
 
-# Insertion and spread of every mode and corner, as the clock tree check prints them for each layout
+# Insertion and spread of every mode and corner, as the clock tree checks of both layouts printed
+# them: run check-clock-func and check-clock-shift on release 1.4 and change-checks first
 change-clock-compare:
-	$(MAKE) --no-print-directory check-clock-func check-clock-shift
-	$(CHANGE_MAKE) check-clock-func check-clock-shift
 	@for mode in func shift; do for corner in slow fast typical; do \
 	  release=$$(grep -h '^clock_tree: result' $(CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
 	  change=$$(grep -h '^clock_tree: result' $(CHANGE_CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \

@@ -506,7 +506,8 @@ is ignored.
 
 ``s_axil_rdata`` changes only at an edge at which ``s_axil_rvalid`` rises, and
 keeps the data of the last read until then, also while a read waits behind a
-write.
+write. A read of STRIPES is the one exception: ``s_axil_rdata`` reads zero
+from edge A + 1, and the counts arrive at A + 2 with ``s_axil_rvalid``.
 
 Reading STRIPES
 ~~~~~~~~~~~~~~~
