@@ -8,6 +8,6 @@ SYNTHESIZE_CHANGE = SYNTH_TOP=$(TOP) SYNTH_OUT=$(CHANGE)/synth SYNTH_THREADS=$(T
 	$(SYNTHESIS_TOOL) tools/synth.tcl
 
 # The patch's cones mapped onto the spare kinds
-SPARE_MAP = SPARE_LIBS="$(SPARE_LIBS)" SPARE_CELLS="$(SPARE_CELLS)" \
+SPARE_MAP = SPARE_LIBS="$(SPARE_LIBS)" SPARE_CELLS="$(SPARE_CELLS)" SPARE_SDC=constraints/metal_patch.sdc \
 	SPARE_CONES=$(CHANGE)/patch/cones.v SPARE_MAPPED=$(CHANGE)/patch/mapped.v \
 	$(SYNTHESIS_TOOL) tools/spare_map.tcl

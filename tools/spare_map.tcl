@@ -16,6 +16,9 @@ if {[llength $port_inverters] > 0} {
   set_dont_touch $port_inverters
 }
 
-synthesize -effort high
+# Map for speed on the patch's own timing
+read_sdc $::env(SPARE_SDC)
+synthesize -effort high -goal speed
 write_netlist -flat $::env(SPARE_MAPPED)
 report_cell_usage -flat
+report_checks -path_count 8
