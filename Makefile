@@ -376,7 +376,7 @@ $(CHANGE)/final/$(TOP).gds: $(CHANGE)/final/inputs.sha256
 .PHONY: change change-source change-patch
 change-source: $(CHANGE)/design.json
 change-patch: $(CHANGE)/patch/edits.txt
-change: $(CHANGE)/final/$(TOP).gds
+change: $(CHANGE)/final/$(TOP).gds $(CHANGE)/design.json
 
 # Own checks of the changed layout, in a folder of their own: the same checks as release 1.4's,
 # the floorplan check on the final DEF, the equivalence proof against the change's synthesis, and
@@ -385,7 +385,7 @@ CHANGE_FINAL := $(CHANGE)/final/$(TOP)
 CHANGE_CHECKS := $(CHANGE)/checks
 CHANGE_MAKE = $(MAKE) --no-print-directory FINAL=$(CHANGE_FINAL) CHECKS=$(CHANGE_CHECKS) CHECK_DESIGN=$(CHANGE)/design.json
 .PHONY: change-checks change-check change-equivalence change-clock-compare change-views change-test change-slower-grade \
-	change-path-classes
+	change-path-classes change-pictures
 change-checks: $(CHANGE)/design.json
 	$(CHANGE_MAKE) -k checks
 
@@ -425,6 +425,16 @@ change-slower-grade: $(CHANGE_FINAL).gds
 
 change-path-classes: $(CHANGE_FINAL).gds
 	$(CHANGE_MAKE) path-classes CLASS_STAGE=final
+
+# The changed layout by unit with the spares that the change uses framed, and its new wiring
+change-pictures: $(CHANGE_FINAL).gds flow/picture_units.py
+	mkdir -p $(CHANGE)/pictures
+	sed -n 's/^gate \([^ ]*\) .*/\1/p' $(CHANGE)/patch/spares.txt > $(CHANGE)/pictures/used_spares.txt
+	python3 flow/picture_units.py $(CHANGE_FINAL).def --lef $(LAYOUT_LEFS) --unit $(PICTURE_UNITS) \
+		--width $(PICTURE_WIDTH) --mark $(CHANGE)/pictures/used_spares.txt --mark-label "spares used by release 1.5" \
+		--out $(CHANGE)/pictures/units.png
+	cp $(CHANGE_FINAL)_wiring.png $(CHANGE)/pictures/wiring.png
+	ls -l $(CHANGE)/pictures
 
 # Own checks on the final layout. Each check runs, and the target fails if any failed.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -763,17 +773,26 @@ release-patch:
 pin-table:
 	tclsh flow/pin_table.tcl $(RELEASE_1_1)/start/final/$(TOP).def flow/pins.csv
 
-# Sign-off from a clean checkout: release 1.3 rebuilt and checked for the frozen-layout
-# comparison, every stage of the new layout to GDS with the hand-off views, the sign-off command,
-# then the own checks, the floorplan check and the equivalence proof
+# Sign-off from a clean checkout: release 1.3 rebuilt and checked for release 1.4's frozen-layout
+# comparison, every stage of release 1.4 to GDS with its hand-off views and checksums, the
+# metal-only change of release 1.5 with its views, the own checks, floorplan checks and equivalence
+# proofs of both layouts and the change's clock tree against release 1.4's, then the sign-off
+# command on each configuration, one after the other, since one run takes most of the memory
 .PHONY: signoff
 signoff:
-	rm -rf $(RELEASE_1_3) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(FLOW_WORK)
+	rm -rf $(RELEASE_1_3) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
+		$(FLOW_WORK) $(CHANGE) $(BUILD)/checks
 	$(MAKE) --no-print-directory release-1-3
-	$(MAKE) --no-print-directory final $(LAST_NETLIST) views
+	$(MAKE) --no-print-directory final $(LAST_NETLIST) views release-1-4-check
+	$(MAKE) --no-print-directory change change-views
 	status=0; \
-	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory change-checks || status=1; \
+	$(MAKE) --no-print-directory change-check || status=1; \
+	$(MAKE) --no-print-directory change-equivalence || status=1; \
+	$(MAKE) --no-print-directory change-clock-compare || status=1; \
+	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
+	signoff run signoff/ilminster_lrc_1_5.toml --out $(BUILD)/signoff/ilminster_lrc_1_5 || status=1; \
 	exit $$status

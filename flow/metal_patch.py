@@ -75,6 +75,98 @@ def signature(values):
     return hashlib.sha1(values.tobytes()).digest()
 
 
+# Exact values over a small set of cone inputs
+def leaf_support(design, limit):
+    """The cone inputs of a net by their keys, or None where there are more than the limit."""
+    memo = {}
+
+    def support(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = design.leaf_key(current)
+            if key is not None:
+                memo[current] = frozenset() if key[0] == "const" else frozenset([key])
+                stack.pop()
+                continue
+            name, _ = design.driver[current]
+            master, pins = design.instances[name]
+            cell = design.functions[master]
+            inputs = [design.resolve(n) for p, n in pins.items() if n is not None and cell.get(p, (None,))[0] == "input"]
+            missing = [n for n in inputs if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            found = frozenset()
+            for item in inputs:
+                if memo[item] is None:
+                    found = None
+                    break
+                found = found | memo[item]
+                if len(found) > limit:
+                    found = None
+                    break
+            memo[current] = found
+            stack.pop()
+        return memo[net]
+
+    return support
+
+
+def truth_tables(keys):
+    """One column of the full truth table over the keys for each key, 64 rows a word."""
+    rows = 1 << len(keys)
+    index = np.arange(max(rows, 64), dtype=np.uint64)
+    tables = {}
+    for position, key in enumerate(keys):
+        bits = ((index >> np.uint64(position)) & np.uint64(1)).astype(np.uint8)
+        tables[key] = np.packbits(bits, bitorder="little").view(np.uint64)
+    return tables
+
+
+def exact_values(design, tables):
+    """Values of nets whose cone inputs all have a column in the tables."""
+    values = {}
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = design.leaf_key(current)
+            if key is not None:
+                if key[0] == "const":
+                    width = len(next(iter(tables.values())))
+                    values[current] = np.full(width, np.uint64(0 if key[1] == "0" else 2**64 - 1))
+                else:
+                    values[current] = tables[key]
+                stack.pop()
+                continue
+            name, _ = design.driver[current]
+            master, pins = design.instances[name]
+            cell = design.functions[master]
+            inputs = {p: design.resolve(n) for p, n in pins.items() if n is not None and cell.get(p, (None,))[0] == "input"}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            known = {p: values[n] for p, n in inputs.items()}
+            for pin, (direction, function) in cell.items():
+                if direction == "output" and pins.get(pin) is not None:
+                    text = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+                    text = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", lambda m: f"v[{m.group(1)!r}]", text)
+                    values[design.resolve(pins[pin])] = eval(text, {}, {"v": known})
+            stack.pop()
+        return values[net]
+
+    return value
+
+
 # Step 1: changed endpoints and their cones
 def find_cones(args):
     functions = read_functions(args.lib)
@@ -128,17 +220,20 @@ def find_cones(args):
 
     # Layout nets with a cell or pin within the radius of a place, by value. Register outputs
     # count, ties and nets that never change do not.
-    def local_nets(target):
+    def local_nets(target, radius):
         found = {}
         for net, (name, _) in sorted(layout.driver.items()):
             master = layout.instances[name][0]
-            if TIE.match(master) or master.startswith("fakeram") or reach(net, target) > args.radius:
+            if TIE.match(master) or master.startswith("fakeram") or reach(net, target) > radius:
                 continue
             values = layout_value(net)
             if values is None or not values.any() or not (~values).any():
                 continue
             found.setdefault(signature(values), (net, values))
         return found
+
+    new_support_of = leaf_support(new, args.inputs)
+    layout_support_of = leaf_support(layout, args.inputs)
 
     # Find a difference as one local net, or as the AND of up to four or the OR of up to two,
     # each taken true or inverted, so that a change to an endpoint that the layout already drives
@@ -154,7 +249,7 @@ def find_cones(args):
                 return [("and", [(net, inverted)])]
         covers = [(n, i, v) for n, i, v in literals if not (difference & ~v).any()]
         covers.sort(key=lambda cover: (int(np.unpackbits(cover[2].view(np.uint8)).sum()), cover[0]))
-        for count in (2, 3, 4):
+        for count in (2, 3, 4, 5):
             for chosen in itertools.combinations(covers, count):
                 product = chosen[0][2]
                 for _, _, values in chosen[1:]:
@@ -181,26 +276,42 @@ def find_cones(args):
     differences = []
     for index, key in enumerate(changed):
         target = place_of_endpoint(key)
-        local = local_nets(target)
+        local = local_nets(target, args.radius)
         new_values = new_value(new_points[key])
         result = None
 
-        # A register input: the old value with the difference applied
+        # A register input: the old value with the difference applied. The difference is taken
+        # exactly, over every input of the old and the new cones, and only local nets whose
+        # cones lie within those inputs can make it, so that a match is an equality.
         if key[0] == "cell":
             old_net = layout_endpoint_net(layout, key)
-            old_values = layout_value(old_net)
-            difference = old_values ^ new_values
+            new_support = new_support_of(new_points[key])
+            old_support = layout_support_of(old_net)
             terms = None
-            # The same difference at a second endpoint takes the first one's gates, where they lie
-            # within twice the radius, since the spare gates are fewer than the wiring
-            for known, known_terms in differences:
-                if np.array_equal(known, difference) and all(
-                        reach(net, target) <= 2 * args.radius for net, _ in known_terms[0][1]):
-                    terms = known_terms
-            if terms is None:
-                terms = find_difference(difference, local)
-                if terms is not None:
-                    differences.append((difference, terms))
+            if new_support is not None and old_support is not None:
+                keys = sorted(new_support | old_support)
+                tables = truth_tables(keys)
+                new_exact = exact_values(new, tables)(new_points[key])
+                layout_exact = exact_values(layout, tables)
+                old_values = layout_exact(old_net)
+                new_values = new_exact
+                difference = old_values ^ new_values
+                for known, known_terms in differences:
+                    if known[0] == tuple(keys) and np.array_equal(known[1], difference) and all(
+                            reach(net, target) <= 2 * args.radius for net, _ in known_terms[0][1]):
+                        terms = known_terms
+                if terms is None:
+                    exact_local = {}
+                    for net, _ in local_nets(target, 2 * args.radius).values():
+                        support = layout_support_of(net)
+                        if support is not None and support <= set(keys):
+                            values = layout_exact(net)
+                            if values.any() and (~values).any():
+                                exact_local.setdefault(signature(values), (net, values))
+                    log(f"{key_name(key)}: {len(keys)} cone inputs, {len(exact_local)} local nets over them")
+                    terms = find_difference(difference, exact_local)
+                    if terms is not None:
+                        differences.append(((tuple(keys), difference), terms))
             if terms is not None:
                 kind, literals = terms[0]
                 joined = f" {'&' if kind == 'and' else '|'} ".join(
@@ -554,6 +665,7 @@ def main():
     cones.add_argument("new", help="synthesized netlist of the change")
     cones.add_argument("--layout", required=True, help="netlist of the start's layout")
     cones.add_argument("--radius", type=float, default=25.0, help="reach of a tapped net from the endpoint, um")
+    cones.add_argument("--inputs", type=int, default=20, help="most cone inputs for an exact difference")
     spares = sub.add_parser("spares", help="check the mapped cones and give each gate a spare")
     spares.add_argument("--mapped", required=True, help="the cones mapped onto the spare kinds")
     spares.add_argument("--kinds", nargs="+", required=True)

@@ -104,6 +104,75 @@ def statement_length(statement):
     return sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:])) / 1000.0
 
 
+def statement_vertices(statement, via_layers):
+    """Layer and place of each point of a routing statement; a via adds its metal layers."""
+    words = statement.split()
+    points = [(int(x), int(y)) for x, y, _ in POINT.findall(statement)]
+    found = [(words[0], x, y) for x, y in points]
+    if points and words[-1] in via_layers:
+        x, y = points[-1]
+        found += [(layer, x, y) for layer in via_layers[words[-1]] if layer.startswith('M')]
+    return found
+
+
+def reverse_statement(statement):
+    words = statement.split()
+    points = POINT.findall(statement)
+    return '%s %s' % (words[0], ' '.join('( %s %s%s )' % (x, y, ' ' + extension if extension else '')
+                                          for x, y, extension in reversed(points)))
+
+
+def order_branch(old, branch, via_layers):
+    """Order a branch's statements so that each starts at a point already drawn, beginning at the
+    tapped net's own wire, since a reader joins a new path only where its first point lies on an
+    earlier point of the net. A branch whose first point lies inside an old segment gets a piece
+    of wire from the segment's end to that point, over the old wire."""
+    known = set()
+    segments = []
+    for statement in old:
+        known.update(statement_vertices(statement, via_layers))
+        words = statement.split()
+        points = [(int(x), int(y)) for x, y, _ in POINT.findall(statement)]
+        if 'RECT' not in words:
+            segments += [(words[0], a, b) for a, b in zip(points, points[1:])]
+    pending = list(branch)
+    ordered = []
+    while pending:
+        chosen = None
+        for statement in pending:
+            vertices = statement_vertices(statement, via_layers)
+            words = statement.split()
+            if vertices and vertices[0] in known:
+                chosen = (statement, statement)
+            elif len(POINT.findall(statement)) == 1 and words[-1] in via_layers and any(vertex in known for vertex in vertices):
+                # A via reached on its other metal layer starts there
+                layer = next(vertex[0] for vertex in vertices if vertex in known)
+                chosen = (statement, ' '.join([layer] + words[1:]))
+            elif len(vertices) == 2 and words[-1] not in via_layers and 'RECT' not in words and vertices[-1] in known:
+                chosen = (statement, reverse_statement(statement))
+            if chosen:
+                break
+        if chosen is None:
+            for statement in pending:
+                layer, x, y = statement_vertices(statement, via_layers)[0]
+                inside = [(a, b) for name, a, b in segments if name == layer and
+                          min(a[0], b[0]) <= x <= max(a[0], b[0]) and min(a[1], b[1]) <= y <= max(a[1], b[1])
+                          and (a[0] == b[0] == x or a[1] == b[1] == y)]
+                if inside:
+                    a, _ = inside[0]
+                    connector = '%s ( %d %d ) ( %d %d )' % (layer, a[0], a[1], x, y)
+                    ordered.append(connector)
+                    known.update(statement_vertices(connector, via_layers))
+                    chosen = (statement, statement)
+                    break
+        if chosen is None:
+            sys.exit('Metal splice: %d statements of a branch do not join its net: %s' % (len(pending), pending[0]))
+        pending.remove(chosen[0])
+        ordered.append(chosen[1])
+        known.update(statement_vertices(chosen[1], via_layers))
+    return ordered
+
+
 def via_layers_of(tech_lef, parts):
     layers = {}
     name = None
@@ -258,7 +327,7 @@ def main():
             position = text.find(' + USE')
             position = position if position >= 0 else len(text.rstrip('\n'))
             header = [text[:position] + pins + text[position:]]
-            drawn = statements(branch_routing)
+            drawn = order_branch(statements(old_routing), statements(branch_routing), via_layers)
             body = old_routing[:-1] + [old_routing[-1].rstrip('\n').rstrip(';').rstrip() + '\n']
             body += ['      NEW %s\n' % statement for statement in drawn]
             body[-1] = body[-1].rstrip('\n') + ' ;\n'

@@ -12,6 +12,7 @@ UNIT_COLOURS = ["#4e79a7", "#f28e2b", "#e15759", "#76b7b2", "#59a14f",
                 "#edc948", "#b07aa1", "#ff9da7", "#9c755f", "#c8ff00"]
 OTHER_COLOUR = "#8c8c8c"
 MACRO_COLOUR = "#ffffff"
+MARK_COLOUR = "#ff2020"
 BACKGROUND = "#000000"
 
 
@@ -83,6 +84,8 @@ def main():
     parser.add_argument("--unit", nargs="+", required=True, metavar="PREFIX[=LABEL]")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="file of instance names to frame, one a line")
+    parser.add_argument("--mark-label", default="marked cells")
     arguments = parser.parse_args()
 
     units = [entry.split("=", 1) if "=" in entry else (entry, label_of(entry)) for entry in arguments.unit]
@@ -100,8 +103,14 @@ def main():
     macro_layer = layout.layer(101, 0)
     die_layer = layout.layer(102, 0)
     text_layer = layout.layer(103, 0)
+    mark_layer = layout.layer(104, 0)
+    marked = set()
+    if arguments.mark:
+        with open(arguments.mark) as handle:
+            marked = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
-    # Draw each cell on its unit's layer
+    # Draw each cell on its unit's layer, and frame the marked ones
+    marked_found = set()
     counts = [0] * len(units)
     others = 0
     for name, master, x, y, orient in components:
@@ -114,6 +123,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = kdb.Box(x, y, x + round(width * scale), y + round(height * scale))
+        if name in marked:
+            top.shapes(mark_layer).insert(box.enlarged(round(1.5 * scale)))
+            marked_found.add(name)
         if cell_class == "BLOCK":
             top.shapes(macro_layer).insert(box)
             continue
@@ -126,6 +138,8 @@ def main():
         else:
             top.shapes(other_layer).insert(box)
             others += 1
+    if marked - marked_found:
+        sys.exit(f"picture_units: marked cells not in the DEF: {sorted(marked - marked_found)[:5]}")
     missing = [label for (prefix, label), count in zip(units, counts) if count == 0]
     if missing:
         sys.exit(f"picture_units: no cells found for {', '.join(missing)}")
@@ -138,6 +152,8 @@ def main():
     legend_x = x1 + round(0.05 * (x1 - x0))
     entries = [(label, unit_layers[index], counts[index]) for index, (prefix, label) in enumerate(units)]
     entries.append(("tree and repair buffers", other_layer, others))
+    if marked:
+        entries.append((arguments.mark_label, mark_layer, len(marked_found)))
     for position, (label, layer, count) in enumerate(entries):
         y = round(y1 - (position + 1) * row)
         top.shapes(layer).insert(kdb.Box(legend_x, y, legend_x + swatch, y + swatch))
@@ -169,6 +185,7 @@ def main():
         show(layer, colour, colour)
     show(macro_layer, None, MACRO_COLOUR, width=2)
     show(die_layer, None, "#c0c0c0")
+    show(mark_layer, None, MARK_COLOUR, width=2)
     show(text_layer, "#ffffff", "#ffffff")
     view.max_hier()
     margin = 2 * scale
