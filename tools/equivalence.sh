@@ -18,8 +18,10 @@ rm -rf "$work/synthesis" "$work/layout" "$work/layout_enables" "$work/layout_set
 mkdir -p "$work/synthesis/inputs"
 echo "equivalence: working in $work with $threads threads"
 
-# Write the reference from the RTL
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Write the reference from the RTL of the design description, release 1.4's unless
+# EQUIVALENCE_DESIGN names another
+design=${EQUIVALENCE_DESIGN:-design.json}
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 lib_options=()
 for library in "${libraries[@]}"; do
   lib_options+=(--lib "$library")
