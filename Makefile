@@ -392,20 +392,28 @@ change-checks: $(CHANGE)/design.json
 change-check: $(CHANGE_FINAL).gds
 	STAGE_DEF=$(CHANGE_FINAL).def FLOORPLAN_UTILIZATION="61 77" $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
-change-equivalence: $(CHANGE_FINAL).gds
-	$(EQUIVALENCE) $(CHANGE_FINAL).v $(CHANGE)/synth/$(TOP).v $(CHANGE)/synth/stages $(CHANGE)/equivalence $(call corner_libs,SS)
+change-equivalence: $(CHANGE_FINAL).gds $(CHANGE)/design.json
+	EQUIVALENCE_DESIGN=$(CHANGE)/design.json $(EQUIVALENCE) $(CHANGE_FINAL).v $(CHANGE)/synth/$(TOP).v $(CHANGE)/synth/stages $(CHANGE)/equivalence $(call corner_libs,SS)
 
 # Insertion and spread of every mode and corner, as the clock tree checks of both layouts printed
-# them: run check-clock-func and check-clock-shift on release 1.4 and change-checks first
+# them: run check-clock-func and check-clock-shift on release 1.4 and change-checks first. The
+# clock nets keep their wires, and a new wire beside one adds up to 0.3 fF to its extraction, so the
+# figures must agree within the 0.1 ps to which the release gives them, and no clock net may be
+# among the nets that the change touches.
+CLOCK_COMPARE_PS := 0.1
 change-clock-compare:
+	@if grep -q 'clk' $(CHANGE)/route/changes.txt; then \
+	  echo "FAIL the change touches a clock net: $$(grep clk $(CHANGE)/route/changes.txt | head -3)"; exit 1; fi
 	@for mode in func shift; do for corner in slow fast typical; do \
 	  release=$$(grep -h '^clock_tree: result' $(CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
 	  change=$$(grep -h '^clock_tree: result' $(CHANGE_CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
 	  echo "release 1.4: $$release"; echo "release 1.5: $$change"; \
-	  if [ -z "$$release" ] || [ "$$release" != "$$change" ]; then \
+	  if [ -z "$$release" ] || [ -z "$$change" ]; then echo "FAIL no clock tree result for $$mode at $$corner"; exit 1; fi; \
+	  if ! echo "$$release $$change" | awk -v limit=$(CLOCK_COMPARE_PS) '{ d1 = $$6 - $$17; d2 = $$8 - $$19; \
+	      if (d1 < 0) d1 = -d1; if (d2 < 0) d2 = -d2; exit !(d1 <= limit && d2 <= limit) }'; then \
 	    echo "FAIL clock tree of the change differs from release 1.4's in $$mode at $$corner"; exit 1; fi; \
 	done; done
-	@echo "PASS clock tree of the change equals release 1.4's in both modes at every corner"
+	@echo "PASS clock tree of the change equals release 1.4's within $(CLOCK_COMPARE_PS) ps in both modes at every corner"
 
 # Hand-off views of the changed layout; its abstract must equal release 1.4's
 change-views: views
@@ -423,8 +431,18 @@ change-test: $(CHANGE)/design.json
 change-slower-grade: $(CHANGE_FINAL).gds
 	$(CHANGE_MAKE) slower-grade DROP_SIGNOFF=$(BUILD)/signoff/ilminster_lrc_1_5
 
+# The change's new paths at SS and FF, with the class report's output budgets as sign-off takes them
+CHANGE_ENDPOINTS := s_axil_bresp[1] s_axil_rresp[1] u_regs.rdata_q[28]$$_DFFE_PP_/D u_regs.rdata_q[29]$$_DFFE_PP_/D
 change-path-classes: $(CHANGE_FINAL).gds
-	$(CHANGE_MAKE) path-classes CLASS_STAGE=final
+	mkdir -p $(CHANGE_CHECKS)/path_classes_final
+	$(foreach run,max:SS:$(CLASS_SETUP_LIMIT) max:FF:$(CLASS_SETUP_LIMIT) min:SS:$(CLASS_HOLD_LIMIT) min:FF:$(CLASS_HOLD_LIMIT),\
+		REPORT_SIDE=$(word 1,$(subst :, ,$(run))) REPORT_CORNER=$(word 2,$(subst :, ,$(run))) REPORT_LIMIT=$(word 3,$(subst :, ,$(run))) \
+		REPORT_LIBS="$(call corner_libs,$(word 2,$(subst :, ,$(run))))" REPORT_ENDPOINTS='$(CHANGE_ENDPOINTS)' \
+		STAGE_DB=$(CHANGE_FINAL).odb STAGE_SPEF=$(CHANGE_FINAL).spef STAGE_SDC=constraints/func.sdc \
+		REPORT_DIR=$(CHANGE_CHECKS)/path_classes_final SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) \
+		$(LAYOUT) flow/report_classes.tcl > $(CHANGE_CHECKS)/path_classes_final/$(subst :,_,$(run)).log &&) true
+	cat $(foreach kind_corner,setup_SS setup_FF hold_SS hold_FF,$(CHANGE_CHECKS)/path_classes_final/classes_$(kind_corner).txt \
+		$(CHANGE_CHECKS)/path_classes_final/endpoints_$(kind_corner).txt)
 
 # The changed layout by unit with the spares that the change uses framed, and its new wiring
 change-pictures: $(CHANGE_FINAL).gds flow/picture_units.py

@@ -15,7 +15,9 @@ gates the clock of every SRAM and of three register groups to save power,
 and is laid out again inside the same outline and pins (see `Release 1.3`_).
 Release 1.4 is the 1.7 GHz speed grade: the release 1.3 RTL laid out again
 at 588 ps inside the same outline and pins, which serves the 1.45 GHz part
-as well (see `Release 1.4`_). Unless a section says otherwise, the figures
+as well (see `Release 1.4`_). Release 1.5 answers unmapped register words
+with SLVERR and is made in the metal layers alone on the release 1.4
+layout (see `Release 1.5`_). Unless a section says otherwise, the figures
 here are those of release 1.0.
 
 What you see at the ports and registers is given in the Ilminster-LRC
@@ -2423,3 +2425,143 @@ record Power by unit and by class, section Release 1.4.
 Leakage is counted within the classes and comes to 2.10 mW, of which the
 SRAM models draw 1.81 mW, the SLVT cells 0.19 mW and the LVT cells
 0.11 mW.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the register block's responses. An access to a word
+that selects no register is answered SLVERR, CAPABILITY reads revision 2,
+and each response is held at zero while its valid is low (Ilminster-LRC
+interface, Registers and Accesses). Everything else is release 1.4, cycle
+for cycle. The change is made as an engineering change in the metal layers
+alone: every cell of the release 1.4 layout keeps its master, threshold
+voltage, place and orientation, taps, fill and decaps included, and only
+wires and vias on M1 to M5 and V1 to V4 change. A part whose base layers and
+M6 to M9 were made from release 1.4 takes the change with new masks for M1
+to M5 and V1 to V4.
+
+Build
+~~~~~
+
+``rtl/``, ``tb/``, the constraints and the flow stay those of release 1.4,
+and ``make`` still builds the release 1.4 layout and checks its final DEF
+and netlist against the released checksums (``eco/release_1_4.md5``).
+``make change`` copies the sources, applies the RTL patch
+(``eco/release_1_5_rtl.patch``) and the testbench patch
+(``eco/release_1_5_tb.patch``) to the copy, synthesizes it with the
+settings of release 1.4, finds the patch and wires it into the release 1.4
+routed layout, all in ``build/change``. The change has a sign-off
+configuration of its own, ``signoff/ilminster_lrc_1_5.toml``, with the same
+locked limits, the copy's design description and bench, and a frozen
+comparison with the release 1.4 final layout. ``make signoff`` runs both
+configurations.
+
+The RTL change
+~~~~~~~~~~~~~~
+
+The decode reads the held word addresses, ``aw_addr_q`` and ``ar_addr_q``,
+which cannot change while a response is pending because the block takes no
+address of the same kind until the response is taken. A word is unmapped
+when it lies above 10 and below 16, or above 25. Each response bit 1 is
+that decode ANDed with the valid register, so no register without a reset
+reaches a port. The revision moves from bit 28 to bit 29 of CAPABILITY on
+the read value that the read data register loads when a read goes ahead.
+The register holds its value while a read waits behind a write, so a
+change at its input would raise bit 29 a cycle early after a CONTROL read.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patch is found by comparison, as in release 1.1. Every endpoint of the
+change's synthesized netlist, 36,873 register inputs and ports, is
+simulated against its twin in release 1.4's synthesized netlist, and four
+differ: the D inputs of ``rdata_q[28]`` and ``rdata_q[29]`` and bit 1 of
+both responses. No register is added or removed, so the change needs no
+spare flop.
+
+A read data register keeps its old input net, and the patch applies the
+difference to it: ``rdata_q[28]`` takes the old value AND NOT the
+difference, ``rdata_q[29]`` the old value OR it. The difference is the
+CAPABILITY load, a read that goes ahead at word 0. It is found as the AND
+of layout nets that lie within 50 um and depend on nothing but the cones'
+14 inputs, by their full truth tables over those inputs, so a match is an
+equality and not a sample. Four nets make it at ``rdata_q[28]`` and three
+at ``rdata_q[29]``. A first version matched on random patterns alone, and
+sign-off's equivalence check then found both registers different from the
+change's synthesis.
+
+Each response is taken from the change's own cone, from the address and
+valid registers, since the layout's decode nets drive eight loads through
+an x1 inverter that the 700 ps port budget cannot spare. The cones are
+mapped onto the spare kinds by synthesis for speed, behind a spare INVx2
+at each response pin, and each mapped gate takes a spare of the cluster
+nearest its endpoint. Where that cluster has no spare of the gate's kind,
+a spare that makes the same function with inputs joined stands in (an
+AOI22 for an AOI21, a NAND2 for an inverter) before a farther cluster is
+used.
+
+.. list-table:: Spare gates used by the change
+   :header-rows: 1
+
+   * - Cluster (x, y)
+     - Used
+     - For
+   * - 0_0 (14.6, 17.8 um)
+     - AOI21x1 2, AOI22x1 2
+     - ``s_axil_rresp[1]``
+   * - 1_0 (40.2, 17.8 um)
+     - AOI21x1 2, AOI22x1 2, NAND2x1 2, INVx2 2
+     - both responses, with the port inverters
+   * - 2_0 (65.8, 17.8 um)
+     - AOI21x1 1, INVx2 3, NAND2x1 3, NOR2x1 2
+     - ``rdata_q[28]`` and ``rdata_q[29]``
+
+The change uses 21 of the 800 spare gates, and 779 are left: 80 AO22x1,
+75 AOI21x1, 76 AOI22x1, 155 INVx2, 155 NAND2x1, 158 NOR2x1 and 80 XOR2x1.
+
+Wiring in metal alone
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 change stage cannot make a metal-only change: it destroys
+and reroutes whole nets with the block's router, which also moves
+neighbours and clock trunks, and it replaces fill, makes tie cells and
+resizes and buffers. The metal-only stage reads the release 1.4 DEF into a
+scratch session, applies the netlist edits and holds every net that does
+not change as special wires, 79,000 of them. The router then routes the
+changed nets with M5 as its top layer, and the result is spliced into the
+release 1.4 DEF.
+
+A net that the patch taps keeps every wire it had and gains a branch. The
+branch is routed as a scratch net that ends on a pin laid over a piece of
+the tapped net's own wire, at least 0.25 um long on M2 to M5, and is then
+joined to it. A net that loses a pin is routed again whole, which the stage
+allows only for nets with no wire above M5. The spare inputs that the
+patch leaves unused stay on their cluster's tie cells, and the two tie cells
+that drove the response pins stay placed, each tied to a net of its own.
+
+.. list-table:: Nets that the change touches
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Wire
+   * - new, between spares and to the read data registers
+     - 19, 0.1 to 27.9 um
+     - M1 to M5
+   * - new, the freed tie cells' outputs
+     - 2, no wire
+     -
+   * - routed again: the two response ports, the two old D nets, nine
+       spare tie nets
+     - 13
+     - M1 to M5
+   * - tapped: the address, valid and decode nets, with a branch each
+     - 20, branches of 12 to 74 um
+     - M1 to M5, old wires kept
+
+No shape on M6 to M9 or V5 to V8 changes, and the routing rules hold on
+the whole changed layout. Sign-off's frozen comparison with the release 1.4
+final layout keeps the base layers, the ports, pins, pin order, outline
+and the held layers, with no cell added, removed, resized or moved and 54
+nets rerouted, the patch's own list.
+

@@ -162,3 +162,41 @@ foreach class [lsort [dict keys $classes]] {
   set to [expr {[string first / $end] < 0 ? [get_ports $end] : [get_pins $end]}]
   report_checks -path_delay $side -through $through -to $to -fields {slew cap fanout} -digits 1 >> $paths
 }
+
+# Report the named endpoints alone: ports by name, register pins as CELL/PIN
+if {[info exists ::env(REPORT_ENDPOINTS)] && [string trim $::env(REPORT_ENDPOINTS)] ne ""} {
+  set named {}
+  foreach name $::env(REPORT_ENDPOINTS) {
+    if {[string first / $name] < 0} {
+      set object [get_ports $name]
+    } else {
+      set cell_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set pin_name [string range $name [expr {[string last / $name] + 1}] end]
+      set object ""
+      foreach cell [get_cells -hierarchical *] {
+        if {[get_full_name $cell] eq $cell_name} {
+          set object [get_pins -of_objects $cell -filter "name == $pin_name"]
+          break
+        }
+      }
+    }
+    if {$object eq ""} {
+      error "no endpoint $name"
+    }
+    lappend named $name $object
+  }
+  set table $::env(REPORT_DIR)/endpoints_${kind}_$::env(REPORT_CORNER).txt
+  set out [open $table w]
+  puts $out "$kind at $::env(REPORT_CORNER), [file tail $::env(STAGE_DB)], $parasitics, named endpoints"
+  foreach {name object} $named {
+    set path_end [lindex [find_timing_paths -path_delay $side -to $object] 0]
+    puts $out [format "%-40s %9.1f" $name [get_property $path_end slack]]
+  }
+  close $out
+  puts [read [open $table]]
+  set paths $::env(REPORT_DIR)/endpoints_${kind}_$::env(REPORT_CORNER).rpt
+  file delete $paths
+  foreach {name object} $named {
+    report_checks -path_delay $side -to $object -fields {slew cap fanout} -digits 1 >> $paths
+  }
+}

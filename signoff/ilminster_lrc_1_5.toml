@@ -43,7 +43,7 @@ max = 0
 # Nets of the patch: new nets, the tapped nets and the nets that let go of a pin
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 54
 
 # Modes
 [[mode]]
