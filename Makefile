@@ -254,7 +254,7 @@ VIEWS_FROM := $(BUILD)/final
 views: $(VIEWS_FROM)/$(TOP).gds flow/views.tcl flow/views_sdc.tcl
 	@echo "Writing the hand-off views of $(TOP)"
 	mkdir -p $(VIEWS)
-	cp $(VIEWS_FROM)/$(TOP).gds $(VIEWS_FROM)/$(TOP).v $(VIEWS_FROM)/$(TOP).spef $(VIEWS)/
+	cp $(VIEWS_FROM)/$(TOP).gds $(VIEWS_FROM)/$(TOP).def $(VIEWS_FROM)/$(TOP).v $(VIEWS_FROM)/$(TOP).spef $(VIEWS)/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model.sdc
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" VIEW_DIR=$(VIEWS) \
 		VIEW_SDC=$(VIEWS)/model.sdc STAGE_DB=$(VIEWS_FROM)/$(TOP).odb STAGE_SPEF=$(VIEWS_FROM)/$(TOP).spef \
@@ -415,11 +415,11 @@ change-clock-compare:
 	done; done
 	@echo "PASS clock tree of the change equals release 1.4's within $(CLOCK_COMPARE_PS) ps in both modes at every corner"
 
-# Hand-off views of the changed layout; its abstract must equal release 1.4's
+# Hand-off views of the changed layout. Its abstract must hold release 1.4's pins, obstructions
+# and header; the writer lists the supply pins first for a layout read from DEF.
 change-views: views
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(CHANGE)/final VIEWS=$(CHANGE)/views
-	cmp $(VIEWS)/$(TOP).lef $(CHANGE)/views/$(TOP).lef || { echo "The abstract of the change differs from release 1.4's"; exit 1; }
-	@echo "The abstract of the change equals release 1.4's"
+	python3 flow/compare_lef.py $(VIEWS)/$(TOP).lef $(CHANGE)/views/$(TOP).lef
 
 # The change's front-end unit bench and testbench, in the copy
 change-test: $(CHANGE)/design.json

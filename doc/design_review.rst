@@ -557,3 +557,102 @@ same layout.
      - passed: trial 13,400 um² and 70.64% at the clock tree stage; release
        1.4 layout 13,440 um² of cells (2.1% over release 1.3) and 70.74%
        against 71.3%, with 539 hold repair cells against 1,040
+
+Release 1.5
+-----------
+
+Release 1.5, SLVERR on unmapped register words and CAPABILITY revision 2,
+is made in the metal layers alone on the release 1.4 layout. The review
+read the requirements, the whole plan with its release 1.5 section, the
+register block, the top, the interface specification, the AXI4-Lite parts
+of the testbench, the spare-cell and release 1.1 change scripts and record,
+the sign-off configuration and locked limits, the pin table, both
+constraint files and the routed DEF of release 1.3, and found five faults.
+Results come from the sign-off run of the change's configuration that
+recorded its figures (run ``release_1_5_record``), from the change's own
+checks on the same layout and from the change's bench in the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - The locked top-level bench fails any response other than OKAY and
+       expects CAPABILITY revision 1, and its register test reads all 64
+       words and writes the unmapped ones, so the new RTL fails it at
+       CAPABILITY and at word 11. Changing ``tb/`` fails the lock.
+     - High
+     - The release 1.4 testbench stays in ``tb/`` and locked. The change's
+       bench is a patch in ``eco/`` (``release_1_5_tb.patch``), written
+       from the interface specification's new text, for the top-level and
+       the front-end unit benches: every word's response and data at each
+       byte offset, revision 2, responses held under back-pressure and zero
+       while their valid is low, unmapped accesses back to back and with a
+       read, a control reset during SLVERR responses and STRIPES reads.
+     - The change's bench on its RTL, its gate-level runs on the changed
+       netlist, its mutants, and the lock of the unchanged ``tb/``.
+     - passed: bench 16 of 16, gate-level runs 24 of 24, mutants 90% and
+       90% (no survivor in the register block), lock 2 of 2; the patched
+       bench fails on the release 1.4 RTL at the first CAPABILITY read
+   * - Rerouting the changed nets breaks the held masks. The decode taps
+       the address registers' nets, some of which carry M6 and M7 wires,
+       and the release 1.1 change stage destroys and reroutes every net
+       whose pins change with the block's router, which also moves
+       neighbours and clock trunks, replaces fill, makes tie cells, swaps
+       thresholds and adds buffers.
+     - High
+     - A metal-only stage: the changed nets are routed in a scratch session
+       from the release 1.4 DEF with every other net held as special wires
+       and M5 as the top layer, and spliced in. A tapped net keeps every
+       old wire and gains a branch that ends on its own wire, a net that
+       loses a pin is routed again only if it has no wire above M5, the
+       clusters' tie cells tie the unused inputs, and fill is left alone.
+     - Sign-off's frozen layer items for M6 to M9 and V5 to V8, the nets
+       rerouted against the patch's list, and the own clock tree check
+       against release 1.4's figures.
+     - passed: frozen 13 of 13, no cell added, removed, resized or moved,
+       52 nets rerouted of the patch's 54 (two are the freed tie cells'
+       nets, with no wire), M6 to M9 and V5 to V8 unchanged by the
+       stage's own comparison; clock tree within 0.05 ps of release 1.4's
+       at every corner
+   * - The revision bits patched at the read data register's input are not
+       the RTL. The register holds its value unless a read goes ahead, and
+       a read waits a cycle when a write completes, so bit 29 would rise a
+       cycle early after a CONTROL read when a CAPABILITY read waits behind
+       a write.
+     - Medium
+     - The patch applies the CAPABILITY load, qualified as the RTL
+       qualifies the load, to the read value that the register loads. The
+       patch step finds it as the difference between the old and the new
+       input of each register, made exactly from local nets by their full
+       truth tables over the cones' inputs.
+     - Sign-off's equiv and rtl checks, and a bench case for the trace.
+     - passed: equiv and rtl; the bench's trace checks ``s_axil_rdata`` at
+       every edge, and a planted register-input patch fails it. A first
+       patch, matched on random patterns alone, failed equiv and rtl on
+       ``rdata_q[28]`` and ``rdata_q[29]``
+   * - The new outputs have no buffer at the port. A tie cell drives each
+       response pin today, exempt as a constant, and under the first plan
+       a NAND, NOR or AOI spare would drive the pin.
+     - Medium
+     - Each response path ends in a spare INVx2 of the cluster next to the
+       pins (cluster 1_0), which the patch step places first, with the gate
+       ahead of it giving the complement.
+     - Sign-off's electrical port buffer item.
+     - passed: electrical 13 of 13
+   * - The change's build breaks the requirements' rule for engineering
+       changes: the first plan put the new RTL in ``rtl/`` and moved the
+       single configuration's frozen table, so release 1.4, whose base
+       layers the part carries, would lose its sign-off.
+     - Medium
+     - ``rtl/``, ``tb/`` and the release 1.4 flow stay, and ``make`` checks
+       release 1.4's final DEF and netlist against their checksums. The
+       change's RTL and bench are patches in ``eco/`` that make applies to
+       a copy, and a second sign-off configuration with the locked limits
+       starts its frozen table from the release 1.4 final layout.
+     - ``make signoff``, which runs both configurations.
+     - see the release record (``runs/release_1_5.rst``)

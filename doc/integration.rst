@@ -25,7 +25,55 @@ own checks on its final layout and from its hand-off views. Figures of
 release 1.4 at 1.7 GHz come from the sign-off run of the release 1.4 layout
 (build inputs of commit 856fa3e), from the own checks of the same layout and
 from its hand-off views. Its figures at 1.45 GHz come from ``make
-slower-grade`` on that layout, an own run described below.
+slower-grade`` on that layout, an own run described below. Figures of
+release 1.5 come from the sign-off run of the change's configuration that
+recorded its figures (run ``release_1_5_record``) and from the own checks,
+class report and views of the same changed layout.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the register block's responses and nothing else. It is
+made in the metal layers alone on the release 1.4 layout (Ilminster-LRC
+specification, section Release 1.5), so the cells, their places, the
+outline, the pins and the abstract are those of release 1.4.
+
+For firmware
+~~~~~~~~~~~~
+
+CAPABILITY reads revision 2, 0x2818_0A02 (0x2818_0A04 in a four-lane
+build). An access to a word that selects no register (0x2C to 0x3C and 0x68
+to 0xFC) is answered SLVERR (``2'b10``), with read data zero and the write
+ignored as before. Mapped words, STRIPES included, answer OKAY. Read the
+revision before you rely on SLVERR: revisions 0 and 1 answer OKAY to every
+access (Ilminster-LRC interface, Registers).
+
+For chip integration
+~~~~~~~~~~~~~~~~~~~~
+
+Only the masks of M1 to M5 and V1 to V4 change. The base layers, the cells'
+own shapes, M6 to M9 and V5 to V8 are those of release 1.4, which sign-off's
+frozen comparison of the two final layouts checks, so a part whose base
+layers and upper metal were made from release 1.4 takes release 1.5 with
+nine new masks. Release 1.4 stays signed off as the base layers' release,
+and ``make`` still builds it and checks it against its checksums.
+
+Take up the new views from ``make change-views`` (``build/change/views``):
+the layout as GDS and DEF, the netlist, parasitics, timing models and
+constraints. The LEF abstract holds release 1.4's pins, obstructions and
+header, which the make target checks (the writer lists the supply pins
+first, so the file is not byte for byte the same). ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` were tied low in release
+1.4 and now switch. Each is driven by a spare INVx2 beside the pins and has
+arcs from ``ctrl_clk`` in the timing models. Their setup slack against the
+700 ps budget at 1,176 ps is +199.8 and +123.5 ps at SS and +314.8 and
++274.1 ps at FF, with hold at +59.8 and +70.7 ps at FF (own class report on
+the changed layout). Bit 0 of both responses stays tied low.
+
+Clock insertion and spread, power, drop and the port budgets are those of
+release 1.4. The clock nets keep their wires, and new wires beside 53 of
+them add up to 0.3 fF each, which moves the insertion by at most 0.05 ps at
+any corner (own clock tree check). The 1.45 GHz grade is timed from the
+changed layout with ``make change-slower-grade``, as release 1.4's is.
 
 Release 1.4
 -----------
@@ -1204,10 +1252,11 @@ sign-off. Nothing under ``build/`` is committed.
      - File in ``build/views/``
      - Contents
    * - layout
-     - ``ilminster_lrc.gds``
+     - ``ilminster_lrc.gds``, ``ilminster_lrc.def``
      - the routed block merged with the standard cells and fill. The kit has
        no layout for the SRAM macros, so they are empty cells, and you must
-       merge their layout at the chip level.
+       merge their layout at the chip level. The DEF is the routed layout
+       before the merge.
    * - abstract
      - ``ilminster_lrc.lef``
      - the outline, the signal pins on M4 and M5, the supply pins on M8 and
