@@ -12,3 +12,16 @@ ilminster_lrc,setup_slack_ns,0.032877
 ilminster_lrc,synth_cells,71203
 ilminster_lrc,timed_endpoints,96163
 ilminster_lrc,wire_length_um,499917
+ilminster_lrc_1_5,bench_slice_cycles,3072
+ilminster_lrc_1_5,cell_area_um2,13439.8
+ilminster_lrc_1_5,core_area_um2,32151.8
+ilminster_lrc_1_5,die_area_um2,33689.1
+ilminster_lrc_1_5,excepted_endpoints,16
+ilminster_lrc_1_5,exceptions,2
+ilminster_lrc_1_5,hold_slack_ns,0.005166
+ilminster_lrc_1_5,period_ns,0.588
+ilminster_lrc_1_5,power_mw,70.299
+ilminster_lrc_1_5,setup_slack_ns,0.032597
+ilminster_lrc_1_5,synth_cells,71464
+ilminster_lrc_1_5,timed_endpoints,96167
+ilminster_lrc_1_5,wire_length_um,500697
