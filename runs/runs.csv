@@ -62,3 +62,5 @@ release_1_4_ci,2026-12-26,14030b8,clean clone with empty HOME; .ci/run passed in
 release_1_4_ci_release,2026-12-26,61b38cc,clean clone with empty HOME; .ci/run passed in 1217 s with nothing else running; final DEF equal to the release build,32.9,0.0,5.2,0,0,78765,13440,70.7
 output_port_classes,2026-12-26,b526df2,release 1.4 final layout; class report with output budgets counted as sign-off counts them: worst output +89.9 ps against sign-off +91.4 ps (+60.5 ps before),32.3,0.0,0.3,0,0,78765,13440,70.7
 release_1_5_metal_route,2026-12-26,3ac3b03,metal-only change of the release 1.4 final DEF with the change's 21 new nets: routed with every other net held; GDS; held layers M6 to M9 and V5 to V8 unchanged; figures from the flow's final report (not sign-off),-121.4,-121.4,0.3,0,0,78765,13440,70.7
+release_1_5_try,2026-12-26,8e4a828,sign-off of the change's configuration on the first changed layout (19 spares): SIGNOFF FAIL on equiv and rtl (rdata_q[28] and [29]; difference matched on random patterns); parasitics (five tapped nets partly unjoined); goals (cells_removed 2: freed tie cells unconnected); record (no row); other checks passed,32.9,0.0,5.2,0,0,78765,13440,70.7
+release_1_5_record,2026-12-26,46eee69,signoff run --record of the change's configuration on the changed layout (21 spares; 54 nets; exact differences; ordered branches; tie nets): SIGNOFF PASS; 30 passed; faults 12 of 12; goals 7 of 7; frozen 13 of 13 with nets_rerouted 52,32.6,0.0,5.2,0,0,78765,13440,70.7
