@@ -2565,3 +2565,24 @@ final layout keeps the base layers, the ports, pins, pin order, outline
 and the held layers, with no cell added, removed, resized or moved and 54
 nets rerouted, the patch's own list.
 
+
+Release 1.5 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of the change's configuration (run ``release_1_5_record``,
+build inputs of commit 46eee69) passed every check. The frozen comparison
+with the rebuilt release 1.4 layout finds no change of base layers, ports,
+pins, pin order, outline or of M6 to M9 and V5 to V8, and the changed
+netlist is proved equal to the change's synthesis and RTL with ``scan_en``
+at 0.
+
+Setup at SS is +32.6 ps, 0.35 ps below release 1.4's, on the same stream
+input, and hold at FF is +5.2 ps. The new wires add capacitance to some
+neighbours in the extraction, which accounts for the difference; no path of
+the change is near it. The responses meet their 700 ps budget with +199.8
+ps (``s_axil_bresp[1]``) and +123.5 ps (``s_axil_rresp[1]``) at SS, and
+the read data registers take their new inputs with +196.4 and +136.7 ps
+(own class report on the changed layout). The power on the sustained
+workload at TT is 70.30 mW and the drop 0.74% on VSS, as in release 1.4,
+and the clock tree's insertion and spread lie within 0.05 ps of release
+1.4's at every corner.
