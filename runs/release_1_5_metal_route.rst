@@ -4,6 +4,11 @@ Release 1.5: routing the metal-only change
 Run
 ---
 
+The figures below come from the stage's first version, a make fragment that
+the ``Makefile`` has since taken over as the stages of ``make change``, and
+from the change's first netlist edits. The release's own figures are in the
+release record (``runs/release_1_5.rst``).
+
 The metal-only stage (``flow/metal.mk``, commit 3ac3b03) was run on the
 release 1.4 final DEF (6a99ad512edd79f27aab43efa13d3d63) with two sets of
 netlist edits: the small set in ``tests/cases/metal_edits.txt`` and the
