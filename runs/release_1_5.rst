@@ -33,6 +33,34 @@ Runs
        ``change-clock-compare``, ``change-path-classes``, ``change-views``,
        ``change-slower-grade``, ``change-test`` on the same layout
      - every check passed
+   * - ``release_1_5_make_signoff``
+     - ``make signoff`` of a clean clone of 46eee69 with an empty build
+       folder and HOME: release 1.3 and release 1.4 rebuilt, the change
+       built with its views, the own checks, floorplan checks and
+       equivalence of both layouts, the change's clock tree against release
+       1.4's, then both configurations
+     - release 1.3 and release 1.4 equal to their checksums; the change's
+       final DEF and netlist equal to the record build's; every own check
+       passed; ``ilminster_lrc`` SIGNOFF PASS, 31 passed, faults 13 of 13,
+       record 15 of 15; ``ilminster_lrc_1_5`` SIGNOFF PASS, 31 passed,
+       faults 12 of 12, goals 7 of 7, record 15 of 15; exit 0 after
+       7,384 s, beside CI and a release run
+   * - ``release_1_5_release``
+     - ``signoff run --release`` of each configuration with its own
+       ``--out``
+     - ``ilminster_lrc`` on the clean clone's build: SIGNOFF PASS, 31
+       passed, faults 17 of 17, 3,052 s; ``ilminster_lrc_1_5`` on the
+       record build, whose changed layout is byte for byte the clean
+       clone's: SIGNOFF PASS, 31 passed, faults 16 of 16, 2,164 s
+   * - ``make releases``
+     - in the clean clone after its sign-off
+     - the release 1.0 start and releases 1.1, 1.2 and 1.3 equal to their
+       checksums, 616 s
+   * - ``release_1_5_ci``
+     - ``.ci/run`` in a clean clone of 0d67cbe with an empty HOME, beside
+       ``make signoff``
+     - passed in 2,015 s (33.6 min); release 1.4's final DEF and the
+       change's final DEF equal to the release builds
 
 The try run's three faults had one cause each. The random patterns that
 match layout nets to a difference do not reach every state of fourteen

@@ -64,3 +64,5 @@ output_port_classes,2026-12-26,b526df2,release 1.4 final layout; class report wi
 release_1_5_metal_route,2026-12-26,3ac3b03,metal-only change of the release 1.4 final DEF with the change's 21 new nets: routed with every other net held; GDS; held layers M6 to M9 and V5 to V8 unchanged; figures from the flow's final report (not sign-off),-121.4,-121.4,0.3,0,0,78765,13440,70.7
 release_1_5_try,2026-12-26,8e4a828,sign-off of the change's configuration on the first changed layout (19 spares): SIGNOFF FAIL on equiv and rtl (rdata_q[28] and [29]; difference matched on random patterns); parasitics (five tapped nets partly unjoined); goals (cells_removed 2: freed tie cells unconnected); record (no row); other checks passed,32.9,0.0,5.2,0,0,78765,13440,70.7
 release_1_5_record,2026-12-26,46eee69,signoff run --record of the change's configuration on the changed layout (21 spares; 54 nets; exact differences; ordered branches; tie nets): SIGNOFF PASS; 30 passed; faults 12 of 12; goals 7 of 7; frozen 13 of 13 with nets_rerouted 52,32.6,0.0,5.2,0,0,78765,13440,70.7
+release_1_5_make_signoff,2026-12-26,46eee69,clean clone with empty build and HOME: make signoff rebuilt release 1.3 and release 1.4 (equal) and the change (final DEF and netlist equal to the record build); own checks of both layouts; ilminster_lrc SIGNOFF PASS (31 passed; faults 13 of 13); ilminster_lrc_1_5 SIGNOFF PASS (31 passed; faults 12 of 12; goals 7 of 7); 7384 s beside CI; --release ilminster_lrc 17 of 17 faults in 3052 s; --release ilminster_lrc_1_5 (record build) 16 of 16 faults in 2164 s; make releases all four equal in 616 s,32.6,0.0,5.2,0,0,78765,13440,70.7
+release_1_5_ci,2026-12-26,0d67cbe,clean clone with empty HOME; .ci/run passed in 2015 s beside make signoff; release 1.4 and change final DEFs equal to the release builds,32.6,0.0,5.2,0,0,78765,13440,70.7
