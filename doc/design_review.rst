@@ -655,4 +655,6 @@ checks on the same layout and from the change's bench in the copy.
        a copy, and a second sign-off configuration with the locked limits
        starts its frozen table from the release 1.4 final layout.
      - ``make signoff``, which runs both configurations.
-     - see the release record (``runs/release_1_5.rst``)
+     - passed: ``make signoff`` of a clean clone of 46eee69, SIGNOFF PASS
+       on both configurations, release 1.4 rebuilt equal to its checksums
+       (``runs/release_1_5.rst``)
