@@ -177,9 +177,79 @@ module lrc_front_tb;
     end
   endtask
 
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h2818_0A04;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Words 0x2C to 0x3C and 0x68 to 0xFC select no register and are answered SLVERR
+  function automatic logic [1:0] expected_response(input logic [7:0] address);
+    int index;
+    index = int'(address[7:2]);
+    return (index <= 10 || (index >= 16 && index <= 25)) ? OKAY : SLVERR;
+  endfunction
+
+  // Response monitor, between control edges. A response must read zero while its valid is low and
+  // hold while its ready is low, and the read data may change only at an edge at which RVALID rises.
+  logic previous_bvalid;
+  logic previous_bready;
+  logic [1:0] previous_bresp;
+  logic previous_rvalid;
+  logic previous_rready;
+  logic [1:0] previous_rresp;
+  logic [31:0] previous_rdata;
+  logic previous_rst = 1'b0;
+  bit monitor_started = 1'b0;
+  int responses_held = 0;
+  int stripes_early_clears = 0;
+
+  always @(negedge core_clk) begin
+    if (ctrl_clk === 1'b0) begin
+      if (monitor_started) begin
+        if (s_axil_bvalid !== 1'b1 && s_axil_bresp !== OKAY) check(1'b0, $sformatf("s_axil_bresp %b while s_axil_bvalid is low", s_axil_bresp));
+        if (s_axil_rvalid !== 1'b1 && s_axil_rresp !== OKAY) check(1'b0, $sformatf("s_axil_rresp %b while s_axil_rvalid is low", s_axil_rresp));
+      end
+      if (monitor_started && !previous_rst) begin
+        if (previous_bvalid === 1'b1 && previous_bready !== 1'b1) begin
+          responses_held++;
+          if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== previous_bresp) begin
+            check(1'b0, $sformatf("write response not held with s_axil_bready low: bvalid %b bresp %b, before %b", s_axil_bvalid,
+                                  s_axil_bresp, previous_bresp));
+          end
+        end
+        if (previous_rvalid === 1'b1 && previous_rready !== 1'b1) begin
+          responses_held++;
+          if (s_axil_rvalid !== 1'b1 || s_axil_rresp !== previous_rresp || s_axil_rdata !== previous_rdata) begin
+            check(1'b0, $sformatf("read response not held with s_axil_rready low: rvalid %b rresp %b rdata %h, before %b %h",
+                                  s_axil_rvalid, s_axil_rresp, s_axil_rdata, previous_rresp, previous_rdata));
+          end
+        end
+
+        // A read of STRIPES clears the read data one edge before RVALID rises. Count that change
+        // apart, because it is still to be settled, and fail any other.
+        if (s_axil_rdata !== previous_rdata && s_axil_rvalid !== 1'b1 && s_axil_rdata === 32'h0 &&
+            s_axil_araddr[7:2] == 6'd5) begin
+          stripes_early_clears++;
+        end else if (s_axil_rdata !== previous_rdata && !(s_axil_rvalid === 1'b1 && previous_rvalid !== 1'b1)) begin
+          check(1'b0, $sformatf("s_axil_rdata changed from %h to %h at an edge at which s_axil_rvalid did not rise",
+                                previous_rdata, s_axil_rdata));
+        end
+      end
+      if (ctrl_rst === 1'b1) monitor_started = 1'b1;
+      previous_bvalid = s_axil_bvalid;
+      previous_bready = s_axil_bready;
+      previous_bresp = s_axil_bresp;
+      previous_rvalid = s_axil_rvalid;
+      previous_rready = s_axil_rready;
+      previous_rresp = s_axil_rresp;
+      previous_rdata = s_axil_rdata;
+      previous_rst = ctrl_rst;
+    end
+  end
+
   // Register access
+  // A hold above zero keeps the ready low for that many control cycles after the valid rises
   task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            input int order = 0);
+                            input int order = 0, input int hold = 0);
     @(negedge ctrl_clk);
     if (order != 2) begin
       s_axil_awaddr = address;
@@ -210,9 +280,14 @@ module lrc_front_tb;
         order = 0;
       end
     end
+    if (hold > 0) begin
+      while (!s_axil_bvalid) @(negedge ctrl_clk);
+      repeat (hold) @(negedge ctrl_clk);
+    end
     s_axil_bready = 1'b1;
     while (!s_axil_bvalid) @(negedge ctrl_clk);
-    check(s_axil_bresp == 2'b00, "write response OKAY");
+    check(s_axil_bresp === expected_response(address),
+          $sformatf("write to 0x%02h answered %b, expected %b", address, s_axil_bresp, expected_response(address)));
     @(negedge ctrl_clk);
     s_axil_bready = 1'b0;
   endtask
@@ -225,17 +300,22 @@ module lrc_front_tb;
     s_axil_bready = 1'b0;
   endtask
 
-  task automatic axil_read(input logic [7:0] address, output logic [31:0] data);
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, input int hold = 0);
     @(negedge ctrl_clk);
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     while (!s_axil_arready) @(negedge ctrl_clk);
     @(negedge ctrl_clk);
     s_axil_arvalid = 1'b0;
+    if (hold > 0) begin
+      while (!s_axil_rvalid) @(negedge ctrl_clk);
+      repeat (hold) @(negedge ctrl_clk);
+    end
     s_axil_rready = 1'b1;
     while (!s_axil_rvalid) @(negedge ctrl_clk);
     data = s_axil_rdata;
-    check(s_axil_rresp == 2'b00, "read response OKAY");
+    check(s_axil_rresp === expected_response(address),
+          $sformatf("read of 0x%02h answered %b, expected %b", address, s_axil_rresp, expected_response(address)));
     @(negedge ctrl_clk);
     s_axil_rready = 1'b0;
   endtask
@@ -248,14 +328,146 @@ module lrc_front_tb;
   end
 
   // A read of STRIPES sets the request for exactly one control cycle, and a read of any other register never does
-  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input string what);
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input string what, input int hold = 0);
     logic [31:0] data;
     int requests;
     requests = stripes_requests;
-    axil_read(address, data);
+    axil_read(address, data, hold);
     check(data === expected, $sformatf("%s: read 0x%08h at 0x%02h, expected 0x%08h", what, data, address, expected));
     check(stripes_requests - requests == (address[7:2] == 6'h05 ? 1 : 0),
           $sformatf("%s: %0d control cycles of STRIPES request for a read at 0x%02h", what, stripes_requests - requests, address));
+  endtask
+
+  // Values that the register test loads, and what each word then reads
+  function automatic logic [31:0] loaded_value(input int index);
+    case (index)
+      0: return CAPABILITY_VALUE;
+      2: return 32'h0000_0702;
+      5: return 32'h0056_1234;
+      6: return 32'hCAFE_0021;
+      7: return 32'hFEED_BEEF;
+      8, 9, 10: return 32'h0000_1100 + 32'(index);
+      default: return (index >= 16 && index <= 25) ? 32'h0000_2200 + 32'(index) : 32'h0;
+    endcase
+  endfunction
+
+  // Present writes and reads back to back, each address as soon as the one before it is taken, with
+  // both readies high, and check every response. Reads go to unmapped words or CAPABILITY.
+  task automatic axil_burst(input logic [7:0] write_addresses[$], input logic [7:0] read_addresses[$]);
+    int addresses_taken;
+    int data_taken;
+    int writes_done;
+    int reads_taken;
+    int reads_done;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    logic [31:0] expected;
+    addresses_taken = 0;
+    data_taken = 0;
+    writes_done = 0;
+    reads_taken = 0;
+    reads_done = 0;
+    @(negedge ctrl_clk);
+    if (write_addresses.size() > 0) begin
+      s_axil_awaddr = write_addresses[0];
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = 32'hFFFF_FFFF;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+    end
+    if (read_addresses.size() > 0) begin
+      s_axil_araddr = read_addresses[0];
+      s_axil_arvalid = 1'b1;
+    end
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    for (int limit = 0; limit < 400 && (writes_done < write_addresses.size() || reads_done < read_addresses.size()); limit++) begin
+      aw_taken = s_axil_awvalid && s_axil_awready;
+      w_taken = s_axil_wvalid && s_axil_wready;
+      ar_taken = s_axil_arvalid && s_axil_arready;
+      if (s_axil_bvalid) begin
+        check(writes_done < addresses_taken && writes_done < data_taken, "write response after its address and data");
+        check(s_axil_bresp === expected_response(write_addresses[writes_done]),
+              $sformatf("burst write to 0x%02h answered %b", write_addresses[writes_done], s_axil_bresp));
+        writes_done++;
+      end
+      if (s_axil_rvalid) begin
+        check(reads_done < reads_taken, "read data after its address");
+        expected = (read_addresses[reads_done][7:2] == 6'd0) ? CAPABILITY_VALUE : 32'h0;
+        check(s_axil_rresp === expected_response(read_addresses[reads_done]) && s_axil_rdata === expected,
+              $sformatf("burst read of 0x%02h answered %b with 0x%08h", read_addresses[reads_done], s_axil_rresp, s_axil_rdata));
+        reads_done++;
+      end
+      if (aw_taken) check(addresses_taken == writes_done, "write address taken while a write response waits");
+      if (ar_taken) check(reads_taken == reads_done, "read address taken while read data wait");
+      @(negedge ctrl_clk);
+      if (aw_taken) begin
+        addresses_taken++;
+        if (addresses_taken < write_addresses.size()) s_axil_awaddr = write_addresses[addresses_taken];
+        else s_axil_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        data_taken++;
+        if (data_taken >= write_addresses.size()) s_axil_wvalid = 1'b0;
+      end
+      if (ar_taken) begin
+        reads_taken++;
+        if (reads_taken < read_addresses.size()) s_axil_araddr = read_addresses[reads_taken];
+        else s_axil_arvalid = 1'b0;
+      end
+    end
+    check(writes_done == write_addresses.size() && reads_done == read_addresses.size(),
+          $sformatf("burst finished: %0d of %0d writes, %0d of %0d reads", writes_done, write_addresses.size(), reads_done,
+                    read_addresses.size()));
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  // Present a write and a read at one edge A. The read waits a cycle for the write, and RDATA must
+  // keep the data of the last read until the edge at which RVALID rises, two edges after A.
+  task automatic read_behind_write(input logic [7:0] write_address, input logic [31:0] write_data, input logic [7:0] read_address,
+                                   input logic [31:0] last_read, input logic [31:0] expected);
+    bit read_seen;
+    bit write_seen;
+    read_seen = 1'b0;
+    write_seen = 1'b0;
+    @(negedge ctrl_clk);
+    s_axil_awaddr = write_address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    check(s_axil_awready && s_axil_wready && s_axil_arready, "write and read taken at one edge");
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    for (int edge_index = 0; edge_index < 8 && !(read_seen && write_seen); edge_index++) begin
+      if (!read_seen && !s_axil_rvalid) begin
+        check(s_axil_rdata === last_read, $sformatf("read of 0x%02h behind a write to 0x%02h: rdata 0x%08h at A + %0d, the last read gave 0x%08h",
+                                                    read_address, write_address, s_axil_rdata, edge_index, last_read));
+      end else if (!read_seen) begin
+        check(edge_index == 2, $sformatf("read of 0x%02h behind a write: s_axil_rvalid rises at A + %0d, expected A + 2", read_address,
+                                         edge_index));
+        check(s_axil_rdata === expected && s_axil_rresp === expected_response(read_address),
+              $sformatf("read of 0x%02h behind a write to 0x%02h gave 0x%08h %b, expected 0x%08h", read_address, write_address,
+                        s_axil_rdata, s_axil_rresp, expected));
+        read_seen = 1'b1;
+      end
+      if (!write_seen && s_axil_bvalid) begin
+        check(s_axil_bresp === expected_response(write_address), $sformatf("write to 0x%02h answered %b", write_address, s_axil_bresp));
+        write_seen = 1'b1;
+      end
+      @(negedge ctrl_clk);
+    end
+    check(read_seen && write_seen, "write and read behind it both answered");
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
   endtask
 
   // Stripe model
@@ -627,7 +839,7 @@ module lrc_front_tb;
     ctrl_rst = 1'b0;
 
     $display("[front] registers after reset");
-    expect_read(8'h00, 32'h1818_0A04, "CAPABILITY");
+    expect_read(8'h00, CAPABILITY_VALUE, "CAPABILITY");
     expect_read(8'h04, 32'h0, "CONTROL after reset");
     expect_read(8'h08, 32'h0, "CHECKS after reset");
     expect_read(8'h20, 32'h0, "LOCAL_BASE0 after reset");
@@ -648,7 +860,7 @@ module lrc_front_tb;
     axil_write(8'h08, 32'hFFFF_FFFF, 4'hF);
     expect_read(8'h08, 32'h0000_0F03, "CHECKS fields");
     axil_write(8'h00, 32'h1111_1111, 4'hF);
-    expect_read(8'h00, 32'h1818_0A04, "CAPABILITY ignores writes");
+    expect_read(8'h00, CAPABILITY_VALUE, "CAPABILITY ignores writes");
     axil_write(8'h14, 32'h0, 4'hF);
     expect_read(8'h14, 32'h0056_1234, "STRIPES ignores writes");
     axil_write(8'h30, 32'hFFFF_FFFF, 4'hF);
@@ -658,6 +870,99 @@ module lrc_front_tb;
     expect_read(8'h26, 32'h0, "LOCAL_BASE1 through byte address 0x26");
     axil_write(8'h4B, 32'h0000_4321, 4'hF);
     expect_read(8'h48, 32'h0000_4321, "GLOBAL_BASE2 written through byte address 0x4B");
+
+    $display("[front] responses and data of all 64 words at every byte offset");
+    axil_write(8'h08, loaded_value(2), 4'hF);
+    for (int index = 8; index < 26; index++) begin
+      if (index <= 10 || index >= 16) axil_write(8'(4 * index + index % 4), loaded_value(index), 4'hF, index % 3);
+    end
+    for (int index = 0; index < 64; index++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        expect_read(8'(4 * index + offset), loaded_value(index), "word read at a byte offset");
+      end
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (index != 1 && index != 2 && index != 3 && index != 4 && !(index >= 8 && index <= 10) && !(index >= 16 && index <= 25)) begin
+        axil_write(8'(4 * index + (index + 1) % 4), 32'hFFFF_FFFF, 4'hF, index % 3);
+      end
+    end
+    for (int index = 0; index < 64; index++) expect_read(8'(4 * index + (index + 2) % 4), loaded_value(index), "word after writes elsewhere");
+
+    $display("[front] responses held while the ready is low");
+    begin
+      int held;
+      held = responses_held;
+      axil_write(8'h2C, 32'hFFFF_FFFF, 4'hF, 0, 4);
+      axil_write(8'hFE, 32'hFFFF_FFFF, 4'hF, 1, 3);
+      axil_write(8'h22, 32'h0000_1109, 4'hF, 2, 4);
+      expect_read(8'h3D, 32'h0, "unmapped read held", 4);
+      expect_read(8'h21, 32'h0000_1109, "LOCAL_BASE0 read held", 4);
+      expect_read(8'h00, CAPABILITY_VALUE, "CAPABILITY read held", 2);
+      expect_read(8'h14, 32'h0056_1234, "STRIPES read held", 3);
+      check(responses_held - held >= 24, $sformatf("responses held for %0d control cycles", responses_held - held));
+      axil_write(8'h20, loaded_value(8), 4'hF);
+    end
+
+    $display("[front] unmapped and mapped accesses back to back");
+    begin
+      logic [7:0] writes[$];
+      logic [7:0] reads[$];
+      writes = '{8'h2C, 8'h30, 8'h3C, 8'h68, 8'hFC, 8'h2D, 8'h93};
+      reads = '{8'h2C, 8'h34, 8'h00, 8'hFF, 8'h38, 8'h01, 8'h6A};
+      axil_burst(writes, reads);
+      writes = '{8'h3C, 8'h44, 8'h31, 8'h68, 8'h28, 8'hFD};
+      reads.delete();
+      axil_burst(writes, reads);
+      writes.delete();
+      reads = '{8'h3C, 8'h68, 8'h02, 8'hB0, 8'h2F};
+      axil_burst(writes, reads);
+      expect_read(8'h44, 32'h0000_FFFF, "GLOBAL_BASE1 written in a burst");
+      expect_read(8'h28, 32'h0000_FFFF, "LOCAL_BASE2 written in a burst");
+    end
+
+    $display("[front] reads behind writes, with the write mapped or unmapped");
+    begin
+      logic [31:0] data;
+      axil_write(8'h04, 32'h1, 4'h1);
+      expect_read(8'h04, 32'h1, "CONTROL");
+      read_behind_write(8'h28, 32'h0000_0055, 8'h00, 32'h1, CAPABILITY_VALUE);
+      expect_read(8'h04, 32'h1, "CONTROL");
+      read_behind_write(8'h3C, 32'hFFFF_FFFF, 8'h00, 32'h1, CAPABILITY_VALUE);
+      read_behind_write(8'h2C, 32'hFFFF_FFFF, 8'h30, CAPABILITY_VALUE, 32'h0);
+      read_behind_write(8'h24, 32'h0000_0077, 8'h24, 32'h0, 32'h0000_0077);
+      axil_write(8'h04, 32'h0, 4'h1);
+      axil_read(8'h28, data);
+      check(data === 32'h0000_0055, $sformatf("LOCAL_BASE2 written with a read behind it reads 0x%08h", data));
+    end
+
+    $display("[front] control reset while SLVERR responses wait");
+    @(negedge ctrl_clk);
+    s_axil_awaddr = 8'h30;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'hFFFF_FFFF;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = 8'h34;
+    s_axil_arvalid = 1'b1;
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (3) @(negedge ctrl_clk);
+    check(s_axil_bvalid === 1'b1 && s_axil_bresp === SLVERR && s_axil_rvalid === 1'b1 && s_axil_rresp === SLVERR,
+          $sformatf("SLVERR responses waiting: bvalid %b bresp %b rvalid %b rresp %b", s_axil_bvalid, s_axil_bresp, s_axil_rvalid,
+                    s_axil_rresp));
+    ctrl_rst = 1'b1;
+    @(negedge ctrl_clk);
+    check(s_axil_bvalid === 1'b0 && s_axil_bresp === OKAY && s_axil_rvalid === 1'b0 && s_axil_rresp === OKAY,
+          $sformatf("responses dropped by the control reset: bvalid %b bresp %b rvalid %b rresp %b", s_axil_bvalid, s_axil_bresp,
+                    s_axil_rvalid, s_axil_rresp));
+    repeat (3) @(negedge ctrl_clk);
+    ctrl_rst = 1'b0;
+    expect_read(8'h34, 32'h0, "unmapped read after the control reset");
+    axil_write(8'h30, 32'hFFFF_FFFF, 4'hF);
+    expect_read(8'h00, CAPABILITY_VALUE, "CAPABILITY after the control reset");
+    expect_read(8'h08, 32'h0, "CHECKS cleared by the control reset");
 
     $display("[front] read and write of one register in one cycle");
     @(negedge ctrl_clk);
@@ -892,6 +1197,8 @@ module lrc_front_tb;
 
     $display("[front] %0d stripes, %0d contexts, %0d tokens, %0d slices read back", stripes_sent, contexts_seen,
              tokens_seen, slices_checked);
+    $display("[front] %0d control cycles with a response held, %0d STRIPES reads cleared s_axil_rdata before s_axil_rvalid rose",
+             responses_held, stripes_early_clears);
     if (errors == 0) begin
       $display("PASS lrc_front_tb: %0d checks", checks);
     end else begin
