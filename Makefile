@@ -264,195 +264,9 @@ views: $(VIEWS_FROM)/$(TOP).gds flow/views.tcl flow/views_sdc.tcl
 	rm $(VIEWS)/model.sdc
 	ls -l $(VIEWS)
 
-# Release 1.4 is the base layers' release: its rebuilt final DEF and netlist must equal the
-# released ones, since the metal-only change starts from them
-RELEASE_1_4_CHECKSUMS := eco/release_1_4.md5
-.PHONY: release-1-4-check
-release-1-4-check: $(BUILD)/final/$(TOP).gds
-	@cd $(BUILD) && md5sum --check --strict $(abspath $(RELEASE_1_4_CHECKSUMS)) \
-		|| { echo "The rebuilt release 1.4 differs from the release 1.4 layout"; exit 1; }
-	@echo "The rebuilt release 1.4 equals the release 1.4 layout"
-
-# Release 1.5: a metal-only change of the release 1.4 layout. The RTL and testbench changes are
-# patches that make applies to a copy of the release 1.4 sources. The copy's RTL is synthesized,
-# compared with the release 1.4 layout's own netlist, mapped onto the spare gates and wired on
-# M1 to M5 alone, in build folders of its own.
-CHANGE := $(BUILD)/change
-CHANGE_SOURCE := $(CHANGE)/source
-CHANGE_PATCHES := eco/release_1_5_rtl.patch eco/release_1_5_tb.patch
-CHANGE_COPIED := design.json $(RTL_FILES) $(sort $(shell find tb tests/cases -type f)) tools/simulate.sh
-CHANGE_RTL_FILES := $(addprefix $(CHANGE_SOURCE)/,$(RTL_FILES))
-SPARE_KINDS := INVx2 NAND2x1 NOR2x1 XOR2x1 AOI21x1 AOI22x1 AO22x1
-SPARE_CELLS := $(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))
-SPARE_LIBS := $(filter-out %SEQ_LVT_SS_nldm_220123.lib %fakeram_256x64.lib %fakeram7_128x64.lib,$(SYNTH_LIBS))
-
-include tools/change.mk
-
-# Copy the sources and apply the patches, in a folder that a failed patch removes
-$(CHANGE)/source.sha256: FORCE
-	$(call record_inputs,$(CHANGE_PATCHES) $(CHANGE_COPIED),)
-
-$(CHANGE_SOURCE)/design.json: $(CHANGE)/source.sha256
-	@echo "Copying the sources to $(CHANGE_SOURCE) and applying $(CHANGE_PATCHES)"
-	rm -rf $(CHANGE_SOURCE) $(CHANGE_SOURCE).new
-	mkdir -p $(CHANGE_SOURCE).new
-	@trap 'rm -rf $(CHANGE_SOURCE).new' EXIT; set -e; \
-	cp --parents $(CHANGE_COPIED) $(CHANGE_SOURCE).new/; \
-	$(foreach patch,$(CHANGE_PATCHES),patch -p1 -s --batch -d $(CHANGE_SOURCE).new -i $(abspath $(patch));) \
-	mv $(CHANGE_SOURCE).new $(CHANGE_SOURCE)
-
-# Design description for sign-off, whose paths count from the project's root
-$(CHANGE)/design.json: $(CHANGE_SOURCE)/design.json
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-		d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-		d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
-		json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(CHANGE_SOURCE) $@
-
-# Synthesis of the change, with the settings of release 1.4's
-$(CHANGE)/synth/inputs.sha256: $(CHANGE_SOURCE)/design.json FORCE
-	$(call record_inputs,$(CHANGE_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/change.mk,$(SYNTH_LIBS) $(DONT_USE) $(UNIT_MODULES) $(SYNTH_EFFORT))
-
-$(CHANGE)/synth/$(TOP).v: $(CHANGE)/synth/inputs.sha256
-	@echo "Synthesizing the change of $(TOP)"
-	$(SYNTHESIZE_CHANGE) > $(CHANGE)/synth/synth.log 2>&1 || { tail -20 $(CHANGE)/synth/synth.log; exit 1; }
-
-# Patch: the endpoints that differ from release 1.4's synthesis, their new logic over nets that
-# the layout holds within the radius, mapped onto the spare kinds and given spares of the
-# clusters nearest each endpoint
-CHANGE_RADIUS := 25
-$(CHANGE)/patch/inputs.sha256: $(CHANGE)/synth/$(TOP).v $(BUILD)/final/$(TOP).gds FORCE
-	$(call record_inputs,$(BUILD)/synth/$(TOP).v $(CHANGE)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
-		flow/metal_patch.py flow/change_patch.py tools/spare_map.tcl tools/change.mk constraints/metal_patch.sdc,$(SPARE_KINDS) $(SPARE_LIBS) $(TIMING_LIBS) $(CHANGE_RADIUS))
-
-$(CHANGE)/patch/edits.txt: $(CHANGE)/patch/inputs.sha256
-	@echo "Finding the metal-only patch of $(TOP)"
-	python3 flow/metal_patch.py cones $(BUILD)/synth/$(TOP).v $(CHANGE)/synth/$(TOP).v --layout $(BUILD)/final/$(TOP).v \
-		--def $(BUILD)/final/$(TOP).def --lib $(TIMING_LIBS) --radius $(CHANGE_RADIUS) --out $(CHANGE)/patch
-	$(SPARE_MAP) > $(CHANGE)/patch/map.log 2>&1 || { tail -20 $(CHANGE)/patch/map.log; exit 1; }
-	python3 flow/metal_patch.py spares --mapped $(CHANGE)/patch/mapped.v --kinds $(SPARE_KINDS) \
-		--def $(BUILD)/final/$(TOP).def --lib $(TIMING_LIBS) --out $(CHANGE)/patch
-	cat $(CHANGE)/patch/spares.txt
-
-# Route the changed nets in a scratch session with every other net held, on M1 to M5, and splice
-# them into the release 1.4 DEF, whose checksums are checked first
-$(CHANGE)/route/inputs.sha256: $(CHANGE)/patch/edits.txt FORCE
-	$(call record_inputs,$(BUILD)/final/$(TOP).def $(CHANGE)/patch/edits.txt flow/metal_route.tcl flow/metal_splice.py tools/tools.mk,)
-
-$(CHANGE)/route/patched.def: $(CHANGE)/route/inputs.sha256
-	@echo "Routing the changed nets of $(TOP) on M1 to M5"
-	@cd $(BUILD) && md5sum --check --strict --quiet $(abspath $(RELEASE_1_4_CHECKSUMS)) \
-		|| { echo "The start is not the release 1.4 layout"; exit 1; }
-	FLOW_HOME=$(FLOW_HOME) METAL_DEF=$(BUILD)/final/$(TOP).def METAL_EDITS=$(CHANGE)/patch/edits.txt METAL_OUT=$(CHANGE)/route \
-		$(LAYOUT) flow/metal_route.tcl > $(CHANGE)/route/route.log 2>&1 || { grep '^Metal\|rror' $(CHANGE)/route/route.log; exit 1; }
-	grep '^Metal' $(CHANGE)/route/route.log
-	FLOW_HOME=$(FLOW_HOME) METAL_DEF=$(BUILD)/final/$(TOP).def METAL_OUT=$(CHANGE)/route python3 flow/metal_splice.py \
-		> $(CHANGE)/route/splice.log || { cat $(CHANGE)/route/splice.log; exit 1; }
-	cat $(CHANGE)/route/record.txt
-
-# Finish the changed layout in the stock flow's final report and GDS merge, in a work folder of
-# its own, check the routing rules, compare it with the start by layer and draw the new wiring
-CHANGE_RESULTS = $(CHANGE)/flow/results/asap7/$(TOP)/base
-$(CHANGE)/final/inputs.sha256: $(CHANGE)/route/patched.def FORCE
-	$(call record_inputs,$(CHANGE)/route/patched.def $(BUILD)/final/$(TOP).sdc flow/metal_finish.tcl flow/metal_picture.tcl \
-		flow/metal_splice.py $(LAYOUT_SCRIPTS) flow/supply_rc.tcl,$(DONT_USE))
-
-$(CHANGE)/final/$(TOP).gds: FLOW_WORK = $(CHANGE)/flow
-$(CHANGE)/final/$(TOP).gds: $(CHANGE)/final/inputs.sha256
-	@echo "Finishing the changed layout of $(TOP)"
-	mkdir -p $(CHANGE_RESULTS) $(CHANGE)/final
-	FLOW_HOME=$(FLOW_HOME) STAGE_DEF=$(CHANGE)/route/patched.def STAGE_DRC=$(CHANGE)/route/patched_drc.rpt \
-		STAGE_DB=$(CHANGE_RESULTS)/6_1_fill.odb $(LAYOUT) flow/metal_finish.tcl
-	cp $(BUILD)/final/$(TOP).sdc $(CHANGE_RESULTS)/5_route.sdc
-	cp $(BUILD)/final/$(TOP).sdc $(CHANGE_RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_final.sdc do-6_report do-gds
-	$(foreach view,odb def v spef sdc,cp $(CHANGE_RESULTS)/6_final.$(view) $(CHANGE)/final/$(TOP).$(view) &&) true
-	FLOW_HOME=$(FLOW_HOME) METAL_DEF=$(BUILD)/final/$(TOP).def METAL_OUT=$(CHANGE)/route python3 flow/metal_splice.py \
-		--check $(CHANGE)/final/$(TOP).def > $(CHANGE)/route/check.log || { cat $(CHANGE)/route/check.log; exit 1; }
-	tail -22 $(CHANGE)/route/check.txt
-	FLOW_HOME=$(FLOW_HOME) STAGE_DEF=$(CHANGE)/final/$(TOP).def METAL_OUT=$(CHANGE)/route IMAGE=$(CHANGE)/final/$(TOP)_wiring.png \
-		$(OPEN_LAYOUT) flow/metal_picture.tcl
-	cp $(CHANGE_RESULTS)/6_final.gds $@
-
-.PHONY: change change-source change-patch
-change-source: $(CHANGE)/design.json
-change-patch: $(CHANGE)/patch/edits.txt
-change: $(CHANGE)/final/$(TOP).gds $(CHANGE)/design.json
-
-# Own checks of the changed layout, in a folder of their own: the same checks as release 1.4's,
-# the floorplan check on the final DEF, the equivalence proof against the change's synthesis, and
-# the clock tree's figures, which the change must leave as release 1.4 has them
-CHANGE_FINAL := $(CHANGE)/final/$(TOP)
-CHANGE_CHECKS := $(CHANGE)/checks
-CHANGE_MAKE = $(MAKE) --no-print-directory FINAL=$(CHANGE_FINAL) CHECKS=$(CHANGE_CHECKS) CHECK_DESIGN=$(CHANGE)/design.json
-.PHONY: change-checks change-check change-equivalence change-clock-compare change-views change-test change-slower-grade \
-	change-path-classes change-pictures
-change-checks: $(CHANGE)/design.json
-	$(CHANGE_MAKE) -k checks
-
-change-check: $(CHANGE_FINAL).gds
-	STAGE_DEF=$(CHANGE_FINAL).def FLOORPLAN_UTILIZATION="61 77" $(OPEN_LAYOUT) flow/check_floorplan.tcl
-
-change-equivalence: $(CHANGE_FINAL).gds $(CHANGE)/design.json
-	EQUIVALENCE_DESIGN=$(CHANGE)/design.json $(EQUIVALENCE) $(CHANGE_FINAL).v $(CHANGE)/synth/$(TOP).v $(CHANGE)/synth/stages $(CHANGE)/equivalence $(call corner_libs,SS)
-
-# Insertion and spread of every mode and corner, as the clock tree checks of both layouts printed
-# them: run check-clock-func and check-clock-shift on release 1.4 and change-checks first. The
-# clock nets keep their wires, and a new wire beside one adds up to 0.3 fF to its extraction, so the
-# figures must agree within the 0.1 ps to which the release gives them, and no clock net may be
-# among the nets that the change touches.
-CLOCK_COMPARE_PS := 0.1
-change-clock-compare:
-	@if grep -q 'clk' $(CHANGE)/route/changes.txt; then \
-	  echo "FAIL the change touches a clock net: $$(grep clk $(CHANGE)/route/changes.txt | head -3)"; exit 1; fi
-	@for mode in func shift; do for corner in slow fast typical; do \
-	  release=$$(grep -h '^clock_tree: result' $(CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
-	  change=$$(grep -h '^clock_tree: result' $(CHANGE_CHECKS)/clock_tree/$${mode}_$${corner}.log | tail -1); \
-	  echo "release 1.4: $$release"; echo "release 1.5: $$change"; \
-	  if [ -z "$$release" ] || [ -z "$$change" ]; then echo "FAIL no clock tree result for $$mode at $$corner"; exit 1; fi; \
-	  if ! echo "$$release $$change" | awk -v limit=$(CLOCK_COMPARE_PS) '{ d1 = $$6 - $$17; d2 = $$8 - $$19; \
-	      if (d1 < 0) d1 = -d1; if (d2 < 0) d2 = -d2; exit !(d1 <= limit && d2 <= limit) }'; then \
-	    echo "FAIL clock tree of the change differs from release 1.4's in $$mode at $$corner"; exit 1; fi; \
-	done; done
-	@echo "PASS clock tree of the change equals release 1.4's within $(CLOCK_COMPARE_PS) ps in both modes at every corner"
-
-# Hand-off views of the changed layout. Its abstract must hold release 1.4's pins, obstructions
-# and header; the writer lists the supply pins first for a layout read from DEF.
-change-views: views
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(CHANGE)/final VIEWS=$(CHANGE)/views
-	python3 flow/compare_lef.py $(VIEWS)/$(TOP).lef $(CHANGE)/views/$(TOP).lef
-
-# The change's front-end unit bench and testbench, in the copy
-change-test: $(CHANGE)/design.json
-	cd $(CHANGE_SOURCE) && tb/unit/run.sh lrc_front_tb
-	cd $(CHANGE_SOURCE) && PERIOD_NS=$(PERIOD_NS) tb/run.sh verilator
-	cd $(CHANGE_SOURCE) && PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=axil test=workload
-	cd $(CHANGE_SOURCE) && PERIOD_NS=$(PERIOD_NS) tb/run.sh simulator test=axil
-
-change-slower-grade: $(CHANGE_FINAL).gds
-	$(CHANGE_MAKE) slower-grade DROP_SIGNOFF=$(BUILD)/signoff/ilminster_lrc_1_5
-
-# The change's new paths at SS and FF, with the class report's output budgets as sign-off takes them
-CHANGE_ENDPOINTS := s_axil_bresp[1] s_axil_rresp[1] u_regs.rdata_q[28]$$_DFFE_PP_/D u_regs.rdata_q[29]$$_DFFE_PP_/D
-change-path-classes: $(CHANGE_FINAL).gds
-	mkdir -p $(CHANGE_CHECKS)/path_classes_final
-	$(foreach run,max:SS:$(CLASS_SETUP_LIMIT) max:FF:$(CLASS_SETUP_LIMIT) min:SS:$(CLASS_HOLD_LIMIT) min:FF:$(CLASS_HOLD_LIMIT),\
-		REPORT_SIDE=$(word 1,$(subst :, ,$(run))) REPORT_CORNER=$(word 2,$(subst :, ,$(run))) REPORT_LIMIT=$(word 3,$(subst :, ,$(run))) \
-		REPORT_LIBS="$(call corner_libs,$(word 2,$(subst :, ,$(run))))" REPORT_ENDPOINTS='$(CHANGE_ENDPOINTS)' \
-		STAGE_DB=$(CHANGE_FINAL).odb STAGE_SPEF=$(CHANGE_FINAL).spef STAGE_SDC=constraints/func.sdc \
-		REPORT_DIR=$(CHANGE_CHECKS)/path_classes_final SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) \
-		$(LAYOUT) flow/report_classes.tcl > $(CHANGE_CHECKS)/path_classes_final/$(subst :,_,$(run)).log &&) true
-	cat $(foreach kind_corner,setup_SS setup_FF hold_SS hold_FF,$(CHANGE_CHECKS)/path_classes_final/classes_$(kind_corner).txt \
-		$(CHANGE_CHECKS)/path_classes_final/endpoints_$(kind_corner).txt)
-
-# The changed layout by unit with the spares that the change uses framed, and its new wiring
-change-pictures: $(CHANGE_FINAL).gds flow/picture_units.py
-	mkdir -p $(CHANGE)/pictures
-	sed -n 's/^gate \([^ ]*\) .*/\1/p' $(CHANGE)/patch/spares.txt > $(CHANGE)/pictures/used_spares.txt
-	python3 flow/picture_units.py $(CHANGE_FINAL).def --lef $(LAYOUT_LEFS) --unit $(PICTURE_UNITS) \
-		--width $(PICTURE_WIDTH) --mark $(CHANGE)/pictures/used_spares.txt --mark-label "spares used by release 1.5" \
-		--out $(CHANGE)/pictures/units.png
-	cp $(CHANGE_FINAL)_wiring.png $(CHANGE)/pictures/wiring.png
-	ls -l $(CHANGE)/pictures
+# Release 1.5 was a metal-only change of the release 1.4 layout, made by patches in eco/ and the
+# flow/metal_* scripts. Its rules run at commit d6d592f. From release 1.6 on, the RTL holds the
+# change and the layout is made from it, so those files stay in the tree outside the build.
 
 # Own checks on the final layout. Each check runs, and the target fails if any failed.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -791,26 +605,18 @@ release-patch:
 pin-table:
 	tclsh flow/pin_table.tcl $(RELEASE_1_1)/start/final/$(TOP).def flow/pins.csv
 
-# Sign-off from a clean checkout: release 1.3 rebuilt and checked for release 1.4's frozen-layout
-# comparison, every stage of release 1.4 to GDS with its hand-off views and checksums, the
-# metal-only change of release 1.5 with its views, the own checks, floorplan checks and equivalence
-# proofs of both layouts and the change's clock tree against release 1.4's, then the sign-off
-# command on each configuration, one after the other, since one run takes most of the memory
+# Sign-off from a clean checkout: release 1.3 rebuilt and checked for the frozen-layout comparison,
+# every stage to GDS with the hand-off views, the own checks, floorplan check and equivalence proof,
+# then the sign-off command
 .PHONY: signoff
 signoff:
 	rm -rf $(RELEASE_1_3) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
-		$(FLOW_WORK) $(CHANGE) $(BUILD)/checks
+		$(FLOW_WORK) $(BUILD)/checks
 	$(MAKE) --no-print-directory release-1-3
-	$(MAKE) --no-print-directory final $(LAST_NETLIST) views release-1-4-check
-	$(MAKE) --no-print-directory change change-views
+	$(MAKE) --no-print-directory final $(LAST_NETLIST) views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
-	$(MAKE) --no-print-directory change-checks || status=1; \
-	$(MAKE) --no-print-directory change-check || status=1; \
-	$(MAKE) --no-print-directory change-equivalence || status=1; \
-	$(MAKE) --no-print-directory change-clock-compare || status=1; \
 	signoff run signoff/ilminster_lrc.toml --out $(BUILD)/signoff/ilminster_lrc || status=1; \
-	signoff run signoff/ilminster_lrc_1_5.toml --out $(BUILD)/signoff/ilminster_lrc_1_5 || status=1; \
 	exit $$status
