@@ -752,6 +752,39 @@ module lrc_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Ready and valid outputs at every edge at which a reset acts. The pin stages show that edge
+  // one edge early, so the outputs seen here are the ones that the coming edge samples.
+
+  bit reset_window_check = 1'b0;
+  int core_window_edges = 0;
+  int ctrl_window_edges = 0;
+  string core_window_faults = "";
+  string ctrl_window_faults = "";
+
+  always @(negedge core_clk) begin
+    if (reset_window_check && core_stage2) begin
+      core_window_edges++;
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+        core_window_faults = {core_window_faults, $sformatf(" P+%0d (cycle %0d): s_axis_tready %b with s_axis_tvalid %b, m_axis_tvalid %b;",
+                                                            cycle - core_pin_at, cycle + 1, s_axis_tready, s_axis_tvalid, m_axis_tvalid)};
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (reset_window_check && ctrl_clk === 1'b0 && ctrl_stage2) begin
+      ctrl_window_edges++;
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b00000 ||
+          s_axil_bresp !== OKAY || s_axil_rresp !== OKAY) begin
+        ctrl_window_faults = {ctrl_window_faults, $sformatf(" P+%0d (cycle %0d): awready %b wready %b arready %b (arvalid %b) bvalid %b bresp %b rvalid %b rresp %b;",
+                                                            (cycle + 1 - ctrl_pin_at - 2) / 2, cycle + 1, s_axil_awready, s_axil_wready,
+                                                            s_axil_arready, s_axil_arvalid, s_axil_bvalid, s_axil_bresp, s_axil_rvalid,
+                                                            s_axil_rresp)};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Response monitor, at the same points as the control-domain monitor
 
   bit response_seen = 1'b0;
@@ -2899,6 +2932,91 @@ module lrc_tb;
       vectors_match();
       if (cases == 0) fail("vectors: no case read");
     endtask
+
+    // ---------------------------------------------------------------------------
+    // Ready and valid outputs at the first edge at which each reset acts
+
+    task automatic check_core_window(input string when);
+      if (core_window_edges != RESET_CYCLES) begin
+        fail($sformatf("testbench: %0d core edges checked in the reset %s, expected %0d", core_window_edges, when, RESET_CYCLES));
+      end
+      if (core_window_faults != "") begin
+        fail($sformatf("core reset %s: ready or valid high at edges P+2 to P+%0d:%s", when, RESET_CYCLES + 1, core_window_faults));
+      end else begin
+        note($sformatf("core reset %s: s_axis_tready and m_axis_tvalid low at edges P+2 to P+%0d", when, RESET_CYCLES + 1));
+      end
+      core_window_edges = 0;
+      core_window_faults = "";
+    endtask
+
+    task automatic test_port_resets();
+      settings_t settings;
+      stripe item;
+      logic [31:0] value;
+      longint pin_cycle;
+      int start;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h7);
+      reset_window_check = 1'b1;
+
+      // Reset the core while the DMA engine offers a beat at every edge
+      item = make_stripe(8, 4, 4, 2, settings);
+      send(item);
+      start = beats_in;
+      while (beats_in < start + 24) @(negedge core_clk);
+      core_reset();
+      s_queue.delete();
+      check_core_window("with s_axis moving");
+      send_good(settings);
+      wait_idle();
+
+      // Reset the core five edges into an m_axis burst
+      item = make_stripe(8, 4, 4, 2, settings);
+      send(item);
+      do @(negedge core_clk); while (m_axis_tvalid !== 1'b1);
+      note($sformatf("m_axis burst starts at edge %0d", cycle + 1));
+      core_reset_at(cycle + 2, RESET_CYCLES);
+      s_queue.delete();
+      check_core_window("in an m_axis burst");
+      send_good(settings);
+      wait_idle();
+      check_status_registers();
+
+      // Offer a read of CAPABILITY at every edge at which the control reset acts
+      wait (axil_issued == axil_completed);
+      wait_quiet();
+      pin_cycle = next_ctrl_edge(cycle + 4);
+      ctrl_pin_length = RESET_CYCLES;
+      ctrl_pin_at = pin_cycle;
+      do @(posedge ctrl_clk); while (cycle < pin_cycle + 4);
+      s_axil_araddr <= CAPABILITY;
+      s_axil_arvalid <= 1'b1;
+      do @(posedge ctrl_clk); while (cycle < pin_cycle + 2 + 2 * (RESET_CYCLES + 1));
+      s_axil_arvalid <= 1'b0;
+      while (ctrl_pin_left > 0 || cycle < ctrl_pin_released + 4) ctrl_point();
+      if (ctrl_window_edges != RESET_CYCLES) begin
+        fail($sformatf("testbench: %0d control edges checked in the reset, expected %0d", ctrl_window_edges, RESET_CYCLES));
+      end
+      if (ctrl_window_faults != "") begin
+        fail($sformatf("control reset with a read of CAPABILITY offered: ready, valid or response wrong at edges P+2 to P+%0d:%s",
+                       RESET_CYCLES + 1, ctrl_window_faults));
+      end else begin
+        note($sformatf("control reset with a read of CAPABILITY offered: AXI4-Lite readies and valids low at edges P+2 to P+%0d",
+                       RESET_CYCLES + 1));
+      end
+      reset_window_check = 1'b0;
+
+      // Check that the block answers normally afterwards
+      repeat (8) ctrl_point();
+      axil_read(CAPABILITY, value);
+      if (value !== (CAPABILITY_FIXED | 32'(lanes))) fail($sformatf("first read after the control reset gave %h", value));
+      configure(settings);
+      send_good(settings);
+      wait_idle();
+      check_status_registers();
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -2964,6 +3082,7 @@ module lrc_tb;
       "resets": steps.test_resets();
       "axil": steps.test_axil();
       "vectors": steps.test_vectors();
+      "port_resets": steps.test_port_resets();
       default: fail({"unknown test ", test_name});
     endcase
 

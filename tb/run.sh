@@ -24,6 +24,7 @@ runs=(
   "test=resets"
   "test=axil"
   "test=vectors"
+  "test=port_resets"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
