@@ -3017,6 +3017,93 @@ module lrc_tb;
       wait_idle();
       check_status_registers();
     endtask
+
+    // ---------------------------------------------------------------------------
+    // DISCARD set by the second control edge after the discarded beat is transferred
+
+    task automatic discard_deadline(input logic [63:0] stray, input string when, input int give_up);
+      longint taken;
+      longint deadline;
+      longint risen;
+      taken = -1;
+      risen = -1;
+
+      // Find the edge at which the stray beat is transferred
+      while (taken < 0) begin
+        @(negedge core_clk);
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tuser === 1'b0 && s_axis_tdata === stray) begin
+          taken = cycle + 1;
+          if (irq !== 1'b0) fail($sformatf("testbench: irq is %b before the stray beat %s", irq, when));
+        end
+      end
+
+      // Control edges fall on odd core cycles
+      deadline = taken + ((taken % 2 == 1) ? 4 : 3);
+      while (risen < 0 && cycle < taken + give_up) begin
+        @(negedge core_clk);
+        if (irq === 1'b1) risen = cycle;
+      end
+      if (risen < 0) begin
+        fail($sformatf("%s: irq (DISCARD) not set within %0d cycles of the discarded beat at edge %0d, due by edge %0d", when,
+                       give_up, taken, deadline));
+      end else if (risen > deadline) begin
+        fail($sformatf("%s: irq (DISCARD) set by edge %0d, %0d cycles after the discarded beat at edge %0d, due by edge %0d (%0d cycles)",
+                       when, risen, risen - taken, taken, deadline, deadline - taken));
+      end else begin
+        note($sformatf("%s: irq (DISCARD) set by edge %0d, %0d cycles after the discarded beat at edge %0d", when, risen,
+                       risen - taken, taken));
+      end
+      $display("FIGURE discard_cycles %0d", (risen < 0) ? give_up : risen - taken);
+    endtask
+
+    task automatic test_discard_timing();
+      settings_t settings;
+      stripe item;
+      stripe second;
+      logic [63:0] stray;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h4);
+      stray = 64'hD15C_A4D0_5742_0001;
+
+      // Time irq here with the interrupt model's check switched off, because that check allows ten
+      // cycles and would repeat its error at every control edge of a late case
+      for (int step = 0; step < 4; step++) begin
+        clear_interrupts();
+        irq_check = 1'b0;
+        if (step == 0) begin
+          // Case a: a stripe without erasures sent as its header, tlast on beat 3
+          item = new(4, 2, 1, next_tag());
+          item.fill_random(pick);
+          send(item, 0);
+          send_beat(stray, 1'b0, 1'b0);
+          discard_deadline(stray, "stray beat after a header-only stripe", 400);
+        end else begin
+          // Case b: a stripe ending on the first beat of a slice while both halves are full. With
+          // m_axis held, two more slices of the first stripe keep the halves full until it is released.
+          m_ready_force = (step == 1) ? -1 : 0;
+          item = make_stripe(2, 2, (step == 3) ? 4 : 2, 2, settings);
+          second = make_stripe(1, 2, 3, 1, settings);
+          send(item);
+          send(second, 1);
+          send_beat(stray, 1'b0, 1'b0);
+          case (step)
+            1: discard_deadline(stray, "stray beat after a short stripe, m_axis ready", 2000);
+            2: discard_deadline(stray, "stray beat after a short stripe, m_axis held", 2000);
+            default: discard_deadline(stray, "stray beat after a short stripe, m_axis held, first stripe of four slices", 2000);
+          endcase
+          m_ready_force = -1;
+        end
+        stray++;
+        send_good(settings);
+        wait_idle();
+        wait_quiet();
+        irq_check = 1'b1;
+        check_register(IRQ_STATUS);
+      end
+      check_status_registers();
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -3083,6 +3170,7 @@ module lrc_tb;
       "axil": steps.test_axil();
       "vectors": steps.test_vectors();
       "port_resets": steps.test_port_resets();
+      "discard_timing": steps.test_discard_timing();
       default: fail({"unknown test ", test_name});
     endcase
 

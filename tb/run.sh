@@ -25,6 +25,7 @@ runs=(
   "test=axil"
   "test=vectors"
   "test=port_resets"
+  "test=discard_timing"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
