@@ -108,14 +108,15 @@ CHECK_UTILIZATION := $(if $(filter eco,$(FINAL_FROM)),61 70,61 77)
 check: $(BUILD)/$(if $(filter eco,$(FINAL_FROM)),place/$(TOP).odb,final/$(TOP).gds)
 	STAGE_DEF=$(CHECK_DEF) FLOORPLAN_UTILIZATION="$(CHECK_UTILIZATION)" $(OPEN_LAYOUT) flow/check_floorplan.tcl
 
-# Tests: reference model, unit benches, the top-level testbench runs against tb/pending, the workload at four lanes,
-# and the SRAM and register clock gate checks in both simulators
+# Tests: reference model, unit benches, the top-level testbench runs against tb/pending, the workload and the
+# throughput runs at four lanes, and the SRAM and register clock gate checks in both simulators
 .PHONY: test
 test:
 	python3 -m pytest -q tests
 	tb/unit/run.sh
 	PERIOD_NS=$(PERIOD_NS) tb/run.sh verilator
 	PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=workload
+	PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=header_stall
 	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh verilator
 	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh simulator
 

@@ -3104,6 +3104,95 @@ module lrc_tb;
       end
       check_status_registers();
     endtask
+
+    // ---------------------------------------------------------------------------
+    // Input rate after a header, and back-to-back one-slice stripes with one erasure
+
+    // Steady-state cycles per stripe of count one-slice stripes sent back to back
+    task automatic stripe_rate(input int drives, input int rows, input int erasures, input int count, input settings_t settings,
+                               output int figure, output longint largest);
+      int first;
+      longint smallest;
+      real mean;
+      first = slice_start_cycle.size();
+      for (int n = 0; n < count; n++) send(make_stripe(drives, rows, 1, erasures, settings));
+      note($sformatf("%0d one-slice %0d x %0d stripes with %0d erasures queued", count, drives, rows, erasures));
+      wait_idle();
+      if (slice_start_cycle.size() - first != count) fail($sformatf("%0d of %0d stripes came out", slice_start_cycle.size() - first, count));
+      slice_intervals(first + 2, smallest, largest, mean);
+      figure = int'($ceil(mean));
+      note($sformatf("from the third stripe: smallest %0d, largest %0d, mean %0.2f cycles a stripe", smallest, largest, mean));
+    endtask
+
+    task automatic test_header_stall();
+      settings_t settings;
+      stripe item;
+      int full;
+      int taken;
+      int stalls;
+      int before_stall;
+      longint first_taken;
+      longint first_stall;
+      longint last_stall;
+      int figure;
+      longint largest;
+      int sectors[2];
+      int expected;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      wait_idle();
+
+      // Count the edges with a beat offered and not taken until both halves are full
+      item = make_stripe(8, 8, 2, 0, settings);
+      item.map[63] = 1'b1;
+      item.fill_valid(settings, pick);
+      send(item);
+      full = 4 + 2 * 8 * 63;
+      taken = 0;
+      stalls = 0;
+      first_taken = -1;
+      first_stall = -1;
+      last_stall = -1;
+      before_stall = 0;
+      while (taken < full) begin
+        @(negedge core_clk);
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+          if (first_taken < 0) first_taken = cycle + 1;
+          taken++;
+        end else if (s_axis_tvalid === 1'b1) begin
+          if (first_stall < 0) begin
+            first_stall = cycle + 1;
+            before_stall = taken;
+          end
+          last_stall = cycle + 1;
+          stalls++;
+        end
+      end
+      $display("FIGURE fill_stall_cycles %0d", stalls);
+      if (stalls != 0) begin
+        fail($sformatf("8 x 8 stripe with sector 63 erased, at an idle block: s_axis_tready low at %0d edges (first %0d, last %0d) after %0d beats from edge %0d, before both halves are full (%0d beats)",
+                       stalls, first_stall, last_stall, before_stall, first_taken, full));
+      end else begin
+        note($sformatf("8 x 8 stripe with sector 63 erased: %0d beats taken at edges %0d to %0d, one a cycle", full, first_taken,
+                       first_taken + full - 1));
+      end
+      wait_idle();
+
+      // Back-to-back one-slice stripes with one erasure at N = 64 and 192
+      sectors = '{64, 192};
+      for (int size = 0; size < 2; size++) begin
+        expected = 8 * word_cycles * sectors[size];
+        if (size == 0) stripe_rate(8, 8, 1, 10, settings, figure, largest);
+        else stripe_rate(24, 8, 1, 6, settings, figure, largest);
+        $display("FIGURE stripe_cycles_%0d %0d", sectors[size], figure);
+        if (figure > expected) begin
+          fail($sformatf("back-to-back one-slice stripes with one erasure at N = %0d: %0d cycles a stripe in steady state, over %0d at %0d lanes",
+                         sectors[size], figure, expected, lanes));
+        end
+      end
+      check_status_registers();
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -3171,6 +3260,7 @@ module lrc_tb;
       "vectors": steps.test_vectors();
       "port_resets": steps.test_port_resets();
       "discard_timing": steps.test_discard_timing();
+      "header_stall": steps.test_header_stall();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -26,6 +26,7 @@ runs=(
   "test=vectors"
   "test=port_resets"
   "test=discard_timing"
+  "test=header_stall"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
