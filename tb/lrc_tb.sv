@@ -3193,6 +3193,57 @@ module lrc_tb;
       end
       check_status_registers();
     endtask
+
+    // ---------------------------------------------------------------------------
+    // Turnaround between stripes
+
+    task automatic test_turnaround();
+      settings_t settings;
+      stripe item;
+      int figure;
+      int expected;
+      int first;
+      longint largest;
+      longint interval;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+
+      // One-slice 8 x 4 stripes with ten erasures, back to back: the larger of PN and N + e + 6 + 50 + 340
+      stripe_rate(8, 4, 10, 12, settings, figure, largest);
+      expected = 8 * word_cycles * 32;
+      if (expected < 32 + 10 + 6 + 50 + 340) expected = 32 + 10 + 6 + 50 + 340;
+      $display("FIGURE stripe_cycles_32 %0d", figure);
+      if (figure > expected) begin
+        fail($sformatf("back-to-back one-slice 8 x 4 stripes with ten erasures: %0d cycles a stripe in steady state, over %0d at %0d lanes",
+                       figure, expected, lanes));
+      end
+
+      // A 12 x 8 stripe of three slices with one erasure, then a 2 x 1 stripe with one. With equal
+      // erasure counts both slices leave the same number of cycles after their last pass, so
+      // the interval at m_axis is B's passes plus B's delay, which is at most e_A + 16 - N_B.
+      first = slice_start_cycle.size();
+      item = make_stripe(12, 8, 3, 1, settings);
+      send(item);
+      item = make_stripe(2, 1, 1, 1, settings);
+      send(item);
+      note("12 x 8 stripe of three slices and 2 x 1 stripe, one erasure each, queued");
+      wait_idle();
+      if (slice_start_cycle.size() - first != 4) begin
+        fail($sformatf("%0d of 4 slices came out", slice_start_cycle.size() - first));
+      end else begin
+        interval = slice_start_cycle[first + 3] - slice_start_cycle[first + 2];
+        expected = 8 * word_cycles * 2 + (1 + 16 - 2);
+        $display("FIGURE turnaround_interval %0d", interval);
+        if (interval > expected) begin
+          fail($sformatf("2 x 1 stripe after a 12 x 8 stripe, one erasure each: its slice starts %0d cycles after the last slice of the 12 x 8 stripe at m_axis, over %0d (%0d of passes and at most %0d of delay)",
+                         interval, expected, 8 * word_cycles * 2, 1 + 16 - 2));
+        end else begin
+          note($sformatf("2 x 1 stripe after a 12 x 8 stripe: %0d cycles between their slices at m_axis, at most %0d", interval, expected));
+        end
+      end
+      check_status_registers();
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -3261,6 +3312,7 @@ module lrc_tb;
       "port_resets": steps.test_port_resets();
       "discard_timing": steps.test_discard_timing();
       "header_stall": steps.test_header_stall();
+      "turnaround": steps.test_turnaround();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -27,6 +27,7 @@ runs=(
   "test=port_resets"
   "test=discard_timing"
   "test=header_stall"
+  "test=turnaround"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
