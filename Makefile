@@ -116,7 +116,7 @@ test:
 	tb/unit/run.sh
 	PERIOD_NS=$(PERIOD_NS) tb/run.sh verilator
 	PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=workload
-	PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=header_stall test=turnaround
+	PERIOD_NS=$(PERIOD_NS) BENCH_LANES=4 tb/run.sh verilator test=header_stall test=turnaround test=small_slices
 	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh verilator
 	PERIOD_NS=$(PERIOD_NS) tb/gate_checks.sh simulator
 

@@ -3244,6 +3244,47 @@ module lrc_tb;
       end
       check_status_registers();
     endtask
+
+    // ---------------------------------------------------------------------------
+    // Later slices of the smallest stripes
+
+    task automatic test_small_slices();
+      settings_t settings;
+      int first;
+      int drives;
+      int erasures;
+      int expected;
+      int largest;
+      longint interval;
+      string intervals;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      for (int shape = 0; shape < 3; shape++) begin
+        drives = shape + 2;
+        erasures = (shape == 0) ? 1 : 2;
+        expected = 8 * word_cycles * ((drives > 2 * erasures) ? drives : 2 * erasures);
+        first = slice_start_cycle.size();
+        send(make_stripe(drives, 1, 8, erasures, settings));
+        wait_idle();
+        if (slice_start_cycle.size() - first != 8) fail($sformatf("%0d of 8 slices came out", slice_start_cycle.size() - first));
+        intervals = "";
+        largest = 0;
+        for (int i = first + 1; i < slice_start_cycle.size(); i++) begin
+          interval = slice_start_cycle[i] - slice_start_cycle[i - 1];
+          intervals = {intervals, $sformatf(" %0d", interval)};
+          if (interval > largest) largest = int'(interval);
+        end
+        $display("FIGURE small_slice_cycles_%0d_%0d %0d", drives, erasures, largest);
+        if (largest > expected) begin
+          fail($sformatf("%0d x 1 stripe of 8 slices with %0d erasures: slices%s cycles apart at m_axis, over %0d at %0d lanes", drives,
+                         erasures, intervals, expected, lanes));
+        end else begin
+          note($sformatf("%0d x 1 stripe of 8 slices with %0d erasures: slices%s cycles apart", drives, erasures, intervals));
+        end
+      end
+      check_status_registers();
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -3313,6 +3354,7 @@ module lrc_tb;
       "discard_timing": steps.test_discard_timing();
       "header_stall": steps.test_header_stall();
       "turnaround": steps.test_turnaround();
+      "small_slices": steps.test_small_slices();
       default: fail({"unknown test ", test_name});
     endcase
 

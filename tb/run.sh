@@ -28,6 +28,7 @@ runs=(
   "test=discard_timing"
   "test=header_stall"
   "test=turnaround"
+  "test=small_slices"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
