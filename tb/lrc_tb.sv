@@ -3116,7 +3116,7 @@ module lrc_tb;
       real mean;
       first = slice_start_cycle.size();
       for (int n = 0; n < count; n++) send(make_stripe(drives, rows, 1, erasures, settings));
-      note($sformatf("%0d one-slice %0d x %0d stripes with %0d erasures queued", count, drives, rows, erasures));
+      note($sformatf("%0d one-slice %0d x %0d stripes queued, e = %0d", count, drives, rows, erasures));
       wait_idle();
       if (slice_start_cycle.size() - first != count) fail($sformatf("%0d of %0d stripes came out", slice_start_cycle.size() - first, count));
       slice_intervals(first + 2, smallest, largest, mean);
@@ -3277,10 +3277,10 @@ module lrc_tb;
         end
         $display("FIGURE small_slice_cycles_%0d_%0d %0d", drives, erasures, largest);
         if (largest > expected) begin
-          fail($sformatf("%0d x 1 stripe of 8 slices with %0d erasures: slices%s cycles apart at m_axis, over %0d at %0d lanes", drives,
+          fail($sformatf("%0d x 1 stripe of 8 slices, e = %0d: slices%s cycles apart at m_axis, over %0d at %0d lanes", drives,
                          erasures, intervals, expected, lanes));
         end else begin
-          note($sformatf("%0d x 1 stripe of 8 slices with %0d erasures: slices%s cycles apart", drives, erasures, intervals));
+          note($sformatf("%0d x 1 stripe of 8 slices, e = %0d: slices%s cycles apart", drives, erasures, intervals));
         end
       end
       check_status_registers();
