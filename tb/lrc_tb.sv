@@ -752,6 +752,39 @@ module lrc_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Ready and valid outputs at every edge at which a reset acts. The pin stages show that edge
+  // one edge early, so the outputs seen here are the ones that the coming edge samples.
+
+  bit reset_window_check = 1'b0;
+  int core_window_edges = 0;
+  int ctrl_window_edges = 0;
+  string core_window_faults = "";
+  string ctrl_window_faults = "";
+
+  always @(negedge core_clk) begin
+    if (reset_window_check && core_stage2) begin
+      core_window_edges++;
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+        core_window_faults = {core_window_faults, $sformatf(" P+%0d (cycle %0d): s_axis_tready %b with s_axis_tvalid %b, m_axis_tvalid %b;",
+                                                            cycle - core_pin_at, cycle + 1, s_axis_tready, s_axis_tvalid, m_axis_tvalid)};
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (reset_window_check && ctrl_clk === 1'b0 && ctrl_stage2) begin
+      ctrl_window_edges++;
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b00000 ||
+          s_axil_bresp !== OKAY || s_axil_rresp !== OKAY) begin
+        ctrl_window_faults = {ctrl_window_faults, $sformatf(" P+%0d (cycle %0d): awready %b wready %b arready %b (arvalid %b) bvalid %b bresp %b rvalid %b rresp %b;",
+                                                            (cycle + 1 - ctrl_pin_at - 2) / 2, cycle + 1, s_axil_awready, s_axil_wready,
+                                                            s_axil_arready, s_axil_arvalid, s_axil_bvalid, s_axil_bresp, s_axil_rvalid,
+                                                            s_axil_rresp)};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Response monitor, at the same points as the control-domain monitor
 
   bit response_seen = 1'b0;
@@ -2899,6 +2932,359 @@ module lrc_tb;
       vectors_match();
       if (cases == 0) fail("vectors: no case read");
     endtask
+
+    // ---------------------------------------------------------------------------
+    // Ready and valid outputs at the first edge at which each reset acts
+
+    task automatic check_core_window(input string when);
+      if (core_window_edges != RESET_CYCLES) begin
+        fail($sformatf("testbench: %0d core edges checked in the reset %s, expected %0d", core_window_edges, when, RESET_CYCLES));
+      end
+      if (core_window_faults != "") begin
+        fail($sformatf("core reset %s: ready or valid high at edges P+2 to P+%0d:%s", when, RESET_CYCLES + 1, core_window_faults));
+      end else begin
+        note($sformatf("core reset %s: s_axis_tready and m_axis_tvalid low at edges P+2 to P+%0d", when, RESET_CYCLES + 1));
+      end
+      core_window_edges = 0;
+      core_window_faults = "";
+    endtask
+
+    task automatic test_port_resets();
+      settings_t settings;
+      stripe item;
+      logic [31:0] value;
+      longint pin_cycle;
+      int start;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h7);
+      reset_window_check = 1'b1;
+
+      // Reset the core while the DMA engine offers a beat at every edge
+      item = make_stripe(8, 4, 4, 2, settings);
+      send(item);
+      start = beats_in;
+      while (beats_in < start + 24) @(negedge core_clk);
+      core_reset();
+      s_queue.delete();
+      check_core_window("with s_axis moving");
+      send_good(settings);
+      wait_idle();
+
+      // Reset the core five edges into an m_axis burst
+      item = make_stripe(8, 4, 4, 2, settings);
+      send(item);
+      do @(negedge core_clk); while (m_axis_tvalid !== 1'b1);
+      note($sformatf("m_axis burst starts at edge %0d", cycle + 1));
+      core_reset_at(cycle + 2, RESET_CYCLES);
+      s_queue.delete();
+      check_core_window("in an m_axis burst");
+      send_good(settings);
+      wait_idle();
+      check_status_registers();
+
+      // Offer a read of CAPABILITY at every edge at which the control reset acts
+      wait (axil_issued == axil_completed);
+      wait_quiet();
+      pin_cycle = next_ctrl_edge(cycle + 4);
+      ctrl_pin_length = RESET_CYCLES;
+      ctrl_pin_at = pin_cycle;
+      do @(posedge ctrl_clk); while (cycle < pin_cycle + 4);
+      s_axil_araddr <= CAPABILITY;
+      s_axil_arvalid <= 1'b1;
+      do @(posedge ctrl_clk); while (cycle < pin_cycle + 2 + 2 * (RESET_CYCLES + 1));
+      s_axil_arvalid <= 1'b0;
+      while (ctrl_pin_left > 0 || cycle < ctrl_pin_released + 4) ctrl_point();
+      if (ctrl_window_edges != RESET_CYCLES) begin
+        fail($sformatf("testbench: %0d control edges checked in the reset, expected %0d", ctrl_window_edges, RESET_CYCLES));
+      end
+      if (ctrl_window_faults != "") begin
+        fail($sformatf("control reset with a read of CAPABILITY offered: ready, valid or response wrong at edges P+2 to P+%0d:%s",
+                       RESET_CYCLES + 1, ctrl_window_faults));
+      end else begin
+        note($sformatf("control reset with a read of CAPABILITY offered: AXI4-Lite readies and valids low at edges P+2 to P+%0d",
+                       RESET_CYCLES + 1));
+      end
+      reset_window_check = 1'b0;
+
+      // Check that the block answers normally afterwards
+      repeat (8) ctrl_point();
+      axil_read(CAPABILITY, value);
+      if (value !== (CAPABILITY_FIXED | 32'(lanes))) fail($sformatf("first read after the control reset gave %h", value));
+      configure(settings);
+      send_good(settings);
+      wait_idle();
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // DISCARD set by the second control edge after the discarded beat is transferred
+
+    task automatic discard_deadline(input logic [63:0] stray, input string when, input int give_up);
+      longint taken;
+      longint deadline;
+      longint risen;
+      taken = -1;
+      risen = -1;
+
+      // Find the edge at which the stray beat is transferred
+      while (taken < 0) begin
+        @(negedge core_clk);
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tuser === 1'b0 && s_axis_tdata === stray) begin
+          taken = cycle + 1;
+          if (irq !== 1'b0) fail($sformatf("testbench: irq is %b before the stray beat %s", irq, when));
+        end
+      end
+
+      // Control edges fall on odd core cycles
+      deadline = taken + ((taken % 2 == 1) ? 4 : 3);
+      while (risen < 0 && cycle < taken + give_up) begin
+        @(negedge core_clk);
+        if (irq === 1'b1) risen = cycle;
+      end
+      if (risen < 0) begin
+        fail($sformatf("%s: irq (DISCARD) not set within %0d cycles of the discarded beat at edge %0d, due by edge %0d", when,
+                       give_up, taken, deadline));
+      end else if (risen > deadline) begin
+        fail($sformatf("%s: irq (DISCARD) set by edge %0d, %0d cycles after the discarded beat at edge %0d, due by edge %0d (%0d cycles)",
+                       when, risen, risen - taken, taken, deadline, deadline - taken));
+      end else begin
+        note($sformatf("%s: irq (DISCARD) set by edge %0d, %0d cycles after the discarded beat at edge %0d", when, risen,
+                       risen - taken, taken));
+      end
+      $display("FIGURE discard_cycles %0d", (risen < 0) ? give_up : risen - taken);
+    endtask
+
+    task automatic test_discard_timing();
+      settings_t settings;
+      stripe item;
+      stripe second;
+      logic [63:0] stray;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      axil_write(IRQ_ENABLE, 32'h4);
+      stray = 64'hD15C_A4D0_5742_0001;
+
+      // Time irq here with the interrupt model's check switched off, because that check allows ten
+      // cycles and would repeat its error at every control edge of a late case
+      for (int step = 0; step < 4; step++) begin
+        clear_interrupts();
+        irq_check = 1'b0;
+        if (step == 0) begin
+          // Case a: a stripe without erasures sent as its header, tlast on beat 3
+          item = new(4, 2, 1, next_tag());
+          item.fill_random(pick);
+          send(item, 0);
+          send_beat(stray, 1'b0, 1'b0);
+          discard_deadline(stray, "stray beat after a header-only stripe", 400);
+        end else begin
+          // Case b: a stripe ending on the first beat of a slice while both halves are full. With
+          // m_axis held, two more slices of the first stripe keep the halves full until it is released.
+          m_ready_force = (step == 1) ? -1 : 0;
+          item = make_stripe(2, 2, (step == 3) ? 4 : 2, 2, settings);
+          second = make_stripe(1, 2, 3, 1, settings);
+          send(item);
+          send(second, 1);
+          send_beat(stray, 1'b0, 1'b0);
+          case (step)
+            1: discard_deadline(stray, "stray beat after a short stripe, m_axis ready", 2000);
+            2: discard_deadline(stray, "stray beat after a short stripe, m_axis held", 2000);
+            default: discard_deadline(stray, "stray beat after a short stripe, m_axis held, first stripe of four slices", 2000);
+          endcase
+          m_ready_force = -1;
+        end
+        stray++;
+        send_good(settings);
+        wait_idle();
+        wait_quiet();
+        irq_check = 1'b1;
+        check_register(IRQ_STATUS);
+      end
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Input rate after a header, and back-to-back one-slice stripes with one erasure
+
+    // Steady-state cycles per stripe of count one-slice stripes sent back to back
+    task automatic stripe_rate(input int drives, input int rows, input int erasures, input int count, input settings_t settings,
+                               output int figure, output longint largest);
+      int first;
+      longint smallest;
+      real mean;
+      first = slice_start_cycle.size();
+      for (int n = 0; n < count; n++) send(make_stripe(drives, rows, 1, erasures, settings));
+      note($sformatf("%0d one-slice %0d x %0d stripes queued, e = %0d", count, drives, rows, erasures));
+      wait_idle();
+      if (slice_start_cycle.size() - first != count) fail($sformatf("%0d of %0d stripes came out", slice_start_cycle.size() - first, count));
+      slice_intervals(first + 2, smallest, largest, mean);
+      figure = int'($ceil(mean));
+      note($sformatf("from the third stripe: smallest %0d, largest %0d, mean %0.2f cycles a stripe", smallest, largest, mean));
+    endtask
+
+    task automatic test_header_stall();
+      settings_t settings;
+      stripe item;
+      int full;
+      int taken;
+      int stalls;
+      int before_stall;
+      longint first_taken;
+      longint first_stall;
+      longint last_stall;
+      int figure;
+      longint largest;
+      int sectors[2];
+      int expected;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      wait_idle();
+
+      // Count the edges with a beat offered and not taken until both halves are full
+      item = make_stripe(8, 8, 2, 0, settings);
+      item.map[63] = 1'b1;
+      item.fill_valid(settings, pick);
+      send(item);
+      full = 4 + 2 * 8 * 63;
+      taken = 0;
+      stalls = 0;
+      first_taken = -1;
+      first_stall = -1;
+      last_stall = -1;
+      before_stall = 0;
+      while (taken < full) begin
+        @(negedge core_clk);
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+          if (first_taken < 0) first_taken = cycle + 1;
+          taken++;
+        end else if (s_axis_tvalid === 1'b1) begin
+          if (first_stall < 0) begin
+            first_stall = cycle + 1;
+            before_stall = taken;
+          end
+          last_stall = cycle + 1;
+          stalls++;
+        end
+      end
+      $display("FIGURE fill_stall_cycles %0d", stalls);
+      if (stalls != 0) begin
+        fail($sformatf("8 x 8 stripe with sector 63 erased, at an idle block: s_axis_tready low at %0d edges (first %0d, last %0d) after %0d beats from edge %0d, before both halves are full (%0d beats)",
+                       stalls, first_stall, last_stall, before_stall, first_taken, full));
+      end else begin
+        note($sformatf("8 x 8 stripe with sector 63 erased: %0d beats taken at edges %0d to %0d, one a cycle", full, first_taken,
+                       first_taken + full - 1));
+      end
+      wait_idle();
+
+      // Back-to-back one-slice stripes with one erasure at N = 64 and 192
+      sectors = '{64, 192};
+      for (int size = 0; size < 2; size++) begin
+        expected = 8 * word_cycles * sectors[size];
+        if (size == 0) stripe_rate(8, 8, 1, 10, settings, figure, largest);
+        else stripe_rate(24, 8, 1, 6, settings, figure, largest);
+        $display("FIGURE stripe_cycles_%0d %0d", sectors[size], figure);
+        if (figure > expected) begin
+          fail($sformatf("back-to-back one-slice stripes with one erasure at N = %0d: %0d cycles a stripe in steady state, over %0d at %0d lanes",
+                         sectors[size], figure, expected, lanes));
+        end
+      end
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Turnaround between stripes
+
+    task automatic test_turnaround();
+      settings_t settings;
+      stripe item;
+      int figure;
+      int expected;
+      int first;
+      longint largest;
+      longint interval;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+
+      // One-slice 8 x 4 stripes with ten erasures, back to back: the larger of PN and N + e + 6 + 50 + 340
+      stripe_rate(8, 4, 10, 12, settings, figure, largest);
+      expected = 8 * word_cycles * 32;
+      if (expected < 32 + 10 + 6 + 50 + 340) expected = 32 + 10 + 6 + 50 + 340;
+      $display("FIGURE stripe_cycles_32 %0d", figure);
+      if (figure > expected) begin
+        fail($sformatf("back-to-back one-slice 8 x 4 stripes with ten erasures: %0d cycles a stripe in steady state, over %0d at %0d lanes",
+                       figure, expected, lanes));
+      end
+
+      // A 12 x 8 stripe of three slices with one erasure, then a 2 x 1 stripe with one. With equal
+      // erasure counts both slices leave the same number of cycles after their last pass, so
+      // the interval at m_axis is B's passes plus B's delay, which is at most e_A + 16 - N_B.
+      first = slice_start_cycle.size();
+      item = make_stripe(12, 8, 3, 1, settings);
+      send(item);
+      item = make_stripe(2, 1, 1, 1, settings);
+      send(item);
+      note("12 x 8 stripe of three slices and 2 x 1 stripe, one erasure each, queued");
+      wait_idle();
+      if (slice_start_cycle.size() - first != 4) begin
+        fail($sformatf("%0d of 4 slices came out", slice_start_cycle.size() - first));
+      end else begin
+        interval = slice_start_cycle[first + 3] - slice_start_cycle[first + 2];
+        expected = 8 * word_cycles * 2 + (1 + 16 - 2);
+        $display("FIGURE turnaround_interval %0d", interval);
+        if (interval > expected) begin
+          fail($sformatf("2 x 1 stripe after a 12 x 8 stripe, one erasure each: its slice starts %0d cycles after the last slice of the 12 x 8 stripe at m_axis, over %0d (%0d of passes and at most %0d of delay)",
+                         interval, expected, 8 * word_cycles * 2, 1 + 16 - 2));
+        end else begin
+          note($sformatf("2 x 1 stripe after a 12 x 8 stripe: %0d cycles between their slices at m_axis, at most %0d", interval, expected));
+        end
+      end
+      check_status_registers();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Later slices of the smallest stripes
+
+    task automatic test_small_slices();
+      settings_t settings;
+      int first;
+      int drives;
+      int erasures;
+      int expected;
+      int largest;
+      longint interval;
+      string intervals;
+
+      settings = random_settings(3, 10);
+      configure(settings);
+      for (int shape = 0; shape < 3; shape++) begin
+        drives = shape + 2;
+        erasures = (shape == 0) ? 1 : 2;
+        expected = 8 * word_cycles * ((drives > 2 * erasures) ? drives : 2 * erasures);
+        first = slice_start_cycle.size();
+        send(make_stripe(drives, 1, 8, erasures, settings));
+        wait_idle();
+        if (slice_start_cycle.size() - first != 8) fail($sformatf("%0d of 8 slices came out", slice_start_cycle.size() - first));
+        intervals = "";
+        largest = 0;
+        for (int i = first + 1; i < slice_start_cycle.size(); i++) begin
+          interval = slice_start_cycle[i] - slice_start_cycle[i - 1];
+          intervals = {intervals, $sformatf(" %0d", interval)};
+          if (interval > largest) largest = int'(interval);
+        end
+        $display("FIGURE small_slice_cycles_%0d_%0d %0d", drives, erasures, largest);
+        if (largest > expected) begin
+          fail($sformatf("%0d x 1 stripe of 8 slices, e = %0d: slices%s cycles apart at m_axis, over %0d at %0d lanes", drives,
+                         erasures, intervals, expected, lanes));
+        end else begin
+          note($sformatf("%0d x 1 stripe of 8 slices, e = %0d: slices%s cycles apart", drives, erasures, intervals));
+        end
+      end
+      check_status_registers();
+    endtask
   endclass
 
   // ---------------------------------------------------------------------------
@@ -2964,6 +3350,11 @@ module lrc_tb;
       "resets": steps.test_resets();
       "axil": steps.test_axil();
       "vectors": steps.test_vectors();
+      "port_resets": steps.test_port_resets();
+      "discard_timing": steps.test_discard_timing();
+      "header_stall": steps.test_header_stall();
+      "turnaround": steps.test_turnaround();
+      "small_slices": steps.test_small_slices();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -24,6 +24,11 @@ runs=(
   "test=resets"
   "test=axil"
   "test=vectors"
+  "test=port_resets"
+  "test=discard_timing"
+  "test=header_stall"
+  "test=turnaround"
+  "test=small_slices"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
