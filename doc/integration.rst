@@ -1572,9 +1572,9 @@ from registers on ``core_clk`` within the 300 ps budget, and take
 first header beat and ``s_axis_tlast`` on the last beat. Expect back
 pressure. The block takes one beat a cycle until both stripe-buffer halves
 are full, and then paces the data at 16N cycles per slice of an N-sector
-stripe (3,072 at N = 192). At most three stripes are in flight, so a held
-``m_axis`` stops the input at a stripe boundary. Send stripes back to back to
-reach the full rate.
+stripe (3,072 at N = 192). A held ``m_axis`` stops the input inside a stripe
+once both stripe-buffer halves are full, and at a stripe boundary while three
+stripes are in flight. Send stripes back to back to reach the full rate.
 
 Write-path crossbar (east)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1594,8 +1594,8 @@ Firmware (south)
 Firmware reaches the registers over AXI4-Lite on ``ctrl_clk`` with a 700 ps
 budget. It writes the bases, L and G, then sets CONTROL.CONFIG_VALID, and the
 block accepts no header until then. To change the bases, clear CONFIG_VALID
-first. ``irq`` is a level, active high. CAPABILITY reads 0x1818_0A02 on this
-build, which reports two lanes and revision 1. In revision 1 a read of
+first. ``irq`` is a level, active high. CAPABILITY reads 0x2818_0A02 on this
+build, which reports two lanes and revision 2. From revision 1 on a read of
 STRIPES clears it, so poll it from one place in your firmware and add up the
 counts that each read returns (Ilminster-LRC interface, section Reading
 STRIPES).

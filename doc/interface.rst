@@ -253,12 +253,14 @@ The block checks the header when its last beat arrives. A stripe fails the
 header check, and is flagged, when
 
 - e is more than 10 (flag ERASURES),
-- an erasure bit is set at j >= N (flag MAP),
-- D, R or S is out of range, or e equals N (flag GEOMETRY),
-- the selection needs more global checks than G (flag CHECKS).
+- an erasure bit is set at j >= N, with N = R x D from the header, also when
+  D or R is out of range (flag MAP),
+- D, R or S is out of range, or e equals N (flag GEOMETRY).
 
-The data beats of a flagged stripe, and of a stripe with no erasures, are read
-and discarded up to ``s_axis_tlast``.
+The data beats of a stripe flagged ERASURES, MAP or GEOMETRY, and of a stripe
+with no erasures, are read and discarded up to ``s_axis_tlast``, and only its
+header's length is checked. CHECKS and SINGULAR are found after the header, so
+the length of such a stripe is checked and LENGTH can be set with either.
 
 Framing
 ~~~~~~~
@@ -274,15 +276,16 @@ first header beat to the transfer of its status beat on ``m_axis``. While
 three are in flight, ``s_axis_tready`` is low between stripes, so the next beat
 (a header, or a beat that would be discarded) waits at the port. It is accepted
 three cycles or more after the status beat of the oldest stripe is
-transferred. A slow or held ``m_axis`` therefore stops the input at a stripe boundary,
-never inside a stripe.
+transferred. A slow or held ``m_axis`` stops the input inside a stripe once
+both stripe-buffer halves are full, and at a stripe boundary while three
+stripes are in flight.
 
 ``s_axis_tuser`` is ignored on every other beat. If ``s_axis_tlast`` comes
 before the expected last beat, the stripe ends there with flag LENGTH. A
-header cut short this way gives flag LENGTH alone, with e reported as zero.
-For a stripe whose data is discarded, only the header's length is checked. If the
-expected last beat comes without ``s_axis_tlast``, the stripe gets flag LENGTH
-and later beats are discarded up to and including the next ``s_axis_tlast``.
+header cut short this way gives flag LENGTH alone, with e reported as zero. If
+the expected last beat comes without ``s_axis_tlast``, the stripe gets flag
+LENGTH, produces all S slices, and later beats are discarded up to and
+including the next ``s_axis_tlast``.
 A stripe that ends early still produces the data of the slices that arrived
 whole, and the partial slice is dropped.
 
@@ -291,10 +294,11 @@ Stripe context
 
 When the first header beat is accepted, the block copies LOCAL_BASE0 to 2,
 GLOBAL_BASE0 to 9, CHECKS.LOCALS and CHECKS.GLOBALS into the stripe's context.
+A first header beat that arrives while CONFIG_VALID is 0 is held inside the
+block, and such a header copies the values in force when CONFIG_VALID is set.
 The stripe uses those values to its end, whatever is written to the registers
 later and whether or not the control domain is reset. To change the bases
-safely, clear CONTROL.CONFIG_VALID, write the registers and set it again. A
-header that arrives in between waits.
+safely, clear CONTROL.CONFIG_VALID, write the registers and set it again.
 
 Stream out
 ----------
@@ -305,7 +309,9 @@ sector index, each as eight words in order w = 0 to 7, with ``m_axis_tuser``
 and ``m_axis_tlast`` low. A status beat follows with both set.
 
 A flagged stripe, apart from flag LENGTH, and a stripe with no erasures produce
-the status beat alone. A stripe with flag LENGTH may have produced data beats
+the status beat alone. The status beat of a stripe whose data is discarded
+leaves once its header is checked. It can leave before the stripe's last beat
+arrives. A stripe with flag LENGTH may have produced data beats
 before its status beat, and you should discard them.
 
 .. list-table:: Status beat
@@ -336,7 +342,8 @@ before its status beat, and you should discard them.
 
 Bits 7:0 form the status code. A code of zero means the stripe was rebuilt. When
 flag ERASURES, MAP or GEOMETRY is set, flags CHECKS and SINGULAR are not
-evaluated and read zero.
+evaluated and read zero. When CHECKS is set, SINGULAR is not evaluated and
+reads zero.
 
 Throughput
 ----------
@@ -372,8 +379,9 @@ Registers
 
 Registers are 32 bits wide and are accessed on ``ctrl_clk``. Writes honour
 ``s_axil_wstrb``. Address bits 1:0 are not read, so the word address (bits 7:2)
-selects the register. Every register apart from CAPABILITY resets to zero,
-under the reset of its own clock.
+selects the register. Bits outside the listed fields read zero and ignore
+writes. Every register apart from CAPABILITY resets to zero, under the reset
+of its own clock.
 
 The mapped words are 0x00 to 0x28 and 0x40 to 0x64, as the table lists them.
 An access to any other word (0x2C to 0x3C and 0x68 to 0xFC) is unmapped: a
@@ -401,7 +409,7 @@ unmapped access is answered SLVERR (``2'b10``) and a mapped one OKAY
    * - 0x08
      - CHECKS
      - RW
-     - [1:0] LOCALS (L), [11:8] GLOBALS (G). Values of G above 10 act as 10.
+     - [1:0] LOCALS (L), [11:8] GLOBALS (G). Values of G above 10 read back as written and act as 10.
    * - 0x0C
      - IRQ_ENABLE
      - RW
@@ -465,17 +473,20 @@ CAPABILITY.
 STRIPES, LAST_STATUS and LAST_TAG are kept on ``core_clk``, are updated for
 every status beat in order however close together they come, and are cleared
 by ``core_rst_n``. A read of STRIPES also clears it (see `Reading STRIPES`_).
-Every other register is on ``ctrl_clk`` and is cleared by ``ctrl_rst_n``. An IRQ_STATUS bit is set within two control clock cycles of
-its event. An event and a write of 1 to the same IRQ_STATUS bit in one cycle
-leave the bit set.
+Every other register is on ``ctrl_clk`` and is cleared by ``ctrl_rst_n``. An IRQ_STATUS bit is set within two control clock cycles of its event, the
+transfer of the status beat on ``m_axis`` or of the discarded beat on
+``s_axis``. An event seen at the edge that completes a write of 1 to its
+IRQ_STATUS bit, or at the edge that applies it, leaves the bit set.
 
 Accesses
 ~~~~~~~~
 
 The block accepts one write (address and data, in either order or together)
 and one read at a time, and gives each its response before it takes another of
-the same kind. When a read and a write of the same register are accepted in the
-same cycle, the write is applied first and the read returns the new value.
+the same kind. A write takes effect at the control edge after the one at which
+its address and data are complete. When a read and a write of the same
+register are accepted in the same cycle, the write is applied first and the
+read returns the new value.
 
 Count the control clock edges of a read from edge A, at which
 ``s_axil_arvalid`` and ``s_axil_arready`` are both high. ``s_axil_rvalid``
@@ -507,7 +518,8 @@ is ignored.
 ``s_axil_rdata`` changes only at an edge at which ``s_axil_rvalid`` rises, and
 keeps the data of the last read until then, also while a read waits behind a
 write. A read of STRIPES is the one exception: ``s_axil_rdata`` reads zero
-from edge A + 1, and the counts arrive at A + 2 with ``s_axil_rvalid``.
+from the edge before ``s_axil_rvalid`` rises, and the counts arrive with
+``s_axil_rvalid``.
 
 Reading STRIPES
 ~~~~~~~~~~~~~~~
@@ -610,7 +622,7 @@ release the two resets in any order.
        for a header. STRIPES, LAST_STATUS and LAST_TAG clear. The control
        registers keep their values.
    * - ``ctrl_rst_n``
-     - Every register returns to zero, so CONFIG_VALID is 0 and no new header
+     - Every register on ``ctrl_clk`` returns to zero, so CONFIG_VALID is 0 and no new header
        is accepted. The AXI4-Lite ready and valid outputs are low during reset,
        and a transfer in progress is dropped. Stripes already accepted finish
        with the context that they copied. Their status beats still update
