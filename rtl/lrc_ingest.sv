@@ -320,7 +320,8 @@ module lrc_ingest
   assign drop_take = state_q[DROP] && main_valid_q;
   assign take = hunt_take || header_take || data_take || drop_take;
 
-  assign discard_now = state_q[HUNT] && main_valid_q && !main_user_q;
+  // Flag a beat that arrives outside a stripe without tuser when it is accepted
+  assign discard_now = accept && !input_open_q && !s_axis_tuser;
 
   // Check the header
   assign flag_erasures = ctx_q.erasures > 8'd10;

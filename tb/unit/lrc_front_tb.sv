@@ -82,6 +82,12 @@ module lrc_front_tb;
   logic [1:0] half_free = 2'b11;
   logic stripe_done = 1'b0;
 
+  // Hold both halves busy for the ingest, as a full stripe buffer does
+  logic halves_held = 1'b0;
+  logic [1:0] ingest_half_free;
+
+  assign ingest_half_free = halves_held ? 2'b00 : half_free;
+
   logic rd_en = 1'b0;
   logic rd_half = 1'b0;
   logic [10:0] rd_addr = '0;
@@ -111,7 +117,7 @@ module lrc_front_tb;
     .token_valid(token_valid),
     .token_ready(token_ready),
     .token(token),
-    .half_free(half_free),
+    .half_free(ingest_half_free),
     .stripe_done(stripe_done),
     .discard_event(discard_event)
   );
@@ -799,6 +805,53 @@ module lrc_front_tb;
     if (discard_event && !core_rst) discard_cycles++;
   end
 
+  // Check that a beat accepted outside a stripe without tuser raises the discard indication at
+  // the next edge
+  bit discard_frame_open = 1'b0;
+  bit discard_due = 1'b0;
+  int discards_timed = 0;
+
+  always @(posedge core_clk) begin
+    if (discard_due && !core_rst) begin
+      discards_timed++;
+      check(discard_event === 1'b1, "discard indicated at the core edge after the beat is accepted");
+    end
+    discard_due = 1'b0;
+    if (core_rst) begin
+      discard_frame_open = 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      if (!discard_frame_open && !s_axis_tuser) discard_due = 1'b1;
+      discard_frame_open = !s_axis_tlast && (discard_frame_open || s_axis_tuser);
+    end
+  end
+
+  // Wait for the next beat discarded at acceptance, and check that IRQ_STATUS.DISCARD raises irq
+  // by the second control edge after that core edge
+  task automatic expect_discard_irq(input string what);
+    int ctrl_edges;
+    int cycles;
+    ctrl_edges = 0;
+    cycles = 0;
+    while (discard_due !== 1'b1 && cycles < 2000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    check(discard_due === 1'b1, $sformatf("%s: a beat discarded at acceptance", what));
+    cycles = 0;
+    while (irq !== 1'b1 && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+      if (ctrl_clk === 1'b1) ctrl_edges++;
+      @(negedge core_clk);
+    end
+    if (irq !== 1'b1) begin
+      check(1'b0, $sformatf("%s: no irq from DISCARD within %0d core edges of the beat", what, cycles));
+    end else begin
+      check(ctrl_edges <= 2, $sformatf("%s: irq from DISCARD at control edge %0d after the beat, expected by the second", what, ctrl_edges));
+      $display("[front] %s: irq from DISCARD at control edge %0d, core edge %0d after the discarded beat", what, ctrl_edges, cycles);
+    end
+  endtask
+
   task automatic wait_idle(input int limit = 20000);
     int cycles;
     cycles = 0;
@@ -1194,6 +1247,27 @@ module lrc_front_tb;
     end
     wait_idle(60000);
     slow_sequencer = 1'b0;
+
+    $display("[front] DISCARD at acceptance, behind a header that ends its stripe");
+    random_gaps = 1'b0;
+    axil_write(8'h0C, 32'h4, 4'hF);
+    axil_write(8'h10, 32'h7, 4'hF);
+    send_stripe(4, 2, 1, 32'h0000_0070, 192'd0, 4);
+    send_junk(1);
+    expect_discard_irq("beat after a header with tlast");
+    wait_idle();
+    axil_write(8'h10, 32'h4, 4'hF);
+
+    $display("[front] DISCARD at acceptance, behind a last beat that waits for a half");
+    halves_held = 1'b1;
+    send_stripe(1, 2, 3, 32'h0000_0071, map_of('{1}), 5);
+    send_junk(1);
+    expect_discard_irq("beat behind a held last beat");
+    repeat (40) @(negedge core_clk);
+    halves_held = 1'b0;
+    wait_idle();
+    axil_write(8'h10, 32'h4, 4'hF);
+    axil_write(8'h0C, 32'h0, 4'hF);
 
     $display("[front] %0d stripes, %0d contexts, %0d tokens, %0d slices read back", stripes_sent, contexts_seen,
              tokens_seen, slices_checked);
