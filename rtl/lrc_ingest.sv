@@ -8,6 +8,7 @@ module lrc_ingest
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst = 1'b0,
   input  logic scan_en = 1'b0,
 
   input  logic [63:0] s_axis_tdata,
@@ -251,6 +252,12 @@ module lrc_ingest
       skid_data_q <= s_axis_tdata;
       skid_last_q <= s_axis_tlast;
       skid_user_q <= s_axis_tuser;
+    end
+
+    // Lower tready from the first edge at which the reset acts. The port reset starts a cycle
+    // ahead of rst, so that no beat is accepted at the edge that clears the skid register.
+    if (port_rst) begin
+      ready_q <= 1'b0;
     end
   end
 

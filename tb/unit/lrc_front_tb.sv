@@ -26,6 +26,12 @@ module lrc_front_tb;
   logic core_rst = 1'b1;
   logic ctrl_rst = 1'b1;
 
+  // The port reset acts one edge ahead of the core reset and ends with it, as the top stages it
+  logic core_port_rst_lead = 1'b0;
+  logic core_port_rst;
+
+  assign core_port_rst = core_rst || core_port_rst_lead;
+
   // Stream in
   logic [63:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -97,6 +103,7 @@ module lrc_front_tb;
   lrc_ingest u_ingest (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -805,6 +812,16 @@ module lrc_front_tb;
     if (discard_event && !core_rst) discard_cycles++;
   end
 
+  // Count the edges at which the core reset acts, and check that no beat is accepted at them
+  int reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      reset_edges++;
+      check(!(s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b0), "no beat accepted at an edge at which the core reset acts");
+    end
+  end
+
   // Check that a beat accepted outside a stripe without tuser raises the discard indication at
   // the next edge
   bit discard_frame_open = 1'b0;
@@ -1268,6 +1285,27 @@ module lrc_front_tb;
     wait_idle();
     axil_write(8'h10, 32'h4, 4'hF);
     axil_write(8'h0C, 32'h0, 4'hF);
+
+    $display("[front] core reset in the middle of a stripe");
+    send_stripe(8, 3, 2, 32'h0000_00F0, map_of('{4, 17}));
+    repeat (30) @(negedge core_clk);
+    begin
+      int reset_edges_before;
+      int discards_before;
+      reset_edges_before = reset_edges;
+      discards_before = discards_timed;
+      core_port_rst_lead = 1'b1;
+      @(negedge core_clk);
+      core_rst = 1'b1;
+      repeat (4) @(negedge core_clk);
+      core_rst = 1'b0;
+      core_port_rst_lead = 1'b0;
+      check(reset_edges - reset_edges_before == 4, $sformatf("core reset acts at %0d edges", reset_edges - reset_edges_before));
+      repeat (400) @(negedge core_clk);
+      check(beat_queue.size() == 0 && discards_timed - discards_before > 300,
+            $sformatf("beats after the core reset discarded, %0d of them, %0d beats left", discards_timed - discards_before,
+                      beat_queue.size()));
+    end
 
     $display("[front] %0d stripes, %0d contexts, %0d tokens, %0d slices read back", stripes_sent, contexts_seen,
              tokens_seen, slices_checked);
