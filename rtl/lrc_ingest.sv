@@ -86,6 +86,8 @@ module lrc_ingest
   logic main_free;
   logic hunt_take;
   logic header_take;
+  logic header_end;
+  logic data_start;
   logic data_take;
   logic drop_take;
   logic take;
@@ -111,7 +113,6 @@ module lrc_ingest
   logic ctx_capture;
   logic [1:0] header_beat_q;
   logic header_truncated_q;
-  logic header_last_q;
   logic [8:0] sectors_full_q;
   logic context_load;
   logic context_clk;
@@ -127,12 +128,17 @@ module lrc_ingest
   logic flag_geometry;
   logic [7:0] header_flags;
   logic [7:0] flags_q;
+  logic [1:0] check_age_q;
+  logic flags_ready;
+  logic check_pending_q;
+  logic check_done;
   logic decide;
   logic stripe_discarded;
 
   // Map walk
   logic [207:0] erased_padded;
-  logic walk_start;
+  logic [3:0] first_zero;
+  logic [3:0] first_survivor_q;
   logic [4:0] walk_base;
   logic [23:0] select_q;
   logic [7:0] mask_q;
@@ -150,7 +156,6 @@ module lrc_ingest
   logic next_none_q;
   logic [1:0] walk_age_q;
   logic [7:0] walk_j_q;
-  logic walk_start_q;
   logic walk_restart;
   logic next_ready;
 
@@ -323,9 +328,18 @@ module lrc_ingest
   assign hunt_take = state_q[HUNT] && main_valid_q
                   && (!main_user_q || (!ctx_valid_q && (main_last_q ? main_ok_q : held_ready)));
   assign header_take = state_q[HEADER] && main_valid_q;
-  assign data_take = state_q[DATA] && main_valid_q && token_space && write_ok && (w_q != 3'd7 || next_ready);
+
+  // Hold a sector end and a last beat while the header check is pending, so that no token
+  // goes out before the stripe is known to be kept
+  assign data_take = state_q[DATA] && main_valid_q && token_space && write_ok && (w_q != 3'd7 || next_ready)
+                  && !(check_pending_q && (main_last_q || w_q == 3'd7));
   assign drop_take = state_q[DROP] && main_valid_q;
   assign take = hunt_take || header_take || data_take || drop_take;
+
+  // Note the last header beat, and a whole header without tlast
+  assign header_end = (hunt_take && main_user_q && main_last_q)
+                   || (header_take && (main_last_q || header_beat_q == 2'd3));
+  assign data_start = header_take && !main_last_q && (header_beat_q == 2'd3);
 
   // Flag a beat that arrives outside a stripe without tuser when it is accepted
   assign discard_now = accept && !input_open_q && !s_axis_tuser;
@@ -344,13 +358,39 @@ module lrc_ingest
     header_flags[FLAG_GEOMETRY] = flag_geometry;
   end
 
-  // Register the flags, which are complete a cycle before the walk
+  // Register the flags
   always_ff @(posedge clk) begin
     flags_q <= header_flags;
   end
 
-  assign decide = state_q[CHECK] && next_ready && token_space;
+  // Count the cycles from the last header beat until flags_q is complete, three cycles after it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_age_q <= 2'd3;
+    end else if (header_end) begin
+      check_age_q <= 2'd0;
+    end else if (check_age_q != 2'd3) begin
+      check_age_q <= check_age_q + 2'd1;
+    end
+  end
+
+  assign flags_ready = (check_age_q == 2'd3);
+
+  // A header that ends its stripe is decided in CHECK. A whole header moves on to DATA at once,
+  // and its check completes there.
+  assign decide = state_q[CHECK] && flags_ready && token_space;
+  assign check_done = check_pending_q && flags_ready && token_space;
   assign stripe_discarded = (flags_q != 8'd0) || (ctx_q.erasures == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_pending_q <= 1'b0;
+    end else if (data_start) begin
+      check_pending_q <= 1'b1;
+    end else if (check_done) begin
+      check_pending_q <= 1'b0;
+    end
+  end
 
   // Walk through the current sector and slice
   assign sector_end = (w_q == 3'd7);
@@ -371,34 +411,26 @@ module lrc_ingest
       state_next[main_last_q ? CHECK : HEADER] = 1'b1;
     end
 
-    // Take the map
-    if (header_take && (main_last_q || header_beat_q == 2'd3)) begin
+    // Take the map, and place data from the first surviving sector on
+    if (header_take && main_last_q) begin
       state_next = '0;
       state_next[CHECK] = 1'b1;
     end
-
-    // Decide what becomes of the data
-    if (decide) begin
+    if (data_start) begin
+      load_j = 1'b1;
+      j_next = 8'(first_survivor_q);
       state_next = '0;
-      if (header_truncated_q) begin
-        token_push = 1'b1;
-        token_in[TOKEN_LAST] = 1'b1;
-        token_in[TOKEN_LENGTH] = 1'b1;
-        state_next[HUNT] = 1'b1;
-      end else if (stripe_discarded) begin
-        token_push = 1'b1;
-        token_in[TOKEN_LAST] = 1'b1;
-        state_next[header_last_q ? HUNT : DROP] = 1'b1;
-      end else if (header_last_q) begin
-        token_push = 1'b1;
-        token_in[TOKEN_LAST] = 1'b1;
-        token_in[TOKEN_LENGTH] = 1'b1;
-        state_next[HUNT] = 1'b1;
-      end else begin
-        load_j = 1'b1;
-        j_next = next_j_q;
-        state_next[DATA] = 1'b1;
-      end
+      state_next[DATA] = 1'b1;
+    end
+
+    // End a stripe whose header is its last beat. A header cut short, or a whole one that
+    // asks for data, gets flag LENGTH.
+    if (decide) begin
+      token_push = 1'b1;
+      token_in[TOKEN_LAST] = 1'b1;
+      token_in[TOKEN_LENGTH] = header_truncated_q || !stripe_discarded;
+      state_next = '0;
+      state_next[HUNT] = 1'b1;
     end
 
     // Place the data
@@ -427,6 +459,14 @@ module lrc_ingest
       end
     end
 
+    // Drop the data of a stripe that the check discards
+    if (check_done && stripe_discarded) begin
+      token_push = 1'b1;
+      token_in[TOKEN_LAST] = 1'b1;
+      state_next = '0;
+      state_next[DROP] = 1'b1;
+    end
+
     // Drop beats up to the end of the stripe
     if (drop_take && main_last_q) begin
       state_next = '0;
@@ -443,7 +483,7 @@ module lrc_ingest
   end
 
   // Clock the context in the cycles that can load it
-  assign context_load = ctx_capture || state_q[HEADER] || state_q[CHECK] || beat_count_valid_q;
+  assign context_load = ctx_capture || state_q[HEADER] || state_q[CHECK] || beat_count_valid_q || check_pending_q;
 
   if (CLOCK_GATES) begin : g_context_gate
     lrc_clock_gate u_context_gate (
@@ -470,7 +510,6 @@ module lrc_ingest
       ctx_q.erasures <= '0;
       ctx_q.flags <= '0;
       header_truncated_q <= main_last_q;
-      header_last_q <= 1'b0;
       header_beat_q <= 2'd1;
     end
     if (header_take) begin
@@ -481,7 +520,6 @@ module lrc_ingest
       endcase
       header_beat_q <= header_beat_q + 2'd1;
       header_truncated_q <= main_last_q && (header_beat_q != 2'd3);
-      header_last_q <= main_last_q && (header_beat_q == 2'd3);
     end
     if (state_q[HEADER] || state_q[CHECK]) begin
       sectors_full_q <= 9'(ctx_q.drives) * 9'(ctx_q.rows);
@@ -491,7 +529,7 @@ module lrc_ingest
       ctx_q.erasures <= ctx_q.erasures + 8'(beat_count_q);
     end
     // A header cut short is not checked and rebuilds nothing
-    if (decide) begin
+    if (decide || check_done) begin
       if (header_truncated_q) begin
         ctx_q.erasures <= '0;
         ctx_q.erased <= '0;
@@ -505,7 +543,7 @@ module lrc_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_valid_q <= 1'b0;
-    end else if (decide) begin
+    end else if (decide || check_done) begin
       ctx_valid_q <= 1'b1;
     end else if (ctx_ready) begin
       ctx_valid_q <= 1'b0;
@@ -543,16 +581,32 @@ module lrc_ingest
     map_flag_q <= |byte_over_q;
   end
 
-  // Decode the window position, from sector 0 while the header is checked
-  assign walk_start = state_q[CHECK];
-  assign walk_base = walk_start ? 5'd0 : j_q[7:3];
+  // Find the first surviving sector in map beat 1. With ten erasures or fewer it lies among
+  // sectors 0 to 10, and a stripe with none there, or none below N, is flagged.
+  always_comb begin
+    first_zero = '0;
+    for (int i = 10; i >= 0; i--) begin
+      if (!main_data_q[i]) begin
+        first_zero = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_take && header_beat_q == 2'd1) begin
+      first_survivor_q <= first_zero;
+    end
+  end
+
+  // Decode the window position
+  assign walk_base = j_q[7:3];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 24; b++) begin
       select_q[b] <= (walk_base == 5'(b));
     end
     for (int i = 0; i < 8; i++) begin
-      mask_q[i] <= !walk_start && (3'(i) <= j_q[2:0]);
+      mask_q[i] <= (3'(i) <= j_q[2:0]);
     end
     select_base_q <= walk_base;
   end
@@ -591,17 +645,17 @@ module lrc_ingest
     next_none_q <= !found_q || (next_index >= {1'b0, ctx_q.sectors});
   end
 
-  // Count the walk's pipeline stages after each change of its input
-  assign walk_restart = (j_q != walk_j_q) || (walk_start != walk_start_q);
+  // Count the walk's pipeline stages after each change of its input. The map is complete at
+  // the last header beat, so the walk starts again in the cycle after it, even where j_q keeps
+  // its value.
+  assign walk_restart = (j_q != walk_j_q) || (check_age_q == 2'd0);
   assign next_ready = (walk_age_q == 2'd3) && !walk_restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_j_q <= '0;
-      walk_start_q <= 1'b0;
     end else begin
       walk_j_q <= j_q;
-      walk_start_q <= walk_start;
     end
     if (rst) begin
       walk_age_q <= '0;
@@ -628,8 +682,8 @@ module lrc_ingest
     end else if (data_take) begin
       w_q <= w_q + 3'd1;
     end
-    if (decide) begin
-      first_j_q <= next_j_q;
+    if (data_start) begin
+      first_j_q <= 8'(first_survivor_q);
       slices_left_q <= ctx_q.slices;
       last_slice_q <= (ctx_q.slices == 16'd1);
     end else if (slice_done) begin

@@ -842,6 +842,31 @@ module lrc_front_tb;
     end
   end
 
+  // Count the beats accepted, and the edges at which a watched stripe waits at the port
+  bit stall_frame_open = 1'b0;
+  bit stall_watch = 1'b0;
+  bit stall_open = 1'b0;
+  int stall_edges = 0;
+  int stall_beats = 0;
+  int beats_accepted = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      stall_frame_open = 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      beats_accepted++;
+      if (stall_watch && !stall_frame_open && s_axis_tuser) stall_open = 1'b1;
+      if (stall_open) stall_beats++;
+      if (stall_open && s_axis_tlast) begin
+        stall_open = 1'b0;
+        stall_watch = 1'b0;
+      end
+      stall_frame_open = !s_axis_tlast && (stall_frame_open || s_axis_tuser);
+    end else if (stall_open && s_axis_tvalid) begin
+      stall_edges++;
+    end
+  end
+
   // Wait for the next beat discarded at acceptance, and check that IRQ_STATUS.DISCARD raises irq
   // by the second control edge after that core edge
   task automatic expect_discard_irq(input string what);
@@ -1285,6 +1310,39 @@ module lrc_front_tb;
     wait_idle();
     axil_write(8'h10, 32'h4, 4'hF);
     axil_write(8'h0C, 32'h0, 4'hF);
+
+    $display("[front] discarded stripe dropped while both halves are busy");
+    halves_held = 1'b1;
+    begin
+      int accepted_before;
+      accepted_before = beats_accepted;
+      send_stripe(4, 4, 1, 32'h0000_0072, map_of('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10}));
+      send_stripe(4, 4, 1, 32'h0000_0073, map_of('{3, 150}), -1, 0, 1);
+      repeat (60) @(negedge core_clk);
+      check(beats_accepted - accepted_before == 12 + 5,
+            $sformatf("flagged stripes taken while both halves are busy, %0d of 17 beats", beats_accepted - accepted_before));
+    end
+    halves_held = 1'b0;
+    wait_idle();
+
+    $display("[front] stripes ending in their first data beats");
+    for (int cut = 4; cut <= 14; cut++) begin
+      send_stripe(4, 2, 1, 32'h0000_0080 + 32'(cut), map_of('{2}), cut);
+      send_stripe(4, 4, 1, 32'h0000_00A0 + 32'(cut), map_of('{16}), -1, 0, cut - 4);
+      send_stripe(3, 2, 1, 32'h0000_00C0 + 32'(cut), 192'd0, -1, 0, cut - 4);
+    end
+    wait_idle();
+
+    $display("[front] no wait at the port after the header");
+    random_gaps = 1'b0;
+    stall_edges = 0;
+    stall_beats = 0;
+    stall_watch = 1'b1;
+    send_stripe(8, 8, 2, 32'h0000_00E0, map_of('{63}));
+    wait_idle();
+    check(stall_beats == 4 + 2 * 8 * 63 && stall_edges == 0,
+          $sformatf("stripe of %0d beats taken with %0d edges of s_axis_tready low", stall_beats, stall_edges));
+    $display("[front] %0d beats of the stripe taken, s_axis_tready low at %0d edges in between", stall_beats, stall_edges);
 
     $display("[front] core reset in the middle of a stripe");
     send_stripe(8, 3, 2, 32'h0000_00F0, map_of('{4, 17}));
