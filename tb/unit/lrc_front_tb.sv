@@ -26,6 +26,12 @@ module lrc_front_tb;
   logic core_rst = 1'b1;
   logic ctrl_rst = 1'b1;
 
+  // The port reset acts one edge ahead of the core reset and ends with it, as the top stages it
+  logic core_port_rst_lead = 1'b0;
+  logic core_port_rst;
+
+  assign core_port_rst = core_rst || core_port_rst_lead;
+
   // Stream in
   logic [63:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -82,6 +88,12 @@ module lrc_front_tb;
   logic [1:0] half_free = 2'b11;
   logic stripe_done = 1'b0;
 
+  // Hold both halves busy for the ingest, as a full stripe buffer does
+  logic halves_held = 1'b0;
+  logic [1:0] ingest_half_free;
+
+  assign ingest_half_free = halves_held ? 2'b00 : half_free;
+
   logic rd_en = 1'b0;
   logic rd_half = 1'b0;
   logic [10:0] rd_addr = '0;
@@ -91,6 +103,7 @@ module lrc_front_tb;
   lrc_ingest u_ingest (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -111,7 +124,7 @@ module lrc_front_tb;
     .token_valid(token_valid),
     .token_ready(token_ready),
     .token(token),
-    .half_free(half_free),
+    .half_free(ingest_half_free),
     .stripe_done(stripe_done),
     .discard_event(discard_event)
   );
@@ -799,6 +812,88 @@ module lrc_front_tb;
     if (discard_event && !core_rst) discard_cycles++;
   end
 
+  // Count the edges at which the core reset acts, and check that no beat is accepted at them
+  int reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      reset_edges++;
+      check(!(s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b0), "no beat accepted at an edge at which the core reset acts");
+    end
+  end
+
+  // Check that a beat accepted outside a stripe without tuser raises the discard indication at
+  // the next edge
+  bit discard_frame_open = 1'b0;
+  bit discard_due = 1'b0;
+  int discards_timed = 0;
+
+  always @(posedge core_clk) begin
+    if (discard_due && !core_rst) begin
+      discards_timed++;
+      check(discard_event === 1'b1, "discard indicated at the core edge after the beat is accepted");
+    end
+    discard_due = 1'b0;
+    if (core_rst) begin
+      discard_frame_open = 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      if (!discard_frame_open && !s_axis_tuser) discard_due = 1'b1;
+      discard_frame_open = !s_axis_tlast && (discard_frame_open || s_axis_tuser);
+    end
+  end
+
+  // Count the beats accepted, and the edges at which a watched stripe waits at the port
+  bit stall_frame_open = 1'b0;
+  bit stall_watch = 1'b0;
+  bit stall_open = 1'b0;
+  int stall_edges = 0;
+  int stall_beats = 0;
+  int beats_accepted = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      stall_frame_open = 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      beats_accepted++;
+      if (stall_watch && !stall_frame_open && s_axis_tuser) stall_open = 1'b1;
+      if (stall_open) stall_beats++;
+      if (stall_open && s_axis_tlast) begin
+        stall_open = 1'b0;
+        stall_watch = 1'b0;
+      end
+      stall_frame_open = !s_axis_tlast && (stall_frame_open || s_axis_tuser);
+    end else if (stall_open && s_axis_tvalid) begin
+      stall_edges++;
+    end
+  end
+
+  // Wait for the next beat discarded at acceptance, and check that IRQ_STATUS.DISCARD raises irq
+  // by the second control edge after that core edge
+  task automatic expect_discard_irq(input string what);
+    int ctrl_edges;
+    int cycles;
+    ctrl_edges = 0;
+    cycles = 0;
+    while (discard_due !== 1'b1 && cycles < 2000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    check(discard_due === 1'b1, $sformatf("%s: a beat discarded at acceptance", what));
+    cycles = 0;
+    while (irq !== 1'b1 && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+      if (ctrl_clk === 1'b1) ctrl_edges++;
+      @(negedge core_clk);
+    end
+    if (irq !== 1'b1) begin
+      check(1'b0, $sformatf("%s: no irq from DISCARD within %0d core edges of the beat", what, cycles));
+    end else begin
+      check(ctrl_edges <= 2, $sformatf("%s: irq from DISCARD at control edge %0d after the beat, expected by the second", what, ctrl_edges));
+      $display("[front] %s: irq from DISCARD at control edge %0d, core edge %0d after the discarded beat", what, ctrl_edges, cycles);
+    end
+  endtask
+
   task automatic wait_idle(input int limit = 20000);
     int cycles;
     cycles = 0;
@@ -1194,6 +1289,81 @@ module lrc_front_tb;
     end
     wait_idle(60000);
     slow_sequencer = 1'b0;
+
+    $display("[front] DISCARD at acceptance, behind a header that ends its stripe");
+    random_gaps = 1'b0;
+    axil_write(8'h0C, 32'h4, 4'hF);
+    axil_write(8'h10, 32'h7, 4'hF);
+    send_stripe(4, 2, 1, 32'h0000_0070, 192'd0, 4);
+    send_junk(1);
+    expect_discard_irq("beat after a header with tlast");
+    wait_idle();
+    axil_write(8'h10, 32'h4, 4'hF);
+
+    $display("[front] DISCARD at acceptance, behind a last beat that waits for a half");
+    halves_held = 1'b1;
+    send_stripe(1, 2, 3, 32'h0000_0071, map_of('{1}), 5);
+    send_junk(1);
+    expect_discard_irq("beat behind a held last beat");
+    repeat (40) @(negedge core_clk);
+    halves_held = 1'b0;
+    wait_idle();
+    axil_write(8'h10, 32'h4, 4'hF);
+    axil_write(8'h0C, 32'h0, 4'hF);
+
+    $display("[front] discarded stripe dropped while both halves are busy");
+    halves_held = 1'b1;
+    begin
+      int accepted_before;
+      accepted_before = beats_accepted;
+      send_stripe(4, 4, 1, 32'h0000_0072, map_of('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10}));
+      send_stripe(4, 4, 1, 32'h0000_0073, map_of('{3, 150}), -1, 0, 1);
+      repeat (60) @(negedge core_clk);
+      check(beats_accepted - accepted_before == 12 + 5,
+            $sformatf("flagged stripes taken while both halves are busy, %0d of 17 beats", beats_accepted - accepted_before));
+    end
+    halves_held = 1'b0;
+    wait_idle();
+
+    $display("[front] stripes ending in their first data beats");
+    for (int cut = 4; cut <= 14; cut++) begin
+      send_stripe(4, 2, 1, 32'h0000_0080 + 32'(cut), map_of('{2}), cut);
+      send_stripe(4, 4, 1, 32'h0000_00A0 + 32'(cut), map_of('{16}), -1, 0, cut - 4);
+      send_stripe(3, 2, 1, 32'h0000_00C0 + 32'(cut), 192'd0, -1, 0, cut - 4);
+    end
+    wait_idle();
+
+    $display("[front] no wait at the port after the header");
+    random_gaps = 1'b0;
+    stall_edges = 0;
+    stall_beats = 0;
+    stall_watch = 1'b1;
+    send_stripe(8, 8, 2, 32'h0000_00E0, map_of('{63}));
+    wait_idle();
+    check(stall_beats == 4 + 2 * 8 * 63 && stall_edges == 0,
+          $sformatf("stripe of %0d beats taken with %0d edges of s_axis_tready low", stall_beats, stall_edges));
+    $display("[front] %0d beats of the stripe taken, s_axis_tready low at %0d edges in between", stall_beats, stall_edges);
+
+    $display("[front] core reset in the middle of a stripe");
+    send_stripe(8, 3, 2, 32'h0000_00F0, map_of('{4, 17}));
+    repeat (30) @(negedge core_clk);
+    begin
+      int reset_edges_before;
+      int discards_before;
+      reset_edges_before = reset_edges;
+      discards_before = discards_timed;
+      core_port_rst_lead = 1'b1;
+      @(negedge core_clk);
+      core_rst = 1'b1;
+      repeat (4) @(negedge core_clk);
+      core_rst = 1'b0;
+      core_port_rst_lead = 1'b0;
+      check(reset_edges - reset_edges_before == 4, $sformatf("core reset acts at %0d edges", reset_edges - reset_edges_before));
+      repeat (400) @(negedge core_clk);
+      check(beat_queue.size() == 0 && discards_timed - discards_before > 300,
+            $sformatf("beats after the core reset discarded, %0d of them, %0d beats left", discards_timed - discards_before,
+                      beat_queue.size()));
+    end
 
     $display("[front] %0d stripes, %0d contexts, %0d tokens, %0d slices read back", stripes_sent, contexts_seen,
              tokens_seen, slices_checked);
