@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-# Proof that the ingest's erasure count loads only in HEADER and CHECK
+# Proof that the ingest's erasure count loads only in HEADER, CHECK or a pending check
 #
 # Copies the ingest under build/formal, adds the assertions below at the end of the module and
 # proves them by k-induction from a reset in the first cycle. The main assertion says that
-# beat_count_valid_q never holds outside HEADER and CHECK, so that term of the context gate's
-# enable is covered by the state terms. With --weaken the assertion leaves out CHECK, which
-# must fail, to show that the proof is not vacuous.
+# beat_count_valid_q never holds outside HEADER, CHECK and the pending check of a header that goes
+# straight to DATA, so that term of the context gate's enable is covered by the others. With
+# --weaken the assertion leaves out the pending check, which must fail, to show that the proof is
+# not vacuous.
 
 import argparse
 import shutil
@@ -15,7 +16,7 @@ import time
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--weaken", action="store_true", help="leave CHECK out of the assertion, which must fail")
+parser.add_argument("--weaken", action="store_true", help="leave the pending check out of the assertion, which must fail")
 options = parser.parse_args()
 
 root = Path(__file__).resolve().parents[2]
@@ -24,15 +25,18 @@ if folder.exists():
     shutil.rmtree(folder)
 folder.mkdir(parents=True)
 
-covered = "state_q[HEADER]" if options.weaken else "state_q[HEADER] || state_q[CHECK]"
+covered = "state_q[HEADER] || state_q[CHECK]" if options.weaken else "state_q[HEADER] || state_q[CHECK] || check_pending_q"
 assertions = f"""
-  // Start from a reset, then prove the state one-hot, the count's first stage and the count
+  // Start from a reset, then prove the state one-hot, the pending check only in DATA, the count's
+  // two stages in the first cycles of a check, and the count
   logic formal_started = 1'b0;
   always_ff @(posedge clk) formal_started <= 1'b1;
   always_comb begin
     if (!formal_started) assume (rst);
     if (formal_started) assert (state_q != 5'd0 && (state_q & (state_q - 5'd1)) == 5'd0);
-    if (formal_started) assert (!group_valid_q || state_q[HEADER] || (state_q[CHECK] && !walk_start_q));
+    if (formal_started) assert (!check_pending_q || state_q[DATA]);
+    if (formal_started) assert (!group_valid_q || state_q[HEADER] || ((state_q[CHECK] || check_pending_q) && check_age_q == 2'd0));
+    if (formal_started) assert (!beat_count_valid_q || state_q[HEADER] || ((state_q[CHECK] || check_pending_q) && check_age_q <= 2'd1));
     if (formal_started) assert (!beat_count_valid_q || {covered});
   end
 """
