@@ -718,7 +718,7 @@ for most of the workload:
      - stripe context ``ctx_q``, ``sectors_full_q`` and the header
        registers (498 flops)
      - ``context_load``: a first header beat taken in HUNT, the HEADER or
-       CHECK state, or ``beat_count_valid_q``
+       CHECK state, ``beat_count_valid_q``, or a pending header check
      - 1
    * - matrix builder, from release 1.3
      - ``stripe``, ``locals``, ``globals``, ``local_base``, the slots, the

@@ -32,7 +32,7 @@ module lrc_ingest_loads (
   // State bits: HUNT 0, HEADER 1, CHECK 2, DATA 3, DROP 4
   lrc_load_count #("always") u_always (clk, 1'b1);
   lrc_load_count #("ingest.held") u_held (clk, !held_keep);
-  lrc_load_count #("ingest.context") u_context (clk, ctx_capture | state_q[1] | state_q[2] | beat_count_valid_q);
+  lrc_load_count #("ingest.context") u_context (clk, ctx_capture | state_q[1] | state_q[2] | beat_count_valid_q | check_pending_q);
   lrc_load_count #("ingest.main") u_main (clk, main_free);
   lrc_load_count #("ingest.skid") u_skid (clk, ready_q);
   lrc_load_count #("ingest.write_data") u_write (clk, state_q[3]);
