@@ -4,8 +4,6 @@ module lrc_sequencer
   import lrc_pkg::*;
 #(
   parameter int LANES = 4,
-  // Cycles from a step_last at the step outputs until rec_idle is low for that pass
-  parameter int IDLE_DELAY = 12,
   // Passes per slice: eight words, each in one pass at four lanes or two at two lanes
   localparam int PASS_BITS = (LANES == 2) ? 4 : 3
 ) (
@@ -46,9 +44,14 @@ module lrc_sequencer
   input  logic [1:0] obuf_free
 );
 
-  // The window counts from the final read at the cursor, five cycles ahead of its step_last
-  localparam int WINDOW = IDLE_DELAY + 5;
-  localparam int WINDOW_BITS = $clog2(WINDOW + 1);
+  // Cycles from a final read to the first syndrome of its pass at the reconstruction array, and
+  // from inv_load_go to inv_load_done
+  localparam int SYNDROME_DELAY = 10;
+  localparam int LOAD_DELAY = 12;
+
+  // Cycles after a go in which the final read of a stripe's first pass is held. Its first syndrome
+  // then comes four cycles after inv_load_done at the earliest.
+  localparam logic [2:0] LOAD_LEAD = 3'(LOAD_DELAY + 4 - SYNDROME_DELAY);
   localparam logic [PASS_BITS-1:0] LAST_PASS = '1;
 
   typedef struct packed {
@@ -100,8 +103,10 @@ module lrc_sequencer
   // Inverse load
   logic go_owed;
   logic load_busy;
+  logic [2:0] load_lead;
   logic window_pending;
-  logic [WINDOW_BITS-1:0] window_count;
+  logic [4:0] window_count;
+  logic [4:0] window_last;
 
   // Output buffer of the next slice
   logic obuf_next;
@@ -137,7 +142,7 @@ module lrc_sequencer
   logic slice_end;
   logic cursor_free;
 
-  assign inverse_wait = cursor_first_slice & (cursor_pass == '0) & cursor_pass_end & (go_owed | load_busy);
+  assign inverse_wait = cursor_first_slice & (cursor_pass == '0) & cursor_pass_end & (go_owed | (load_lead != 3'd0));
   assign issue = cursor_active & (pad_count == 5'd0) & ~inverse_wait;
   assign pass_end = cursor_pass_end;
   assign slice_end = issue & pass_end & (cursor_pass == LAST_PASS);
@@ -207,10 +212,14 @@ module lrc_sequencer
   logic rd_half_next;
   logic cursor_final_next;
   logic go_fire;
+  logic window_done;
   logic job_ready_next;
   logic [1:0] hold_next;
 
-  assign go_fire = go_owed & ~window_pending;
+  // Let the go fire a cycle after the last syndrome of the final pass reaches the reconstruction
+  // array, so that inv_load_go follows once that syndrome is accumulated
+  assign window_done = ~window_pending | (window_count == window_last);
+  assign go_fire = go_owed & window_done;
 
   always_comb begin
     // Token slot
@@ -317,9 +326,11 @@ module lrc_sequencer
       pad_count <= 5'd0;
       go_owed <= 1'b0;
       load_busy <= 1'b0;
+      load_lead <= 3'd0;
       inv_load_go <= 1'b0;
       window_pending <= 1'b0;
-      window_count <= '0;
+      window_count <= 5'd0;
+      window_last <= 5'd0;
       obuf_next <= 1'b0;
       rd_en <= 1'b0;
       rd_half <= 1'b0;
@@ -382,12 +393,17 @@ module lrc_sequencer
       go_owed <= go_owed_next;
       load_busy <= load_busy_next;
       inv_load_go <= go_fire;
+      if (go_fire) load_lead <= LOAD_LEAD;
+      else if (load_lead != 3'd0) load_lead <= load_lead - 3'd1;
+
+      // Count the cycles after the final read of a slice, up to its last syndrome
       if (slice_end) begin
         window_pending <= 1'b1;
-        window_count <= '0;
+        window_count <= 5'd1;
+        window_last <= 5'(SYNDROME_DELAY) + {1'b0, checks};
       end else if (window_pending) begin
-        if (window_count != WINDOW_BITS'(WINDOW)) window_count <= window_count + 1'b1;
-        else if (rec_idle) window_pending <= 1'b0;
+        window_count <= window_count + 5'd1;
+        if (window_done) window_pending <= 1'b0;
       end
 
       // Output buffers

@@ -54,6 +54,7 @@ files=$build/files.f
   echo tb/lrc_stripes_checks.sv
   echo tb/lrc_inverter_checks.sv
   echo tb/lrc_reset_checks.sv
+  echo tb/lrc_inverse_order.sv
 } > "$files"
 
 # Build once

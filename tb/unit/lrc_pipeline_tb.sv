@@ -167,8 +167,7 @@ module lrc_pipeline_tb #(
   logic [31:0] last_tag;
 
   lrc_sequencer #(
-    .LANES(LANES),
-    .IDLE_DELAY(IDLE_DELAY)
+    .LANES(LANES)
   ) u_sequencer (
     .clk(clk),
     .rst(rst),
