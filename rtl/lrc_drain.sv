@@ -8,6 +8,7 @@ module lrc_drain
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst = 1'b0,
   input  logic scan_en = 1'b0,
 
   input  logic res_valid,
@@ -186,7 +187,6 @@ module lrc_drain
       sram_write <= 2'b00;
       spill_head <= 3'd0;
       spill_tail <= 3'd0;
-      m_axis_tvalid <= 1'b0;
       out_status <= 1'b0;
       // Let an event of a status beat already sent finish its second cycle
       done_event <= done_hold;
@@ -227,10 +227,7 @@ module lrc_drain
       // Spill queue and output register
       if (spill_push) spill_tail <= spill_tail + 3'd1;
       if (spill_pop) spill_head <= spill_head + 3'd1;
-      if (out_load) begin
-        m_axis_tvalid <= spill_pop | in_valid;
-        out_status <= spill_empty ? in_beat[64] : spill[spill_head[1:0]][64];
-      end
+      if (out_load) out_status <= spill_empty ? in_beat[64] : spill[spill_head[1:0]][64];
 
       // Status registers, a cycle after the beat to keep m_axis_tready off their enables
       if (status_issue) status_waiting <= 1'b1;
@@ -249,6 +246,13 @@ module lrc_drain
         last_tag <= status_copy[63:32];
       end
     end
+  end
+
+  // Drop the output valid from the first edge of a reset, an edge ahead of the rest of the drain,
+  // so that no beat is offered at the edge at which the drain is cleared
+  always_ff @(posedge clk) begin
+    if (rst | port_rst) m_axis_tvalid <= 1'b0;
+    else if (out_load) m_axis_tvalid <= spill_pop | in_valid;
   end
 
   // Clear the counters in the second core cycle of a STRIPES read request, the cycle that ends on

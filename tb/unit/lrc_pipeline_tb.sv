@@ -22,6 +22,7 @@ module lrc_pipeline_tb #(
   // Clock, reset and error count
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic port_rst = 1'b0;
   int cycle = 0;
   int errors = 0;
   int syndrome_latency = 4;
@@ -203,6 +204,7 @@ module lrc_pipeline_tb #(
   lrc_drain u_drain (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .res_valid(res_valid),
     .res_index(res_index),
     .res_word(res_word),
@@ -819,6 +821,14 @@ module lrc_pipeline_tb #(
     since_reset <= rst ? 0 : since_reset + 1;
   end
 
+  // No beat offered after an edge with port_rst
+  bit port_rst_seen;
+
+  always @(posedge clk) begin
+    if (port_rst_seen && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high after an edge with port_rst");
+    port_rst_seen <= port_rst;
+  end
+
   // Longest run of beats on consecutive cycles
   int beat_run;
   int longest_run;
@@ -1052,6 +1062,21 @@ module lrc_pipeline_tb #(
     repeat (int'($urandom_range(0, 60))) @(negedge clk);
     $display("  reset at cycle %0d with %0d of %0d beats out", cycle, sink_position, beat_total);
     begin_phase("after the reset", 1, 1, 2);
+    for (int i = 0; i < 8; i++) add_random_stripe();
+    run_phase(200000 * PASSES_PER_WORD);
+
+    // Port reset an edge ahead of the reset, while a beat is offered
+    begin_phase("port reset in mid-traffic", 1, 1, 0);
+    for (int i = 0; i < 10; i++) add_random_stripe();
+    build_expected();
+    @(negedge clk);
+    rst = 1'b0;
+    for (int n = 0; n < 100000 && sink_position < beat_total / 3; n++) @(negedge clk);
+    while (!m_axis_tvalid) @(negedge clk);
+    port_rst = 1'b1;
+    $display("  port reset at cycle %0d with %0d of %0d beats out", cycle, sink_position, beat_total);
+    begin_phase("after the port reset", 1, 1, 2);
+    port_rst = 1'b0;
     for (int i = 0; i < 8; i++) add_random_stripe();
     run_phase(200000 * PASSES_PER_WORD);
 
