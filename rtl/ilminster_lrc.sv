@@ -57,17 +57,23 @@ module ilminster_lrc
   // Reset pipelines, pin register and one stage
   logic core_rst_pin_q;
   logic core_rst;
+  logic core_port_rst;
   logic ctrl_rst_pin_q;
   logic ctrl_rst;
+  logic ctrl_port_rst;
 
+  // The port handshake registers clear one edge ahead of the logic behind them, so that their
+  // outputs are already low at the first edge at which the reset acts
   always_ff @(posedge core_clk) begin
     core_rst_pin_q <= !core_rst_n;
     core_rst <= core_rst_pin_q;
+    core_port_rst <= !core_rst_n || core_rst_pin_q;
   end
 
   always_ff @(posedge ctrl_clk) begin
     ctrl_rst_pin_q <= !ctrl_rst_n;
     ctrl_rst <= ctrl_rst_pin_q;
+    ctrl_port_rst <= !ctrl_rst_n || ctrl_rst_pin_q;
   end
 
   // Configuration, control clock to core clock
@@ -179,6 +185,7 @@ module ilminster_lrc
   ) u_ingest (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -371,6 +378,7 @@ module ilminster_lrc
   ) u_drain (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .res_valid(res_valid),
     .res_index(res_index),
@@ -402,6 +410,7 @@ module ilminster_lrc
   ) u_regs (
     .clk(ctrl_clk),
     .rst(ctrl_rst),
+    .port_rst(ctrl_port_rst),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -5,6 +5,7 @@ module lrc_regs #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst = 1'b0,
 
   // Address bits 1:0, data bits 31:16 and strobes 3:2 select nothing
   /* verilator lint_off UNUSEDSIGNAL */
@@ -119,15 +120,9 @@ module lrc_regs #(
     if (rst) begin
       aw_full_q <= 1'b0;
       w_full_q <= 1'b0;
-      bvalid_q <= 1'b0;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
     end else begin
       aw_full_q <= aw_full_next;
       w_full_q <= w_full_next;
-      bvalid_q <= bvalid_next;
-      awready_q <= !aw_full_next && !write_go && !bvalid_next;
-      wready_q <= !w_full_next && !write_go && !bvalid_next;
     end
     if (aw_take) begin
       aw_addr_q <= s_axil_awaddr[7:2];
@@ -135,6 +130,20 @@ module lrc_regs #(
     if (w_take) begin
       w_data_q <= s_axil_wdata[15:0];
       w_strb_q <= s_axil_wstrb[1:0];
+    end
+  end
+
+  // Clear the write handshakes from the edge before the reset acts, so that no transfer is taken
+  // at its first acting edge
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      bvalid_q <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+    end else begin
+      bvalid_q <= bvalid_next;
+      awready_q <= !aw_full_next && !write_go && !bvalid_next;
+      wready_q <= !w_full_next && !write_go && !bvalid_next;
     end
   end
 
@@ -245,14 +254,17 @@ module lrc_regs #(
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_full_q <= 1'b0;
-      rvalid_q <= 1'b0;
-      arready_q <= 1'b0;
       stripes_read_q <= 1'b0;
     end else begin
       ar_full_q <= ar_full_next;
+      stripes_read_q <= stripes_go;
+    end
+    if (port_rst) begin
+      rvalid_q <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
       rvalid_q <= rvalid_next;
       arready_q <= !ar_full_next && !rvalid_next && !stripes_go;
-      stripes_read_q <= stripes_go;
     end
     if (ar_take) begin
       ar_addr_q <= s_axil_araddr[7:2];

@@ -814,8 +814,9 @@ module lrc_tb;
                        expected_response(axil_read_address)));
       end
 
-      // Check what a control edge without a reset may change
-      if (response_seen && !ctrl_reset_at_edge) begin
+      // Check what a control edge without a reset may change. The handshakes clear one edge
+      // before the reset acts, so that edge is excused as well.
+      if (response_seen && !ctrl_reset_at_edge && !ctrl_stage2) begin
         if (previous_bvalid === 1'b1 && previous_bready !== 1'b1) begin
           responses_held++;
           if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== previous_bresp) begin
