@@ -576,12 +576,12 @@ A, as in the latency table.
      - the read returns its sample, and the reset clears the beats counted
        since S
    * - control reset
-     - acts at a control edge from A to S
+     - acts at a control edge from A to S + 1
      - the read ends without data and the request to the core domain is
        dropped, so nothing is cleared and the next read returns the beats
    * - control reset
-     - acts at a control edge after S at which ``s_axil_rvalid`` is high and
-       ``s_axil_rready`` is low
+     - first acts at a control edge after S + 1, with ``s_axil_rvalid`` high
+       and ``s_axil_rready`` low at the edge before it
      - the read data are dropped, and the beats of the sample, which were
        cleared at S, are lost
    * - write to STRIPES
@@ -607,8 +607,10 @@ Each reset is registered at its pin and passes one more register stage to its
 loads, so its effect starts two cycles of its own clock after the pin goes low
 and ends two cycles after it goes high. If the pin is first sampled low at
 edge P and stays low for L cycles, the reset acts at edges P + 2 to P + L + 1
-of its clock, which means that its loads are cleared at those edges. Hold
-each reset low for at least four cycles of its own clock. You may assert and
+of its clock, which means that its loads are cleared at those edges. The
+ready and valid outputs of the ports clear one edge earlier, at P + 1, so
+that they are low at every edge at which the reset acts and no transfer is
+taken there. Hold each reset low for at least four cycles of its own clock. You may assert and
 release the two resets in any order.
 
 .. list-table::

@@ -277,7 +277,7 @@ module lrc_regs #(
   end
 
   // Drop the request in a control reset, which ends the read without data
-  assign stripes_read = stripes_read_q && !rst;
+  assign stripes_read = stripes_read_q && !port_rst;
 
   assign s_axil_arready = arready_q;
   assign s_axil_rvalid = rvalid_q;
