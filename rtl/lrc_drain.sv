@@ -39,7 +39,10 @@ module lrc_drain
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int SPILL_DEPTH = 4;
+
+  // The spill queue takes the eight words of a one-sector slice, so that a buffer can be
+  // released at its last result even with m_axis stalled
+  localparam int SPILL_DEPTH = 8;
 
   // Beats that may be issued and not yet taken: the spill queue and the output register
   localparam int CREDITS = SPILL_DEPTH + 1;
@@ -64,6 +67,7 @@ module lrc_drain
   // Buffer state
   logic [1:0] busy;
   logic [1:0] filled;
+  logic [1:0] released;
   logic [3:0] size [2];
 
   // One status beat at a time in the output stage, with a copy for the status registers
@@ -72,10 +76,13 @@ module lrc_drain
 
   // Readout
   logic [6:0] read_address;
-  logic [2:0] credit_count;
+  logic [6:0] read_left;
+  logic [3:0] credit_count;
+  logic [3:0] credit_room;
   logic credit_ok;
   logic read_issue;
   logic read_final;
+  logic [1:0] release_now;
   logic status_issue;
   logic queue_push;
   logic queue_pop;
@@ -97,14 +104,16 @@ module lrc_drain
 
   // Spill queue ahead of the output register
   logic [64:0] spill [SPILL_DEPTH];
-  logic [2:0] spill_head;
-  logic [2:0] spill_tail;
+  logic [3:0] spill_head;
+  logic [3:0] spill_tail;
   logic out_status;
 
   // Handshakes
-  assign credit_ok = credit_count < 3'(CREDITS);
+  assign credit_ok = credit_count < 4'(CREDITS);
+  assign credit_room = 4'(CREDITS) - credit_count;
   assign read_issue = head_valid & ~head_status & filled[head_buffer] & credit_ok;
   assign read_final = read_issue & (read_address == {head_checks - 4'd1, 3'b111});
+  assign read_left = {head_checks, 3'b000} - read_address;
   assign status_issue = head_valid & head_status & ~stage1_valid & ~stage2_valid & ~stage3_valid & ~status_waiting & credit_ok;
   assign queue_push = desc_valid & desc_ready;
   assign queue_pop = read_final | status_issue;
@@ -119,6 +128,16 @@ module lrc_drain
       write_hit[b] = res_valid & (res_obuf == 1'(b));
       write_last[b] = write_hit[b] & (res_word == 3'd7) & (res_index == size[b] - 4'd1);
       read_hit[b] = read_issue & (head_buffer == 1'(b));
+    end
+  end
+
+  // Release the buffer at the head once it is complete and the rest of its readout has credits,
+  // so that those reads issue on the next cycles whatever m_axis_tready does. The next slice into
+  // it writes its first result well after that.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      release_now[b] = head_valid & ~head_status & (head_buffer == 1'(b)) & ~released[b]
+                     & (filled[b] | write_last[b]) & ({3'd0, credit_room} >= read_left);
     end
   end
 
@@ -150,21 +169,20 @@ module lrc_drain
   assign spill_push = in_valid & ~(out_load & spill_empty);
 
   // Prepare both outcomes of the output handshake, so that m_axis_tready only picks one
-  logic [2:0] credit_count_taken;
-  logic [2:0] credit_count_kept;
+  logic [3:0] credit_count_taken;
+  logic [3:0] credit_count_kept;
   logic credit_issue;
 
   assign credit_issue = read_issue | status_issue;
-  assign credit_count_kept = credit_count + 3'(credit_issue);
-  assign credit_count_taken = credit_count_kept - 3'd1;
+  assign credit_count_kept = credit_count + 4'(credit_issue);
+  assign credit_count_taken = credit_count_kept - 4'd1;
   assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
   assign status_taken = out_pop & out_status;
   assign status_flagged = status_taken & (status_copy[7:0] != 8'd0);
 
   // A slice descriptor claims its buffer as soon as it is offered
   always_comb begin
-    busy_next = busy;
-    if (read_final) busy_next[head_buffer] = 1'b0;
+    busy_next = busy & ~release_now;
     if (desc_valid & ~desc[64]) busy_next[desc[4]] = 1'b1;
   end
 
@@ -177,16 +195,17 @@ module lrc_drain
       desc_ready <= 1'b0;
       busy <= 2'b00;
       filled <= 2'b00;
+      released <= 2'b00;
       obuf_free <= 2'b00;
       read_address <= 7'd0;
-      credit_count <= 3'd0;
+      credit_count <= 4'd0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       sram_enable <= 2'b00;
       sram_write <= 2'b00;
-      spill_head <= 3'd0;
-      spill_tail <= 3'd0;
+      spill_head <= 4'd0;
+      spill_tail <= 4'd0;
       out_status <= 1'b0;
       // Let an event of a status beat already sent finish its second cycle
       done_event <= done_hold;
@@ -209,6 +228,8 @@ module lrc_drain
       for (int b = 0; b < 2; b++) begin
         if (write_last[b]) filled[b] <= 1'b1;
         else if (read_final & (head_buffer == 1'(b))) filled[b] <= 1'b0;
+        if (read_final & (head_buffer == 1'(b))) released[b] <= 1'b0;
+        else if (release_now[b]) released[b] <= 1'b1;
       end
 
       // Readout address and credits
@@ -225,9 +246,9 @@ module lrc_drain
       stage3_valid <= stage2_valid;
 
       // Spill queue and output register
-      if (spill_push) spill_tail <= spill_tail + 3'd1;
-      if (spill_pop) spill_head <= spill_head + 3'd1;
-      if (out_load) out_status <= spill_empty ? in_beat[64] : spill[spill_head[1:0]][64];
+      if (spill_push) spill_tail <= spill_tail + 4'd1;
+      if (spill_pop) spill_head <= spill_head + 4'd1;
+      if (out_load) out_status <= spill_empty ? in_beat[64] : spill[spill_head[2:0]][64];
 
       // Status registers, a cycle after the beat to keep m_axis_tready off their enables
       if (status_issue) status_waiting <= 1'b1;
@@ -297,7 +318,7 @@ module lrc_drain
     if (stage2_valid) stage3_data <= stage2_buffer ? sram_read[1] : sram_read[0];
 
     // Write every beat at the tail, which moves only when the beat is kept
-    if (in_valid) spill[spill_tail[1:0]] <= in_beat;
+    if (in_valid) spill[spill_tail[2:0]] <= in_beat;
   end
 
   // Data registers
@@ -309,7 +330,7 @@ module lrc_drain
     sram_data <= res_data;
     stage1_buffer <= head_buffer;
     stage2_buffer <= stage1_buffer;
-    if (out_load) m_axis_tdata <= spill_empty ? in_beat[63:0] : spill[spill_head[1:0]][63:0];
+    if (out_load) m_axis_tdata <= spill_empty ? in_beat[63:0] : spill[spill_head[2:0]][63:0];
   end
 
   // Tell ingest that a stripe has left, a cycle after its status beat
@@ -350,6 +371,8 @@ module lrc_drain
         else $error("output buffer written and read in one cycle");
       assert (!(write_hit[0] & busy[0] & filled[0]) && !(write_hit[1] & busy[1] & filled[1]))
         else $error("result written into a filled output buffer");
+      assert (!(write_hit[0] & released[0]) && !(write_hit[1] & released[1]))
+        else $error("result written into a released output buffer before its readout ended");
     end
   end
 

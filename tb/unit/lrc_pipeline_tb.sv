@@ -1080,6 +1080,14 @@ module lrc_pipeline_tb #(
     for (int i = 0; i < 8; i++) add_random_stripe();
     run_phase(200000 * PASSES_PER_WORD);
 
+    // Later slices of the smallest stripes, which hold each output buffer for longer than a slice
+    begin_phase("2 x 1 and 4 x 1 stripes of eight slices", 0, 1, 0);
+    add_stripe(2, 1, 1, 8);
+    add_stripe(4, 1, 2, 8);
+    run_phase(20000 * PASSES_PER_WORD);
+    report_slices("2 x 1, e = 1, later slices", 2, 7, 16 * PASSES_PER_WORD);
+    report_slices("4 x 1, e = 2, later slices", 10, 15, 32 * PASSES_PER_WORD);
+
     if (errors == 0) begin
       $display("lrc_pipeline_tb: 1 passed, 0 failed");
       $finish;
