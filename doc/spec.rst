@@ -406,14 +406,18 @@ where λ is the latency of the handshake and of the registers between the
 last accumulation of A and the first syndrome of B. The plan holds λ to six
 cycles or fewer. The sequencer delays the first pass of B by any shortfall, so
 B's first pass starts at most max(0, e_A + 16 - N_B) cycles after A's last
-pass ends. An assertion in the reconstruction array checks that no syndrome
-of a stripe arrives before its inverse is loaded.
+pass ends. A check that the testbench binds into the block fails when a
+syndrome of a stripe arrives before its inverse is loaded, or after the load
+of the next stripe's inverse has started.
 
 The sequencer starts a slice only when its token is at the head of the queue
 and its output buffer (slice count mod 2) is free. A stripe's first slice also
-waits for its job. The output buffer is released by the drain after the
-slice's last word has left on ``m_axis``, so back pressure on ``m_axis``
-stalls the passes, not the results.
+waits for its job. The drain releases the output buffer once the slice's last
+result is written and the reads still to come fit in its free output credits
+(an eight-entry spill queue and the output register), so those reads issue in
+the following cycles even while ``m_axis`` is stalled. The next slice into the
+buffer writes its first result well after them. Back pressure on ``m_axis``
+therefore stalls the passes, not the results.
 
 A slice of a small stripe can take fewer cycles than the drain of the stripe
 before it, so without a bound more stripes could be accepted than there are
