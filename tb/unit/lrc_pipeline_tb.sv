@@ -16,7 +16,6 @@ module lrc_pipeline_tb #(
   localparam int MAX_STRIPES = 64;
   localparam int MAX_SLICES = 256;
   localparam int MAX_BEATS = 16384;
-  localparam int IDLE_DELAY = 12;
   localparam int RESULT_LATENCY = 2;
 
   // Clock, reset and error count
