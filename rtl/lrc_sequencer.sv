@@ -50,8 +50,8 @@ module lrc_sequencer
   localparam int LOAD_DELAY = 12;
 
   // Cycles after a go in which the final read of a stripe's first pass is held. Its first syndrome
-  // then comes four cycles after inv_load_done at the earliest.
-  localparam logic [2:0] LOAD_LEAD = 3'(LOAD_DELAY + 4 - SYNDROME_DELAY);
+  // then comes three cycles after inv_load_done at the earliest.
+  localparam logic [2:0] LOAD_LEAD = 3'(LOAD_DELAY + 3 - SYNDROME_DELAY);
   localparam logic [PASS_BITS-1:0] LAST_PASS = '1;
 
   typedef struct packed {

@@ -393,7 +393,7 @@ module lrc_pipeline_tb #(
   int solver_release;
   int loads_done;
   bit load_active;
-  bit array_busy;
+  bit previous_busy;
 
   function automatic int prepare_time(input int i);
     if (!is_processed(i)) return 1 + int'($urandom_range(0, 4));
@@ -464,7 +464,7 @@ module lrc_pipeline_tb #(
         end
         // Ten-cycle inverse load
         4: begin
-          if (array_busy) fail("inverse load while syndromes of the previous stripe are in flight");
+          if (previous_busy) fail("inverse load while syndromes of the previous stripe are in flight");
           solver_timer--;
           if (solver_timer == 0) begin
             inv_load_done <= 1'b1;
@@ -710,7 +710,16 @@ module lrc_pipeline_tb #(
     end
   end
 
-  assign array_busy = (capture_queue.size() != 0) || (send_remaining != 0) || syn_valid || rec_train || rec_finish;
+
+  // Syndromes of an earlier load still on their way, or the array still working on them. The
+  // first pass of the stripe being loaded may end during its own load, since its syndromes are
+  // held to their inverse by the order check at the array.
+  always_comb begin
+    previous_busy = (send_remaining != 0 && hold.load < loads_done) || (syn_valid && syn_load < loads_done) || rec_train || rec_finish;
+    foreach (capture_queue[k]) begin
+      if (capture_queue[k].load < loads_done) previous_busy = 1'b1;
+    end
+  end
 
   // Stream out sink and status counters
   int sink_position;
