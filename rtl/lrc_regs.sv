@@ -136,7 +136,7 @@ module lrc_regs #(
   // Clear the write handshakes from the edge before the reset acts, so that no transfer is taken
   // at its first acting edge
   always_ff @(posedge clk) begin
-    if (port_rst) begin
+    if (rst || port_rst) begin
       bvalid_q <= 1'b0;
       awready_q <= 1'b0;
       wready_q <= 1'b0;
@@ -259,7 +259,7 @@ module lrc_regs #(
       ar_full_q <= ar_full_next;
       stripes_read_q <= stripes_go;
     end
-    if (port_rst) begin
+    if (rst || port_rst) begin
       rvalid_q <= 1'b0;
       arready_q <= 1'b0;
     end else begin
@@ -277,7 +277,7 @@ module lrc_regs #(
   end
 
   // Drop the request in a control reset, which ends the read without data
-  assign stripes_read = stripes_read_q && !port_rst;
+  assign stripes_read = stripes_read_q && !rst && !port_rst;
 
   assign s_axil_arready = arready_q;
   assign s_axil_rvalid = rvalid_q;
