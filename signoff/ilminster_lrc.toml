@@ -13,13 +13,13 @@ synth = "$build/synth/ilminster_lrc.v"
 def = "$build/final/ilminster_lrc.def"
 gds = "$build/final/ilminster_lrc.gds"
 
-# Release 1.4 is a new layout of the release 1.3 RTL at 588 ps inside the outline and pins of
-# release 1.3, so chip integration keeps its abstract. make signoff rebuilds the release 1.3 layout
-# and checks its checksums before this comparison.
+# Every release since 1.3 is laid out inside the outline and pins of release 1.3, so chip
+# integration keeps its abstract. make signoff rebuilds the release 1.3 layout and checks its
+# checksums before this comparison.
 [frozen]
 start = "$build/release_1_3/final/ilminster_lrc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 lays the release 1.3 RTL out again from synthesis at 588 ps for the 1.7 GHz grade, so its cells and placement differ by design, while the ports, pin shapes, pin order and outline that the abstract holds stay those of release 1.3"
+reason = "release 1.6 lays its RTL out from synthesis at 588 ps, so its cells and placement differ from release 1.3's by design, while the ports, pin shapes, pin order and outline that the abstract holds stay those of release 1.3"
 
 # Modes
 [[mode]]
@@ -50,11 +50,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 workload = "test=workload"
 
-# Ports that the register block leaves alone
+# Bit 0 of each response stays OKAY's 0
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every access is answered OKAY (interface specification, Registers)"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "a response is OKAY (2'b00) or SLVERR (2'b10), so bit 0 is always 0 (interface specification, Registers)"
 
 [[allow]]
 what = "unread_input"
