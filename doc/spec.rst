@@ -396,17 +396,21 @@ in stripes with N < 2e, which are at most 19 sectors long.
 Across stripes one condition remains. Row k of R^-1 is held once in each
 reconstruction slice, so the inverse of stripe B can be loaded only after the
 last syndrome of stripe A has been accumulated. The sequencer sends
-``inv_load_go`` at that point, the load takes ten cycles, and the first
-syndrome of B must arrive after ``inv_load_done``. With the passes back to
-back, B's first syndromes come N_B cycles after A's, so the condition is::
+``inv_load_go`` a cycle after that syndrome arrives, which it counts from A's
+final read (10 + e_A cycles), and the load takes 12 cycles to
+``inv_load_done``. The first syndrome of B arrives 10 cycles after the final
+read of B's first pass and must come after ``inv_load_done``, so the
+sequencer holds that read until five cycles after the go. With the passes
+back to back, B's first syndromes come N_B cycles after A's, so the
+condition is::
 
     N_B >= e_A + 10 + λ
 
-where λ is the latency of the handshake and of the registers between the
-last accumulation of A and the first syndrome of B. The plan holds λ to six
-cycles or fewer. The sequencer delays the first pass of B by any shortfall, so
-B's first pass starts at most max(0, e_A + 16 - N_B) cycles after A's last
-pass ends. A check that the testbench binds into the block fails when a
+where λ, six cycles, is the latency of the handshake, the load and the
+registers between the last accumulation of A and the first syndrome of B
+beyond the ten cycles of the syndrome path. The sequencer delays the first
+pass of B by any shortfall, so B's first pass starts at most
+max(0, e_A + 16 - N_B) cycles after A's last pass ends. A check that the testbench binds into the block fails when a
 syndrome of a stripe arrives before its inverse is loaded, or after the load
 of the next stripe's inverse has started.
 
@@ -467,10 +471,11 @@ per stripe is therefore:
      - N + 40
    * - Gauss-Jordan elimination at e = 10
      - 340
-   * - inverse load, one element of each row a cycle
-     - 10
+   * - inverse load, one element of each row a cycle, from ``inv_load_go``
+       to ``inv_load_done``
+     - 12
    * - total at N = 64
-     - 454 of the 512 cycles of a one-slice stripe (1,024 at two lanes)
+     - 456 of the 512 cycles of a one-slice stripe (1,024 at two lanes)
 
 The next matrices take 16 cycles. They are written while the elimination
 runs, but only after the previous job has been accepted, because the next
@@ -478,9 +483,9 @@ buffers are free only after the previous stripe's swap.
 
 Take one-slice stripes A, B and C back to back at N = 64 and e = 10. B's
 first pass starts when A's last pass ends. The load of B's inverse starts
-e_A + λ cycles later and takes 10 cycles. C's walk (104 cycles) and
+e_A + λ cycles later and takes 12 cycles. C's walk (104 cycles) and
 elimination (340) follow, and C's job must be ready when B's slice ends, 512
-cycles after it started. That leaves 512 - (e_A + λ + 454), about 42 cycles,
+cycles after it started. That leaves 512 - (e_A + λ + 456), about 40 cycles,
 at four lanes. At two lanes B's slice takes 1,024 cycles, which leaves about
 554. No stall occurs from 64 sectors up at either lane count. The requirement on the elimination
 alone is 500 cycles, against the 340 held here.
@@ -491,8 +496,8 @@ and 432 data beats). Its job is ready about 446 cycles after the header
 starts (the context a cycle after the header, then at most 104 cycles of walk
 and 340 of elimination). Its first pass can therefore start up to about 10
 cycles late, which adds latency to that stripe alone. Its inverse is loaded by
-about cycle 458, and its first syndrome arrives about 64 + 6 cycles after its
-first pass starts, which leaves about 55 cycles.
+about cycle 460, and its first syndrome arrives about 64 + 6 cycles after its
+first pass starts, which leaves about 53 cycles.
 
 Clocks and resets
 -----------------
