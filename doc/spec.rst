@@ -2595,3 +2595,67 @@ the read data registers take their new inputs with +196.4 and +136.7 ps
 workload at TT is 70.30 mW and the drop 0.74% on VSS, as in release 1.4,
 and the clock tree's insertion and spread lie within 0.05 ps of release
 1.4's at every corner.
+
+
+Release 1.6
+-----------
+
+Release 1.6 mends five faults at the ports of release 1.5 and is laid out
+again from synthesis to GDS inside the outline and pins of release 1.3, at
+588 ps. None of the faults corrupted, lost or doubled rebuilt data or a
+status beat. CAPABILITY still reads revision 2, and the register map and
+the responses are those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.5
+     - Rule
+     - Mend
+   * - A ready or valid output is still high at the first edge at which a
+       reset acts, so a beat or an address is taken there and lost
+     - no port accepts a transfer while the logic behind it is in reset
+     - a port reset register in each domain, beside the reset pipeline,
+       clears ``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite
+       readies and valids one edge ahead of the logic behind them, and
+       drops a STRIPES request from that edge
+   * - DISCARD is set when the stray beat reaches the head register in HUNT,
+       up to 8 cycles late, and without bound while a ``tlast`` beat waits
+       for a free half
+     - an IRQ_STATUS bit is set within two control clock cycles of its
+       event
+     - the event is taken where the beat is accepted outside a stripe
+       without ``s_axis_tuser``
+   * - The input stalls for five cycles after every header while CHECK
+       waits for the map walk and the flags
+     - one beat a cycle until both halves are full; PN cycles a slice from
+       N = 64
+     - a whole header goes on to DATA at once; the first surviving sector
+       comes from map beat 1 (bits 0 to 10), and the data are placed while
+       the check is pending; no sector end or last beat is taken before the
+       check completes, and a discarded stripe then pushes its status token
+       and drops the rest
+   * - B's first pass starts up to 16 cycles later than
+       max(0, e_A + 16 - N_B)
+     - `Stripe boundaries`_
+     - the inverse load's go is counted from A's final read, and B's first
+       pass is held five cycles after it rather than until
+       ``inv_load_done``
+   * - At four lanes later slices of stripes with N = 2 to 4 take up to 24
+       cycles against P max(N, 2e)
+     - `Cycles per slice`_
+     - the drain releases an output buffer at its last result once the
+       rest of its readout has credits, with an eight-entry spill queue
+
+Each mend has a testbench run that fails on release 1.5's RTL and passes on
+release 1.6's: ``test=port_resets``, ``test=discard_timing``,
+``test=header_stall``, ``test=turnaround`` and ``test=small_slices``, at two
+lanes and at four. The order of each syndrome against its own inverse no
+longer rests on ``rec_idle``, so a check bound into the block by the
+testbench (``tb/lrc_inverse_order.sv``) fails when a syndrome arrives before
+its stripe's inverse is loaded or after the next load has started, and the
+drain asserts that no released buffer is written before its readout ends.
+
+``make`` builds release 1.6 from ``rtl/``. The release 1.5 metal-only change
+and its rules run at commit d6d592f, and its patches, scripts and sign-off
+configuration stay in the tree outside the build.
