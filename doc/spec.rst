@@ -395,10 +395,10 @@ in stripes with N < 2e, which are at most 19 sectors long.
 
 Across stripes one condition remains. Row k of R^-1 is held once in each
 reconstruction slice, so the inverse of stripe B can be loaded only after the
-last syndrome of stripe A has been accumulated. The sequencer sends
-``inv_load_go`` a cycle after that syndrome arrives, which it counts from A's
-final read (10 + e_A cycles), and the load takes 12 cycles to
-``inv_load_done``. The first syndrome of B arrives 10 cycles after the final
+last syndrome of stripe A has been accumulated. The sequencer counts that
+syndrome's arrival from A's final read (10 + e_A cycles) and raises
+``inv_load_go`` 11 + e_A cycles after that read, and the load takes 12
+cycles to ``inv_load_done``. The first syndrome of B arrives 10 cycles after the final
 read of B's first pass and must come after ``inv_load_done``, so the
 sequencer holds that read until five cycles after the go. With the passes
 back to back, B's first syndromes come N_B cycles after A's, so the
@@ -442,7 +442,8 @@ two units sit at opposite edges of the block.
    * - second and later slices of a stripe, any N
      - P max(N, 2e)
    * - first slice of stripe B after stripe A
-     - P N_B, plus at most max(0, e_A + 16 - N_B) for the inverse load
+     - P max(N_B, 2e_B), plus at most max(0, e_A + 16 - N_B) for the
+       inverse load
    * - one-slice stripes back to back, N < 64
      - the larger of PN and N + e_prev + λ + 50 + E, where E <= 340 is the
        elimination time (see `Elimination budget`_)
