@@ -658,3 +658,51 @@ checks on the same layout and from the change's bench in the copy.
      - passed: ``make signoff`` of a clean clone of 46eee69, SIGNOFF PASS
        on both configurations, release 1.4 rebuilt equal to its checksums
        (``runs/release_1_5.rst``)
+
+Release 1.6
+-----------
+
+Release 1.6 mends five faults at the ports and lays the block out again. The
+review read the RTL changes of the ingest, sequencer, drain, register block
+and top, and the documents' changes, and worked concrete cases through them
+in throwaway benches and in the project's bench: a whole header going on to
+DATA with its check pending, the first surviving sector from map beat 1,
+DISCARD at acceptance in every framing case, the port reset registers of
+both domains and the STRIPES request against each row of its reset table, a
+core reset in each new state, the inverse load's go and the hold of B's
+first pass for e_A of 1, 2, 5 and 10 and N_B of 2 to 12 at both lane counts,
+and the drain's early buffer release. It found no fault in the RTL and two
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 26 14
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - Four lanes, L = 3, G = 10, A = 12 x 8 with S = 2 and e_A = 1, then
+       B = 2 x 1 with one erasure: A's final read at cycle 2459,
+       ``inv_load_go`` at 2471, 11 + e_A cycles later, where Stripe
+       boundaries gave 10 + e_A. Followed step by step, the text gave a
+       delay of e_A + 15 - N_B against its own bound of e_A + 16 - N_B.
+     - Low
+     - Stripe boundaries gives the go at 11 + e_A cycles after A's final
+       read, and 10 + e_A as the syndrome's arrival that the sequencer
+       counts.
+     - ``test=turnaround`` at both lane counts; the review's sweep of e_A
+       and N_B
+     - passed: the delay equals max(0, e_A + 16 - N_B) in every case of the
+       sweep
+   * - Four lanes, A = 12 x 8 with S = 2 and e_A = 1, then B = 3 x 1 with
+       e_B = 2: B's slice ends 45 cycles after A's against 38 from the
+       Cycles per slice row for the first slice of B (54 against 47 at
+       e_A = 10). The pass padding to max(N, 2e) applies to the first slice
+       too. The row predates release 1.6.
+     - Low
+     - The row gives P max(N_B, 2e_B) plus the inverse load's bound.
+     - the review's cases with N_B >= 2e_B, which matched the old row
+       exactly, and the two cases above
+     - the measured 45 and 54 cycles lie within the new row's 46 and 55
