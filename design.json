@@ -70,7 +70,12 @@
       "+test=framing",
       "+test=resets",
       "+test=axil",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=port_resets",
+      "+test=discard_timing",
+      "+test=header_stall",
+      "+test=turnaround",
+      "+test=small_slices"
     ]
   },
   "spec": "doc/spec.rst",
