@@ -8,7 +8,7 @@ its west edge and returns rebuilt sectors over a 64-bit AXI4-Stream output on
 its east edge. AXI4-Lite, resets and scan sit at the western end of its south
 edge, and both clocks enter at the south-west corner. The die is
 208.706 x 161.419 um (33,689 um²). The outline was fixed at RTL freeze, and
-releases 1.1 to 1.4 keep it.
+releases 1.1 to 1.6 keep it.
 
 These notes give what the chip around the block needs, and what you cannot
 read from the hand-off views. The Ilminster-LRC interface gives the ports, the
@@ -28,7 +28,47 @@ from its hand-off views. Its figures at 1.45 GHz come from ``make
 slower-grade`` on that layout, an own run described below. Figures of
 release 1.5 come from the sign-off run of the change's configuration that
 recorded its figures (run ``release_1_5_record``) and from the own checks,
-class report and views of the same changed layout.
+class report and views of the same changed layout. Figures of release 1.6 come from
+the sign-off run that recorded its figures (run ``release_1_6_record``) and
+from the own checks, views and ``make slower-grade`` of the same layout.
+
+Release 1.6
+-----------
+
+Release 1.6 mends five faults at the ports of release 1.5 and is laid out
+again from synthesis (Ilminster-LRC specification, section Release 1.6). The
+register map, CAPABILITY (revision 2, 0x2818_0A02) and the responses are
+those of release 1.5, so firmware needs no change.
+
+For the DMA engine and the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block now takes the data beats that follow a header at one a cycle,
+with no stall after the header, until both stripe-buffer halves are full.
+At four lanes back-to-back stripes run at PN cycles a slice from N = 64, and
+later slices of any stripe at P max(N, 2e). ``s_axis_tready``,
+``m_axis_tvalid`` and the AXI4-Lite readies and valids fall at the edge
+before a reset acts, so no transfer is taken at an edge at which a reset
+acts (Ilminster-LRC interface, Resets). DISCARD is set within two control
+cycles of the discarded beat.
+
+For chip integration
+~~~~~~~~~~~~~~~~~~~~
+
+The cells and their places are new, and the outline, the pins and their
+order are those of release 1.3. The LEF abstract of ``make views`` is byte
+for byte that of release 1.3, and sign-off's frozen comparison with the
+rebuilt release 1.3 layout holds the ports, pins, pin order and outline.
+Take up every other view (GDS, DEF, netlist, parasitics, timing models and
+constraints) again from ``make views``.
+
+The block draws 69.96 mW on the sustained workload at TT, with a static drop
+of 0.66% on VDD and 0.54% on VSS. Setup at SS is +33.8 ps at 588 ps, on
+``s_axis_tvalid`` into the ingest's ready register, and the outputs meet
+their budgets with +93.1 ps. Hold at FF is +5.0 ps. Clock insertion at SS is
+318.55 ps with a spread of 45.58 ps (own clock tree check). At 1.45 GHz the
+worst class of paths keeps +133.5 ps at 690 ps, and the power scales to
+59.90 mW (``make slower-grade``).
 
 Release 1.5
 -----------
