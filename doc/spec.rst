@@ -2644,7 +2644,7 @@ the responses are those of release 1.5.
        ``inv_load_done``
    * - At four lanes later slices of stripes with N = 2 to 4 take up to 24
        cycles against P max(N, 2e)
-     - `Cycles per slice`_
+     - the Cycles per slice table
      - the drain releases an output buffer at its last result once the
        rest of its readout has credits, with an eight-entry spill queue
 

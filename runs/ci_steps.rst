@@ -196,3 +196,44 @@ final DEF and netlist equal those of the release build.
 A clean clone of commit 9affe20, which holds the release record and has the
 build inputs of 83de101, passed ``.ci/run`` with an empty HOME in 18 min 44 s
 (1,124 s), with nothing else running.
+
+Release 1.6
+-----------
+
+From release 1.2 to release 1.5 ``.ci/run`` ran no early sign-off, although
+the requirements ask for it on every level that CI lays out. Release 1.1 had
+taken it out with its own placement stage, and it was not put back when
+release 1.2 laid the block out again. So a constraint that matched nothing,
+an unconstrained endpoint or a port budget that no longer matched the locked
+limits could land with CI passing.
+
+``.ci/run`` now runs ``make place``, starts ``signoff run
+signoff/ilminster_lrc.toml --early build/place/ilminster_lrc.def`` in the
+background while ``make final`` finishes the layout, and fails when it
+fails. The release 1.5 bench, metal-only change and change checks left CI
+with the rules that made them.
+
+The early run on the release 1.4 placement took 2 min 18 s alone (lock,
+placement, exceptions, constrained and sdc passed, SIGNOFF PARTIAL, exit 0).
+In a clone whose ``constraints/func.sdc`` named a port that does not exist,
+it failed with exit 1, which stops CI::
+
+    FAIL  sdc          20 of 21 items passed, 139 s
+            fail read/func: constraints/func.sdc:89: port 's_axis_tdata_missing' not found
+    SIGNOFF FAIL ilminster_lrc (not signed off): 3 passed; failed: sdc; not applicable: lock; ...
+
+A clean clone of commit 42d9e18 with an empty HOME, beside the sign-off
+record run of the release layout, passed ``.ci/run`` in 25 min 14 s (1,514
+s). The early run took 7 min 17 s there (437 s, its checks sharing the
+cores), inside the time of the layout and the front-end sign-off::
+
+    == tests (0 min)
+    == front-end sign-off, in the background (9 min)
+    == synthesis and placement (9 min)
+    == early sign-off on the placed layout, in the background; clock tree, routing and GDS (12 min)
+    == early sign-off result (20 min)
+    == front-end sign-off result (20 min)
+    == floorplan check (20 min)
+    == equivalence (20 min)
+    == clock tree and scan chains (21 min)
+    == done (25 min)
