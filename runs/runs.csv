@@ -66,3 +66,6 @@ release_1_5_try,2026-12-26,8e4a828,sign-off of the change's configuration on the
 release_1_5_record,2026-12-26,46eee69,signoff run --record of the change's configuration on the changed layout (21 spares; 54 nets; exact differences; ordered branches; tie nets): SIGNOFF PASS; 30 passed; faults 12 of 12; goals 7 of 7; frozen 13 of 13 with nets_rerouted 52,32.6,0.0,5.2,0,0,78765,13440,70.7
 release_1_5_make_signoff,2026-12-26,46eee69,clean clone with empty build and HOME: make signoff rebuilt release 1.3 and release 1.4 (equal) and the change (final DEF and netlist equal to the record build); own checks of both layouts; ilminster_lrc SIGNOFF PASS (31 passed; faults 13 of 13); ilminster_lrc_1_5 SIGNOFF PASS (31 passed; faults 12 of 12; goals 7 of 7); 7384 s beside CI; --release ilminster_lrc 17 of 17 faults in 3052 s; --release ilminster_lrc_1_5 (record build) 16 of 16 faults in 2164 s; make releases all four equal in 616 s,32.6,0.0,5.2,0,0,78765,13440,70.7
 release_1_5_ci,2026-12-26,0d67cbe,clean clone with empty HOME; .ci/run passed in 2015 s beside make signoff; release 1.4 and change final DEFs equal to the release builds,32.6,0.0,5.2,0,0,78765,13440,70.7
+release_1_6_layout,2026-12-26,cda0434,synthesis to GDS at 8 threads (4 min 28 s); placement -17.8 ps; clock tree +28.7 ps; engineering change stage +29.5 ps setup and +0.6 ps hold over its 6 ps margin with 449 delay cells; no router marker,29.5,0.0,0.6,0,0,79762,13587,71.2
+release_1_6_record,2026-12-26,cda0434,signoff run --record on the release 1.6 layout: 29 passed; faults 12 of 13 (a planted fault's patch no longer applied); 13 figures written,33.8,0.0,5.0,0,0,79762,13587,71.2
+release_1_6_check,2026-12-26,8d45104,signoff run --only bench gatesim mutants faults on the same layout with the port runs in sign-off's bench: bench 21 of 21; gatesim 34 of 34; mutant 98 killed; faults 13 of 13; then --only bench --record wrote the port runs' figures,33.8,0.0,5.0,0,0,79762,13587,71.2
