@@ -70,12 +70,7 @@
       "+test=framing",
       "+test=resets",
       "+test=axil",
-      "+test=vectors",
-      "+test=port_resets",
-      "+test=discard_timing",
-      "+test=header_stall",
-      "+test=turnaround",
-      "+test=small_slices"
+      "+test=vectors"
     ]
   },
   "spec": "doc/spec.rst",

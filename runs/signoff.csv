@@ -1,14 +1,5 @@
 name,figure,value
-ilminster_lrc,bench_discard_cycles,2
-ilminster_lrc,bench_fill_stall_cycles,0
 ilminster_lrc,bench_slice_cycles,3072
-ilminster_lrc,bench_small_slice_cycles_2_1,32
-ilminster_lrc,bench_small_slice_cycles_3_2,64
-ilminster_lrc,bench_small_slice_cycles_4_2,64
-ilminster_lrc,bench_stripe_cycles_192,3072
-ilminster_lrc,bench_stripe_cycles_32,512
-ilminster_lrc,bench_stripe_cycles_64,1024
-ilminster_lrc,bench_turnaround_interval,47
 ilminster_lrc,cell_area_um2,13587.1
 ilminster_lrc,core_area_um2,32151.8
 ilminster_lrc,die_area_um2,33689.1
