@@ -203,14 +203,22 @@ gate, a bit of the sequencer's line control and two reset constants), under
 new numbers. The sixth was new: mutant 98 inverts ``main_last_q`` in the
 ingest's hold of a sector end or last beat while a header check is pending
 (``rtl/lrc_ingest.sv``, ``data_take``). It stalls the beats that follow a
-header, which ``test=header_stall`` fails, so the five port runs joined the
-runs of sign-off's bench (``design.json``). A run of ``signoff run --only
-bench,gatesim,mutants,faults`` on the same layout then passed bench 21 of
-21, gate-level runs 34 of 34, mutants with the five old survivors and
-mutant 98 killed, and faults 13 of 13 with the rewritten planted fault.
-The port runs' figures were written to ``runs/signoff.csv`` by ``signoff
-run --only bench --record``, since the record check failed on figures that
-the file did not hold.
+header, which ``test=header_stall`` fails. The five port runs were added
+to the runs of sign-off's bench (``design.json``), and a run of ``signoff
+run --only bench,gatesim,mutants,faults`` on the same layout then passed
+bench 21 of 21, gate-level runs 34 of 34, mutants with the five old
+survivors and mutant 98 killed, and faults 13 of 13 with the rewritten
+planted fault. But sign-off's bench takes twelve runs at most, and the CI
+run of that commit (8d45104) failed the design check (``bench/runs: 17
+runs (at most 12)``). The twelve runs of release 1.0 stay, so the port runs
+left sign-off's bench again and run in ``make test``, and mutant 98
+survives sign-off's draw. Applied by hand to a copy of the release RTL, it
+fails ``test=header_stall`` and passes the sign-off runs tried beside it::
+
+    FAIL test=header_stall (1 s wall, exit 1): ERROR cycle 1175: 8 x 8 stripe with sector 63 erased,
+      at an idle block: s_axis_tready low at 4 edges (first 167, last 170) after 6 beats from edge 161,
+      before both halves are full (1012 beats)
+    PASS test=workload, test=random,seed=1, test=flags, test=framing, test=review
 
 Not run or open
 ---------------
@@ -225,8 +233,8 @@ Not run or open
   has no row for the context loads at the end of a header check pending in
   DATA.
 - The inverse load takes 12 cycles from go to done, against the plan's ten.
-- The four-lane port runs are in ``make test`` only; sign-off's bench runs
-  at two lanes.
+- The port runs are in ``make test`` only, since sign-off's bench is full
+  at twelve runs, and mutant 98 survives sign-off's draw.
 - ``rec_idle`` is no longer read by the sequencer. The reconstruction array
   still makes it, for its unit bench, and synthesis removes it from the
   block (no cell of that name in the final netlist).
