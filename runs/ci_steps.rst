@@ -237,3 +237,26 @@ cores), inside the time of the layout and the front-end sign-off::
     == equivalence (20 min)
     == clock tree and scan chains (21 min)
     == done (25 min)
+
+A clean clone of commit 8d45104, which had added the five port runs to
+sign-off's bench in ``design.json``, failed the front-end sign-off after
+14 minutes: sign-off's bench takes twelve runs at most (``fail bench/runs:
+17 runs (at most 12)``). The early sign-off of the same run passed in 4 min
+1 s. The port runs left sign-off's bench again and run in ``make test``.
+
+A clean clone of commit 8ae552b with an empty HOME then passed ``.ci/run``
+in 17 min 2 s (1,022 s), beside the release ``make signoff``. The early
+sign-off took 3 min 38 s (218 s) and passed lock, placement, exceptions,
+constrained and sdc. The front-end sign-off passed design 14 of 14, bench
+16 of 16, coverage 3 of 3 and mutants 2 of 2::
+
+    == tests (0 min)
+    == front-end sign-off, in the background (7 min)
+    == synthesis and placement (7 min)
+    == early sign-off on the placed layout, in the background; clock tree, routing and GDS (8 min)
+    == early sign-off result (13 min)
+    == front-end sign-off result (13 min)
+    == floorplan check (13 min)
+    == equivalence (13 min)
+    == clock tree and scan chains (13 min)
+    == done (17 min)
