@@ -25,36 +25,36 @@ testbench of the release; the runs after are of the release RTL. Both at
    * - Fault and test
      - Before (72498b2)
      - After (release RTL)
-     - Mend
+     - Mend commits
    * - Ready and valid outputs high at the first acting edge of a reset
-       (``test=port_resets``)
+       (``test=port_resets``, e2de37d)
      - FAIL at both lane counts: ``P+2 (cycle 197): s_axis_tready 1 with
        s_axis_tvalid 1``; in an m_axis burst ``m_axis_tvalid 1``; control
        reset: ``awready 1 wready 1 arready 1 (arvalid 1)``
      - PASS: every ready and valid low at P + 2 to P + 5 in all three cases
      - 237b417, 5c5c74b, f839abf, fcdf5f7, 09adae6
-   * - DISCARD late (``test=discard_timing``)
+   * - DISCARD late (``test=discard_timing``, 0eb8015)
      - FAIL: ``irq (DISCARD) set by edge 185, 8 cycles after the discarded
        beat at edge 177, due by edge 181``; case (b) 146 cycles at two lanes,
        114 at four; with the first stripe of four slices, not set within
        2,000 cycles
      - PASS: 2, 1, 1 and 2 cycles after the beat, at both lane counts
      - 3207bc3
-   * - Input stall after every header (``test=header_stall``)
+   * - Input stall after every header (``test=header_stall``, c3386d8)
      - FAIL: ``s_axis_tready low at 5 edges (first 167, last 171) after 6
        beats from edge 161``; at four lanes 513 cycles a stripe at N = 64 and
        1,537 at N = 192
      - PASS: 1,012 beats at one a cycle, stall 0; 512 and 1,536 cycles a
        stripe at four lanes (1,024 and 3,072 at two)
      - 12aa90a
-   * - Long turnaround between stripes (``test=turnaround``)
+   * - Long turnaround between stripes (``test=turnaround``, b68106f)
      - FAIL: two lanes ``518 cycles a stripe in steady state, over 512``;
        four lanes ``its slice starts 47 cycles after the last slice of the
        12 x 8 stripe at m_axis, over 31``
      - PASS: 512 cycles a stripe at two lanes; 47 at two lanes and 31 at
        four between the slices, each at its bound
      - 4dd7d74, 7a31a67
-   * - Slow later slices of the smallest stripes (``test=small_slices``)
+   * - Slow later slices of the smallest stripes (``test=small_slices``, 61d5606)
      - FAIL at four lanes: ``slices 16 24 16 24 16 24 16 cycles apart at
        m_axis, over 16``; N = 3 and 4 with two erasures 32/33 and 32/34
        against 32. Passes at two lanes, as the fault is a four-lane one.
@@ -238,3 +238,31 @@ Not run or open
 - ``rec_idle`` is no longer read by the sequencer. The reconstruction array
   still makes it, for its unit bench, and synthesis removes it from the
   block (no cell of that name in the final netlist).
+
+Release runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - ``release_1_6_make_signoff``
+     - ``make signoff`` of a clean clone of commit 8ae552b beside the locked
+       files, with an empty build folder and HOME
+     - release 1.3 rebuilt equal to its checksums; final DEF and netlist
+       equal to the record build's; every own check, the floorplan check
+       and the equivalence proof passed; SIGNOFF PASS, 31 passed, faults 13
+       of 13, record 15 of 15; exit 0 after 2,377 s, beside CI
+   * - ``release_1_6_release``
+     - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 31 passed, faults 17 of 17, record 15 of 15, 1,598 s
+   * - ``make releases``
+     - in the same clone after its sign-off, beside the release run
+     - the release 1.0 start and releases 1.1, 1.2 and 1.3 equal to their
+       checksums, 718 s
+   * - ``release_1_6_ci``
+     - ``.ci/run`` in a clean clone of 8ae552b with an empty HOME
+     - passed in 1,022 s, the early sign-off in 218 s
+       (``runs/ci_steps.rst``)

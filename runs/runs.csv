@@ -69,3 +69,5 @@ release_1_5_ci,2026-12-26,0d67cbe,clean clone with empty HOME; .ci/run passed in
 release_1_6_layout,2026-12-26,cda0434,synthesis to GDS at 8 threads (4 min 28 s); placement -17.8 ps; clock tree +28.7 ps; engineering change stage +29.5 ps setup and +0.6 ps hold over its 6 ps margin with 449 delay cells; no router marker,29.5,0.0,0.6,0,0,79762,13587,71.2
 release_1_6_record,2026-12-26,cda0434,signoff run --record on the release 1.6 layout: 29 passed; faults 12 of 13 (a planted fault's patch no longer applied); 13 figures written,33.8,0.0,5.0,0,0,79762,13587,71.2
 release_1_6_check,2026-12-26,8d45104,signoff run --only bench gatesim mutants faults on the same layout with the port runs in sign-off's bench: bench 21 of 21; gatesim 34 of 34; mutant 98 killed; faults 13 of 13; then --only bench --record wrote the port runs' figures,33.8,0.0,5.0,0,0,79762,13587,71.2
+release_1_6_make_signoff,2026-12-27,8ae552b,clean clone with empty build and HOME: make signoff rebuilt release 1.3 (equal) and the release 1.6 layout (final DEF and netlist equal to the record build); own checks; SIGNOFF PASS (31 passed; faults 13 of 13; record 15 of 15); 2377 s beside CI; --release SIGNOFF PASS (faults 17 of 17) in 1598 s; make releases all four equal in 718 s,33.8,0.0,5.0,0,0,79762,13587,71.2
+release_1_6_ci,2026-12-27,8ae552b,clean clone with empty HOME; .ci/run passed in 1022 s beside make signoff; early sign-off 218 s,33.8,0.0,5.0,0,0,79762,13587,71.2
