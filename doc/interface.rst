@@ -543,8 +543,8 @@ transferred on ``m_axis``, as in release 1.0. A core reset clears both
 fields at every edge at which it acts (see `Resets`_), and a beat that would
 be counted at such an edge is not counted. The table gives the
 outcome wherever a read of STRIPES meets a status beat or a reset. In it,
-S - 1 and S + 1 count core edges from S, and A + 3 counts control edges from
-A, as in the latency table.
+S - 2 and S - 1 count core edges from S, and A + 3 and A + 4 count control
+edges from A, as in the latency table.
 
 .. list-table:: Outcomes of a STRIPES read
    :header-rows: 1
@@ -576,12 +576,12 @@ A, as in the latency table.
      - the read returns its sample, and the reset clears the beats counted
        since S
    * - control reset
-     - acts at a control edge from A to S + 1
+     - acts at a control edge from A to A + 3
      - the read ends without data and the request to the core domain is
        dropped, so nothing is cleared and the next read returns the beats
    * - control reset
-     - first acts at a control edge after S + 1, with ``s_axil_rvalid`` high
-       and ``s_axil_rready`` low at the edge before it
+     - first acts at a control edge from A + 4 on, with ``s_axil_rvalid``
+       high and ``s_axil_rready`` low at the edge before it
      - the read data are dropped, and the beats of the sample, which were
        cleared at S, are lost
    * - write to STRIPES

@@ -594,9 +594,9 @@ both resets, given in the Ilminster-LRC interface, section Resets. Datapath
 registers (stripe words, accumulators, matrices, SRAM contents) take no
 reset, because a valid bit or a token guards each use of them.
 
-Each port register takes the staged reset, so ``s_axis_tready``,
-``m_axis_tvalid`` and the AXI4-Lite ready and valid outputs are low for the
-whole time that the logic behind them is in reset.
+Each port register takes a port reset one edge ahead of the staged reset, so
+``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite ready and valid
+outputs are low at every edge at which the logic behind them is in reset.
 
 A core reset alone clears the core units and loses the stripes in flight.
 The SRAM contents stay but are treated as empty. The configuration in
