@@ -130,7 +130,8 @@ module lrc_context_gate_checks (
   input logic main_user_q,
   input logic ctx_valid_q,
   input logic beat_count_valid_q,
-  input logic next_ready,
+  input logic check_pending_q,
+  input logic flags_ready,
   input logic token_space,
   input logic context_clk
 );
@@ -139,17 +140,18 @@ module lrc_context_gate_checks (
   localparam int HEADER = 1;
   localparam int CHECK = 2;
 
-  logic [4:0] loads;
+  logic [5:0] loads;
 
   assign loads[0] = state_q[HUNT] && main_valid_q && main_user_q && !ctx_valid_q;
   assign loads[1] = state_q[HEADER] && main_valid_q;
   assign loads[2] = state_q[HEADER] || state_q[CHECK];
   assign loads[3] = beat_count_valid_q;
-  assign loads[4] = state_q[CHECK] && next_ready && token_space;
+  assign loads[4] = state_q[CHECK] && flags_ready && token_space;
+  assign loads[5] = check_pending_q && flags_ready && token_space;
 
   lrc_register_gate_check #(
-    .ROWS(5),
-    .NAMES("ctx_capture, header_take, header_or_check, beat_count_valid_q, decide")
+    .ROWS(6),
+    .NAMES("ctx_capture, header_take, header_or_check, beat_count_valid_q, decide, check_done")
   ) u_check (
     .clk(clk),
     .rst(rst),
@@ -266,7 +268,8 @@ bind lrc_ingest lrc_context_gate_checks u_context_gate_checks (
   .main_user_q(main_user_q),
   .ctx_valid_q(ctx_valid_q),
   .beat_count_valid_q(beat_count_valid_q),
-  .next_ready(next_ready),
+  .check_pending_q(check_pending_q),
+  .flags_ready(flags_ready),
   .token_space(token_space),
   .context_clk(context_clk)
 );

@@ -17,6 +17,7 @@ module lrc_stripes_checks (
   logic request_last = 1'b0;
   bit outstanding = 1'b0;
   bit core_reset_seen = 1'b0;
+  bit data_waiting = 1'b0;
   int clears = 0;
 
   // Sample in the middle of each core cycle, where every signal holds its value for the coming
@@ -41,12 +42,14 @@ module lrc_stripes_checks (
       request_last = stripes_read_q;
 
       // Follow the STRIPES read in progress. A data handshake at the edge at which a control reset
-      // takes the register block still completes the read, so it is taken first.
+      // takes the register block still completes the read, so it is taken first. RVALID rises at
+      // the sample edge and the port reset clears it one edge before the control reset acts, so a
+      // read whose RVALID was high in an earlier control cycle is past its sample edge.
       if (outstanding && rvalid === 1'b1 && rready === 1'b1) begin
         assert (clears == 1 || (clears == 0 && core_reset_seen))
           else $error("STRIPES checks: a completed STRIPES read cleared the counters %0d times", clears);
         outstanding = 1'b0;
-      end else if (outstanding && ctrl_rst === 1'b1 && rvalid !== 1'b1) begin
+      end else if (outstanding && ctrl_rst === 1'b1 && rvalid !== 1'b1 && !data_waiting) begin
         assert (clears == 0)
           else $error("STRIPES checks: a STRIPES read that a control reset ended before its sample edge cleared the counters");
         outstanding = 1'b0;
@@ -56,10 +59,12 @@ module lrc_stripes_checks (
           else $error("STRIPES checks: a STRIPES read that a control reset ended after its sample edge cleared the counters %0d times", clears);
         outstanding = 1'b0;
       end
+      data_waiting = outstanding && (data_waiting || rvalid === 1'b1);
       if (arvalid === 1'b1 && arready === 1'b1 && ctrl_rst !== 1'b1 && araddr[7:2] == 6'd5) begin
         outstanding = 1'b1;
         clears = 0;
         core_reset_seen = 1'b0;
+        data_waiting = 1'b0;
       end
     end
   end

@@ -1802,6 +1802,52 @@ module lrc_tb;
       configure(settings);
     endtask
 
+    // A master that holds RREADY low, and a control reset pin first sampled low at the sample edge.
+    // RVALID rises at the sample edge, the port reset clears it at the next edge and the control
+    // reset first acts one edge later, so the read ends without data and the beats of the sample,
+    // cleared at the sample edge, are lost: the next read returns zero.
+    task automatic stripes_ctrl_reset_data_waiting(input settings_t settings);
+      logic [31:0] value;
+      logic [31:0] after;
+      longint present;
+      longint sampled_low;
+      bit ended;
+      configure(settings);
+      wait_idle();
+      axil_read(STRIPES, value);
+      send_status_beats(2, 1);
+      wait_idle();
+      present = next_ctrl_edge(cycle + 12);
+      axil_hold_through_reset = 1'b1;
+      axil_rready_delay = 3;
+      fork
+        ctrl_reset_at(present + 4, RESET_CYCLES);
+        begin
+          while (cycle + 1 < present) ctrl_point();
+          axil_read(STRIPES, value);
+          ended = axil_dropped;
+        end
+      join
+      axil_hold_through_reset = 1'b0;
+      axil_rready_delay = 0;
+      sampled_low = ctrl_pin_at + 2;
+      if (axil_r_rise < 0) begin
+        fail($sformatf("testbench: RVALID did not rise before the control reset pin was first sampled low at cycle %0d", sampled_low));
+      end else if (sampled_low != axil_r_rise) begin
+        fail($sformatf("testbench: the control reset pin was first sampled low at cycle %0d, where RVALID rose at cycle %0d",
+                       sampled_low, axil_r_rise));
+      end
+      axil_read(STRIPES, after);
+      if (ended) note($sformatf("STRIPES read with RREADY held back, control reset from two edges after the sample edge: ended without data, then %h", after));
+      else note($sformatf("STRIPES read with RREADY held back, control reset from two edges after the sample edge: completed with %h, then %h", value, after));
+      if (!ended) begin
+        fail($sformatf("a STRIPES read completed with %h through a control reset that first acted two edges after its sample edge", value));
+      end else if (after !== 32'h0) begin
+        fail($sformatf("after a STRIPES read that a control reset ended past its sample edge, the next read gave %h, where the beats of the sample are lost", after));
+      end
+      configure(settings);
+    endtask
+
     // Saturation of both STRIPES fields, reached by status beats and held by further beats. The
     // plain beats go first, so that the total stops at 0xFFFF while the flagged count still rises.
     task automatic stripes_saturation();
@@ -2605,10 +2651,11 @@ module lrc_tb;
       note("status events just after a control reset");
       configure(settings);
 
-      // STRIPES reads around each reset, the case with RREADY held back last
+      // STRIPES reads around each reset, the cases with RREADY held back last
       stripes_core_reset_sweep();
       stripes_ctrl_reset_sweep(settings);
       stripes_ctrl_reset_waiting(settings);
+      stripes_ctrl_reset_data_waiting(settings);
     endtask
 
     // ---------------------------------------------------------------------------
