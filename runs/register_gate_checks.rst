@@ -57,8 +57,11 @@ judged.
      - ``beat_count_valid_q``
      - ``ctx_q.erasures``
    * - context
-     - ``state_q[CHECK] && next_ready && token_space`` (``decide``)
+     - ``state_q[CHECK] && flags_ready && token_space`` (``decide``)
      - ``ctx_q.erasures``, ``ctx_q.erased``, ``ctx_q.flags``
+   * - context
+     - ``check_pending_q && flags_ready && token_space`` (``check_done``)
+     - ``ctx_q.flags``, for a header check that completes in DATA
    * - build
      - ``state == IDLE && ctx_valid`` (``idle_ctx_valid``)
      - ``stripe``, ``locals``, ``globals``, ``local_base``, slots
@@ -289,11 +292,57 @@ bench also fails these runs later on its data. In the simulator, which
 runs on after the property fails, ``test=workload`` with ``mat_wr_en`` taken
 out stops at the bench's error limit with 16 missing edges in the builder.
 
+Results on the release 1.6 RTL
+------------------------------
+
+Release 1.6 moves a whole header on to DATA at once and completes its check
+there, and each port register takes a port reset one edge ahead of the
+staged reset. The table above is that of the locked
+``tb/lrc_register_gate_checks.sv`` that follows it: the ``decide`` row takes
+the header check's own condition and the ``check_done`` row the loads of a
+check that completes in DATA. The copy before it had ``decide`` as
+``state_q[CHECK] && next_ready && token_space`` and no ``check_done`` row.
+
+Both runners ran on the release 1.6 RTL (that of commit 8ae552b) with
+``test=resets`` holding the STRIPES read whose control reset pin is first
+sampled low at its sample edge. All twelve runs pass in both simulators
+(``GATE_BUILD=build/gc39 tb/gate_checks.sh`` and the same with
+``simulator``), with the same sums over the twelve runs::
+
+    u_ingest: 336342, ctx_capture 67516/67516, header_take 2768/0, header_or_check 266441/197560, beat_count_valid_q 2768/1534, decide 65755/0, check_done 851/851
+    u_matrix_builder: 187061, idle_ctx_valid 66606/66606, finalize_checks 45/0, solve_singular 29/29, setup 66606/0, chunk 109532/37671, select 5926/123, select_row 3842/0, finalize 671/0, select_local 2530/0, mat_wr_en 9552/9552
+    u_drain: 179337, queue_push 67516/66596, slice_desc 911/0, status_issue 66604/0, stage2_valid 37738/7503, in_valid 104341/7502
+
+Every ``check_done`` cycle is one in which no other row loads, so the
+enable's ``check_pending_q`` term is the only one that opens the gate
+there. With that term taken out::
+
+    python3 tests/faults/drop_gate_term.py --module lrc_ingest --enable context_load \
+        --term check_pending_q verilator
+
+the copy fails all twelve runs on the property in Verilator (48 s) and in
+the simulator (24 s), ``test=random,seed=1`` first with::
+
+    u_ingest.u_context_gate_checks.u_check: no gated clock edge in cycle 183, loads 100000
+
+With the copy before it, the same RTL without the term passed
+``test=random,seed=1`` in Verilator with ``decide 0/0`` and no row for
+those cycles.
+
+``beat_count_valid_q`` now holds alone in 1,534 cycles, those of a map
+count that lands while a header check is pending in DATA. The enable's
+``check_pending_q`` term opens the gate in them, and
+``tests/formal/context_beat_count.py`` proves that the count never holds
+outside HEADER, CHECK and a pending check. Taking the
+``beat_count_valid_q`` term out of the enable (``drop_gate_term.py ...
+--term beat_count_valid_q``) still passes all twelve runs in both
+simulators (61 s and 25 s, ``FAULT MISSED``), as the next section gives.
+
 The two terms that the bench misses
 -----------------------------------
 
 Neither term is caught by the property, because in no run does its
-condition hold in a cycle that no other term covers (``beat_count_valid_q``
+condition hold in a cycle that no other term of the enable covers (``beat_count_valid_q``
 2,765 / 0 and ``slice_desc`` 911 / 0 above, and 0 alone as well over
 ``random`` seeds 4 to 12). The gate therefore opens in every cycle that the
 two groups load, with or without the term, and no check on the gated clock

@@ -223,21 +223,43 @@ fails ``test=header_stall`` and passes the sign-off runs tried beside it::
 Not run or open
 ---------------
 
-- The bound STRIPES check, which is locked, takes a read as ended before its
-  sample edge when RVALID is low in the first cycle of a control reset. A
-  read whose data wait with RREADY low at the edge before a reset that
-  first acts two or more edges after the sample edge loses its beats, as
-  the interface gives, and that check would fail it. No run reaches the
-  case.
-- The locked register gate check's ``decide`` row sees no cycle now, and it
-  has no row for the context loads at the end of a header check pending in
-  DATA.
 - The inverse load takes 12 cycles from go to done, against the plan's ten.
 - The port runs are in ``make test`` only, since sign-off's bench is full
   at twelve runs, and mutant 98 survives sign-off's draw.
 - ``rec_idle`` is no longer read by the sequencer. The reconstruction array
   still makes it, for its unit bench, and synthesis removes it from the
   block (no cell of that name in the final netlist).
+
+Bound checks after the release
+------------------------------
+
+The bound STRIPES check and the register gate check of the locked testbench
+were written before the port reset and the header check in DATA. The
+STRIPES check took a read as ended before its sample edge when RVALID was
+low in the first cycle of a control reset, so a read whose data waited with
+RREADY low for a reset that first acts two or more edges after the sample
+edge would have failed it, and no run reached that case. The register gate
+check's ``decide`` row saw no cycle, and no row named the context loads of a
+header check that completes in DATA. Both are now the lock's mended copies,
+with the RTL, constraints and layout unchanged.
+
+``test=resets`` gains the STRIPES read with RREADY held back whose control
+reset pin is first sampled low at the sample edge (A + 2), so that the port
+reset clears RVALID at A + 3 and the control reset first acts at A + 4::
+
+    cycle 17323: STRIPES read with RREADY held back, control reset from two edges after the sample edge: ended without data, then 00000000
+
+It passes with the mended check in Verilator and in the simulator and fails
+in both with the copy before it::
+
+    STRIPES checks: a STRIPES read that a control reset ended before its sample edge cleared the counters
+
+With the reset pin moved one control cycle earlier (the earlier case's
+timing), the run fails on the case's own checks ("RVALID did not rise
+before the control reset pin was first sampled low" and "the next read gave
+00020003, where the beats of the sample are lost"). The seventeen runs of
+``tb/run.sh`` pass in Verilator. The gate check runs and their sums are in
+``runs/register_gate_checks.rst`` (Results on the release 1.6 RTL).
 
 Release runs
 ------------
